@@ -1,0 +1,548 @@
+Carabid-PR interface
+====================
+
+This note specifies what is seen at the ports and programmer-visible registers of the two
+levels, ``carabid`` (the top) and ``carabid_lane`` (the hardened lane, four copies
+``u_lane0`` to ``u_lane3``). It is written to be verified from. The arithmetic of rendering is
+given in the plan (doc/plan.rst, section Arithmetic) and repeated nowhere else.
+
+All core logic runs on ``clk`` (115 MHz). In the test modes ``test_clk`` replaces ``clk``
+through the root clock multiplexer. The TAP runs on ``tck``, asynchronous to both.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 8.695 ns
+   * - ``test_clk``
+     - in
+     - 1
+     - north
+     - scan shift and capture clock, 20 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core reset, active low, asynchronous assertion
+   * - ``pixK_data``
+     - in
+     - 24
+     - south
+     - column group K (K = 0 to 3): bits 11:0 the even column, bits 23:12 the odd column
+   * - ``pixK_valid``
+     - in
+     - 1
+     - south
+     - a beat of two pixels is present
+   * - ``pixK_sol``
+     - in
+     - 1
+     - south
+     - first beat of a sensor row
+   * - ``pixK_sof``
+     - in
+     - 1
+     - south
+     - first beat of a frame (with ``pixK_sol``)
+   * - ``param_tdata``
+     - in
+     - 32
+     - west
+     - parameter stream, AXI4-Stream slave
+   * - ``param_tvalid``
+     - in
+     - 1
+     - west
+     -
+   * - ``param_tlast``
+     - in
+     - 1
+     - west
+     - last word of a packet
+   * - ``param_tready``
+     - out
+     - 1
+     - west
+     -
+   * - ``out_tdata``
+     - out
+     - 32
+     - east
+     - output stream, AXI4-Stream master: bits 11:0 the even pixel, bits 27:16 the odd
+       pixel, other bits 0
+   * - ``out_tvalid``
+     - out
+     - 1
+     - east
+     -
+   * - ``out_tready``
+     - in
+     - 1
+     - east
+     -
+   * - ``out_tlast``
+     - out
+     - 1
+     - east
+     - last beat of an output row
+   * - ``out_tuser``
+     - out
+     - 2
+     - east
+     - bit 0 on the first beat of a frame; bit 1 on the last beat of a frame in which an
+       error was seen
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 1 each
+     - west
+     - IEEE 1149.1 test access port
+   * - ``tdo``
+     - out
+     - 1
+     - west
+     - changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - 1 in shift
+   * - ``scan_in``
+     - in
+     - 32
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - east
+     - scan chain outputs
+
+Pixel streams
+-------------
+
+Column group K carries sensor columns 512K to 512K + 511. A row is 256 beats, beat b holding
+columns 2b and 2b + 1 of the group. A frame is 2048 rows. The stream has no backpressure. A
+lane accepts a beat in every cycle, so a frame takes 524,288 cycles, and frames may follow
+each other with no blanking. ``pixK_sof`` starts a frame and resets the row count. A row that
+ends early or late is not detected; the beat count restarts at every ``pixK_sol``.
+
+The four groups are expected to run in step, as they come from one sensor readout. Record
+dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
+
+Parameter stream
+----------------
+
+The parameter stream carries packets. The first word of a packet is a header, and
+``param_tlast`` marks the last word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - sync code, 0xC5
+   * - 23
+     - type: 0 record block, 1 configuration
+   * - 22:16
+     - payload length in words: 64 for a record block, 6 for a configuration packet
+   * - 15:8
+     - frame number, modulo 256
+   * - 7:6
+     - 0
+   * - 5:0
+     - lenslet row (record block), 0 (configuration)
+
+A record block holds the 64 records of one lenslet row, lenslet i = 0 to 63 in order, as
+one word each.
+
+.. list-table:: Record word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - dx, signed, 1/16 pixel: -4 to +3 15/16 pixels
+   * - 13:7
+     - dy, signed, 1/16 pixel
+   * - 20:14
+     - depth code, 16 times the virtual depth: 32 (v = 2.0) to 96 (v = 6.0)
+   * - 22:21
+     - lens type, 0 to 2
+   * - 31:23
+     - 0
+
+A record with a depth code outside 32 to 96 or lens type 3 is replaced by the nominal
+record (dx = dy = 0, depth code 64, type 0) and sets the bad-record error.
+
+A configuration packet holds the focus table in six words. Entry e = 8 * type + bin is byte
+(e mod 4) of word (e div 4), byte 0 in bits 7:0. The bin of a depth code d is
+min(7, (d - 32) div 8). The table is written into shadow registers and takes effect when
+record dispatch starts lenslet row 0 of the next frame. The reset value of every entry is
+255.
+
+Packet rules:
+
+- A packet whose header has a wrong sync code, an unknown length for its type, or whose
+  ``param_tlast`` comes early or late, is discarded through its ``param_tlast`` and sets
+  the packet error.
+- Frame number F and row r make the sequence number s = 64 F + r (modulo 16,384). Let n be
+  the sequence number of the next lenslet row that dispatch will start. A record block with
+  s before n is late: it is discarded and sets the late error. A block with s more than
+  three rows after n is held: ``param_tready`` stays low on its first payload word until
+  dispatch reaches s - 3. A block within n to n + 3 is stored in ring slot (r mod 4).
+- Dispatch passes a row when it starts serving it. A row whose block is not stored by then
+  renders with nominal records and sets the underrun error; a block for that row that
+  comes later is late.
+- After a core reset, and after a BIST run, the input discards words up to and including
+  the first word with ``param_tlast``, dispatch expects frame 0, row 0, and the
+  configuration returns to its reset values. A source that starts with a header must first
+  send one filler word with ``param_tlast`` set.
+- ``param_tready`` is low while the core is in reset and while BIST runs.
+
+Output stream
+-------------
+
+The top sends each frame as 512 rows of 256 beats, rows in order, two pixels a beat, the
+even column in the low field. ``out_tlast`` marks beat 255 of every row, ``out_tuser[0]``
+beat 0 of row 0, and ``out_tuser[1]`` beat 255 of row 511 when an error was recorded for
+that frame. The stream follows AXI4-Stream: once ``out_tvalid`` is high, data stay stable
+until ``out_tready`` is seen high. When ``out_tready`` is held low the lanes keep rendering;
+once their row slots run out, contributions are dropped and the frame's error flag is set,
+but every frame still has 512 rows.
+
+A pixel is round(S / W) of its weighted sum S and weight sum W, that is
+(S + floor(W / 2)) div W, and 0 where W is 0.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - where
+     - cause
+     - frame it flags
+   * - packet
+     - top
+     - malformed packet
+     - the frame being dispatched
+   * - late
+     - top
+     - record block for a row already passed
+     - the block's frame
+   * - underrun
+     - top
+     - row dispatched with nominal records
+     - that row's frame
+   * - bad record
+     - top
+     - depth code or lens type out of range
+     - that row's frame
+   * - job drop
+     - lane
+     - the patch generator fell more than its pixel history behind the stream
+     - the contribution's frame
+   * - slot full
+     - lane
+     - no free row slot for a contribution
+     - the contribution's frame
+   * - frame ahead
+     - lane
+     - a contribution two frames ahead of the drain
+     - the contribution's frame
+   * - record missing
+     - lane
+     - no records for a lenslet row when it starts
+     - that frame
+
+Each error sets a per-frame flag, reported by ``out_tuser[1]``, and a sticky bit that the TAP
+reads and clears.
+
+Lane ports
+----------
+
+All lane ports are synchronous to the lane's ``clk`` except ``rst_n``, which is asserted
+asynchronously and released synchronously by the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - ``clk``, or ``test_clk`` in the test modes
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronized core reset
+   * - ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_sof``
+     - in
+     - 24, 1, 1, 1
+     - south
+     - the lane's pixel stream
+   * - ``rec_req``
+     - out
+     - 1
+     - north
+     - the lane holds no records for its next lenslet row
+   * - ``rec_valid``
+     - in
+     - 1
+     - north
+     - a record for this lane is on the record bus
+   * - ``rec_index``
+     - in
+     - 4
+     - north
+     - lenslet within the lane, 0 to 15
+   * - ``rec_dx``, ``rec_dy``
+     - in
+     - 7 each
+     - north
+     - signed offsets, 1/16 pixel
+   * - ``rec_step``
+     - in
+     - 12
+     - north
+     - sample step 4 / v, unsigned, 10 fraction bits
+   * - ``rec_focus``
+     - in
+     - 8
+     - north
+     - focus weight for the lenslet's type and depth
+   * - ``drain_req``
+     - in
+     - 1
+     - north
+     - one-cycle request for output row ``drain_row`` of the frame being drained
+   * - ``drain_row``
+     - in
+     - 9
+     - north
+     - output row, 0 to 511
+   * - ``drain_valid``
+     - out
+     - 1
+     - north
+     - a word of the requested row
+   * - ``drain_data``
+     - out
+     - 64
+     - north
+     - accumulator word, layout below
+   * - ``drain_last``
+     - out
+     - 1
+     - north
+     - with the 66th word
+   * - ``drain_err``
+     - out
+     - 1
+     - north
+     - with ``drain_last``: an error was recorded for the frame being drained
+   * - ``bist_start``
+     - in
+     - 1
+     - north
+     - one-cycle pulse: start March C- on the lane's three SRAMs
+   * - ``bist_busy``
+     - out
+     - 1
+     - north
+     - BIST is running or the zero sweep after it is running
+   * - ``bist_done``
+     - out
+     - 1
+     - north
+     - the last run finished; cleared by ``bist_start`` and by reset
+   * - ``bist_fail``
+     - out
+     - 3
+     - north
+     - valid with ``bist_done``: ``u_rowbuf``, ``u_bank0``, ``u_bank1``
+   * - ``stat_err``
+     - out
+     - 4
+     - north
+     - sticky errors: job drop, slot full, frame ahead, record missing
+   * - ``stat_clear``
+     - in
+     - 1
+     - north
+     - one-cycle pulse: clear ``stat_err``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - north
+     -
+   * - ``scan_in``
+     - in
+     - 32
+     - north, west end
+     - chain segment inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - north, east end
+     - chain segment outputs
+
+Record bus
+~~~~~~~~~~
+
+``rec_req`` is high while the lane's next-row record buffer is empty and the lane is not in
+reset, BIST or its zero sweep. Dispatch starts a lenslet row when ``rec_req`` of all four
+lanes is high, and then sends the 64 records of the row on the shared bus in lenslet order,
+one a cycle at most, with ``rec_valid`` of lane (i div 16) high for record i. ``rec_req``
+falls within two cycles of the lane's 16th record. The lane moves its next-row buffer to its
+current-row buffer at the first beat of each lenslet row (sensor rows 0, 32, 64 and so on),
+and raises ``rec_req`` again. After its zero sweep the lane asks for lenslet row 0 before
+the first frame start.
+
+Drain
+~~~~~
+
+Row slots are read and cleared by the drain. The top asks one lane at a time for output row
+R of the frame being drained, with a one-cycle ``drain_req``; requests for the rows of a
+frame come in order 0 to 511. The lane answers once row R is complete: when lenslet row
+min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. It
+then sends words 0 to 65 in order, with gaps, the last with ``drain_last``. Word w holds lane
+columns 2w and 2w + 1; lane column c of lane K is output column 128K - 2 + c. A complete row
+that holds no slot is answered with 66 zero words. After the answer to row 511 the lane
+moves to the next frame and clears that frame's error flag. ``drain_req`` while an answer is
+in progress is ignored.
+
+.. list-table:: Accumulator word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 21:0
+     - weighted sum, even column
+   * - 31:22
+     - weight sum, even column
+   * - 53:32
+     - weighted sum, odd column
+   * - 63:54
+     - weight sum, odd column
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - row buffer ``u_rowbuf``
+     - port A writes pair b of the current row while port B reads pair b + 1 of the
+       previous row
+     - the ports never address one word in one cycle, so the order is free
+   * - accumulator bank
+     - two updates of one word in flight
+     - the later update takes the sum from the write register, so both count
+   * - accumulator bank
+     - an update and a drain read in one cycle
+     - the update goes first; the drain waits for the bank's next read cycle
+   * - accumulator bank
+     - an update of a slot just cleared by the drain
+     - the update takes zero from the write register
+   * - output buffer ``u_outbuf``
+     - a write from the normalizer and a read for the output stream in one cycle
+     - the write goes first; the read waits a cycle
+   * - parameter buffer ``u_parambuf``
+     - a write from the parameter input and a read by dispatch in one cycle
+     - the read goes first; the input holds ``param_tready`` low for that cycle
+   * - ring slot
+     - a block arrives for a row that dispatch is passing in the same cycle
+     - dispatch wins: the block is late
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - clears the core: lanes, top datapath and BIST engines; a BIST run is aborted. After
+       release each lane writes zeros to both accumulator banks (520 cycles) and then waits
+       for the next frame start; pixels before it are ignored. ``param_tready`` and
+       ``out_tvalid`` stay low in reset.
+   * - ``trst_n``
+     - 2 cycles of ``tck``
+     - resets the TAP to Test-Logic-Reset with IDCODE selected, and clears the BIST run and
+       error-clear bits. The core keeps running; a BIST run in progress completes.
+
+The reset of one domain never starts BIST, and no port accepts a transfer while the logic
+behind it is in reset.
+
+Test access port
+----------------
+
+The instruction register is 4 bits; Capture-IR loads 0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x0CA8B001; the manufacturer field is 0 until chip integration assigns it
+   * - BIST_CTRL
+     - 0010
+     - 2 bits: bit 0 BIST run, bit 1 error clear; Capture-DR loads the current bits
+   * - BIST_STATUS
+     - 0011
+     - 16 bits, read only: bit 0 done, bit 1 busy, bits 15:2 fail of the 14 SRAMs
+   * - ERR_STATUS
+     - 0100
+     - 20 bits, read only: bits 3:0 top (packet, late, underrun, bad record), bits
+       4K + 7 to 4K + 4 lane K (job drop, slot full, frame ahead, record missing)
+   * - BYPASS
+     - 1111 and all others
+     - 1 bit
+
+BIST fail bits 15:2 are, in order from bit 2: ``u_parambuf``, ``u_outbuf``, then for lane 0
+to 3 ``u_rowbuf``, ``u_bank0``, ``u_bank1``.
+
+BIST starts on a rising edge of the run bit as seen in the ``clk`` domain, and runs March C-
+on all 14 SRAMs at once. The detector of that edge resets to 1, so a bit that is already
+high when the core leaves reset starts nothing; a new run needs the bit written 0 and then 1.
+A rising edge during a run restarts it. Done is held low while the synchronized run bit is
+low, so status always refers to the run that the last rising edge started. Fail bits are
+valid while done is 1. An error-clear rising edge clears every sticky error bit.
+
+After a BIST run the lanes sweep their banks, and the top restarts its parameter ring,
+dispatch, merger and output as after a core reset. An output beat offered when BIST starts
+completes first.

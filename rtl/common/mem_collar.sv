@@ -1,0 +1,28 @@
+// BIST compare collar placed beside one SRAM port.
+module mem_collar #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             compare,
+  input  logic             expect_bit,
+  input  logic [WIDTH-1:0] dout,
+  output logic             fail
+);
+
+  logic mismatch;
+
+  assign mismatch = dout != {WIDTH{expect_bit}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (clear) begin
+      fail <= 1'b0;
+    end else if (compare && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule

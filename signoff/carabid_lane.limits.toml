@@ -1,0 +1,30 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift", "capture"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[goal]]
+figure = "bench_lane_pixels_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 20000
