@@ -1,0 +1,66 @@
+// Pixel stream input register with beat, row and frame tracking.
+module lane_pixel_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic [23:0] pix_data,
+  input  logic        pix_valid,
+  input  logic        pix_sol,
+  input  logic        pix_sof,
+  output logic        beat_valid,
+  output logic [23:0] beat_data,
+  output logic [7:0]  beat_index,   // newest beat of the row, held between beats
+  output logic [10:0] row,
+  output logic [1:0]  row_seq,      // counts rows, wraps
+  output logic        row_sof       // the newest row opened a frame
+);
+
+  logic started;
+  logic line_start;
+  logic accept;
+
+  assign line_start = pix_sol || pix_sof;
+  assign accept = run && pix_valid && (started || pix_sof);
+
+  // FRAME START
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (!run) begin
+      started <= 1'b0;
+    end else if (accept && pix_sof) begin
+      started <= 1'b1;
+    end
+  end
+
+  // BEAT AND ROW COUNT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_index <= '0;
+      row <= '0;
+      row_seq <= '0;
+      row_sof <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+      if (accept && line_start) begin
+        beat_index <= '0;
+        row_seq <= row_seq + 2'd1;
+        row_sof <= pix_sof;
+        if (pix_sof) begin
+          row <= '0;
+        end else begin
+          row <= row + 11'd1;
+        end
+      end else if (accept) begin
+        beat_index <= beat_index + 8'd1;
+      end
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    beat_data <= pix_data;
+  end
+
+endmodule
