@@ -419,9 +419,12 @@ reset, BIST or its zero sweep. Dispatch starts a lenslet row when ``rec_req`` of
 lanes is high, and then sends the 64 records of the row on the shared bus in lenslet order,
 one a cycle at most, with ``rec_valid`` of lane (i div 16) high for record i. ``rec_req``
 falls within two cycles of the lane's 16th record. The lane moves its next-row buffer to its
-current-row buffer at the first beat of each lenslet row (sensor rows 0, 32, 64 and so on),
-and raises ``rec_req`` again. After its zero sweep the lane asks for lenslet row 0 before
-the first frame start.
+current-row buffer when its patch generator starts a lenslet row (sensor rows 0, 32, 64 and
+so on), which can be up to 16 cycles after the row's first beat while jobs of the previous
+row finish, and raises ``rec_req`` again. After its zero sweep the lane asks for lenslet
+row 0 before the first frame start. Records that arrive after their row has started are
+used for the rest of that row, so the lane stays in step with dispatch, and the record
+missing error flags the frame.
 
 Drain
 ~~~~~
@@ -434,7 +437,9 @@ then sends words 0 to 65 in order, with gaps, the last with ``drain_last``. Word
 columns 2w and 2w + 1; lane column c of lane K is output column 128K - 2 + c. A complete row
 that holds no slot is answered with 66 zero words. After the answer to row 511 the lane
 moves to the next frame and clears that frame's error flag. ``drain_req`` while an answer is
-in progress is ignored.
+in progress is ignored, and so is a request during reset, BIST or the zero sweep. The top
+therefore starts draining only after all four lanes have raised ``rec_req`` once since the
+last reset or BIST run.
 
 .. list-table:: Accumulator word
    :header-rows: 1
