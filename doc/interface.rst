@@ -203,17 +203,26 @@ Packet rules:
   ``param_tlast`` comes early or late, is discarded through its ``param_tlast`` and sets
   the packet error.
 - Frame number F and row r make the sequence number s = 64 F + r (modulo 16,384). Let n be
-  the sequence number of the next lenslet row that dispatch will start. A record block with
-  s before n is late: it is discarded and sets the late error. A block with s more than
-  three rows after n is held: ``param_tready`` stays low on its first payload word until
-  dispatch reaches s - 3. A block within n to n + 3 is stored in ring slot (r mod 4).
+  the sequence number of the next lenslet row that dispatch will start, and
+  delta = (s - n) mod 16,384. A record block with delta of 8,192 or more is late: it is
+  discarded and sets the late error. A block with delta from 4 to 8,191 is held:
+  ``param_tready`` stays low on its first payload word until dispatch reaches s - 3. A block
+  with delta from 0 to 3 is stored in ring slot (r mod 4), and replaces a block already
+  stored for the same row.
+- Dispatch reads the 64 records of a row on consecutive cycles, and its reads win over
+  writes, so a block written into the slot that dispatch has just passed never overtakes
+  the reads of that slot.
 - Dispatch passes a row when it starts serving it. A row whose block is not stored by then
   renders with nominal records and sets the underrun error; a block for that row that
   comes later is late.
 - After a core reset, and after a BIST run, the input discards words up to and including
   the first word with ``param_tlast``, dispatch expects frame 0, row 0, and the
   configuration returns to its reset values. A source that starts with a header must first
-  send one filler word with ``param_tlast`` set.
+  send one filler word with ``param_tlast`` set. Dispatch starts row 0 as soon as the lanes
+  ask for it, about 520 cycles after the release, so the block for row 0 must be stored by
+  then or row 0 renders with nominal records.
+- Header bits 7:6, record bits 31:23, and the frame and row fields of a configuration
+  header are not checked.
 - ``param_tready`` is low while the core is in reset and while BIST runs.
 
 Output stream
@@ -243,11 +252,11 @@ Errors
    * - packet
      - top
      - malformed packet
-     - the frame being dispatched
+     - the frame of row n, the next row to dispatch
    * - late
      - top
      - record block for a row already passed
-     - the block's frame
+     - the frame of row n
    * - underrun
      - top
      - row dispatched with nominal records
@@ -270,7 +279,8 @@ Errors
      - the contribution's frame
    * - record missing
      - lane
-     - no records for a lenslet row when it starts
+     - no records for a lenslet row when it starts; the lane keeps the previous row's
+       records until the new ones arrive
      - that frame
 
 Each error sets a per-frame flag, reported by ``out_tuser[1]``, and a sticky bit that the TAP

@@ -1,0 +1,154 @@
+Carabid-PR design review
+========================
+
+Reviewers who had no part in the plan read the requirements and the plan and worked concrete
+cases through it. R1 to R12 came from the review before design work, R13 to R18 from a
+second review. Every fault was fixed in the plan or in the interface note, except R14, which
+stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At v = 6 per-sample jobs taken two at a time make 19 bank updates per lenslet instead
+       of 12, which is 304 per 256 cycles. A per-sample queue would add about 1,250 scan
+       flops.
+     - serious
+     - The generator emits at most one word job (both samples of one word) a cycle, and the
+       samplers read a 16-beat pixel history. The depth range is the minimum over
+       generator, samplers and accumulator.
+     - bench run workload, with no job-drop error and ``FIGURE lane_pixels_per_cycle`` at 2.0
+   * - R2
+     - Rows 510 and 511 wait for a lenslet row 64 that never comes, so the next frame needs a
+       16th slot or consecutive frames blend. Rows -2 and -1 reach the output.
+     - serious
+     - Rows outside 0 to 511 are never generated, rows 510 and 511 complete when lenslet row
+       63 ends, and slot tags carry the frame parity.
+     - bench run depths, rows 0, 1, 510 and 511 against the model and nothing of one frame
+       in the next
+   * - R3
+     - A core reset at sensor row 700 leaves partial sums of rows 158 to 173 in the banks.
+       They bleed into the next frame, and a stale weight sum near 1,023 wraps.
+     - serious
+     - Both banks are zeroed after every core reset release and every BIST end, and the lane
+       then waits for the next frame start.
+     - bench run resets (core reset in mid-frame from a random state), bench run bist
+       (aborted run), each followed by a frame against the model
+   * - R4
+     - With a toggle handshake, ``trst_n`` alone after one run makes the core side see a
+       toggle and start March C- during a frame. ``rst_n`` alone restarts BIST.
+     - serious
+     - A level run bit starts the engines on its synchronized rising edge. The edge detector
+       resets to 1, a TAP reset's falling edge is ignored, and a new run needs 0 then 1.
+     - bench runs resets and bist, each reset alone after an odd and an even number of runs
+       with frames running, and no BIST start
+   * - R5
+     - A late block is handed to the next row, so every later row runs one block behind. A
+       core reset in mid-packet turns record words into a header.
+     - serious
+     - Headers carry a sync code, type, length, frame and row. Bad packets are discarded
+       through ``param_tlast`` with an error, the input discards up to the first
+       ``param_tlast`` after reset, and blocks are stored by row number.
+     - bench run packets, a late block, malformed packets and a reset in mid-packet, each
+       followed by a frame against the model
+   * - R6
+     - Dispatch prefetches the next frame's lenslet row 0 with the old focus table, so output
+       rows 0 to 9 of the new frame use it.
+     - serious
+     - The focus table takes effect when dispatch starts lenslet row 0 of the next frame.
+     - bench run config, focus changes between frames
+   * - R7
+     - Lane sinks at 2.05 to 2.35 ns with SRAMs tapped 0.3 ns early give 0.75 ns of skew
+       against top sinks at 5.05 ns. The early tap buys only 0.14 ns at the fast corner.
+     - serious
+     - No early tap. The lanes take 2.2 ns inside and 2.2 ns to their pins, the top's sinks
+       4.4 ns, and SRAM input hold is met with delay cells.
+     - insertion and skew script on flat timing of both levels, hold-buffer share script
+   * - R8
+     - Scan wiring in a lane comes to about 8% of routed wire (25.6 mm crossing, 21.9 mm of
+       runs down the column, 37 mm of hops against 52 mm).
+     - serious
+     - No per-sample queue, flop-dense units near the column and the north band, the top's
+       flops in bands between the lanes, and placement-order stitching. The figure is
+       measured at the first stitched placement.
+     - scan-wiring script at each level from the first stitched placement on
+   * - R9
+     - The column beside the banks needs about 390 wires against about 450 usable tracks.
+     - serious
+     - Each collar compares beside its macro and sends one fail bit. The column width is
+       derived from its 260 wires for at most 60% track use.
+     - lane congestion map at placement, with no overflow in the column
+   * - R10
+     - A lockup latch in front of ``scan_out`` launches on the falling edge and leaves
+       1.4 ns for the path to the east edge.
+     - serious
+     - The last cell before ``scan_out`` is a flop. Lockup latches go only where a segment
+       feeds another clock branch or another clock-gate branch.
+     - shift-mode timing of ``scan_out`` at both corners in sign-off
+   * - R11
+     - Sticky lane errors flag every frame after the first error, and errors in a frame's
+       first rows arrive while the previous frame still streams out.
+     - minor
+     - Per-frame flags tagged with the contribution's frame, and a sticky copy for the TAP.
+     - bench run backpressure, an error in one frame with the next frame's ``out_tuser[1]``
+       clear
+   * - R12
+     - "Within one flop at each level" still allows four flops from the lanes plus the top's
+       pieces.
+     - minor
+     - A lane's segments differ by at most one flop and the top balances each chain's total
+       against the 2% limit.
+     - chain-length script on the stitched netlists
+   * - R13
+     - After an output stall the merger asks for rows that no slot holds, and the lane never
+       answers.
+     - serious
+     - The lane answers a complete row without a slot with 66 zero words, so every frame
+       keeps 512 rows. Contributions two frames ahead of the drain are dropped with an
+       error.
+     - bench run backpressure, 512 rows and the error flag in the stalled frame, the next
+       frame against the model
+   * - R14
+     - Neither scan nor BIST tests the SRAMs' functional inputs.
+     - serious
+     - The wrappers hold the functional ``MEN`` low only while ``scan_en`` is high and force
+       ``BIST_EN`` low in ``test_mode``, so capture cycles reach the functional ports.
+       Capture patterns through them are still needed. Open, because no ATPG patterns exist
+       yet.
+     - scan shift simulation (shift writes no SRAM), capture coverage open
+   * - R15
+     - A block that arrives far ahead overwrites a ring slot whose row has not been served,
+       and a block racing dispatch for its own row has no defined outcome.
+     - serious
+     - A block is late once dispatch has passed its row. A block more than three rows ahead
+       holds ``param_tready`` low until dispatch is three rows behind it.
+     - model tests, bench run packets with blocks sent early and late
+   * - R16
+     - March C- overwrites the record ring and the output buffer, so after BIST dispatch
+       serves pattern data as records and the output sends it as pixels.
+     - serious
+     - ``param_tready`` is low during BIST, and the ring, dispatch, merger and output restart
+       at its end as after a core reset.
+     - bench run bist, frames after a run against the model
+   * - R17
+     - An offset beyond 4 pixels puts a sample's neighbourhood in another lenslet's cell,
+       whose pixels may belong to another lane or have left the pixel history.
+     - serious
+     - dx and dy are 7-bit signed fields in 1/16 pixel (-4 to +3 15/16). At v = 2 a position
+       then lies between 16 - 4 - 11 = 1 and 16 + 3 15/16 + 11 = 30 15/16 pixels, so every
+       neighbourhood stays inside the lenslet's own cell.
+     - model tests at both offset limits, bench runs depths and workload with offsets over
+       the full range at v = 2 and v = 6
+   * - R18
+     - A second BIST run can report the first run's pass, because done stays high from the
+       first run while the second one runs.
+     - serious
+     - Done is held low while the synchronized run bit is low, and a rising edge during a
+       run restarts it.
+     - bench run bist, two runs with status read between and during them

@@ -1,0 +1,632 @@
+Carabid-PR plan
+===============
+
+Carabid-PR renders the focused-plenoptic image of a multi-focus inspection camera. The
+sensor has 2048 x 2048 pixels of 12 bits behind a rectangular grid of 64 x 64 lenslets on a
+32-pixel pitch, in three focal types. For every lenslet the block takes a calibrated center
+offset, a virtual depth v between 2 and 6 and the lens type. It samples a flipped patch of
+32/v sensor pixels and spreads it, with a two-pixel feather border, over 12 x 12 pixels of a
+512 x 512 output image on an 8-pixel pitch. Overlapping patches are blended by weight and
+normalized.
+
+We build it in IHP SG13G2 at 115 MHz (8.695 ns) as one top level, ``carabid``, with four
+copies of one hardened partition, ``carabid_lane``. The sensor reads out as four groups of
+512 columns, one per lane, each a 24-bit stream of two pixels a cycle with no backpressure.
+A frame therefore takes 524,288 cycles, and frames may follow each other with no blanking.
+The lanes sample and accumulate. The top loads lenslet records and configuration from a
+32-bit AXI4-Stream, merges the seams between the lanes, normalizes, and sends 512-pixel rows
+on a second 32-bit AXI4-Stream. Ports, packets, errors, resets and registers are specified
+in the Carabid-PR interface note, and this plan does not repeat them.
+
+The estimates are 17,000 cells in a lane, 12,000 at the top and 29,000 unique, with 14 SRAM
+macros. The reference model (``model/carabid_model.py``) implements the Arithmetic section
+below and the parameter rules of the interface note, and the testbench checks the design
+against it.
+
+Geometry
+--------
+
+Lenslet (i, j) has column index i and row index j, both 0 to 63, and its nominal center at
+sensor pixel (32i + 16, 32j + 16). Its record gives the offset (dx, dy) in 1/16 pixel, the
+depth code d = 16v (32 to 96) and the lens type t (0 to 2).
+
+Output pixel kx of a lenslet samples the sensor at x = 16 + dx/16 + (5.5 - kx) * 4/v within
+the lenslet's own 32 x 32 cell, and likewise in y with ky. The sign of (5.5 - kx) makes the
+patch flipped. The pixel lands on output column X = 8i - 2 + kx and row Y = 8j - 2 + ky, so
+a patch overlaps each neighbour by four pixels and every output pixel takes at most four
+contributions, two lenslets in x times two in y.
+
+Lane K holds lenslets i = 16K to 16K + 15 and sensor columns 512K to 512K + 511. It keeps
+132 output columns, its 128 plus two on either side for the feather. Samples with Y outside
+0 to 511 are never generated. Columns -2, -1, 512 and 513 are generated into the outer words
+of lanes 0 and 3 and discarded by the merger.
+
+Arithmetic
+----------
+
+Model, RTL and testbench must agree to the bit. Positions are in 1/2048 pixel, relative to
+the lenslet's own cell. Shifts are arithmetic and divisions round toward zero.
+
+Record dispatch looks up the step 4/v (unsigned, 10 fraction bits) and the focus weight::
+
+    step  = (65536 + d div 2) div d             d = 32 gives 2048, d = 96 gives 683
+    bin   = min(7, (d - 32) div 8)
+    focus = table[t][bin]                       8 bits
+
+A record that the interface note declares invalid is replaced by the nominal record before
+these look-ups.
+
+Sample positions, for kx and ky from 0 to 11::
+
+    PX = 2 * (16384 + 64 * dx) + (11 - 2 * kx) * step
+    PY = 2 * (16384 + 64 * dy) + (11 - 2 * ky) * step
+    xi = PX >> 11        fx = (PX >> 7) & 15
+    yi = PY >> 11        fy = (PY >> 7) & 15
+
+The sample reads the sensor pixels p at rows 32j + yi and 32j + yi + 1 and columns
+32i + xi and 32i + xi + 1::
+
+    h0 = p[yi][xi] * (16 - fx) + p[yi][xi + 1] * fx
+    h1 = p[yi + 1][xi] * (16 - fx) + p[yi + 1][xi + 1] * fx
+    s  = (h0 * (16 - fy) + h1 * fy + 128) >> 8                  12 bits
+
+The weight combines the fixed feather with the focus, and the contribution is its product
+with the sample::
+
+    F  = 64, 192, 256, 256, 256, 256, 256, 256, 256, 256, 192, 64     indexed by kx or ky
+    w  = (F[kx] * F[ky] * focus + 32768) >> 16                         8 bits
+    c  = s * w                                                         20 bits
+
+Every accumulator pixel holds a 22-bit weighted sum S and a 10-bit weight sum W, each the
+plain sum of its contributions. With at most four contributions per pixel neither can
+overflow, because 4 * 4095 * 255 < 2^22 and 4 * 255 < 2^10. The bound holds only if every
+word starts at zero, which the zero sweep ensures.
+
+Lane column c = X - 128K + 2 = 8 * (i - 16K) + kx is held in lane word c >> 1, bank
+(c >> 1) & 1, the even column in bits 31:0 and the odd one in bits 63:32. Output word g
+(columns 2g and 2g + 1) is lane K's word g - 64K + 1. At each seam (K = 1 to 3) output words
+64K - 1 and 64K are the field-wise sums of lane K - 1's words 64 and 65 with lane K's words
+0 and 1. The top normalizes every pixel to 12 bits::
+
+    pixel = 0                          if W = 0
+    pixel = (S + (W >> 1)) div W       otherwise
+
+Neighbourhood bound. The offset field is 7-bit signed, so dx and dy lie between -4 and
++3 15/16 pixels. At v = 2, the widest patch, a position lies between 16 - 4 - 5.5 * 2 = 1
+and 16 + 3 15/16 + 11 = 30 15/16 pixels, so xi and yi lie between 1 and 30 and every 2 x 2
+neighbourhood stays inside the lenslet's own cell. The lane therefore never needs pixels
+of another lane or of another lenslet row.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - job
+   * - pixel input
+     - registers the stream and its valid, line-start and frame-start flags, counts beats
+       and rows
+   * - row buffer
+     - ``u_rowbuf`` holds the previous sensor row. Port A writes pair b of the current row
+       while port B reads pair b + 1 of the previous row, so the ports never meet on one
+       word.
+   * - pixel history
+     - the last 16 beats of the current and the previous row (about 770 flops)
+   * - record store
+     - the 16 records of the current lenslet row and of the next
+   * - patch generator
+     - per lenslet, the positions, fractions, weights and word address of each word job,
+       at most one job a cycle
+   * - samplers
+     - ``SAMPLERS`` bilinear samplers (planned at 2) that read their neighbourhoods from the
+       pixel history
+   * - accumulator
+     - ``u_bank0`` and ``u_bank1`` with their read-modify-write pipelines, the row-slot
+       table, the drain and the zero sweep
+   * - BIST engine
+     - March C- on the lane's three macros, with a compare collar beside each
+   * - lane control
+     - frame and row state, per-frame and sticky errors
+
+A sample (kx, ky) is computed while sensor row 32j + yi + 1 streams in, once the beat that
+holds column 32i + xi + 1 has arrived. Row 32j + yi comes from the row buffer. A word job
+covers the two samples of one accumulator word (kx = 2w and 2w + 1) in one sample row. It
+carries no pixel data, because the samplers fetch the neighbourhoods from the pixel history.
+Within a lenslet and sensor row the generator emits the word pairs (5, 4), (3, 2) and (1, 0)
+in that order, each for the sample row of larger ky first, then for the second sample row
+where one falls on the same sensor row. Word w is ready when the beat of its kx = 2w sample
+has arrived, since that sample has the larger x of the pair.
+
+Accumulator
+~~~~~~~~~~~
+
+A lane row has 66 words. Words alternate banks by word parity, so consecutive words of a
+patch row go to alternate banks. Each bank keeps 15 row slots of 33 words (495 of its 512
+words), and a slot's tag holds the output row and the frame's parity. A bank reads at edge
+t, registers ``A_DOUT`` at t + 1 with no logic in front (the macro's clock-to-output is 6.3
+to 6.7 ns at the slow corner), registers the sum at t + 2 and writes at t + 3. Reads take
+even edges and writes odd ones, so each bank does one update every two cycles and the two
+banks together one word, two samples, a cycle. An update whose word is still in flight
+takes the sum from the write register. That forward path also gives zero to the first
+update of a slot that the drain has just cleared. The drain is a read-and-clear through the
+same pipeline, and updates go before it.
+
+After every core reset release and every BIST end both banks write zeros to all 512 words,
+which takes about 520 cycles. The banks hold random data at power-up and partial sums after
+a core reset or an aborted BIST, and one stale weight sum near 1,023 would wrap the 10-bit
+field.
+
+Sample rate
+~~~~~~~~~~~
+
+A lenslet spans 16 beats of a sensor row. Sample rows are 4/v pixels apart, so up to v = 4
+at most one of a lenslet's sample rows falls on a sensor row, and above v = 4 at most two.
+Each sample row is six word jobs. A lenslet thus needs at most 6 word jobs per 16 cycles up
+to v = 4 and at most 12 above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - word jobs per 16 cycles
+   * - patch generator
+     - 16
+   * - samplers (one sample a cycle each)
+     - 8 x ``SAMPLERS``
+   * - accumulator (two banks, one update per two cycles each)
+     - 16
+
+The sustained depth range is the one whose demand stays within the smallest of these. With
+``SAMPLERS`` = 2 (or 3) the limit is 16, above the 12 needed at v = 6, so the lane sustains
+v from 2 to 6. With ``SAMPLERS`` = 1 the limit is 8, which covers the 6 needed up to v = 4
+but not the 12 above it, so the range is v from 2 to 4 (depth code 32 to 64).
+
+Jobs arrive in bursts. At v = 6 a lenslet's 12 jobs become ready within about four beats,
+because its samples span 11 * 4/6 = 7.3 pixels, so the generator falls up to eight beats
+behind and catches up before the next lenslet. With one sampler at v = 4 the six jobs take
+12 cycles. Both lags stay inside the 16-beat pixel history. A job that cannot be queued is
+dropped and sets the job-drop error, because the stream cannot be stalled.
+
+Row slots
+~~~~~~~~~
+
+Output rows 8j + 6 to 8j + 9 (ky = 8 to 11 of lenslet row j) also take contributions from
+lenslet row j + 1. Because the patch is flipped, a lenslet row produces its new rows
+(ky = 11 down to 4) first and its rows in common with the row above (ky = 3 to 0) last.
+When lenslet row j ends, eight rows are complete and wait for the drain and four are
+partial, 12 slots in all. Lenslet row j + 1 can therefore open three new rows before the
+drain must have freed one.
+
+The worst case is v = 2 with dy = +3 15/16 in row j and dy = -4 in row j + 1. Row j then
+samples until its last sensor row, 32j + 31, and the fourth new row of j + 1 opens at sensor
+row 32j + 40, eight sensor rows (2,048 cycles) after row j ends. Draining one row takes four
+lanes of 66 words, about 300 cycles when the output stream takes every beat. A lenslet
+row's eight rows need 528 drain reads per lane in 8,192 cycles. Even at v = 6 the updates
+leave a quarter of the bank cycles free while a lenslet row samples and all of them in the
+other sensor rows, so the drain keeps up. At a frame boundary the ten rows 502 to 511 are
+complete when lenslet row 63 ends, and the next frame's lenslet row 0 opens ten new rows.
+Five find free slots, and the sixth opens at sensor row 12 at the earliest, 3,072 cycles
+after the frame ended.
+
+When the output stream is held off, slots run out, contributions are dropped and the frame's
+error flag is set. The drain rules of the interface note keep every frame at 512 rows even
+then.
+
+Errors
+~~~~~~
+
+Each error sets a flag for the frame whose contribution it hit and a sticky bit that the TAP
+reads and clears. The flags are kept by frame parity, because at most two frames are in the
+lane at once. The lane reports the flag of the frame being drained with the last word of
+every row, and the top combines the four lanes' flags with its own for the frame's last
+output beat.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - job
+   * - parameter input
+     - AXI4-Stream slave, checks headers and lengths, discards malformed packets
+   * - parameter buffer
+     - ``u_parambuf``, a ring of four lenslet rows of 64 records, written by row number
+   * - record dispatch
+     - reads the next lenslet row, looks up step and focus, and broadcasts the records on
+       one bus with a valid per lane
+   * - configuration
+     - the focus table in shadow registers, copied to the active table when dispatch starts
+       lenslet row 0 of a frame
+   * - seam merger
+     - drains one output row from the four lanes and adds the two words at each seam
+   * - normalizer
+     - two pipelined dividers, two pixels a cycle
+   * - output buffer
+     - ``u_outbuf``, two rows of 128 words of four pixels, one port for writes and reads
+   * - output
+     - AXI4-Stream master, two pixels a beat, with end of row, start of frame and the
+       frame's error flag
+   * - TAP
+     - IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS, BIST and error registers
+   * - BIST engine
+     - March C- on the top's two macros, and the start of all five engines
+   * - clock and reset
+     - root clock multiplexer, reset synchronizer, clock-gate and synchronizer wrappers
+
+Each record block carries its frame and lenslet-row numbers and is stored by row number, so
+one late or lost block never shifts the rows after it. Dispatch serves a row as soon as all
+four lanes ask, which happens when the lanes start the row before it. A block must
+therefore be in the ring about one lenslet row (8,192 cycles) ahead of its own row, and the
+input holds a block that is more than three rows ahead. A block for lenslet row n + 3 is
+written into the slot of row n - 1, which dispatch may still be reading. Dispatch reads a
+row's 64 records on consecutive cycles and the read wins a collision with the input, so the
+writes never overtake the reads.
+
+The normalizer's dividers take a 22-bit dividend and a 10-bit divisor. The output buffer
+receives a word of four pixels every two cycles from the normalizer and gives one to the
+output stream every two beats, so its single port has enough bandwidth for both.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_rowbuf`` (lane)
+     - RM_IHPSG13_2P_256x32
+     - 702.83 x 136.97
+     - previous sensor row, 256 pixel pairs
+   * - ``u_bank0``, ``u_bank1`` (lane)
+     - RM_IHPSG13_1P_512x64
+     - 784.48 x 191.34
+     - accumulator banks, 15 row slots of 33 words each
+   * - ``u_parambuf`` (top)
+     - RM_IHPSG13_1P_256x32
+     - 416.64 x 118.78
+     - record ring, four rows of 64 records
+   * - ``u_outbuf`` (top)
+     - RM_IHPSG13_1P_256x48
+     - 596.48 x 118.78
+     - two output rows of 128 words of four 12-bit pixels
+
+The four lanes hold 12 macros and the top two, 14 in all. Every macro sits behind a wrapper
+in ``rtl/common``. The wrapper holds the functional ``MEN`` low only while ``scan_en`` is
+high, so capture cycles can still exercise the functional inputs, and holds ``BIST_EN`` low
+whenever ``test_mode`` is high, so shift never writes the arrays. ``A_DLY`` and ``B_DLY``
+are tied to 1 and the bit masks to all ones. ``VDDARRAY`` joins ``VDD``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - every lane, the top datapath and all BIST engines
+   * - ``test_clk``
+     - 20 ns (50 MHz)
+     - replaces ``clk`` through the root multiplexer in shift and capture
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - the TAP, asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - ``clk``
+     - 0
+     - 0
+   * - ``bist``
+     - ``clk``
+     - 0
+     - 0
+   * - ``shift``
+     - ``test_clk``
+     - 1
+     - 1
+   * - ``capture``
+     - ``test_clk``
+     - 1
+     - 0
+
+Every mode is closed at the slow and fast corners with a setup uncertainty of 3% of the
+period and a hold uncertainty of 50 ps. The root multiplexer, a kit cell behind a wrapper,
+sits by the ``clk`` and ``test_clk`` pins at the centre of the north edge. A lane has one
+clock port, ``clk``, which carries ``test_clk`` in the test modes. Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied to ``scan_en``.
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on
+``clk`` at the top, which ``test_mode`` bypasses. The lanes receive it already synchronized.
+``trst_n`` resets the TAP and is synchronized to ``tck``. The TAP's BIST register holds a
+level run bit, which is synchronized into ``clk``, and the engines start on its rising edge.
+The register that detects the edge resets to 1, so a bit that is already high when the core
+leaves reset starts nothing, and the falling edge of a TAP reset is ignored. Done crosses
+back to ``tck`` through a synchronizer and qualifies the fail bits, which are static by
+then. The start and status rules are given in the interface note's Test access port
+section.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbouring blocks balance their clocks to the same insertion delay, so port delays are
+taken from the core clock edge at the sinks. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left inside
+   * - ``pixK_*``
+     - 3.5 ns in
+     - 8.695 - 3.5 - 0.26 = 4.93 ns
+   * - ``param_*``, ``out_tready``
+     - 4.7 ns in
+     - 3.73 ns
+   * - ``param_tready``, ``out_*``
+     - 4.3 ns out
+     - 4.13 ns
+   * - TAP and scan inputs
+     - 40% of the period
+     - 22.8 ns on ``tck``, 11.4 ns on ``test_clk``
+   * - ``tdo``
+     - 16 ns out, launched on the falling edge
+     - 20 - 16 - 1.2 = 2.8 ns
+
+The requirements give no budget for ``out_tready``, so it takes the parameter stream's
+4.7 ns. The flow splits the lanes' port budgets from these.
+
+Test
+----
+
+Scan
+~~~~
+
+There are 32 scan chains, one per test channel of the chip. Each runs west to east, from
+``scan_in`` on the top's west edge through top flops west of lane 0, lane 0's segment, top
+flops above the channel to lane 1, and so on, to top flops east of lane 3 and ``scan_out``
+on the east edge. A lane's ``scan_in`` pins sit at the west end of its north edge and its
+``scan_out`` pins at the east end, so a chain crosses the die once and the top's pieces need
+no return run. Segments are stitched in placement order.
+
+A chain holds about 580 flops, so the 2% balance limit is 11 flops. A lane's 32 segments
+differ by at most one flop and the top balances each chain's total. Lockup latches
+(``sg13g2_dllrq_1``, ``RESET_B`` tied high) go at every segment end that feeds another clock
+branch and between scan cells on different clock-gate branches. The last cell before
+``scan_out`` is a flop, because a latch there would launch on the falling edge and leave
+only about 1.4 ns for the output path. The TAP's flops stay out of the chains, and no chain
+ends on the first stage of a synchronizer.
+
+BIST
+~~~~
+
+One March C- engine per lane and one at the top run in parallel at 115 MHz, started by one
+TAP instruction. The sequence is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
+up(r0), with solid backgrounds, ten operations per word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - operations
+     - cycles
+   * - ``u_bank0``, ``u_bank1``, in parallel
+     - 10 x 512
+     - 5,120
+   * - ``u_rowbuf``, port A then port B
+     - 2 x 10 x 256
+     - 5,120
+   * - ``u_parambuf``, ``u_outbuf``, in parallel
+     - 10 x 256
+     - 2,560
+
+With the idle cycle that the datasheet requires before and after each change of
+``BIST_EN``, a run takes about 5,130 cycles against the limit of 20,000. The engines drive
+the macros' own BIST ports, so the functional read-modify-write path has no collar
+multiplexer. ``BIST_CLK`` takes the same clock as ``A_CLK``. Each collar compares the read
+data beside its macro and sends one fail bit to its engine.
+
+March C- overwrites the record ring, the output buffer and the row slots. The top therefore
+holds ``param_tready`` low during a run, and at its end the lanes sweep their banks and the
+top restarts its ring, dispatch, merger and output as after a core reset.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane outline is 1.5 times as tall as wide at 53% starting utilization, counting the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - two banks, 2 x 784.48 x 191.34
+     - 300,200
+   * - row buffer, 702.83 x 136.97
+     - 96,270
+   * - standard cells (estimate)
+     - 367,000
+   * - total at 53%
+     - 1,440,600
+
+The width is then the square root of 1,440,600 / 1.5, which gives 980 x 1,470 um. Pixels
+enter on the south edge and every other port is on the north edge. The macros block Metal1
+to Metal4 and Metal5 runs horizontally, so no signal crosses a macro from south to north.
+
+.. code-block:: text
+
+    north: clk rst_n rec_* drain_* bist_* stat_* scan_* test_mode
+   +-----------------------------------------------+ 1470
+   | records, bank-1 pipeline, drain, BIST, ports  |
+   +----------------------------------+- - - - - - + ~1120
+   | bank 1, 512x64, pins north       |  column    |
+   +----------------------------------+  ~180 um   | ~930
+   | bank 0, 512x64, pins south       |            |
+   +----------------------------------+- - - - - - + ~740
+   | pixel history, patch generator, samplers,     |
+   | bank-0 pipeline along bank 0's pin edge       |
+   +---------------------------+- - - - - - - - - -+ ~150
+   | row buffer, pins north    | pixel registers   |
+   +---------------------------+-------------------+ 0
+    south: pix_* under the pixel registers
+
+The column east of the banks is the only north-south route through the middle of the lane.
+It carries the bank-1 update stream (about 70 wires), bank 0's drain data (about 66), the
+records (about 45), the BIST engine's address and control to bank 0 and the row buffer with
+their fail bits (about 20), and scan and control, about 260 wires in all, each with one
+register stage. Its width follows from that count. Metal2 and Metal4 run vertically on a
+0.48 um pitch, about 4.2 tracks per um, and after the router's derating for the column's own
+cells and the power grid about 2.5 usable tracks per um remain. Keeping global routing at
+60% of those tracks needs 260 / 0.6 = 433 tracks, or about 175 um. The column is 180 um
+wide, which together with the 784.48 um banks and their halos sets the lane's width of
+980 um.
+
+Flop-dense units sit as close to the column and the north band as the data flow allows,
+because every scan segment starts and ends on the north edge. At an estimated 1.05 m of
+routed wire in a lane, the 5% scan-wiring limit is 52 mm. The chains' crossing of the lane
+takes 32 x 800 um = 25.6 mm, which leaves about 27 mm for the hops between flops and the
+runs to the flops south of the banks. Both are measured at the first stitched placement,
+and the chain plan is settled before the floorplan freezes.
+
+Top
+~~~
+
+The four lanes abut the top's south edge from west to east, lane 0 first, with 20 um
+channels. That takes 4 x 980 + 3 x 20 = 3,980 um, and 30 um on either side gives 4,040 um.
+A strip about 280 um tall above the lanes holds the top's logic, so the top is
+1,470 + 20 + 280 = 1,770 um tall. The strip is set by the outline rather than by area,
+because the top's cells (about 260,000 um2 at the lane's mean cell area) and its two
+macros (120,300 um2) fill about a third of it. The parameter buffer, parameter input, TAP
+and BIST sit on the west, the clock multiplexer and reset synchronizer at the centre by the
+clock pins, and the seam merger, normalizer and output buffer on the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``param_*``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_in``,
+       ``scan_en``, ``test_mode``
+   * - east
+     - ``out_*``, ``scan_out``
+   * - north
+     - ``clk``, ``test_clk``, ``rst_n``
+   * - south
+     - ``pix0_*`` to ``pix3_*``, each under its lane
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The lanes route signals up to Metal5 and place their grid on Metal5, crossing the SRAMs'
+Metal4 supply pins, and on TopMetal1, whose straps are the lanes' supply pins. The top routes
+signals up to TopMetal1, and TopMetal2 carries power only. TopMetal2 runs east-west, so the
+top adds TopMetal1 straps of its own between the lanes' straps to carry current north and
+south. Supply enters at five taps per rail on TopMetal2, three on the north edge and two on
+the south for ``VDD`` and the reverse for ``VSS``.
+
+The static IR drop must stay under 2% per rail at 1.25 times the heaviest of three
+workloads: full-rate rendering at v = 6, random-fill shift, and BIST on all macros at once.
+Drop scales with current, so at the heaviest workload itself the limit is 2 / 1.25 = 1.6%.
+The drops of the two levels add, and we split the 1.6% into 0.6% in a lane (7.2 mV of 1.2 V)
+and 1.0% at the top (12 mV), because the top's grid carries the current of all four lanes
+from the edge taps. The project's power script finds the heaviest workload for sign-off and
+reports the other two.
+
+Clock tree
+~~~~~~~~~~
+
+The core insertion delay must stay at most 5.1 ns from the ``clk`` pin to every flop and
+macro, and the skew at most 0.6 ns across both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - target
+   * - top ``clk`` pin to the lanes' ``clk`` pins
+     - 2.2 ns, matched within 0.05 ns
+   * - lane ``clk`` pin to its flops and macros
+     - mean 2.2 ns within 0.1 ns, spread at most 0.3 ns
+   * - top ``clk`` pin to the top's own flops and macros
+     - 4.4 ns within 0.15 ns
+
+A lane sink lies at most 0.1 + 0.3 = 0.4 ns from 2.2 ns, because the spread bounds both
+ends of the range around the mean. Against a top sink that gives a skew of at most
+0.4 + 0.025 + 0.075 = 0.5 ns, leaving 0.1 ns of margin. Two lanes are one hardened layout,
+so their sinks differ by at most 0.3 + 0.05 = 0.35 ns. The latest sink is at
+2.225 + 2.6 = 4.825 ns, 0.275 ns under the insertion limit. The trunk is an H-tree from the
+centre of the north edge to the middles of the lanes' north edges.
+
+Macros get no early clock tap, because it would break the skew limit and buys only about
+0.14 ns at the fast corner. Hold into the SRAM inputs, up to 0.48 ns at the fast corner, is
+met with delay cells on about 260 inputs a lane, about 1.2% of the lane's cell area against
+the 8% limit for hold buffers.
+
+Verification
+------------
+
+The reference model and its own tests come first. The testbench is written from the
+interface note and this plan by an engineer other than the RTL's author. It reads the
+vectors that ``model/gen_cases.py`` writes into ``tests/cases`` and compares every checked
+output beat with the model. The bench computes the sensor images itself with the model's
+``pixel`` function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - what
+     - test or run
+   * - arithmetic, seams, rounding, sample rate, packet rules
+     - model tests (pytest) against hand-computed cases
+   * - sustained rendering at v = 6 with offsets over the full range and mixed types,
+       throughput and power activity
+     - bench run workload, printing ``FIGURE pixels_per_cycle`` (at least 8.0) and
+       ``FIGURE lane_pixels_per_cycle`` (at least 2.0)
+   * - a full frame at v = 2, mixed depths, frame edges, back-to-back frames
+     - bench run depths
+   * - focus-table changes between frames
+     - bench run config
+   * - late, held and malformed packets, bad records, a reset in mid-packet
+     - bench run packets
+   * - output held off, slot exhaustion, recovery
+     - bench run backpressure
+   * - each reset alone and together, at minimum length, in mid-traffic, from a random
+       state, and an access in the first cycle after
+     - bench run resets
+   * - BIST pass, restart, second run, abort, TAP reset during a run, frames afterwards
+     - bench run bist, printing ``FIGURE bist_cycles`` (at most 20,000)
+   * - TAP registers
+     - bench run tap
+   * - every chain shifts
+     - scan shift simulation on each level's netlist
+   * - no control output unknown after reset
+     - four-state simulation
+   * - chain lengths, scan wiring, hold-buffer share, insertion and skew
+     - the project's own scripts on the stitched and routed databases
+   * - timing, power grid, IR drop, DRC, LVS and the rest
+     - sign-off at each level

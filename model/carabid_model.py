@@ -1,0 +1,486 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+SENSOR_SIZE = 2048
+OUTPUT_SIZE = 512
+LENSLETS = 64
+LANES = 4
+LENSLETS_PER_LANE = 16
+LANE_COLUMNS = 132
+PATCH = 12
+
+SYNC_CODE = 0xC5
+BLOCK_LENGTH = 64
+CONFIG_LENGTH = 6
+SEQUENCE_MODULUS = 16384
+HOLD_DISTANCE = 3
+RING_SLOTS = 4
+
+DEPTH_MIN = 32
+DEPTH_MAX = 96
+NOMINAL_DEPTH = 64
+TYPES = 3
+BINS = 8
+FOCUS_RESET = 255
+
+SUM_BITS = 22
+WEIGHT_BITS = 10
+SUM_MASK = (1 << SUM_BITS) - 1
+WEIGHT_MASK = (1 << WEIGHT_BITS) - 1
+
+FEATHER = np.array([64, 192, 256, 256, 256, 256, 256, 256, 256, 256, 192, 64], dtype=np.int64)
+
+
+# SENSOR IMAGE
+
+def pixel(x, y, seed):
+    """Procedural sensor pixel, 12 bits.
+
+    Every operation is on 32-bit unsigned words and every product keeps
+    its low 32 bits, as in SystemVerilog with ``logic [31:0]`` operands::
+
+        h = x * 0x9E3779B1 + y * 0x85EBCA77 + seed * 0xC2B2AE3D
+        h = h ^ (h >> 15)
+        h = h * 0x2C1B3C6D
+        h = h ^ (h >> 12)
+        h = h * 0x297A2D39
+        h = h ^ (h >> 15)
+        pixel = h & 0xFFF
+
+    x is the sensor column and y the sensor row (0 to 2047). Scalars or
+    numpy arrays are accepted.
+    """
+    scalar = np.isscalar(x) and np.isscalar(y)
+    with np.errstate(over="ignore"):
+        xs = np.asarray(x, dtype=np.uint32)
+        ys = np.asarray(y, dtype=np.uint32)
+        s = np.uint32(seed & 0xFFFFFFFF)
+        h = xs * np.uint32(0x9E3779B1) + ys * np.uint32(0x85EBCA77) + s * np.uint32(0xC2B2AE3D)
+        h = h ^ (h >> np.uint32(15))
+        h = h * np.uint32(0x2C1B3C6D)
+        h = h ^ (h >> np.uint32(12))
+        h = h * np.uint32(0x297A2D39)
+        h = h ^ (h >> np.uint32(15))
+        value = (h & np.uint32(0xFFF)).astype(np.uint16)
+    return int(value) if scalar else value
+
+
+def sensor_image(seed):
+    rows, columns = np.mgrid[0:SENSOR_SIZE, 0:SENSOR_SIZE]
+    return pixel(columns, rows, seed)
+
+
+# PACKET WORDS
+
+def pack_record(dx, dy, depth, lens_type):
+    return (dx & 0x7F) | ((dy & 0x7F) << 7) | ((depth & 0x7F) << 14) | ((lens_type & 3) << 21)
+
+
+NOMINAL_RECORD = pack_record(0, 0, NOMINAL_DEPTH, 0)
+
+
+def header(is_config, length, frame, row):
+    word = (SYNC_CODE << 24) | (int(is_config) << 23) | ((length & 0x7F) << 16)
+    return word | ((frame & 0xFF) << 8) | (row & 0x3F)
+
+
+def record_block(frame, row, records):
+    records = [int(word) for word in records]
+    assert len(records) == BLOCK_LENGTH
+    return [header(False, BLOCK_LENGTH, frame, row)] + records
+
+
+def config_packet(table):
+    entries = np.asarray(table, dtype=np.int64).reshape(TYPES * BINS)
+    words = []
+    for index in range(CONFIG_LENGTH):
+        word = 0
+        for byte in range(4):
+            word |= (int(entries[4 * index + byte]) & 0xFF) << (8 * byte)
+        words.append(word)
+    return [header(True, CONFIG_LENGTH, 0, 0)] + words
+
+
+def reset_table():
+    return np.full((TYPES, BINS), FOCUS_RESET, dtype=np.int64)
+
+
+# DISPATCH LOOK-UPS
+
+def sample_step(depth):
+    return (65536 + depth // 2) // depth
+
+
+def focus_bin(depth):
+    return np.minimum(7, (depth - DEPTH_MIN) // 8)
+
+
+def decode_records(words):
+    """Fields of an array of record words, with invalid records made nominal."""
+    words = np.asarray(words, dtype=np.int64)
+    dx = words & 0x7F
+    dy = (words >> 7) & 0x7F
+    dx = np.where(dx >= 64, dx - 128, dx)
+    dy = np.where(dy >= 64, dy - 128, dy)
+    depth = (words >> 14) & 0x7F
+    lens_type = (words >> 21) & 3
+    bad = (depth < DEPTH_MIN) | (depth > DEPTH_MAX) | (lens_type == 3)
+    dx = np.where(bad, 0, dx)
+    dy = np.where(bad, 0, dy)
+    depth = np.where(bad, NOMINAL_DEPTH, depth)
+    lens_type = np.where(bad, 0, lens_type)
+    return dx, dy, depth, lens_type, bad
+
+
+# RENDERING
+
+def positions(offset, step):
+    """PX or PY of the 12 samples, in 1/2048 pixel, along the last axis."""
+    k = np.arange(PATCH, dtype=np.int64)
+    return 2 * (16 * 1024 + offset[..., None] * 64) + (11 - 2 * k) * step[..., None]
+
+
+def bilinear(p00, p01, p10, p11, fx, fy):
+    h0 = p00 * (16 - fx) + p01 * fx
+    h1 = p10 * (16 - fx) + p11 * fx
+    return (h0 * (16 - fy) + h1 * fy + 128) >> 8
+
+
+def sample_weight(feather_x, feather_y, focus):
+    return (feather_x * feather_y * focus + 32768) >> 16
+
+
+def normalize(weighted_sum, weight_sum):
+    weighted_sum = np.asarray(weighted_sum, dtype=np.int64)
+    weight_sum = np.asarray(weight_sum, dtype=np.int64)
+    safe = np.where(weight_sum == 0, 1, weight_sum)
+    return np.where(weight_sum == 0, 0, (weighted_sum + (weight_sum >> 1)) // safe)
+
+
+@dataclass
+class Frame:
+    pixels: np.ndarray          # (512, 512) uint16
+    lane_sums: np.ndarray       # (4, 512, 132) weighted sums per lane column
+    lane_weights: np.ndarray    # (4, 512, 132) weight sums per lane column
+    errors: set = field(default_factory=set)
+
+    @property
+    def error(self):
+        return bool(self.errors)
+
+    def drain_words(self, lane):
+        """(512, 66) accumulator words of one lane, as the drain sends them."""
+        sums = self.lane_sums[lane].astype(np.uint64)
+        weights = self.lane_weights[lane].astype(np.uint64)
+        even = sums[:, 0::2] | (weights[:, 0::2] << np.uint64(22))
+        odd = sums[:, 1::2] | (weights[:, 1::2] << np.uint64(22))
+        return even | (odd << np.uint64(32))
+
+    def beats(self):
+        """(512, 256) out_tdata words: the even pixel in bits 11:0, the odd one in 27:16."""
+        pixels = self.pixels.astype(np.uint32)
+        return pixels[:, 0::2] | (pixels[:, 1::2] << 16)
+
+
+def render(image, rows, focus_table):
+    """Render one frame.
+
+    image: (2048, 2048) sensor pixels. rows: one entry per lenslet row that
+    the frame renders (64 for a full frame, fewer when the sensor stream
+    stops early), each the 64 record words that dispatch served or None
+    where dispatch served nominal records. focus_table: (3, 8), or one
+    (3, 8) table per row for the table that was active when it was served.
+    """
+    image = np.asarray(image, dtype=np.int64)
+    assert image.shape == (SENSOR_SIZE, SENSOR_SIZE)
+    count = len(rows)
+    assert 0 < count <= LENSLETS
+    errors = set()
+
+    # records of the frame
+    words = np.empty((count, LENSLETS), dtype=np.int64)
+    for j, row in enumerate(rows):
+        if row is None:
+            words[j] = NOMINAL_RECORD
+            errors.add("underrun")
+        else:
+            words[j] = np.asarray(row, dtype=np.int64)
+    dx, dy, depth, lens_type, bad = decode_records(words)
+    if bad.any():
+        errors.add("bad record")
+    table = np.asarray(focus_table, dtype=np.int64)
+    if table.ndim == 2:
+        table = np.broadcast_to(table, (count, TYPES, BINS))
+    step = sample_step(depth)
+    focus = table[np.arange(count)[:, None], lens_type, focus_bin(depth)]
+
+    # sample positions, indexed [j, i, k]
+    px = positions(dx, step)
+    py = positions(dy, step)
+    xi = px >> 11
+    yi = py >> 11
+    fx = (px >> 7) & 15
+    fy = (py >> 7) & 15
+    lenslet = np.arange(LENSLETS, dtype=np.int64)
+    lenslet_row = np.arange(count, dtype=np.int64)
+    column = 32 * lenslet[None, :, None] + xi
+    row = 32 * lenslet_row[:, None, None] + yi
+
+    # bilinear samples, indexed [j, i, ky, kx]
+    r = row[:, :, :, None]
+    c = column[:, :, None, :]
+    s = bilinear(image[r, c], image[r, c + 1], image[r + 1, c], image[r + 1, c + 1],
+                 fx[:, :, None, :], fy[:, :, :, None])
+    w = sample_weight(FEATHER[None, None, None, :], FEATHER[None, None, :, None],
+                      focus[:, :, None, None])
+    contribution = s * w
+
+    # accumulate into the lanes
+    k = np.arange(PATCH, dtype=np.int64)
+    out_row = 8 * lenslet_row[:, None, None, None] - 2 + k[None, None, :, None]
+    out_row = np.broadcast_to(out_row, s.shape)
+    lane = np.broadcast_to((lenslet // LENSLETS_PER_LANE)[None, :, None, None], s.shape)
+    local = lenslet % LENSLETS_PER_LANE
+    lane_column = np.broadcast_to(8 * local[None, :, None, None] + k[None, None, None, :], s.shape)
+    inside = (out_row >= 0) & (out_row < OUTPUT_SIZE)
+    flat = (lane[inside] * OUTPUT_SIZE + out_row[inside]) * LANE_COLUMNS + lane_column[inside]
+    size = LANES * OUTPUT_SIZE * LANE_COLUMNS
+    lane_sums = np.bincount(flat, weights=contribution[inside], minlength=size).astype(np.int64)
+    lane_weights = np.bincount(flat, weights=w[inside], minlength=size).astype(np.int64)
+    lane_sums = lane_sums.reshape(LANES, OUTPUT_SIZE, LANE_COLUMNS) & SUM_MASK
+    lane_weights = lane_weights.reshape(LANES, OUTPUT_SIZE, LANE_COLUMNS) & WEIGHT_MASK
+
+    # seam merge
+    total_sums = np.zeros((OUTPUT_SIZE, OUTPUT_SIZE + 4), dtype=np.int64)
+    total_weights = np.zeros_like(total_sums)
+    for index in range(LANES):
+        start = 128 * index
+        total_sums[:, start:start + LANE_COLUMNS] += lane_sums[index]
+        total_weights[:, start:start + LANE_COLUMNS] += lane_weights[index]
+    total_sums = total_sums[:, 2:2 + OUTPUT_SIZE] & SUM_MASK
+    total_weights = total_weights[:, 2:2 + OUTPUT_SIZE] & WEIGHT_MASK
+
+    pixels = normalize(total_sums, total_weights).astype(np.uint16)
+    return Frame(pixels, lane_sums, lane_weights, errors)
+
+
+def word_jobs(record, lenslet, lenslet_row):
+    """Word jobs of one lenslet in the order the patch generator emits them.
+
+    Returns tuples (sensor row, local beat, ky, word) where the sensor row is
+    the current row when the job is computed and the local beat is the beat
+    of the lane's group that must have arrived. Rows outside the output image
+    are left out.
+    """
+    dx, dy, depth, _lens_type, _bad = decode_records(record)
+    step = sample_step(depth)
+    px = positions(np.array(dx), np.array(step))
+    py = positions(np.array(dy), np.array(step))
+    lane = lenslet // LENSLETS_PER_LANE
+    jobs = []
+    sample_rows = {}
+    for ky in range(PATCH):
+        out_row = 8 * lenslet_row - 2 + ky
+        if 0 <= out_row < OUTPUT_SIZE:
+            sensor_row = 32 * lenslet_row + int(py[ky] >> 11) + 1
+            sample_rows.setdefault(sensor_row, []).append(ky)
+    for sensor_row in sorted(sample_rows):
+        kys = sorted(sample_rows[sensor_row], reverse=True)
+        for high, low in ((5, 4), (3, 2), (1, 0)):
+            for ky in kys:
+                for word in (high, low):
+                    column = 32 * lenslet + int(px[2 * word] >> 11) + 1
+                    beat = (column - 512 * lane) >> 1
+                    jobs.append((sensor_row, beat, ky, word))
+    return jobs
+
+
+# PARAMETER STREAM, RING AND DISPATCH
+
+@dataclass
+class DispatchedRow:
+    frame: int                  # frame counted from the last reset
+    row: int
+    records: list               # 64 record words, or None for nominal records
+    table: np.ndarray           # focus table active for this row
+
+
+def sequence_before(s, n):
+    """True when sequence number s lies before n, in the half of the modulus behind n."""
+    return (s - n) % SEQUENCE_MODULUS >= SEQUENCE_MODULUS // 2
+
+
+class ParameterPath:
+    """Parameter input, ring and dispatch, driven by words and dispatch events.
+
+    Words are given in stream order with ``push``. A record block that is
+    more than three rows ahead of dispatch holds the stream on its first
+    payload word, so later words wait until ``dispatch`` has moved far
+    enough. Errors are kept per frame, counted from the last reset.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.errors = {}
+        self.next_sequence = 0
+        self.state = "flush"
+        self.waiting = []
+        self.ring = [None] * RING_SLOTS
+        self.shadow = reset_table()
+        self.active = reset_table()
+        self.packet = None
+
+    def flag(self, frame, name):
+        if frame >= 0:
+            self.errors.setdefault(frame, set()).add(name)
+
+    def frame_errors(self, frame):
+        return set(self.errors.get(frame, ()))
+
+    @property
+    def dispatch_frame(self):
+        return self.next_sequence // LENSLETS
+
+    def block_frame(self, frame_number):
+        """Frame counted from reset of a late block, from its 8-bit frame number."""
+        current = self.dispatch_frame
+        return current - ((current - frame_number) % 256)
+
+    def push(self, word, last):
+        self.waiting.append((int(word) & 0xFFFFFFFF, bool(last)))
+        self._process()
+
+    def push_packet(self, words):
+        for index, word in enumerate(words):
+            self.push(word, index == len(words) - 1)
+
+    def dispatch(self):
+        frame, row = divmod(self.next_sequence, LENSLETS)
+        if row == 0:
+            self.active = self.shadow.copy()
+        slot = row % RING_SLOTS
+        entry = self.ring[slot]
+        records = None
+        if entry is not None and entry[0] == self.next_sequence % SEQUENCE_MODULUS:
+            records = entry[1]
+            if decode_records(records)[4].any():
+                self.flag(frame, "bad record")
+        else:
+            self.flag(frame, "underrun")
+        self.ring[slot] = None
+        self.next_sequence += 1
+        self._process()
+        return DispatchedRow(frame, row, records, self.active.copy())
+
+    def _process(self):
+        while self.waiting:
+            if self.state == "hold":
+                distance = (self.packet["sequence"] - self.next_sequence) % SEQUENCE_MODULUS
+                if distance > HOLD_DISTANCE:
+                    return
+                self.state = "payload"
+                self.ring[self.packet["sequence"] % RING_SLOTS] = None
+            word, last = self.waiting.pop(0)
+            self._take(word, last)
+
+    def _take(self, word, last):
+        if self.state == "flush":
+            if last:
+                self.state = "header"
+            return
+
+        if self.state == "discard":
+            if last:
+                self.state = "header"
+            return
+
+        if self.state == "header":
+            self._header(word, last)
+            return
+
+        packet = self.packet
+        packet["words"].append(word)
+        count = len(packet["words"])
+        if count > packet["length"]:
+            self.flag(self.dispatch_frame, "packet")
+            self.state = "header" if last else "discard"
+            return
+        if not last:
+            return
+        self.state = "header"
+        if count < packet["length"]:
+            self.flag(self.dispatch_frame, "packet")
+            return
+        if packet["config"]:
+            words = packet["words"]
+            entries = [(words[e // 4] >> (8 * (e % 4))) & 0xFF for e in range(TYPES * BINS)]
+            self.shadow = np.array(entries, dtype=np.int64).reshape(TYPES, BINS)
+            return
+        if sequence_before(packet["sequence"], self.next_sequence):
+            self.flag(self.block_frame(packet["frame"]), "late")
+            return
+        self.ring[packet["sequence"] % RING_SLOTS] = (packet["sequence"], list(packet["words"]))
+
+    def _header(self, word, last):
+        sync = word >> 24
+        config = bool((word >> 23) & 1)
+        length = (word >> 16) & 0x7F
+        frame = (word >> 8) & 0xFF
+        row = word & 0x3F
+        expected = CONFIG_LENGTH if config else BLOCK_LENGTH
+        if sync != SYNC_CODE or length != expected or last:
+            self.flag(self.dispatch_frame, "packet")
+            self.state = "header" if last else "discard"
+            return
+        sequence = (LENSLETS * frame + row) % SEQUENCE_MODULUS
+        self.packet = {"config": config, "length": length, "frame": frame,
+                       "sequence": sequence, "words": []}
+        if config:
+            self.state = "payload"
+            return
+        if sequence_before(sequence, self.next_sequence):
+            self.flag(self.block_frame(frame), "late")
+            self.state = "discard"
+            return
+        self.state = "hold"
+
+
+# SEGMENTS
+
+def simulate(frames, words, lane_errors=None):
+    """Render the pixel frames of one segment, from one core restart to the next.
+
+    frames: (image, lenslet rows) per pixel frame in order. An image of None
+    skips the rendering of that frame. words: (tdata, tlast) pairs of the
+    parameter stream, offered back to back from the restart, so that only
+    the hold rule paces them. The lanes start lenslet rows in order across
+    the frames and the k-th renders with sequence number k. Sequence k + 1
+    is served when row k starts, and sequence 0 before the first frame.
+    lane_errors: optional {frame index: error names}.
+
+    Returns the Frame results (None where skipped) and the parameter path.
+    Errors of a frame are the top errors of the dispatch frame with the
+    same index, plus its lane errors.
+    """
+    path = ParameterPath()
+    for word, last in words:
+        path.push(word, last)
+    total = sum(count for _image, count in frames)
+    served = [path.dispatch() for _ in range(total + 1)]
+
+    results = []
+    base = 0
+    for index, (image, count) in enumerate(frames):
+        errors = path.frame_errors(index) | set((lane_errors or {}).get(index, ()))
+        frame = None
+        if image is not None:
+            rows = served[base:base + count]
+            tables = np.stack([row.table for row in rows])
+            frame = render(image, [row.records for row in rows], tables)
+            frame.errors = errors
+        results.append(frame)
+        base += count
+    return results, path
