@@ -1,0 +1,124 @@
+# MODE
+
+# Sign-off names its mode in SIGNOFF_MODE and holds test_mode and scan_en
+# for it. The flow names none, so both pins stay free and shift paths are
+# repaired for hold. The flow then times the root mux's clk input alone,
+# because clk is the tighter clock and both share the tree behind the mux.
+set mode ""
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+switch -- $mode {
+    ""      { set core clk;      set period 8.695; set held {} }
+    func    { set core clk;      set period 8.695; set held {0 0} }
+    bist    { set core clk;      set period 8.695; set held {0 0} }
+    shift   { set core test_clk; set period 20.0;  set held {1 1} }
+    capture { set core test_clk; set period 20.0;  set held {1 0} }
+    default { error "carabid.sdc: unknown mode $mode" }
+}
+set tck_period 40.0
+
+# CORE CLOCK
+
+create_clock -name $core -period $period [get_ports $core]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond
+set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $core]
+set_clock_uncertainty -hold 0.05 [get_clocks $core]
+
+# TAP CLOCK
+
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $tck_period) / 1000.0}] [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE PINS
+
+if {[llength $held]} {
+    # test_mode is static in every sign-off mode: it selects test_clk at the root mux and bypasses the reset synchronizer
+    set_case_analysis [lindex $held 0] [get_ports test_mode]
+    # scan_en is static in every sign-off mode: 1 in shift only
+    set_case_analysis [lindex $held 1] [get_ports scan_en]
+}
+
+# PORT DRIVERS AND LOADS
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# PORT BUDGETS ON THE CORE CLOCK
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $core]
+
+# Pixel streams
+set pixel_inputs [get_ports {pix0_* pix1_* pix2_* pix3_*}]
+set_input_delay {*}$outside -max 3.5 $pixel_inputs
+set_input_delay {*}$outside -min 0.0 $pixel_inputs
+
+# Parameter stream
+set parameter_inputs [get_ports {param_tdata param_tvalid param_tlast}]
+set_input_delay {*}$outside -max 4.7 $parameter_inputs
+set_input_delay {*}$outside -min 0.0 $parameter_inputs
+set_output_delay {*}$outside -max 4.3 [get_ports param_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports param_tready]
+
+# Output stream
+set output_outputs [get_ports {out_tdata out_tvalid out_tlast out_tuser}]
+set_output_delay {*}$outside -max 4.3 $output_outputs
+set_output_delay {*}$outside -min 0.0 $output_outputs
+set_input_delay {*}$outside -max 4.7 [get_ports out_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports out_tready]
+
+# Scan and test
+set test_inputs [get_ports {test_mode scan_en scan_in}]
+set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
+
+# PORT BUDGETS ON TCK
+
+set tap_outside [at_mean_arrival tck]
+set tap_budget [expr {0.4 * $tck_period}]
+
+set_input_delay {*}$tap_outside -max $tap_budget [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -min 0.0 [get_ports {tms tdi}]
+
+# tdo is launched on the falling edge of tck, so it has the low phase less this budget
+set_output_delay {*}$tap_outside -max $tap_budget [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
+
+# ASYNCHRONOUS RESETS
+
+# rst_n is asserted asynchronously and released through the two-stage synchronizer on clk, or directly by the tester in test_mode. Its assertion must reach every flop within one core period.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+# The reset release is synchronized, so rst_n has no hold requirement of its own
+set_false_path -hold -from [get_ports rst_n]
+
+# trst_n is asserted asynchronously and released through a synchronizer on tck. Its assertion must reach the TAP within one tck period.
+set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
+# The TAP reset release is synchronized, so trst_n has no hold requirement of its own
+set_false_path -hold -from [get_ports trst_n]
+
+# CROSSINGS BETWEEN TCK AND THE CORE CLOCK
+
+# tck is asynchronous to both core clocks. Every path from tck ends on a two-stage synchronizer in the core domain, and the bound keeps its skew within one core period.
+set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core]
+# Synchronized crossing from tck, so there is no hold relation to check
+set_false_path -hold -from [get_clocks tck] -to [get_clocks $core]
+
+# Status reaches tck through two-stage synchronizers, and the BIST fail bits are read only after the synchronized done, so they are static when sampled. The bound keeps the skew between the bits within one core period.
+set_max_delay $period -ignore_clock_latency -from [get_clocks $core] -to [get_clocks tck]
+# Synchronized or qualified crossing into tck, so there is no hold relation to check
+set_false_path -hold -from [get_clocks $core] -to [get_clocks tck]

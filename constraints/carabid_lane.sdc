@@ -1,0 +1,101 @@
+# MODE
+
+# Sign-off names its mode in SIGNOFF_MODE and holds test_mode and scan_en
+# for it. The flow names none, so both pins stay free and shift paths are
+# repaired for hold at the functional period.
+set mode ""
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+switch -- $mode {
+    ""      { set period 8.695; set held {} }
+    func    { set period 8.695; set held {0 0} }
+    bist    { set period 8.695; set held {0 0} }
+    shift   { set period 20.0;  set held {1 1} }
+    capture { set period 20.0;  set held {1 0} }
+    default { error "carabid_lane.sdc: unknown mode $mode" }
+}
+
+# CLOCK
+
+# The one clock port carries clk in func and bist, and test_clk in shift and capture
+create_clock -name clk -period $period [get_ports clk]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond
+set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE PINS
+
+if {[llength $held]} {
+    # test_mode is static in every sign-off mode: 0 in func and bist, 1 in shift and capture
+    set_case_analysis [lindex $held 0] [get_ports test_mode]
+    # scan_en is static in every sign-off mode: 1 in shift only
+    set_case_analysis [lindex $held 1] [get_ports scan_en]
+}
+
+# PORT DRIVERS AND LOADS
+
+# Timing views are written with PORT_DRIVERS = 0, because a driving cell
+# on clk would be counted into every arc of the view.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# PORT BUDGETS
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set half [expr {0.5 * $period}]
+
+# Pixel stream
+set pixel_inputs [get_ports {pix_data pix_valid pix_sol pix_sof}]
+set_input_delay {*}$outside -max 4.1 $pixel_inputs
+set_input_delay {*}$outside -min 0.0 $pixel_inputs
+
+# Record bus
+set record_inputs [get_ports {rec_valid rec_index rec_dx rec_dy rec_step rec_focus}]
+set_input_delay {*}$outside -max $half $record_inputs
+set_input_delay {*}$outside -min 0.0 $record_inputs
+set_output_delay {*}$outside -max $half [get_ports rec_req]
+set_output_delay {*}$outside -min 0.0 [get_ports rec_req]
+
+# Drain
+set drain_inputs [get_ports {drain_req drain_row}]
+set drain_outputs [get_ports {drain_valid drain_data drain_last drain_err}]
+set_input_delay {*}$outside -max $half $drain_inputs
+set_input_delay {*}$outside -min 0.0 $drain_inputs
+set_output_delay {*}$outside -max $half $drain_outputs
+set_output_delay {*}$outside -min 0.0 $drain_outputs
+
+# BIST and status
+set control_inputs [get_ports {bist_start stat_clear}]
+set status_outputs [get_ports {bist_busy bist_done bist_fail stat_err}]
+set_input_delay {*}$outside -max $half $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+set_output_delay {*}$outside -max $half $status_outputs
+set_output_delay {*}$outside -min 0.0 $status_outputs
+
+# Core reset, released on clk by the top
+set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# Scan and test
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max [expr {0.6 * $period}] [get_ports scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
+set_output_delay {*}$outside -max $half [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

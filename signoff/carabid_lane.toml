@@ -1,0 +1,112 @@
+include = "signoff/carabid_lane.limits.toml"
+design = "designs/carabid_lane.json"
+
+[vars]
+build = "build/carabid_lane"
+
+[files]
+synth = "$build/synth/netlist.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/carabid_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/carabid_lane.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/carabid_lane.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/carabid_lane.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Top SRAMs, for the bench that tests the lane in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "rec_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "drain_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "stat_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_in"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_out"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) join scan cells on different clock-gate branches"
+
+# POWER
+
+[power]
+workload = "test=workload"
