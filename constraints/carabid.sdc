@@ -9,7 +9,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 switch -- $mode {
-    ""      { set core clk;      set period 8.695; set held {} }
+    ""      { set core clk;      set period 8.695; set held {0 {}} }
     func    { set core clk;      set period 8.695; set held {0 0} }
     bist    { set core clk;      set period 8.695; set held {0 0} }
     shift   { set core test_clk; set period 20.0;  set held {1 1} }
@@ -44,9 +44,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE PINS
 
-if {[llength $held]} {
-    # test_mode is static in every sign-off mode: it selects test_clk at the root mux and bypasses the reset synchronizer
-    set_case_analysis [lindex $held 0] [get_ports test_mode]
+# test_mode is static in every sign-off mode: it selects test_clk at the root mux and bypasses the reset synchronizer.
+# The flow holds it at 0 too, because its path into the reset tree is never timed in a mode.
+set_case_analysis [lindex $held 0] [get_ports test_mode]
+if {[lindex $held 1] ne ""} {
     # scan_en is static in every sign-off mode: 1 in shift only
     set_case_analysis [lindex $held 1] [get_ports scan_en]
 }

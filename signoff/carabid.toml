@@ -127,3 +127,9 @@ VDD = [["TopMetal2", 389.3, 1637.56], ["TopMetal2", 1946.4, 1637.56], ["TopMetal
        ["TopMetal2", 1167.8, 37.56], ["TopMetal2", 2725.0, 37.56]]
 VSS = [["TopMetal2", 1167.8, 1617.56], ["TopMetal2", 2725.0, 1617.56],
        ["TopMetal2", 389.3, 17.56], ["TopMetal2", 1946.4, 17.56], ["TopMetal2", 3503.5, 17.56]]
+
+# SRAM OUTPUT PINS
+
+[[timing.macro_pin]]
+name = ["*u_parambuf.u_macro/A_DOUT*", "*u_outbuf.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives its data outputs a maximum capacitance of 0.064 fF, below the input of any cell; each output drives a short net to its read register and collar beside the macro"

@@ -110,3 +110,9 @@ reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) join scan cells on 
 
 [power]
 workload = "test=workload"
+
+# SRAM OUTPUT PINS
+
+[[timing.macro_pin]]
+name = ["*u_bank0.u_macro/A_DOUT*", "*u_bank1.u_macro/A_DOUT*", "*u_rowbuf.u_macro/A_DOUT*", "*u_rowbuf.u_macro/B_DOUT*"]
+reason = "the SRAM Liberty gives its data outputs a maximum capacitance of 0.064 fF, below the input of any cell; each output drives a short net to its read register and collar beside the macro"

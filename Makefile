@@ -1,0 +1,206 @@
+include tools/flow.mk
+
+LANE := carabid_lane
+TOP := carabid
+lane := $(LANE)
+top := $(TOP)
+BUILD := build
+
+export PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# SRAM views come from the platform where it has them, as sign-off takes
+# them, and from the kit otherwise.
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(SRAM)/lef/$(1).lef)
+sram_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib) $(SRAM)/lib/$(1)_slow_1p08V_125C.lib)
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: FORCE place synth-lane synth-top floorplan-lane floorplan-top scan-lane scan-top \
+  pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
+  place-lane place-top abstract-lane pictures check-floorplan test-check-floorplan clean
+
+place: place-lane place-top
+
+# DESIGNS
+$(LANE)_FLOW := flow/lane
+$(LANE)_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+$(LANE)_SDC := constraints/$(LANE).sdc
+$(LANE)_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+$(LANE)_MACRO_LEFS := $(foreach m,$($(LANE)_MACROS),$(call sram_lef,$(m)))
+$(LANE)_MACRO_LIBS := $(foreach m,$($(LANE)_MACROS),$(call sram_lib,$(m)))
+
+# The top reads each lane as a block, by the views written from the
+# placed lane.
+LANE_VIEWS := $(BUILD)/$(LANE)/abstract
+$(TOP)_FLOW := flow/top
+$(TOP)_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/lane/$(LANE).sv
+$(TOP)_SDC := constraints/$(TOP).sdc
+$(TOP)_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+$(TOP)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
+$(TOP)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_VIEWS)/$(LANE)_slow.lib
+$(TOP)_BLACKBOXES := $(LANE)
+$(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE)/place.odb
+
+# SYNTHESIS
+# Scan flops, latches, clock gates and hold cells are left to the layout
+# steps, and tristate, antenna and fill cells never serve the logic.
+DONT_USE_CELLS := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
+  sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*
+
+# FLOORPLAN
+# The channel between lanes at the top also sets the lanes' strap pitch.
+LANE_CHANNEL := 20
+$(LANE)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+$(LANE)_floorplan := CORE_UTILIZATION=53 ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
+  MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 BANK_GAP=5 COLUMN_DENSITY=40 \
+  SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
+  PIN_LAYER=Metal4 SCAN_PIN_PITCH=2.88
+$(TOP)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
+$(TOP)_floorplan := CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 \
+  LANE_MASTER=$(LANE) LANE_CHANNEL=$(LANE_CHANNEL) STRIP_UTILIZATION=35 STRIP_MIN_HEIGHT=200 PIN_LAYER=Metal4 SIDE_PIN_LAYER=Metal5
+
+# SCAN
+$(LANE)_scan := SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS=
+$(TOP)_scan := SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS=tck
+
+# POWER GRID
+$(LANE)_pdn := LANE_CHANNEL=$(LANE_CHANNEL) STRAP_WIDTH=3.2 STRAP_PITCH=50 STRAP_OFFSET=12 \
+  MACRO_STRAP_WIDTH=2.4 MACRO_STRAP_SPACING=3.6 MACRO_STRAP_PITCH=12 MACRO_STRAP_OFFSET=2
+$(TOP)_pdn := LANE_MASTER=$(LANE) STRAP_WIDTH=3.2 \
+  TOP_STRAP_WIDTH=6.0 TOP_STRAP_SPACING=14 TOP_STRAP_PITCH=40 TOP_STRAP_OFFSET=10 \
+  MACRO_STRAP_WIDTH=2.4 MACRO_STRAP_SPACING=3.6 MACRO_STRAP_PITCH=12 MACRO_STRAP_OFFSET=2
+
+# LANE VIEWS
+$(LANE)_abstract := PORT_DRIVERS=0
+
+# GLOBAL PLACEMENT
+$(LANE)_global_place := PLACE_DENSITY=0.60
+$(TOP)_global_place := PLACE_DENSITY=0.60
+
+# SCAN STITCHING
+STITCH := SCAN_CHAINS=32 SCAN_SYNC_FIRST_STAGE=stage1 LOCKUP_CELL=sg13g2_dllrq_1 \
+  TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI
+$(LANE)_stitch := $(STITCH) STITCH_BIN=10 STITCH_BACK_PRICE=1 STITCH_CLOCK_PRICE=100
+$(TOP)_stitch := $(STITCH) STITCH_BIN=10 STITCH_BACK_PRICE=1 STITCH_CLOCK_PRICE=100 LANE_MASTER=$(LANE) \
+  LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
+
+# PLACEMENT
+LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15
+$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode
+$(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode
+
+# STAGES
+# A stage runs again only when the content of its inputs or its settings
+# changes: each writes the hash of both into a stamp, which is replaced only
+# when the hash differs, and the stage's result depends on the stamp.
+define stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ echo "$(1)"; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) design, $(2) stage, $(3) input database or netlist, $(4) script,
+# $(5) further inputs, $(6) result when it is not the stage's database
+define layout_stage
+$(BUILD)/$(1)/$(2).hash: $(3) $(4) $(5) flow/common/load.tcl $$($(1)_SDC) $$(PNR_HOOK_TCL) \
+  $$(TECH_LEF) $$(SC_LEF) $$(SLOW_LIB_FILES) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$$($(1)_LAYERS) $$($(1)_$(2)),$$(filter-out FORCE,$$^))
+
+$(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
+	@mkdir -p $$(@D)
+	@echo "$(1): $(2)"
+	@env DESIGN=$(1) INPUT=$(3) OUTPUT=$$(basename $$@) REPORT_DIR=$(BUILD)/$(1)/reports \
+	  SDC_FILE=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	  $$($(1)_LAYERS) $$($(1)_$(2)) \
+	  $$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(4) > /dev/null
+endef
+
+define design_stages
+$(BUILD)/$(1)/synth.hash: $$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(TECH_LEF) $$(SC_LEF) \
+  $$(SLOW_LIB_FILES) $$($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$$(DONT_USE_CELLS) $$($(1)_BLACKBOXES) $$($(1)_RTL),$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
+	@mkdir -p $$(@D)
+	@echo "$(1): synthesis"
+	@env DESIGN=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_LIBS="$(SLOW_LIB_FILES) $$($(1)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" \
+	  SYNTH_DONT_USE="$$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_THREADS=$$(THREADS) SYNTH_OUT=$$(@D) \
+	  $$(SYNTH) $$(SYNTH_SCRIPT) > $(BUILD)/$(1)/logs/synth.log 2>&1
+
+$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl)
+$(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl)
+$(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
+$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl)
+$(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl $$($(1)_STITCH_INPUTS))
+$(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl)
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/common/picture.tcl
+	@echo "$(1): picture"
+	@env INPUT=$(BUILD)/$(1)/place.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" IMAGE_WIDTH=1200 \
+	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture.log flow/common/picture.tcl > /dev/null
+endef
+
+$(eval $(call design_stages,$(LANE)))
+$(eval $(call design_stages,$(TOP)))
+
+# LANE VIEWS
+$(eval $(call layout_stage,$(LANE),abstract,$(BUILD)/$(LANE)/place.odb,flow/lane/abstract.tcl,,$(LANE_VIEWS)/$(LANE).lef))
+$(LANE_VIEWS)/$(LANE)_slow.lib: $(LANE_VIEWS)/$(LANE).lef
+
+# TARGETS
+synth-lane: $(BUILD)/$(LANE)/synth/netlist.v
+floorplan-lane: $(BUILD)/$(LANE)/floorplan.odb
+scan-lane: $(BUILD)/$(LANE)/scan.odb
+pdn-lane: $(BUILD)/$(LANE)/pdn.odb
+global-place-lane: $(BUILD)/$(LANE)/global_place.odb
+stitch-lane: $(BUILD)/$(LANE)/stitch.odb
+place-lane: $(BUILD)/$(LANE)/place.odb
+abstract-lane: $(LANE_VIEWS)/$(LANE).lef
+
+synth-top: $(BUILD)/$(TOP)/synth/netlist.v
+floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
+scan-top: $(BUILD)/$(TOP)/scan.odb
+pdn-top: $(BUILD)/$(TOP)/pdn.odb
+global-place-top: $(BUILD)/$(TOP)/global_place.odb
+stitch-top: $(BUILD)/$(TOP)/stitch.odb
+place-top: $(BUILD)/$(TOP)/place.odb
+
+pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
+
+# FLOORPLAN CHECK
+CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
+
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane check-floorplan-top: check-floorplan-%: $(BUILD)/$$($$*)/place.odb
+	env DESIGN=$($*) INPUT=$< MACRO_LEFS="$($($*)_MACRO_LEFS)" $($($*)_LAYERS) $($($*)_floorplan) $(CHECK) \
+	  $(PNR) flow/check_floorplan.tcl
+
+# The check must fail on a lane whose last scan output was moved to the
+# south edge.
+PIN_MOVED := $(BUILD)/$(LANE)/test/pin_moved.def
+
+$(PIN_MOVED): $(BUILD)/$(LANE)/place.odb tests/cases/check_floorplan/pin_moved.tcl
+	@mkdir -p $(@D)
+	env INPUT=$< OUTPUT=$@ $(PNR) -log $(@D)/pin_moved.log tests/cases/check_floorplan/pin_moved.tcl > /dev/null
+
+test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE)/place.odb
+	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/place.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/good.check.log
+	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/pin_moved.check.log
+	grep FAIL $(BUILD)/$(LANE)/test/pin_moved.check.log
+
+clean:
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
+
+include tests/tests.mk
+include flow/ci.mk

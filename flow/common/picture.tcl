@@ -1,0 +1,14 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(INPUT)
+
+# The picture is drawn in the viewer's own session once the design is read.
+gui::show {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/Metal1" visible true
+  save_image -width $::env(IMAGE_WIDTH) $::env(OUTPUT)
+} false

@@ -1,0 +1,139 @@
+include tools/sim.mk
+
+# OWN CHECKS
+# Results go to $(TESTS). Every check prints one line with its verdict and
+# fails its target unless that line says PASS and the run ended cleanly.
+TESTS := $(BUILD)/tests
+TEST_PYTHON := python3 -B
+LANE_COUNT := 4
+
+# KIT MODELS
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS := $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v
+SRAM_CORES := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+sram_models = $(foreach macro,$(1),$(SRAM_VERILOG)/$(macro).v)
+LANE_MODELS := $(call sram_models,$($(LANE)_MACROS))
+TOP_MODELS := $(call sram_models,$($(TOP)_MACROS))
+
+# The placed netlists stand in until the final ones exist.
+LANE_NETLIST ?= $(BUILD)/$(LANE)/place.v
+TOP_NETLIST ?= $(BUILD)/$(TOP)/place.v
+LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
+TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
+
+.PHONY: x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
+  chain-check chain-check-lane chain-check-top test-chain-check
+
+# $(1) command, $(2) log, $(3) verdict word of the bench or script, $(4) name
+# of the check, $(5) pattern of the lines that explain a failure
+define verdict
+	@status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	line=$$(sed -n 's/.*$(3) \(PASS\|FAIL\)/\1/p' $(2) | tail -1); \
+	echo "$(4): $${line:-FAIL, no verdict in $(2)}"; \
+	test "$${line%%,*}" = PASS || grep -h "$(5)" $(2) | head -20 | sed "s/^ */  /"; \
+	test $$status -eq 0 && test "$${line%%,*}" = PASS
+endef
+
+# A bad input must fail its check, with a line that names the planted fault.
+define expect_failure
+	@status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	line=$$(sed -n 's/.*$(3) \(PASS\|FAIL\)/\1/p' $(2) | tail -1); \
+	fault=$$(grep -h -m1 "$(5)" $(2) | sed 's/^ *//'); \
+	if test $$status -ne 0 && test "$${line%%,*}" = FAIL && test -n "$$fault"; then \
+	  echo "$(4): PASS, the bad input fails with: $$fault"; \
+	else \
+	  echo "$(4): FAIL, the bad input was not caught (see $(2))"; exit 1; \
+	fi
+endef
+
+# X CHECK
+# Four-state run of the top's RTL through both resets at their minimum
+# lengths. The bad input is a copy of the RTL with the reset of out_tvalid
+# taken out.
+X_CHECK := $(TESTS)/x_check
+X_CHECK_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
+X_CHECK_MODELS := $(LANE_MODELS) $(TOP_MODELS) $(SRAM_CORES) $(KIT_CELLS)
+X_CHECK_BENCH := tests/x_check/x_check_tb.sv
+X_CHECK_CASE := tests/cases/x_check/out_tvalid_reset.sed
+
+x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH)
+	@mkdir -p $(X_CHECK)
+	@printf '%s\n' $(X_CHECK_RTL) $(X_CHECK_MODELS) $(X_CHECK_BENCH) > $(X_CHECK)/files.f
+	$(call verdict,$(call sim_run,$(X_CHECK)/files.f,x_check_tb),$(X_CHECK)/x_check.log,X-CHECK,x-check $(TOP),^unknown)
+
+test-x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH) $(X_CHECK_CASE)
+	@mkdir -p $(X_CHECK)/bad
+	@sed -f $(X_CHECK_CASE) rtl/top/out_stream.sv > $(X_CHECK)/bad/out_stream.sv
+	@if cmp -s rtl/top/out_stream.sv $(X_CHECK)/bad/out_stream.sv; then \
+	  echo "test-x-check: FAIL, $(X_CHECK_CASE) no longer changes rtl/top/out_stream.sv"; exit 1; fi
+	@printf '%s\n' $(filter-out rtl/top/out_stream.sv,$(X_CHECK_RTL)) $(X_CHECK)/bad/out_stream.sv \
+	  $(X_CHECK_MODELS) $(X_CHECK_BENCH) > $(X_CHECK)/bad/files.f
+	$(call expect_failure,$(call sim_run,$(X_CHECK)/bad/files.f,x_check_tb),$(X_CHECK)/bad/x_check.log,X-CHECK,test-x-check,^unknown out_tvalid)
+
+# SCAN SHIFT
+# A pattern is shifted through every chain of a level's netlist, the top's
+# with the lanes' netlists, and must come out after exactly the length that
+# the flow's chain report gives. The bad input is a lane netlist with the
+# scan input of one flop left open.
+SCAN_SHIFT := $(TESTS)/scan_shift
+SCAN_SHIFT_CHECK := tests/scan/scan_shift_check.sv
+SCAN_SHIFT_CUT := tests/cases/scan_shift/cut_scan_input.py
+CHAIN_REPORT := tests/scan/chain_report.py
+
+scan-shift: scan-shift-lane scan-shift-top
+
+$(SCAN_SHIFT)/$(LANE)/lengths.hex: $(LANE_CHAINS) $(CHAIN_REPORT)
+	@mkdir -p $(@D)
+	@$(TEST_PYTHON) $(CHAIN_REPORT) $< --hex $@ > $(@D)/lengths.txt || \
+	  { echo "scan-shift $(LANE): FAIL, the chain report does not give 32 balanced chains"; \
+	    cat $(@D)/lengths.txt; rm -f $@; exit 1; }
+
+$(SCAN_SHIFT)/$(TOP)/lengths.hex: $(TOP_CHAINS) $(LANE_CHAINS) $(CHAIN_REPORT)
+	@mkdir -p $(@D)
+	@$(TEST_PYTHON) $(CHAIN_REPORT) $< --lane-report $(LANE_CHAINS) --lanes $(LANE_COUNT) --hex $@ \
+	  > $(@D)/lengths.txt || \
+	  { echo "scan-shift $(TOP): FAIL, the chain reports do not give 32 balanced chains"; \
+	    cat $(@D)/lengths.txt; rm -f $@; exit 1; }
+
+scan-shift-lane: $(LANE_NETLIST) $(SCAN_SHIFT)/$(LANE)/lengths.hex $(SCAN_SHIFT_CHECK) tests/scan/scan_shift_lane_tb.sv
+	@printf '%s\n' $(LANE_NETLIST) $(LANE_MODELS) $(SRAM_CORES) $(KIT_CELLS) $(SCAN_SHIFT_CHECK) \
+	  tests/scan/scan_shift_lane_tb.sv > $(SCAN_SHIFT)/$(LANE)/files.f
+	$(call verdict,$(call sim_run,$(SCAN_SHIFT)/$(LANE)/files.f,scan_shift_lane_tb,+lengths=$(SCAN_SHIFT)/$(LANE)/lengths.hex),$(SCAN_SHIFT)/$(LANE)/scan_shift.log,SCAN-SHIFT,scan-shift $(LANE),^chain [0-9]*: FAIL)
+
+scan-shift-top: $(TOP_NETLIST) $(LANE_NETLIST) $(SCAN_SHIFT)/$(TOP)/lengths.hex $(SCAN_SHIFT_CHECK) tests/scan/scan_shift_top_tb.sv
+	@printf '%s\n' $(TOP_NETLIST) $(LANE_NETLIST) $(LANE_MODELS) $(TOP_MODELS) $(SRAM_CORES) $(KIT_CELLS) \
+	  $(SCAN_SHIFT_CHECK) tests/scan/scan_shift_top_tb.sv > $(SCAN_SHIFT)/$(TOP)/files.f
+	$(call verdict,$(call sim_run,$(SCAN_SHIFT)/$(TOP)/files.f,scan_shift_top_tb,+lengths=$(SCAN_SHIFT)/$(TOP)/lengths.hex),$(SCAN_SHIFT)/$(TOP)/scan_shift.log,SCAN-SHIFT,scan-shift $(TOP),^chain [0-9]*: FAIL)
+
+test-scan-shift: $(LANE_NETLIST) $(SCAN_SHIFT)/$(LANE)/lengths.hex $(SCAN_SHIFT_CUT) $(SCAN_SHIFT_CHECK)
+	@mkdir -p $(SCAN_SHIFT)/bad
+	@$(TEST_PYTHON) $(SCAN_SHIFT_CUT) $(LANE_NETLIST) $(LANE_CHAINS) 5 40 $(SCAN_SHIFT)/bad/$(LANE).v
+	@printf '%s\n' $(SCAN_SHIFT)/bad/$(LANE).v $(LANE_MODELS) $(SRAM_CORES) $(KIT_CELLS) $(SCAN_SHIFT_CHECK) \
+	  tests/scan/scan_shift_lane_tb.sv > $(SCAN_SHIFT)/bad/files.f
+	$(call expect_failure,$(call sim_run,$(SCAN_SHIFT)/bad/files.f,scan_shift_lane_tb,+lengths=$(SCAN_SHIFT)/$(LANE)/lengths.hex),$(SCAN_SHIFT)/bad/scan_shift.log,SCAN-SHIFT,test-scan-shift,^chain 5: FAIL)
+
+# CHAIN CHECK
+# Structure of the stitched chains in each level's netlist. The bad input is
+# a lane netlist with one lockup latch taken out.
+CHAIN_CHECK := $(TESTS)/chain_check
+CHAIN_SCRIPT := tests/scan/chain_check.py
+CHAIN_CHECK_CASE := tests/cases/chain_check/bypass_lockup.py
+CHAIN_OPTIONS := --models $(CELL_VERILOG)/sg13g2_stdcell.v $(addprefix --models ,$(LANE_MODELS) $(TOP_MODELS)) \
+  --lockup-cell sg13g2_dllrq_1 --sync-first-stage stage1 --tap-clock tck --scan-enable scan_en --block-clock clk
+
+chain-check: chain-check-lane chain-check-top
+
+chain-check-lane: $(LANE_NETLIST) $(LANE_CHAINS) $(CHAIN_SCRIPT)
+	@mkdir -p $(CHAIN_CHECK)
+	$(call verdict,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(LANE_NETLIST) --top $(LANE) --report $(LANE_CHAINS) $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/$(LANE).txt,$(CHAIN_CHECK)/$(LANE).log,CHAIN-CHECK,chain-check $(LANE),^  )
+
+chain-check-top: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_CHAINS) $(LANE_CHAINS) $(CHAIN_SCRIPT)
+	@mkdir -p $(CHAIN_CHECK)
+	$(call verdict,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) --top $(TOP) --block $(LANE) --report $(TOP_CHAINS) --block-report $(LANE_CHAINS) $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/$(TOP).txt,$(CHAIN_CHECK)/$(TOP).log,CHAIN-CHECK,chain-check $(TOP),^  )
+
+test-chain-check: $(LANE_NETLIST) $(LANE_CHAINS) $(CHAIN_SCRIPT) $(CHAIN_CHECK_CASE)
+	@mkdir -p $(CHAIN_CHECK)/bad
+	@$(TEST_PYTHON) $(CHAIN_CHECK_CASE) $(LANE_NETLIST) sg13g2_dllrq_1 $(CHAIN_CHECK)/bad/$(LANE).v
+	$(call expect_failure,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(CHAIN_CHECK)/bad/$(LANE).v --top $(LANE) --report $(LANE_CHAINS) $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/bad/$(LANE).txt,$(CHAIN_CHECK)/bad/$(LANE).log,CHAIN-CHECK,test-chain-check,no lockup latch)
