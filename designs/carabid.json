@@ -74,7 +74,6 @@
     "top": "carabid_tb",
     "files": [
       "tb/carabid_tb_pkg.sv",
-      "tb/kit_cells_sim.sv",
       "tb/out_checker.sv",
       "tb/param_source.sv",
       "tb/pixel_source.sv",
@@ -89,7 +88,7 @@
     "plusargs": [
       "+test=workload",
       "+test=depths",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=tap",
       "+test=bist",
       "+test=packets",
