@@ -139,7 +139,8 @@ Pixel streams
 Column group K carries sensor columns 512K to 512K + 511. A row is 256 beats, beat b holding
 columns 2b and 2b + 1 of the group. A frame is 2048 rows. The stream has no backpressure. A
 lane accepts a beat in every cycle, so a frame takes 524,288 cycles, and frames may follow
-each other with no blanking. ``pixK_sof`` starts a frame and resets the row count. A row that
+each other with no blanking. A cycle with ``pixK_valid`` low carries no beat and may come
+anywhere, between rows or within them. ``pixK_sof`` starts a frame and resets the row count. A row that
 ends early or late is not detected; the beat count restarts at every ``pixK_sol``.
 
 The four groups are expected to run in step, as they come from one sensor readout. Record
@@ -223,7 +224,9 @@ Packet rules:
   then or row 0 renders with nominal records.
 - Header bits 7:6, record bits 31:23, and the frame and row fields of a configuration
   header are not checked.
-- ``param_tready`` is low while the core is in reset and while BIST runs.
+- ``param_tready`` is low while the core is in reset, and from the start of a BIST run
+  until the top's two SRAMs have been tested (about 2,600 cycles). The lanes are tested and
+  swept for about 2,600 cycles more, during which the ring can fill.
 
 Output stream
 -------------
@@ -252,11 +255,11 @@ Errors
    * - packet
      - top
      - malformed packet
-     - the frame of row n, the next row to dispatch
+     - the frame of the last row that dispatch started (frame 0 before the first)
    * - late
      - top
      - record block for a row already passed
-     - the frame of row n
+     - the block's own frame, or the frame being sent if that one has already gone out
    * - underrun
      - top
      - row dispatched with nominal records
@@ -284,7 +287,7 @@ Errors
      - that frame
 
 Each error sets a per-frame flag, reported by ``out_tuser[1]``, and a sticky bit that the TAP
-reads and clears.
+reads and clears. Sticky bits survive a BIST run.
 
 Lane ports
 ----------
@@ -542,13 +545,16 @@ The instruction register is 4 bits; Capture-IR loads 0001.
      - 16 bits, read only: bit 0 done, bit 1 busy, bits 15:2 fail of the 14 SRAMs
    * - ERR_STATUS
      - 0100
-     - 20 bits, read only: bits 3:0 top (packet, late, underrun, bad record), bits
-       4K + 7 to 4K + 4 lane K (job drop, slot full, frame ahead, record missing)
+     - 20 bits, read only: bit 3 packet, bit 2 late, bit 1 underrun, bit 0 bad record;
+       for lane K bit 4K + 7 job drop, 4K + 6 slot full, 4K + 5 frame ahead, 4K + 4
+       record missing
    * - BYPASS
      - 1111 and all others
      - 1 bit
 
-BIST fail bits 15:2 are, in order from bit 2: ``u_parambuf``, ``u_outbuf``, then for lane 0
+``tdo`` is driven at all times; outside Shift-IR and Shift-DR its value has no meaning. The
+busy bit covers the lanes' zero sweep after the march, and done reads 0 after a core reset
+has aborted a run. BIST fail bits 15:2 are, in order from bit 2: ``u_parambuf``, ``u_outbuf``, then for lane 0
 to 3 ``u_rowbuf``, ``u_bank0``, ``u_bank1``.
 
 BIST starts on a rising edge of the run bit as seen in the ``clk`` domain, and runs March C-
@@ -560,4 +566,4 @@ valid while done is 1. An error-clear rising edge clears every sticky error bit.
 
 After a BIST run the lanes sweep their banks, and the top restarts its parameter ring,
 dispatch, merger and output as after a core reset. An output beat offered when BIST starts
-completes first.
+completes first, and ``out_tvalid`` then stays low until the top restarts.
