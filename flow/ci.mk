@@ -5,7 +5,7 @@
 
 CI_OUT := build/ci
 FUNCTION_CHECKS ?= lock,design,bench
-LANE_EQUIVALENCE ?= $(MAKE) equivalence-lane
+LANE_EQUIVALENCE ?= $(MAKE) equivalence-lane test-equivalence-lane
 
 .PHONY: ci ci-function ci-early ci-equivalence ci-floorplan
 
@@ -28,3 +28,21 @@ ci-equivalence: place-lane
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan: place-lane
 	$(MAKE) check-floorplan-lane
+
+# EQUIVALENCE
+# The placed lane, scan included, against the lane's RTL with scan held off.
+EQUIVALENCE := tools/equivalence.sh
+LANE_EQUIVALENCE_ARGS = $(LANE) $(BUILD)/$(LANE)/synth/stages $(BUILD)/$(LANE)/equivalence \
+  "$($(LANE)_RTL)" "$(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS)" "$($(LANE)_MACROS)"
+
+.PHONY: equivalence-lane test-equivalence-lane
+
+equivalence-lane: $(BUILD)/$(LANE)/place.odb
+	$(EQUIVALENCE) $(word 1,$(LANE_EQUIVALENCE_ARGS)) $(BUILD)/$(LANE)/place.v $(wordlist 2,99,$(LANE_EQUIVALENCE_ARGS))
+
+# The check must fail on a netlist with one NAND turned into a NOR.
+test-equivalence-lane: $(BUILD)/$(LANE)/place.odb
+	@mkdir -p $(BUILD)/$(LANE)/test
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(BUILD)/$(LANE)/place.v > $(BUILD)/$(LANE)/test/nand_to_nor.v
+	! $(EQUIVALENCE) $(LANE) $(BUILD)/$(LANE)/test/nand_to_nor.v $(BUILD)/$(LANE)/synth/stages \
+	  $(BUILD)/$(LANE)/test/equivalence "$($(LANE)_RTL)" "$(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS)" "$($(LANE)_MACROS)"
