@@ -133,8 +133,9 @@ stays open.
      - March C- overwrites the record ring and the output buffer, so after BIST dispatch
        serves pattern data as records and the output sends it as pixels.
      - serious
-     - ``param_tready`` is low during BIST, and the ring, dispatch, merger and output restart
-       at its end as after a core reset.
+     - ``param_tready`` is low while the top engine runs, and the ring, dispatch, merger and
+       output then restart as after a core reset. The lanes keep ``rec_req`` low until their
+       own run and sweep are over.
      - bench run bist, frames after a run against the model
    * - R17
      - An offset beyond 4 pixels puts a sample's neighbourhood in another lenslet's cell,

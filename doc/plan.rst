@@ -446,8 +446,10 @@ multiplexer. ``BIST_CLK`` takes the same clock as ``A_CLK``. Each collar compare
 data beside its macro and sends one fail bit to its engine.
 
 March C- overwrites the record ring, the output buffer and the row slots. The top therefore
-holds ``param_tready`` low during a run, and at its end the lanes sweep their banks and the
-top restarts its ring, dispatch, merger and output as after a core reset.
+holds ``param_tready`` low while its own engine runs, and then restarts its ring, dispatch,
+merger and output as after a core reset. The lanes' march takes 2,560 cycles longer and
+their sweep about 520 more, with ``rec_req`` low, so the ring can take the blocks for the
+first rows before dispatch starts row 0.
 
 Floorplan
 ---------

@@ -344,6 +344,11 @@ class ParameterPath:
     def dispatch_frame(self):
         return self.next_sequence // LENSLETS
 
+    @property
+    def started_frame(self):
+        """Frame of the last row that dispatch started, 0 before the first."""
+        return max(self.next_sequence - 1, 0) // LENSLETS
+
     def block_frame(self, frame_number):
         """Frame counted from reset of a late block, from its 8-bit frame number."""
         current = self.dispatch_frame
@@ -405,14 +410,14 @@ class ParameterPath:
         packet["words"].append(word)
         count = len(packet["words"])
         if count > packet["length"]:
-            self.flag(self.dispatch_frame, "packet")
+            self.flag(self.started_frame, "packet")
             self.state = "header" if last else "discard"
             return
         if not last:
             return
         self.state = "header"
         if count < packet["length"]:
-            self.flag(self.dispatch_frame, "packet")
+            self.flag(self.started_frame, "packet")
             return
         if packet["config"]:
             words = packet["words"]
@@ -432,7 +437,7 @@ class ParameterPath:
         row = word & 0x3F
         expected = CONFIG_LENGTH if config else BLOCK_LENGTH
         if sync != SYNC_CODE or length != expected or last:
-            self.flag(self.dispatch_frame, "packet")
+            self.flag(self.started_frame, "packet")
             self.state = "header" if last else "discard"
             return
         sequence = (LENSLETS * frame + row) % SEQUENCE_MODULUS

@@ -232,6 +232,23 @@ def test_malformed_packet(words):
     assert path.frame_errors(0) == {"packet"}
 
 
+def test_packet_error_frame_of_last_started_row():
+    path = started_path()
+    for _ in range(64):
+        path.dispatch()
+    path.push_packet([model.header(False, 63, 1, 0)] + [0] * 63)
+    assert path.frame_errors(0) == {"underrun", "packet"}
+    assert path.frame_errors(1) == set()
+
+
+def test_block_replaces_stored_row():
+    path = started_path()
+    path.push_packet(block(0, 0))
+    path.push_packet(block(0, 0, depth=40))
+    assert path.dispatch().records == block(0, 0, depth=40)[1:]
+    assert path.errors == {}
+
+
 def test_config_waits_for_next_frame():
     path = started_path()
     table = np.arange(24).reshape(3, 8)

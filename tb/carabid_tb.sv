@@ -385,9 +385,9 @@ module carabid_tb;
     end while (status[1] !== 1'b1);
   endtask
 
-  // The banks alone need 5,120 March steps, so no word may pass before that
+  // The top's two buffers alone need 2,560 March steps, so no word may pass before that
   task automatic check_stream_closed(input longint started);
-    if (u_params.first_accept_cycle != 0 && u_params.first_accept_cycle < started + 5000) begin
+    if (u_params.first_accept_cycle != 0 && u_params.first_accept_cycle < started + 2560) begin
       fail($sformatf("parameter word taken %0d cycles after BIST started",
                      u_params.first_accept_cycle - started));
     end

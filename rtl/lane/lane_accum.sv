@@ -359,13 +359,25 @@ module lane_accum (
   );
 
   // ASSERTIONS
+  // The checks start once a clock edge has seen rst_n low. From a random power-up state the
+  // synchronized reset can read high at the first edge, before its own flops are cleared.
   // verilator lint_off SYNCASYNCNET
-  update_phase: assert property (@(posedge clk) disable iff (!rst_n) !upd_valid || upd_word[0] == acc_phase);
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
 
-  update_word: assert property (@(posedge clk) disable iff (!rst_n) !upd_valid || upd_word <= 7'd65);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  // verilator lint_on PROCASSINIT
+
+  update_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !upd_valid || upd_word[0] == acc_phase);
+
+  update_word: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !upd_valid || upd_word <= 7'd65);
 
   // A row must be complete before its drain starts, so no update may reach the slot being drained.
-  update_outside_drain: assert property (@(posedge clk) disable iff (!rst_n) !(lookup_found && drain_busy) || lookup_slot != release_slot);
+  update_outside_drain: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(lookup_found && drain_busy) || lookup_slot != release_slot);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

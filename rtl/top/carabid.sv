@@ -110,7 +110,8 @@ module carabid (
   );
 
   // DATAPATH HOLD
-  // The datapath is held idle for the whole self-test and cleared once more when it ends.
+  // The datapath is held idle while the top engine tests its two buffers and cleared once
+  // more when that ends. The lanes hold rec_req low until their own test and sweep are over.
   logic restart;
 
   assign restart = bist_active || bist_end;
@@ -272,6 +273,7 @@ module carabid (
   logic         slot_set;
   logic [1:0]   slot_set_index;
   logic [13:0]  slot_set_tag;
+  logic         slot_clear;
   logic         ring_read;
   logic [7:0]   ring_read_addr;
   logic [22:0]  ring_read_data;
@@ -303,12 +305,14 @@ module carabid (
     .ring_claim      (ring_claim),
     .row_frame       (row_frame),
     .slot_valid      (slot_valid),
+    .slot_tags       (slot_tags),
     .ring_write      (ring_write),
     .ring_write_addr (ring_write_addr),
     .ring_write_data (ring_write_data),
     .slot_set        (slot_set),
     .slot_set_index  (slot_set_index),
     .slot_set_tag    (slot_set_tag),
+    .slot_clear      (slot_clear),
     .cfg_write       (cfg_write),
     .cfg_index       (cfg_index),
     .cfg_data        (cfg_data),
@@ -330,6 +334,7 @@ module carabid (
     .slot_set        (slot_set),
     .slot_set_index  (slot_set_index),
     .slot_set_tag    (slot_set_tag),
+    .slot_clear      (slot_clear),
     .read_en         (ring_read),
     .read_addr       (ring_read_addr),
     .read_data       (ring_read_data),

@@ -43,7 +43,9 @@ module config_regs (
   end
 
   // SHADOW
-  assign shadow_load = cfg_commit || restart;
+  // Both gates stay open in reset, so the reset value also reaches these registers when rst_n
+  // is low from power-up and gives them no falling edge.
+  assign shadow_load = cfg_commit || restart || !rst_n;
 
   clock_gate u_shadow_gate (
     .clk         (clk),
@@ -63,7 +65,7 @@ module config_regs (
   end
 
   // ACTIVE
-  assign active_load = cfg_apply || restart;
+  assign active_load = cfg_apply || restart || !rst_n;
 
   clock_gate u_active_gate (
     .clk         (clk),

@@ -45,6 +45,7 @@ module out_stream (
   logic        advance;
   logic        load_upper;
   logic        load_lower;
+  logic        last_beat_waiting;
   logic        frame_end;
   logic        frame_flagged;
 
@@ -52,11 +53,18 @@ module out_stream (
   logic        dispatch_event;
   logic [7:0]  input_distance;
   logic [7:0]  dispatch_distance;
-  logic [1:0]  current_slot;
+  logic        input_sent;
+  logic        dispatch_sent;
+  logic [1:0]  next_slot;
   logic [1:0]  input_slot;
+  logic [1:0]  input_slot_end;
   logic [1:0]  dispatch_slot;
+  logic [1:0]  dispatch_slot_end;
   logic [3:0]  set_mask;
-  logic [3:0]  clear_mask;
+  logic [3:0]  set_mask_end;
+  logic [3:0]  clear_mask_end;
+  logic [3:0]  frame_err_hold;
+  logic [3:0]  frame_err_end;
 
   // BEAT SELECTION
   // The low pixel pair of a buffer word goes out first and the high pair waits in its own
@@ -65,7 +73,8 @@ module out_stream (
   assign load_upper = advance && upper_valid && !restart;
   assign load_lower = advance && !upper_valid && word_valid && !restart;
   assign word_take = load_lower;
-  assign frame_end = load_upper && upper_last && row == LAST_ROW;
+  assign last_beat_waiting = upper_valid && upper_last && row == LAST_ROW && !restart;
+  assign frame_end = advance && last_beat_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,16 +145,36 @@ module out_stream (
   // FRAME ERRORS
   // An error for a frame not yet sent is kept against that frame. An error for the frame being
   // sent, or for one already sent, goes to the frame being sent, or to the next frame when the
-  // current one ends in the same cycle.
+  // current one ends in the same cycle. Both outcomes are prepared from registered state, so
+  // out_tready only selects between them at the end of the path.
   assign input_event = err_packet || err_late;
   assign dispatch_event = err_underrun || err_bad_record;
   assign input_distance = input_err_frame - frame;
   assign dispatch_distance = dispatch_err_frame - frame;
-  assign current_slot = frame_end ? frame[1:0] + 2'd1 : frame[1:0];
-  assign input_slot = (input_distance[7] || input_distance == 8'd0) ? current_slot : input_err_frame[1:0];
-  assign dispatch_slot = (dispatch_distance[7] || dispatch_distance == 8'd0) ? current_slot : dispatch_err_frame[1:0];
-  assign set_mask = ({3'd0, input_event} << input_slot) | ({3'd0, dispatch_event} << dispatch_slot);
-  assign clear_mask = {3'd0, frame_end} << frame[1:0];
+  assign input_sent = input_distance[7] || input_distance == 8'd0;
+  assign dispatch_sent = dispatch_distance[7] || dispatch_distance == 8'd0;
+  assign next_slot = frame[1:0] + 2'd1;
+  assign input_slot = input_sent ? frame[1:0] : input_err_frame[1:0];
+  assign input_slot_end = input_sent ? next_slot : input_err_frame[1:0];
+  assign dispatch_slot = dispatch_sent ? frame[1:0] : dispatch_err_frame[1:0];
+  assign dispatch_slot_end = dispatch_sent ? next_slot : dispatch_err_frame[1:0];
+
+  always_comb begin
+    set_mask = '0;
+    set_mask_end = '0;
+    if (input_event) begin
+      set_mask[input_slot] = 1'b1;
+      set_mask_end[input_slot_end] = 1'b1;
+    end
+    if (dispatch_event) begin
+      set_mask[dispatch_slot] = 1'b1;
+      set_mask_end[dispatch_slot_end] = 1'b1;
+    end
+  end
+
+  assign clear_mask_end = 4'd1 << frame[1:0];
+  assign frame_err_hold = frame_err | set_mask;
+  assign frame_err_end = (frame_err & ~clear_mask_end) | set_mask_end;
   assign frame_flagged = upper_err || frame_err[frame[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,8 +182,10 @@ module out_stream (
       frame_err <= '0;
     end else if (restart) begin
       frame_err <= '0;
+    end else if (frame_end) begin
+      frame_err <= frame_err_end;
     end else begin
-      frame_err <= (frame_err & ~clear_mask) | set_mask;
+      frame_err <= frame_err_hold;
     end
   end
 

@@ -18,12 +18,14 @@ module param_input (
 
   // RING
   input  logic [3:0]  slot_valid,
+  input  logic [55:0] slot_tags,
   output logic        ring_write,
   output logic [7:0]  ring_write_addr,
   output logic [22:0] ring_write_data,
   output logic        slot_set,
   output logic [1:0]  slot_set_index,
   output logic [13:0] slot_set_tag,
+  output logic        slot_clear,
 
   // CONFIGURATION
   output logic        cfg_write,
@@ -71,6 +73,7 @@ module param_input (
   logic        passing;
   logic        late_now;
   logic        window_ok;
+  logic        slot_open;
   logic        payload_ready;
   logic        record_word;
   logic        record_end;
@@ -124,12 +127,14 @@ module param_input (
   // READY
   // The port drops param_tready for two cycles after every header, so the hold decision for
   // the first payload word comes from registered state only. A payload word then waits while
-  // its row is more than three rows ahead, while its slot still holds the row being read, and
-  // while dispatch may read the ring in the cycle of its write.
+  // its row is more than three rows ahead, while its slot still holds an earlier row that
+  // dispatch has passed, and while dispatch may read the ring in the cycle of its write.
+  assign slot_open = !slot_valid[seq[1:0]] || slot_tags[14*seq[1:0] +: 14] == seq;
+
   always_comb begin
     case (state)
       HEADER: payload_ready = !word_valid;
-      RECORD: payload_ready = window_ok && !slot_valid[seq[1:0]] && !ring_claim;
+      RECORD: payload_ready = window_ok && slot_open && !ring_claim;
       default: payload_ready = 1'b1;
     endcase
   end
@@ -154,6 +159,11 @@ module param_input (
   assign slot_set = record_end && !late_now;
   assign slot_set_index = seq[1:0];
   assign slot_set_tag = seq;
+
+  // A block for a row already stored replaces it, so the slot is given up as its first payload
+  // word is taken. Dispatch starting that row in the next cycle then finds no block instead of
+  // a mixture of the two.
+  assign slot_clear = accept && state == RECORD && count == 6'd0 && !word_valid;
 
   assign cfg_write = word_valid && state == CONFIG;
   assign cfg_index = count[2:0];
@@ -250,7 +260,11 @@ module param_input (
     end else begin
       err_packet <= packet_fault;
       err_late <= late_fault;
-      err_frame <= packet_fault ? row_frame : check_seq[13:6];
+      if (packet_fault) begin
+        err_frame <= row_frame;
+      end else if (late_fault) begin
+        err_frame <= check_seq[13:6];
+      end
     end
   end
 

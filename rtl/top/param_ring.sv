@@ -13,6 +13,7 @@ module param_ring (
   input  logic         slot_set,
   input  logic [1:0]   slot_set_index,
   input  logic [13:0]  slot_set_tag,
+  input  logic         slot_clear,
 
   // READS BY DISPATCH
   input  logic         read_en,
@@ -108,6 +109,8 @@ module param_ring (
       for (int i = 0; i < 4; i++) begin
         if (slot_set && slot_set_index == 2'(i)) begin
           slot_valid[i] <= 1'b1;
+        end else if (slot_clear && slot_set_index == 2'(i)) begin
+          slot_valid[i] <= 1'b0;
         end else if (slot_free && slot_free_index == 2'(i)) begin
           slot_valid[i] <= 1'b0;
         end

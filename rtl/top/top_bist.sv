@@ -36,7 +36,7 @@ module top_bist (
   logic engine_active;
   logic engine_was_active;
   logic engine_done;
-  logic all_idle;
+  logic top_idle;
 
   // LEVEL SYNCHRONIZERS
   // Both synchronizers and edge registers reset to 1, so a level that is
@@ -102,21 +102,25 @@ module top_bist (
   );
 
   // ACTIVE WINDOW
-  // The top datapath stays idle until the lanes have also finished, and the
-  // start pulse covers the cycle before the engine turns active.
-  assign all_idle = !engine_active && lane_bist_busy == 4'd0 && !lane_bist_start;
+  // The top datapath is held only while the top engine runs, so the parameter
+  // ring can fill while the lanes are still under test. The start pulse covers
+  // the cycle before the engine turns active. Busy also covers the lanes'
+  // march and zero sweep.
+  assign top_idle = !engine_active && !lane_bist_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
       bist_end <= 1'b0;
+      status_busy <= 1'b0;
     end else begin
       if (run_rise) begin
         bist_active <= 1'b1;
-      end else if (all_idle) begin
+      end else if (top_idle) begin
         bist_active <= 1'b0;
       end
-      bist_end <= bist_active && all_idle && !run_rise;
+      bist_end <= bist_active && top_idle && !run_rise;
+      status_busy <= run_rise || bist_active || lane_bist_busy != 4'd0;
     end
   end
 
@@ -139,8 +143,6 @@ module top_bist (
       status_done <= run_prev && engine_done && lane_bist_done == 4'hF;
     end
   end
-
-  assign status_busy = bist_active;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane_fail
     assign status_fail[3*k+2] = lane_bist_fail[3*k+2];
