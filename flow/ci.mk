@@ -7,9 +7,12 @@ CI_OUT := build/ci
 FUNCTION_CHECKS ?= lock,design,bench
 LANE_EQUIVALENCE ?= $(MAKE) equivalence-lane test-equivalence-lane
 
-.PHONY: ci ci-function ci-early ci-equivalence ci-floorplan
+.PHONY: ci ci-function ci-early ci-equivalence ci-floorplan ci-gates
 
-ci: ci-function ci-early ci-equivalence ci-floorplan
+ci: ci-function ci-early ci-equivalence ci-floorplan ci-gates
+
+ci-gates: place-lane
+	$(MAKE) gate-check-lane test-gate-check-lane
 
 # FUNCTION
 ci-function:
@@ -46,3 +49,25 @@ test-equivalence-lane: $(BUILD)/$(LANE)/place.odb
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(BUILD)/$(LANE)/place.v > $(BUILD)/$(LANE)/test/nand_to_nor.v
 	! $(EQUIVALENCE) $(LANE) $(BUILD)/$(LANE)/test/nand_to_nor.v $(BUILD)/$(LANE)/synth/stages \
 	  $(BUILD)/$(LANE)/test/equivalence "$($(LANE)_RTL)" "$(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS)" "$($(LANE)_MACROS)"
+
+# FLOW GATES
+# The placed lane fails CI on an unconstrained endpoint, a constraint that
+# matches nothing, an unconnected supply or a macro out of place.
+GATE_LOG := $(BUILD)/$(LANE)/test/gate_checks.log
+gate_check = ( env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/place.odb SDC_FILE=$(1) \
+  MACRO_LIBS="$($(LANE)_MACRO_LIBS)" $(PNR) -log $(2) flow/common/gate_checks.tcl > /dev/null \
+  && ! grep -E "STA-0366|STA-0367|STA-0368|not found" $(2) )
+
+.PHONY: gate-check-lane test-gate-check-lane
+
+gate-check-lane: $(BUILD)/$(LANE)/place.odb
+	@mkdir -p $(dir $(GATE_LOG))
+	$(call gate_check,$($(LANE)_SDC),$(GATE_LOG))
+	grep -E "^(pass|fail)" $(GATE_LOG)
+
+# The gates must fail with constraints that leave the ports without delays
+# and name a port that does not exist.
+test-gate-check-lane: $(BUILD)/$(LANE)/place.odb
+	@mkdir -p $(dir $(GATE_LOG))
+	! $(call gate_check,tests/cases/gate_checks/loose.sdc,$(BUILD)/$(LANE)/test/gate_checks_loose.log)
+	grep -E "^fail" $(BUILD)/$(LANE)/test/gate_checks_loose.log
