@@ -615,14 +615,16 @@ output beat with the model. The bench computes the sensor images itself with the
      - bench run config
    * - late, held and malformed packets, bad records, a reset in mid-packet
      - bench run packets
-   * - output held off, slot exhaustion, recovery
+   * - output held off, slot exhaustion in frames of both parities, each frame's error flag,
+       recovery
      - bench run backpressure
    * - each reset alone and together, at minimum length, in mid-traffic, from a random
        state, and an access in the first cycle after
      - bench run resets
-   * - BIST pass, restart, second run, abort, TAP reset during a run, frames afterwards
+   * - BIST pass, restart, second run, abort, TAP reset during a run, frames afterwards,
+       a run in test mode on ``test_clk`` that reaches no array and fails every SRAM
      - bench run bist, printing ``FIGURE bist_cycles`` (at most 20,000)
-   * - TAP registers
+   * - TAP registers, pause states and scans joined through Update-DR
      - bench run tap
    * - every chain shifts
      - scan shift simulation on each level's netlist

@@ -315,12 +315,15 @@ def backpressure():
     frames = Frames("backpressure")
     frames.segment()
     frames.frame(4, FULL | ERROR, 0, SLOT_FULL_ALL_LANES)
+
+    # stalled again once frame 0 has gone out, so its errors carry odd parity
+    frames.frame(3, FULL | ERROR | WAIT, 0, SLOT_FULL_ALL_LANES)
     frames.frame(2, CHECK | FULL | WAIT, 32)
     frames.frame(1, WAIT)
     script = Script()
     script.filler()
     script.config(TA)
-    script.blocks("M", range(11))
+    script.blocks("M", range(14))
     script.end()
     return frames, script
 

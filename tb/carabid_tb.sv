@@ -34,6 +34,7 @@ module carabid_tb;
   logic        tms;
   logic        tdi;
   logic        tdo;
+  logic        test_mode = 1'b0;
   logic [31:0] scan_out;
 
   carabid dut (
@@ -70,7 +71,7 @@ module carabid_tb;
     .tdi          (tdi),
     .trst_n       (trst_n),
     .tdo          (tdo),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (32'd0),
     .scan_out     (scan_out)
@@ -669,6 +670,38 @@ module carabid_tb;
     end
   endtask
 
+  // Pause states, empty scans and scans joined by Update-DR
+  task automatic tap_paths();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [3:0]  captured;
+
+    u_tap.select(IR_IDCODE);
+    u_tap.scan_dr_twice(32, 32'hA5C3_0F96, first, 32'h5A3C_F069, second);
+    if (first !== IDCODE_VALUE || second !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE scans joined by Update-DR read %08h and %08h", first, second));
+    end
+    u_tap.scan_dr_paused(32, 13, 32'h0, first);
+    if (first !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE with a pause in Shift-DR reads %08h", first));
+    end
+    u_tap.capture_dr_only();
+    u_tap.scan_ir_paused(IR_BYPASS, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR with a pause in Shift-IR gave %b", captured));
+    end
+    u_tap.scan_dr(8, 32'h0000_00B5, first);
+    if (first[7:0] !== 8'h6A) begin
+      fail($sformatf("BYPASS after a paused instruction scan shifts %02h", first[7:0]));
+    end
+    u_tap.capture_ir_only();
+    u_tap.scan_dr(32, 32'd0, first);
+    if (first !== IDCODE_VALUE) begin
+      fail($sformatf("instruction taken from Capture-IR alone reads %08h, not IDCODE", first));
+    end
+    current_ir = IR_IDCODE;
+  endtask
+
   task automatic run_tap();
     logic [31:0] value;
     longint      cycles_taken;
@@ -694,6 +727,7 @@ module carabid_tb;
       end
     end
     current_ir = 4'b1111;
+    tap_paths();
     expect_status(1'b0, 1'b0, "after power-up");
 
     // Dispatch has passed row 0 with no block, because the stream waits for BIST
@@ -716,6 +750,57 @@ module carabid_tb;
     play_segment();
     trst_in_frame();
     finish_segment();
+  endtask
+
+  // In test mode test_clk runs the core and the wrappers hold BIST_EN low, so
+  // every March read sees stale data and all 14 fail bits must set
+  task automatic test_mode_bist();
+    logic [15:0] status;
+    longint      started;
+    longint      done_cycle;
+    real         elapsed_ns;
+
+    stop_play();
+    u_output.suspend();
+    u_params.hold = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    repeat (4) @(negedge test_clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge test_clk);
+    start_bist();
+    started = u_tap.update_cycle;
+    done_cycle = 0;
+    while (cycle - started < 40000) begin
+      read_status(status);
+      if (status[0] === 1'b1 && status[1] === 1'b0) begin
+        done_cycle = u_tap.capture_cycle;
+        break;
+      end
+    end
+    elapsed_ns = real'(done_cycle - started) * period_ns;
+    if (done_cycle == 0) begin
+      fail($sformatf("BIST in test mode not done, status %04h", status));
+    end else if (status[15:2] !== 14'h3FFF) begin
+      fail($sformatf("BIST in test mode gives fail bits %014b, expected all set", status[15:2]));
+    end else if (elapsed_ns < 5120.0 * 20.0) begin
+      fail($sformatf("BIST in test mode done after %0.0f ns, under 5,120 test_clk periods",
+                     elapsed_ns));
+    end
+
+    // Back to functional mode
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    wait_cycles(2);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(16);
+    expect_status(1'b0, 1'b0, "after the reset that ends test mode");
   endtask
 
   task automatic run_bist();
@@ -780,6 +865,7 @@ module carabid_tb;
     play_segment();
     finish_segment();
     expect_status(1'b1, 1'b0, "long after the restarted run");
+    test_mode_bist();
   endtask
 
   task automatic run_packets();
@@ -804,18 +890,32 @@ module carabid_tb;
     finish_segment();
   endtask
 
+  task automatic release_output();
+    wait_cycles(2000);
+    u_output.ready_percent = 60;
+    wait_cycles(20000);
+    u_output.ready_percent = 100;
+  endtask
+
+  // Frame 1 is held off only once frame 0 has gone out, so its slot-full
+  // errors come while the lanes drain a frame of odd parity
   task automatic run_backpressure();
     power_up(1'b1);
     wait_cycles(1024);
     u_output.ready_percent = 0;
     play_segment();
-    while (u_pixels.jobs_done == 0) begin
+    while (u_pixels.jobs_done < 1) begin
       @(negedge clk);
     end
-    wait_cycles(2000);
-    u_output.ready_percent = 60;
-    wait_cycles(20000);
-    u_output.ready_percent = 100;
+    release_output();
+    while (u_output.frames_done < 1) begin
+      @(negedge clk);
+    end
+    u_output.ready_percent = 0;
+    while (u_pixels.jobs_done < 3) begin
+      @(negedge clk);
+    end
+    release_output();
     finish_segment();
   endtask
 

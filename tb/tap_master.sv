@@ -115,6 +115,111 @@ module tap_master (
     scan_dr(length, 32'd0, value_out);
   endtask
 
+  // OTHER STATE PATHS
+
+  // Update-DR straight to Select-DR
+  task automatic scan_dr_twice(input int length, input logic [31:0] first_in,
+                               output logic [31:0] first_out, input logic [31:0] second_in,
+                               output logic [31:0] second_out);
+    logic bit_out;
+
+    leave_reset_state();
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    capture_cycle = cycle_now;
+    first_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step_sample(i == length - 1, first_in[i], bit_out);
+      first_out[i] = bit_out;
+    end
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    capture_cycle = cycle_now;
+    shift_register(length, second_in, second_out);
+  endtask
+
+  // Two rests in Pause-DR after bit split - 1
+  task automatic scan_dr_paused(input int length, input int split, input logic [31:0] value_in,
+                                output logic [31:0] value_out);
+    logic bit_out;
+
+    leave_reset_state();
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    capture_cycle = cycle_now;
+    value_out = '0;
+    for (int i = 0; i < split; i++) begin
+      step_sample(i == split - 1, value_in[i], bit_out);
+      value_out[i] = bit_out;
+    end
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    for (int i = split; i < length; i++) begin
+      step_sample(i == length - 1, value_in[i], bit_out);
+      value_out[i] = bit_out;
+    end
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    update_cycle = cycle_now;
+    step(1'b0, 1'b0);
+  endtask
+
+  // Capture-DR straight to Exit1-DR
+  task automatic capture_dr_only();
+    leave_reset_state();
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+  endtask
+
+  // Two rests in Pause-IR after bit 1
+  task automatic scan_ir_paused(input logic [3:0] value_in, output logic [3:0] value_out);
+    logic bit_out;
+
+    leave_reset_state();
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    value_out = '0;
+    for (int i = 0; i < 2; i++) begin
+      step_sample(i == 1, value_in[i], bit_out);
+      value_out[i] = bit_out;
+    end
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    for (int i = 2; i < 4; i++) begin
+      step_sample(i == 3, value_in[i], bit_out);
+      value_out[i] = bit_out;
+    end
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+  endtask
+
+  // Capture-IR straight to Exit1-IR, which loads IDCODE
+  task automatic capture_ir_only();
+    leave_reset_state();
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+  endtask
+
   // REGISTER ACCESS
 
   task automatic select(input logic [3:0] instruction);
