@@ -4,7 +4,7 @@
 # because only the slow view of the lane exists at that point.
 
 CI_OUT := build/ci
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LANE_EQUIVALENCE ?= $(MAKE) equivalence-lane test-equivalence-lane
 
 .PHONY: ci ci-function ci-early ci-equivalence ci-floorplan ci-gates
