@@ -437,7 +437,9 @@ so on), which can be up to 16 cycles after the row's first beat while jobs of th
 row finish, and raises ``rec_req`` again. After its zero sweep the lane asks for lenslet
 row 0 before the first frame start. Records that arrive after their row has started are
 used for the rest of that row, so the lane stays in step with dispatch, and the record
-missing error flags the frame.
+missing error flags the frame. The pixels of that lenslet row are then undefined: sample
+rows that fell due before the records arrived are lost, and the lane catches up at most two
+sample rows per sensor row.
 
 Drain
 ~~~~~
