@@ -1,3 +1,40 @@
 # Parasitic estimates follow the kit's extraction rules rather than the
 # per-layer values alone.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ROUTED REPAIR
+# The router repairs setup, hold and the limits on extracted wires in
+# rounds, routes each round again and takes back a round that loses.
+proc repair_routed {setup_margin hold_margin design_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args [list -cap_margin $design_margin -slew_margin $design_margin]
+}
+
+# TRIALS
+# A change that is only priced is taken back with its wiring.
+proc trial_begin {} {
+  begin_trial
+}
+
+proc trial_undo {} {
+  end_trial -undo
+}
+
+# ROUTER MARKERS
+# The router's checker counts the markers on the routed design without
+# routing anything.
+proc route_markers {report} {
+  detailed_route -check_only -output_drc $report
+  set file [open $report]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  return $markers
+}
+
+# CLOCK TREE
+# The router's tree builder spends skew on the data paths unless -max_skew
+# bounds it.
+proc build_clock_tree {max_skew args} {
+  clock_tree_synthesis -max_skew $max_skew {*}$args
+}
