@@ -17,13 +17,36 @@ export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # them, and from the kit otherwise.
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(SRAM)/lef/$(1).lef)
-sram_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib) $(SRAM)/lib/$(1)_slow_1p08V_125C.lib)
+sram_gds = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$(1).gds) $(SRAM)/gds/$(1).gds)
+sram_lib_at = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib) $(SRAM)/lib/$(1)_$(2).lib)
+sram_lib = $(call sram_lib_at,$(1),slow_1p08V_125C)
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# The GDS merge runs in a Python that has KLayout's module.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# CORNERS
+# Cells and SRAMs share the slow and typical conditions. The fast SRAM
+# views are characterized at -55 C, the cells at -40 C.
+CELL_LIB_SLOW := $(SLOW_LIB_FILES)
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_SLOW := slow_1p08V_125C
+SRAM_CORNER_TYP := typ_1p20V_25C
+SRAM_CORNER_FAST := fast_1p32V_m55C
+corner_libs = $(CELL_LIB_$(2)) $(foreach m,$($(1)_MACROS),$(call sram_lib_at,$(m),$(SRAM_CORNER_$(2))))
+lower = $(subst SLOW,slow,$(subst TYP,typ,$(subst FAST,fast,$(1))))
+space := $(subst x, ,x)
+commas = $(subst $(space),$(comma),$(strip $(1)))
+comma := ,
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE place synth-lane synth-top floorplan-lane floorplan-top scan-lane scan-top \
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
-  place-lane place-top abstract-lane pictures check-floorplan test-check-floorplan clean
+  place-lane place-top cts-lane global-route-lane route-lane fill-lane final-lane gds-lane \
+  cts-top global-route-top route-top fill-top final-top gds-top \
+  abstract-lane pictures routed-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
 
@@ -34,9 +57,11 @@ $(LANE)_SDC := constraints/$(LANE).sdc
 $(LANE)_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 $(LANE)_MACRO_LEFS := $(foreach m,$($(LANE)_MACROS),$(call sram_lef,$(m)))
 $(LANE)_MACRO_LIBS := $(foreach m,$($(LANE)_MACROS),$(call sram_lib,$(m)))
+$(LANE)_MACRO_GDS := $(foreach m,$($(LANE)_MACROS),$(call sram_gds,$(m)))
+$(foreach c,SLOW TYP FAST,$(eval $(LANE)_LIBS_$(c) := $(call corner_libs,$(LANE),$(c))))
 
 # The top reads each lane as a block, by the views written from the
-# placed lane.
+# routed lane.
 LANE_VIEWS := $(BUILD)/$(LANE)/abstract
 $(TOP)_FLOW := flow/top
 $(TOP)_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/lane/$(LANE).sv
@@ -44,8 +69,10 @@ $(TOP)_SDC := constraints/$(TOP).sdc
 $(TOP)_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 $(TOP)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
 $(TOP)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_VIEWS)/$(LANE)_slow.lib
+$(TOP)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE)/final.gds
 $(TOP)_BLACKBOXES := $(LANE)
 $(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE)/place.odb
+$(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
 
 # SYNTHESIS
 # Scan flops, latches, clock gates and hold cells are left to the layout
@@ -62,8 +89,11 @@ $(LANE)_floorplan := CORE_UTILIZATION=53 ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 COR
   SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
   PIN_LAYER=Metal4 SCAN_PIN_PITCH=2.88
 $(TOP)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
+# Four rows under the lanes leave two for the pixel port buffers once the
+# lanes' halo is cut out.
 $(TOP)_floorplan := CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 \
-  LANE_MASTER=$(LANE) LANE_CHANNEL=$(LANE_CHANNEL) STRIP_UTILIZATION=35 STRIP_MIN_HEIGHT=200 PIN_LAYER=Metal4 SIDE_PIN_LAYER=Metal5
+  LANE_MASTER=$(LANE) LANE_CHANNEL=$(LANE_CHANNEL) STRIP_UTILIZATION=35 STRIP_MIN_HEIGHT=200 PIN_LAYER=Metal4 SIDE_PIN_LAYER=Metal5 \
+  PORT_BUFFER_ROWS=4
 
 # SCAN
 $(LANE)_scan := SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS=
@@ -95,6 +125,62 @@ LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UP
 $(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode
 $(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode
 
+# LAYOUT CELLS
+# From the clock tree on, repairs may use delay cells for hold, and never
+# scan flops, latches, plain clock gates or cells that serve no logic.
+LAYOUT_DONT_USE := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*
+TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
+
+# CLOCK TREE
+# The lane's mean insertion is 2.2 ns at the slow corner, which the top
+# matches at the lane's clock pin. Hold into the SRAM inputs needs 0.1 ns
+# in hand at the fast corner.
+CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
+CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_ROOT_CELL=sg13g2_buf_4 CLOCK_DELAY_CELL=sg13g2_buf_2 \
+  CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS)
+REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15
+$(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2
+# The top's H-tree reaches the lanes' clock pins at 2.2 ns, and its own
+# sinks are balanced to the lanes' registers at 4.4 ns. Four repeaters
+# cover each half of the trunk and two each lane's branch.
+$(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=2.2 CLOCK_INSERTION=4.4 \
+  LANE_MASTER=$(LANE) CLOCK_MUX=u_clock_reset.u_clock_mux.u_cell CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+  TRUNK_CELL=sg13g2_buf_8 TRUNK_REPEATERS=4 LANE_REPEATERS=2 MACRO_PIN_HALO=12 DIODE_CELL=sg13g2_antennanp
+
+# GLOBAL ROUTE
+$(LANE)_global_route := $(TIMING) $(LAYER_ADJUST) $(REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+$(TOP)_global_route := $($(LANE)_global_route)
+
+# DETAILED ROUTE
+# Sign-off's own extraction read port hold paths at the fast corner up to
+# 0.09 ns worse than the router's, so routed hold keeps 0.15 ns in hand.
+FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
+ROUTED_REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.15 DESIGN_MARGIN=15
+$(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+$(TOP)_route := $($(LANE)_route)
+
+# CLOCK TRIM AND FILL
+# Each delay chain of the tree is held to the sinks that set it: the lane's
+# by their mean, the top's own by the middle of their window.
+$(LANE)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) \
+  CLOCK_TRIMS=clock_root:2.2:*:mean_arrival
+$(TOP)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) \
+  CLOCK_TRIMS=$(call commas,clock_root:2.2:u_lane*:mean_arrival clock_top_delay:4.4:*:middle_arrival \
+  clock_gates_delay:4.4:*:middle_arrival)
+
+# FINAL
+MODES := func,shift,capture,bist
+$(LANE)_final := $(TIMING) FILL_CELLS=$(FILL_CELLS) MODES=$(MODES)
+$(TOP)_final := $($(LANE)_final)
+
+# PICTURES
+# Placement shows the cells on Metal1, and the routed layout its signal and
+# clock wiring on the upper layers, at the size of the README's picture.
+PICTURE_place := IMAGE_WIDTH=1200 PICTURE_LAYERS=Metal1 PICTURE_NETS=
+PICTURE_final := IMAGE_WIDTH=480 PICTURE_LAYERS=$(call commas,Metal4 Metal5 TopMetal1) \
+  PICTURE_NETS=$(call commas,Signal Clock)
+
 # STAGES
 # A stage runs again only when the content of its inputs or its settings
 # changes: each writes the hash of both into a stamp, which is replaced only
@@ -117,6 +203,7 @@ $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
 	@echo "$(1): $(2)"
 	@env DESIGN=$(1) INPUT=$(3) OUTPUT=$$(basename $$@) REPORT_DIR=$(BUILD)/$(1)/reports \
 	  SDC_FILE=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	  LIBS_SLOW="$$($(1)_LIBS_SLOW)" LIBS_TYP="$$($(1)_LIBS_TYP)" LIBS_FAST="$$($(1)_LIBS_FAST)" \
 	  $$($(1)_LAYERS) $$($(1)_$(2)) \
 	  $$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(4) > /dev/null
 endef
@@ -141,19 +228,46 @@ $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
 $(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl $$($(1)_STITCH_INPUTS))
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl)
+$(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb,flow/common/global_route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),fill,$(BUILD)/$(1)/route.odb,flow/common/fill.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/common/picture.tcl
-	@echo "$(1): picture"
-	@env INPUT=$(BUILD)/$(1)/place.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" IMAGE_WIDTH=1200 \
-	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture.log flow/common/picture.tcl > /dev/null
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py $(CELL_GDS) $$($(1)_MACRO_GDS)
+	@echo "$(1): gds"
+	@env DESIGN=$(1) INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  CELL_GDS=$(CELL_GDS) MACRO_GDS="$$($(1)_MACRO_GDS)" \
+	  $$(GDS_PYTHON) flow/common/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1
+
+$(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/common/picture.tcl
+	@echo "$(1): picture of $$*"
+	@env INPUT=$(BUILD)/$(1)/$$*.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PICTURE_$$*) \
+	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_$$*.log flow/common/picture.tcl > /dev/null
 endef
 
 $(eval $(call design_stages,$(LANE)))
 $(eval $(call design_stages,$(TOP)))
 
 # LANE VIEWS
-$(eval $(call layout_stage,$(LANE),abstract,$(BUILD)/$(LANE)/place.odb,flow/lane/abstract.tcl,,$(LANE_VIEWS)/$(LANE).lef))
-$(LANE_VIEWS)/$(LANE)_slow.lib: $(LANE_VIEWS)/$(LANE).lef
+# Each corner's timing view is written in a session of its own. With
+# several corners loaded, every view would take the slow clock-to-output.
+$(BUILD)/$(LANE)/abstract.hash: $(BUILD)/$(LANE)/final.odb flow/lane/abstract.tcl flow/common/load.tcl \
+  $($(LANE)_SDC) $(PNR_HOOK_TCL) $($(LANE)_LIBS_SLOW) $($(LANE)_LIBS_TYP) $($(LANE)_LIBS_FAST) FORCE
+	$(call stamp,$($(LANE)_abstract),$(filter-out FORCE,$^))
+
+$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/abstract.hash
+	@mkdir -p $(@D)
+	@echo "$(LANE): views"
+	@for corner in slow typ fast; do \
+	  env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/final.odb SPEF=$(BUILD)/$(LANE)/final.spef \
+	    OUTPUT=$(LANE_VIEWS)/$(LANE) SDC_FILE=$($(LANE)_SDC) CORNERS=$$corner \
+	    LIBS_SLOW="$($(LANE)_LIBS_SLOW)" LIBS_TYP="$($(LANE)_LIBS_TYP)" LIBS_FAST="$($(LANE)_LIBS_FAST)" \
+	    $($(LANE)_abstract) $(PNR) -log $(BUILD)/$(LANE)/logs/abstract_$$corner.log flow/lane/abstract.tcl \
+	    > /dev/null || exit 1; \
+	done
+
+$(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typ.lib $(LANE_VIEWS)/$(LANE)_fast.lib: $(LANE_VIEWS)/$(LANE).lef
 
 # TARGETS
 synth-lane: $(BUILD)/$(LANE)/synth/netlist.v
@@ -163,6 +277,12 @@ pdn-lane: $(BUILD)/$(LANE)/pdn.odb
 global-place-lane: $(BUILD)/$(LANE)/global_place.odb
 stitch-lane: $(BUILD)/$(LANE)/stitch.odb
 place-lane: $(BUILD)/$(LANE)/place.odb
+cts-lane: $(BUILD)/$(LANE)/cts.odb
+global-route-lane: $(BUILD)/$(LANE)/global_route.odb
+route-lane: $(BUILD)/$(LANE)/route.odb
+fill-lane: $(BUILD)/$(LANE)/fill.odb
+final-lane: $(BUILD)/$(LANE)/final.odb
+gds-lane: $(BUILD)/$(LANE)/final.gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 
 synth-top: $(BUILD)/$(TOP)/synth/netlist.v
@@ -172,8 +292,27 @@ pdn-top: $(BUILD)/$(TOP)/pdn.odb
 global-place-top: $(BUILD)/$(TOP)/global_place.odb
 stitch-top: $(BUILD)/$(TOP)/stitch.odb
 place-top: $(BUILD)/$(TOP)/place.odb
+cts-top: $(BUILD)/$(TOP)/cts.odb
+global-route-top: $(BUILD)/$(TOP)/global_route.odb
+route-top: $(BUILD)/$(TOP)/route.odb
+fill-top: $(BUILD)/$(TOP)/fill.odb
+final-top: $(BUILD)/$(TOP)/final.odb
+gds-top: $(BUILD)/$(TOP)/final.gds
 
 pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
+routed-pictures: $(BUILD)/$(LANE)/final.png $(BUILD)/$(TOP)/final.png
+
+final: gds-lane abstract-lane gds-top routed-pictures
+
+# SIGN-OFF
+# The lane runs whole first, since the top's run reads its report, then
+# the top, then the own checks on the final netlists and parasitics.
+SIGNOFF_RUNS := $(BUILD)/signoff-runs
+
+signoff: final
+	signoff run signoff/$(LANE).toml --out $(SIGNOFF_RUNS)/lane-full
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/top-full
+	$(MAKE) chain-check scan-shift clock-check
 
 # FLOORPLAN CHECK
 CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
@@ -203,4 +342,5 @@ clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
 
 include tests/tests.mk
+include tests/analysis.mk
 include flow/ci.mk

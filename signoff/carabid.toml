@@ -5,6 +5,7 @@ design = "designs/carabid.json"
 build = "build/carabid"
 lane = "build/carabid_lane"
 lane_macro = "lane_views"  # lane_rtl where the lane has no views yet
+lane_report = "build/signoff-runs/lane-full/report.json"  # the lane's whole run
 
 [files]
 synth = "$build/synth/netlist.v"
@@ -69,7 +70,7 @@ reason = "BIST run and error-clear levels from the TAP into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test.u_top_bist.status_done", "u_test.u_top_bist.bist_active"]
+from = ["u_test.u_top_bist.status_done", "u_test.u_top_bist.status_busy"]
 reason = "BIST done and busy levels into tck"
 
 [[crossing]]
@@ -98,10 +99,10 @@ output_pct = [0, 40]
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so the RTL ties scan_out low; the lanes' scan inputs are rewired to the top's chain pieces, which the RTL chains lane to lane, and with scan_en at 0 no lane flop reads them"
 
 [[allow]]
 what = "latch"

@@ -17,14 +17,15 @@ sram_models = $(foreach macro,$(1),$(SRAM_VERILOG)/$(macro).v)
 LANE_MODELS := $(call sram_models,$($(LANE)_MACROS))
 TOP_MODELS := $(call sram_models,$($(TOP)_MACROS))
 
-# The placed netlists stand in until the final ones exist.
-LANE_NETLIST ?= $(BUILD)/$(LANE)/place.v
-TOP_NETLIST ?= $(BUILD)/$(TOP)/place.v
+# Final netlists, written without supply pins
+LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
+TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
 .PHONY: x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
-  chain-check chain-check-lane chain-check-top test-chain-check
+  chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
+  test-clock-check
 
 # $(1) command, $(2) log, $(3) verdict word of the bench or script, $(4) name
 # of the check, $(5) pattern of the lines that explain a failure
@@ -137,3 +138,32 @@ test-chain-check: $(LANE_NETLIST) $(LANE_CHAINS) $(CHAIN_SCRIPT) $(CHAIN_CHECK_C
 	@mkdir -p $(CHAIN_CHECK)/bad
 	@$(TEST_PYTHON) $(CHAIN_CHECK_CASE) $(LANE_NETLIST) sg13g2_dllrq_1 $(CHAIN_CHECK)/bad/$(LANE).v
 	$(call expect_failure,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(CHAIN_CHECK)/bad/$(LANE).v --top $(LANE) --report $(LANE_CHAINS) $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/bad/$(LANE).txt,$(CHAIN_CHECK)/bad/$(LANE).log,CHAIN-CHECK,test-chain-check,no lockup latch)
+
+# CLOCK CHECK
+# Insertion and spread of the clock by level of the tree and by group of
+# sinks, at the slow corner on the routed layout's parasitics. A group is
+# name:instances:target:tolerance of the mean:spread. The bad input is the
+# routed lane with bank 0's clock pins tapped at the clock port.
+CLOCK_CHECK := $(TESTS)/clock_check
+CLOCK_SCRIPT := flow/common/clock_check.tcl
+CLOCK_CHECK_CASE := tests/cases/clock_check/early_tap.tcl
+$(LANE)_CLOCK_GROUPS := all:*:2.2:0.1:0.3 macros:@macros:2.2:0.1:0.3
+$(TOP)_CLOCK_GROUPS := lanes:u_lane*:2.2:0.1:0.05 own:!u_lane*:4.4:0.15:0.3:0.15
+clock_check_env = DESIGN=$(1) SDC_FILE=$($(1)_SDC) CORNERS=slow LIBS_SLOW="$($(1)_LIBS_SLOW)" \
+  CLOCK_PORT=clk CLOCK_GROUPS="$($(1)_CLOCK_GROUPS)"
+
+clock-check: clock-check-lane clock-check-top
+
+clock-check-top: $(BUILD)/$(TOP)/final.odb $(CLOCK_SCRIPT)
+	@mkdir -p $(CLOCK_CHECK)
+	$(call verdict,env $(call clock_check_env,$(TOP)) INPUT=$< SPEF=$(BUILD)/$(TOP)/final.spef OUTPUT=$(CLOCK_CHECK)/$(TOP).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/$(TOP).log,CLOCK-CHECK,clock-check $(TOP),^FAIL)
+
+clock-check-lane: $(BUILD)/$(LANE)/final.odb $(CLOCK_SCRIPT)
+	@mkdir -p $(CLOCK_CHECK)
+	$(call verdict,env $(call clock_check_env,$(LANE)) INPUT=$< SPEF=$(BUILD)/$(LANE)/final.spef OUTPUT=$(CLOCK_CHECK)/$(LANE).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/$(LANE).log,CLOCK-CHECK,clock-check $(LANE),^FAIL)
+
+test-clock-check: $(BUILD)/$(LANE)/final.odb $(CLOCK_SCRIPT) $(CLOCK_CHECK_CASE)
+	@mkdir -p $(CLOCK_CHECK)/bad
+	@env INPUT=$< OUTPUT=$(CLOCK_CHECK)/bad/$(LANE).odb \
+	  $(PNR) -log $(CLOCK_CHECK)/bad/early_tap.log $(CLOCK_CHECK_CASE) > /dev/null
+	$(call expect_failure,env $(call clock_check_env,$(LANE)) INPUT=$(CLOCK_CHECK)/bad/$(LANE).odb OUTPUT=$(CLOCK_CHECK)/bad/$(LANE).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/bad/$(LANE).log,CLOCK-CHECK,test-clock-check,^FAIL macros)

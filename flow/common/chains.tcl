@@ -323,6 +323,11 @@ proc connect_chain {name input input_clock cells output output_lockup} {
   set old [$output getNet]
   if {$old ne "NULL" && $old ne $net} {
     $output disconnect
+    # A net that stays on a block's pin gives up the port's name, or the
+    # netlist merges it with the port again.
+    if {[$old getName] eq [$output getName]} {
+      $old rename "${name}_source"
+    }
     remove_dead_drivers $old
   }
   $output connect $net

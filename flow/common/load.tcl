@@ -1,7 +1,18 @@
 # LIBRARIES
-read_liberty $::env(SLOW_LIB_FILES)
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+# From the clock tree on, each stage times the corners of CORNERS together,
+# every one with its own cell and macro libraries.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}[split $::env(CORNERS) ,]
+  foreach corner [split $::env(CORNERS) ,] {
+    foreach lib $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_liberty $::env(SLOW_LIB_FILES)
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN

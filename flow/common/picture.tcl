@@ -9,6 +9,11 @@ read_def $::env(INPUT)
 gui::show {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Layers/Metal1" visible true
+  foreach layer [split $::env(PICTURE_LAYERS) ,] {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  foreach kind [split $::env(PICTURE_NETS) ,] {
+    gui::set_display_controls "Nets/$kind" visible true
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(OUTPUT)
 } false

@@ -4,10 +4,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # EXCLUDED REGISTERS
+# The timer gives bus bits as dr_shift[0] and the database as dr_shift\[0\],
+# so names are compared with the escapes taken out.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
 set excluded [dict create]
 foreach clock $::env(SCAN_EXCLUDED_CLOCKS) {
   foreach register [all_registers -clock [get_clocks $clock] -cells] {
-    dict set excluded [get_full_name $register] 1
+    dict set excluded [plain_name [get_full_name $register]] 1
   }
 }
 
@@ -27,7 +32,7 @@ set twins [dict create \
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $twins $master] || [dict exists $excluded [$inst getName]]} {
+  if {![dict exists $twins $master] || [dict exists $excluded [plain_name [$inst getName]]]} {
     continue
   }
   set name [$inst getName]

@@ -28,9 +28,11 @@ set lane_w [microns [$lane_master getWidth]]
 set lane_h [microns [$lane_master getHeight]]
 
 # DIE
-# The lanes abut the south edge side by side with channels between them.
-# The strip above holds the top's own logic and SRAMs at the utilization
-# set for it, and never less than the SRAMs and the pin band need.
+# The lanes stand side by side along the south edge with channels between
+# them, over a band of rows that holds the buffers of the pixel ports right
+# under the lanes' pixel pins. The strip above holds the top's own logic
+# and SRAMs at the utilization set for it, and never less than the SRAMs
+# and the pin band need.
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set channel $::env(LANE_CHANNEL)
@@ -38,7 +40,8 @@ set core_w [expr {[llength $lanes] * $lane_w + ([llength $lanes] - 1) * $channel
 set strip_h [expr {($cell_area + $sram_area) * 100.0 / ($::env(STRIP_UTILIZATION) * $core_w)}]
 set strip_h [expr {max($strip_h, $::env(STRIP_MIN_HEIGHT))}]
 set width [expr {ceil(($core_w + 2 * $margin_x) / 0.48) * 0.48}]
-set height [expr {ceil(($lane_h + $strip_h + 2 * $margin_y) / 3.78) * 3.78}]
+set band [expr {$::env(PORT_BUFFER_ROWS) * 3.78}]
+set height [expr {ceil(($band + $lane_h + $strip_h + 2 * $margin_y) / 3.78) * 3.78}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
@@ -68,7 +71,7 @@ set core_y1 [microns [$core yMax]]
 set index 0
 foreach lane $lanes {
   set x [expr {$core_x0 + $index * ($lane_w + $channel)}]
-  place_macro -macro_name [$lane getName] -location [list $x $core_y0] -orientation R0 -exact
+  place_macro -macro_name [$lane getName] -location [list $x [expr {$core_y0 + $band}]] -orientation R0 -exact
   $lane setPlacementStatus FIRM
   incr index
 }
@@ -98,16 +101,37 @@ set side_halo $::env(MACRO_SIDE_HALO)
 # Rows are cut across the whole width of the channels, since rails there
 # could reach no strap.
 cut_rows -halo_width_x [expr {max($side_halo, $channel / 2.0 + 0.48)}] -halo_width_y $side_halo
+
+# cut_rows also takes out the band under the lanes, so its rows are made
+# again under each lane, on the site grid and clear of the lane's halo.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set x0 [expr {$core_x0 + ceil(([microns [$box xMin]] - $core_x0) / $site_width) * $site_width}]
+  set sites [expr {int(([microns [$box xMax]] - $x0) / $site_width)}]
+  for {set k 0} {($k + 1) * 3.78 <= $band - $side_halo} {incr k} {
+    odb::dbRow_create $block "PORT_ROW_[$lane getName]_$k" $site [expr {round($x0 * $dbu)}] \
+      [expr {round(($core_y0 + $k * 3.78) * $dbu)}] [expr {$k % 2 ? "MX" : "R0"}] HORIZONTAL $sites [$site getWidth]
+  }
+}
 proc block_area {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   odb::dbBlockage_create [ord::get_db_block] \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
-set lane_top [expr {$core_y0 + $lane_h}]
+set lane_top [expr {$core_y0 + $band + $lane_h}]
+# The last lane ends a site short of the core's east edge. That site would
+# hold a lone fill cell, whose implant is under the pSD.k area, so the
+# keep-out above it runs to the core's edge.
 foreach lane $lanes {
   set box [$lane getBBox]
-  block_area [microns [$box xMin]] $lane_top [microns [$box xMax]] [expr {$lane_top + $pin_halo}]
+  set x1 [microns [$box xMax]]
+  if {$x1 >= $core_x1 - 1} {
+    set x1 $core_x1
+  }
+  block_area [microns [$box xMin]] $lane_top $x1 [expr {$lane_top + $pin_halo}]
   if {[microns [$box xMax]] < $core_x1 - 1} {
     block_area [microns [$box xMax]] $core_y0 [expr {[microns [$box xMax]] + $channel}] [expr {$lane_top + $pin_halo}]
   }
@@ -182,26 +206,6 @@ foreach lane $lanes {
     place_pin -pin_name $port -layer $edge_layer -location [list $x 0] -force_to_die_boundary
   }
   incr index
-}
-
-# A port wired straight to lane pins keeps no buffer of its own. The lane
-# buffers it inside, and a buffer of the top could only stand in the strip,
-# far from both ends. Scan inputs are left out, as the chains take top flops
-# in front of the lanes.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0 || [string match scan_* [$bterm getName]]} {
-    continue
-  }
-  set straight 1
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne $::env(LANE_MASTER)} {
-      set straight 0
-    }
-  }
-  if {$straight} {
-    $net setDoNotTouch 1
-  }
 }
 
 # RESULTS

@@ -1,0 +1,218 @@
+proc clock_sinks {} {
+  return [get_pins -of_objects [all_registers -cells] -filter "is_clock"]
+}
+
+# Sinks reached from the nets through buffers, inverters and gates
+proc sinks_below {nets} {
+  set sinks [dict create]
+  foreach pin [clock_sinks] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  set found {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[dict exists $sinks [get_full_name $pin]]} {
+          lappend found $pin
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+          lappend next {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Middle of the window of arrivals, for sinks that must each lie within a
+# window around their target
+proc middle_arrival {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Latest of the means of several groups of pins
+proc latest_mean {groups} {
+  return [tcl::mathfunc::max {*}[lmap group $groups {mean_arrival $group}]]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Parasitics for the measures: the placement's estimate, or the global
+# routes once the script has routed the tree. Long clock wires go to the
+# upper layers, which only the routes show.
+set ::clock_routes 0
+proc clock_estimate {} {
+  if {$::clock_routes} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc add_clock_buffer {name cell net pins} {
+  if {$::clock_routes} {
+    global_route -start_incremental
+  }
+  if {[llength $pins] > 0} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name]
+  } else {
+    set buffer [insert_buffer -buffer_cell $cell -net $net -buffer_name $name -net_name $name]
+  }
+  if {$::clock_routes} {
+    global_route -end_incremental
+  }
+  clock_estimate
+  return $buffer
+}
+
+# Buffers go one at a time in front of the pins, or behind the driver of
+# the net when no pins are given, while the arrival at the measured pins,
+# by their mean or another measure, is more than half a step below the
+# target. A last buffer of the fine cells is then tried, and the one that
+# brings the measure nearest is kept. Returns the buffers.
+proc delay_clock {name cell target measured {net ""} {pins {}} {measure mean_arrival}} {
+  set added {}
+  set step 0.0
+  clock_estimate
+  set now [$measure $measured]
+  while {$target - $now > $step / 2 && ($step > 0 || [llength $added] == 0) && [llength $added] < 40} {
+    lappend added [add_clock_buffer "${name}_[llength $added]" $cell $net $pins]
+    set before $now
+    set now [$measure $measured]
+    set step [expr {$now - $before}]
+  }
+
+  set best ""
+  set best_error [expr {abs($target - $now)}]
+  foreach fine [split $::env(CLOCK_FINE_CELLS) ,] {
+    trial_begin
+    add_clock_buffer "${name}_[llength $added]" $fine $net $pins
+    set error [expr {abs($target - [$measure $measured])}]
+    trial_undo
+    if {$error < $best_error} {
+      set best $fine
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    lappend added [add_clock_buffer "${name}_[llength $added]" $best $net $pins]
+  }
+  return $added
+}
+
+# Each macro clock pin that the tree taps before the registers' mean gets
+# buffers in front until it meets that mean. Returns the buffers.
+proc balance_macro_pins {cell macro_pins registers} {
+  clock_estimate
+  set mean [mean_arrival $registers]
+  set added {}
+  set index 0
+  foreach pin $macro_pins {
+    set added [concat $added [delay_clock "macro_clock$index" $cell $mean [list $pin] "" [list $pin]]]
+    incr index
+  }
+  return $added
+}
+
+# Insertion of the sinks of one kind, at the late arrival of the session
+proc report_insertion {file label pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  if {[llength $values] == 0} {
+    return
+  }
+  puts $file [format "%-24s %5d  mean %.3f  min %.3f  max %.3f  spread %.3f" $label [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# Last buffer of a delay chain: the one that drives none of the others
+proc chain_end {chain} {
+  set cells [get_cells -quiet ${chain}_*]
+  set names [lmap cell $cells {get_full_name $cell}]
+  foreach cell $cells {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {
+      get_full_name [get_cells -of_objects $pin]
+    }]
+    if {[llength [lmap load $loads {expr {$load in $names ? $load : [continue]}}]] == 0} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# The last buffers of a chain, up to the count given, from its end back
+proc chain_tail {chain end count} {
+  set tail [list $end]
+  while {[llength $tail] < $count} {
+    set input [get_pins -of_objects [lindex $tail end] -filter "direction==input"]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]]
+    if {![string match ${chain}_* [get_full_name $driver]]} {
+      break
+    }
+    lappend tail $driver
+  }
+  return $tail
+}
+
+# On a routed design, the last one to three buffers of a delay chain go,
+# the last takes another size, or one more follows it, where that brings
+# the arrival at its sinks that match the pattern nearer the target. The
+# arrival is read on extracted wires, and each change's step on the global
+# routes, which are off by a few percent in total but not in the step. The
+# caller routes the change. Returns the change made, or none.
+proc trim_chain {chain target pattern measure} {
+  set end [chain_end $chain]
+  set net [get_nets -of_objects [get_pins -of_objects $end -filter "direction==output"]]
+  set measured [lmap pin [sinks_below $net] {expr {[string match $pattern [get_full_name $pin]] ? $pin : [continue]}}]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set now [$measure $measured]
+  estimate_parasitics -global_routing
+  set routed [$measure $measured]
+
+  set best ""
+  set best_error [expr {abs($target - $now)}]
+  set changes [list [list remove 1] [list remove 2] [list remove 3]]
+  foreach fine [split $::env(CLOCK_FINE_CELLS) ,] {
+    lappend changes [list size $fine] [list add $fine]
+  }
+  foreach change $changes {
+    trial_begin
+    trim_change $chain $end $net {*}$change
+    estimate_parasitics -global_routing
+    set error [expr {abs($target - $now - [$measure $measured] + $routed)}]
+    trial_undo
+    if {$error < $best_error} {
+      set best $change
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    trim_change $chain $end $net {*}$best
+    detailed_placement
+  }
+  return $best
+}
+
+proc trim_change {chain end net kind cell} {
+  global_route -start_incremental
+  if {$kind eq "remove"} {
+    remove_buffers [lmap buffer [chain_tail $chain $end $cell] {get_full_name $buffer}]
+  } elseif {$kind eq "size"} {
+    replace_cell $end $cell
+  } else {
+    insert_buffer -buffer_cell $cell -net $net -buffer_name ${chain}_trim -net_name ${chain}_trim
+  }
+  global_route -end_incremental
+}

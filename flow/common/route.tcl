@@ -1,0 +1,36 @@
+set ::clock_tree_built 1
+source flow/common/load.tcl
+
+set_dont_use [split $::env(LAYOUT_DONT_USE) ,]
+
+# DETAILED ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+
+# TIMING REPAIR
+# Setup, hold and the limits are repaired once more on extracted wires, and
+# each round is routed again. Sign-off extracts the slow corner with 12 %
+# more capacitance, which the margin on the limits covers.
+repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(DESIGN_MARGIN)
+
+# ANTENNAS
+# Nets that the repairs routed again can break the ratios, mostly long runs
+# on TopMetal1 from a port. Diodes go on them and their nets are routed
+# again, for up to three rounds.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+}
+
+check_placement
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+
+# CHECKS
+set report [open $::env(REPORT_DIR)/route.rpt w]
+puts $report "router violations [route_markers $::env(REPORT_DIR)/route_drc.rpt]"
+puts $report "antenna violations [check_antennas -report_file $::env(REPORT_DIR)/route_antenna.rpt]"
+close $report

@@ -1,0 +1,75 @@
+source flow/common/load.tcl
+source flow/common/clock.tcl
+
+set_dont_use [split $::env(LAYOUT_DONT_USE) ,]
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 holds on clock nets too, so no leaf buffer
+# drives more than eight pins.
+set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+build_clock_tree $::env(CTS_MAX_SKEW)
+
+# ROUTES FOR THE MEASURES
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_UPPER)
+global_route -allow_congestion
+set ::clock_routes 1
+
+# MACRO CLOCK PINS
+# The tree taps the SRAMs' clock pins about 0.3 ns before the flops. Each
+# pin gets buffers in front until it meets the flops' mean, because an
+# early macro clock adds to the skew between the levels.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+      lappend macro_pins $pin
+    }
+  }
+}
+set registers [lmap pin [clock_sinks] {expr {$pin in $macro_pins ? [continue] : $pin}}]
+balance_macro_pins $::env(CLOCK_DELAY_CELL) $macro_pins $registers
+
+# ROOT DELAY
+# Buffers between the clock pin and the root of the tree bring the mean
+# insertion up to its target, which the top's tree matches at the lane pin.
+set root_buffers [delay_clock clock_root $::env(CLOCK_ROOT_CELL) $::env(CLOCK_INSERTION) [clock_sinks] \
+  [get_nets -of_objects [get_ports clk]]]
+detailed_placement
+set ::clock_routes 0
+
+# TIMING REPAIR
+# Port budgets follow the tree once it is built, so the constraints are read
+# again before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design -cap_margin $::env(DESIGN_MARGIN) -slew_margin $::env(DESIGN_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $::env(REPORT_DIR)/cts.rpt w]
+puts $report "root buffers   [llength $root_buffers]"
+report_insertion $report registers $registers
+report_insertion $report macros $macro_pins
+report_insertion $report all [clock_sinks]
+close $report
+set timing $::env(REPORT_DIR)/cts_timing.rpt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $timing
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/cts_electrical.rpt
+report_design_area > $::env(REPORT_DIR)/cts_area.rpt

@@ -1,0 +1,11 @@
+run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
+lane_r1_capacitance,sign-off slack electrical clocks,0.050,0,0.071,0,0 router,805189 design
+lane_r2_first_signoff,whole sign-off,0.683,0,0.063,0,0,410050 cells
+lane_r3_port_hold,whole sign-off,0.827,0,-0.016,0,0,408550 cells
+lane_r4_signoff,whole sign-off,0.789,0,0.111,0,0,413570 cells
+top_r1_trunk_estimate,final (flow),0.203,0,0.102,0,0 router,n/a
+top_r2_gated_branches,final (flow),0.083,0,0.058,0,0 router,n/a
+top_r3_port_buffers,sign-off slack electrical clocks,0.025,0,0.137,0,0 router,n/a
+top_r4_first_signoff,whole sign-off,0.238,0,0.128,0,1,226800 cells
+top_r5_inserted_pins,whole sign-off,0.153,0,0.140,0,0,224400 cells
+top_r6_signoff,whole sign-off,0.153,0,0.140,0,0,224400 cells

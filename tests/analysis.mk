@@ -1,0 +1,220 @@
+# ANALYSIS
+ANALYSIS := $(BUILD)/analysis
+ANALYSIS_SCRIPT := tests/analysis/analysis.py
+analysis_run = $(TEST_PYTHON) $(ANALYSIS_SCRIPT)
+LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
+TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+
+.PHONY: analysis flat-timing clock-tree hold-share scan-share ir-workloads \
+  test-analysis test-flat-timing test-clock-tree test-hold-share test-scan-share test-ir-workloads
+
+analysis: flat-timing clock-tree hold-share scan-share ir-workloads
+
+test-analysis: test-flat-timing test-clock-tree test-hold-share test-scan-share test-ir-workloads
+
+# LIMITS
+# The IR drop limits stand in signoff/*.limits.toml.
+CLOCK_INSERTION_LIMIT := 5.1
+CLOCK_SKEW_LIMIT := 0.6
+$(LANE)_HOLD_LIMIT := 8
+$(TOP)_HOLD_LIMIT := 10
+SCAN_WIRE_LIMIT := 5
+IR_SCALE := 1.25
+
+# SIGN-OFF PARASITICS
+# The flow writes one nominal SPEF, so each level is timed with the corners
+# that sign-off extracted from its present layout. The run is the one whose
+# exported DEF is the level's own.
+SIGNOFF_RUNS := $(BUILD)/signoff-runs
+
+$(ANALYSIS)/%.run: $(BUILD)/%/final.def
+	@mkdir -p $(@D)
+	@for run in $(SIGNOFF_RUNS)/*/; do \
+	  if cmp -s $${run}layout/final.def $<; then echo $${run%/} > $@; exit 0; fi; \
+	done; \
+	echo "$*: FAIL, no run in $(SIGNOFF_RUNS) has extracted $<"; exit 1
+
+upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
+corner_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(CELL_LIB_$(call upper,$(1)))))
+signoff_file = $$(cat $(ANALYSIS)/$(1).run)/$(2)
+
+# FLAT TIMING
+# One corner a session
+FLAT := $(ANALYSIS)/flat
+FLAT_MODES := $(subst $(comma), ,$(MODES))
+FLAT_CORNERS := slow fast
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).txt))
+FLAT_MACROS := $($(LANE)_MACROS) $($(TOP)_MACROS)
+flat_libs = $(CELL_LIB_$(call upper,$(1))) \
+  $(foreach macro,$(FLAT_MACROS),$(call sram_lib_at,$(macro),$(SRAM_CORNER_$(call upper,$(1)))))
+CLOCK_MODE := func
+CLOCK_NAME := clk
+
+# $(1) top netlist, $(2) mode, $(3) corner, $(4) output stem
+flat_session = env TOP=$(TOP) LANE=$(LANE) LANE_COUNT=$(LANE_COUNT) MODE=$(2) CORNER=$(3) \
+  LIBS="$(call flat_libs,$(3))" MACRO_LEFS="$(foreach macro,$(FLAT_MACROS),$(call sram_lef,$(macro)))" \
+  LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(1) SDC_FILE=$($(TOP)_SDC) \
+  LANE_SPEF=$(call signoff_file,$(LANE),parasitics/$(call corner_name,$(3)).spef) \
+  TOP_SPEF=$(call signoff_file,$(TOP),parasitics/$(call corner_name,$(3)).spef) \
+  $(if $(filter $(CLOCK_MODE),$(2)),SINKS=$(4).sinks CLOCK=$(CLOCK_NAME) CLOCK_PORT=clk) OUTPUT=$(4) \
+  $(PNR) -log $(4).log tests/analysis/flat_timing.tcl > /dev/null
+
+FLAT_INPUTS := $(LANE_NETLIST) $(ANALYSIS)/$(LANE).run $(ANALYSIS)/$(TOP).run tests/analysis/flat_timing.tcl $($(TOP)_SDC)
+
+$(FLAT_SESSIONS): $(FLAT)/%.txt: $(TOP_NETLIST) $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@$(call flat_session,$(TOP_NETLIST),$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(basename $@)) || \
+	  { echo "flat-timing: FAIL, the $* session stopped (see $(basename $@).log)"; exit 1; }
+
+$(FLAT)/$(CLOCK_MODE)_%.sinks: $(FLAT)/$(CLOCK_MODE)_%.txt
+	@test -s $@ || { echo "clock-tree: FAIL, $< wrote no clock sinks"; exit 1; }
+
+flat-timing: $(FLAT_SESSIONS) $(ANALYSIS_SCRIPT)
+	$(call verdict,$(analysis_run) flat-timing --modes $(MODES) --corners $(call commas,$(FLAT_CORNERS)) \
+	  --lanes $(LANE_COUNT) $(FLAT_SESSIONS),$(FLAT)/flat_timing.log,FLAT-TIMING,flat-timing,^FAIL)
+
+# CLOCK TREE
+clock_tree_run = $(analysis_run) clock-tree --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) \
+  --lanes $(LANE_COUNT) $(foreach corner,$(FLAT_CORNERS),$(corner)=$(1)/$(CLOCK_MODE)_$(corner).sinks)
+
+clock-tree: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(CLOCK_MODE)_$(corner).sinks) $(ANALYSIS_SCRIPT)
+	$(call verdict,$(call clock_tree_run,$(FLAT)),$(FLAT)/clock_tree.log,CLOCK-TREE,clock-tree,^FAIL)
+
+# HOLD CELLS AND SCAN WIRING
+SHARES := $(ANALYSIS)/shares
+SHARE_LEVELS := $(SHARES)/$(LANE).txt $(SHARES)/$(TOP).txt
+LOCKUP_CELL := $(patsubst LOCKUP_CELL=%,%,$(filter LOCKUP_CELL=%,$(STITCH)))
+
+# $(1) level, $(2) DEF, $(3) output stem
+share_session = env LEVEL=$(1) INPUT=$(2) OUTPUT=$(3).txt MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  SPARE_CELLS="sg13g2_fill_* sg13g2_decap_*" HOLD_NAMES="hold*" HOLD_CELLS="sg13g2_dlygate*" \
+  REPEATER_CELLS="sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*" LOCKUP_CELL=$(LOCKUP_CELL) \
+  BLOCK_SCAN_INPUTS="scan_in*" SCAN_OUTPUTS="scan_out*" \
+  $(PNR) -log $(3).log tests/analysis/shares.tcl > /dev/null
+
+$(SHARE_LEVELS): $(SHARES)/%.txt: $(BUILD)/%/final.def tests/analysis/shares.tcl
+	@mkdir -p $(@D)
+	@$(call share_session,$*,$<,$(basename $@)) || \
+	  { echo "$*: FAIL, the share session stopped (see $(basename $@).log)"; exit 1; }
+
+hold_share_run = $(analysis_run) hold-share --limit $(LANE)=$($(LANE)_HOLD_LIMIT) --limit $(TOP)=$($(TOP)_HOLD_LIMIT) $(1)
+scan_share_run = $(analysis_run) scan-share --limit $(SCAN_WIRE_LIMIT) $(1)
+
+hold-share: $(SHARE_LEVELS) $(ANALYSIS_SCRIPT)
+	$(call verdict,$(call hold_share_run,$(SHARE_LEVELS)),$(SHARES)/hold_share.log,HOLD-SHARE,hold-share,^FAIL)
+
+scan-share: $(SHARE_LEVELS) $(ANALYSIS_SCRIPT)
+	$(call verdict,$(call scan_share_run,$(SHARE_LEVELS)),$(SHARES)/scan_share.log,SCAN-SHARE,scan-share,^FAIL)
+
+# IR DROP BY WORKLOAD
+# Power is taken at the typical corner, as sign-off takes it.
+IR := $(ANALYSIS)/ir
+IR_WORKLOADS := rendering shift bist
+IR_SUPPLY := 1.2
+SHIFT_ACTIVITY := 0.5
+BIST_ACTIVITY := 0.5
+IR_SOURCE_SIZE := $(patsubst TOP_STRAP_WIDTH=%,%,$(filter TOP_STRAP_WIDTH=%,$($(TOP)_pdn)))
+IR_LANE_SESSIONS := $(foreach workload,$(IR_WORKLOADS),$(IR)/$(LANE)_$(workload).txt)
+IR_TOP_SESSIONS := $(foreach workload,$(IR_WORKLOADS),$(IR)/$(TOP)_$(workload).txt)
+IR_SRAM_LIBS := $(foreach macro,$(FLAT_MACROS),$(call sram_lib_at,$(macro),$(SRAM_CORNER_TYP)))
+BIST_REGISTERS := u_bist.* *collar* u_test.u_top_bist.*
+workload_mode = $(if $(filter rendering,$(1)),func,$(1))
+
+# $(1) level, $(2) workload, $(3) output stem, $(4) further settings
+ir_session = env LEVEL=$(1) WORKLOAD=$(2) MODE=$(call workload_mode,$(2)) LANE=$(LANE) \
+  LIBS="$($(1)_LIBS_TYP)" MACRO_LEFS="$($(1)_MACRO_LEFS)" INPUT=$(BUILD)/$(1)/final.def SDC_FILE=$($(1)_SDC) \
+  SPEF=$(call signoff_file,$(1),parasitics/$(call corner_name,typ).spef) \
+  RENDERING_POWER=$(call signoff_file,$(1),power/instances.tsv) SRAM_ENERGY=$(IR)/sram_energy.tsv \
+  SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) BIST_ACTIVITY=$(BIST_ACTIVITY) BIST_REGISTERS="$(BIST_REGISTERS)" \
+  SCALE=$(IR_SCALE) SUPPLY=$(IR_SUPPLY) POWER_NET=VDD GROUND_NET=VSS $(4) OUTPUT=$(3) \
+  $(PNR) -log $(3).log tests/analysis/workload.tcl > /dev/null
+
+$(IR)/sram_energy.tsv: $(IR_SRAM_LIBS) $(ANALYSIS_SCRIPT)
+	@mkdir -p $(@D)
+	@$(analysis_run) sram-energy --output $@ $(IR_SRAM_LIBS) > $(IR)/sram_energy.log || \
+	  { echo "ir-workloads: FAIL, no SRAM access energy (see $(IR)/sram_energy.log)"; exit 1; }
+
+$(IR)/sources/VDD.vsrc: signoff/$(TOP).toml $(ANALYSIS_SCRIPT)
+	@mkdir -p $(@D)
+	@$(analysis_run) sources --config $< --volts $(IR_SUPPLY) --size $(IR_SOURCE_SIZE) --ground VSS \
+	  --output $(@D) > $(@D)/sources.log || { echo "ir-workloads: FAIL, no sources (see $(@D)/sources.log)"; exit 1; }
+
+IR_INPUTS := $(IR)/sram_energy.tsv tests/analysis/workload.tcl
+
+$(IR_LANE_SESSIONS): $(IR)/$(LANE)_%.txt: $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$(LANE).run $($(LANE)_SDC) $(IR_INPUTS)
+	@$(call ir_session,$(LANE),$*,$(basename $@)) || \
+	  { echo "ir-workloads: FAIL, the $(LANE) $* session stopped (see $(basename $@).log)"; exit 1; }
+
+$(IR_TOP_SESSIONS): $(IR)/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run \
+  $($(TOP)_SDC) $(IR)/sources/VDD.vsrc $(IR_INPUTS)
+	@$(call ir_session,$(TOP),$*,$(basename $@),SOURCES=$(IR)/sources LANE_RESULT=$<) || \
+	  { echo "ir-workloads: FAIL, the $(TOP) $* session stopped (see $(basename $@).log)"; exit 1; }
+
+ir_run = $(analysis_run) ir-workloads --workloads $(call commas,$(IR_WORKLOADS)) --power-net VDD --ground-net VSS \
+  --limits $(LANE)=signoff/$(LANE).limits.toml --limits $(TOP)=signoff/$(TOP).limits.toml $(1)
+
+ir-workloads: $(IR_LANE_SESSIONS) $(IR_TOP_SESSIONS) $(ANALYSIS_SCRIPT)
+	$(call verdict,$(call ir_run,$(IR_LANE_SESSIONS) $(IR_TOP_SESSIONS)),$(IR)/ir_workloads.log,IR-WORKLOADS,ir-workloads,^FAIL)
+
+# BAD INPUTS
+# Each check must fail on a fault planted in a copy of its input.
+BAD := $(ANALYSIS)/bad
+
+# Lane 2's clock branch built of delay cells
+SLOW_BRANCH := tests/cases/analysis/slow_lane_branch.sed
+BAD_FLAT := $(foreach corner,$(FLAT_CORNERS),$(BAD)/flat/$(CLOCK_MODE)_$(corner).txt)
+
+$(BAD)/$(TOP).v: $(TOP_NETLIST) $(SLOW_BRANCH)
+	@mkdir -p $(@D)
+	@sed -f $(SLOW_BRANCH) $< > $@
+	@if cmp -s $< $@; then echo "test-flat-timing: FAIL, $(SLOW_BRANCH) no longer changes $<"; rm $@; exit 1; fi
+
+$(BAD_FLAT): $(BAD)/flat/%.txt: $(BAD)/$(TOP).v $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@$(call flat_session,$(BAD)/$(TOP).v,$(CLOCK_MODE),$(lastword $(subst _, ,$*)),$(basename $@)) || \
+	  { echo "test-flat-timing: FAIL, the $* session stopped (see $(basename $@).log)"; exit 1; }
+
+test-flat-timing: $(BAD_FLAT) $(ANALYSIS_SCRIPT)
+	$(call expect_failure,$(analysis_run) flat-timing --modes $(CLOCK_MODE) --corners $(call commas,$(FLAT_CORNERS)) \
+	  --lanes $(LANE_COUNT) $(BAD_FLAT),$(BAD)/flat/flat_timing.log,FLAT-TIMING,test-flat-timing,^FAIL $(CLOCK_MODE) .*: hold)
+
+test-clock-tree: $(BAD_FLAT) $(ANALYSIS_SCRIPT)
+	$(call expect_failure,$(call clock_tree_run,$(BAD)/flat),$(BAD)/flat/clock_tree.log,CLOCK-TREE,test-clock-tree,^FAIL .*skew)
+
+# Three more delay cells beside each hold cell of the lane
+$(BAD)/$(LANE)_hold.def: $(BUILD)/$(LANE)/final.def tests/cases/analysis/extra_hold_cells.py
+	@mkdir -p $(@D)
+	@$(TEST_PYTHON) tests/cases/analysis/extra_hold_cells.py $< $@ > $(BAD)/$(LANE)_hold.log
+
+# A 200 um spur on each lane net that feeds scan inputs alone
+$(BAD)/$(LANE)_scan.def: $(BUILD)/$(LANE)/final.def tests/cases/analysis/scan_spurs.py
+	@mkdir -p $(@D)
+	@$(TEST_PYTHON) tests/cases/analysis/scan_spurs.py $< $@ 200000 > $(BAD)/$(LANE)_scan.log
+
+$(BAD)/shares/%.txt: $(BAD)/%.def tests/analysis/shares.tcl
+	@mkdir -p $(@D)
+	@$(call share_session,$(LANE),$<,$(basename $@)) || \
+	  { echo "$*: FAIL, the share session stopped (see $(basename $@).log)"; exit 1; }
+
+test-hold-share: $(BAD)/shares/$(LANE)_hold.txt $(ANALYSIS_SCRIPT)
+	$(call expect_failure,$(call hold_share_run,$<),$(BAD)/shares/hold_share.log,HOLD-SHARE,test-hold-share,^FAIL $(LANE): hold)
+
+test-scan-share: $(BAD)/shares/$(LANE)_scan.txt $(ANALYSIS_SCRIPT)
+	$(call expect_failure,$(call scan_share_run,$<),$(BAD)/shares/scan_share.log,SCAN-SHARE,test-scan-share,^FAIL $(LANE): scan)
+
+# The top's taps bunched at its west end
+BAD_SOURCES := tests/cases/analysis/west_taps.toml
+BAD_IR_SESSIONS := $(foreach workload,$(IR_WORKLOADS),$(BAD)/ir/$(TOP)_$(workload).txt)
+
+$(BAD)/ir/sources/VDD.vsrc: $(BAD_SOURCES) $(ANALYSIS_SCRIPT)
+	@mkdir -p $(@D)
+	@$(analysis_run) sources --config $< --volts $(IR_SUPPLY) --size $(IR_SOURCE_SIZE) --ground VSS \
+	  --output $(@D) > $(@D)/sources.log
+
+$(BAD_IR_SESSIONS): $(BAD)/ir/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run \
+  $($(TOP)_SDC) $(BAD)/ir/sources/VDD.vsrc $(IR_INPUTS)
+	@$(call ir_session,$(TOP),$*,$(basename $@),SOURCES=$(BAD)/ir/sources LANE_RESULT=$<) || \
+	  { echo "test-ir-workloads: FAIL, the $(TOP) $* session stopped (see $(basename $@).log)"; exit 1; }
+
+test-ir-workloads: $(BAD_IR_SESSIONS) $(ANALYSIS_SCRIPT)
+	$(call expect_failure,$(call ir_run,$(BAD_IR_SESSIONS)),$(BAD)/ir/ir_workloads.log,IR-WORKLOADS,test-ir-workloads,^FAIL $(TOP) .*drops)
