@@ -21,7 +21,7 @@ west end.
 Every check reads the layouts in ``build/carabid_lane`` and ``build/carabid``.
 The flow writes one nominal SPEF, so the corners come from the sign-off run
 whose exported DEF matches the level's own DEF. For the results below, that
-was ``lane-full4`` for the lane and ``top-full2`` for the top, both in
+was ``lane-full`` for the lane and ``top-full`` for the top, both in
 ``build/signoff-runs``.
 
 Results
@@ -40,27 +40,27 @@ Results
      - 0.153 ns, at ``func`` and ``bist`` slow (``u_outbuf`` to its collar)
      - 0 ns
      - pass
-     - ``lane-full4``, ``top-full2``
+     - ``lane-full``, ``top-full``
    * - flat timing, hold
      - 0.111 ns, at ``func``, ``capture`` and ``bist`` fast
      - 0 ns
      - pass
-     - ``lane-full4``, ``top-full2``
+     - ``lane-full``, ``top-full``
    * - insertion delay, slow
      - 4.687 ns, at the row buffer of ``u_lane2``
      - 5.1 ns
      - pass
-     - ``lane-full4``, ``top-full2``
+     - ``lane-full``, ``top-full``
    * - skew, slow
      - 0.263 ns over 17,509 flops and 18 SRAM clock pins
      - 0.6 ns
      - pass
-     - ``lane-full4``, ``top-full2``
+     - ``lane-full``, ``top-full``
    * - insertion delay and skew, fast
      - 2.032 ns and 0.192 ns
      - 5.1 and 0.6 ns
      - pass
-     - ``lane-full4``, ``top-full2``
+     - ``lane-full``, ``top-full``
    * - hold cells, lane
      - 3.22% of cell area (13,329 of 413,571 um2, 1,265 cells)
      - 8%
@@ -85,12 +85,12 @@ Results
      - 0.075% (``VDD`` 0.90 mV), 30.3 mW
      - 0.6%
      - pass
-     - ``lane-full4``
+     - ``lane-full``
    * - IR drop, top, BIST at 1.25 times
      - 0.715% (``VSS`` 8.58 mV), 140.1 mW
      - 1.0%
      - pass
-     - ``lane-full4``, ``top-full2``
+     - ``lane-full``, ``top-full``
 
 Flat timing
 -----------

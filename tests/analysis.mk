@@ -24,12 +24,13 @@ IR_SCALE := 1.25
 # SIGN-OFF PARASITICS
 # The flow writes one nominal SPEF, so each level is timed with the corners
 # that sign-off extracted from its present layout. The run is the one whose
-# exported DEF is the level's own.
+# exported DEF is the level's own and which extracted every corner.
 SIGNOFF_RUNS := $(BUILD)/signoff-runs
 
 $(ANALYSIS)/%.run: $(BUILD)/%/final.def
 	@mkdir -p $(@D)
 	@for run in $(SIGNOFF_RUNS)/*/; do \
+	  ls $${run}parasitics/slow_*.spef $${run}parasitics/typ_*.spef $${run}parasitics/fast_*.spef > /dev/null 2>&1 || continue; \
 	  if cmp -s $${run}layout/final.def $<; then echo $${run%/} > $@; exit 0; fi; \
 	done; \
 	echo "$*: FAIL, no run in $(SIGNOFF_RUNS) has extracted $<"; exit 1
