@@ -3,8 +3,8 @@ Carabid-PR design review
 
 Reviewers who had no part in the plan read the requirements and the plan and worked concrete
 cases through it. R1 to R12 came from the review before design work, R13 to R18 from a
-second review. Every fault was fixed in the plan or in the interface note, except R14, which
-stays open.
+second review. Every fault was fixed in the plan or in the interface note, except R8 and R14, which
+stay open.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,8 @@ stays open.
      - serious
      - No early tap. The lanes take 2.2 ns inside and 2.2 ns to their pins, the top's sinks
        4.4 ns, and SRAM input hold is met with delay cells.
-     - insertion and skew script on flat timing of both levels, hold-buffer share script
+     - ``make clock-tree`` on flat timing of both levels (4.687 ns insertion, 0.263 ns skew
+       at slow) and ``make hold-share`` (3.2% lane, 5.1% top), runs lane-full and top-full
    * - R8
      - Scan wiring in a lane comes to about 8% of routed wire (25.6 mm crossing, 21.9 mm of
        runs down the column, 37 mm of hops against 52 mm).
@@ -77,20 +78,23 @@ stays open.
      - No per-sample queue, flop-dense units near the column and the north band, the top's
        flops in bands between the lanes, and placement-order stitching. The figure is
        measured at the first stitched placement.
-     - scan-wiring script at each level from the first stitched placement on
+     - ``make scan-share``: 11.0% in the lane and 10.1% at the top on the routed layouts,
+       so the finding stands open in the pending list
    * - R9
      - The column beside the banks needs about 390 wires against about 450 usable tracks.
      - serious
      - Each collar compares beside its macro and sends one fail bit. The column width is
        derived from its 260 wires for at most 60% track use.
-     - lane congestion map at placement, with no overflow in the column
+     - lane global route with no overflow in the column; the column is kept free of cells
+       by a partial blockage
    * - R10
      - A lockup latch in front of ``scan_out`` launches on the falling edge and leaves
        1.4 ns for the path to the east edge.
      - serious
      - The last cell before ``scan_out`` is a flop. Lockup latches go only where a segment
        feeds another clock branch or another clock-gate branch.
-     - shift-mode timing of ``scan_out`` at both corners in sign-off
+     - shift-mode timing of ``scan_out`` at both corners in sign-off run top-full, which
+       passes
    * - R11
      - Sticky lane errors flag every frame after the first error, and errors in a frame's
        first rows arrive while the previous frame still streams out.
@@ -104,7 +108,8 @@ stays open.
      - minor
      - A lane's segments differ by at most one flop and the top balances each chain's total
        against the 2% limit.
-     - chain-length script on the stitched netlists
+     - ``make chain-check`` on the final netlists: lane segments of 122 and 123 flops, top
+       chains within 0.2%
    * - R13
      - After an output stall the merger asks for rows that no slot holds, and the lane never
        answers.
