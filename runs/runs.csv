@@ -9,3 +9,4 @@ top_r3_port_buffers,sign-off slack electrical clocks,0.025,0,0.137,0,0 router,n/
 top_r4_first_signoff,whole sign-off,0.238,0,0.128,0,1,226800 cells
 top_r5_inserted_pins,whole sign-off,0.153,0,0.140,0,0,224400 cells
 top_r6_signoff,whole sign-off,0.153,0,0.140,0,0,224400 cells
+analysis_scan_share,own analysis on the signed-off layouts,0.153,0,0.111,0,0,scan share 11.00% lane / 10.12% top
