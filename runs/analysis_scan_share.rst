@@ -18,10 +18,10 @@ the north edge and leave at its east end. About half of the lane's flops sit sou
 banks, so every chain that holds some of them runs down the column and back, and the
 flop-to-flop hops of 3,900 flops add the rest. The plan's own estimate was already about 8%.
 
-We have not yet tried a second chain plan. The candidates are chains that stay either north
-or south of the banks, with the southern ones given scan pins of their own on the south
-edge, and a bound on the hop length in the stitch. Both change the pin plan of the lane and
-the top, so they wait for a floorplan revision.
+We have not yet tried a second chain plan. The candidates are a split in which most chains
+stay north of the banks and a few take all the southern flops in one pass down the column
+and back, flop-dense units moved closer to the column, and a bound on the hop length in the
+stitch. The pins stay on the north edge, as the specification requires.
 
 .. list-table::
    :header-rows: 1
