@@ -21,7 +21,13 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     read_rtl -blackbox $module
   }
 }
-read_rtl -top $::env(DESIGN) {*}$::env(SYNTH_RTL)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $::env(DESIGN) {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # BUILD
