@@ -343,6 +343,7 @@ clean:
 
 include tests/tests.mk
 include tests/analysis.mk
+include tests/counts.mk
 include flow/ci.mk
 
 # HAND-OFF

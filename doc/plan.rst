@@ -190,6 +190,48 @@ behind and catches up before the next lenslet. With one sampler at v = 4 the six
 12 cycles. Both lags stay inside the 16-beat pixel history. A job that cannot be queued is
 dropped and sets the job-drop error, because the stream cannot be stalled.
 
+We keep ``SAMPLERS`` at 2, the smallest count that sustains every depth at two pixels a
+cycle. The specification's Function section accepts one to three after trial synthesis.
+``make trial-samplers`` synthesizes the lane with each, under the settings of its own
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLERS``
+     - cells
+     - cell area (um2)
+     - slack estimate (ns)
+     - word jobs per 16 cycles
+     - depths at full rate
+   * - 1
+     - 13,456
+     - 280,824
+     - +0.066
+     - 8
+     - 2 to 4
+   * - 2
+     - 15,896
+     - 307,774
+     - +0.090
+     - 16
+     - 2 to 6
+   * - 3
+     - 15,896
+     - 307,774
+     - +0.090
+     - 16
+     - 2 to 6
+
+One sampler saves 2,440 cells, 15% of the lane and nearly all of them in ``u_sampler``
+(3,239 against 5,680), but gives up depths above 4. A third sampler cannot raise the rate,
+because the generator and the accumulator stay at 16 jobs per 16 cycles. The update path
+takes exactly two samples a cycle, so synthesis removes the third sampler and its history
+port as unread, and the netlist at 3 is the one at 2. Judged by the step from one to two, a
+third sampler that did work would cost about 2,400 more cells for no gain in depth. The
+slack estimate is synthesis' own, with buffers and wires estimated for the layout. The
+netlist at 2 is the lane's own netlist.
+
 Row slots
 ~~~~~~~~~
 
@@ -304,6 +346,233 @@ in ``rtl/common``. The wrapper holds the functional ``MEN`` low only while ``sca
 high, so capture cycles can still exercise the functional inputs, and holds ``BIST_EN`` low
 whenever ``test_mode`` is high, so shift never writes the arrays. ``A_DLY`` and ``B_DLY``
 are tied to 1 and the bit masks to all ones. ``VDDARRAY`` joins ``VDD``.
+
+Cell counts
+-----------
+
+``make cell-counts`` counts the standard cells of each level in its synthesized netlist and
+in its routed layout, and writes ``build/tests/counts/cell_counts.rst``. Placed counts leave
+out every master of LEF class CORE SPACER or ANTENNACELL (``sg13g2_fill_*``,
+``sg13g2_decap_*`` and ``sg13g2_antennanp``). The kit has no tap or end-cap cell. Macros,
+and the lanes at the top, are not counted. A cell belongs to the unit at the first level of
+its instance name, and at the top the test block is split into the TAP and the BIST engine.
+Cells that synthesis named itself count with the nearest named register or macro that they
+feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
+therefore count with the samplers, which register their output. The figures below come from
+the synthesized netlists and routed layouts of both levels in the build at commit 71f5265.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+     - estimate
+   * - ``carabid_lane``
+     - 15,896
+     - 21,250
+     - 17,000
+   * - ``carabid``
+     - 7,856
+     - 11,705
+     - 12,000
+   * - ``carabid`` with four lanes
+     - 71,440
+     - 96,705
+     - about 80,000 placed
+
+The estimates are those of the specification's Function section for the levels and of its
+Scope section for the placed block. Synthesis stays under both, at 94% in the lane and 65%
+at the top. The placed block is 21% above 80,000, because the layout adds 31,286 cells and
+removes 6,021 of the buffers that synthesis put in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added by the layout
+     - lane
+     - top
+     - with four lanes
+   * - clock tree buffers
+     - 1,082
+     - 468
+     - 4,796
+   * - repair buffers
+     - 3,424
+     - 2,007
+     - 15,703
+   * - hold buffers
+     - 1,183
+     - 980
+     - 5,712
+   * - port buffers
+     - 220
+     - 239
+     - 1,119
+   * - logic restructured by repair
+     - 201
+     - 137
+     - 941
+   * - scan lockup latches
+     - 121
+     - 266
+     - 750
+   * - tie cells
+     - 505
+     - 245
+     - 2,265
+   * - synthesized cells removed
+     - -1,382
+     - -493
+     - -6,021
+
+Most tie cells hold constant SRAM inputs, such as the bit masks of the functional and BIST
+ports, one cell a pin (432 in the lane, 171 at the top). The lockup latches' ``RESET_B``
+pins take 73 in the lane and 72 at the top. The lane's units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - synthesized
+     - placed
+   * - ``u_sampler``
+     - 388
+     - 5,680
+     - 5,139
+   * - ``u_accum``
+     - 834
+     - 4,185
+     - 3,763
+   * - ``u_patch_gen``
+     - 352
+     - 2,522
+     - 2,219
+   * - ``u_records``
+     - 1,454
+     - 2,140
+     - 2,085
+   * - ``u_history``
+     - 768
+     - 807
+     - 809
+   * - ``u_bist``
+     - 43
+     - 226
+     - 221
+   * - ``u_row_buffer``
+     - 2
+     - 136
+     - 84
+   * - ``u_pixel_in``
+     - 48
+     - 111
+     - 105
+   * - ``u_control``
+     - 22
+     - 87
+     - 88
+   * - cells added by the layout
+     -
+     -
+     - 6,736
+
+The top's units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - synthesized
+     - placed
+   * - ``u_normalizer``
+     - 449
+     - 1,925
+     - 1,917
+   * - ``u_seam_merger``
+     - 286
+     - 1,420
+     - 1,237
+   * - ``u_config_regs``
+     - 544
+     - 1,031
+     - 960
+   * - ``u_out_buffer``
+     - 213
+     - 949
+     - 814
+   * - ``u_record_dispatch``
+     - 101
+     - 824
+     - 797
+   * - ``u_out_stream``
+     - 81
+     - 462
+     - 418
+   * - ``u_param_input``
+     - 69
+     - 440
+     - 425
+   * - ``u_param_ring``
+     - 85
+     - 369
+     - 349
+   * - ``u_test.u_tap_registers``
+     - 86
+     - 248
+     - 246
+   * - ``u_test.u_top_bist``
+     - 35
+     - 143
+     - 149
+   * - ``u_test.u_tap_controller``
+     - 7
+     - 40
+     - 38
+   * - ``u_clock_reset``
+     - 2
+     - 3
+     - 3
+   * - synthesis' buffers on constant output bits
+     -
+     -
+     - 8
+   * - cells added by the layout
+     -
+     -
+     - 4,342
+
+The totals also hold the two tie cells of each level's synthesis, of which the layout keeps
+one in the lane and both at the top. The eight buffers at the top drive the upper four bits
+of each 16-bit pixel field of ``out_tdata``, which are always 0.
+
+The top synthesizes to 7,856 cells against the estimate of 12,000. Every function that the
+specification gives the top is built, and the difference lies in how each is built. We add
+no logic to reach the estimate.
+
+- Ports. The pixel ports go straight to the lanes, and the stream handshakes are registers
+  of the parameter input and the output stream, so the ports have no logic of their own
+  until the layout adds 239 port buffers.
+- Parameter input and ring (809 cells). The 256 records are held in ``u_parambuf``, so the
+  cells check packets and keep the four slot tags, the port multiplexer and the collar.
+- Record dispatch (824). The step 4/v is a table of the 65 depth codes rather than a
+  divider, and the focus look-up is a multiplexer on the active table.
+- Seam merger (1,420). A row streams through, and only the previous lane's words 64 and 65
+  are held, beside the adders of the seam words.
+- Normalizer and divider (1,925). Two restoring dividers of six stages, two quotient bits
+  a stage, make the largest function at the top.
+- Output buffer and stream (1,411). The two rows are held in ``u_outbuf``, so the cells pack
+  pixel pairs, queue reads and keep the frame's error flags.
+- Configuration registers (1,031). Of these, 544 are registers (five staging words and the
+  shadow and active focus tables), loaded through clock gates, so none needs a hold
+  multiplexer.
+- TAP (288). One shift register serves every data register.
+- BIST controller (143). One March C- engine tests both top macros in parallel, and their
+  compare collars are counted with the ring and the output buffer.
+- Clock and reset (3). The root multiplexer is one kit cell and the reset synchronizer two
+  flops.
 
 Clocks, resets and modes
 ------------------------
