@@ -347,36 +347,4 @@ include tests/counts.mk
 include flow/ci.mk
 
 # HAND-OFF
-# The top's views are written from a copy of its constraints without the
-# port driving cells, one corner per session, as the lane's are.
-HANDOFF := $(BUILD)/handoff
-TOP_VIEWS := $(BUILD)/$(TOP)/abstract
-
-$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/final.odb flow/top/abstract.tcl $($(TOP)_SDC)
-	@mkdir -p $(@D)
-	@echo "$(TOP): views"
-	grep -v set_driving_cell $($(TOP)_SDC) > $(@D)/views.sdc
-	@for corner in slow typ fast; do \
-	  env DESIGN=$(TOP) INPUT=$(BUILD)/$(TOP)/final.odb SPEF=$(BUILD)/$(TOP)/final.spef \
-	    OUTPUT=$(TOP_VIEWS)/$(TOP) SDC_FILE=$(@D)/views.sdc CORNERS=$$corner \
-	    MACRO_LEFS="$($(TOP)_MACRO_LEFS)" \
-	    LIBS_SLOW="$($(TOP)_LIBS_SLOW)" LIBS_TYP="$($(TOP)_LIBS_TYP)" LIBS_FAST="$($(TOP)_LIBS_FAST)" \
-	    $(PNR) -log $(BUILD)/$(TOP)/logs/abstract_$$corner.log flow/top/abstract.tcl \
-	    > /dev/null || exit 1; \
-	done
-
-.PHONY: abstract-top handoff
-
-abstract-top: $(TOP_VIEWS)/$(TOP).lef
-
-handoff: final abstract-top
-	@mkdir -p $(HANDOFF)
-	for level in $(LANE) $(TOP); do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.def $(HANDOFF)/$$level.def; \
-	  cp $(BUILD)/$$level/final.odb $(HANDOFF)/$$level.odb; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$${level}/abstract/$${level}_*.lib $(HANDOFF)/; \
-	done
+include flow/handoff.mk

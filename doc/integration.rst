@@ -8,7 +8,8 @@ chip integrator needs beyond the port specification in the interface note.
 Views
 -----
 
-``make handoff`` builds the hand-off views of both levels under ``build/handoff/``.
+``make handoff`` builds the hand-off views of both levels under ``build/handoff/`` from the
+routed layouts, and ``make handoff-check`` reads each of them with the tool that will use it.
 
 .. list-table::
    :header-rows: 1
@@ -17,21 +18,79 @@ Views
      - files, for LEVEL = ``carabid_lane`` and ``carabid``
    * - GDS, with the kit's cells and SRAMs merged in
      - ``LEVEL.gds``
-   * - routed database and DEF
+   * - routed database of the router, and the same layout as DEF for other tools
      - ``LEVEL.odb``, ``LEVEL.def``
    * - LEF abstract
      - ``LEVEL.lef``
    * - Liberty, slow, typical and fast
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-   * - netlist, without supply pins
+   * - netlist, without supply pins and filler cells
      - ``LEVEL.v``
-   * - parasitics of the routed layout
-     - ``LEVEL.spef``
-   * - constraints
-     - ``LEVEL.sdc``
+   * - parasitics, slow, typical and fast
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+   * - constraints, one file a mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_bist.sdc``
 
-The Liberty views are written one corner per session from the constraints without port
-driving cells, so that the clock port's driver is not counted into every arc.
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, with
+the SRAMs' fast views at -55 C). Each Liberty view is written in a session that loads its
+corner alone, from the constraints without port driving cells, so that the clock port's driver
+is not counted into every arc. The top's views take the parasitics of their own corner. The
+lane's views are the ones that the top's layout and sign-off read, and they are written from
+the nominal extraction of the lane's final stage at every corner.
+
+Parasitics
+~~~~~~~~~~
+
+The kit calibrates one set of extraction rules (``IHP_rcx_patterns.rules`` in its OpenRCX
+folder), a file with a single model. The router therefore extracts each level once with it,
+and the three files are made from that extraction:
+
+- ``LEVEL_typ.spef`` is the extraction itself, with the via resistances of the kit's
+  technology LEF (22 ohm a contact, 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm
+  on TopVia2). The layout stages leave the platform's estimate in the database, a tenth of
+  these values from Via1 to TopVia2, so the extraction session sets the kit's values first.
+- ``LEVEL_slow.spef`` and ``LEVEL_fast.spef`` are the typical file with every capacitance,
+  to ground and coupling alike, multiplied by 1.12 and 0.88. Resistance is not scaled.
+
+The kit also has minimum, nominal and maximum rules generated with open tools and not
+calibrated. On the lane they give about 2.6 times the capacitance of the calibrated rules, so
+they cannot serve as corners by themselves. Their maximum and minimum lie 11.5% above and
+11.6% below their own nominal, and the factors 1.12 and 0.88 carry that spread over to the
+calibrated rules. Sign-off scales its corners the same way, and its own extraction of the lane
+gives 3% less capacitance than the router's.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of each level choose their mode from ``SIGNOFF_MODE``. For the hand-off the
+router reads them in one session a mode, on the routed database with the libraries and
+parasitics of all three corners, and writes them back with ``write_sdc``. Each file then holds
+the mode's clocks, its case values on ``test_mode`` and ``scan_en``, the port delays and the
+exceptions as plain SDC and needs no environment variable. The port delays count from the
+register that lies nearest the mean clock arrival at every corner (``-reference_pin``), so
+they apply to the level's own netlist. The writer names the slow library in each
+``set_driving_cell``, and that name is taken out so that the file reads at every corner.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` prints one verdict line, and its results are kept in
+``build/handoff/check/``. It passes when every view is present and:
+
+- the timer reads each level's netlist at each corner with that corner's SPEF and finds
+  parasitics on every driver, and reads each mode's SDC without a warning and with
+  ``test_mode`` and ``scan_en`` at the mode's values. The top is read with the lane's LEF and
+  Liberty of the same corner. Each session records its worst setup and hold slack, which the
+  check does not judge;
+- the router finds the same signal pins, with the same directions, in the database, the LEF
+  and the three Liberty views of each level, and the LEF has the size of the die;
+- KLayout opens each GDS with the level as its only top cell, at the size of the DEF's die,
+  with every master that the DEF places drawn;
+- the scan shift testbench shifts a pattern through every chain of the handed-off netlists.
+
+``make test-handoff-check`` runs the check on two faulty copies of the hand-off, one whose
+lane SPEF at the typical corner lacks one driven net and one without the top's ``bist``
+constraints, and passes only when the check fails on both.
 
 Placement and pins
 ------------------
@@ -41,28 +100,71 @@ Pins follow the edges of the interface note. The north edge holds ``clk``, ``tes
 placed. The four pixel groups enter on the south edge, each under its own lane, and the
 deserializers should sit directly below them, because the pixel inputs have only 3.5 ns of
 input delay budget left for the chip. The parameter stream, the TAP and the scan inputs are on
-the west edge; the output stream and the scan outputs are on the east edge. The pin order of
-each edge is written by the floorplan scripts and can be read from the DEF of either level.
+the west edge; the output stream and the scan outputs are on the east edge. The notes *Pin
+order of carabid* and *Pin order of carabid_lane* give every pin with its edge, order, layer
+and position, and ``make pin-tables`` writes them from each level's final DEF. The order of the
+scan pins follows the chain plan in `Scan chains`_.
 
-The block routes signals up to TopMetal1. TopMetal2 carries power only and runs east to
-west, with five supply taps per rail along the north and south edges: three VDD taps on the
-north edge and two on the south, and two VSS taps on the north edge and three on the south.
-The static IR drop is budgeted at 1.0% at the top and 0.6% in the lanes at the heaviest
-workload, so the chip's own grid must feed the taps with its drop counted separately.
+Every pixel input is buffered right at its pin, inside the block. The lanes stand on a band of
+four rows (4 x 3.78 = 15.12 um) above the south edge of the core. Under each lane the two
+lowest rows, clear of the lane's 5 um halo, hold the 27 input buffers of its pixel group with
+their antenna diodes. The lanes block every layer up to Metal5 over their whole area, so
+without the band the buffers could stand only in the strip above the lanes, and each pixel net
+would cross a lane twice, about 2.9 mm of wire. With the band each net runs a few microns from
+the pin through its buffer into the lane, and the lane keeps almost all of the 4.93 ns that
+the pixel inputs have inside the block. The chip reaches the pixel pins from the south only.
+
+Power and fill
+--------------
+
+The block routes signals up to TopMetal1. TopMetal2 carries power only, as straps that run
+east to west across the whole die and form the block's supply pins. The chip feeds each rail
+at five taps on the outermost TopMetal2 strap of that rail at the north and south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - taps on the north edge
+     - taps on the south edge
+   * - ``VDD``
+     - at 0.1, 0.5 and 0.9 of the die's width
+     - at 0.3 and 0.7 of the die's width
+   * - ``VSS``
+     - at 0.3 and 0.7 of the die's width
+     - at 0.1, 0.5 and 0.9 of the die's width
+
+The specification limits the static IR drop to 2% per rail at 1.25 times the heaviest
+workload, which is 1.6% at the workload itself. The drops of the two levels add, and we give
+0.6% (7.2 mV) to a lane, counted from its TopMetal1 supply pins, and 1.0% (12 mV) to the top,
+counted from the taps, because the top's grid carries the current of all four lanes. The drop
+in the chip's grid up to the taps is outside both shares.
+
+The block's GDS holds no fill on any layer. Filler cells close the rows, but no metal, Activ
+or GatPoly fill is drawn, and the density rules were not run at block level. The chip's fill
+and density checks must cover the whole area of the block, the SRAMs and the channels between
+the lanes included.
 
 Clocks and resets
 -----------------
 
-``clk`` must arrive as a 115 MHz clock with the block's insertion delay budget of 5.1 ns in
-mind: the top's tree takes 2.2 ns to the lanes' clock pins and balances the top's own
-registers to 4.4 ns. The neighbouring depth estimator and frame writer should be balanced to
-the same insertion. ``test_clk`` (50 MHz) replaces ``clk`` through the root multiplexer while
-``test_mode`` is 1. ``tck`` is asynchronous to both.
+The port budgets count from the mean clock arrival at the block's registers, so the depth
+estimator and the frame writer must be balanced against that arrival rather than against the
+``clk`` pin. At the slow corner the top's tree reaches the lanes' clock pins at 2.2 ns and
+the lanes' registers 2.2 ns later, and it balances the top's own registers to the same 4.4 ns,
+so every register behind a port is clocked about 4.4 ns after the pin. No flop or SRAM is
+reached later than the specification's 5.1 ns.
+Each Liberty view of the top gives the insertion of ``clk`` at its corner as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the chip's clock tree should
+take as the pin's insertion delay. ``test_clk`` (50 MHz) replaces ``clk`` through the root
+multiplexer while ``test_mode`` is 1. ``tck`` is asynchronous to both.
 
-``rst_n`` is synchronized inside the block; it may be asserted at any time and must be held
-for at least four ``clk`` cycles. ``trst_n`` must be held for at least two ``tck`` cycles.
-After a core reset the block discards parameter words up to the first ``param_tlast``, so the
-parameter source restarts with a filler word that has ``param_tlast`` set, then frame 0.
+``rst_n`` may be asserted at any time and must be held for at least four ``clk`` cycles, and
+``trst_n`` for at least two ``tck`` cycles. Both are released through synchronizers inside
+the block. In test mode ``rst_n`` bypasses its synchronizer, so the tester must change it only
+while ``test_clk`` is stopped. After a core reset the block discards parameter words up to the
+first ``param_tlast``, so the parameter source restarts with a filler word that has
+``param_tlast`` set, then frame 0.
 
 Production test
 ---------------
@@ -75,11 +177,128 @@ of ``test_clk``. The SRAMs' functional ports are disabled only while ``scan_en``
 BIST is held off in test mode.
 
 Memory test: March C- on all 14 SRAMs through the TAP, at 115 MHz on ``clk`` with
-``test_mode = 0``:
+``test_mode = 0``. The register map, the steps of a run, its length, the order of the fail
+bits and what a run overwrites are given in the interface note, section Test access port. The
+block restarts as after a core reset, so the parameter source starts again at frame 0.
 
-1. Shift IR with BIST_CTRL (0010) and write 0 to the run bit, then write 1.
-2. Poll BIST_STATUS (0011) until done is 1 and busy is 0, about 5,300 ``clk`` cycles later.
-3. Read the 14 fail bits, which are valid while done is 1.
+SRAM functional ports
+~~~~~~~~~~~~~~~~~~~~~
 
-A run overwrites the parameter ring, the output buffer and the lanes' row slots. The block
-restarts as after a core reset, so the parameter source starts again at frame 0.
+BIST reaches the SRAMs through their BIST pins, so the functional address, data and enable
+pins and the paths from the read data into the logic are tested by capture patterns of their
+own. Each pattern is one scan load, one capture pulse of ``test_clk`` with ``scan_en`` low and
+one unload. The macros keep their contents and their read data through the shifts, because
+their ``MEN`` is held low while ``scan_en`` is 1. A read in one pattern is therefore captured
+into scan flops in the capture cycle of the next, and the patterns must be applied in order,
+with no BIST run or functional clock between them.
+
+Each memory is tested in two rounds. The first writes every test address with its own word and
+then reads all of them back, and the second does the same with the words complemented. The
+test addresses are all zeros, walking ones, all ones and walking zeros (20 on the 512-word
+banks, 18 on the 256-word macros), so a stuck or open address bit makes two of them share a
+word. The words are the counting patterns and their complements, all zeros, all ones and then
+random words, so that every data bit is written and read as 0 and 1 and every two data bits
+differ in some word. Beyond that:
+
+- Reads are set up with the data inputs at the complement of the stored word, so that a
+  stuck-high ``WEN`` changes the read data.
+- Writes are made with ``REN`` low, and the read data are captured after the first write of
+  the second round, where they must not change.
+- Every port has one idle cycle (``MEN`` low) after the first read of the second round. It is
+  set up with an access that a stuck-high ``MEN`` would make visible in the read data or in a
+  word still to be read.
+- A port without an access of its own may not write a word that is still to be read. On the
+  row buffer, port A writes at the address below port B's read, so the reads take an order in
+  which that word has been read already, or port A rewrites it with the same data.
+
+At the top the patterns test all 14 macros at once through the top's chains, and at the lane
+the lane's three macros through its own chains. The top's patterns are the production set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``ADDR`` bits at 0 and 1
+     - ``DIN`` bits at 0 and 1
+     - ``DOUT`` bits captured at 0 and 1
+     - enables at 0 and 1
+   * - accumulator banks, 512 x 64
+     - 9 of 9
+     - 64 of 64
+     - 64 of 64
+     - ``MEN``, ``WEN``, ``REN``
+   * - row buffer port A, 256 x 32
+     - 8 of 8
+     - 24 of 32
+     - not read
+     - ``MEN``
+   * - row buffer port B
+     - 8 of 8
+     - not written
+     - 24 of 32
+     - ``MEN``
+   * - parameter buffer, 256 x 32
+     - 8 of 8
+     - 23 of 32
+     - 23 of 32
+     - ``MEN``, ``WEN``, ``REN``
+   * - output buffer, 256 x 48
+     - 8 of 8
+     - 48 of 48
+     - 48 of 48
+     - ``MEN``, ``WEN``, ``REN``
+
+The pins that the table leaves out are tied in the netlist. They are the row buffer's
+``A_DIN[31:24]``, ``A_WEN``, ``A_REN``, ``B_WEN``, ``B_REN`` and ``B_DIN`` and nine data inputs
+of the parameter buffer. Their read data columns and the row buffer's ``A_DOUT`` reach only
+the BIST collars, which BIST itself tests through the same ``DOUT`` pins. A stuck-high
+``A_REN`` on the row buffer changes only ``A_DOUT`` and is not visible outside BIST.
+
+The generator is ``tests/sram_ports/generate.py``. It reads a level's final netlist and its
+chain report, traces every chain through the netlist and stops if the trace and the report
+differ. It then finds, with a SAT solver (python-sat), which loaded values give each access at
+the SRAM pins and which scan flops capture each read data bit, and it simulates every capture
+cycle in three values, as the kit's SRAM model behaves, to obtain the expected unload. The
+level's other inputs are held as in the testbenches: every input low except ``rst_n`` and, at
+the top, ``tms`` (the TAP is held in reset by ``trst_n``).
+
+``make sram-ports`` runs both levels (``sram-ports-lane``, ``sram-ports-top``) on the final
+netlists with the kit's cell and SRAM models. The patterns are written to
+``build/tests/sram_ports/LEVEL/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``vectors.txt``
+     - one line a ``test_clk`` cycle: shift (1) or capture (0), then ``scan_in``, the expected
+       ``scan_out`` and the compare mask, 32 bits each in hexadecimal
+   * - ``labels.txt``
+     - for each compared bit, the macro pin, the access and the scan flop that holds it
+   * - ``summary.txt``
+     - per port, the accesses and the pins seen at 0 and 1, and what could not be set up
+
+``scan_out`` is compared and the next ``scan_in`` and ``scan_en`` are applied at the falling
+edge of ``test_clk``. ``make test-sram-ports`` runs the same patterns on a lane with
+``A_ADDR[8]`` of bank 0 tied low and on a top with ``A_DIN[17]`` of the output buffer tied
+high, and both must fail.
+
+The patterns are checked at the logic level only, with the kit's functional SRAM models and
+cells without delays. The timing of the capture cycle is that of the capture mode in sign-off.
+
+Logic ATPG
+~~~~~~~~~~
+
+No logic ATPG has been run, so the stuck-at and transition coverage of the logic is not known.
+ABC's ``&fftest`` and fault-dft were tried on the lane and neither gave a coverage figure (run
+record Logic ATPG trial on the lane). ``&fftest`` found seven patterns in 300 s with each
+pattern slower than the last, and the ATPG step of fault-dft stopped with a crash. The scan
+shift check, the chain check and the SRAM port patterns show that the chains and the SRAM
+ports work, but they give no coverage of the logic. The logic patterns must come from a
+production ATPG tool run on the hand-off netlists, with ``test_mode`` at 1 and the SRAMs as
+black boxes or with their own models.
+
+Scan chains
+-----------
+

@@ -528,44 +528,169 @@ behind it is in reset.
 Test access port
 ----------------
 
-The instruction register is 4 bits; Capture-IR loads 0001.
+The TAP is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction register and no
+boundary-scan register. Every register shifts least significant bit first. Capture-IR loads
+0001, and Test-Logic-Reset, entered through ``trst_n`` or ``tms``, selects IDCODE and clears
+both bits of BIST_CTRL. ``tdo`` is driven at all times; outside Shift-IR and Shift-DR its value
+has no meaning.
 
 .. list-table::
    :header-rows: 1
 
    * - instruction
      - code
-     - data register
+     - length
+     - Capture-DR loads
+     - Update-DR
    * - IDCODE
      - 0001
-     - 32 bits, 0x0CA8B001; the manufacturer field is 0 until chip integration assigns it
+     - 32
+     - 0x0CA8B001
+     - no effect
    * - BIST_CTRL
      - 0010
-     - 2 bits: bit 0 BIST run, bit 1 error clear; Capture-DR loads the current bits
+     - 2
+     - the present run and error-clear bits
+     - writes both bits
    * - BIST_STATUS
      - 0011
-     - 16 bits, read only: bit 0 done, bit 1 busy, bits 15:2 fail of the 14 SRAMs
+     - 16
+     - done, busy and the 14 fail bits
+     - no effect
    * - ERR_STATUS
      - 0100
-     - 20 bits, read only: bit 3 packet, bit 2 late, bit 1 underrun, bit 0 bad record;
-       for lane K bit 4K + 7 job drop, 4K + 6 slot full, 4K + 5 frame ahead, 4K + 4
-       record missing
+     - 20
+     - the sticky error bits
+     - no effect
    * - BYPASS
-     - 1111 and all others
-     - 1 bit
+     - 1111 and every code not listed
+     - 1
+     - 0
+     - no effect
 
-``tdo`` is driven at all times; outside Shift-IR and Shift-DR its value has no meaning. The
-busy bit covers the lanes' zero sweep after the march, and done reads 0 after a core reset
-has aborted a run. BIST fail bits 15:2 are, in order from bit 2: ``u_parambuf``, ``u_outbuf``, then for lane 0
-to 3 ``u_rowbuf``, ``u_bank0``, ``u_bank1``.
+.. list-table:: IDCODE
+   :header-rows: 1
 
-BIST starts on a rising edge of the run bit as seen in the ``clk`` domain, and runs March C-
-on all 14 SRAMs at once. The detector of that edge resets to 1, so a bit that is already
-high when the core leaves reset starts nothing; a new run needs the bit written 0 and then 1.
-A rising edge during a run restarts it. Done is held low while the synchronized run bit is
-low, so status always refers to the run that the last rising edge started. Fail bits are
-valid while done is 1. An error-clear rising edge clears every sticky error bit.
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0
+   * - 27:12
+     - part number
+     - 0xCA8B
+   * - 11:1
+     - manufacturer identity
+     - 0 until chip integration assigns it
+   * - 0
+     - fixed
+     - 1
 
-After a BIST run the lanes sweep their banks, and the top restarts its parameter ring,
-dispatch, merger and output as after a core reset. An output beat offered when BIST starts
-completes first, and ``out_tvalid`` then stays low until the top restarts.
+.. list-table:: BIST_CTRL
+   :header-rows: 1
+
+   * - bit
+     - field
+   * - 0
+     - run: a rising edge starts March C- on all 14 SRAMs
+   * - 1
+     - error clear: a rising edge clears every sticky error bit
+
+Update-DR writes both bits, so a scan that changes one bit must shift in the present value of
+the other. Each bit reaches ``clk`` through a two-stage synchronizer, and only its rising edge
+acts.
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 0
+     - done: the run that the last rising edge of the run bit started has finished
+   * - 1
+     - busy: a run or the lanes' zero sweep after it is in progress
+   * - 2
+     - fail, ``u_param_ring.u_parambuf``
+   * - 3
+     - fail, ``u_out_buffer.u_outbuf``
+   * - 3K + 4
+     - fail, ``u_laneK.u_row_buffer.u_rowbuf`` (K = 0 to 3)
+   * - 3K + 5
+     - fail, ``u_laneK.u_accum.u_bank0``
+   * - 3K + 6
+     - fail, ``u_laneK.u_accum.u_bank1``
+
+.. list-table:: ERR_STATUS
+   :header-rows: 1
+
+   * - bit
+     - sticky error
+   * - 0
+     - bad record
+   * - 1
+     - underrun
+   * - 2
+     - late
+   * - 3
+     - packet
+   * - 4K + 4
+     - record missing, lane K (K = 0 to 3)
+   * - 4K + 5
+     - frame ahead, lane K
+   * - 4K + 6
+     - slot full, lane K
+   * - 4K + 7
+     - job drop, lane K
+
+Done, busy and the error bits reach ``tck`` through two-stage synchronizers, so a capture can
+show them up to three ``tck`` cycles late. The fail bits are captured without a synchronizer,
+because they hold still while done is 1, and they read 0 while done is 0.
+
+Memory BIST
+~~~~~~~~~~~
+
+One March C- engine in each lane and one at the top test all 14 SRAMs at once on ``clk``
+through the macros' own BIST ports. The sequence is up(w0), up(r0, w1), up(r1, w0), down(r0,
+w1), down(r1, w0), up(r0) with solid data, ten accesses a word, and the two ports of a row
+buffer are tested one after the other. A fail bit is set by the first read in which any bit of
+the word differs from the expected value. A run takes these steps, with ``clk`` running and
+``test_mode`` at 0:
+
+1. Select BIST_CTRL and write the run bit 0, unless it is 0 already, and then 1.
+2. Select BIST_STATUS and capture it until done is 1 and busy is 0.
+3. Bits 15:2 of that capture are all 0 when every SRAM passed.
+
+The lanes' engines take longest: 5,120 accesses on the banks and 2 x 2,560 on the row buffer,
+which with the idle cycles around each change of ``BIST_EN`` make 5,126 cycles. The lanes then
+write zeros to both banks for 512 cycles, and busy falls about 5,650 ``clk`` cycles after the
+rising edge of the run bit reaches ``clk``. In the testbench the first capture with done 1 and
+busy 0 comes 5,668 ``clk`` cycles after the Update-DR that set the run bit (bench run bist),
+against the specification's limit of 20,000 cycles. The top's engine tests its two SRAMs in
+2,564 cycles.
+
+The edge detectors of both bits reset to 1, so a bit that is already high when the core leaves
+reset does nothing, and a new run or clear needs its bit written 0 and then 1. A rising edge
+of the run bit during a run restarts it. Done is held low while the synchronized run bit is
+low, so the status always refers to the run that the last rising edge started. After a core
+reset has aborted a run, done and busy read 0. In test mode the wrappers hold ``BIST_EN`` low,
+so a run reaches no array and sets every fail bit.
+
+.. list-table:: What a run overwrites
+   :header-rows: 1
+
+   * - state
+     - after a run
+   * - every word of the 14 SRAMs
+     - 0, because the last write of the march is 0; the lanes' sweep writes the banks 0 again
+   * - parameter ring, dispatch, configuration, merger and output of the top
+     - restarted as after a core reset: the input discards words up to the first
+       ``param_tlast``, dispatch expects frame 0, row 0, and the focus table takes its reset
+       values
+   * - row slots, records and frame state of the lanes
+     - cleared: each lane asks for lenslet row 0 and waits for the next frame start
+   * - TAP registers
+     - kept
+
+An output beat offered when BIST starts completes first, and ``out_tvalid`` then stays low
+until the top restarts.
