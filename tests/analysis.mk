@@ -49,7 +49,6 @@ FLAT_MACROS := $($(LANE)_MACROS) $($(TOP)_MACROS)
 flat_libs = $(CELL_LIB_$(call upper,$(1))) \
   $(foreach macro,$(FLAT_MACROS),$(call sram_lib_at,$(macro),$(SRAM_CORNER_$(call upper,$(1)))))
 CLOCK_MODE := func
-CLOCK_NAME := clk
 
 # $(1) top netlist, $(2) mode, $(3) corner, $(4) output stem
 flat_session = env TOP=$(TOP) LANE=$(LANE) LANE_COUNT=$(LANE_COUNT) MODE=$(2) CORNER=$(3) \
@@ -57,7 +56,7 @@ flat_session = env TOP=$(TOP) LANE=$(LANE) LANE_COUNT=$(LANE_COUNT) MODE=$(2) CO
   LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(1) SDC_FILE=$($(TOP)_SDC) \
   LANE_SPEF=$(call signoff_file,$(LANE),parasitics/$(call corner_name,$(3)).spef) \
   TOP_SPEF=$(call signoff_file,$(TOP),parasitics/$(call corner_name,$(3)).spef) \
-  $(if $(filter $(CLOCK_MODE),$(2)),SINKS=$(4).sinks CLOCK=$(CLOCK_NAME) CLOCK_PORT=clk) OUTPUT=$(4) \
+  SINKS=$(4).sinks SKEW=$(4).skew CLOCK_PORT=clk OUTPUT=$(4) \
   $(PNR) -log $(4).log tests/analysis/flat_timing.tcl > /dev/null
 
 FLAT_INPUTS := $(LANE_NETLIST) $(ANALYSIS)/$(LANE).run $(ANALYSIS)/$(TOP).run tests/analysis/flat_timing.tcl $($(TOP)_SDC)
@@ -67,19 +66,19 @@ $(FLAT_SESSIONS): $(FLAT)/%.txt: $(TOP_NETLIST) $(FLAT_INPUTS)
 	@$(call flat_session,$(TOP_NETLIST),$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(basename $@)) || \
 	  { echo "flat-timing: FAIL, the $* session stopped (see $(basename $@).log)"; exit 1; }
 
-$(FLAT)/$(CLOCK_MODE)_%.sinks: $(FLAT)/$(CLOCK_MODE)_%.txt
-	@test -s $@ || { echo "clock-tree: FAIL, $< wrote no clock sinks"; exit 1; }
-
 flat-timing: $(FLAT_SESSIONS) $(ANALYSIS_SCRIPT)
 	$(call verdict,$(analysis_run) flat-timing --modes $(MODES) --corners $(call commas,$(FLAT_CORNERS)) \
 	  --lanes $(LANE_COUNT) $(FLAT_SESSIONS),$(FLAT)/flat_timing.log,FLAT-TIMING,flat-timing,^FAIL)
 
 # CLOCK TREE
+# Each flat session also writes its clock sinks (.sinks) and the timer's
+# skew (.skew).
+# $(1) sessions, $(2) their modes
 clock_tree_run = $(analysis_run) clock-tree --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) \
-  --lanes $(LANE_COUNT) $(foreach corner,$(FLAT_CORNERS),$(corner)=$(1)/$(CLOCK_MODE)_$(corner).sinks)
+  --lanes $(LANE_COUNT) --modes $(call commas,$(2)) --corners $(call commas,$(FLAT_CORNERS)) $(1)
 
-clock-tree: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(CLOCK_MODE)_$(corner).sinks) $(ANALYSIS_SCRIPT)
-	$(call verdict,$(call clock_tree_run,$(FLAT)),$(FLAT)/clock_tree.log,CLOCK-TREE,clock-tree,^FAIL)
+clock-tree: $(FLAT_SESSIONS) $(ANALYSIS_SCRIPT)
+	$(call verdict,$(call clock_tree_run,$(FLAT_SESSIONS),$(FLAT_MODES)),$(FLAT)/clock_tree.log,CLOCK-TREE,clock-tree,^FAIL)
 
 # HOLD CELLS AND SCAN WIRING
 SHARES := $(ANALYSIS)/shares
@@ -112,28 +111,60 @@ scan-share: $(SHARE_LEVELS) $(ANALYSIS_SCRIPT)
 IR := $(ANALYSIS)/ir
 IR_WORKLOADS := rendering shift bist
 IR_SUPPLY := 1.2
-SHIFT_ACTIVITY := 0.5
-BIST_ACTIVITY := 0.5
+# The specification's limit on the lane's and the top's drops added
+IR_SUM_LIMIT := 2
 IR_SOURCE_SIZE := $(patsubst TOP_STRAP_WIDTH=%,%,$(filter TOP_STRAP_WIDTH=%,$($(TOP)_pdn)))
 IR_LANE_SESSIONS := $(foreach workload,$(IR_WORKLOADS),$(IR)/$(LANE)_$(workload).txt)
 IR_TOP_SESSIONS := $(foreach workload,$(IR_WORKLOADS),$(IR)/$(TOP)_$(workload).txt)
 IR_SRAM_LIBS := $(foreach macro,$(FLAT_MACROS),$(call sram_lib_at,$(macro),$(SRAM_CORNER_TYP)))
-BIST_REGISTERS := u_bist.* *collar* u_test.u_top_bist.*
 workload_mode = $(if $(filter rendering,$(1)),func,$(1))
+
+# RECORDED ACTIVITY
+# Shift and BIST are simulated on each level's final netlist, the top's with
+# its lanes' netlists. Shift is recorded once the longest chain is full.
+POWER := $(TESTS)/power
+SHIFT_WINDOW := 600
+# Percent of the recorded nets that may still be unknown at the end of the
+# window, since the timer reads an unknown net as still
+UNKNOWN_LIMIT := 5
+POWER_BENCH := tests/power/activity.sv tests/power/sram_clock_count.sv tests/power/scan_load.sv
+$(LANE)_POWER_FILES := $(LANE_NETLIST) $(LANE_MODELS) $(SRAM_CORES) $(KIT_CELLS) $(POWER_BENCH) \
+  tests/power/lane_sram_binds.sv
+$(TOP)_POWER_FILES := $(TOP_NETLIST) $(LANE_NETLIST) $(LANE_MODELS) $(TOP_MODELS) $(SRAM_CORES) $(KIT_CELLS) \
+  tb/tap_master.sv $(POWER_BENCH) tests/power/lane_sram_binds.sv tests/power/top_sram_binds.sv
+recorded = $(if $(filter rendering,$(2)),,$(POWER)/$(1)/$(2).txt)
+
+# $(1) bench, $(2) chain lengths, $(3) further plusargs
+define record_activity
+	@mkdir -p $(@D)
+	@printf '%s\n' $(filter %.v %.sv,$^) > $(basename $@).f
+	@$(call sim_run,$(basename $@).f,$(1),+lengths=$(2) +window=$(SHIFT_WINDOW) +vcd=$(basename $@).vcd \
+	  +window_file=$(basename $@).window $(3)) > $(basename $@).log 2>&1 && grep -q "ACTIVITY PASS" $(basename $@).log || \
+	  { echo "ir-workloads: FAIL, the simulation for $@ stopped (see $(basename $@).log)"; exit 1; }
+	@$(analysis_run) activity --vcd $(basename $@).vcd --window $(basename $@).window --scope $(1)/dut --output $@ \
+	  > $(basename $@).summary.log || { echo "ir-workloads: FAIL, no activity in $(basename $@).vcd (see $(basename $@).summary.log)"; exit 1; }
+endef
+
+$(POWER)/$(LANE)/shift.txt $(POWER)/$(LANE)/bist.txt: $(POWER)/$(LANE)/%.txt: $($(LANE)_POWER_FILES) \
+  tests/power/%_activity_lane_tb.sv $(SCAN_SHIFT)/$(LANE)/lengths.hex $(ANALYSIS_SCRIPT)
+	$(call record_activity,$*_activity_lane_tb,$(SCAN_SHIFT)/$(LANE)/lengths.hex)
+
+$(POWER)/$(TOP)/shift.txt $(POWER)/$(TOP)/bist.txt: $(POWER)/$(TOP)/%.txt: $($(TOP)_POWER_FILES) \
+  tests/power/%_activity_top_tb.sv $(SCAN_SHIFT)/$(TOP)/lengths.hex $(ANALYSIS_SCRIPT)
+	$(call record_activity,$*_activity_top_tb,$(SCAN_SHIFT)/$(TOP)/lengths.hex)
 
 # $(1) level, $(2) workload, $(3) output stem, $(4) further settings
 ir_session = env LEVEL=$(1) WORKLOAD=$(2) MODE=$(call workload_mode,$(2)) LANE=$(LANE) \
   LIBS="$($(1)_LIBS_TYP)" MACRO_LEFS="$($(1)_MACRO_LEFS)" INPUT=$(BUILD)/$(1)/final.def SDC_FILE=$($(1)_SDC) \
   SPEF=$(call signoff_file,$(1),parasitics/$(call corner_name,typ).spef) \
   RENDERING_POWER=$(call signoff_file,$(1),power/instances.tsv) SRAM_ENERGY=$(IR)/sram_energy.tsv \
-  SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) BIST_ACTIVITY=$(BIST_ACTIVITY) BIST_REGISTERS="$(BIST_REGISTERS)" \
-  SCALE=$(IR_SCALE) SUPPLY=$(IR_SUPPLY) POWER_NET=VDD GROUND_NET=VSS $(4) OUTPUT=$(3) \
-  $(PNR) -log $(3).log tests/analysis/workload.tcl > /dev/null
+  ACTIVITY=$(call recorded,$(1),$(2)) SCALE=$(IR_SCALE) SUPPLY=$(IR_SUPPLY) POWER_NET=VDD GROUND_NET=VSS \
+  $(4) OUTPUT=$(3) $(PNR) -log $(3).log tests/analysis/workload.tcl > /dev/null
 
 $(IR)/sram_energy.tsv: $(IR_SRAM_LIBS) $(ANALYSIS_SCRIPT)
 	@mkdir -p $(@D)
 	@$(analysis_run) sram-energy --output $@ $(IR_SRAM_LIBS) > $(IR)/sram_energy.log || \
-	  { echo "ir-workloads: FAIL, no SRAM access energy (see $(IR)/sram_energy.log)"; exit 1; }
+	  { echo "ir-workloads: FAIL, no SRAM clock energies (see $(IR)/sram_energy.log)"; exit 1; }
 
 $(IR)/sources/VDD.vsrc: signoff/$(TOP).toml $(ANALYSIS_SCRIPT)
 	@mkdir -p $(@D)
@@ -142,17 +173,19 @@ $(IR)/sources/VDD.vsrc: signoff/$(TOP).toml $(ANALYSIS_SCRIPT)
 
 IR_INPUTS := $(IR)/sram_energy.tsv tests/analysis/workload.tcl
 
-$(IR_LANE_SESSIONS): $(IR)/$(LANE)_%.txt: $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$(LANE).run $($(LANE)_SDC) $(IR_INPUTS)
+$(IR_LANE_SESSIONS): $(IR)/$(LANE)_%.txt: $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$(LANE).run $($(LANE)_SDC) \
+  $(IR_INPUTS) $$(call recorded,$(LANE),$$*)
 	@$(call ir_session,$(LANE),$*,$(basename $@)) || \
 	  { echo "ir-workloads: FAIL, the $(LANE) $* session stopped (see $(basename $@).log)"; exit 1; }
 
 $(IR_TOP_SESSIONS): $(IR)/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run \
-  $($(TOP)_SDC) $(IR)/sources/VDD.vsrc $(IR_INPUTS)
+  $($(TOP)_SDC) $(IR)/sources/VDD.vsrc $(IR_INPUTS) $$(call recorded,$(TOP),$$*)
 	@$(call ir_session,$(TOP),$*,$(basename $@),SOURCES=$(IR)/sources LANE_RESULT=$<) || \
 	  { echo "ir-workloads: FAIL, the $(TOP) $* session stopped (see $(basename $@).log)"; exit 1; }
 
 ir_run = $(analysis_run) ir-workloads --workloads $(call commas,$(IR_WORKLOADS)) --power-net VDD --ground-net VSS \
-  --limits $(LANE)=signoff/$(LANE).limits.toml --limits $(TOP)=signoff/$(TOP).limits.toml $(1)
+  --limits $(LANE)=signoff/$(LANE).limits.toml --limits $(TOP)=signoff/$(TOP).limits.toml \
+  --sum-limit $(IR_SUM_LIMIT) --unknown-limit $(UNKNOWN_LIMIT) $(1)
 
 ir-workloads: $(IR_LANE_SESSIONS) $(IR_TOP_SESSIONS) $(ANALYSIS_SCRIPT)
 	$(call verdict,$(call ir_run,$(IR_LANE_SESSIONS) $(IR_TOP_SESSIONS)),$(IR)/ir_workloads.log,IR-WORKLOADS,ir-workloads,^FAIL)
@@ -179,8 +212,10 @@ test-flat-timing: $(BAD_FLAT) $(ANALYSIS_SCRIPT)
 	$(call expect_failure,$(analysis_run) flat-timing --modes $(CLOCK_MODE) --corners $(call commas,$(FLAT_CORNERS)) \
 	  --lanes $(LANE_COUNT) $(BAD_FLAT),$(BAD)/flat/flat_timing.log,FLAT-TIMING,test-flat-timing,^FAIL $(CLOCK_MODE) .*: hold)
 
+# The fault must show both in the spread of arrivals and in the timer's skew.
 test-clock-tree: $(BAD_FLAT) $(ANALYSIS_SCRIPT)
-	$(call expect_failure,$(call clock_tree_run,$(BAD)/flat),$(BAD)/flat/clock_tree.log,CLOCK-TREE,test-clock-tree,^FAIL .*skew)
+	$(call expect_failure,$(call clock_tree_run,$(BAD_FLAT),$(CLOCK_MODE)),$(BAD)/flat/clock_tree.log,CLOCK-TREE,test-clock-tree,^FAIL $(CLOCK_MODE) .*: flat spread .* to u_lane2/)
+	$(call expect_failure,$(call clock_tree_run,$(BAD_FLAT),$(CLOCK_MODE)),$(BAD)/flat/clock_tree.log,CLOCK-TREE,test-clock-tree,^FAIL $(CLOCK_MODE) .*: timer skew .*u_lane2/)
 
 # Three more delay cells beside each hold cell of the lane
 $(BAD)/$(LANE)_hold.def: $(BUILD)/$(LANE)/final.def tests/cases/analysis/extra_hold_cells.py
@@ -213,9 +248,22 @@ $(BAD)/ir/sources/VDD.vsrc: $(BAD_SOURCES) $(ANALYSIS_SCRIPT)
 	  --output $(@D) > $(@D)/sources.log
 
 $(BAD_IR_SESSIONS): $(BAD)/ir/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run \
-  $($(TOP)_SDC) $(BAD)/ir/sources/VDD.vsrc $(IR_INPUTS)
+  $($(TOP)_SDC) $(BAD)/ir/sources/VDD.vsrc $(IR_INPUTS) $$(call recorded,$(TOP),$$*)
 	@$(call ir_session,$(TOP),$*,$(basename $@),SOURCES=$(BAD)/ir/sources LANE_RESULT=$<) || \
 	  { echo "test-ir-workloads: FAIL, the $(TOP) $* session stopped (see $(basename $@).log)"; exit 1; }
 
-test-ir-workloads: $(BAD_IR_SESSIONS) $(ANALYSIS_SCRIPT)
-	$(call expect_failure,$(call ir_run,$(BAD_IR_SESSIONS)),$(BAD)/ir/ir_workloads.log,IR-WORKLOADS,test-ir-workloads,^FAIL $(TOP) .*drops)
+# The lane's BIST run from the simulator's unknown start state, without the
+# random scan load
+BAD_LANE_BIST := $(BAD)/ir/$(LANE)_bist.txt
+
+$(POWER)/bad/bist.txt: $($(LANE)_POWER_FILES) tests/power/bist_activity_lane_tb.sv $(ANALYSIS_SCRIPT)
+	$(call record_activity,bist_activity_lane_tb,$(SCAN_SHIFT)/$(LANE)/lengths.hex,+unknown_start)
+
+$(BAD_LANE_BIST): $(POWER)/bad/bist.txt $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$(LANE).run $($(LANE)_SDC) $(IR_INPUTS)
+	@mkdir -p $(@D)
+	@$(call ir_session,$(LANE),bist,$(basename $@),ACTIVITY=$<) || \
+	  { echo "test-ir-workloads: FAIL, the $(LANE) bist session stopped (see $(basename $@).log)"; exit 1; }
+
+test-ir-workloads: $(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS) $(BAD_LANE_BIST) $(ANALYSIS_SCRIPT)
+	$(call expect_failure,$(call ir_run,$(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS)),$(BAD)/ir/ir_workloads.log,IR-WORKLOADS,test-ir-workloads,^FAIL $(TOP) .*drops)
+	$(call expect_failure,$(call ir_run,$(filter-out %_bist.txt,$(IR_LANE_SESSIONS)) $(BAD_LANE_BIST)),$(BAD)/ir/unknown_start.log,IR-WORKLOADS,test-ir-workloads,^FAIL $(LANE) bist: .* unknown)

@@ -19,73 +19,72 @@ read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set workload $::env(WORKLOAD)
+if {$workload ni {rendering shift bist}} {
+  error "unknown workload $workload"
+}
+set recorded [expr {$workload ne "rendering"}]
 
-proc matches {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
+# Fastest clock of the mode
+set period ""
+foreach clock [all_clocks] {
+  set clock_period [get_property $clock period]
+  if {$period eq "" || $clock_period < $period} {
+    set period $clock_period
   }
-  return 0
 }
 
 # ACTIVITY
-# The timer spreads an input's activity past the constant that case
-# analysis puts on it, so the held ports are set still.
-proc hold_constant_inputs {} {
-  foreach port [all_inputs] {
-    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
-    if {$value in {0 1}} {
-      set_power_activity -input_ports $port -activity 0 -duty $value
+# Shift and BIST take the activity that their benches recorded in the
+# window. The summary names the dump, its scope and the window in the dump's
+# time steps.
+set summary [dict create activity $::env(RENDERING_POWER)]
+set sram_edges [dict create]
+if {$recorded} {
+  set file [open $::env(ACTIVITY)]
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "sram"} {
+      dict set sram_edges "[lindex $line 1] [lindex $line 2]" [lrange $line 3 end]
+    } else {
+      dict set summary {*}$line
     }
   }
-}
+  close $file
+  dict set summary activity $::env(ACTIVITY)
+  read_vcd -scope [dict get $summary scope] -nets -begin_time [dict get $summary begin] \
+    -end_time [dict get $summary end] [dict get $summary vcd]
 
-set registers [all_registers -edge_triggered]
-set outputs [get_pins -of_objects $registers -filter "direction == output"]
-set macros [get_cells -quiet -filter "ref_name =~ RM_*" *]
-switch -- $workload {
-  shift {
-    set_power_activity -input -activity $::env(SHIFT_ACTIVITY)
-    hold_constant_inputs
-    set_power_activity -pins $outputs -activity $::env(SHIFT_ACTIVITY)
+  report_activity_annotation > $::env(OUTPUT).annotation.txt
+  set file [open $::env(OUTPUT).annotation.txt]
+  set annotation [read $file]
+  close $file
+  if {![regexp -line {^vcd\s+(\d+)$} $annotation -> annotated]
+      || ![regexp -line {^unannotated\s+(\d+)$} $annotation -> unannotated]} {
+    error "no pin counts in $::env(OUTPUT).annotation.txt"
   }
-  bist {
-    set_power_activity -input -activity 0
-    hold_constant_inputs
-
-    # Engines and collars
-    set engine {}
-    set idle {}
-    foreach pin $outputs {
-      if {[matches [get_full_name [get_cells -of_objects $pin]] $::env(BIST_REGISTERS)]} {
-        lappend engine $pin
-      } else {
-        lappend idle $pin
-      }
-    }
-    if {[llength $engine] == 0} {
-      error "no register matches $::env(BIST_REGISTERS)"
-    }
-    set_power_activity -pins $idle -activity 0
-    set_power_activity -pins $engine -activity $::env(BIST_ACTIVITY)
-
-    # The backgrounds are solid, so read data changes only between March elements.
-    if {[llength $macros] > 0} {
-      set_power_activity -pins [get_pins -of_objects $macros -filter "direction == output"] -activity 0
-    }
-  }
-  rendering {
-  }
-  default {
-    error "unknown workload $workload"
-  }
+  dict set summary annotated_pins $annotated
+  dict set summary unannotated_pins $unannotated
 }
 
 # INSTANCE POWER
-set power [dict create]
-if {$workload eq "rendering"} {
+proc read_instance_power {cells report} {
+  report_power -instances $cells -digits 6 > $report
+  set table [open $report]
+  set power [dict create]
+  while {[gets $table line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+([-+.0-9eE]+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $total]} {
+      dict set power [string map {\\ {}} $name] $total
+    }
+  }
+  close $table
+  return $power
+}
+
+if {$recorded} {
+  set power [read_instance_power [get_cells *] $::env(OUTPUT).instances.rpt]
+} else {
   # Sign-off's power of the bench's workload
+  set power [dict create]
   set table [open $::env(RENDERING_POWER)]
   if {[gets $table] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
     error "$::env(RENDERING_POWER) has no header of instance powers"
@@ -98,50 +97,65 @@ if {$workload eq "rendering"} {
     dict set power $name $total
   }
   close $table
-} else {
-  report_power -instances [get_cells *] -digits 6 > $::env(OUTPUT).instances.rpt
-  set table [open $::env(OUTPUT).instances.rpt]
-  while {[gets $table line] >= 0} {
-    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+([-+.0-9eE]+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
-        && [string is double -strict $total]} {
-      dict set power [string map {\\ {}} $name] $total
-    }
-  }
-  close $table
-}
-
-# Fastest clock of the mode
-set period ""
-foreach clock [all_clocks] {
-  set clock_period [get_property $clock period]
-  if {$period eq "" || $clock_period < $period} {
-    set period $clock_period
-  }
 }
 
 # SRAMs
-set energy [dict create]
-if {$workload eq "bist"} {
+# The timer weighs each energy of an SRAM clock pin by the duty cycles of
+# MEN, WEN and REN as if they were independent, and counts both BIST ports of
+# the two-port SRAM at every edge. The clock pins are therefore set still once
+# the clocks are removed, and each edge that the bench counted adds the
+# Liberty energy of its state. Data and address pins and leakage stay the
+# timer's.
+set macros [get_cells -quiet -filter "ref_name =~ RM_*" *]
+set access_power 0.0
+if {$recorded && [llength $macros] > 0} {
+  set energy [dict create]
   set table [open $::env(SRAM_ENERGY)]
-  gets $table
+  if {[gets $table] ne "macro\tpin\tstate\tenergy_pj"} {
+    error "$::env(SRAM_ENERGY) has no header of clock pin energies"
+  }
   while {[gets $table line] >= 0} {
-    lassign [split $line \t] macro picojoules
-    dict set energy $macro $picojoules
+    lassign [split $line \t] master pin state picojoules
+    dict set energy "$master $pin $state" $picojoules
   }
   close $table
+
+  set clock_pins {}
+  foreach pin [get_pins -of_objects $macros] {
+    if {[string match *CLK [get_property $pin name]]} {
+      lappend clock_pins $pin
+    }
+  }
+  delete_clock [all_clocks]
+  set_power_activity -pins $clock_pins -density 0 -duty 0
+  set power [dict merge $power [read_instance_power $macros $::env(OUTPUT).macros.rpt]]
+
+  set window [expr {[dict get $summary window_ns] * 1e-9}]
+  foreach pin $clock_pins {
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set name [get_property $pin name]
+    if {![dict exists $sram_edges "$macro $name"]} {
+      error "no clock edges of $macro/$name in $::env(ACTIVITY)"
+    }
+    set edges [dict get $sram_edges "$macro $name"]
+    if {[lindex $edges 8] > 0} {
+      error "$macro/$name: [lindex $edges 8] edges with an unknown enable"
+    }
+    set joules 0.0
+    foreach state {000 001 010 011 100 101 110 111} count [lrange $edges 0 7] {
+      if {![dict exists $energy "$master $name $state"]} {
+        error "no energy for $master $name in state $state in $::env(SRAM_ENERGY)"
+      }
+      set joules [expr {$joules + $count * [dict get $energy "$master $name $state"] * 1e-12}]
+    }
+    dict set power $macro [expr {[dict get $power $macro] + $joules / $window}]
+    set access_power [expr {$access_power + $joules / $window}]
+  }
 }
 set macro_power 0.0
 foreach macro $macros {
-  set name [get_full_name $macro]
-  if {$workload eq "bist"} {
-    set master [get_property $macro ref_name]
-    if {![dict exists $energy $master]} {
-      error "no access energy for $master in $::env(SRAM_ENERGY)"
-    }
-    # One access a cycle
-    dict set power $name [expr {[dict get $energy $master] * 1e-12 / ($period * 1e-9)}]
-  }
-  set macro_power [expr {$macro_power + [dict get $power $name]}]
+  set macro_power [expr {$macro_power + [dict get $power [get_full_name $macro]]}]
 }
 
 # Lanes at their own power in the same workload
@@ -197,8 +211,14 @@ puts $result "mode $::env(MODE)"
 puts $result [format "period_ns %.3f" $period]
 puts $result [format "power_w %.6e" $total]
 puts $result [format "macro_power_w %.6e" $macro_power]
+puts $result [format "sram_access_w %.6e" $access_power]
 puts $result [format "lane_power_w %.6e" $lane_power]
 puts $result "unpowered_instances $missing"
 puts $result "scale $::env(SCALE)"
 puts $result "supply_v $::env(SUPPLY)"
+foreach key {activity window_ns nets unknown_nets annotated_pins unannotated_pins} {
+  if {[dict exists $summary $key]} {
+    puts $result "$key [dict get $summary $key]"
+  }
+}
 close $result
