@@ -87,7 +87,7 @@ $(LANE)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 $(LANE)_floorplan := CORE_UTILIZATION=53 ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
   MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 BANK_GAP=5 COLUMN_DENSITY=40 \
   SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
-  PIN_LAYER=Metal4 SCAN_PIN_PITCH=2.88
+  PIN_LAYER=Metal4 SCAN_PIN_PITCH=0.96
 $(TOP)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
 # Four rows under the lanes leave two for the pixel port buffers once the
 # lanes' halo is cut out.
@@ -114,11 +114,15 @@ $(LANE)_global_place := PLACE_DENSITY=0.60
 $(TOP)_global_place := PLACE_DENSITY=0.60
 
 # SCAN STITCHING
+# A change of clock branch inside a chain costs a lockup latch, which the
+# plan prices as 40 um of wire.
+export PLAN_PYTHON := python3
 STITCH := SCAN_CHAINS=32 SCAN_SYNC_FIRST_STAGE=stage1 LOCKUP_CELL=sg13g2_dllrq_1 \
   TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI
-$(LANE)_stitch := $(STITCH) STITCH_BIN=10 STITCH_BACK_PRICE=1 STITCH_CLOCK_PRICE=100
-$(TOP)_stitch := $(STITCH) STITCH_BIN=10 STITCH_BACK_PRICE=1 STITCH_CLOCK_PRICE=100 LANE_MASTER=$(LANE) \
-  LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
+$(LANE)_stitch := $(STITCH) MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 \
+  PLAN_OPTIONS='--long 8 --clock-price 40'
+$(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt MACRO_PIN_HALO=12 \
+  PLAN_OPTIONS='--long 8 --clock-price 40 --slack 4'
 
 # PLACEMENT
 LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15
@@ -137,14 +141,17 @@ TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
 # matches at the lane's clock pin. Hold into the SRAM inputs needs 0.1 ns
 # in hand at the fast corner.
 CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
-CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_ROOT_CELL=sg13g2_buf_4 CLOCK_DELAY_CELL=sg13g2_buf_2 \
+CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
   CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS)
 REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15
-$(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2
+$(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4
 # The top's H-tree reaches the lanes' clock pins at 2.2 ns, and its own
 # sinks are balanced to the lanes' registers at 4.4 ns. Four repeaters
-# cover each half of the trunk and two each lane's branch.
+# cover each half of the trunk and two each lane's branch. The top's delay
+# chains are built of inverter pairs, so that the falling edge, which opens
+# the lockup latches, keeps pace with the rising edge.
 $(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=2.2 CLOCK_INSERTION=4.4 \
+  CLOCK_ROOT_CELL=sg13g2_inv_2 \
   LANE_MASTER=$(LANE) CLOCK_MUX=u_clock_reset.u_clock_mux.u_cell CLOCK_GATE_CELL=sg13g2_slgcp_1 \
   TRUNK_CELL=sg13g2_buf_8 TRUNK_REPEATERS=4 LANE_REPEATERS=2 MACRO_PIN_HALO=12 DIODE_CELL=sg13g2_antennanp
 
@@ -222,11 +229,11 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 	  SYNTH_THREADS=$$(THREADS) SYNTH_OUT=$$(@D) \
 	  $$(SYNTH) $$(SYNTH_SCRIPT) > $(BUILD)/$(1)/logs/synth.log 2>&1
 
-$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl)
-$(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl)
+$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl,flow/common/scan_twins.tcl)
+$(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
 $(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl)
-$(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl $$($(1)_STITCH_INPUTS))
+$(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl flow/common/chain_plan.py $$($(1)_STITCH_INPUTS))
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb,flow/common/global_route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
@@ -320,7 +327,8 @@ CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane check-floorplan-top: check-floorplan-%: $(BUILD)/$$($$*)/place.odb
-	env DESIGN=$($*) INPUT=$< MACRO_LEFS="$($($*)_MACRO_LEFS)" $($($*)_LAYERS) $($($*)_floorplan) $(CHECK) \
+	env DESIGN=$($*) INPUT=$< START_DEF=$(BUILD)/$($*)/pdn.def MACRO_LEFS="$($($*)_MACRO_LEFS)" \
+	  $($($*)_LAYERS) $($($*)_floorplan) $(CHECK) \
 	  $(PNR) flow/check_floorplan.tcl
 
 # The check must fail on a lane whose last scan output was moved to the
@@ -332,9 +340,9 @@ $(PIN_MOVED): $(BUILD)/$(LANE)/place.odb tests/cases/check_floorplan/pin_moved.t
 	env INPUT=$< OUTPUT=$@ $(PNR) -log $(@D)/pin_moved.log tests/cases/check_floorplan/pin_moved.tcl > /dev/null
 
 test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE)/place.odb
-	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/place.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/place.def START_DEF=$(BUILD)/$(LANE)/pdn.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
 	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/good.check.log
-	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE)/pdn.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
 	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/pin_moved.check.log
 	grep FAIL $(BUILD)/$(LANE)/test/pin_moved.check.log
 

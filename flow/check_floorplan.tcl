@@ -16,7 +16,7 @@ set targets {
     west_end scan_in*
     east_end scan_out*
     chains 32
-    chain_spread_flops 1
+    long_segments 8
   }
   carabid {
     max_layer TopMetal1
@@ -85,9 +85,30 @@ if {[dict exists $target aspect_ratio]} {
   check [expr {abs($ratio - [dict get $target aspect_ratio]) < 0.005}] \
     [format "outline %.1f x %.1f um, height %.3f times the width" $die_w $die_h $ratio]
 }
+# The netlist that enters global placement, scan cells in, is read from the
+# components of the database written before it.
+proc start_utilization {path core_area} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set section [string range $text [string first "\nCOMPONENTS" $text] [string first "END COMPONENTS" $text]]
+  set used 0.0
+  foreach {match name master} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $section] {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+      error "$path: no view of $master"
+    }
+    set used [expr {$used + [$cell getWidth] * double([$cell getHeight]) / ($dbu * $dbu)}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
 if {[dict exists $target utilization]} {
   set wanted [dict get $target utilization]
   check [expr {$::env(CORE_UTILIZATION) == $wanted}] "starting utilization set to $::env(CORE_UTILIZATION)%"
+  set start [start_utilization $::env(START_DEF) $core_area]
+  check [expr {abs($start - $wanted) <= 0.5}] \
+    [format "utilization %.2f%% at the start of global placement, wanted %d%% within half a point" $start $wanted]
   check [expr {$utilization >= $wanted && $utilization <= $wanted + 15}] \
     [format "placed utilization %.1f%%, from %d%% to %d%%" $utilization $wanted [expr {$wanted + 15}]]
 } else {
@@ -308,6 +329,15 @@ if {[info exists ::env(LANE_CHAINS)]} {
   close $file
 }
 
+# Flops south of the banks lie below the lowest edge of the widest macros
+# stacked on the west edge.
+set south_edge [$die yMax]
+foreach inst $macros {
+  if {[string match *u_bank* [$inst getName]]} {
+    set south_edge [expr {min($south_edge, [[$inst getBBox] yMin])}]
+  }
+}
+set southern_segments 0
 set lengths {}
 set broken {}
 for {set k 0} {$k < [dict get $target chains]} {incr k} {
@@ -318,6 +348,7 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
   }
   set net [$port getNet]
   set flops 0
+  set southern 0
   set last ""
   while 1 {
     set stops [next_stops $net]
@@ -329,18 +360,23 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
     if {$kind eq "port"} {
       if {$item ne "scan_out\[$k\]"} {
         lappend broken "$k: ends on $item"
-      } elseif {$last ne "flop"} {
+      } elseif {$last ni {flop lane}} {
+        # A lane's segment ends on one of its own flops, which its check holds.
         lappend broken "$k: last cell is a $last"
-      } elseif {[string match "*.$::env(SCAN_SYNC_FIRST_STAGE)*" [$last_item getName]]} {
+      } elseif {$last eq "flop" && [string match "*.$::env(SCAN_SYNC_FIRST_STAGE)*" [$last_item getName]]} {
         lappend broken "$k: ends on synchronizer stage [$last_item getName]"
       }
       lappend lengths $flops
+      incr southern_segments $southern
       break
     }
     set last $kind
     set last_item $item
     if {$kind eq "flop"} {
       incr flops
+      if {[[$item getBBox] yMax] <= $south_edge} {
+        set southern 1
+      }
       set net [[$item findITerm Q] getNet]
     } elseif {$kind eq "latch"} {
       set reset [[$item findITerm RESET_B] getNet]
@@ -355,9 +391,10 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
       }
       set net [[$item findITerm Q] getNet]
     } else {
-      incr flops [dict get $lane_lengths $k]
+      set segment [string range [[$item getMTerm] getName] [string length "scan_in\["] end-1]
+      incr flops [dict get $lane_lengths $segment]
       set lane [$item getInst]
-      set net [[$lane findITerm "scan_out\[$k\]"] getNet]
+      set net [[$lane findITerm "scan_out\[$segment\]"] getNet]
     }
   }
 }
@@ -366,9 +403,9 @@ check [expr {[llength $broken] == 0 && [llength $lengths] == [dict get $target c
 if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  if {[dict exists $target chain_spread_flops]} {
-    check [expr {$longest - $shortest <= [dict get $target chain_spread_flops]}] \
-      "chain lengths $shortest to $longest flops"
+  if {[dict exists $target long_segments]} {
+    check [expr {$southern_segments == [dict get $target long_segments]}] \
+      "$southern_segments segments reach the flops south of the banks, wanted [dict get $target long_segments]; segments of $shortest to $longest flops"
   } else {
     check [expr {100.0 * ($longest - $shortest) <= [dict get $target chain_spread_percent] * $longest}] \
       "chain lengths $shortest to $longest flops"

@@ -28,3 +28,9 @@ min = 2.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline at RTL freeze: 53% starting utilization of the netlist that enters placement, scan cells included, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 1450000
+max = 1500000

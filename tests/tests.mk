@@ -87,8 +87,8 @@ scan-shift: scan-shift-lane scan-shift-top
 
 $(SCAN_SHIFT)/$(LANE)/lengths.hex: $(LANE_CHAINS) $(CHAIN_REPORT)
 	@mkdir -p $(@D)
-	@$(TEST_PYTHON) $(CHAIN_REPORT) $< --hex $@ > $(@D)/lengths.txt || \
-	  { echo "scan-shift $(LANE): FAIL, the chain report does not give 32 balanced chains"; \
+	@$(TEST_PYTHON) $(CHAIN_REPORT) $< --segments --hex $@ > $(@D)/lengths.txt || \
+	  { echo "scan-shift $(LANE): FAIL, the chain report does not give 32 segments"; \
 	    cat $(@D)/lengths.txt; rm -f $@; exit 1; }
 
 $(SCAN_SHIFT)/$(TOP)/lengths.hex: $(TOP_CHAINS) $(LANE_CHAINS) $(CHAIN_REPORT)
@@ -128,7 +128,7 @@ chain-check: chain-check-lane chain-check-top
 
 chain-check-lane: $(LANE_NETLIST) $(LANE_CHAINS) $(CHAIN_SCRIPT)
 	@mkdir -p $(CHAIN_CHECK)
-	$(call verdict,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(LANE_NETLIST) --top $(LANE) --report $(LANE_CHAINS) $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/$(LANE).txt,$(CHAIN_CHECK)/$(LANE).log,CHAIN-CHECK,chain-check $(LANE),^  )
+	$(call verdict,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(LANE_NETLIST) --top $(LANE) --report $(LANE_CHAINS) --segments $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/$(LANE).txt,$(CHAIN_CHECK)/$(LANE).log,CHAIN-CHECK,chain-check $(LANE),^  )
 
 chain-check-top: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_CHAINS) $(LANE_CHAINS) $(CHAIN_SCRIPT)
 	@mkdir -p $(CHAIN_CHECK)
@@ -137,7 +137,7 @@ chain-check-top: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_CHAINS) $(LANE_CHAINS) $(C
 test-chain-check: $(LANE_NETLIST) $(LANE_CHAINS) $(CHAIN_SCRIPT) $(CHAIN_CHECK_CASE)
 	@mkdir -p $(CHAIN_CHECK)/bad
 	@$(TEST_PYTHON) $(CHAIN_CHECK_CASE) $(LANE_NETLIST) sg13g2_dllrq_1 $(CHAIN_CHECK)/bad/$(LANE).v
-	$(call expect_failure,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(CHAIN_CHECK)/bad/$(LANE).v --top $(LANE) --report $(LANE_CHAINS) $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/bad/$(LANE).txt,$(CHAIN_CHECK)/bad/$(LANE).log,CHAIN-CHECK,test-chain-check,no lockup latch)
+	$(call expect_failure,$(TEST_PYTHON) $(CHAIN_SCRIPT) --netlist $(CHAIN_CHECK)/bad/$(LANE).v --top $(LANE) --report $(LANE_CHAINS) --segments $(CHAIN_OPTIONS) --output $(CHAIN_CHECK)/bad/$(LANE).txt,$(CHAIN_CHECK)/bad/$(LANE).log,CHAIN-CHECK,test-chain-check,no lockup latch)
 
 # CLOCK CHECK
 # Insertion and spread of the clock by level of the tree and by group of

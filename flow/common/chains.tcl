@@ -28,204 +28,31 @@ proc scan_cells {} {
   return $cells
 }
 
-# ROUTING DEPTH
-# A breadth-first walk over bins of the core, around the macros, gives each
-# place its wiring distance from the seed points.
-proc routing_depth {seeds bin} {
-  global depth grid
+# PLAN
+# The plan itself is worked out by chain_plan.py from the cells' places, the
+# scan pins and the macros, and comes back as lines of cell names.
+proc write_plan_input {path cells pins} {
   set block [ord::get_db_block]
+  set file [open $path w]
   set core [$block getCoreArea]
-  set x0 [microns [$core xMin]]
-  set y0 [microns [$core yMin]]
-  set columns [expr {int(ceil(([microns [$core xMax]] - $x0) / $bin))}]
-  set rows [expr {int(ceil(([microns [$core yMax]] - $y0) / $bin))}]
-  set grid [list $x0 $y0 $bin $columns $rows]
-
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    }
-  }
-  array unset depth
-  for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-      set x [expr {$x0 + ($i + 0.5) * $bin}]
-      set y [expr {$y0 + ($j + 0.5) * $bin}]
-      set free 1
-      foreach box $macros {
-        lassign $box bx0 by0 bx1 by1
-        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        set depth($i,$j) ""
-      }
-    }
-  }
-
-  set queue {}
-  foreach seed $seeds {
-    lassign [eval bin_of $seed] i j
-    if {$depth($i,$j) eq ""} {
-      set depth($i,$j) 0
-      lappend queue [list $i $j]
-    }
-  }
-  for {set head 0} {$head < [llength $queue]} {incr head} {
-    lassign [lindex $queue $head] i j
-    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
-      set key "[expr {$i + $di}],[expr {$j + $dj}]"
-      if {[info exists depth($key)] && $depth($key) eq ""} {
-        set depth($key) [expr {$depth($i,$j) + 1}]
-        lappend queue [list [expr {$i + $di}] [expr {$j + $dj}]]
-      }
-    }
-  }
-}
-
-# A place beside a macro can fall in a blocked bin: it takes the nearest
-# free one.
-proc bin_of {x y} {
-  global depth grid
-  lassign $grid x0 y0 bin columns rows
-  set i [expr {min($columns - 1, max(0, int(($x - $x0) / $bin)))}]
-  set j [expr {min($rows - 1, max(0, int(($y - $y0) / $bin)))}]
-  if {[info exists depth($i,$j)]} {
-    return [list $i $j]
-  }
-  set best ""
-  set best_distance 1e9
-  foreach key [array names depth] {
-    lassign [split $key ,] fi fj
-    set distance [expr {abs($fi - $i) + abs($fj - $j)}]
-    if {$distance < $best_distance} {
-      set best [list $fi $fj]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-proc depth_at {i j fallback} {
-  global depth
-  if {[info exists depth($i,$j)] && $depth($i,$j) ne ""} {
-    return $depth($i,$j)
-  }
-  return $fallback
-}
-
-# Depth of a cell in microns, with the slope of the depth around it
-proc cell_depth {x y} {
-  global grid
-  lassign $grid x0 y0 bin
-  lassign [bin_of $x $y] i j
-  set here [depth_at $i $j 0]
-  set gx [expr {[depth_at [expr {$i + 1}] $j $here] - [depth_at [expr {$i - 1}] $j $here]}]
-  set gy [expr {[depth_at $i [expr {$j + 1}] $here] - [depth_at $i [expr {$j - 1}] $here]}]
-  set centre_x [expr {$x0 + ($i + 0.5) * $bin}]
-  set centre_y [expr {$y0 + ($j + 0.5) * $bin}]
-  set d [expr {$here * $bin + ($gx * ($x - $centre_x) + $gy * ($y - $centre_y)) / 2.0}]
-  return [list $d $gx $gy]
-}
-
-# ORDER
-# A band is walked along the lines of equal depth, eastward where they
-# allow. Each step goes to the cell that is cheapest to reach: its distance,
-# plus a price for stepping back along the lines and a price for changing
-# clock net, which costs a lockup latch.
-proc order_band {band} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach cell $band {
-    lassign $cell inst x y clock
-    lassign [cell_depth $x $y] d gx gy
-    set sum_x [expr {$sum_x + $gx}]
-    set sum_y [expr {$sum_y + $gy}]
-  }
-  set along_x [expr {-$sum_y}]
-  set along_y $sum_x
-  if {$along_x < 0 || ($along_x == 0 && $along_y < 0)} {
-    set along_x [expr {-$along_x}]
-    set along_y [expr {-$along_y}]
-  }
-  set norm [expr {max(1e-9, hypot($along_x, $along_y))}]
-
-  set left {}
-  foreach cell $band {
-    lassign $cell inst x y clock
-    lappend left [list [expr {($x * $along_x + $y * $along_y) / $norm}] $cell]
-  }
-  set left [lsort -real -index 0 $left]
-  set back_price $::env(STITCH_BACK_PRICE)
-  set clock_price $::env(STITCH_CLOCK_PRICE)
-  set ordered {}
-  lassign [lindex $left 0] u cell
-  set left [lrange $left 1 end]
-  while 1 {
-    lappend ordered $cell
-    if {[llength $left] == 0} {
-      break
-    }
-    lassign $cell inst x y clock
-    set best 0
-    set best_cost 1e18
-    set index 0
-    foreach item $left {
-      lassign $item next_u next
-      lassign $next next_inst next_x next_y next_clock
-      set cost [expr {abs($next_x - $x) + abs($next_y - $y) + $back_price * max(0.0, $u - $next_u)}]
-      if {$next_clock ne $clock} {
-        set cost [expr {$cost + $clock_price}]
-      }
-      if {$cost < $best_cost} {
-        set best $index
-        set best_cost $cost
-      }
-      incr index
-    }
-    lassign [lindex $left $best] u cell
-    set left [lreplace $left $best $best]
-  }
-
-  # A chain must not end on the first stage of a synchronizer.
-  if {[llength $ordered] > 1 \
-    && [string match "*.$::env(SCAN_SYNC_FIRST_STAGE)*" [[lindex $ordered end 0] getName]]} {
-    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
-  }
-  return $ordered
-}
-
-# Cells are sorted by the mean depth of their clock net, then by their own
-# depth, and cut into consecutive bands of the given sizes. A clock net's
-# cells then fill bands of their own as far as the sizes allow, which saves
-# lockup latches, and a clock net's cells lie close together anyway.
-proc depth_bands {cells sizes} {
-  set sums [dict create]
-  set keyed {}
+  puts $file "core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
   foreach cell $cells {
     lassign $cell inst x y clock
-    set d [lindex [cell_depth $x $y] 0]
-    dict incr counts $clock
-    dict set sums $clock [expr {[dict exists $sums $clock] ? [dict get $sums $clock] + $d : $d}]
-    lappend keyed [list $d $cell]
+    puts $file "cell [$inst getName] $x $y [$clock getName]"
   }
-  set keyed [lmap item $keyed {
-    set clock [lindex $item 1 3]
-    list [expr {[dict get $sums $clock] / [dict get $counts $clock]}] {*}$item
-  }]
-  set keyed [lsort -real -index 1 $keyed]
-  set keyed [lmap item [lsort -real -index 0 $keyed] {lrange $item 1 end}]
-  set bands {}
-  set start 0
-  foreach size $sizes {
-    lappend bands [lmap item [lrange $keyed $start [expr {$start + $size - 1}]] {lindex $item 1}]
-    incr start $size
+  foreach {name terminal clock} $pins {
+    lassign [terminal_centre $terminal] x y
+    puts $file "pin $name $x $y $clock"
   }
-  return $bands
+  return $file
+}
+
+proc run_plan {level input output options} {
+  exec $::env(PLAN_PYTHON) flow/common/chain_plan.py $level $input $output {*}$options >@ stdout
+  set file [open $output]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  return $lines
 }
 
 # WIRING

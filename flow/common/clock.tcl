@@ -75,6 +75,89 @@ proc add_clock_buffer {name cell net pins} {
   return $buffer
 }
 
+# A pair of equal inverters passes both edges with the same delay, where a
+# buffer passes the rising edge about 33 ps later than the falling one at
+# the slow corner. Over a chain of twenty stages that gap put the falling
+# edge, which opens the lockup latches, 0.5 ns ahead of the flops' rising
+# edge. The router's buffer insertion takes no inverters, so the pair is
+# built in the database.
+proc add_inverter_pair {name cell net pins} {
+  if {$::clock_routes} {
+    global_route -start_incremental
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {[llength $pins] > 0} {
+    set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set input [[lindex $loads 0] getNet]
+  } else {
+    set input [$block findNet [get_full_name $net]]
+    set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  set driver [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  lassign [[lindex $driver 0] getLocation] x y
+  set middle [odb::dbNet_create $block ${name}_inverted]
+  set output [odb::dbNet_create $block $name]
+  foreach load $loads {
+    set inst [$load getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $output
+    $inst setDoNotTouch $held
+  }
+  set first [odb::dbInst_create $block $master ${name}_a]
+  set second [odb::dbInst_create $block $master ${name}_b]
+  [$first findITerm A] connect $input
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  foreach inst [list $first $second] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  if {$::clock_routes} {
+    global_route -end_incremental
+  }
+  clock_estimate
+  return [list $first $second]
+}
+
+proc add_clock_stage {name cell net pins} {
+  if {[string match *_inv_* $cell]} {
+    return [add_inverter_pair $name $cell $net $pins]
+  }
+  return [add_clock_buffer $name $cell $net $pins]
+}
+
+# Removes the last pairs of inverters of a chain: their output's loads move
+# to the input of the first removed.
+proc remove_inverters {cells} {
+  set block [ord::get_db_block]
+  set first [$block findInst [get_full_name [lindex $cells end]]]
+  set last [$block findInst [get_full_name [lindex $cells 0]]]
+  set input [[$first findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $inst setDoNotTouch $held
+    }
+  }
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Buffers go one at a time in front of the pins, or behind the driver of
 # the net when no pins are given, while the arrival at the measured pins,
 # by their mean or another measure, is more than half a step below the
@@ -85,8 +168,8 @@ proc delay_clock {name cell target measured {net ""} {pins {}} {measure mean_arr
   set step 0.0
   clock_estimate
   set now [$measure $measured]
-  while {$target - $now > $step / 2 && ($step > 0 || [llength $added] == 0) && [llength $added] < 40} {
-    lappend added [add_clock_buffer "${name}_[llength $added]" $cell $net $pins]
+  while {$target - $now > $step / 2 && ($step > 0 || [llength $added] == 0) && [llength $added] < 80} {
+    lappend added {*}[add_clock_stage "${name}_[llength $added]" $cell $net $pins]
     set before $now
     set now [$measure $measured]
     set step [expr {$now - $before}]
@@ -183,9 +266,13 @@ proc trim_chain {chain target pattern measure} {
 
   set best ""
   set best_error [expr {abs($target - $now)}]
-  set changes [list [list remove 1] [list remove 2] [list remove 3]]
+  set inverted [string match *_inv_* [get_property [get_lib_cells -of_objects $end] name]]
+  set changes [expr {$inverted ? [list [list remove 2] [list remove 4]] : [list [list remove 1] [list remove 2] [list remove 3]]}]
   foreach fine [split $::env(CLOCK_FINE_CELLS) ,] {
-    lappend changes [list size $fine] [list add $fine]
+    if {!$inverted} {
+      lappend changes [list size $fine]
+    }
+    lappend changes [list add $fine]
   }
   foreach change $changes {
     trial_begin
@@ -207,7 +294,9 @@ proc trim_chain {chain target pattern measure} {
 
 proc trim_change {chain end net kind cell} {
   global_route -start_incremental
-  if {$kind eq "remove"} {
+  if {$kind eq "remove" && [string match *_inv_* [get_property [get_lib_cells -of_objects $end] name]]} {
+    remove_inverters [chain_tail $chain $end $cell]
+  } elseif {$kind eq "remove"} {
     remove_buffers [lmap buffer [chain_tail $chain $end $cell] {get_full_name $buffer}]
   } elseif {$kind eq "size"} {
     replace_cell $end $cell

@@ -24,15 +24,11 @@ set scan_en [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 # drive, since odb swaps masters only between cells of equal pin count. The
 # enable is joined to the port now, and the data inputs stay open until the
 # chains are stitched by placement.
-set twins [dict create \
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2]
+source flow/common/scan_twins.tcl
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $twins $master] || [dict exists $excluded [plain_name [$inst getName]]]} {
+  if {![dict exists $scan_twins $master] || [dict exists $excluded [plain_name [$inst getName]]]} {
     continue
   }
   set name [$inst getName]
@@ -44,7 +40,7 @@ foreach inst [$block getInsts] {
     }
   }
   odb::dbInst_destroy $inst
-  set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
   foreach {pin net} $connections {
     [$twin findITerm $pin] connect $net
   }

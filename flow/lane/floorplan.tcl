@@ -4,17 +4,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # AREA
+# The outline is sized for the netlist that enters global placement, so each
+# flop counts at the area of the scan flop that replaces it after the
+# floorplan.
+source flow/common/scan_twins.tcl
 set cell_area 0.0
+set scan_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu) - $area}]
   }
 }
+set cell_area [expr {$cell_area + $scan_area}]
 
 # DIE
 # The outline is sized from the netlist so that cells and macros fill the
@@ -197,9 +207,9 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set report [open $::env(REPORT_DIR)/floorplan.rpt w]
 puts $report [format "die            %.2f x %.2f um (height/width %.3f)" $width $height [expr {$height / $width}]]
 puts $report [format "core           %.2f %.2f %.2f %.2f um" $core_x0 $core_y0 $core_x1 $core_y1]
-puts $report [format "cell area      %.0f um2" $cell_area]
+puts $report [format "cell area      %.0f um2, of which the scan swap adds %.0f um2" $cell_area $scan_area]
 puts $report [format "macro area     %.0f um2" $macro_area]
-puts $report [format "utilization    %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "utilization    %.1f %% at the start of global placement" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "south share    %.2f of the register area, %.0f um below the banks" $share $south_h]
 foreach inst [list $rowbuf $bank0 $bank1] {
   set box [$inst getBBox]

@@ -2,40 +2,49 @@ source flow/common/load.tcl
 source flow/common/chains.tcl
 
 set block [ord::get_db_block]
-
-# ROUTING DEPTH
-# Every segment starts and ends on the north edge, and the macros block the
-# way south but through the column east of the banks, so depth counts from
-# the north edge of the core around the macros.
-set bin $::env(STITCH_BIN)
-set core [$block getCoreArea]
-set top [expr {[microns [$core yMax]] - $bin / 2.0}]
-set seeds {}
-for {set x [expr {[microns [$core xMin]] + $bin / 2.0}]} {$x < [microns [$core xMax]]} {set x [expr {$x + $bin}]} {
-  lappend seeds [list $x $top]
-}
-routing_depth $seeds $bin
-
-# BANDS
-# Cells sorted by depth are cut into one band a chain, with lengths that
-# differ by one cell at most.
-set cells [scan_cells]
 set chains $::env(SCAN_CHAINS)
-set total [llength $cells]
-set sizes {}
+
+# PLAN
+set cells [scan_cells]
+set pins {}
 for {set k 0} {$k < $chains} {incr k} {
-  lappend sizes [expr {$total / $chains + ($k < $total % $chains ? 1 : 0)}]
+  lappend pins "scan_in\[$k\]" [$block findBTerm "scan_in\[$k\]"] ""
+  lappend pins "scan_out\[$k\]" [$block findBTerm "scan_out\[$k\]"] ""
 }
-set bands [depth_bands $cells $sizes]
+set input $::env(REPORT_DIR)/chain_plan.in
+set file [write_plan_input $input $cells $pins]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $file [format "obstacle %.2f %.2f %.2f %.2f" \
+      [expr {[$box xMin] / double($dbu) - $::env(MACRO_SIDE_HALO)}] [expr {[$box yMin] / double($dbu) - $::env(MACRO_PIN_HALO)}] \
+      [expr {[$box xMax] / double($dbu) + $::env(MACRO_SIDE_HALO)}] [expr {[$box yMax] / double($dbu) + $::env(MACRO_PIN_HALO)}]]
+  }
+}
+close $file
+set plan [run_plan lane $input $::env(REPORT_DIR)/chain_plan.out $::env(PLAN_OPTIONS)]
 
 # CHAINS
+set by_name [dict create]
+foreach cell $cells {
+  dict set by_name [[lindex $cell 0] getName] $cell
+}
 set rows {}
 set chain_list [open $::env(REPORT_DIR)/chains.txt w]
-for {set k 0} {$k < $chains} {incr k} {
-  set ordered [order_band [lindex $bands $k]]
+foreach line $plan {
+  set fields [regexp -all -inline {\S+} $line]
+  set k [lindex $fields 1]
+  set ordered [lmap name [lrange $fields 4 end] {dict get $by_name $name}]
+
+  # A chain must not end on the first stage of a synchronizer.
+  if {[llength $ordered] > 1 \
+    && [string match "*.$::env(SCAN_SYNC_FIRST_STAGE)*" [[lindex $ordered end 0] getName]]} {
+    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+  }
   set input [$block findBTerm "scan_in\[$k\]"]
   set output [$block findBTerm "scan_out\[$k\]"]
-  set wire [chain_wire $input $ordered $output]
+  set wire [lindex $fields 2]
   set lockups [connect_chain "scan_chain$k" $input "" $ordered $output 0]
   lappend rows [format "%5d %6d %7d %8.0f" $k [llength $ordered] $lockups $wire]
   puts $chain_list "chain $k [lmap cell $ordered {[lindex $cell 0] getName}]"
@@ -43,7 +52,7 @@ for {set k 0} {$k < $chains} {incr k} {
 close $chain_list
 
 set report [open $::env(REPORT_DIR)/stitch.rpt w]
-puts $report "scan cells $total in $chains chains"
+puts $report "scan cells [llength $cells] in $chains chains"
 puts $report "chain  cells lockups  wire_um"
 puts $report [join $rows "\n"]
 close $report

@@ -400,6 +400,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--block-clock", default="clk")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--segments", action="store_true",
+                        help="the level is a block whose segments differ in length by plan")
     options = parser.parse_args()
 
     modules = {}
@@ -432,8 +434,9 @@ def main():
     faults.extend(level.faults)
 
     lengths = {chain: level.flops_in(result["elements"]) for chain, result in level.results.items()}
-    for fault in chain_report.balance_faults(lengths):
-        faults.append(f"chain lengths: {fault}")
+    if not options.segments:
+        for fault in chain_report.balance_faults(lengths):
+            faults.append(f"chain lengths: {fault}")
 
     lockups = sum(1 for result in level.results.values() for element in result["elements"] if element[0] == "latch")
     with open(options.output, "w") as output:

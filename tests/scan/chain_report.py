@@ -41,6 +41,8 @@ def read_report(path):
                 continue
             words = tcl_words(line)
             if len(words) >= 2 and words[0] == "chain" and words[1].isdigit():
+                if len(words) >= 3 and words[2] == "segments":
+                    continue
                 if len(words) >= 4 and words[2] == "part" and words[3].isdigit():
                     chains.setdefault(int(words[1]), {})[int(words[3])] = words[4:]
                     continue
@@ -50,15 +52,30 @@ def read_report(path):
     return {chain: [parts[index] for index in sorted(parts)] for chain, parts in chains.items()}
 
 
-def chain_lengths(report, lane_report=None, lanes=0):
+def read_segments(path):
+    """Chain number to the lane segment that it takes in each lane, where the report gives them."""
+    segments = {}
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) >= 3 and words[0] == "chain" and words[2] == "segments":
+                segments[int(words[1])] = [int(word) for word in words[3:]]
+    return segments
+
+
+def chain_lengths(report, lane_report=None, lanes=0, segments=None):
     """Flops a chain shifts through, with the lanes' segments counted in at the top."""
     lengths = {}
     for chain, parts in report.items():
         length = sum(len(cells) for cells in parts)
         if lanes:
-            if chain not in lane_report:
-                raise ValueError(f"the lane report has no chain {chain}")
-            length += lanes * sum(len(cells) for cells in lane_report[chain])
+            taken = segments.get(chain) if segments else [chain] * lanes
+            if taken is None or len(taken) != lanes:
+                raise ValueError(f"the report gives no {lanes} lane segments for chain {chain}")
+            for segment in taken:
+                if segment not in lane_report:
+                    raise ValueError(f"the lane report has no segment {segment}")
+                length += sum(len(cells) for cells in lane_report[segment])
         lengths[chain] = length
     return lengths
 
@@ -83,18 +100,21 @@ def main():
     parser.add_argument("--lane-report")
     parser.add_argument("--lanes", type=int, default=0)
     parser.add_argument("--hex", required=True)
+    parser.add_argument("--segments", action="store_true",
+                        help="the report gives a block's segments, which differ in length by plan")
     arguments = parser.parse_args()
 
     report = read_report(arguments.report)
     lane_report = read_report(arguments.lane_report) if arguments.lanes else None
-    lengths = chain_lengths(report, lane_report, arguments.lanes)
+    segments = read_segments(arguments.report) if arguments.lanes else None
+    lengths = chain_lengths(report, lane_report, arguments.lanes, segments)
     with open(arguments.hex, "w") as output:
         for chain in range(CHAINS):
             output.write(f"{lengths.get(chain, 0):x}\n")
     values = [lengths[chain] for chain in sorted(lengths)]
     print(f"chain lengths: {min(values)} to {max(values)} flops")
     print(" ".join(str(value) for value in values))
-    faults = balance_faults(lengths)
+    faults = balance_faults(lengths) if not arguments.segments else []
     for fault in faults:
         print(f"chain report: {fault}")
     return 1 if faults else 0
