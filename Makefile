@@ -115,14 +115,14 @@ $(TOP)_global_place := PLACE_DENSITY=0.60
 
 # SCAN STITCHING
 # A change of clock branch inside a chain costs a lockup latch, which the
-# plan prices as 40 um of wire.
+# plan prices as 40 um of wire, and a hop over 150 um costs its excess twice.
 export PLAN_PYTHON := python3
 STITCH := SCAN_CHAINS=32 SCAN_SYNC_FIRST_STAGE=stage1 LOCKUP_CELL=sg13g2_dllrq_1 \
   TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI
 $(LANE)_stitch := $(STITCH) MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 \
-  PLAN_OPTIONS='--long 8 --clock-price 40'
+  PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150'
 $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt MACRO_PIN_HALO=12 \
-  PLAN_OPTIONS='--long 8 --clock-price 40 --slack 4'
+  PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150 --slack 4'
 
 # PLACEMENT
 LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15

@@ -31,6 +31,7 @@ ci-equivalence: place-lane
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan: place-lane
 	$(MAKE) check-floorplan-lane
+	$(MAKE) chain-check-lane LANE_NETLIST=$(BUILD)/$(LANE)/place.v
 
 # EQUIVALENCE
 # The placed lane, scan included, against the lane's RTL with scan held off.

@@ -122,12 +122,13 @@ reason = "each 16-bit pixel field of the output stream carries a 12-bit pixel, a
 [power]
 workload = "test=workload"
 
-# Five taps a rail on the outermost TopMetal2 straps, VDD three north and two south, VSS the reverse
+# Five taps a rail on the outermost TopMetal2 straps, at 0.1, 0.5 and 0.9 of the width and at
+# 0.3 and 0.7: VDD three north and two south, VSS the reverse
 [power.sources]
-VDD = [["TopMetal2", 389.3, 1637.56], ["TopMetal2", 1946.4, 1637.56], ["TopMetal2", 3503.5, 1637.56],
-       ["TopMetal2", 1167.8, 37.56], ["TopMetal2", 2725.0, 37.56]]
-VSS = [["TopMetal2", 1167.8, 1617.56], ["TopMetal2", 2725.0, 1617.56],
-       ["TopMetal2", 389.3, 17.56], ["TopMetal2", 1946.4, 17.56], ["TopMetal2", 3503.5, 17.56]]
+VDD = [["TopMetal2", 403.8, 1677.56], ["TopMetal2", 2019.1, 1677.56], ["TopMetal2", 3634.4, 1677.56],
+       ["TopMetal2", 1211.5, 37.56], ["TopMetal2", 2826.8, 37.56]]
+VSS = [["TopMetal2", 1211.5, 1697.56], ["TopMetal2", 2826.8, 1697.56],
+       ["TopMetal2", 403.8, 17.56], ["TopMetal2", 2019.1, 17.56], ["TopMetal2", 3634.4, 17.56]]
 
 # SRAM OUTPUT PINS
 

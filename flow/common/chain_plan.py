@@ -41,10 +41,11 @@ class Floor:
 # neighbours costs a lockup latch, priced as wire.
 
 class Search:
-    def __init__(self, cells, floor, clock_price, seed=1):
+    def __init__(self, cells, floor, clock_price, hop_bound, seed=1):
         self.cells = cells
         self.floor = floor
         self.clock_price = clock_price
+        self.hop_bound = hop_bound
         self.random = random.Random(seed)
         self.neighbours = self._neighbours(12)
 
@@ -70,6 +71,10 @@ class Search:
     def cost_cells(self, a, b):
         ca, cb = self.cells[a], self.cells[b]
         cost = self.floor.distance(ca[1], ca[2], cb[1], cb[2])
+        # A hop over the bound costs its excess twice, unless it goes round a
+        # macro, where the detour is the way there.
+        if cost > self.hop_bound and cost == abs(ca[1] - cb[1]) + abs(ca[2] - cb[2]):
+            cost += cost - self.hop_bound
         return cost + (self.clock_price if ca[3] != cb[3] else 0)
 
     def cost(self, piece, a, b):
@@ -250,6 +255,12 @@ def wire(search, piece):
     return sum(floor.distance(a[0], a[1], b[0], b[1]) for a, b in zip(points, points[1:]))
 
 
+def longest_hop(search, piece):
+    floor = search.floor
+    points = [search.cells[i][1:3] for i in piece['cells']]
+    return max((floor.distance(a[0], a[1], b[0], b[1]) for a, b in zip(points, points[1:])), default=0.0)
+
+
 def changes(search, piece):
     clocks = [search.cells[i][3] for i in piece['cells']]
     return sum(1 for a, b in zip(clocks, clocks[1:]) if a != b)
@@ -267,7 +278,7 @@ def plan_lane(data, args):
     floor = Floor(data['core'], merged(data['obstacles'], args.merge_gap), args.passage)
     wall = max(floor.obstacles, key=lambda box: box[2] - box[0])
     south_edge = wall[1]
-    search = Search(cells, floor, args.clock_price)
+    search = Search(cells, floor, args.clock_price, args.hop_bound)
     pieces = []
     for k in range(chains):
         start = data['pins'][f'scan_in[{k}]']
@@ -298,7 +309,8 @@ def plan_lane(data, args):
                       + ' '.join(cells[i][0] for i in piece['cells']) + '\n')
     total = sum(wire(search, piece) for piece in pieces)
     print(f'lane plan: {len(cells)} cells, {total / 1000:.2f} mm, '
-          f'{sum(changes(search, piece) for piece in pieces)} clock changes')
+          f'{sum(changes(search, piece) for piece in pieces)} clock changes, '
+          f'longest hop {max(longest_hop(search, piece) for piece in pieces):.0f} um')
 
 
 # TOP
@@ -311,7 +323,7 @@ def plan_top(data, args):
     lanes = sorted(data['lanes'], key=lambda lane: lane[1])
     segments = data['segments']
     floor = Floor(data['core'], [], args.passage)
-    search = Search(cells, floor, args.clock_price)
+    search = Search(cells, floor, args.clock_price, args.hop_bound)
 
     # Lane segments to chains: chain k takes a long segment in lane k // per_lane
     # and short ones elsewhere, and the short ones go to the chains with the
@@ -400,7 +412,8 @@ def plan_top(data, args):
                 direct += floor.distance(start[0], start[1], end[0], end[1])
     total = sum(wire(search, piece) for piece in pieces) + direct
     print(f'top plan: {len(cells)} cells, {total / 1000:.2f} mm with {direct / 1000:.2f} mm of joins, '
-          f'{sum(changes(search, piece) for piece in pieces)} clock changes, chains {min(lengths)} to {max(lengths)}')
+          f'{sum(changes(search, piece) for piece in pieces)} clock changes, '
+          f'longest hop {max(longest_hop(search, piece) for piece in pieces):.0f} um, chains {min(lengths)} to {max(lengths)}')
 
 
 def main():
@@ -411,6 +424,7 @@ def main():
     parser.add_argument('--chains', type=int, default=32)
     parser.add_argument('--long', type=int, default=8)
     parser.add_argument('--clock-price', type=float, default=40.0)
+    parser.add_argument('--hop-bound', type=float, default=math.inf)
     parser.add_argument('--passage', type=float, default=20.0)
     parser.add_argument('--merge-gap', type=float, default=12.0)
     parser.add_argument('--short-min', type=int, default=30)

@@ -55,6 +55,24 @@ proc run_plan {level input output options} {
   return $lines
 }
 
+# A chain must not end on the first stage of a synchronizer, so the last
+# such cell changes places with the nearest other cell before it.
+proc end_off_synchronizer {cells} {
+  set pattern "*.$::env(SCAN_SYNC_FIRST_STAGE)*"
+  if {[llength $cells] < 2 || ![string match $pattern [[lindex $cells end 0] getName]]} {
+    return $cells
+  }
+  for {set i [expr {[llength $cells] - 2}]} {$i >= 0} {incr i -1} {
+    if {![string match $pattern [[lindex $cells $i 0] getName]]} {
+      set last [lindex $cells end]
+      lset cells end [lindex $cells $i]
+      lset cells $i $last
+      return $cells
+    }
+  }
+  error "every cell of a chain piece is the first stage of a synchronizer"
+}
+
 # WIRING
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
@@ -107,6 +125,9 @@ proc lockup_latch {name data clock x y} {
   [$latch findITerm RESET_B] connect $high
   [$latch findITerm D] connect $data
   [$latch findITerm GATE_N] connect $clock
+  if {[info exists ::lockup_floor]} {
+    set y [expr {max($y, $::lockup_floor)}]
+  }
   foreach inst [list $latch $tie] {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED

@@ -37,11 +37,7 @@ foreach line $plan {
   set k [lindex $fields 1]
   set ordered [lmap name [lrange $fields 4 end] {dict get $by_name $name}]
 
-  # A chain must not end on the first stage of a synchronizer.
-  if {[llength $ordered] > 1 \
-    && [string match "*.$::env(SCAN_SYNC_FIRST_STAGE)*" [[lindex $ordered end 0] getName]]} {
-    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
-  }
+  set ordered [end_off_synchronizer $ordered]
   set input [$block findBTerm "scan_in\[$k\]"]
   set output [$block findBTerm "scan_out\[$k\]"]
   set wire [lindex $fields 2]

@@ -85,6 +85,9 @@ foreach line $plan {
     if {$b == $boundary} {
       set ordered [lmap name $names {dict get $by_name $name}]
     }
+    if {$b == $lane_count} {
+      set ordered [end_off_synchronizer $ordered]
+    }
     if {$b == 0} {
       set input [$block findBTerm "scan_in\[$k\]"]
       set input_clock ""

@@ -250,9 +250,13 @@ class Level:
                        f"the last cell before a scan output must be a flop")
 
         # CHAIN END
+        # A chain may end on a block's segment, whose own last cell is a flop
+        # that the block's check holds, but only with no latch after it.
         last = elements[-1]
         if last[0] == "block":
-            self.fault(f"chain {chain}: ends on the segment of {last[1]}, not on a flop of its own")
+            segment = self.blocks[self.design.cell(last[1])].results.get(int(last[3][len("scan_in["):-1]))
+            if segment is None or not segment["elements"] or segment["elements"][-1][0] != "flop":
+                self.fault(f"chain {chain}: ends on the segment of {last[1]}, whose last cell is not a flop")
         if last[0] == "flop" and re.search(rf"(^|\.){re.escape(self.options.sync_first_stage)}(\$|$)", last[1]):
             self.fault(f"chain {chain}: ends on the synchronizer first stage {last[1]}")
 
