@@ -3,8 +3,10 @@ Carabid-PR design review
 
 Reviewers who had no part in the plan read the requirements and the plan and worked concrete
 cases through it. R1 to R12 came from the review before design work, R13 to R18 from a
-second review. Every fault was fixed in the plan or in the interface note, except R8 and R14, which
-stay open.
+second review, R19 to R22 from the plan's revision of the scan chains, and R23 to R33 from a
+review of the revised chain plan and its scripts on a trial layout. Every fault was fixed in
+the plan, the interface note or the flow, except those marked open, which stand in the
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +160,105 @@ stay open.
      - Done is held low while the synchronized run bit is low, and a rising edge during a
        run restarts it.
      - bench run bist, two runs with status read between and during them
+   * - R19
+     - Every lane segment runs down the column to the flops south of the banks and back
+       (about 2 mm each), and the hops between flops average 23.6 um, against about 12.5 um
+       that the 5% limit leaves.
+     - serious
+     - Eight long segments a lane take every southern flop, the others cross the north band
+       only, and every piece is a tour with a bound on hop length. The lane still measures
+       6.42% and stays open: its 32 segments fan out from one corner and gather at the
+       other, and its flops lie about 9.4 um apart at best. Fences for the flop-dense units
+       were not kept by the placer, and a denser placement raised the share.
+     - ``make scan-share``, runs ``scan_a2_chain_plan``, ``scan_a3_fences`` and
+       ``scan_a4_density``
+   * - R20
+     - At the top, the 32 joins at each lane boundary take about 4.9 mm whatever their order,
+       because the lanes' scan pins span 92 um at a 2.88 um pitch.
+     - serious
+     - The lanes' scan pins stand at 0.96 um, and each chain's top flops form one cluster by
+       one lane boundary.
+     - ``make scan-share``, top at 4.83% on the routed layout
+   * - R21
+     - Long and short segments must pair so that every chain takes exactly one long segment,
+       or the chains cannot be balanced.
+     - serious
+     - The top's plan gives each chain a long segment in lane k / 8 and short ones in the
+       other lanes, and its top flops make up the rest within four flops of its share.
+     - ``check-floorplan`` (eight segments reach the southern flops, 32 complete chains
+       within 2%), ``make chain-check``
+   * - R22
+     - A chain with no top flop east of lane 3 ended on a lockup latch in front of
+       ``scan_out``, which launches on the falling edge.
+     - serious
+     - The top's stitch inserts no latch in front of a scan output. Such a chain ends on
+       lane 3's last flop.
+     - ``make chain-check`` (a chain may end on a lane segment whose last cell is a flop),
+       ``check-floorplan``, shift-mode timing in sign-off
+   * - R23
+     - The lane's scan wiring is over 5%, and the plan's budget paragraph assumed an old
+       wire total.
+     - must fix
+     - Open. The plan now gives the measured figures and the three attempts.
+     - ``make scan-share``
+   * - R24
+     - The committed chain check failed chains that end on a lane segment, as the plan
+       wants.
+     - must fix
+     - The check accepts a lane segment whose last cell is a flop.
+     - ``make chain-check``; no bad input of that kind yet at the top
+   * - R25
+     - The planner had no bound on hop length.
+     - should fix
+     - Hops over 150 um cost their excess twice, except round a macro, and the plan prints
+       its longest hop.
+     - ``reports/stitch.rpt`` and the plan's summary line in the stitch log
+   * - R26
+     - The latches of a join were placed at the lane pin, inside the keep-out, and spread
+       over five rows after legalization.
+     - should fix
+     - Latches at the top are placed no lower than the first row above the keep-out.
+     - placement of ``scan_chain*_part*_lockup*`` in the top's DEF
+   * - R27
+     - The latch after a lane's output is clocked from the top's own branch, not from the
+       lane's leaf, so its hold rests on the skew between the branches.
+     - should fix
+     - Kept. The latch opens on the falling edge of the branch that matches the lane's own
+       flops within the skew limit, and shift-mode hold is checked at the fast corner.
+     - sign-off slack in shift mode at the fast corner
+   * - R28
+     - CI holds neither the top's chains nor the lockup-latch rules.
+     - should fix
+     - CI runs the chain check on the placed lane. The top's chains are checked by
+       ``make chain-check`` after layout, not in CI, because CI does not lay out the top.
+     - ``ci-floorplan``
+   * - R29
+     - The top's stitch had no guard against a chain ending on a synchronizer's first stage.
+     - should fix
+     - Both stitches now move such a cell away from the end of a chain.
+     - ``make chain-check``, ``check-floorplan``
+   * - R30
+     - Lane segments range from 67 to 278 flops, so a test of a lane alone shifts 2.3 times
+       longer than with balanced segments.
+     - should fix
+     - Accepted and stated in the integration notes. Production test shifts whole chains
+       at the top, which are balanced.
+     - ``make chain-check``
+   * - R31
+     - 749 lockup latches in the lane, one tie cell each.
+     - note
+     - Accepted. A higher price per latch lengthens the scan wiring (run
+       ``scan_a2_chain_plan``).
+     - ``make cell-counts``
+   * - R32
+     - Long segments are chosen by size, not by position.
+     - note
+     - The floorplan check counts the segments that reach the southern flops, which must be
+       eight.
+     - ``check-floorplan``
+   * - R33
+     - The design review, the pin tables, the integration notes and the plan's outline were
+       out of date.
+     - should fix
+     - Updated with the layouts of this revision.
+     - this table, ``make pin-tables``

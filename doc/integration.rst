@@ -249,8 +249,8 @@ the lane's three macros through its own chains. The top's patterns are the produ
      - ``MEN``, ``WEN``, ``REN``
 
 The pins that the table leaves out are tied in the netlist. They are the row buffer's
-``A_DIN[31:24]``, ``A_WEN``, ``A_REN``, ``B_WEN``, ``B_REN`` and ``B_DIN`` and nine data inputs
-of the parameter buffer. Their read data columns and the row buffer's ``A_DOUT`` reach only
+``A_DIN[31:24]``, ``A_WEN``, ``A_REN``, ``B_WEN``, ``B_REN`` and ``B_DIN``, and the parameter
+buffer's ``A_DIN[31:23]``. Their read data columns and the row buffer's ``A_DOUT`` reach only
 the BIST collars, which BIST itself tests through the same ``DOUT`` pins. A stuck-high
 ``A_REN`` on the row buffer changes only ``A_DOUT`` and is not visible outside BIST.
 
@@ -259,8 +259,10 @@ chain report, traces every chain through the netlist and stops if the trace and 
 differ. It then finds, with a SAT solver (python-sat), which loaded values give each access at
 the SRAM pins and which scan flops capture each read data bit, and it simulates every capture
 cycle in three values, as the kit's SRAM model behaves, to obtain the expected unload. The
-level's other inputs are held as in the testbenches: every input low except ``rst_n`` and, at
-the top, ``tms`` (the TAP is held in reset by ``trst_n``).
+level's other inputs are held as in the testbenches, all low except ``rst_n`` and, at the top,
+``tms`` (the TAP is held in reset by ``trst_n``). In the chip these inputs must be held the
+same way while the patterns run, or the patterns must be generated again for the values that
+the chip gives them.
 
 ``make sram-ports`` runs both levels (``sram-ports-lane``, ``sram-ports-top``) on the final
 netlists with the kit's cell and SRAM models. The patterns are written to
@@ -272,8 +274,8 @@ netlists with the kit's cell and SRAM models. The patterns are written to
    * - file
      - contents
    * - ``vectors.txt``
-     - one line a ``test_clk`` cycle: shift (1) or capture (0), then ``scan_in``, the expected
-       ``scan_out`` and the compare mask, 32 bits each in hexadecimal
+     - one line a ``test_clk`` cycle, with shift (1) or capture (0), then ``scan_in``, the
+       expected ``scan_out`` and the compare mask, 32 bits each in hexadecimal
    * - ``labels.txt``
      - for each compared bit, the macro pin, the access and the scan flop that holds it
    * - ``summary.txt``
@@ -302,3 +304,23 @@ black boxes or with their own models.
 Scan chains
 -----------
 
+
+The chip drives 32 scan chains. Chain k enters at ``scan_in[k]`` on the west edge and leaves
+at ``scan_out[k]`` on the east edge, and shifts on the rising edge of ``test_clk`` with
+``test_mode`` and ``scan_en`` high. The chains hold from 543 to 551 flops each, within 2% of
+each other, and the last cell before every ``scan_out`` is a flop.
+
+Inside a lane the 32 segments differ in length by plan. Eight long segments take the flops
+south of the banks and the other 24 cross the north band, so a lane's segments hold from
+about 65 to 280 flops. Each chain takes exactly one long segment across the four lanes and
+a short one in the others. The top joins lane i's ``scan_out[j]`` to lane i+1's
+``scan_in[j']`` in the order that its plan gives, and places each chain's own top flops
+between the pins of one lane boundary. The order of every chain is written by the layout
+to ``reports/chains.txt`` of each level: the lane's lists each segment's cells, and the
+top's lists each chain's pieces and, on a line ``chain k segments``, the segment that it
+takes in each lane.
+
+A lockup latch (``sg13g2_dllrq_1``) follows every lane segment and goes in front of every
+lane input, and one stands between scan cells on different clock-gate branches. A test of
+a lane alone shifts through its longest segment, about 2.3 times the cycles of balanced
+segments. Production test should shift the whole chains at the top.

@@ -671,19 +671,45 @@ Scan
 ~~~~
 
 There are 32 scan chains, one per test channel of the chip. Each runs west to east, from
-``scan_in`` on the top's west edge through top flops west of lane 0, lane 0's segment, top
-flops above the channel to lane 1, and so on, to top flops east of lane 3 and ``scan_out``
-on the east edge. A lane's ``scan_in`` pins sit at the west end of its north edge and its
-``scan_out`` pins at the east end, so a chain crosses the die once and the top's pieces need
-no return run. Segments are stitched in placement order.
+``scan_in`` on the top's west edge through the four lanes to ``scan_out`` on the east edge.
+A lane's ``scan_in`` pins sit at the west end of its north edge and its ``scan_out`` pins at
+the east end, at a 0.96 um pitch, so a chain crosses the die once and the top needs no
+return run. The crossing stays inside the lanes, because the same crossing at the top
+would cost about 31 mm at each lane boundary.
 
-A chain holds about 580 flops, so the 2% balance limit is 11 flops. A lane's 32 segments
-differ by at most one flop and the top balances each chain's total. Lockup latches
-(``sg13g2_dllrq_1``, ``RESET_B`` tied high) go at every segment end that feeds another clock
-branch and between scan cells on different clock-gate branches. The last cell before
+A lane has 32 segments, but they are not alike:
+
+- Eight long segments take every flop south of the banks. Each crosses the north band on
+  its way east, runs down the column, tours a share of the southern flops and comes back
+  up to its ``scan_out`` pin.
+- The other 24 cross the north band alone and take its shallower flops.
+- Each chain takes exactly one long segment across the four lanes (4 x 8 = 32) and a
+  short one in each of the other three. The top joins the lanes' segments in any order
+  across the 20 um channels.
+- Each chain's top flops form one compact cluster by one lane boundary (west of lane 0,
+  a channel, or east of lane 3), chosen from the flops' places, and the cluster's size
+  brings the whole chain to its share. Segments therefore differ in length inside a lane,
+  and only whole chains are balanced.
+
+A chain holds about 550 flops, so the 2% balance limit is 11 flops. The flow's plan keeps
+every chain within its share plus or minus four flops.
+
+Each segment and each cluster is a tour from its input pin to its output pin, built from
+the global placement: a first cut into depth bands (the shallow north bands to the short
+segments, the deepest to the long ones, the southern flops by angle round the column's
+mouth), then cells moved one at a time to the cheapest place in a neighbouring piece, and
+each piece reordered by 2-opt and or-opt. Distances are Manhattan, and a path between the
+north band and the south region goes round the banks through the column. A change of
+clock branch inside a piece costs a lockup latch, and the plan prices it as 40 um of wire.
+
+Lockup latches (``sg13g2_dllrq_1``, ``RESET_B`` tied high) go at every segment end that
+feeds another clock branch and between scan cells on different clock-gate branches. At
+the top a latch follows every lane segment and goes in front of every lane, and the
+latches of a join sit in the first row above the lanes' pin keep-out. The last cell before
 ``scan_out`` is a flop, because a latch there would launch on the falling edge and leave
-only about 1.4 ns for the output path. The TAP's flops stay out of the chains, and no chain
-ends on the first stage of a synchronizer.
+only about 1.4 ns for the output path. A chain with no top flops east of lane 3 ends on lane
+3's last flop, with no latch in front of the port. The TAP's flops stay out of the chains,
+and no chain ends on the first stage of a synchronizer.
 
 BIST
 ~~~~
@@ -726,8 +752,11 @@ Floorplan
 Lane
 ~~~~
 
-The lane outline is 1.5 times as tall as wide at 53% starting utilization, counting the
-macros.
+The lane outline is 1.5 times as tall as wide at 53% utilization at the start of global
+placement, counting the macros and the netlist that enters placement. The scan swap after
+the floorplan turns every flop into a scan flop (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1`` adds 14.5 um2), so the floorplan counts each flop at its scan twin's
+area.
 
 .. list-table::
    :header-rows: 1
@@ -738,25 +767,32 @@ macros.
      - 300,200
    * - row buffer, 702.83 x 136.97
      - 96,270
-   * - standard cells (estimate)
-     - 367,000
-   * - total at 53%
-     - 1,440,600
+   * - synthesized standard cells
+     - 307,880
+   * - added by the scan swap
+     - 56,770
+   * - total
+     - 761,120
+   * - core at 53%
+     - 1,436,080
 
-The width is then the square root of 1,440,600 / 1.5, which gives 980 x 1,470 um. Pixels
-enter on the south edge and every other port is on the north edge. The macros block Metal1
-to Metal4 and Metal5 runs horizontally, so no signal crosses a macro from south to north.
+With margins of 7.68 um at the sides and 7.56 um at top and bottom, and the width a
+multiple of two sites, the die is 990.72 x 1,486.08 um (1.472 mm2). The floorplan check
+holds the utilization at the start of global placement to 53% within half a point, and
+the placed utilization from 53% to 68%. Pixels enter on the south edge and every other
+port is on the north edge. The macros block Metal1 to Metal4 and Metal5 runs horizontally,
+so no signal crosses a macro from south to north.
 
 .. code-block:: text
 
     north: clk rst_n rec_* drain_* bist_* stat_* scan_* test_mode
-   +-----------------------------------------------+ 1470
+   +-----------------------------------------------+ 1486
    | records, bank-1 pipeline, drain, BIST, ports  |
-   +----------------------------------+- - - - - - + ~1120
+   +----------------------------------+- - - - - - + ~955
    | bank 1, 512x64, pins north       |  column    |
-   +----------------------------------+  ~180 um   | ~930
+   +----------------------------------+  ~185 um   | ~763
    | bank 0, 512x64, pins south       |            |
-   +----------------------------------+- - - - - - + ~740
+   +----------------------------------+- - - - - - + ~567
    | pixel history, patch generator, samplers,     |
    | bank-0 pipeline along bank 0's pin edge       |
    +---------------------------+- - - - - - - - - -+ ~150
@@ -771,26 +807,28 @@ their fail bits (about 20), and scan and control, about 260 wires in all, each w
 register stage. Its width follows from that count. Metal2 and Metal4 run vertically on a
 0.48 um pitch, about 4.2 tracks per um, and after the router's derating for the column's own
 cells and the power grid about 2.5 usable tracks per um remain. Keeping global routing at
-60% of those tracks needs 260 / 0.6 = 433 tracks, or about 175 um. The column is 180 um
-wide, which together with the 784.48 um banks and their halos sets the lane's width of
-980 um.
+60% of those tracks needs 260 / 0.6 = 433 tracks, or about 175 um. The outline leaves the
+column 185.5 um wide, the rest of the 990.72 um width after the 784.48 um banks and their
+halos.
 
 Flop-dense units sit as close to the column and the north band as the data flow allows,
-because every scan segment starts and ends on the north edge. At an estimated 1.05 m of
-routed wire in a lane, the 5% scan-wiring limit is 52 mm. The chains' crossing of the lane
-takes 32 x 800 um = 25.6 mm, which leaves about 27 mm for the hops between flops and the
-runs to the flops south of the banks. Both are measured at the first stitched placement,
-and the chain plan is settled before the floorplan freezes.
+because every scan segment starts and ends on the north edge. The 5% scan-wiring limit
+counts the scan wire in its own total, so at the lane's routed total of about 1.48 m the
+scan wire may take about 74 mm. The chains' crossing of the lane takes 32 x 945 um = 30 mm,
+and the eight long segments' trips down the column and back about 14 mm more, which leaves
+about 30 mm, or 8 um a flop, for the hops between flops. The second chain plan measured
+105.8 mm at the stitched placement and 96.7 mm routed (6.5%), with a mean hop of about
+26 um, so the lane's limit stays open (runs ``scan_a2_chain_plan`` to ``scan_a4_density``).
 
 Top
 ~~~
 
 The four lanes abut the top's south edge from west to east, lane 0 first, with 20 um
-channels. That takes 4 x 980 + 3 x 20 = 3,980 um, and 30 um on either side gives 4,040 um.
-A strip about 280 um tall above the lanes holds the top's logic, so the top is
-1,470 + 20 + 280 = 1,770 um tall. The strip is set by the outline rather than by area,
-because the top's cells (about 260,000 um2 at the lane's mean cell area) and its two
-macros (120,300 um2) fill about a third of it. The parameter buffer, parameter input, TAP
+channels. That takes 4 x 990.72 + 3 x 20 = 4,022.9 um, and the core margins of 7.68 um
+give a die 4,038.24 um wide. Four rows (15.1 um) under the lanes hold the pixel port
+buffers. The strip above the lanes holds the top's logic. It would be sized for 35% use,
+but the top's cells (150,800 um2) and its two macros (120,300 um2) need less than the
+floor of 200 um, so the strip is 200 um tall at 33.7% use and the top is 1,719.90 um tall. The parameter buffer, parameter input, TAP
 and BIST sit on the west, the clock multiplexer and reset synchronizer at the centre by the
 clock pins, and the seam merger, normalizer and output buffer on the east.
 
