@@ -319,7 +319,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff-runs
 signoff: final
 	signoff run signoff/$(LANE).toml --out $(SIGNOFF_RUNS)/lane-full
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/top-full
-	$(MAKE) -k x-check chain-check scan-shift clock-check analysis handoff
+	$(MAKE) -k x-check chain-check scan-shift sram-ports clock-check analysis cell-counts handoff handoff-check
 
 # FLOORPLAN CHECK
 CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
@@ -351,6 +351,7 @@ clean:
 
 include tests/tests.mk
 include tests/analysis.mk
+include tests/sram_ports.mk
 include tests/counts.mk
 include flow/ci.mk
 
