@@ -416,13 +416,14 @@ asynchronously and released synchronously by the top.
    * - ``scan_in``
      - in
      - 32
-     - north, west end
-     - chain segment inputs
+     - north, west end, 0.96 um pitch
+     - chain segment inputs; eight segments are long and the rest short (see the
+       integration notes)
    * - ``scan_out``
      - out
      - 32
-     - north, east end
-     - chain segment outputs
+     - north, east end, 0.96 um pitch
+     - chain segment outputs, each driven by a flop
 
 Record bus
 ~~~~~~~~~~
