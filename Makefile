@@ -157,7 +157,10 @@ $(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=
 
 # GLOBAL ROUTE
 $(LANE)_global_route := $(TIMING) $(LAYER_ADJUST) $(REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
-$(TOP)_global_route := $($(LANE)_global_route)
+# Sign-off read an SRAM read path at the top 0.28 ns slower than the router's
+# extraction, which takes the platform's low via resistance, so the top's
+# repair keeps 0.4 ns of setup in hand.
+$(TOP)_global_route := $($(LANE)_global_route) SETUP_MARGIN=0.4
 
 # DETAILED ROUTE
 # Sign-off's own extraction read port hold paths at the fast corner up to
@@ -165,7 +168,7 @@ $(TOP)_global_route := $($(LANE)_global_route)
 FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
 ROUTED_REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.15 DESIGN_MARGIN=15
 $(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
-$(TOP)_route := $($(LANE)_route)
+$(TOP)_route := $($(LANE)_route) SETUP_MARGIN=0.4
 
 # CLOCK TRIM AND FILL
 # Each delay chain of the tree is held to the sinks that set it: the lane's
