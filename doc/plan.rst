@@ -359,7 +359,7 @@ its instance name, and at the top the test block is split into the TAP and the B
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
 therefore count with the samplers, which register their output. The figures below come from
-the synthesized netlists and routed layouts of both levels in the build at commit 71f5265.
+the synthesized netlists and routed layouts of both levels in the build at commit e7b83bb.
 
 .. list-table::
    :header-rows: 1
@@ -370,21 +370,22 @@ the synthesized netlists and routed layouts of both levels in the build at commi
      - estimate
    * - ``carabid_lane``
      - 15,896
-     - 21,250
+     - 22,858
      - 17,000
    * - ``carabid``
-     - 7,856
-     - 11,705
+     - 7,971
+     - 11,812
      - 12,000
    * - ``carabid`` with four lanes
-     - 71,440
-     - 96,705
+     - 71,555
+     - 103,244
      - about 80,000 placed
 
 The estimates are those of the specification's Function section for the levels and of its
-Scope section for the placed block. Synthesis stays under both, at 94% in the lane and 65%
-at the top. The placed block is 21% above 80,000, because the layout adds 31,286 cells and
-removes 6,021 of the buffers that synthesis put in.
+Scope section for the placed block. Synthesis stays under both, at 94% in the lane and 66%
+at the top. The placed block is 29% above 80,000, because the layout adds 37,348 cells and
+removes 5,659 of the buffers that synthesis put in. Of the added cells, 3,232 are scan
+lockup latches (753 a lane), which the chain plan trades against scan wiring.
 
 .. list-table::
    :header-rows: 1
@@ -394,41 +395,41 @@ removes 6,021 of the buffers that synthesis put in.
      - top
      - with four lanes
    * - clock tree buffers
-     - 1,082
-     - 468
-     - 4,796
+     - 1,067
+     - 569
+     - 4,837
    * - repair buffers
-     - 3,424
-     - 2,007
-     - 15,703
+     - 3,351
+     - 1,930
+     - 15,334
    * - hold buffers
-     - 1,183
-     - 980
-     - 5,712
+     - 2,127
+     - 1,047
+     - 9,555
    * - port buffers
      - 220
      - 239
      - 1,119
    * - logic restructured by repair
-     - 201
      - 137
-     - 941
+     - 180
+     - 728
    * - scan lockup latches
-     - 121
-     - 266
-     - 750
+     - 753
+     - 220
+     - 3,232
    * - tie cells
-     - 505
-     - 245
-     - 2,265
+     - 579
+     - 227
+     - 2,543
    * - synthesized cells removed
-     - -1,382
-     - -493
-     - -6,021
+     - -1,272
+     - -571
+     - -5,659
 
 Most tie cells hold constant SRAM inputs, such as the bit masks of the functional and BIST
-ports, one cell a pin (432 in the lane, 171 at the top). The lockup latches' ``RESET_B``
-pins take 73 in the lane and 72 at the top. The lane's units are:
+ports, one cell a pin, and the rest hold the lockup latches' ``RESET_B`` pins. The lane's
+units are:
 
 .. list-table::
    :header-rows: 1
@@ -440,35 +441,35 @@ pins take 73 in the lane and 72 at the top. The lane's units are:
    * - ``u_sampler``
      - 388
      - 5,680
-     - 5,139
+     - 5,156
    * - ``u_accum``
      - 834
      - 4,185
-     - 3,763
+     - 3,762
    * - ``u_patch_gen``
      - 352
      - 2,522
-     - 2,219
+     - 2,286
    * - ``u_records``
      - 1,454
      - 2,140
-     - 2,085
+     - 2,097
    * - ``u_history``
      - 768
      - 807
-     - 809
+     - 810
    * - ``u_bist``
      - 43
      - 226
-     - 221
+     - 224
    * - ``u_row_buffer``
      - 2
      - 136
-     - 84
+     - 92
    * - ``u_pixel_in``
      - 48
      - 111
-     - 105
+     - 107
    * - ``u_control``
      - 22
      - 87
@@ -476,7 +477,7 @@ pins take 73 in the lane and 72 at the top. The lane's units are:
    * - cells added by the layout
      -
      -
-     - 6,736
+     - 8,234
 
 The top's units are:
 
@@ -489,48 +490,48 @@ The top's units are:
      - placed
    * - ``u_normalizer``
      - 449
-     - 1,925
-     - 1,917
+     - 1,914
+     - 1,907
    * - ``u_seam_merger``
      - 286
-     - 1,420
-     - 1,237
+     - 1,477
+     - 1,273
    * - ``u_config_regs``
      - 544
-     - 1,031
-     - 960
+     - 1,035
+     - 958
    * - ``u_out_buffer``
      - 213
-     - 949
-     - 814
+     - 976
+     - 809
    * - ``u_record_dispatch``
      - 101
-     - 824
-     - 797
+     - 853
+     - 821
    * - ``u_out_stream``
      - 81
      - 462
-     - 418
+     - 406
    * - ``u_param_input``
      - 69
-     - 440
-     - 425
+     - 437
+     - 423
    * - ``u_param_ring``
      - 85
-     - 369
-     - 349
+     - 370
+     - 345
    * - ``u_test.u_tap_registers``
      - 86
-     - 248
-     - 246
+     - 252
+     - 250
    * - ``u_test.u_top_bist``
      - 35
-     - 143
-     - 149
+     - 148
+     - 156
    * - ``u_test.u_tap_controller``
      - 7
-     - 40
-     - 38
+     - 42
+     - 39
    * - ``u_clock_reset``
      - 2
      - 3
@@ -542,34 +543,34 @@ The top's units are:
    * - cells added by the layout
      -
      -
-     - 4,342
+     - 4,412
 
 The totals also hold the two tie cells of each level's synthesis, of which the layout keeps
 one in the lane and both at the top. The eight buffers at the top drive the upper four bits
 of each 16-bit pixel field of ``out_tdata``, which are always 0.
 
-The top synthesizes to 7,856 cells against the estimate of 12,000. Every function that the
+The top synthesizes to 7,971 cells against the estimate of 12,000. Every function that the
 specification gives the top is built, and the difference lies in how each is built. We add
 no logic to reach the estimate.
 
 - Ports. The pixel ports go straight to the lanes, and the stream handshakes are registers
   of the parameter input and the output stream, so the ports have no logic of their own
   until the layout adds 239 port buffers.
-- Parameter input and ring (809 cells). The 256 records are held in ``u_parambuf``, so the
+- Parameter input and ring (807 cells). The 256 records are held in ``u_parambuf``, so the
   cells check packets and keep the four slot tags, the port multiplexer and the collar.
-- Record dispatch (824). The step 4/v is a table of the 65 depth codes rather than a
+- Record dispatch (853). The step 4/v is a table of the 65 depth codes rather than a
   divider, and the focus look-up is a multiplexer on the active table.
-- Seam merger (1,420). A row streams through, and only the previous lane's words 64 and 65
+- Seam merger (1,477). A row streams through, and only the previous lane's words 64 and 65
   are held, beside the adders of the seam words.
-- Normalizer and divider (1,925). Two restoring dividers of six stages, two quotient bits
+- Normalizer and divider (1,914). Two restoring dividers of six stages, two quotient bits
   a stage, make the largest function at the top.
-- Output buffer and stream (1,411). The two rows are held in ``u_outbuf``, so the cells pack
+- Output buffer and stream (1,438). The two rows are held in ``u_outbuf``, so the cells pack
   pixel pairs, queue reads and keep the frame's error flags.
-- Configuration registers (1,031). Of these, 544 are registers (five staging words and the
+- Configuration registers (1,035). Of these, 544 are registers (five staging words and the
   shadow and active focus tables), loaded through clock gates, so none needs a hold
   multiplexer.
-- TAP (288). One shift register serves every data register.
-- BIST controller (143). One March C- engine tests both top macros in parallel, and their
+- TAP (294). One shift register serves every data register.
+- BIST controller (148). One March C- engine tests both top macros in parallel, and their
   compare collars are counted with the ring and the output buffer.
 - Clock and reset (3). The root multiplexer is one kit cell and the reset synchronizer two
   flops.
