@@ -119,8 +119,12 @@ reason = "each 16-bit pixel field of the output stream carries a 12-bit pixel, a
 
 # POWER
 
+# BIST on all 14 SRAMs at once is the heaviest of the three workloads (the IR analysis of
+# doc/analysis.rst), and the bench's run bist gives its window.
 [power]
-workload = "test=workload"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
 
 # Five taps a rail on the outermost TopMetal2 straps, at 0.1, 0.5 and 0.9 of the width and at
 # 0.3 and 0.7: VDD three north and two south, VSS the reverse

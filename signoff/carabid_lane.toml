@@ -108,8 +108,12 @@ reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) join scan cells on 
 
 # POWER
 
+# BIST on all 14 SRAMs at once is the heaviest of the three workloads (the IR analysis of
+# doc/analysis.rst), and the bench's run bist gives its window.
 [power]
-workload = "test=workload"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
 
 # SRAM OUTPUT PINS
 
