@@ -93,7 +93,8 @@
       "+test=bist",
       "+test=packets",
       "+test=config",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=skew"
     ]
   },
   "spec": "doc/plan.rst",

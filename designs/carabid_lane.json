@@ -77,7 +77,8 @@
       "+test=bist",
       "+test=packets",
       "+test=config",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=skew"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,9 +20,14 @@ SEGMENT = 1 << 3
 WAIT = 1 << 4
 ABORT = 1 << 5
 MEASURE = 1 << 6
+HOLD = 1 << 7
 
 TOP_BITS = {"packet": 3, "late": 2, "underrun": 1, "bad record": 0}
 SLOT_FULL_ALL_LANES = sum(1 << (4 * lane + 6) for lane in range(model.LANES))
+
+ROW_CYCLES = 256
+LENSLET_CYCLES = 32 * ROW_CYCLES
+LAG_CONTINUES = 0xFF
 
 FILLER = [0]
 
@@ -126,17 +131,168 @@ class Frames:
     def segment(self):
         self.segments.append([])
 
-    def frame(self, count, flags=0, checked=0, lane_errors=0):
+    def frame(self, count, flags=0, checked=0, lane_errors=0, lagging=0, arrival=None,
+              lag_from=0, cut=0, cut_beats=0):
+        """lagging: groups that fall behind the others at lenslet row lag_from, by a lenslet
+        row and `arrival` sensor rows, so that the leading lanes get the records of every
+        later lenslet row in that sensor row. lag_from LAG_CONTINUES keeps the lag of the
+        frame before, which must be the last one. The groups are in step again after a frame
+        whose successor does not continue, and after the first sensor row of a WAIT frame,
+        which so gets the records of its lenslet row 0 before sensor row 1. cut: sensor rows
+        sent of the last lenslet row, 0 for all 32. cut_beats: beats of the last sensor row
+        sent, 0 for all 256; no sample due on that row may need a later beat."""
         index = sum(len(segment) for segment in self.segments)
         seed = noise(index, len(self.name), sum(map(ord, self.name))) | (index << 12)
         if self.segments[-1] == [] and len(self.segments) > 1:
             flags |= SEGMENT
+        lag = 0
+        leading = []
+        first_late = count
+        last_late = count - 1
+        if lag_from == LAG_CONTINUES:
+            before = self.segments[-1][-1]
+            lagging, lag, arrival = before["lagging"], before["lag"], before["arrival"]
+            first_late = 0
+            if flags & WAIT:
+                arrival = 0
+                last_late = 0
+        elif lagging:
+            assert 0 <= arrival < 31 and lag_from < count
+            lag = lag_cycles(arrival)
+            first_late = lag_from + 1
+        if lagging:
+            leading = [lane for lane in range(model.LANES) if not lagging >> lane & 1]
+            if first_late < count:
+                lane_errors |= sum(1 << (4 * lane + 4) for lane in leading)
         self.segments[-1].append({"seed": seed & 0xFFFF, "count": count, "flags": flags,
-                                  "checked": checked, "lane_errors": lane_errors})
+                                  "checked": checked, "lane_errors": lane_errors,
+                                  "lagging": lagging, "lag": lag, "lag_from": lag_from,
+                                  "leading": leading, "first_late": first_late,
+                                  "last_late": last_late,
+                                  "arrival": arrival, "cut": cut, "cut_beats": cut_beats})
+
+
+def lag_cycles(arrival):
+    """The last lane starts lenslet row j when the leading lanes are 16 cycles into sensor
+    row `arrival` of lenslet row j + 1. Dispatch then needs up to about 110 cycles for the
+    leading lanes' records, so they arrive inside that sensor row and after the generator
+    has passed it."""
+    return LENSLET_CYCLES + ROW_CYCLES * arrival + 16
+
+
+# LATE RECORDS AND CUT FRAMES
+
+def due_rows(words):
+    """Cell row on which each sample row ky falls due, indexed [j, i, ky]."""
+    _dx, dy, depth, _type, _bad = model.decode_records(words)
+    return (model.positions(dy, model.sample_step(depth)) >> 11) + 1
+
+
+def rendered(due, arrival, last):
+    """Sample rows of one lenslet that are rendered when its records arrive in cell row
+    `arrival` (-1 before the row starts) and the last cell row received is `last`. From the
+    row after the arrival the lane takes up to two sample rows a sensor row, in order, and
+    renders those that fall due on that row; the others are lost."""
+    pending = [(ky, int(due[ky])) for ky in range(model.PATCH - 1, -1, -1)]
+    kept = []
+    for cell in range(arrival + 1, last + 1):
+        taken = 0
+        while pending and taken < 2 and pending[0][1] <= cell:
+            ky, row = pending.pop(0)
+            taken += 1
+            if row == cell:
+                kept.append(ky)
+    return kept
+
+
+def merge_lanes(lane_sums, lane_weights):
+    total_sums = np.zeros((model.OUTPUT_SIZE, model.OUTPUT_SIZE + 4), dtype=np.int64)
+    total_weights = np.zeros_like(total_sums)
+    for lane in range(model.LANES):
+        start = 128 * lane
+        total_sums[:, start:start + model.LANE_COLUMNS] += lane_sums[lane]
+        total_weights[:, start:start + model.LANE_COLUMNS] += lane_weights[lane]
+    total_sums = total_sums[:, 2:2 + model.OUTPUT_SIZE] & model.SUM_MASK
+    total_weights = total_weights[:, 2:2 + model.OUTPUT_SIZE] & model.WEIGHT_MASK
+    return model.normalize(total_sums, total_weights).astype(np.uint16)
+
+
+def remove_samples(frame, image, words, tables, lost):
+    """Take the samples marked in lost [j, i, ky] out of a rendered frame."""
+    image = np.asarray(image, dtype=np.int64)
+    count = len(words)
+    dx, dy, depth, lens_type, _bad = model.decode_records(words)
+    step = model.sample_step(depth)
+    focus = tables[np.arange(count)[:, None], lens_type, model.focus_bin(depth)]
+    px = model.positions(dx, step)
+    py = model.positions(dy, step)
+    lenslet = np.arange(model.LENSLETS, dtype=np.int64)
+    column = 32 * lenslet[None, :, None] + (px >> 11)
+    row = 32 * np.arange(count, dtype=np.int64)[:, None, None] + (py >> 11)
+    r = row[:, :, :, None]
+    c = column[:, :, None, :]
+    s = model.bilinear(image[r, c], image[r, c + 1], image[r + 1, c], image[r + 1, c + 1],
+                       ((px >> 7) & 15)[:, :, None, :], ((py >> 7) & 15)[:, :, :, None])
+    feather = model.FEATHER
+    w = model.sample_weight(feather[None, None, None, :], feather[None, None, :, None],
+                            focus[:, :, None, None])
+    w = np.broadcast_to(w, s.shape)
+
+    k = np.arange(model.PATCH, dtype=np.int64)
+    out_row = 8 * np.arange(count)[:, None, None, None] - 2 + k[None, None, :, None]
+    out_row = np.broadcast_to(out_row, s.shape)
+    lane = np.broadcast_to((lenslet // model.LENSLETS_PER_LANE)[None, :, None, None], s.shape)
+    lane_column = np.broadcast_to(8 * (lenslet % model.LENSLETS_PER_LANE)[None, :, None, None]
+                                  + k[None, None, None, :], s.shape)
+    inside = (out_row >= 0) & (out_row < model.OUTPUT_SIZE)
+    pick = np.broadcast_to(lost[:, :, :, None], s.shape) & inside
+    flat = (lane[pick] * model.OUTPUT_SIZE + out_row[pick]) * model.LANE_COLUMNS
+    flat = flat + lane_column[pick]
+    size = model.LANES * model.OUTPUT_SIZE * model.LANE_COLUMNS
+    shape = (model.LANES, model.OUTPUT_SIZE, model.LANE_COLUMNS)
+    sums = np.bincount(flat, weights=(s * w)[pick], minlength=size).astype(np.int64).reshape(shape)
+    weights = np.bincount(flat, weights=w[pick], minlength=size).astype(np.int64).reshape(shape)
+    frame.lane_sums = (frame.lane_sums - sums) & model.SUM_MASK
+    frame.lane_weights = (frame.lane_weights - weights) & model.WEIGHT_MASK
+    frame.pixels = merge_lanes(frame.lane_sums, frame.lane_weights)
+
+
+def last_beats_needed(words, row):
+    """Highest beat that a sample due on cell row `row` of the last lenslet row reads."""
+    dx, _dy, depth, _type, _bad = model.decode_records(words[-1:])
+    px = model.positions(dx, model.sample_step(depth))[0]
+    lenslet = np.arange(model.LENSLETS)[:, None]
+    beat = (32 * (lenslet % model.LENSLETS_PER_LANE) + (px >> 11) + 1) >> 1
+    due = due_rows(words[-1:])[0]
+    return int(beat[due == row].max(initial=-1))
+
+
+def lost_samples(entry, words):
+    """[j, i, ky] of the samples that a late or cut lenslet row does not render."""
+    count = entry["count"]
+    due = due_rows(words)
+    lost = np.zeros((count, model.LENSLETS, model.PATCH), dtype=bool)
+    for j in range(count):
+        last = entry["cut"] - 1 if entry["cut"] and j == count - 1 else 31
+        for i in range(model.LENSLETS):
+            late = (entry["first_late"] <= j <= entry["last_late"]
+                    and i // model.LENSLETS_PER_LANE in entry["leading"])
+            if late or last < 31:
+                kept = rendered(due[j, i], entry["arrival"] if late else -1, last)
+                lost[j, i] = [ky not in kept for ky in range(model.PATCH)]
+    return lost
 
 
 def error_bits(names):
     return sum(1 << TOP_BITS[name] for name in names)
+
+
+def served_rows(words, count):
+    """The rows that dispatch serves to the first `count` lenslet rows, as in model.simulate."""
+    path = model.ParameterPath()
+    for word, last in words:
+        path.push(word, last)
+    return [path.dispatch() for _ in range(count)]
 
 
 def write_case(name, frames, script):
@@ -152,6 +308,23 @@ def write_case(name, frames, script):
             image = model.sensor_image(entry["seed"]) if entry["flags"] & CHECK else None
             jobs.append((image, entry["count"]))
         results, path = model.simulate(jobs, words)
+        served = served_rows(words, sum(entry["count"] for entry in entries))
+
+        base = 0
+        for entry, result in zip(entries, results):
+            rows = served[base:base + entry["count"]]
+            base += entry["count"]
+            if result is None or not (entry["lagging"] or entry["cut"]):
+                continue
+            words_of_rows = np.array([row.records if row.records is not None
+                                      else [model.NOMINAL_RECORD] * model.LENSLETS
+                                      for row in rows], dtype=np.int64)
+            tables = np.stack([row.table for row in rows])
+            if entry["cut_beats"]:
+                last_row = (entry["cut"] or 32) - 1
+                assert last_beats_needed(words_of_rows, last_row) < entry["cut_beats"], name
+            remove_samples(result, model.sensor_image(entry["seed"]), words_of_rows, tables,
+                           lost_samples(entry, words_of_rows))
 
         for index, (entry, result) in enumerate(zip(entries, results)):
             top = path.frame_errors(index)
@@ -163,11 +336,13 @@ def write_case(name, frames, script):
                 checked = entry["checked"]
                 assert result.pixels[checked:].max(initial=0) == 0, (name, index)
                 expect_lines.extend(f"{word:08x}" for word in result.beats()[:checked].reshape(-1))
-            value = ((entry["seed"] << 64) | (entry["count"] << 56) | (entry["checked"] << 40)
-                     | (entry["flags"] << 32) | bits)
-            frame_lines.append(f"{value:020x}")
+            value = ((entry["seed"] << 88) | (entry["count"] << 80) | (entry["checked"] << 64)
+                     | (entry["flags"] << 56) | (entry["lagging"] << 52) | (entry["lag"] << 36)
+                     | (entry["lag_from"] << 28) | (entry["cut"] << 20) | bits)
+            value = (value << 8) | entry["cut_beats"]
+            frame_lines.append(f"{value:028x}")
         assert not any(frame >= len(entries) for frame in path.errors), name
-    frame_lines.append(f"{0:020x}")
+    frame_lines.append(f"{0:028x}")
 
     param_lines = [f"{(op << 33) | (int(last) << 32) | word:09x}"
                    for op, last, word in script.lines]
@@ -197,13 +372,17 @@ def depths():
     frames = Frames("depths")
     frames.segment()
     frames.frame(64, CHECK | FULL, 512)
-    frames.frame(2, CHECK | FULL, 512)
+
+    # Lane 1 runs ahead in the last lenslet row of frame 1, so it starts frame 2 without
+    # records while frame 1 drains, and that error alone flags frame 2.
+    frames.frame(2, CHECK | FULL, 512, lagging=0b1101, arrival=8, lag_from=1)
+    frames.frame(1, CHECK | FULL | ERROR | WAIT, 512, lag_from=LAG_CONTINUES)
     frames.frame(1, WAIT)
     script = Script()
     script.filler()
     script.blocks("D2", range(64))
     script.config(TA)
-    script.blocks("M", range(64, 70))
+    script.blocks("M", range(64, 71))
     script.end()
     return frames, script
 
@@ -311,6 +490,41 @@ def packets():
     return frames, script
 
 
+def skew():
+    frames = Frames("skew")
+    script = Script()
+
+    # A frame that ends in the middle of lenslet row 1, with lane 1 ahead and its records late
+    frames.segment()
+    frames.frame(2, CHECK, 18, lagging=0b1101, arrival=16, cut=24, cut_beats=253)
+    frames.frame(1, lag_from=LAG_CONTINUES, cut=1)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", [0])
+
+    # Lane 3's last lenslet has two sample rows on the last sensor row, at its right edge,
+    # and that row ends after the last beat they read. Their jobs are then still on their
+    # way when the next frame starts. Lane 0's last lenslet is moved off that row, because
+    # it would read the beats left out.
+    row_1 = records("M", 1)
+    row_1[63] = model.pack_record(63, 50, 96, 0)
+    row_1[15] = model.pack_record(0, -64, 96, 0)
+    script.send(model.record_block(0, 1, row_1), well_formed_block=True)
+    script.blocks("M", range(2, 6))
+    script.segment_end()
+
+    # Lane 3 ahead, with its records late in every lenslet row after the first. The second
+    # frame holds before its last lenslet row, on whose first beat BIST starts.
+    frames.segment()
+    frames.frame(3, CHECK, 26, lagging=0b0111, arrival=27)
+    frames.frame(4, HOLD, lag_from=LAG_CONTINUES)
+    script.filler()
+    script.config(TB)
+    script.blocks("M", range(8))
+    script.end()
+    return frames, script
+
+
 def backpressure():
     frames = Frames("backpressure")
     frames.segment()
@@ -328,7 +542,7 @@ def backpressure():
     return frames, script
 
 
-SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure]
+SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew]
 
 
 def main():

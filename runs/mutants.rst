@@ -5,28 +5,93 @@ The first whole lane run caught 23 of 30 mutants (76.7%) and 15 of 20 in control
 We sharpened three bench runs and changed no RTL and no draw. Backpressure now holds off an
 odd frame so that its slot-full errors land on that frame's flag, BIST runs once with
 ``test_mode`` high, where the wrappers must keep every SRAM out of the march, and the TAP run
-walks the pause and capture-exit states.
+walks the pause and capture-exit states. That left the lane exactly at the bar of 26.
+
+Lanes out of step
+-----------------
+
+Six survivors changed the ports only in cases that no run reached. Most of them need a lane
+that starts a lenslet row before dispatch can serve it, which happens when the column groups
+are more than a lenslet row out of step. The bench now drives the four pixel streams
+separately and can hold back some groups' beats, so the others run ahead. We added the run
+``skew``, extended ``depths`` and ``bist``, and changed no RTL and no draw. The vectors come
+from the generator as before.
+
+Where records come late, the bench expects what the interface note states: the sample rows
+that fell due before the records arrived are lost, and from the next sensor row the lane
+takes at most two sample rows a sensor row, in order, rendering those that fall due on that
+row. The lag is chosen so that the records arrive in the middle of a known sensor row.
+
+- lane 22 and lane 96, ``skew`` segment 1: lane 1 runs a lenslet row and 16 sensor rows
+  ahead, so the records of its lenslet row 1 arrive in sensor row 16. Both mutants render
+  rows that the catch-up must drop, and the pixels of rows 6 to 17 change.
+- top 103, the same frame: it ends after sensor row 23 of lenslet row 1, and that row ends
+  after beat 252, which the interface allows. Lane 3's last lenslet has two sample rows
+  there at its right edge, so its last group is still in the group builder when the next
+  frame starts, and the mutant files it under the new frame. With a full last row the group
+  leaves three cycles too early, so the short row is needed.
+- top 3, ``skew`` segment 2: lane 3 runs 27 sensor rows past a lenslet row ahead, so its
+  lenslet rows 1 and 2 come too late to render anything. Row 1 leaves sample rows untaken,
+  which the stuck record bit renders in row 2.
+- lane 102, the end of ``skew``: lane 3's stream waits before a lenslet row whose records it
+  has not got, and BIST is started. The row's first beat follows one cycle after
+  ``param_tready`` falls, so the row must not start and no record-missing error may appear.
+- top 7, ``depths``: this mutant keeps an even frame's flag past its drain and clears both
+  flags when the next odd frame is done, so it loses the errors of an even frame that come
+  while the odd frame before it drains. Lane 1 now runs ahead in the last lenslet row of
+  frame 1 and starts frame 2 without its records. That error alone must flag frame 2, which
+  is checked in full.
+
+Checking frame 2 of ``depths`` in full takes one more frame of output (131,072 beats), and
+the run grows from 684,293 to 846,819 cycles. A first attempt reused frame 2 of
+``backpressure`` instead, but that frame must stay clean to catch lane 18 (a flag that is
+never freed), so ``backpressure`` is unchanged.
+
+Run ``bist`` also prints ``FIGURE bist_start_ns``, at the rising ``clk`` edge of the cycle in
+which ``param_tready`` first falls for the first full run, and ``FIGURE bist_end_ns``, at the
+capture of the first scan of BIST_STATUS that reads done. The scans read the done bit alone,
+so they come every six ``tck`` cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all 30, before
-     - all 30, after
-     - control 20, before
-     - control 20, after
+     - run
+     - all 30
+     - control 20
    * - lane
+     - first whole run
      - 23
-     - 26
      - 15
+   * - lane
+     - ``lane-full``
+     - 26
+     - 16
+   * - lane
+     - ``bench-lane-3``
+     - 27
+     - 18
+   * - top
+     - first whole run
+     - 23
      - 16
    * - top
-     - 23
+     - ``top-full``
      - 28
      - 16
-     - 16
+   * - top
+     - ``bench-top-2``
+     - 30
+     - 17
 
-The lane sits exactly at the bar of 26. These survivors change nothing at the ports:
+Both runs cover every RTL line, and 99.7% (lane) and 99.9% (top) of the branches. The nine
+bench runs took 36.1 s of simulation in ``bench-lane-3`` and 33.7 s in ``bench-top-2``,
+against 35.1 s and 31.5 s for the eight in ``lane-full`` and ``top-full``.
+
+Remaining survivors
+-------------------
+
+These change nothing at the ports:
 
 - lane 19, ``item_lenslet`` after a row's last item, which the next row start reloads
 - lane 23, the cap of ``lrow_done`` moved from 64 to 68, only compared with values up to 63
@@ -35,12 +100,5 @@ The lane sits exactly at the bar of 26. These survivors change nothing at the po
 - top 100, a one-cycle detour of the BIST start, top 98, a reset lost only without clock
   edges, and top 102, a new sensor row before the generator ends the last one
 
-These survivors are observable but no bench run reaches them, so they are weaknesses of the
-bench:
-
-- lane 22, lane 96 and top 3 act only when records arrive after their lenslet row started,
-  which needs the lanes more than a lenslet row out of step
-- top 7 clears the wrong parity's flag in lane 1 alone, and the other lanes mask it
-- top 103 needs a frame cut short inside a lenslet row
-- lane 102 needs BIST to start in the cycle of a row's first beat with the records missing
-- lane 105 skips the row buffer's port-B march, which shows only with a faulty port B
+Lane 105 skips the row buffer's port-B march. It shows only with a faulty port B, and the
+bench can't make one, because it may not reach inside the design.

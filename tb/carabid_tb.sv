@@ -19,9 +19,9 @@ module carabid_tb;
   // DUT PORTS
 
   logic [3:0][23:0] pix_data;
-  logic        pix_valid;
-  logic        pix_sol;
-  logic        pix_sof;
+  logic [3:0]  pix_valid;
+  logic [3:0]  pix_sol;
+  logic [3:0]  pix_sof;
   logic [31:0] param_tdata;
   logic        param_tvalid;
   logic        param_tlast;
@@ -42,21 +42,21 @@ module carabid_tb;
     .test_clk     (test_clk),
     .rst_n        (rst_n),
     .pix0_data    (pix_data[0]),
-    .pix0_valid   (pix_valid),
-    .pix0_sol     (pix_sol),
-    .pix0_sof     (pix_sof),
+    .pix0_valid   (pix_valid[0]),
+    .pix0_sol     (pix_sol[0]),
+    .pix0_sof     (pix_sof[0]),
     .pix1_data    (pix_data[1]),
-    .pix1_valid   (pix_valid),
-    .pix1_sol     (pix_sol),
-    .pix1_sof     (pix_sof),
+    .pix1_valid   (pix_valid[1]),
+    .pix1_sol     (pix_sol[1]),
+    .pix1_sof     (pix_sof[1]),
     .pix2_data    (pix_data[2]),
-    .pix2_valid   (pix_valid),
-    .pix2_sol     (pix_sol),
-    .pix2_sof     (pix_sof),
+    .pix2_valid   (pix_valid[2]),
+    .pix2_sol     (pix_sol[2]),
+    .pix2_sof     (pix_sof[2]),
     .pix3_data    (pix_data[3]),
-    .pix3_valid   (pix_valid),
-    .pix3_sol     (pix_sol),
-    .pix3_sof     (pix_sof),
+    .pix3_valid   (pix_valid[3]),
+    .pix3_sol     (pix_sol[3]),
+    .pix3_sof     (pix_sof[3]),
     .param_tdata  (param_tdata),
     .param_tvalid (param_tvalid),
     .param_tlast  (param_tlast),
@@ -166,6 +166,31 @@ module carabid_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // BIST START
+  // param_tready falls in the first cycle of a BIST run. With release_on_start the held
+  // pixel job sends its first beat in the cycle after that.
+  logic    watch_start = 1'b0;
+  logic    release_on_start = 1'b0;
+  realtime edge_ns;
+  realtime start_ns;
+  longint  start_cycle;
+
+  always @(posedge clk) begin
+    edge_ns = $realtime;
+  end
+
+  always @(negedge clk) begin
+    if (watch_start && param_tready === 1'b0) begin
+      watch_start = 1'b0;
+      start_ns = edge_ns;
+      start_cycle = cycle;
+      if (release_on_start) begin
+        u_pixels.release_cycle = cycle + 1;
+        release_on_start = 1'b0;
+      end
+    end
   end
 
   // WATCHDOG AND RESET CHECKS
@@ -350,6 +375,39 @@ module carabid_tb;
     write_control(1'b1, clear_bit);
   endtask
 
+  // The parameter stream must be idle, so that param_tready falls only for BIST
+  task automatic start_bist_watched(input logic release_pixels);
+    tap_select(IR_BIST_CTRL);
+    if (param_tready !== 1'b1 || param_tvalid) begin
+      fail("parameter stream not idle before a watched BIST start");
+    end
+    start_ns = 0;
+    start_cycle = 0;
+    release_on_start = release_pixels;
+    watch_start = 1'b1;
+    start_bist();
+  endtask
+
+  // Short scans of the done bit alone, for the end of the march
+  task automatic wait_march_done(input int limit, output realtime done_ns);
+    logic [31:0] value;
+    longint      start;
+
+    tap_select(IR_BIST_STATUS);
+    start = cycle;
+    done_ns = 0;
+    while (cycle - start < longint'(limit)) begin
+      u_tap.scan_dr(1, 32'd0, value);
+      if (value[0] === 1'b1) begin
+        done_ns = u_tap.capture_ns;
+        break;
+      end
+    end
+    if (done_ns == 0) begin
+      fail($sformatf("BIST done not seen after %0d cycles", limit));
+    end
+  endtask
+
   // Poll until the run and the zero sweep after it are over
   task automatic wait_bist_done(input int limit, output logic [15:0] status,
                                 output longint done_cycle);
@@ -394,16 +452,30 @@ module carabid_tb;
     end
   endtask
 
-  // BIST as a segment restart: the stream waits behind param_tready meanwhile
-  task automatic bist_restart(output longint cycles_taken);
+  // BIST as a segment restart: the stream waits behind param_tready meanwhile.
+  // With window, the run prints when its march starts and ends.
+  task automatic bist_restart(output longint cycles_taken, input logic window = 1'b0);
     logic [15:0] status;
     longint      done_cycle;
     longint      started;
+    realtime     done_ns;
 
     stop_play();
-    start_bist();
+    if (window) begin
+      start_bist_watched(1'b0);
+    end else begin
+      start_bist();
+    end
     started = u_tap.update_cycle;
     wait_bist_busy();
+    if (window) begin
+      wait_march_done(40000, done_ns);
+      if (start_ns == 0) begin
+        fail("param_tready never fell for the BIST start");
+      end
+      $display("FIGURE bist_start_ns %0.3f", start_ns);
+      $display("FIGURE bist_end_ns %0.3f", done_ns);
+    end
     u_output.suspend();
     if (u_params.hold) begin
       u_params.hold = 1'b0;
@@ -420,11 +492,18 @@ module carabid_tb;
 
   // FRAME PLAYER
 
+  // A held frame waits before the first beat of its last lenslet row
+  function automatic int hold_row(input int f);
+    return ROWS_PER_LENSLET * (int'(frames[f].lenslet_rows) - 1);
+  endfunction
+
   logic play_request = 1'b0;
   logic play_busy = 1'b0;
   logic play_abort = 1'b0;
   int   play_first;
   int   play_last;
+  int   play_frame;
+  int   frame_jobs [64];   // pixel jobs queued up to the end of each frame
 
   function automatic int segment_last(input int first);
     int last;
@@ -443,19 +522,51 @@ module carabid_tb;
       play_busy = 1'b1;
       for (int f = play_first; f <= play_last && !play_abort; f++) begin
         int rows;
+        int first;
+        int lagged;
+        int held;
 
+        play_frame = f;
         rows = ROWS_PER_LENSLET * int'(frames[f].lenslet_rows);
+        if (frames[f].cut_rows != 0) begin
+          rows = rows - ROWS_PER_LENSLET + int'(frames[f].cut_rows);
+        end
+
+        // The first row of a WAIT frame goes out before the frames ahead of it are done
+        first = 0;
         if (frames[f].flags[FLAG_WAIT] && f > play_first) begin
           u_pixels.send_rows(frames[f].seed, 0, 1);
           u_pixels.wait_sent();
           while (u_output.frames_done < f - play_first && !play_abort) begin
             @(negedge clk);
           end
-          if (rows > 1 && !play_abort) begin
-            u_pixels.send_rows(frames[f].seed, 1, rows - 1);
-          end
-        end else begin
-          u_pixels.send_rows(frames[f].seed, 0, rows);
+          first = 1;
+        end
+
+        held = frames[f].flags[FLAG_HOLD] ? hold_row(f) : rows;
+        lagged = held;
+        if (frames[f].lag_groups != 0 && frames[f].lag_from != LAG_CONTINUES) begin
+          lagged = ROWS_PER_LENSLET * int'(frames[f].lag_from);
+        end
+        if (!play_abort && first < lagged) begin
+          u_pixels.send_rows(frames[f].seed, first, lagged - first, 4'd0, 0, 1'b0,
+                             lagged == rows ? int'(frames[f].cut_beats) : 0);
+        end
+        if (!play_abort && lagged < held) begin
+          u_pixels.send_rows(frames[f].seed, lagged, held - lagged, frames[f].lag_groups,
+                             int'(frames[f].lag_cycles), 1'b0,
+                             held == rows ? int'(frames[f].cut_beats) : 0);
+        end
+        if (!play_abort && held < rows) begin
+          u_pixels.send_rows(frames[f].seed, held, rows - held, 4'd0, 0, 1'b1,
+                             int'(frames[f].cut_beats));
+        end
+        frame_jobs[f] = u_pixels.jobs_queued;
+
+        // The groups are in step again before a frame that does not keep the lag
+        if (frames[f].lag_groups != 0
+            && (f == play_last || frames[f + 1].lag_from != LAG_CONTINUES)) begin
+          u_pixels.wait_sent();
         end
       end
       u_pixels.wait_sent();
@@ -476,6 +587,9 @@ module carabid_tb;
   endtask
 
   task automatic play_segment();
+    for (int f = 0; f < 64; f++) begin
+      frame_jobs[f] = 32'h7FFF_FFFF;
+    end
     play_first = frame_index;
     play_last = segment_last(frame_index);
     play_request = 1'b1;
@@ -536,9 +650,11 @@ module carabid_tb;
     longint      counted;
     logic        error_seen;
     real         window;
+    real         workload_start_ns;
 
     power_up(1'b1);
     wait_cycles(1024);
+    workload_start_ns = $realtime;
     play_segment();
 
     // Poll ERR_STATUS through the measured frame and one poll beyond it
@@ -559,6 +675,9 @@ module carabid_tb;
     if (status === 20'd0 && !error_seen) begin
       clean_until = u_tap.capture_cycle;
     end
+
+    $display("FIGURE workload_start_ns %0.3f", workload_start_ns);
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
 
     window_first = u_pixels.done_first_cycle;
     window_last = u_pixels.done_last_cycle;
@@ -817,7 +936,7 @@ module carabid_tb;
     check_errors(20'd1 << ERR_UNDERRUN, "after power-up with no parameter stream");
 
     // Full run on all macros
-    bist_restart(first_run);
+    bist_restart(first_run, 1'b1);
     $display("FIGURE bist_cycles %0d", first_run);
     play_segment();
     finish_segment();
@@ -904,7 +1023,7 @@ module carabid_tb;
     wait_cycles(1024);
     u_output.ready_percent = 0;
     play_segment();
-    while (u_pixels.jobs_done < 1) begin
+    while (u_pixels.jobs_done < frame_jobs[frame_index]) begin
       @(negedge clk);
     end
     release_output();
@@ -912,11 +1031,58 @@ module carabid_tb;
       @(negedge clk);
     end
     u_output.ready_percent = 0;
-    while (u_pixels.jobs_done < 3) begin
+    while (u_pixels.jobs_done < frame_jobs[frame_index + 1]) begin
       @(negedge clk);
     end
     release_output();
     finish_segment();
+  endtask
+
+  // Lanes out of step: a lane that runs more than a lenslet row ahead gets its records late.
+  // The last frame holds lane 3's stream before a lenslet row whose records it has not got,
+  // and BIST starts one cycle before that row's first beat, so the row must never start.
+  task automatic run_skew();
+    logic [15:0] status;
+    longint      done_cycle;
+    int          held;
+    logic        ahead;
+
+    power_up(1'b1);
+    wait_cycles(1024);
+    play_segment();
+    finish_segment();
+
+    core_reset(4, 1'b1);
+    wait_cycles(1024);
+    play_segment();
+    wait_checks();
+    held = segment_last(frame_index);
+    while (!u_pixels.holding()) begin
+      @(negedge clk);
+    end
+    check_errors(segment_errors(), "before the BIST start in mid-frame");
+    u_params.hold = 1'b1;
+    start_bist_watched(1'b1);
+    while (u_pixels.holding() && (start_cycle == 0 || cycle < start_cycle + 4)) begin
+      @(negedge clk);
+    end
+    if (u_pixels.holding()) begin
+      fail("the held lenslet row was not sent when BIST started");
+    end
+    ahead = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      ahead |= u_pixels.group_row[k] >= hold_row(held) - ROWS_PER_LENSLET;
+    end
+    if (ahead) begin
+      fail("the trailing lanes had reached the lenslet row before the held one");
+    end
+
+    wait_bist_busy();
+    stop_play();
+    u_output.suspend();
+    wait_bist_done(40000, status, done_cycle);
+    wait_cycles(100);
+    check_errors(20'd1 << ERR_UNDERRUN, "after BIST started on the first beat of a lenslet row");
   endtask
 
   // MAIN
@@ -955,6 +1121,7 @@ module carabid_tb;
       "bist":         watchdog_limit = 200_000;
       "packets":      watchdog_limit = 420_000;
       "backpressure": watchdog_limit = 550_000;
+      "skew":         watchdog_limit = 250_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -968,6 +1135,7 @@ module carabid_tb;
       "bist":         run_bist();
       "packets":      run_packets();
       "backpressure": run_backpressure();
+      "skew":         run_skew();
       default:        run_plain();
     endcase
     finish_run();

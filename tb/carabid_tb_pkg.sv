@@ -22,6 +22,9 @@ package carabid_tb_pkg;
   localparam int FLAG_WAIT = 4;
   localparam int FLAG_ABORT = 5;
   localparam int FLAG_MEASURE = 6;
+  localparam int FLAG_HOLD = 7;
+
+  localparam logic [7:0] LAG_CONTINUES = 8'hFF;   // the lag of the frame before goes on
 
   // PARAMETER SCRIPT OPCODES
   localparam logic [2:0] OP_SEND = 3'd0;
@@ -41,8 +44,12 @@ package carabid_tb_pkg;
     logic [7:0]  lenslet_rows;
     logic [15:0] checked_rows;
     logic [7:0]  flags;
-    logic [11:0] unused;
+    logic [3:0]  lag_groups;     // groups that fall behind the others
+    logic [15:0] lag_cycles;
+    logic [7:0]  lag_from;       // lenslet row where they fall behind, or LAG_CONTINUES
+    logic [7:0]  cut_rows;       // sensor rows sent of the last lenslet row, 0 for all
     logic [19:0] errors;
+    logic [7:0]  cut_beats;      // beats sent of the last sensor row, 0 for all
   } frame_entry_t;
 
   // Same hash as the model, with 32-bit wrap-around

@@ -9,6 +9,7 @@ module tap_master (
 
   logic        in_reset_state;    // Test-Logic-Reset after trst_n or the tms sequence
   longint      capture_cycle;
+  realtime     capture_ns;
   longint      update_cycle;
   int          errors;
 
@@ -17,6 +18,7 @@ module tap_master (
     tdi = 1'b0;
     in_reset_state = 1'b1;
     capture_cycle = 0;
+    capture_ns = 0;
     update_cycle = 0;
     errors = 0;
   end
@@ -94,6 +96,7 @@ module tap_master (
     step(1'b0, 1'b0);
     step(1'b0, 1'b0);
     capture_cycle = cycle_now;
+    capture_ns = $realtime;
     shift_register(length, value_in, value_out);
   endtask
 
