@@ -318,10 +318,16 @@ final: gds-lane abstract-lane gds-top routed-pictures
 # The lane runs whole first, since the top's run reads its report, then
 # the top, then the own checks on the final netlists and parasitics.
 SIGNOFF_RUNS := $(BUILD)/signoff-runs
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the main figures.
+SIGNOFF_FLAGS ?=
+RENDERING := -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
 
 signoff: final
-	signoff run signoff/$(LANE).toml --out $(SIGNOFF_RUNS)/lane-full
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/top-full
+	signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/lane-full
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/top-full
+	signoff run signoff/$(LANE).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/lane-rendering
+	signoff run signoff/$(TOP).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/top-rendering
 	$(MAKE) -k x-check chain-check scan-shift sram-ports clock-check analysis cell-counts handoff handoff-check
 
 # FLOORPLAN CHECK

@@ -2,6 +2,9 @@ include = ["signoff/carabid.limits.toml", "signoff/$lane_macro.toml"]
 design = "designs/carabid.json"
 
 [vars]
+power_run = "test=bist"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
 build = "build/carabid"
 lane = "build/carabid_lane"
 lane_macro = "lane_views"  # lane_rtl where the lane has no views yet
@@ -121,10 +124,12 @@ reason = "each 16-bit pixel field of the output stream carries a 12-bit pixel, a
 
 # BIST on all 14 SRAMs at once is the heaviest of the three workloads (the IR analysis of
 # doc/analysis.rst), and the bench's run bist gives its window.
+# The IR analysis takes the rendering workload's power from a run of the power check
+# with -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns.
 [power]
-workload = "test=bist"
-from_ns = "bist_start_ns"
-to_ns = "bist_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Five taps a rail on the outermost TopMetal2 straps, at 0.1, 0.5 and 0.9 of the width and at
 # 0.3 and 0.7: VDD three north and two south, VSS the reverse

@@ -2,6 +2,9 @@ include = "signoff/carabid_lane.limits.toml"
 design = "designs/carabid_lane.json"
 
 [vars]
+power_run = "test=bist"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
 build = "build/carabid_lane"
 
 [files]
@@ -110,10 +113,12 @@ reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) join scan cells on 
 
 # BIST on all 14 SRAMs at once is the heaviest of the three workloads (the IR analysis of
 # doc/analysis.rst), and the bench's run bist gives its window.
+# The IR analysis takes the rendering workload's power from a run of the power check
+# with -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns.
 [power]
-workload = "test=bist"
-from_ns = "bist_start_ns"
-to_ns = "bist_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # SRAM OUTPUT PINS
 

@@ -35,6 +35,18 @@ $(ANALYSIS)/%.run: $(BUILD)/%/final.def
 	done; \
 	echo "$*: FAIL, no run in $(SIGNOFF_RUNS) has extracted $<"; exit 1
 
+# Sign-off's own power check takes the BIST window, so the rendering
+# workload's power comes from a run of that check alone on the bench's
+# workload run (make signoff writes it), again on the level's present layout.
+RENDERING_RUN_$(LANE) := lane-rendering
+RENDERING_RUN_$(TOP) := top-rendering
+
+$(ANALYSIS)/%.rendering: $(BUILD)/%/final.def
+	@mkdir -p $(@D)
+	@run=$(SIGNOFF_RUNS)/$(RENDERING_RUN_$*); \
+	if test -f $$run/power/instances.tsv && cmp -s $$run/layout/final.def $<; then echo $$run > $@; \
+	else echo "$*: FAIL, $$run holds no power of the rendering workload on $<"; exit 1; fi
+
 upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
 corner_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(CELL_LIB_$(call upper,$(1)))))
 signoff_file = $$(cat $(ANALYSIS)/$(1).run)/$(2)
@@ -157,7 +169,7 @@ $(POWER)/$(TOP)/shift.txt $(POWER)/$(TOP)/bist.txt: $(POWER)/$(TOP)/%.txt: $($(T
 ir_session = env LEVEL=$(1) WORKLOAD=$(2) MODE=$(call workload_mode,$(2)) LANE=$(LANE) \
   LIBS="$($(1)_LIBS_TYP)" MACRO_LEFS="$($(1)_MACRO_LEFS)" INPUT=$(BUILD)/$(1)/final.def SDC_FILE=$($(1)_SDC) \
   SPEF=$(call signoff_file,$(1),parasitics/$(call corner_name,typ).spef) \
-  RENDERING_POWER=$(call signoff_file,$(1),power/instances.tsv) SRAM_ENERGY=$(IR)/sram_energy.tsv \
+  RENDERING_POWER=$$(cat $(ANALYSIS)/$(1).rendering)/power/instances.tsv SRAM_ENERGY=$(IR)/sram_energy.tsv \
   ACTIVITY=$(call recorded,$(1),$(2)) SCALE=$(IR_SCALE) SUPPLY=$(IR_SUPPLY) POWER_NET=VDD GROUND_NET=VSS \
   $(4) OUTPUT=$(3) $(PNR) -log $(3).log tests/analysis/workload.tcl > /dev/null
 
@@ -173,12 +185,12 @@ $(IR)/sources/VDD.vsrc: signoff/$(TOP).toml $(ANALYSIS_SCRIPT)
 
 IR_INPUTS := $(IR)/sram_energy.tsv tests/analysis/workload.tcl
 
-$(IR_LANE_SESSIONS): $(IR)/$(LANE)_%.txt: $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$(LANE).run $($(LANE)_SDC) \
+$(IR_LANE_SESSIONS): $(IR)/$(LANE)_%.txt: $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$(LANE).run $(ANALYSIS)/$(LANE).rendering $($(LANE)_SDC) \
   $(IR_INPUTS) $$(call recorded,$(LANE),$$*)
 	@$(call ir_session,$(LANE),$*,$(basename $@)) || \
 	  { echo "ir-workloads: FAIL, the $(LANE) $* session stopped (see $(basename $@).log)"; exit 1; }
 
-$(IR_TOP_SESSIONS): $(IR)/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run \
+$(IR_TOP_SESSIONS): $(IR)/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run $(ANALYSIS)/$(TOP).rendering \
   $($(TOP)_SDC) $(IR)/sources/VDD.vsrc $(IR_INPUTS) $$(call recorded,$(TOP),$$*)
 	@$(call ir_session,$(TOP),$*,$(basename $@),SOURCES=$(IR)/sources LANE_RESULT=$<) || \
 	  { echo "ir-workloads: FAIL, the $(TOP) $* session stopped (see $(basename $@).log)"; exit 1; }
@@ -247,7 +259,7 @@ $(BAD)/ir/sources/VDD.vsrc: $(BAD_SOURCES) $(ANALYSIS_SCRIPT)
 	@$(analysis_run) sources --config $< --volts $(IR_SUPPLY) --size $(IR_SOURCE_SIZE) --ground VSS \
 	  --output $(@D) > $(@D)/sources.log
 
-$(BAD_IR_SESSIONS): $(BAD)/ir/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run \
+$(BAD_IR_SESSIONS): $(BAD)/ir/$(TOP)_%.txt: $(IR)/$(LANE)_%.txt $(BUILD)/$(TOP)/final.def $(ANALYSIS)/$(TOP).run $(ANALYSIS)/$(TOP).rendering \
   $($(TOP)_SDC) $(BAD)/ir/sources/VDD.vsrc $(IR_INPUTS) $$(call recorded,$(TOP),$$*)
 	@$(call ir_session,$(TOP),$*,$(basename $@),SOURCES=$(BAD)/ir/sources LANE_RESULT=$<) || \
 	  { echo "test-ir-workloads: FAIL, the $(TOP) $* session stopped (see $(basename $@).log)"; exit 1; }
