@@ -102,3 +102,21 @@ These change nothing at the ports:
 
 Lane 105 skips the row buffer's port-B march. It shows only with a faulty port B, and the
 bench can't make one, because it may not reach inside the design.
+
+Behaviour that differs from the interface note
+----------------------------------------------
+
+While the late-record checks were written, cases outside the bench's runs showed two places
+where the RTL does not do what the interface note says. Neither is checked by a bench run,
+because the frozen RTL would fail it, and both stay open:
+
+- With four or more one-lenslet-row frames back to back, the lanes run far enough ahead of
+  the drain that the output stops inside frame 0 and does not recover. The note says that a
+  lane answers a row once it has started a later frame, so every frame keeps 512 rows. The
+  likely cause is that the drain takes a frame offset of 3 as one frame behind.
+- With three such frames, a frame-ahead error sets frame 0's ``out_tuser[1]``, where the
+  note's error table gives the contribution's frame (frame 2). The flags are kept by frame
+  parity, so the error lands on the other frame of the same parity.
+
+The note also calls the pixels of a lenslet row with late records undefined, but then gives
+the rule that the RTL follows and that the checks above rely on.
