@@ -2,9 +2,9 @@ Own analysis of the routed levels
 =================================
 
 Sign-off times each level on its own, with the lane as a Liberty view at the
-top. It also checks IR drop in the bench's workload alone. We cover the rest
-of the targets with five checks in ``tests/analysis.mk``. Each check prints one
-line with its verdict, and its results go to ``build/analysis``.
+top. It also checks IR drop in a single workload, the BIST window. We cover
+the rest of the targets with five checks in ``tests/analysis.mk``. Each check
+prints one line with its verdict, and its results go to ``build/analysis``.
 
 .. code-block:: sh
 
@@ -20,9 +20,12 @@ west end, and the lane's BIST simulated without its random start state.
 
 Every check reads the layouts in ``build/carabid_lane`` and ``build/carabid``.
 The flow writes one nominal SPEF, so the corners come from the sign-off run
-whose exported DEF matches the level's own DEF. For the results below, that
-was ``lane-full`` for the lane and ``top-full`` for the top, both in
-``build/signoff-runs``.
+whose exported DEF matches the level's own DEF.
+
+The results below come from a clean checkout of commit 848efd9, whose layouts
+are those of e7b83bb. The parasitics come from the sign-off runs ``lane-full``
+and ``top-full`` in ``build/signoff-runs``, which both pass, and the rendering
+power from the runs ``lane-rendering`` and ``top-rendering``.
 
 Results
 -------
@@ -37,67 +40,68 @@ Results
      - verdict
      - source run
    * - flat timing, setup
-     - 0.153 ns, at ``func`` and ``bist`` slow (``u_outbuf`` to its collar)
+     - 0.382 ns, at ``func`` and ``bist`` slow (``u_outbuf`` to its collar)
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - flat timing, hold
-     - 0.111 ns, at ``func``, ``capture`` and ``bist`` fast
+     - 0.076 ns, at ``shift`` and ``capture`` fast (``param_tdata[12]`` to
+       ``u_param_input``)
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, slow
-     - 4.791 ns in ``shift`` and ``capture``, at the row buffer of ``u_lane2``
+     - 4.898 ns in ``shift`` and ``capture``, at the SRAM of ``u_parambuf``
      - 5.1 ns
      - pass
      - ``lane-full``, ``top-full``
    * - timer's skew, slow
-     - 0.490 ns, from a history register of ``u_lane2`` to a lockup latch
+     - 0.484 ns, from ``u_param_input`` to ``u_config_regs``, both at the top
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - spread of clock arrivals, slow
-     - 0.776 ns flat, 0.669 ns at the top, from the lockup latches' falling edge
+     - 0.305 ns flat, 0.272 ns at the top, 0.293 ns over the lanes
      - 0.6 ns
-     - fail
+     - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, timer's skew and spread, fast
-     - 2.075 ns, 0.232 ns and 0.383 ns
+     - 2.193 ns, 0.309 ns and 0.244 ns
      - 5.1, 0.6 and 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - hold cells, lane
-     - 3.22% of cell area (13,329 of 413,571 um2, 1,265 cells)
+     - 4.79% of cell area (21,183 of 442,371 um2, 2,207 cells)
      - 8%
      - pass
      - layout only
    * - hold cells, top
-     - 5.07% of cell area (11,369 of 224,403 um2, 1,038 cells)
+     - 6.06% of cell area (13,853 of 228,607 um2, 1,118 cells)
      - 10%
      - pass
      - layout only
    * - scan wiring, lane
-     - 11.00% of routed wire (156.7 of 1,423.8 mm)
+     - 6.54% of routed wire (96.7 of 1,476.9 mm)
      - 5%
      - fail
      - layout only
    * - scan wiring, top
-     - 10.12% of routed wire (117.0 of 1,156.7 mm)
+     - 4.89% of routed wire (54.0 of 1,103.8 mm)
      - 5%
-     - fail
+     - pass
      - layout only
    * - IR drop, lane, BIST at 1.25 times
-     - 0.075% (``VDD`` 0.90 mV), 31.4 mW
+     - 0.062% (``VSS`` 0.75 mV), 31.7 mW
      - 0.6%
      - pass
      - ``lane-full``
    * - IR drop, top, BIST at 1.25 times
-     - 0.679% (``VSS`` 8.15 mV), 138.4 mW
+     - 0.676% (``VSS`` 8.12 mV), 139.5 mW
      - 1.0%
      - pass
      - ``lane-full``, ``top-full``
    * - IR drop, lane and top added, BIST
-     - 0.732% (``VSS``)
+     - 0.739% (``VSS``)
      - 2%
      - pass
      - ``lane-full``, ``top-full``
@@ -122,29 +126,31 @@ flat design has parasitics.
      - setup, fast
      - hold, fast
    * - ``func``
-     - 0.153
-     - 0.240
-     - 2.408
-     - 0.111
+     - 0.382
+     - 0.297
+     - 2.367
+     - 0.080
    * - ``shift``
-     - 2.273
-     - 0.240
-     - 2.554
-     - 0.125
+     - 2.305
+     - 0.297
+     - 2.570
+     - 0.076
    * - ``capture``
-     - 2.273
-     - 0.240
-     - 2.554
-     - 0.111
+     - 2.305
+     - 0.297
+     - 2.570
+     - 0.076
    * - ``bist``
-     - 0.153
-     - 0.240
-     - 2.408
-     - 0.111
+     - 0.382
+     - 0.297
+     - 2.367
+     - 0.080
 
 Slack is in ns. The worst setup path runs from the output buffer's SRAM to
-its collar's fail register, inside the top. The worst hold path lies inside a
-lane, with the same slack as in the lane's own sign-off.
+its collar's fail register, inside the top. The worst hold paths are at the
+top's ports. At the fast corner it is the input ``param_tdata[12]`` into
+``u_param_input.word[12]``, and at the slow corner ``u_out_stream.beat[4]``
+into the output ``out_tdata[4]``.
 
 Clock tree
 ----------
@@ -156,7 +162,7 @@ layouts and parasitics as the flat timing (``build/carabid_lane`` and
 core clock is the one at the lanes' clock pins, ``clk`` in ``func`` and
 ``bist`` and ``test_clk`` in ``shift`` and ``capture``. Its sinks are every
 flop, latch and SRAM clock pin of both levels: 17,509 flops, 18 SRAM clock
-pins and 750 lockup latches (266 at the top and 121 in each lane).
+pins and 3,232 lockup latches (220 at the top and 753 in each lane).
 
 A sink is timed at the late arrival of the edge that triggers it. That is the
 rising edge at the flops and SRAMs, and the falling edge at the lockup
@@ -191,64 +197,51 @@ the worst pair.
      - timer's skew
    * - ``func``, ``bist``
      - slow
-     - 4.687
-     - 0.668
-     - 0.477
-     - 0.775
-     - 0.490
+     - 4.783
+     - 0.268
+     - 0.289
+     - 0.301
+     - 0.484
    * - ``shift``, ``capture``
      - slow
-     - 4.791
-     - 0.669
-     - 0.479
-     - 0.776
-     - 0.490
+     - 4.898
+     - 0.272
+     - 0.293
+     - 0.305
+     - 0.484
    * - ``func``, ``bist``
      - fast
-     - 2.032
-     - 0.326
-     - 0.268
-     - 0.382
-     - 0.232
+     - 2.146
+     - 0.129
+     - 0.197
+     - 0.243
+     - 0.309
    * - ``shift``, ``capture``
      - fast
-     - 2.075
-     - 0.326
-     - 0.269
-     - 0.383
-     - 0.231
+     - 2.193
+     - 0.131
+     - 0.198
+     - 0.244
+     - 0.308
 
-Times are in ns. The latest sink is the row buffer's SRAM in ``u_lane2`` at the
-slow corner. The timer's worst pair at the slow corner is the same in every
-mode: ``u_lane2/u_history.g_entry[9].data[28]$_DFF_P_`` launches late at 4.652
-ns (``func``) into the closing edge of ``scan_chain26_part3_lockup0``, early at
-4.064 ns, less 0.098 ns of CRPR. At the fast corner it is the reset
-synchronizer into ``u_lane0/u_accum.collar_compare`` in ``func`` and ``bist``,
-and a history register of ``u_lane0`` into ``scan_chain31_part1_lockup0`` in
-``shift`` and ``capture``.
+Times are in ns. The latest sink is the SRAM of the top's parameter buffer
+(``u_param_ring.u_parambuf.u_macro``) in every mode at both corners. The
+timer's worst pair at the slow corner is the same in every mode:
+``u_param_input.word[14]$_DFFE_PP_`` launches late at 4.693 ns (``func``) into
+``u_config_regs.shadow[174]$_DFF_PP1_``, early at 4.104 ns, less 0.105 ns of
+CRPR. At the fast corner it is the top's lockup latch
+``scan_chain3_part3_lockup1`` into ``u_lane3/u_records.g_next[1].focus[4]`` in
+every mode.
 
-The spreads fail at the slow corner. The earliest sink of the top and of the
-flat design is a lockup latch in front of lane 0, ``scan_chain8_part0_lockup0``,
-at 3.912 ns in ``func``, against 4.424 to 4.579 ns for the top's flops and
-SRAMs. The top's lockup latches hang on the same leaves of the tree as its
-flops, but the falling edge reaches them 0.50 to 0.53 ns ahead of the rising
-one at the slow corner, and 0.19 to 0.20 ns ahead at the fast corner. The
-edges part in the delay chains. From the multiplexer to a top sink there are
-24 ``sg13g2_buf_4`` (5 in the root chain and 19 in ``clock_top_delay``), or 22
-behind the clock gates (17 in ``clock_gates_delay``), and each passes a rising
-edge about 33 ps slower than a falling one (0.128 against 0.095 ns, late, at the
-slow corner). The tree's own balancing times every sink on its rising edge, so
-it does not see the gap. Sign-off's skew for the top in ``top-full``, 0.606 ns,
-is the same pair of edges (``scan_chain8_part0_lockup0`` against
-``u_config_regs.focus_table[75]``). In
-the lanes the falling edge leads the rising one by 0.18 to 0.27 ns at the lockup
-latches for the same reason, 0.084 ns of it from the top's root chain.
-
-A delay chain built of pairs of equal inverters passes both edges alike. On a
-copy of the top's ``final.odb``, with the 41 chain buffers swapped for pairs of
-``sg13g2_inv_4`` and placement parasitics, the latches' falling edge came
-within -0.04 to +0.02 ns of their rising edge at both corners, and the hold
-slack into the latches did not change.
+The spreads now pass at both corners. The top's clock delay chains are built
+of pairs of equal inverters, which pass the rising and the falling edge alike
+(run record Top clock skew, inverter pairs in the delay chains). The lockup
+latches still give the earliest sink, but they now lie close to the flops. In
+``func`` at the slow corner the top's earliest sink,
+``scan_chain18_part1_lockup4``, is reached at 4.515 ns against 4.532 to 4.783
+ns for the top's flops and SRAMs, and in the lanes the earliest sink,
+``u_lane1/scan_chain21_lockup16``, is reached at 4.482 ns. Sign-off's skew for
+the top in ``top-full`` is 0.189 ns.
 
 The figures that the plan budgets are taken over flops and SRAMs alone, at the
 slow corner in ``func``, and are reported and not judged.
@@ -260,13 +253,13 @@ slow corner in ``func``, and are reported and not judged.
      - measured
      - plan
    * - ``clk`` pin to each lane's ``clk`` pin
-     - 2.220 to 2.256 ns, matched within 0.036 ns
+     - 2.324 to 2.340 ns, matched within 0.016 ns
      - 2.2 ns, within 0.05 ns
    * - lane pin to its flops and SRAMs
-     - mean 2.298 to 2.300 ns, spread 0.217 ns, in each lane
+     - mean 2.313 to 2.314 ns, spread 0.186 ns, in each lane
      - 2.2 ns within 0.1 ns, spread 0.3 ns
    * - ``clk`` pin to the top's own flops and SRAMs
-     - mean 4.493 ns, from 4.424 to 4.579 ns
+     - mean 4.629 ns, from 4.532 to 4.783 ns
      - 4.4 ns within 0.15 ns
 
 A lane's pin is timed at its first loads inside the lane, because the timer
@@ -296,21 +289,20 @@ sign-off's ``wire_length_um`` for the lane.
      - routed wire
      - share
    * - lane
-     - 64.3 mm, 483 nets
-     - 92.4 mm, 3,911 nets
-     - 1,423.8 mm
-     - 11.00%
+     - 32.3 mm, 1,700 nets
+     - 64.3 mm, 3,911 nets
+     - 1,476.9 mm
+     - 6.54%
    * - top
-     - 59.4 mm, 656 nets
-     - 57.6 mm, 2,121 nets
-     - 1,156.7 mm
-     - 10.12%
+     - 20.6 mm, 715 nets
+     - 33.3 mm, 2,121 nets
+     - 1,103.8 mm
+     - 4.89%
 
-The routed figures agree with the stitching estimates in ``reports/stitch.rpt``
-(163 mm in the lane, 158 mm at the top). Both levels miss the 5% limit by about
-a factor of two. The lane's miss is the one that the design review expected
-for a lane whose flops lie far from its north edge. The top's miss follows
-from each chain visiting top flops along the whole strip.
+The routed figures are close to the stitching estimates in
+``reports/stitch.rpt`` (106 mm in the lane, 53 mm at the top). The top meets
+the 5% limit. The lane misses it by 1.5 points, as expected for a lane whose
+flops lie far from its north edge.
 
 IR drop by workload
 -------------------
@@ -328,8 +320,9 @@ lane adds to the top's. The two added are held to the specification's 2% a
 rail (section Targets). We fail on any workload that misses, not only on the
 heaviest.
 
-- Rendering takes sign-off's power of the bench's workload run at depth 6,
-  instance by instance (``power/instances.tsv``).
+- Rendering takes the power of the bench's workload run at depth 6, instance
+  by instance, from ``power/instances.tsv`` of the runs ``lane-rendering`` and
+  ``top-rendering``.
 - Shift and BIST take their activity from simulations of each level's final
   netlist with the kit's cell and SRAM models, the top's with its four lane
   netlists. The benches are in ``tests/power`` and write to
@@ -346,12 +339,12 @@ heaviest.
      - the lane alone with ``clk`` at 20 ns, as the top passes ``test_clk``
        to it, ``test_mode`` and ``scan_en`` high, random bits into all 32
        chain segments
-     - 600 cycles (12 us), after 124 cycles that fill the longest segment
+     - 600 cycles (12 us), after 271 cycles that fill the longest segment
    * - shift, top
      - ``test_clk`` at 20 ns through the root multiplexer with ``clk``
        running, ``test_mode`` and ``scan_en`` high, the TAP held in reset,
        random bits into all 32 chains
-     - 600 cycles (12 us), after 549 cycles that fill the longest chain
+     - 600 cycles (12 us), after 553 cycles that fill the longest chain
    * - BIST, lane
      - the lane alone at 8.695 ns, after reset and the zero sweep, with a
        one-cycle ``bist_start`` as the top's start register drives it
@@ -383,8 +376,8 @@ comes from the lane's session. The IR session reads the dump with
 level takes its activity from it. The check fails where a pin has no recorded
 activity, or where more than 5% of the recorded nets are still unknown at the
 end of the window. What is left unknown is SRAM read data that holds no
-written value, and the logic that it feeds. That is 2.1% of the lane's nets in
-shift, and 2.9% and 2.3% of the top's in shift and BIST.
+written value, and the logic that it feeds. That is 1.9% of the lane's nets in
+shift, and 2.6% and 1.9% of the top's in shift and BIST.
 
 The Liberty views give an SRAM clock pin one energy for each state of its
 port's MEN, WEN and REN. The timer weighs these energies by the duty cycles of
@@ -407,34 +400,34 @@ SRAMs' 23.0 mW.
      - ``VSS`` drop at 1.25 times
    * - lane
      - rendering
-     - 22.80 mW, 7.6 mW of it SRAMs
-     - 0.084% (1.01 mV)
-     - 0.058% (0.70 mV)
+     - 23.30 mW, 7.7 mW of it SRAMs
+     - 0.047% (0.56 mV)
+     - 0.065% (0.79 mV)
    * - lane
      - shift
-     - 20.68 mW, 1.2 mW of it SRAMs
-     - 0.053% (0.63 mV)
-     - 0.040% (0.48 mV)
+     - 22.88 mW, 1.2 mW of it SRAMs
+     - 0.044% (0.52 mV)
+     - 0.047% (0.56 mV)
    * - lane
      - BIST
-     - 31.44 mW, 23.0 mW of it SRAMs
-     - 0.075% (0.90 mV)
-     - 0.053% (0.64 mV)
+     - 31.73 mW, 23.0 mW of it SRAMs
+     - 0.049% (0.59 mV)
+     - 0.062% (0.75 mV)
    * - top
      - rendering
-     - 102.90 mW, 91.2 mW of it lanes
-     - 0.451% (5.41 mV)
-     - 0.539% (6.47 mV)
+     - 104.19 mW, 93.2 mW of it lanes
+     - 0.443% (5.31 mV)
+     - 0.513% (6.16 mV)
    * - top
      - shift
-     - 94.37 mW, 82.7 mW of it lanes
-     - 0.400% (4.80 mV)
-     - 0.462% (5.54 mV)
+     - 103.33 mW, 91.5 mW of it lanes
+     - 0.433% (5.20 mV)
+     - 0.492% (5.91 mV)
    * - top
      - BIST
-     - 138.41 mW, 125.7 mW of it lanes and 4.6 mW SRAMs
-     - 0.588% (7.05 mV)
-     - 0.679% (8.15 mV)
+     - 139.55 mW, 126.9 mW of it lanes and 4.6 mW SRAMs
+     - 0.589% (7.07 mV)
+     - 0.676% (8.12 mV)
 
 .. list-table:: Lane and top added, at 1.25 times, against 2% a rail
    :header-rows: 1
@@ -443,25 +436,24 @@ SRAMs' 23.0 mW.
      - ``VDD``
      - ``VSS``
    * - rendering
-     - 0.535%
-     - 0.597%
+     - 0.489%
+     - 0.579%
    * - shift
-     - 0.452%
-     - 0.502%
+     - 0.477%
+     - 0.539%
    * - BIST
-     - 0.663%
-     - 0.732%
+     - 0.638%
+     - 0.739%
 
-These figures come from the present layouts in ``build/carabid_lane`` and
-``build/carabid``, whose DEFs are those of the sign-off runs ``lane-full`` and
-``top-full`` in ``build/signoff-runs``. The runs also give the typical
-parasitics and the rendering power.
+The typical parasitics come from ``lane-full`` and ``top-full``. Sign-off's
+own power check now takes the BIST window, so the rendering power comes from
+``lane-rendering`` and ``top-rendering``, which run that check alone on the
+bench's rendering workload.
 
-BIST is the heaviest workload at both levels and gives the largest drop on
-each rail, 0.732% on ``VSS`` with both levels added. Shift is the lightest,
-since the test clock runs at 50 MHz against the core clock's 115 MHz.
-Sign-off's power check runs the bench's rendering workload, which lies between
-the two.
+BIST is the heaviest workload at both levels. It gives the largest drop on
+each rail at the top and with both levels added, 0.739% on ``VSS``. In the lane
+alone the largest ``VSS`` drop, 0.065%, comes from rendering. Shift is the
+lightest, since the test clock runs at 50 MHz against the core clock's 115 MHz.
 
 The top's two SRAMs have 256 words against the banks' 512, so their march
 ends after 2,560 accesses, half way through the window. Over that first half
@@ -480,5 +472,5 @@ Not measured
   SRAMs run at once, is taken at the window's mean.
 - The top's drop treats each lane as one current drawn at its supply pins.
   The drop inside the lane is the lane's own figure, and the two add.
-- The top's sign-off run had not finished when these figures were taken, so
-  they use its parasitics and power files but not its report.
+- The runs ``lane-rendering`` and ``top-rendering`` ran sign-off's power check
+  alone, so they give no verdict of their own.

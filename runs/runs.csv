@@ -10,3 +10,7 @@ top_r4_first_signoff,whole sign-off,0.238,0,0.128,0,1,226800 cells
 top_r5_inserted_pins,whole sign-off,0.153,0,0.140,0,0,224400 cells
 top_r6_signoff,whole sign-off,0.153,0,0.140,0,0,224400 cells
 analysis_scan_share,own analysis on the signed-off layouts,0.153,0,0.111,0,0,scan share 11.00% lane / 10.12% top
+scan_a2_chain_plan,final (flow) and scan-share,0.524,0,0.145,0,0,scan share 6.42% lane / 4.83% top
+scan_a3_fences,stitched placement (estimate only),n/a,n/a,n/a,n/a,n/a,lane estimate 109.5 mm (185.1 mm exclusive)
+scan_a4_density,final (flow) and scan-share,0.951,0,0.158,0,0,scan share 7.61% lane
+top_r7_inverter_pairs,sign-off slack electrical clocks routing antenna,0.382,0,0.129,0,0,clock skew 0.189 ns
