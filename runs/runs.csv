@@ -14,3 +14,5 @@ scan_a2_chain_plan,final (flow) and scan-share,0.524,0,0.145,0,0,scan share 6.42
 scan_a3_fences,stitched placement (estimate only),n/a,n/a,n/a,n/a,n/a,lane estimate 109.5 mm (185.1 mm exclusive)
 scan_a4_density,final (flow) and scan-share,0.951,0,0.158,0,0,scan share 7.61% lane
 top_r7_inverter_pairs,sign-off slack electrical clocks routing antenna,0.382,0,0.129,0,0,clock skew 0.189 ns
+lane-full (release 1.0),whole sign-off,0.524,0,0.145,0,0,442370 cells
+top-full (release 1.0),whole sign-off,0.382,0,0.129,0,0,228607 cells
