@@ -278,7 +278,7 @@ Errors
      - the contribution's frame
    * - frame ahead
      - lane
-     - a contribution two frames ahead of the drain
+     - a contribution two or more frames ahead of the drain
      - the contribution's frame
    * - record missing
      - lane
@@ -288,6 +288,11 @@ Errors
 
 Each error sets a per-frame flag, reported by ``out_tuser[1]``, and a sticky bit that the TAP
 reads and clears. Sticky bits survive a BIST run.
+
+A lane keeps its own flags for the frame being drained and the next one. A lane error in a
+frame F two or more frames ahead of the frame D being drained flags every frame from D + 2 to
+F, so a frame in that range without an error of its own is flagged too. Every contribution to
+such a frame is dropped, so in practice each of them has a frame-ahead error.
 
 Lane ports
 ----------
@@ -448,8 +453,10 @@ Drain
 Row slots are read and cleared by the drain. The top asks one lane at a time for output row
 R of the frame being drained, with a one-cycle ``drain_req``; requests for the rows of a
 frame come in order 0 to 511. The lane answers once row R is complete: when lenslet row
-min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. It
-then sends words 0 to 65 in order, with gaps, the last with ``drain_last``. Word w holds lane
+min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. Each
+lane counts frames modulo 256 and may run up to 254 frames ahead of the frame being drained,
+for example behind a long stall of ``out_tready`` or a run of frames cut short. A lane that
+has not yet started the frame being drained holds the request until it has. It then sends words 0 to 65 in order, with gaps, the last with ``drain_last``. Word w holds lane
 columns 2w and 2w + 1; lane column c of lane K is output column 128K - 2 + c. A complete row
 that holds no slot is answered with 66 zero words. After the answer to row 511 the lane
 moves to the next frame and clears that frame's error flag. ``drain_req`` while an answer is
