@@ -44,8 +44,8 @@ comma := ,
 .SECONDEXPANSION:
 .PHONY: FORCE place synth-lane synth-top floorplan-lane floorplan-top scan-lane scan-top \
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
-  place-lane place-top cts-lane global-route-lane route-lane fill-lane final-lane gds-lane \
-  cts-top global-route-top route-top fill-top final-top gds-top \
+  place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
+  cts-top global-route-top route-top trim-top fill-top final-top gds-top \
   abstract-lane pictures routed-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
@@ -170,14 +170,22 @@ ROUTED_REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.15 DESIGN_MARGIN=15
 $(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 $(TOP)_route := $($(LANE)_route) SETUP_MARGIN=0.4
 
-# CLOCK TRIM AND FILL
+# CLOCK TRIM
 # Each delay chain of the tree is held to the sinks that set it: the lane's
-# by their mean, the top's own by the middle of their window.
-$(LANE)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) \
-  CLOCK_TRIMS=clock_root:2.2:*:mean_arrival
-$(TOP)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) \
-  CLOCK_TRIMS=$(call commas,clock_root:2.2:u_lane*:mean_arrival clock_top_delay:4.4:*:middle_arrival \
+# by their mean, the top's own by the middle of their window. The chains are
+# set at the clock tree, trimmed again there once they are legal, and last on
+# the routed design.
+$(LANE)_TRIMS := clock_root:2.2:*:mean_arrival
+$(TOP)_TRIMS := $(call commas,clock_root:2.2:u_lane*:mean_arrival clock_top_delay:4.4:*:middle_arrival \
   clock_gates_delay:4.4:*:middle_arrival)
+$(LANE)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS)
+$(TOP)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(TOP)_TRIMS)
+$(LANE)_cts += CLOCK_TRIMS=$($(LANE)_TRIMS)
+$(TOP)_cts += CLOCK_TRIMS=$($(TOP)_TRIMS)
+
+# FILL
+$(LANE)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS)
+$(TOP)_fill := $($(LANE)_fill)
 
 # FINAL
 MODES := func,shift,capture,bist
@@ -241,7 +249,8 @@ $(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb,flow/common/global_route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
-$(call layout_stage,$(1),fill,$(BUILD)/$(1)/route.odb,flow/common/fill.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),trim,$(BUILD)/$(1)/route.odb,flow/common/trim.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),fill,$(BUILD)/$(1)/trim.odb,flow/common/fill.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py $(CELL_GDS) $$($(1)_MACRO_GDS)
@@ -290,6 +299,7 @@ place-lane: $(BUILD)/$(LANE)/place.odb
 cts-lane: $(BUILD)/$(LANE)/cts.odb
 global-route-lane: $(BUILD)/$(LANE)/global_route.odb
 route-lane: $(BUILD)/$(LANE)/route.odb
+trim-lane: $(BUILD)/$(LANE)/trim.odb
 fill-lane: $(BUILD)/$(LANE)/fill.odb
 final-lane: $(BUILD)/$(LANE)/final.odb
 gds-lane: $(BUILD)/$(LANE)/final.gds
@@ -305,6 +315,7 @@ place-top: $(BUILD)/$(TOP)/place.odb
 cts-top: $(BUILD)/$(TOP)/cts.odb
 global-route-top: $(BUILD)/$(TOP)/global_route.odb
 route-top: $(BUILD)/$(TOP)/route.odb
+trim-top: $(BUILD)/$(TOP)/trim.odb
 fill-top: $(BUILD)/$(TOP)/fill.odb
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds

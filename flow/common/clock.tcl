@@ -249,47 +249,73 @@ proc chain_tail {chain end count} {
   return $tail
 }
 
-# On a routed design, the last one to three buffers of a delay chain go,
-# the last takes another size, or one more follows it, where that brings
-# the arrival at its sinks that match the pattern nearer the target. The
-# arrival is read on extracted wires, and each change's step on the global
-# routes, which are off by a few percent in total but not in the step. The
-# caller routes the change. Returns the change made, or none.
-proc trim_chain {chain target pattern measure} {
+# A delay chain is trimmed in rounds. Each round prices on the global routes
+# the removal of up to four stages (pairs, where the chain is of inverters)
+# from its end, another size for its last buffer, and one more buffer of each
+# fine cell, and keeps the change that brings the measure of the sinks that
+# match the pattern nearest the target. A resized or added buffer ends the
+# trim. On a routed design the measure starts from extracted wires, and each
+# change is priced by its step on the global routes, which are off by a few
+# percent in total but not in the step. The caller routes the changes.
+# Returns the changes made.
+proc trim_chain {chain target pattern measure {extracted 1}} {
   set end [chain_end $chain]
   set net [get_nets -of_objects [get_pins -of_objects $end -filter "direction==output"]]
   set measured [lmap pin [sinks_below $net] {expr {[string match $pattern [get_full_name $pin]] ? $pin : [continue]}}]
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set now [$measure $measured]
+  set offset 0.0
+  if {$extracted} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set offset [$measure $measured]
+  }
   estimate_parasitics -global_routing
-  set routed [$measure $measured]
+  if {$extracted} {
+    set offset [expr {$offset - [$measure $measured]}]
+  }
 
-  set best ""
-  set best_error [expr {abs($target - $now)}]
-  set inverted [string match *_inv_* [get_property [get_lib_cells -of_objects $end] name]]
-  set changes [expr {$inverted ? [list [list remove 2] [list remove 4]] : [list [list remove 1] [list remove 2] [list remove 3]]}]
-  foreach fine [split $::env(CLOCK_FINE_CELLS) ,] {
-    if {!$inverted} {
-      lappend changes [list size $fine]
+  set made {}
+  for {set round 0} {$round < 8} {incr round} {
+    set end [chain_end $chain]
+    set net [get_nets -of_objects [get_pins -of_objects $end -filter "direction==output"]]
+    set best ""
+    set best_error [expr {abs($target - [$measure $measured] - $offset)}]
+    set inverted [string match *_inv_* [get_property [get_lib_cells -of_objects $end] name]]
+    set changes {}
+    foreach count [expr {$inverted ? {2 4 6 8} : {1 2 3 4}}] {
+      if {[llength [chain_tail $chain $end [expr {$count + 1}]]] > $count} {
+        lappend changes [list remove $count]
+      }
     }
-    lappend changes [list add $fine]
-  }
-  foreach change $changes {
-    trial_begin
-    trim_change $chain $end $net {*}$change
-    estimate_parasitics -global_routing
-    set error [expr {abs($target - $now - [$measure $measured] + $routed)}]
-    trial_undo
-    if {$error < $best_error} {
-      set best $change
-      set best_error $error
+    foreach fine [split $::env(CLOCK_FINE_CELLS) ,] {
+      if {!$inverted} {
+        lappend changes [list size $fine]
+      }
+      lappend changes [list add $fine]
     }
-  }
-  if {$best ne ""} {
+    foreach change $changes {
+      trial_begin
+      trim_change $chain $end $net {*}$change
+      estimate_parasitics -global_routing
+      set error [expr {abs($target - [$measure $measured] - $offset)}]
+      trial_undo
+      if {$error < $best_error} {
+        set best $change
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
     trim_change $chain $end $net {*}$best
+    estimate_parasitics -global_routing
+    lappend made $best
+    if {[lindex $best 0] ne "remove"} {
+      break
+    }
+  }
+  if {[llength $made] > 0} {
     detailed_placement
   }
-  return $best
+  return $made
 }
 
 proc trim_change {chain end net kind cell} {

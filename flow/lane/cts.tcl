@@ -38,7 +38,18 @@ balance_macro_pins $::env(CLOCK_DELAY_CELL) $macro_pins $registers
 # insertion up to its target, which the top's tree matches at the lane pin.
 set root_buffers [delay_clock clock_root $::env(CLOCK_ROOT_CELL) $::env(CLOCK_INSERTION) [clock_sinks] \
   [get_nets -of_objects [get_ports clk]]]
+
+# TRIM
+# The chain's cells were placed on their driver and legalization spreads
+# them, so the chain is trimmed again on the global routes of the legal
+# placement, before the repairs see it.
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+foreach trim [split $::env(CLOCK_TRIMS) ,] {
+  lassign [split $trim :] chain target pattern measure
+  puts "clock trim $chain [trim_chain $chain $target $pattern $measure 0]"
+}
 set ::clock_routes 0
 
 # TIMING REPAIR

@@ -193,7 +193,19 @@ foreach name $gated group $groups {
     $::env(CLOCK_INSERTION) $group "" $clock_pin]]
   incr index
 }
+
+# TRIM
+# Every cell of a chain was placed on its driver, and legalization spreads
+# them over some 40 um, which made the top's sinks 0.25 ns late. So each
+# chain is trimmed again on the global routes of the legal placement, before
+# the repairs see it.
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+foreach trim [split $::env(CLOCK_TRIMS) ,] {
+  lassign [split $trim :] chain target pattern measure
+  puts "clock trim $chain [trim_chain $chain $target $pattern $measure 0]"
+}
 set ::clock_routes 0
 
 # TIMING REPAIR
