@@ -453,16 +453,21 @@ Drain
 Row slots are read and cleared by the drain. The top asks one lane at a time for output row
 R of the frame being drained, with a one-cycle ``drain_req``; requests for the rows of a
 frame come in order 0 to 511. The lane answers once row R is complete: when lenslet row
-min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. Each
-lane counts frames modulo 256 and may run up to 254 frames ahead of the frame being drained,
-for example behind a long stall of ``out_tready`` or a run of frames cut short. A lane that
-has not yet started the frame being drained holds the request until it has. It then sends words 0 to 65 in order, with gaps, the last with ``drain_last``. Word w holds lane
-columns 2w and 2w + 1; lane column c of lane K is output column 128K - 2 + c. A complete row
-that holds no slot is answered with 66 zero words. After the answer to row 511 the lane
-moves to the next frame and clears that frame's error flag. ``drain_req`` while an answer is
-in progress is ignored, and so is a request during reset, BIST or the zero sweep. The top
-therefore starts draining only after all four lanes have raised ``rec_req`` once since the
-last reset or BIST run.
+min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. In a
+frame cut short, the rows that need its last lenslet row or a later one complete only when
+the lane starts the next frame. It then sends words 0 to 65 in order, with gaps, the last
+with ``drain_last``. Word w holds lane columns 2w and 2w + 1; lane column c of lane K is
+output column 128K - 2 + c. A complete row that holds no slot is answered with 66 zero
+words. A contribution that is dropped takes no slot, so a frame whose contributions are all
+dropped is answered with zero rows. After the answer to row 511 the lane moves to the next
+frame, and its flags move with it as the error table's notes give. ``drain_req`` while an
+answer is in progress is ignored, and so is a request during reset, BIST or the zero sweep.
+The top therefore starts draining only after all four lanes have raised ``rec_req`` once
+since the last reset or BIST run.
+
+Each lane counts frames modulo 256 and may run up to 254 frames ahead of the frame being
+drained, for example behind a long stall of ``out_tready`` or a run of frames cut short. A
+lane that has not yet started the frame being drained holds the request until it has.
 
 .. list-table:: Accumulator word
    :header-rows: 1
