@@ -36,6 +36,8 @@ set strap_x [lsort -unique -real $strap_x]
 set pitch [expr {[lindex $strap_x 1] - [lindex $strap_x 0]}]
 set first [expr {$lane_x0 + [lindex $strap_x 0] + $pitch / 4.0 - $core_x0}]
 set offset [expr {fmod($first, $pitch) - $::env(STRAP_WIDTH) / 2.0}]
+set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / $dbu}]
+set offset [expr {round($offset / $grid) * $grid}]
 
 # CORE GRID
 # TopMetal2 runs east-west over the whole die and is the top's supply pin
