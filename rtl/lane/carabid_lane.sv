@@ -74,7 +74,7 @@ module carabid_lane #(
   logic        job_valid;
   logic        job_half;
   logic [8:0]  job_row;
-  logic [1:0]  job_frame;
+  logic [7:0]  job_frame;
   logic [3:0]  job_lenslet;
   logic [2:0]  job_word;
   logic [3:0]  job_fy;
@@ -97,7 +97,7 @@ module carabid_lane #(
   logic        acc_phase;
   logic        upd_valid;
   logic [8:0]  upd_row;
-  logic [1:0]  upd_frame;
+  logic [7:0]  upd_frame;
   logic [6:0]  upd_word;
   logic [19:0] upd_sum0;
   logic [7:0]  upd_wt0;
@@ -108,20 +108,18 @@ module carabid_lane #(
 
   // CONTROL
   logic        in_started;
-  logic [1:0]  in_frame;
+  logic [7:0]  in_frame;
   logic [6:0]  lrow_done;
-  logic [1:0]  frame_err;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [1:0]  drain_frame;
-  // verilator lint_on UNUSEDSIGNAL
+  logic        frame_err;
+  logic [7:0]  drain_frame;
   logic        drain_frame_done;
   logic        err_job_drop;
-  logic        err_drop_parity;
+  logic [7:0]  err_drop_frame;
   logic        err_rec_missing;
-  logic        err_missing_parity;
+  logic [7:0]  err_missing_frame;
   logic        err_slot_full;
   logic        err_frame_ahead;
-  logic        err_accum_parity;
+  logic [7:0]  err_accum_frame;
   logic        sweep_start;
   logic        sweep_busy;
 
@@ -278,9 +276,9 @@ module carabid_lane #(
     .job_frame_mark     (job_frame_mark),
     .job_row_mark       (job_row_mark),
     .err_job_drop       (err_job_drop),
-    .err_drop_parity    (err_drop_parity),
+    .err_drop_frame     (err_drop_frame),
     .err_rec_missing    (err_rec_missing),
-    .err_missing_parity (err_missing_parity)
+    .err_missing_frame  (err_missing_frame)
   );
 
   lane_sampler #(
@@ -350,7 +348,7 @@ module carabid_lane #(
     .drain_frame_done (drain_frame_done),
     .err_slot_full    (err_slot_full),
     .err_frame_ahead  (err_frame_ahead),
-    .err_parity       (err_accum_parity),
+    .err_frame        (err_accum_frame),
     .sweep_start      (sweep_start),
     .sweep_busy       (sweep_busy),
     .bist_active      (bist_active),
@@ -384,14 +382,14 @@ module carabid_lane #(
     .in_frame           (in_frame),
     .lrow_done          (lrow_done),
     .err_job_drop       (err_job_drop),
-    .err_drop_parity    (err_drop_parity),
+    .err_drop_frame     (err_drop_frame),
     .err_slot_full      (err_slot_full),
     .err_frame_ahead    (err_frame_ahead),
-    .err_accum_parity   (err_accum_parity),
+    .err_accum_frame    (err_accum_frame),
     .err_rec_missing    (err_rec_missing),
-    .err_missing_parity (err_missing_parity),
+    .err_missing_frame  (err_missing_frame),
     .drain_frame_done   (drain_frame_done),
-    .drain_parity       (drain_frame[0]),
+    .drain_frame        (drain_frame),
     .stat_clear         (stat_clear),
     .frame_err          (frame_err),
     .stat_err           (stat_err)

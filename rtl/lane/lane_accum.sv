@@ -9,7 +9,7 @@ module lane_accum (
   output logic        acc_phase,
   input  logic        upd_valid,
   input  logic [8:0]  upd_row,
-  input  logic [1:0]  upd_frame,
+  input  logic [7:0]  upd_frame,
   input  logic [6:0]  upd_word,
   input  logic [19:0] upd_sum0,
   input  logic [7:0]  upd_wt0,
@@ -26,14 +26,14 @@ module lane_accum (
 
   // LANE CONTROL
   input  logic        in_started,
-  input  logic [1:0]  in_frame,
+  input  logic [7:0]  in_frame,
   input  logic [6:0]  lrow_done,
-  input  logic [1:0]  frame_err,
-  output logic [1:0]  drain_frame,
+  input  logic        frame_err,
+  output logic [7:0]  drain_frame,
   output logic        drain_frame_done,
   output logic        err_slot_full,
   output logic        err_frame_ahead,
-  output logic        err_parity,
+  output logic [7:0]  err_frame,
   input  logic        sweep_start,
   output logic        sweep_busy,
 
@@ -54,7 +54,7 @@ module lane_accum (
 
   logic [8:0]  sweep_addr;
 
-  logic [1:0]  frame_offset;
+  logic [7:0]  frame_offset;
   logic        frame_ahead;
   logic        upd_accept;
   logic        lookup_valid;
@@ -133,7 +133,7 @@ module lane_accum (
 
   // SLOT LOOKUP
   assign frame_offset = upd_frame - drain_frame;
-  assign frame_ahead = frame_offset >= 2'd2;
+  assign frame_ahead = frame_offset >= 8'd2;
   assign upd_accept = upd_valid && !sweep_busy;
   assign lookup_valid = upd_accept && !frame_ahead;
 
@@ -162,12 +162,12 @@ module lane_accum (
     if (!rst_n) begin
       err_slot_full <= 1'b0;
       err_frame_ahead <= 1'b0;
-      err_parity <= 1'b0;
+      err_frame <= '0;
     end else begin
       err_slot_full <= lookup_valid && !lookup_found;
       err_frame_ahead <= upd_accept && frame_ahead;
       if (upd_accept && (frame_ahead || !lookup_found)) begin
-        err_parity <= upd_frame[0];
+        err_frame <= upd_frame;
       end
     end
   end

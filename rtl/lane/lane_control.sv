@@ -16,21 +16,21 @@ module lane_control (
   input  logic       mark_frame,
   input  logic       mark_row,
   output logic       in_started,
-  output logic [1:0] in_frame,
+  output logic [7:0] in_frame,
   output logic [6:0] lrow_done,
 
   // ERRORS
   input  logic       err_job_drop,
-  input  logic       err_drop_parity,
+  input  logic [7:0] err_drop_frame,
   input  logic       err_slot_full,
   input  logic       err_frame_ahead,
-  input  logic       err_accum_parity,
+  input  logic [7:0] err_accum_frame,
   input  logic       err_rec_missing,
-  input  logic       err_missing_parity,
+  input  logic [7:0] err_missing_frame,
   input  logic       drain_frame_done,
-  input  logic       drain_parity,
+  input  logic [7:0] drain_frame,
   input  logic       stat_clear,
-  output logic [1:0] frame_err,
+  output logic       frame_err,       // the frame being drained has an error
   output logic [3:0] stat_err
 );
 
@@ -44,8 +44,16 @@ module lane_control (
 
   state_t     state;
   logic       after_bist;     // the sweep belongs to a BIST run
-  logic [1:0] frame_set;
-  logic [1:0] frame_clear;
+  logic       accum_err;
+  logic [7:0] drop_offset;
+  logic [7:0] accum_offset;
+  logic [7:0] missing_offset;
+  logic [1:0] near_set;
+  logic [1:0] near_flags;     // the drain frame and the next one
+  logic [7:0] far_offset;
+  logic       far_err;
+  logic [7:0] far_reach;      // frames from two ahead of the drain to this offset are flagged
+  logic [7:0] far_kept;
 
   // RUN STATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,7 +118,7 @@ module lane_control (
     end else if (mark_frame) begin
       in_started <= 1'b1;
       if (in_started) begin
-        in_frame <= in_frame + 2'd1;
+        in_frame <= in_frame + 8'd1;
       end
       lrow_done <= '0;
     end else if (mark_row && lrow_done != 7'd64) begin
@@ -119,27 +127,55 @@ module lane_control (
   end
 
   // PER-FRAME ERRORS
-  // A flag is freed for the frame two ahead once the drain has answered row
-  // 511. The drain frame has already moved on with the done pulse, so the
-  // finished frame is the other parity. A new error in that cycle wins.
+  // Errors are placed by their frame's offset from the drain frame. The drain
+  // frame has already moved on with the done pulse, so the flags shift in that
+  // cycle and its errors count against the new drain frame.
+  assign accum_err = err_slot_full || err_frame_ahead;
+  assign drop_offset = err_drop_frame - drain_frame;
+  assign accum_offset = err_accum_frame - drain_frame;
+  assign missing_offset = err_missing_frame - drain_frame;
+
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      frame_set[p] = (err_job_drop && err_drop_parity == 1'(p))
-                  || ((err_slot_full || err_frame_ahead) && err_accum_parity == 1'(p))
-                  || (err_rec_missing && err_missing_parity == 1'(p));
-      frame_clear[p] = drain_frame_done && drain_parity != 1'(p);
+    for (int k = 0; k < 2; k++) begin
+      near_set[k] = (err_job_drop && drop_offset == 8'(k))
+                 || (accum_err && accum_offset == 8'(k))
+                 || (err_rec_missing && missing_offset == 8'(k));
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_err <= '0;
-    end else if (!run) begin
-      frame_err <= '0;
+  // Only the newest source can reach furthest, because the pipeline keeps its
+  // frame at or after the frames of the others.
+  always_comb begin
+    if (err_rec_missing) begin
+      far_offset = missing_offset;
+    end else if (err_job_drop) begin
+      far_offset = drop_offset;
     end else begin
-      frame_err <= (frame_err & ~frame_clear) | frame_set;
+      far_offset = accum_offset;
     end
   end
+
+  assign far_err = (err_rec_missing || err_job_drop || accum_err) && far_offset >= 8'd2 && far_offset != 8'd255;
+  assign far_kept = (drain_frame_done && far_reach != 8'd0) ? far_reach - 8'd1 : far_reach;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_flags <= '0;
+      far_reach <= '0;
+    end else if (!run) begin
+      near_flags <= '0;
+      far_reach <= '0;
+    end else begin
+      if (drain_frame_done) begin
+        near_flags <= {far_reach >= 8'd2, near_flags[1]} | near_set;
+      end else begin
+        near_flags <= near_flags | near_set;
+      end
+      far_reach <= (far_err && far_offset > far_kept) ? far_offset : far_kept;
+    end
+  end
+
+  assign frame_err = near_flags[0];
 
   // STICKY ERRORS
   always_ff @(posedge clk or negedge rst_n) begin

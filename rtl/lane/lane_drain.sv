@@ -11,9 +11,9 @@ module lane_drain (
 
   // INPUT PROGRESS
   input  logic        in_started,
-  input  logic [1:0]  in_frame,
+  input  logic [7:0]  in_frame,
   input  logic [6:0]  lrow_done,
-  input  logic [1:0]  frame_err,
+  input  logic        frame_err,
 
   // SLOT TABLE
   output logic [8:0]  lookup_row,
@@ -44,7 +44,7 @@ module lane_drain (
   output logic [63:0] drain_data,
   output logic        drain_last,
   output logic        drain_err,
-  output logic [1:0]  drain_frame,
+  output logic [7:0]  drain_frame,
   output logic        drain_frame_done
 );
 
@@ -65,7 +65,7 @@ module lane_drain (
 
   logic [6:0]  lenslet_unclamped;
   logic [6:0]  lenslet_row;
-  logic [1:0]  frame_offset;
+  logic [7:0]  frame_offset;
   logic        complete;
   logic        word_done;
   logic        answer_done;
@@ -73,12 +73,12 @@ module lane_drain (
   logic        zero_word;
 
   // ROW COMPLETE
-  // A frame offset of three is read as one frame behind, which is the state after the drain has
-  // finished a frame that the input has not yet followed.
+  // An offset of 255 is one frame behind, which is the state after the drain has finished a frame
+  // that the input has not yet followed. Every other nonzero offset is a later frame started.
   assign lenslet_unclamped = {1'b0, row[8:3]} + 7'(row[2:1] == 2'b11);
   assign lenslet_row = lenslet_unclamped > 7'd63 ? 7'd63 : lenslet_unclamped;
   assign frame_offset = in_frame - drain_frame;
-  assign complete = in_started && ((frame_offset == 2'd0 && lrow_done > lenslet_row) || frame_offset == 2'd1 || frame_offset == 2'd2);
+  assign complete = in_started && ((frame_offset == 8'd0 && lrow_done > lenslet_row) || (frame_offset != 8'd0 && frame_offset != 8'd255));
 
   assign lookup_row = row;
   assign lookup_parity = drain_frame[0];
@@ -168,7 +168,7 @@ module lane_drain (
     end else begin
       drain_frame_done <= answer_done && row == 9'd511;
       if (answer_done && row == 9'd511) begin
-        drain_frame <= drain_frame + 2'd1;
+        drain_frame <= drain_frame + 8'd1;
       end
     end
   end
@@ -186,7 +186,7 @@ module lane_drain (
     end else begin
       drain_valid <= zero_word || bank0_valid || bank1_valid;
       drain_last <= answer_done;
-      drain_err <= answer_done && frame_err[drain_frame[0]];
+      drain_err <= answer_done && frame_err;
     end
   end
 

@@ -35,7 +35,7 @@ module lane_patch_gen #(
   output logic        job_valid,
   output logic        job_half,         // second sample of the job, one sampler only
   output logic [8:0]  job_row,
-  output logic [1:0]  job_frame,
+  output logic [7:0]  job_frame,
   output logic [3:0]  job_lenslet,
   output logic [2:0]  job_word,         // word within the lenslet, 0 to 5
   output logic [3:0]  job_fy,
@@ -50,9 +50,9 @@ module lane_patch_gen #(
 
   // ERRORS
   output logic        err_job_drop,
-  output logic        err_drop_parity,
+  output logic [7:0]  err_drop_frame,
   output logic        err_rec_missing,
-  output logic        err_missing_parity
+  output logic [7:0]  err_missing_frame
 );
 
   // Cycles from the launch decision to the update at the accumulator. The
@@ -92,8 +92,8 @@ module lane_patch_gen #(
   logic        row_begin;
   logic [10:0] gen_row;
   logic [1:0]  gen_seq;
-  logic [1:0]  gen_frame;
-  logic [1:0]  start_frame;
+  logic [7:0]  gen_frame;
+  logic [7:0]  start_frame;
   logic        gen_started;
 
   // LENSLET STAGE
@@ -143,7 +143,7 @@ module lane_patch_gen #(
   logic [15:0] d_x;
   logic [11:0] d_step;
   logic [1:0]  d_seq;
-  logic [1:0]  d_frame;
+  logic [7:0]  d_frame;
   logic        d_pop;
 
   // GROUP BUILDER
@@ -173,7 +173,7 @@ module lane_patch_gen #(
   logic [1:0]  n_weight1;
   logic [7:0]  n_focus;
   logic [1:0]  n_seq;
-  logic [1:0]  n_frame;
+  logic [7:0]  n_frame;
   logic [8:0]  n_hi_even;       // column and fraction
   logic [8:0]  n_hi_odd;
   logic [8:0]  n_lo_even;
@@ -207,7 +207,7 @@ module lane_patch_gen #(
   // left the lenslet stage. A generator that fell behind jumps to the newest row.
   assign row_begin = run && !row_active && !p1_valid && row_seq != gen_seq;
   assign swap = row_begin && row[4:0] == 5'd0;
-  assign start_frame = gen_started ? gen_frame + 2'd1 : 2'd0;
+  assign start_frame = gen_started ? gen_frame + 8'd1 : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,10 +231,10 @@ module lane_patch_gen #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_rec_missing <= 1'b0;
-      err_missing_parity <= 1'b0;
+      err_missing_frame <= '0;
     end else begin
       err_rec_missing <= swap && !next_full;
-      err_missing_parity <= row_sof ? start_frame[0] : gen_frame[0];
+      err_missing_frame <= row_sof ? start_frame : gen_frame;
     end
   end
 
@@ -549,10 +549,10 @@ module lane_patch_gen #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_job_drop <= 1'b0;
-      err_drop_parity <= 1'b0;
+      err_drop_frame <= '0;
     end else begin
       err_job_drop <= drop;
-      err_drop_parity <= n_frame[0];
+      err_drop_frame <= n_frame;
     end
   end
 

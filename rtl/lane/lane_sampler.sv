@@ -9,7 +9,7 @@ module lane_sampler #(
   input  logic                      job_valid,
   input  logic                      job_half,
   input  logic [8:0]                job_row,
-  input  logic [1:0]                job_frame,
+  input  logic [7:0]                job_frame,
   input  logic [3:0]                job_lenslet,
   input  logic [2:0]                job_word,
   input  logic [3:0]                job_fy,
@@ -35,7 +35,7 @@ module lane_sampler #(
   // verilator lint_on UNUSEDSIGNAL
   output logic                      upd_valid,
   output logic [8:0]                upd_row,
-  output logic [1:0]                upd_frame,
+  output logic [7:0]                upd_frame,
   output logic [6:0]                upd_word,
   output logic [19:0]               upd_sum0,
   output logic [7:0]                upd_wt0,
@@ -71,7 +71,7 @@ module lane_sampler #(
   logic       s1_frame_mark;
   logic       s1_row_mark;
   logic [8:0] s1_row;
-  logic [1:0] s1_frame;
+  logic [7:0] s1_frame;
   logic [6:0] s1_word;
   logic [3:0] s1_fy;
   logic       s2_valid;
@@ -79,7 +79,7 @@ module lane_sampler #(
   logic       s2_frame_mark;
   logic       s2_row_mark;
   logic [8:0] s2_row;
-  logic [1:0] s2_frame;
+  logic [7:0] s2_frame;
   logic [6:0] s2_word;
   logic [3:0] s2_fy;
   logic       s3_valid;
@@ -89,7 +89,7 @@ module lane_sampler #(
   logic       s3_frame_mark;
   logic       s3_row_mark;
   logic [8:0] s3_row;
-  logic [1:0] s3_frame;
+  logic [7:0] s3_frame;
   logic [6:0] s3_word;
   logic [4:0] lane_word_high;
 
