@@ -372,6 +372,7 @@ clean:
 include tests/tests.mk
 include tests/analysis.mk
 include tests/sram_ports.mk
+include tests/atpg.mk
 include tests/counts.mk
 include flow/ci.mk
 

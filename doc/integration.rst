@@ -292,14 +292,89 @@ cells without delays. The timing of the capture cycle is that of the capture mod
 Logic ATPG
 ~~~~~~~~~~
 
-No logic ATPG has been run, so the stuck-at and transition coverage of the logic is not known.
-ABC's ``&fftest`` and fault-dft were tried on the lane and neither gave a coverage figure (run
-record Logic ATPG trial on the lane). ``&fftest`` found seven patterns in 300 s with each
-pattern slower than the last, and the ATPG step of fault-dft stopped with a crash. The scan
-shift check, the chain check and the SRAM port patterns show that the chains and the SRAM
-ports work, but they give no coverage of the logic. The logic patterns must come from a
-production ATPG tool run on the hand-off netlists, with ``test_mode`` at 1 and the SRAMs as
-black boxes or with their own models.
+Stuck-at patterns for the logic are generated from each level's final netlist by the
+project's own fault simulator and python-sat, ``tests/atpg/atpg.py``. The top's patterns,
+generated on the top with its four lanes expanded, are the production set, and the lane's
+serve a lane tested alone. Each pattern is one scan load, one capture pulse of ``test_clk``
+with ``scan_en`` low and one unload, as for the SRAM port patterns, but the logic patterns
+may run in any order. The inputs are held as for the SRAM port patterns, and ``clk`` and
+``tck`` may run.
+
+The SRAMs are black boxes in the model, so a captured bit that depends on read data is not
+compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup latch is
+taken as open before the capture edge, and a flop behind a clock gate captures only when the
+gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
+fault classes and what the patterns do not cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - faults (collapsed)
+     - by a pattern
+     - by the flush
+     - untestable
+     - coverage
+     - fault coverage
+     - patterns
+   * - lane
+     - 168,912 (119,101)
+     - 118,265
+     - 34,171
+     - 15,198
+     - 99.17%
+     - 90.25%
+     - 585
+   * - top
+     - 756,220 (528,083)
+     - 529,560
+     - 152,011
+     - 69,232
+     - 99.21%
+     - 90.13%
+     - 1,022
+
+Faults found by the flush are those that the scan shift check shows, on the shift path, its
+clocks and its enables. Coverage counts them as detected and leaves out the untestable
+faults, and fault coverage is over all faults. No fault was aborted. The lockup latches'
+``GATE_N`` stuck at 0 is not modelled and counts as not detected.
+
+``make atpg`` generates both levels (``atpg-lane``, ``atpg-top``) and runs 64 patterns of
+each, spread over the set, through the chains of the same netlist in the simulator, which
+must capture every expected bit. It prints the figures and fails if a run cannot complete or
+the simulator disagrees. ``make test-atpg`` runs the lane's patterns on a netlist with one
+NAND made an AND, on a pattern file with one expected bit flipped and on a pattern file cut
+short, and each must fail. The results are written to ``build/tests/atpg/LEVEL/``. Beside
+the patterns, ``faults.txt`` gives every fault's outcome and the first pattern that detects
+it, ``summary.txt`` the classes and ``cells.txt`` the flop at each chain position.
+
+``patterns.txt`` is text, one item a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``design NAME``, ``chains 32``, ``chain K LENGTH``
+     - the level and the flops of each chain
+   * - ``test-clock NAME``, ``clock NAME``
+     - the clock that shifts and captures on its rising edge, and the other clocks
+   * - ``scan-enable NAME``
+     - high in the shift cycles, low in the capture cycle
+   * - ``input NAME VALUE``
+     - an input held at the value (hexadecimal) throughout
+   * - ``pattern N``
+     - starts pattern N
+   * - ``load K BITS``
+     - the bits applied at ``scan_in[K]``, first bit first, in the last LENGTH cycles of the
+       load
+   * - ``expect K BITS``
+     - the bits that ``scan_out[K]`` shows in the first LENGTH cycles of the unload, first
+       bit first, ``x`` where the value is not known
+   * - ``end``
+     - closes the file
+
+The loads and expects hold the inversions between the pins and the flops.
 
 Scan chains
 -----------
