@@ -275,7 +275,8 @@ $(BUILD)/$(LANE)/abstract.hash: $(BUILD)/$(LANE)/final.odb flow/lane/abstract.tc
   $($(LANE)_SDC) $(PNR_HOOK_TCL) $($(LANE)_LIBS_SLOW) $($(LANE)_LIBS_TYP) $($(LANE)_LIBS_FAST) FORCE
 	$(call stamp,$($(LANE)_abstract),$(filter-out FORCE,$^))
 
-$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/abstract.hash
+$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typ.lib \
+  $(LANE_VIEWS)/$(LANE)_fast.lib &: $(BUILD)/$(LANE)/abstract.hash
 	@mkdir -p $(@D)
 	@echo "$(LANE): views"
 	@for corner in slow typ fast; do \
@@ -286,7 +287,6 @@ $(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/abstract.hash
 	    > /dev/null || exit 1; \
 	done
 
-$(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typ.lib $(LANE_VIEWS)/$(LANE)_fast.lib: $(LANE_VIEWS)/$(LANE).lef
 
 # TARGETS
 synth-lane: $(BUILD)/$(LANE)/synth/netlist.v

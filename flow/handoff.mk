@@ -20,13 +20,13 @@ CAPACITANCE_SCALE := slow 1.12 fast 0.88
 # the core clock differs between modes and a later read would keep the
 # earlier clock.
 define handoff_level
-$(BUILD)/$(1)/abstract/$(1)_typ.spef: $(BUILD)/$(1)/final.odb flow/handoff_parasitics.tcl $(RCX_RULES) $(TECH_LEF)
+$(HANDOFF_CORNERS:%=$(BUILD)/$(1)/abstract/$(1)_%.spef) &: $(BUILD)/$(1)/final.odb flow/handoff_parasitics.tcl \
+  $(RCX_RULES) $(TECH_LEF)
 	@mkdir -p $$(@D)
 	@echo "$(1): parasitics"
 	@env INPUT=$$< OUTPUT=$$(@D)/$(1) RCX_RULES=$(RCX_RULES) CAPACITANCE_SCALE="$(CAPACITANCE_SCALE)" \
 	  $$(PNR) -log $(BUILD)/$(1)/logs/handoff_parasitics.log flow/handoff_parasitics.tcl > /dev/null
 
-$(BUILD)/$(1)/abstract/$(1)_slow.spef $(BUILD)/$(1)/abstract/$(1)_fast.spef: $(BUILD)/$(1)/abstract/$(1)_typ.spef
 
 $(BUILD)/$(1)/abstract/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/abstract/$(1)_%.spef) \
   flow/handoff_constraints.tcl $$($(1)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_TYP) $$($(1)_LIBS_FAST)
@@ -53,7 +53,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # TOP VIEWS
 # The top's views are written from its constraints without the port driving
 # cells, one corner a session and each with that corner's parasitics.
-$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/final.odb flow/top/abstract.tcl $($(TOP)_SDC) \
+$(TOP_VIEWS)/$(TOP).lef $(HANDOFF_CORNERS:%=$(TOP_VIEWS)/$(TOP)_%.lib) &: $(BUILD)/$(TOP)/final.odb \
+  flow/top/abstract.tcl $($(TOP)_SDC) \
   $(HANDOFF_CORNERS:%=$(TOP_VIEWS)/$(TOP)_%.spef) $($(TOP)_LIBS_SLOW) $($(TOP)_LIBS_TYP) $($(TOP)_LIBS_FAST)
 	@mkdir -p $(@D)
 	@echo "$(TOP): views"
@@ -67,7 +68,6 @@ $(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/final.odb flow/top/abstract.tcl $($(TOP
 	    > /dev/null || exit 1; \
 	done
 
-$(HANDOFF_CORNERS:%=$(TOP_VIEWS)/$(TOP)_%.lib): $(TOP_VIEWS)/$(TOP).lef
 
 abstract-top: $(TOP_VIEWS)/$(TOP).lef
 
