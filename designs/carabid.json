@@ -94,6 +94,7 @@
       "+test=packets",
       "+test=config",
       "+test=backpressure",
+      "+test=ahead",
       "+test=skew"
     ]
   },

@@ -78,6 +78,7 @@
       "+test=packets",
       "+test=config",
       "+test=backpressure",
+      "+test=ahead",
       "+test=skew"
     ]
   },

@@ -453,6 +453,66 @@ class ParameterPath:
         self.state = "hold"
 
 
+# FRAMES AHEAD OF THE DRAIN
+
+LENSLET_ROW_CYCLES = 32 * 256
+ROW_BEATS = OUTPUT_SIZE // 2
+FRAME_BEATS = OUTPUT_SIZE * ROW_BEATS
+HELD_ROWS = 16     # output buffer's two rows and the pipelines, with margin
+
+
+def drained_frames(lenslet_rows, waits=None):
+    """Frame being drained while the contributions of each frame come, or None where that
+    is not certain. The frames are sent back to back from a restart, except that frame f
+    holds its first beat until the output has sent waits[f] frames. lenslet_rows gives each
+    frame's length.
+
+    The streams carry a beat a cycle, and a lane is taken to be done with a lenslet row
+    within one lenslet row's time after its last beat. The drain ends a frame before the
+    output has sent it, but not before the output has sent all of its rows except the
+    HELD_ROWS that the top can hold. So the drain stays in frame 0 for that many rows' beats
+    from the restart, and in frame k for as long from the moment the output has sent k
+    frames. A held frame starts at that moment only if the frames before it are certain to
+    have been sent by then."""
+    waits = waits or {}
+    window = (OUTPUT_SIZE - HELD_ROWS) * ROW_BEATS
+    drained = []
+    anchor = 0
+    end = 0
+    for frame, count in enumerate(lenslet_rows):
+        wait = waits.get(frame, 0)
+        if end is not None and wait > anchor:
+            if end <= (wait - anchor) * FRAME_BEATS:
+                anchor, end = wait, 0
+            else:
+                end = None
+        if end is None:
+            drained.append(None)
+            continue
+        end += count * LENSLET_ROW_CYCLES
+        drained.append(anchor if end + LENSLET_ROW_CYCLES <= window else None)
+    return drained
+
+
+def frames_ahead(lenslet_rows, waits=None):
+    """(frame, drained frame) of the frames whose every contribution comes while the drain
+    is two or more frames behind, as drained_frames gives them."""
+    drained = drained_frames(lenslet_rows, waits)
+    return [(frame, behind) for frame, behind in enumerate(drained)
+            if behind is not None and frame - behind >= 2]
+
+
+def range_flags(errors):
+    """Frames whose out_tuser[1] the lane errors set, given as (frame, drained frame) pairs.
+    An error in a frame two or more ahead of the drain flags every frame from two ahead up
+    to its own."""
+    flagged = set()
+    for frame, drained in errors:
+        first = drained + 2 if frame >= drained + 2 else frame
+        flagged.update(range(first, frame + 1))
+    return flagged
+
+
 # SEGMENTS
 
 def simulate(frames, words, lane_errors=None):

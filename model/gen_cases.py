@@ -24,10 +24,12 @@ HOLD = 1 << 7
 
 TOP_BITS = {"packet": 3, "late": 2, "underrun": 1, "bad record": 0}
 SLOT_FULL_ALL_LANES = sum(1 << (4 * lane + 6) for lane in range(model.LANES))
+FRAME_AHEAD_ALL_LANES = sum(1 << (4 * lane + 5) for lane in range(model.LANES))
 
 ROW_CYCLES = 256
 LENSLET_CYCLES = 32 * ROW_CYCLES
 LAG_CONTINUES = 0xFF
+LENSLET_ROW_0_OUTPUT = 10     # output rows 0 to 9
 
 FILLER = [0]
 
@@ -132,7 +134,7 @@ class Frames:
         self.segments.append([])
 
     def frame(self, count, flags=0, checked=0, lane_errors=0, lagging=0, arrival=None,
-              lag_from=0, cut=0, cut_beats=0):
+              lag_from=0, cut=0, cut_beats=0, dropped=False, start_after=0):
         """lagging: groups that fall behind the others at lenslet row lag_from, by a lenslet
         row and `arrival` sensor rows, so that the leading lanes get the records of every
         later lenslet row in that sensor row. lag_from LAG_CONTINUES keeps the lag of the
@@ -140,7 +142,9 @@ class Frames:
         whose successor does not continue, and after the first sensor row of a WAIT frame,
         which so gets the records of its lenslet row 0 before sensor row 1. cut: sensor rows
         sent of the last lenslet row, 0 for all 32. cut_beats: beats of the last sensor row
-        sent, 0 for all 256; no sample due on that row may need a later beat."""
+        sent, 0 for all 256; no sample due on that row may need a later beat. dropped: every
+        contribution is dropped, so every row of a checked frame is zero. start_after: output
+        frames of the segment that must have gone out before the first beat."""
         index = sum(len(segment) for segment in self.segments)
         seed = noise(index, len(self.name), sum(map(ord, self.name))) | (index << 12)
         if self.segments[-1] == [] and len(self.segments) > 1:
@@ -169,7 +173,8 @@ class Frames:
                                   "lagging": lagging, "lag": lag, "lag_from": lag_from,
                                   "leading": leading, "first_late": first_late,
                                   "last_late": last_late,
-                                  "arrival": arrival, "cut": cut, "cut_beats": cut_beats})
+                                  "arrival": arrival, "cut": cut, "cut_beats": cut_beats,
+                                  "dropped": dropped, "start_after": start_after})
 
 
 def lag_cycles(arrival):
@@ -305,7 +310,10 @@ def write_case(name, frames, script):
     for entries, words in zip(frames.segments, script.segments):
         jobs = []
         for entry in entries:
-            image = model.sensor_image(entry["seed"]) if entry["flags"] & CHECK else None
+            assert not (entry["dropped"] and entry["checked"]), name
+            image = None
+            if entry["flags"] & CHECK and not entry["dropped"]:
+                image = model.sensor_image(entry["seed"])
             jobs.append((image, entry["count"]))
         results, path = model.simulate(jobs, words)
         served = served_rows(words, sum(entry["count"] for entry in entries))
@@ -336,13 +344,14 @@ def write_case(name, frames, script):
                 checked = entry["checked"]
                 assert result.pixels[checked:].max(initial=0) == 0, (name, index)
                 expect_lines.extend(f"{word:08x}" for word in result.beats()[:checked].reshape(-1))
-            value = ((entry["seed"] << 88) | (entry["count"] << 80) | (entry["checked"] << 64)
+            value = ((entry["start_after"] << 104) | (entry["seed"] << 88)
+                     | (entry["count"] << 80) | (entry["checked"] << 64)
                      | (entry["flags"] << 56) | (entry["lagging"] << 52) | (entry["lag"] << 36)
                      | (entry["lag_from"] << 28) | (entry["cut"] << 20) | bits)
             value = (value << 8) | entry["cut_beats"]
-            frame_lines.append(f"{value:028x}")
+            frame_lines.append(f"{value:030x}")
         assert not any(frame >= len(entries) for frame in path.errors), name
-    frame_lines.append(f"{0:028x}")
+    frame_lines.append(f"{0:030x}")
 
     param_lines = [f"{(op << 33) | (int(last) << 32) | word:09x}"
                    for op, last, word in script.lines]
@@ -525,6 +534,30 @@ def skew():
     return frames, script
 
 
+def short_frames(frames, script, count, full, table, waits=None):
+    """`count` frames of one lenslet row after a restart, the first `full` of them checked
+    in full. Each frame follows the one before, or holds its first beat until the output
+    has sent waits[frame] frames. A frame sent two or more frames ahead of the drain has its
+    contributions dropped."""
+    waits = waits or {}
+    assert None not in model.drained_frames([1] * count, waits), count
+    ahead = model.frames_ahead([1] * count, waits)
+    dropped = [frame for frame, _drained in ahead]
+    flagged = model.range_flags(ahead)
+    frames.segment()
+    for frame in range(count):
+        flags = 0
+        checked = 0
+        if frame < full:
+            flags = CHECK | FULL | (ERROR if frame in flagged else 0)
+            checked = 0 if frame in dropped else LENSLET_ROW_0_OUTPUT
+        frames.frame(1, flags, checked, FRAME_AHEAD_ALL_LANES if frame in dropped else 0,
+                     dropped=frame in dropped, start_after=waits.get(frame, 0))
+    script.filler()
+    script.config(table)
+    script.blocks("M", range(count + 4))
+
+
 def backpressure():
     frames = Frames("backpressure")
     frames.segment()
@@ -538,11 +571,29 @@ def backpressure():
     script.filler()
     script.config(TA)
     script.blocks("M", range(14))
+    script.segment_end()
+
+    # Four in a row leave the lanes three frames ahead of the drain. Frame 2 shares frame 0's
+    # parity, and its errors must flag frame 2 alone. Frame 4 starts only once two frames
+    # have gone out. It is then two ahead and flags itself alone, so nothing but its own
+    # errors flags frame 3.
+    short_frames(frames, script, 5, 4, TC, {4: 2})
     script.end()
     return frames, script
 
 
-SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew]
+def ahead():
+    frames = Frames("ahead")
+    script = Script()
+
+    # Ten in a row leave the lanes nine frames ahead of the drain, so frame 3 must still be
+    # flagged once the drain has moved on twice
+    short_frames(frames, script, 10, 4, TB)
+    script.end()
+    return frames, script
+
+
+SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead]
 
 
 def main():

@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 import carabid_model as model
+import gen_cases
 
 
 def ramp_image():
@@ -272,3 +273,58 @@ def test_segment_of_two_frames():
     rows = [block(1, row)[1:] for row in range(2)]
     assert np.array_equal(frames[1].pixels, model.render(images[1], rows, table).pixels)
     assert frames[1].pixels[18:].max() == 0
+
+
+# FRAMES AHEAD OF THE DRAIN
+
+def test_frames_ahead_of_frame_0():
+    assert model.frames_ahead([1] * 3) == [(2, 0)]
+    assert model.frames_ahead([1] * 5) == [(2, 0), (3, 0), (4, 0)]
+    assert model.frames_ahead([1] * 16) == [(frame, 0) for frame in range(2, 14)]
+    assert model.frames_ahead([64, 1, 1]) == []
+
+
+def test_drained_frames_with_waits():
+    assert model.drained_frames([1] * 5, {4: 2}) == [0, 0, 0, 0, 2]
+    assert model.frames_ahead([1] * 5, {4: 2}) == [(2, 0), (3, 0), (4, 2)]
+    assert model.drained_frames([1] * 4, {2: 1, 3: 2}) == [0, 0, 1, 2]
+    assert model.frames_ahead([1] * 4, {2: 1, 3: 2}) == []
+
+    # the frames before a held one must be sent before the output can be done
+    assert model.drained_frames([8, 8, 1], {2: 1}) == [0, None, 1]
+    assert model.drained_frames([8, 9, 1], {2: 1}) == [0, None, None]
+
+
+def test_range_flags():
+    assert model.range_flags([(2, 0)]) == {2}
+    assert model.range_flags([(4, 0), (2, 0)]) == {2, 3, 4}
+    assert model.range_flags([(0, 0), (1, 0)]) == {0, 1}
+    assert model.range_flags([(5, 1)]) == {3, 4, 5}
+    assert model.range_flags([(2, 0), (3, 0), (4, 2)]) == {2, 3, 4}
+
+
+def short_segment(scenario, index):
+    frames, _script = scenario()
+    segment = frames.segments[index]
+    flagged = [bool(entry["flags"] & gen_cases.ERROR) for entry in segment
+               if entry["flags"] & gen_cases.FULL]
+    for entry in segment:
+        errors = gen_cases.FRAME_AHEAD_ALL_LANES if entry["dropped"] else 0
+        assert entry["lane_errors"] == errors
+    return segment, flagged
+
+
+def test_short_frames_with_a_held_frame():
+    segment, flagged = short_segment(gen_cases.backpressure, 1)
+    assert flagged == [False, False, True, True]
+    assert [entry["dropped"] for entry in segment] == [False, False, True, True, True]
+    assert [entry["checked"] for entry in segment[:4]] == [10, 10, 0, 0]
+    assert [entry["start_after"] for entry in segment] == [0, 0, 0, 0, 2]
+
+
+def test_ten_short_frames():
+    segment, flagged = short_segment(gen_cases.ahead, 0)
+    assert flagged == [False, False, True, True]
+    assert [entry["dropped"] for entry in segment] == [False] * 2 + [True] * 8
+    assert [entry["checked"] for entry in segment[:4]] == [10, 10, 0, 0]
+    assert not any(entry["start_after"] for entry in segment)

@@ -197,7 +197,8 @@ module carabid_tb;
 
   always @(posedge clk) begin
     if (watchdog_limit > 0 && cycle > watchdog_limit) begin
-      $display("ERROR watchdog: %s still running after %0d cycles", test_name, cycle);
+      $display("ERROR watchdog: %s still running after %0d cycles, output at frame %0d row %0d",
+               test_name, cycle, u_output.segment_first + u_output.frame_number, u_output.row);
       finish_run();
     end
     if (!rst_n && cycle >= reset_cycle) begin
@@ -530,6 +531,11 @@ module carabid_tb;
         rows = ROWS_PER_LENSLET * int'(frames[f].lenslet_rows);
         if (frames[f].cut_rows != 0) begin
           rows = rows - ROWS_PER_LENSLET + int'(frames[f].cut_rows);
+        end
+
+        // Held until the output has sent start_after frames
+        while (u_output.frames_done < int'(frames[f].start_after) && !play_abort) begin
+          @(negedge clk);
         end
 
         // The first row of a WAIT frame goes out before the frames ahead of it are done
@@ -1017,7 +1023,8 @@ module carabid_tb;
   endtask
 
   // Frame 1 is held off only once frame 0 has gone out, so its slot-full
-  // errors come while the lanes drain a frame of odd parity
+  // errors come while the lanes drain a frame of odd parity. Then frames of one
+  // lenslet row back to back, which leave the lanes frames ahead of the drain.
   task automatic run_backpressure();
     power_up(1'b1);
     wait_cycles(1024);
@@ -1035,6 +1042,11 @@ module carabid_tb;
       @(negedge clk);
     end
     release_output();
+    finish_segment();
+
+    core_reset(4, 1'b1);
+    wait_cycles(1024);
+    play_segment();
     finish_segment();
   endtask
 
@@ -1120,8 +1132,9 @@ module carabid_tb;
       "tap":          watchdog_limit = 150_000;
       "bist":         watchdog_limit = 200_000;
       "packets":      watchdog_limit = 420_000;
-      "backpressure": watchdog_limit = 550_000;
+      "backpressure": watchdog_limit = 1_250_000;
       "skew":         watchdog_limit = 250_000;
+      "ahead":        watchdog_limit = 650_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

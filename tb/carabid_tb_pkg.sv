@@ -40,6 +40,7 @@ package carabid_tb_pkg;
   localparam int ROWS_PER_LENSLET = 32;
 
   typedef struct packed {
+    logic [7:0]  start_after;    // output frames of the segment sent before the first beat
     logic [15:0] seed;
     logic [7:0]  lenslet_rows;
     logic [15:0] checked_rows;
