@@ -261,8 +261,13 @@ Errors
 ~~~~~~
 
 Each error sets a flag for the frame whose contribution it hit and a sticky bit that the TAP
-reads and clears. The flags are kept by frame parity, because at most two frames are in the
-lane at once. The lane reports the flag of the frame being drained with the last word of
+reads and clears. Row slots hold at most two frames, the one being drained and the next, so
+a lane keeps an exact flag for each of these two. Every contribution to a frame two or more
+ahead is dropped, so such frames carry errors in an unbroken run, and the lane keeps them as
+one 8-bit offset from the drained frame: every frame from two ahead up to that offset is
+flagged. The offset counts down as frames drain, and the next frame's flag is taken from it.
+Frame numbers in the lane are 8 bits wide, like the parameter stream's, so a lane may run
+up to 254 frames ahead of the drain. The lane reports the flag of the frame being drained with the last word of
 every row, and the top combines the four lanes' flags with its own for the frame's last
 output beat.
 
