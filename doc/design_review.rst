@@ -3,8 +3,9 @@ Carabid-PR design review
 
 Reviewers who had no part in the plan read the requirements and the plan and worked concrete
 cases through it. R1 to R12 came from the review before design work, R13 to R18 from a
-second review, R19 to R22 from the plan's revision of the scan chains, and R23 to R33 from a
-review of the revised chain plan and its scripts on a trial layout. Every fault was fixed in
+second review, R19 to R22 from the plan's revision of the scan chains, R23 to R33 from a
+review of the revised chain plan and its scripts on a trial layout, and R34 to R36 from a
+review of the lane's frame tracking for frames that run ahead of the drain. Every fault was fixed in
 the plan, the interface note or the flow, except those marked open, which stand in the
 pending list.
 
@@ -262,3 +263,28 @@ pending list.
      - should fix
      - Updated with the layouts of this revision.
      - this table, ``make pin-tables``
+   * - R34
+     - The top keeps its own errors (packet, late, underrun, bad record) in four slots by the
+       low bits of the frame number and reads a frame 128 or more ahead as already sent.
+       With ``out_tready`` low near the end of frame 0 and an underrun in frame 4, frame 0
+       ends with ``out_tuser[1]`` set; an underrun in frame 130 flags frame 0 too.
+     - moderate
+     - Open. The output stream should keep the lanes' scheme: exact flags for the frame
+       being sent and the next, and a range for frames two or more ahead. The frame with the
+       error is flagged in any case, since the lanes drop its contributions; the fault is a
+       false flag on a clean frame.
+     - no run; listed in ``signoff/pending`` as ``top-flags-ahead``
+   * - R35
+     - Dispatch numbers lenslet rows 64 to a frame whatever the pixel streams do, so after a
+       frame cut short a missing block of output frame 1 raises an underrun for frame 0.
+     - moderate
+     - The interface note now says that blocks follow the dispatch order and that the top's
+       errors and a new configuration follow the block's frame number.
+     - interface note, Parameter stream
+   * - R36
+     - The note gave a lead of up to 254 frames but not what a longer lead does; at 255 the
+       drain waits, and at 256 a frame's contributions join an earlier frame's slots.
+     - minor
+     - The note now calls a longer lead outside the interface, with data and flags undefined
+       until a reset or BIST run.
+     - interface note, Drain

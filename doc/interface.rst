@@ -210,6 +210,11 @@ Packet rules:
   ``param_tready`` stays low on its first payload word until dispatch reaches s - 3. A block
   with delta from 0 to 3 is stored in ring slot (r mod 4), and replaces a block already
   stored for the same row.
+- Dispatch numbers lenslet rows in its own order, 64 to a frame, whatever the pixel streams
+  do. A frame cut short, or one that runs longer than 64 lenslet rows, shifts this
+  numbering against the output frames. The record blocks must then follow the dispatch
+  order, and the top's errors and a new configuration follow the block's frame number, not
+  the output frame.
 - Dispatch reads the 64 records of a row on consecutive cycles, and its reads win over
   writes, so a block written into the slot that dispatch has just passed never overtakes
   the reads of that slot.
@@ -467,7 +472,9 @@ since the last reset or BIST run.
 
 Each lane counts frames modulo 256 and may run up to 254 frames ahead of the frame being
 drained, for example behind a long stall of ``out_tready`` or a run of frames cut short. A
-lane that has not yet started the frame being drained holds the request until it has.
+lane that has not yet started the frame being drained holds the request until it has. A
+lead of more than 254 frames is outside the interface: output data and flags are then
+undefined until the next core reset or BIST run.
 
 .. list-table:: Accumulator word
    :header-rows: 1
