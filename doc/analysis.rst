@@ -22,10 +22,12 @@ Every check reads the layouts in ``build/carabid_lane`` and ``build/carabid``.
 The flow writes one nominal SPEF, so the corners come from the sign-off run
 whose exported DEF matches the level's own DEF.
 
-The results below come from a clean checkout of commit 848efd9, whose layouts
-are those of e7b83bb. The parasitics come from the sign-off runs ``lane-full``
-and ``top-full`` in ``build/signoff-runs``, which both pass, and the rendering
-power from the runs ``lane-rendering`` and ``top-rendering``.
+The results below come from the layouts built at commit 31f8fb4, with the lane's 8-bit
+frame counts, and the clean checkout of commit 2172352 rebuilt them byte for byte. The
+parasitics come from the sign-off runs ``lane-full`` and ``top-full`` in
+``build/signoff-runs``, and the rendering power from the runs ``lane-rendering`` and
+``top-rendering``. The sections after the table describe the release 1.0 layouts of
+commit 848efd9 and keep their figures.
 
 Results
 -------
@@ -40,68 +42,67 @@ Results
      - verdict
      - source run
    * - flat timing, setup
-     - 0.382 ns, at ``func`` and ``bist`` slow (``u_outbuf`` to its collar)
+     - 0.380 ns, at ``func`` and ``bist`` slow
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - flat timing, hold
-     - 0.076 ns, at ``shift`` and ``capture`` fast (``param_tdata[12]`` to
-       ``u_param_input``)
+     - 0.070 ns, at ``shift`` and ``capture`` fast
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, slow
-     - 4.898 ns in ``shift`` and ``capture``, at the SRAM of ``u_parambuf``
+     - 4.815 ns in ``shift`` and ``capture``
      - 5.1 ns
      - pass
      - ``lane-full``, ``top-full``
    * - timer's skew, slow
-     - 0.484 ns, from ``u_param_input`` to ``u_config_regs``, both at the top
+     - 0.516 ns
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - spread of clock arrivals, slow
-     - 0.305 ns flat, 0.272 ns at the top, 0.293 ns over the lanes
+     - 0.345 ns flat, 0.182 ns at the top, 0.345 ns over the lanes
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, timer's skew and spread, fast
-     - 2.193 ns, 0.309 ns and 0.244 ns
+     - 2.144 ns, 0.341 ns and 0.251 ns
      - 5.1, 0.6 and 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - hold cells, lane
-     - 4.79% of cell area (21,183 of 442,371 um2, 2,207 cells)
+     - 4.85% of cell area (22,386 of 461,206 um2, 2,126 cells)
      - 8%
      - pass
      - layout only
    * - hold cells, top
-     - 6.06% of cell area (13,853 of 228,607 um2, 1,118 cells)
+     - 5.83% of cell area (13,100 of 224,744 um2, 1,259 cells)
      - 10%
      - pass
      - layout only
    * - scan wiring, lane
-     - 6.54% of routed wire (96.7 of 1,476.9 mm)
+     - 6.68% of routed wire (101.6 of 1,521.3 mm)
      - 5%
      - fail
      - layout only
    * - scan wiring, top
-     - 4.89% of routed wire (54.0 of 1,103.8 mm)
+     - 4.65% of routed wire (50.9 of 1,094.8 mm)
      - 5%
      - pass
      - layout only
    * - IR drop, lane, BIST at 1.25 times
-     - 0.062% (``VSS`` 0.75 mV), 31.7 mW
+     - 0.039%, 32.1 mW
      - 0.6%
      - pass
      - ``lane-full``
    * - IR drop, top, BIST at 1.25 times
-     - 0.676% (``VSS`` 8.12 mV), 139.5 mW
+     - 0.687% (``VSS``), 140.6 mW
      - 1.0%
      - pass
      - ``lane-full``, ``top-full``
    * - IR drop, lane and top added, BIST
-     - 0.739% (``VSS``)
+     - 0.726% (``VSS``)
      - 2%
      - pass
      - ``lane-full``, ``top-full``

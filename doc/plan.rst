@@ -363,8 +363,11 @@ and the lanes at the top, are not counted. A cell belongs to the unit at the fir
 its instance name, and at the top the test block is split into the TAP and the BIST engine.
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
-therefore count with the samplers, which register their output. The figures below come from
-the synthesized netlists and routed layouts of both levels in the build at commit e7b83bb.
+therefore count with the samplers, which register their output. The totals below come from
+the synthesized netlists and routed layouts of both levels built from commit 31f8fb4, with
+the lane's 8-bit frame counts. The tables by unit and of added cells further down come from
+the build at commit e7b83bb, before that change, which added 433 cells to the synthesized
+lane, most of them in the patch generator, samplers and lane control.
 
 .. list-table::
    :header-rows: 1
@@ -374,23 +377,23 @@ the synthesized netlists and routed layouts of both levels in the build at commi
      - placed
      - estimate
    * - ``carabid_lane``
-     - 15,896
-     - 22,858
+     - 16,329
+     - 23,624
      - 17,000
    * - ``carabid``
-     - 7,971
-     - 11,812
+     - 7,910
+     - 11,959
      - 12,000
    * - ``carabid`` with four lanes
-     - 71,555
-     - 103,244
+     - 73,226
+     - 106,455
      - about 80,000 placed
 
 The estimates are those of the specification's Function section for the levels and of its
-Scope section for the placed block. Synthesis stays under both, at 94% in the lane and 66%
-at the top. The placed block is 29% above 80,000, because the layout adds 37,348 cells and
-removes 5,659 of the buffers that synthesis put in. Of the added cells, 3,232 are scan
-lockup latches (753 a lane), which the chain plan trades against scan wiring.
+Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 66%
+at the top. The placed block is 33% above 80,000, because the layout adds 39,368 cells and
+removes 6,139 of the buffers that synthesis put in. Of the added cells, 3,545 are scan
+lockup latches (836 a lane), which the chain plan trades against scan wiring.
 
 .. list-table::
    :header-rows: 1
@@ -774,16 +777,16 @@ area.
    * - row buffer, 702.83 x 136.97
      - 96,270
    * - synthesized standard cells
-     - 307,880
+     - 316,300
    * - added by the scan swap
-     - 56,770
+     - 58,060
    * - total
-     - 761,120
+     - 770,830
    * - core at 53%
-     - 1,436,080
+     - 1,454,400
 
 With margins of 7.68 um at the sides and 7.56 um at top and bottom, and the width a
-multiple of two sites, the die is 990.72 x 1,486.08 um (1.472 mm2). The floorplan check
+multiple of two sites, the die is 997.44 x 1,496.16 um (1.492 mm2). The floorplan check
 holds the utilization at the start of global placement to 53% within half a point, and
 the placed utilization from 53% to 68%. Pixels enter on the south edge and every other
 port is on the north edge. The macros block Metal1 to Metal4 and Metal5 runs horizontally,
@@ -792,7 +795,7 @@ so no signal crosses a macro from south to north.
 .. code-block:: text
 
     north: clk rst_n rec_* drain_* bist_* stat_* scan_* test_mode
-   +-----------------------------------------------+ 1486
+   +-----------------------------------------------+ 1496
    | records, bank-1 pipeline, drain, BIST, ports  |
    +----------------------------------+- - - - - - + ~955
    | bank 1, 512x64, pins north       |  column    |
@@ -814,27 +817,28 @@ register stage. Its width follows from that count. Metal2 and Metal4 run vertica
 0.48 um pitch, about 4.2 tracks per um, and after the router's derating for the column's own
 cells and the power grid about 2.5 usable tracks per um remain. Keeping global routing at
 60% of those tracks needs 260 / 0.6 = 433 tracks, or about 175 um. The outline leaves the
-column 185.5 um wide, the rest of the 990.72 um width after the 784.48 um banks and their
+column 192.2 um wide, the rest of the 997.44 um width after the 784.48 um banks and their
 halos.
 
 Flop-dense units sit as close to the column and the north band as the data flow allows,
 because every scan segment starts and ends on the north edge. The 5% scan-wiring limit
-counts the scan wire in its own total, so at the lane's routed total of about 1.48 m the
-scan wire may take about 74 mm. The chains' crossing of the lane takes 32 x 945 um = 30 mm,
+counts the scan wire in its own total, so at the lane's routed total of about 1.52 m the
+scan wire may take about 76 mm. The chains' crossing of the lane takes 32 x 945 um = 30 mm,
 and the eight long segments' trips down the column and back about 14 mm more, which leaves
 about 30 mm, or 8 um a flop, for the hops between flops. The second chain plan measured
 105.8 mm at the stitched placement and 96.7 mm routed (6.5%), with a mean hop of about
-26 um, so the lane's limit stays open (runs ``scan_a2_chain_plan`` to ``scan_a4_density``).
+26 um. On the lane with 8-bit frame counts it routes to 101.6 mm (6.68%), so the lane's
+limit stays open (runs ``scan_a2_chain_plan`` to ``scan_a4_density``).
 
 Top
 ~~~
 
 The four lanes abut the top's south edge from west to east, lane 0 first, with 20 um
-channels. That takes 4 x 990.72 + 3 x 20 = 4,022.9 um, and the core margins of 7.68 um
-give a die 4,038.24 um wide. Four rows (15.1 um) under the lanes hold the pixel port
+channels. That takes 4 x 997.44 + 3 x 20 = 4,049.8 um, and the core margins of 7.68 um,
+rounded up to whole sites, give a die 4,065.60 um wide. Four rows (15.1 um) under the lanes hold the pixel port
 buffers. The strip above the lanes holds the top's logic. It would be sized for 35% use,
-but the top's cells (150,800 um2) and its two macros (120,300 um2) need less than the
-floor of 200 um, so the strip is 200 um tall at 33.7% use and the top is 1,719.90 um tall. The parameter buffer, parameter input, TAP
+but the top's cells (151,100 um2) and its two macros (120,300 um2) need less than the
+floor of 200 um, so the strip is 200 um tall at 33.5% use and the top is 1,727.46 um tall. The parameter buffer, parameter input, TAP
 and BIST sit on the west, the clock multiplexer and reset synchronizer at the centre by the
 clock pins, and the seam merger, normalizer and output buffer on the east.
 

@@ -103,20 +103,48 @@ These change nothing at the ports:
 Lane 105 skips the row buffer's port-B march. It shows only with a faulty port B, and the
 bench can't make one, because it may not reach inside the design.
 
-Behaviour that differs from the interface note
-----------------------------------------------
+Frames run ahead of the drain
+-----------------------------
 
-While the late-record checks were written, cases outside the bench's runs showed two places
-where the RTL does not do what the interface note says. Neither is checked by a bench run,
-because the frozen RTL would fail it, and both stay open:
+While the late-record checks were written, cases outside the bench showed two places where
+the RTL of 556558e did not do what the interface note says. With four or more
+one-lenslet-row frames back to back the lanes ran three frames ahead of the drain, which the
+2-bit frame offset read as one frame behind, so the output stopped inside frame 0. With
+three such frames, frame 2's frame-ahead error set frame 0's ``out_tuser[1]``, because the
+flags were kept by frame parity. The note now states the lead allowed (up to 254 frames,
+counts modulo 256) and how frames two or more ahead are flagged, and the lane RTL follows
+it (commit cf46f19).
 
-- With four or more one-lenslet-row frames back to back, the lanes run far enough ahead of
-  the drain that the output stops inside frame 0 and does not recover. The note says that a
-  lane answers a row once it has started a later frame, so every frame keeps 512 rows. The
-  likely cause is that the drain takes a frame offset of 3 as one frame behind.
-- With three such frames, a frame-ahead error sets frame 0's ``out_tuser[1]``, where the
-  note's error table gives the contribution's frame (frame 2). The flags are kept by frame
-  parity, so the error lands on the other frame of the same parity.
+The bench checks both cases. ``backpressure`` ends with four such frames, checks frames 0
+and 1 exact and unflagged and frames 2 and 3 all zero and flagged, and holds frame 4 until
+the output has finished two frames, so that frame 3 is flagged by the range alone. The new
+run ``ahead`` sends ten such frames while frame 0 drains and checks frames 0 to 3. On the
+RTL of 556558e ``backpressure`` fails:
 
-The note also calls the pixels of a lenslet row with late records undefined, but then gives
-the rule that the RTL follows and that the checks above rely on.
+.. code-block:: text
+
+   ERROR watchdog: backpressure still running after 1400001 cycles, output at frame 4 row 58
+   BENCH FAIL
+
+The new logic brought three new survivors into the lane's draw of 30: a job-drop error's
+frame tag (no legal input makes the patch generator drop a job at ``SAMPLERS`` = 2), the
+low bit of the far-flag offset, and bit 3 of the same offset in its decrement. The last two
+need a lead of exactly three frames and of eight or more, which the frame-4 hold in
+``backpressure`` and the run ``ahead`` give. The ten runs take about 55 s together, over the
+40 s that sign-off advises, because each checked frame costs 131,072 output beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane run
+     - bench
+     - all 30
+     - control 20
+   * - ``rtl-drain-mut``
+     - nine runs, four-frame check only
+     - 24
+     - 20
+   * - ``bench5-mut``
+     - ten runs, as committed
+     - 26
+     - 17 (2 proved equivalent)

@@ -16,3 +16,5 @@ scan_a4_density,final (flow) and scan-share,0.951,0,0.158,0,0,scan share 7.61% l
 top_r7_inverter_pairs,sign-off slack electrical clocks routing antenna,0.382,0,0.129,0,0,clock skew 0.189 ns
 lane-full (release 1.0),whole sign-off,0.524,0,0.145,0,0,442370 cells
 top-full (release 1.0),whole sign-off,0.382,0,0.129,0,0,228607 cells
+top_r8_chain_trim,make clock-check and sign-off top-full,0.447,0,0.124,0,0,own sinks mean 4.377 ns
+bench5-mut (frames ahead),sign-off mutants lane,n/a,n/a,n/a,n/a,n/a,26 of 30 caught
