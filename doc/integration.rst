@@ -382,7 +382,7 @@ Scan chains
 
 The chip drives 32 scan chains. Chain k enters at ``scan_in[k]`` on the west edge and leaves
 at ``scan_out[k]`` on the east edge, and shifts on the rising edge of ``test_clk`` with
-``test_mode`` and ``scan_en`` high. The chains hold from 543 to 551 flops each, within 2% of
+``test_mode`` and ``scan_en`` high. The chains hold from 554 to 563 flops each, within 2% of
 each other, and the last cell before every ``scan_out`` is a flop.
 
 Inside a lane the 32 segments differ in length by plan. Eight long segments take the flops
