@@ -18,3 +18,5 @@ lane-full (release 1.0),whole sign-off,0.524,0,0.145,0,0,442370 cells
 top-full (release 1.0),whole sign-off,0.382,0,0.129,0,0,228607 cells
 top_r8_chain_trim,make clock-check and sign-off top-full,0.447,0,0.124,0,0,own sinks mean 4.377 ns
 bench5-mut (frames ahead),sign-off mutants lane,n/a,n/a,n/a,n/a,n/a,26 of 30 caught
+lane-full (clean 2172352),whole sign-off,0.732,0,0.046,0,0,461206 cells
+top-full (clean 2172352),whole sign-off,0.447,0,0.124,0,0,224744 cells

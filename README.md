@@ -13,68 +13,79 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.0** is declared on the clean run of commit 848efd9. A clean checkout of that
-commit ran `make signoff`, which gave **SIGNOFF PASS** for `carabid_lane` (run `lane-full`,
-29 checks) and for `carabid` (run `top-full`, 30 checks, with the lane's run read by the
-levels check), and then the project's own checks. The figures below come from that run,
-whose layouts are byte for byte those built at commit e7b83bb. Later commits change only
-documents, run records and the pending list. The release runs (`signoff run --release`)
-are recorded in `runs/release_1_0.rst`.
+The last clean run is of commit 2172352: a clean checkout ran `make signoff
+SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run `lane-full`)
+and for `carabid` (run `top-full`, with the lane's run read by the levels check), and then
+the project's own checks. The figures below come from that run (`runs/clean_2172352.rst`).
+Its layouts are those built at commit 31f8fb4; later commits change only documents, run
+records and the pending list.
 
-RTL freeze stands at commit 556558e; the RTL has not changed since.
+This RTL is new since release 1.0 (commit 848efd9, `runs/release_1_0.rst`): the lane counts
+frames modulo 256 and flags frames that run two or more ahead of the drain as a range
+(commit cf46f19), because with four or more frames cut short back to back the output of
+1.0 stopped inside frame 0 and a frame-ahead error flagged the wrong frame. Both levels
+were laid out and signed off again. The release runs (`signoff run --release`) have not
+been repeated on this RTL.
 
-Open items, each in `signoff/pending`:
+One own check misses its target, so the design is not signed off in full:
 
-- **Scan wiring in the lane is 6.54%** of routed signal wire against 5% (the top meets it
-  at 4.89%). Three chain plans were tried after the first; the lane's 32 segments must fan
+- **Scan wiring in the lane is 6.68%** of routed signal wire against 5% (the top meets it
+  at 4.65%). Three chain plans were tried after the first; the lane's 32 segments must fan
   out from the west end of its north edge and gather at the east end, eight of them run
   down the column and back, and the mean hop is about 26 um. See `runs/scan_a2_chain_plan.rst`
-  to `runs/scan_a4_density.rst`.
-- **No logic ATPG** has run, so the stuck-at coverage of the logic is unknown. The
-  installed and installable ATPG tools did not finish or crashed on the lane
-  (`runs/atpg_trial.rst`). The SRAMs' functional ports are covered by `make sram-ports`.
-- **The top's own sinks sit 0.15 ns late** against the plan's budget of 4.40 +- 0.15 ns in
-  `make clock-check` (mean 4.552 ns, sinks 4.470 to 4.685 ns, slow corner on the flow's
-  SPEF). The targets that the specification sets hold: insertion 4.898 ns against 5.1 ns,
-  and the flat spread 0.305 ns and the timer's skew 0.484 ns against 0.6 ns.
-- **Two behaviours differ from the interface note** in cases outside the bench's runs:
-  with four or more one-lenslet-row frames back to back the output stops inside frame 0,
-  and a frame-ahead error flags the wrong frame of the same parity. The RTL is frozen and
-  these are not fixed (`runs/mutants.rst`).
+  to `runs/scan_a4_density.rst`. It stands in `signoff/pending`.
 
-Not run: metal fill and the density rules (left to the chip), the kit's stricter antenna
-deck, and at-speed or transition tests of any kind. Every SRAM figure rests on the kit's
-Liberty views, and the SRAMs' power on their typical view.
+A review of the new frame tracking (`doc/design_review.rst`, R34 to R36) found one fault
+that stays open, also in `signoff/pending`:
+
+- **The top's own errors alias four frames apart.** The output stream keeps its packet,
+  late, underrun and bad-record flags in four slots by frame number, so with the output
+  stalled an error four or more frames ahead also flags a clean frame. The frame with the
+  error is flagged as the interface note says. No bench run reaches the case.
+
+Other limits of what was run:
+
+- The ten bench runs took 46 s (lane) and 57 s (top) together in the clean run, over the
+  40 s that sign-off advises, because the checks of frames run ahead of the drain need
+  several output frames each (`runs/mutants.rst`).
+- The lane's hold slack at the fast corner is +0.046 ns in sign-off, the smallest margin of
+  the block.
+- Not run: metal fill and the density rules (left to the chip), the kit's stricter antenna
+  deck, and at-speed or transition tests of any kind. The stuck-at patterns treat the SRAMs
+  as black boxes and leave the TAP in reset (`runs/atpg_r1.rst`). Every SRAM figure rests on
+  the kit's Liberty views, and the SRAMs' power on their typical view.
 
 | target | limit | lane | top | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns | setup +0.524 ns | setup +0.382 ns | sign-off slack |
-| hold, fast corner, all modes | 0 ns | +0.145 ns | +0.129 ns | sign-off slack |
-| shift and capture at 20 ns | 0 ns | setup +5.743 ns | setup +2.358 ns | sign-off slack |
-| flat timing across both levels | 0 ns | | setup +0.382 ns, hold +0.076 ns | `make flat-timing` |
-| insertion delay to every flop and SRAM | 5.1 ns | | 4.898 ns worst (shift, slow) | `make clock-tree` |
-| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.305 ns, timer 0.484 ns | `make clock-tree` |
-| clock skew of the level's own sinks | 0.6 ns | 0.293 ns | 0.189 ns | sign-off clocks |
-| hold cells, share of cell area | 8% / 10% | 4.79% | 6.06% | `make hold-share` |
-| scan chains | 32, within 2% | segments of 67 to 270 flops | 543 to 552 flops | `make chain-check` |
-| scan wiring, share of routed wire | 5% | **6.54%** (96.7 of 1,477 mm) | 4.89% (54.0 of 1,104 mm) | `make scan-share` |
-| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.062% | 0.676%, 0.739% added (VSS) | `make ir-workloads` |
+| core clock, slow corner | 8.695 ns | setup +0.732 ns | setup +0.447 ns | sign-off slack |
+| hold, fast corner, all modes | 0 ns | +0.046 ns | +0.124 ns | sign-off slack |
+| shift and capture at 20 ns | 0 ns | setup +5.746 ns | setup +2.341 ns | sign-off slack |
+| flat timing across both levels | 0 ns | | setup +0.380 ns, hold +0.070 ns | `make flat-timing` |
+| insertion delay to every flop and SRAM | 5.1 ns | | 4.815 ns worst (shift, slow) | `make clock-tree` |
+| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.345 ns, timer 0.516 ns | `make clock-tree` |
+| clock skew of the level's own sinks | 0.6 ns | 0.336 ns | 0.175 ns | sign-off clocks |
+| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.191 ns | mean 4.377 ns (4.331 to 4.464) | `make clock-check` |
+| hold cells, share of cell area | 8% / 10% | 4.85% | 5.83% | `make hold-share` |
+| scan chains | 32, within 2% | segments of 68 to 277 flops | 554 to 563 flops | `make chain-check` |
+| scan wiring, share of routed wire | 5% | **6.68%** (101.6 of 1,521 mm) | 4.65% (50.9 of 1,095 mm) | `make scan-share` |
+| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.039% | 0.687%, 0.726% added (VSS) | `make ir-workloads` |
 | throughput, all lanes / slowest lane | 8.0 / 2.0 pixels a cycle | 2.0 | 8.0 | bench run workload |
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
 | SRAM functional ports in capture | every address and data bit | 82 patterns, 6,113 read bits | 82 patterns, 27,081 read bits, all 14 SRAMs | `make sram-ports` |
-| mutants caught, all / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | 100% / 85% (30 of 30, 17 of 20) | sign-off mutants |
-| line and branch coverage | 90% | 100% / 99.7% | 100% / 99.9% | sign-off coverage |
+| stuck-at coverage of the logic | | 99.17% (90.25% of all faults), 585 patterns | 99.21% (90.13%), 1,022 patterns, flat with four lanes | `make atpg` |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | 100% / 85% (30 of 30, 17 of 20) | sign-off mutants |
+| line and branch coverage | 90% | 99.7% / 99.4% | 99.9% / 99.7% | sign-off coverage |
 | DRC, LVS, antennas, router markers | 0 | 0, clean | 0, clean | sign-off |
-| die | lane 1.45 to 1.50 mm2 | 990.72 x 1,486.08 um (1.472 mm2) | 4,038.24 x 1,719.90 um | sign-off placement |
-| utilization at the start of global placement | 53% | 53.07% | | `make check-floorplan` |
-| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 15,896 / 22,858 | 7,971 / 11,812; 71,555 / 103,244 with four lanes | `make cell-counts` |
-| power, BIST window / rendering at depth 6 | | 34.6 / 23.3 mW | 153.0 mW with the lanes in BIST / 104.2 mW | sign-off power (`lane-full`, `top-full`, `lane-rendering`), `make ir-workloads` |
+| die | lane 1.45 to 1.50 mm2 | 997.44 x 1,496.16 um (1.492 mm2) | 4,065.60 x 1,727.46 um | sign-off placement |
+| utilization at the start of global placement | 53% | 53.11% | | `make check-floorplan` |
+| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,329 / 23,624 | 7,910 / 11,959; 73,226 / 106,455 with four lanes | `make cell-counts` |
+| power, BIST window / rendering at depth 6 | | 35.2 / 23.9 mW | 155.0 / 151.8 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
 
 SAMPLERS is 2, the smallest count that sustains depths 2 to 6 at full rate: one sampler
 gives 13,456 cells a lane but sustains depths 2 to 4 only (`make trial-samplers`). The top
-synthesizes to 7,971 cells against the estimate of 12,000 because its records and output
+synthesizes to 7,910 cells against the estimate of 12,000 because its records and output
 rows live in SRAMs; no function was added or removed to move the figure (`doc/plan.rst`,
-Cell counts). The placed block is 29% above 80,000, mostly repair and hold buffers and 753
+Cell counts). The placed block is 33% above 80,000, mostly repair and hold buffers and 836
 scan lockup latches a lane.
 
 ## Repository
@@ -82,7 +93,7 @@ scan lockup latches a lane.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/` |
-| `tb/` | the self-checking top-level testbench, nine runs |
+| `tb/` | the self-checking top-level testbench, ten runs |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench's vectors in `tests/cases/` |
 | `constraints/` | one SDC per level, for the flow and the four modes (func, shift, capture, bist) |
 | `flow/` | the layout scripts, one per stage, the chain planner, the hand-off rules and the floorplan check |
@@ -91,7 +102,7 @@ scan lockup latches a lane.
 | `designs/` | the sign-off design descriptions |
 | `doc/` | plan, interface (ports, TAP register map, BIST), constraints, integration notes and pin tables, analysis and the design-review table |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | own checks (reset X check, scan shift, chains, SRAM ports, power activity, counts, analysis) and their bad inputs |
+| `tests/` | own checks (reset X check, scan shift, chains, SRAM ports, stuck-at patterns, power activity, counts, analysis) and their bad inputs |
 
 ## Tools
 
