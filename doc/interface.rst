@@ -299,6 +299,24 @@ frame F two or more frames ahead of the frame D being drained flags every frame 
 F, so a frame in that range without an error of its own is flagged too. Every contribution to
 such a frame is dropped, so in practice each of them has a frame-ahead error.
 
+The top keeps its own errors (packet, late, underrun and bad record) the same way: exact flags
+for the frame being sent and the next one, and a range for frames two or more ahead. These
+errors carry dispatch's frame numbers, which run ahead of the output frames behind a stall of
+``out_tready`` and can fall behind them after frames cut short, so the top places them by its
+lead L. L is the number of frames that dispatch has started since the last core reset or BIST
+run, less the number of frames that the output has finished; dispatch's start of frame 0
+after the reset or BIST run does not count. An error of frame E, raised while the last row
+that dispatch started is in frame D, lies k = L - ((D - E) mod 256) frames ahead of the frame
+being sent:
+
+- k of 0 or less flags the frame being sent, or the next frame if the frame being sent ends
+  in the same cycle;
+- k = 1 flags the next frame;
+- k of 2 or more flags every frame from two ahead of the frame being sent up to k ahead.
+
+Underrun, bad record and packet errors have E = D, so k = L. L must stay between -256 and
+254; beyond that the top's flags are undefined until the next core reset or BIST run.
+
 Lane ports
 ----------
 

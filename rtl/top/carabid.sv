@@ -291,6 +291,7 @@ module carabid (
   logic         err_underrun;
   logic         err_bad_record;
   logic         lanes_ready;
+  logic         frame_started;
 
   param_input u_param_input (
     .clk             (core_clk),
@@ -383,6 +384,9 @@ module carabid (
     .err_underrun    (err_underrun),
     .err_bad_record  (err_bad_record)
   );
+
+  // Dispatch begins in frame 0 after a restart, so only later frame starts count.
+  assign frame_started = cfg_apply && lanes_ready;
 
   config_regs u_config_regs (
     .clk         (core_clk),
@@ -501,6 +505,7 @@ module carabid (
     .err_underrun       (err_underrun),
     .err_bad_record     (err_bad_record),
     .dispatch_err_frame (row_frame),
+    .frame_started      (frame_started),
     .stat_clear         (stat_clear),
     .top_stat_err       (top_stat_err)
   );

@@ -25,11 +25,14 @@ module out_stream (
   input  logic        err_underrun,
   input  logic        err_bad_record,
   input  logic [7:0]  dispatch_err_frame,
+  input  logic        frame_started,     // dispatch has started a new frame
   input  logic        stat_clear,
   output logic [3:0]  top_stat_err       // packet, late, underrun, bad record from bit 3
 );
 
   localparam logic [8:0] LAST_ROW = 9'd511;
+  localparam logic signed [8:0] LEAD_MAX = 9'sd254;
+  localparam logic signed [8:0] LEAD_MIN = 9'sh100;   // -256
 
   logic [23:0] beat;
   logic        upper_valid;
@@ -39,8 +42,6 @@ module out_stream (
 
   logic [8:0]  row;
   logic        row_begin;
-  logic [7:0]  frame;
-  logic [3:0]  frame_err;
 
   logic        advance;
   logic        load_upper;
@@ -49,22 +50,22 @@ module out_stream (
   logic        frame_end;
   logic        frame_flagged;
 
-  logic        input_event;
-  logic        dispatch_event;
-  logic [7:0]  input_distance;
-  logic [7:0]  dispatch_distance;
-  logic        input_sent;
-  logic        dispatch_sent;
-  logic [1:0]  next_slot;
-  logic [1:0]  input_slot;
-  logic [1:0]  input_slot_end;
-  logic [1:0]  dispatch_slot;
-  logic [1:0]  dispatch_slot_end;
-  logic [3:0]  set_mask;
-  logic [3:0]  set_mask_end;
-  logic [3:0]  clear_mask_end;
-  logic [3:0]  frame_err_hold;
-  logic [3:0]  frame_err_end;
+  logic signed [8:0] lead;      // frames dispatch has started less frames sent
+  logic [1:0]  near_flags;      // the frame being sent and the next one
+  logic [7:0]  far_reach;       // frames from two ahead to this many ahead are flagged
+  logic [7:0]  input_behind;
+  logic signed [9:0] input_ahead;
+  logic signed [9:0] dispatch_ahead;
+  logic [7:0]  input_far;
+  logic [7:0]  dispatch_far;
+  logic [7:0]  new_far;
+  logic [1:0]  near_set;        // errors for the frame being sent or earlier, and the next
+  logic [7:0]  far_hold;
+  logic [7:0]  far_end;
+  logic [1:0]  near_hold;
+  logic [1:0]  near_end;
+  logic signed [8:0] lead_up;
+  logic signed [8:0] lead_down;
 
   // BEAT SELECTION
   // The low pixel pair of a buffer word goes out first and the high pair waits in its own
@@ -118,16 +119,14 @@ module out_stream (
     end
   end
 
-  // ROW AND FRAME COUNT
+  // ROW COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
       row_begin <= 1'b1;
-      frame <= '0;
     end else if (restart) begin
       row <= '0;
       row_begin <= 1'b1;
-      frame <= '0;
     end else begin
       if (load_lower) begin
         row_begin <= 1'b0;
@@ -136,56 +135,69 @@ module out_stream (
         row <= row + 9'd1;
         row_begin <= 1'b1;
       end
-      if (frame_end) begin
-        frame <= frame + 8'd1;
-      end
     end
   end
 
   // FRAME ERRORS
-  // An error for a frame not yet sent is kept against that frame. An error for the frame being
-  // sent, or for one already sent, goes to the frame being sent, or to the next frame when the
-  // current one ends in the same cycle. Both outcomes are prepared from registered state, so
-  // out_tready only selects between them at the end of the path.
-  assign input_event = err_packet || err_late;
-  assign dispatch_event = err_underrun || err_bad_record;
-  assign input_distance = input_err_frame - frame;
-  assign dispatch_distance = dispatch_err_frame - frame;
-  assign input_sent = input_distance[7] || input_distance == 8'd0;
-  assign dispatch_sent = dispatch_distance[7] || dispatch_distance == 8'd0;
-  assign next_slot = frame[1:0] + 2'd1;
-  assign input_slot = input_sent ? frame[1:0] : input_err_frame[1:0];
-  assign input_slot_end = input_sent ? next_slot : input_err_frame[1:0];
-  assign dispatch_slot = dispatch_sent ? frame[1:0] : dispatch_err_frame[1:0];
-  assign dispatch_slot_end = dispatch_sent ? next_slot : dispatch_err_frame[1:0];
+  // The top's errors carry dispatch's frame numbers, which run ahead of the output, or behind
+  // it after frames cut short. Each error is placed by its distance from the frame being sent:
+  // the lead, less how far its frame lies behind dispatch's own. Both outcomes of a frame end
+  // are prepared from registered state, so out_tready only selects between them.
+  assign input_behind = dispatch_err_frame - input_err_frame;
+  assign input_ahead = 10'(lead) - 10'(input_behind);
+  assign dispatch_ahead = 10'(lead);
+
+  assign input_far = (err_packet || err_late) && input_ahead >= 10'sd2 ? input_ahead[7:0] : 8'd0;
+  assign dispatch_far = (err_underrun || err_bad_record) && dispatch_ahead >= 10'sd2 ? dispatch_ahead[7:0] : 8'd0;
+  assign new_far = input_far > dispatch_far ? input_far : dispatch_far;
 
   always_comb begin
-    set_mask = '0;
-    set_mask_end = '0;
-    if (input_event) begin
-      set_mask[input_slot] = 1'b1;
-      set_mask_end[input_slot_end] = 1'b1;
+    near_set = '0;
+    if (err_packet || err_late) begin
+      near_set[0] = near_set[0] || input_ahead <= 10'sd0;
+      near_set[1] = near_set[1] || input_ahead == 10'sd1;
     end
-    if (dispatch_event) begin
-      set_mask[dispatch_slot] = 1'b1;
-      set_mask_end[dispatch_slot_end] = 1'b1;
+    if (err_underrun || err_bad_record) begin
+      near_set[0] = near_set[0] || dispatch_ahead <= 10'sd0;
+      near_set[1] = near_set[1] || dispatch_ahead == 10'sd1;
     end
   end
 
-  assign clear_mask_end = 4'd1 << frame[1:0];
-  assign frame_err_hold = frame_err | set_mask;
-  assign frame_err_end = (frame_err & ~clear_mask_end) | set_mask_end;
-  assign frame_flagged = upper_err || frame_err[frame[1:0]];
+  assign far_hold = new_far > far_reach ? new_far : far_reach;
+  assign far_end = far_hold == 8'd0 ? 8'd0 : far_hold - 8'd1;
+  assign near_hold = near_flags | near_set;
+  assign near_end = {far_hold >= 8'd2, near_flags[1] || near_set[0] || near_set[1]};
+  assign frame_flagged = upper_err || near_flags[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_err <= '0;
+      near_flags <= '0;
+      far_reach <= '0;
     end else if (restart) begin
-      frame_err <= '0;
+      near_flags <= '0;
+      far_reach <= '0;
     end else if (frame_end) begin
-      frame_err <= frame_err_end;
+      near_flags <= near_end;
+      far_reach <= far_end;
     end else begin
-      frame_err <= frame_err_hold;
+      near_flags <= near_hold;
+      far_reach <= far_hold;
+    end
+  end
+
+  // LEAD
+  assign lead_up = (frame_started && lead != LEAD_MAX) ? lead + 9'sd1 : lead;
+  assign lead_down = (!frame_started && lead != LEAD_MIN) ? lead - 9'sd1 : lead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead <= '0;
+    end else if (restart) begin
+      lead <= '0;
+    end else if (frame_end) begin
+      lead <= lead_down;
+    end else begin
+      lead <= lead_up;
     end
   end
 
