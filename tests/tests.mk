@@ -4,8 +4,9 @@ include tools/sim.mk
 # Results go to $(TESTS). Every check prints one line with its verdict and
 # fails its target unless that line says PASS and the run ended cleanly.
 TESTS := $(BUILD)/tests
-TEST_PYTHON := python3 -B
 LANE_COUNT := 4
+
+include tests/python.mk
 
 # KIT MODELS
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -108,9 +108,14 @@ scan lockup latches a lane.
 
 The project needs the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the hand-off
-check, Verilator, Python 3 with NumPy, pytest and python-sat, the IHP SG13G2 PDK under
-`PDK_ROOT`, and the machine's `signoff` command, which is the project's sign-off. Only its
-SIGNOFF PASS counts as signed off.
+check, Verilator, Python 3.11 with its venv module, the IHP SG13G2 PDK under `PDK_ROOT`,
+and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF
+PASS counts as signed off.
+
+The own checks run in a virtual environment under `build/python`, which make builds with
+pip from the pinned packages in `tests/requirements.txt` before the first check that needs
+it (`make python-env` builds it alone). The reference model's tests and the case generator
+in `model/` are run by hand and need NumPy and pytest besides.
 
 ## Use
 
