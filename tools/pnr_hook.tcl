@@ -38,3 +38,14 @@ proc route_markers {report} {
 proc build_clock_tree {max_skew args} {
   clock_tree_synthesis -max_skew $max_skew {*}$args
 }
+
+# EDITS
+# The router places the cells that an edit changed and routes the nets that
+# it changed, with or without detailed routing and extraction, and returns
+# overflow, setup and hold. The first call opens the incremental session.
+proc route_edit {{level global}} {
+  if {$level eq "detailed"} {
+    return [follow_edits -detailed]
+  }
+  return [follow_edits]
+}
