@@ -45,7 +45,7 @@ comma := ,
 .PHONY: FORCE place synth-lane synth-top floorplan-lane floorplan-top scan-lane scan-top \
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
   place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
-  cts-top global-route-top route-top trim-top fill-top final-top gds-top \
+  cts-top global-route-top route-top trim-top fill-top base-top eco-top eco-frozen final-top gds-top \
   abstract-lane pictures routed-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
@@ -73,6 +73,14 @@ $(TOP)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)
 $(TOP)_BLACKBOXES := $(LANE)
 $(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE)/place.odb
 $(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
+
+# The top's layout before the ECO is built from the RTL that it was signed
+# off with, whose changed files are kept in rtl/base/. The ECO then takes the
+# routed layout to the RTL of rtl/top/.
+$(LANE)_LAYOUT_RTL := $($(LANE)_RTL)
+$(TOP)_LAYOUT_RTL := $(foreach file,$($(TOP)_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
+$(LANE)_ROUTED := final
+$(TOP)_ROUTED := base
 
 # SYNTHESIS
 # Scan flops, latches, clock gates and hold cells are left to the layout
@@ -187,10 +195,19 @@ $(TOP)_cts += CLOCK_TRIMS=$($(TOP)_TRIMS)
 $(LANE)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS)
 $(TOP)_fill := $($(LANE)_fill)
 
+# ECO
+# The edit keeps the clock tree's fanout limit and the chains' balance, and
+# repairs only its own cells and nets: setup where it lost slack, hold with
+# the routed stages' margin.
+$(TOP)_eco := $(TIMING) PATCH=$(BUILD)/$(TOP)/eco/patch.tcl CHAINS=$(BUILD)/$(TOP)/reports/chains.txt \
+  LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 CHAIN_BALANCE=0.02 SETUP_MARGIN=0.4 HOLD_MARGIN=0.15 DESIGN_MARGIN=15 \
+  DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS=$(FILL_CELLS)
+
 # FINAL
 MODES := func,shift,capture,bist
 $(LANE)_final := $(TIMING) FILL_CELLS=$(FILL_CELLS) MODES=$(MODES)
 $(TOP)_final := $($(LANE)_final)
+$(TOP)_eco_final := $($(TOP)_final)
 
 # PICTURES
 # Placement shows the cells on Metal1, and the routed layout its signal and
@@ -227,14 +244,14 @@ $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
 endef
 
 define design_stages
-$(BUILD)/$(1)/synth.hash: $$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(TECH_LEF) $$(SC_LEF) \
+$(BUILD)/$(1)/synth.hash: $$($(1)_LAYOUT_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(TECH_LEF) $$(SC_LEF) \
   $$(SLOW_LIB_FILES) $$($(1)_MACRO_LIBS) FORCE
-	$$(call stamp,$$(DONT_USE_CELLS) $$($(1)_BLACKBOXES) $$($(1)_RTL),$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(DONT_USE_CELLS) $$($(1)_BLACKBOXES) $$($(1)_LAYOUT_RTL),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $$(@D)
 	@echo "$(1): synthesis"
-	@env DESIGN=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	@env DESIGN=$(1) SYNTH_RTL="$$($(1)_LAYOUT_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  SYNTH_LIBS="$(SLOW_LIB_FILES) $$($(1)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" \
 	  SYNTH_DONT_USE="$$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  SYNTH_THREADS=$$(THREADS) SYNTH_OUT=$$(@D) \
@@ -251,7 +268,7 @@ $(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb,flow/common/global_r
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),trim,$(BUILD)/$(1)/route.odb,flow/common/trim.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),fill,$(BUILD)/$(1)/trim.odb,flow/common/fill.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
-$(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST),$(BUILD)/$(1)/$($(1)_ROUTED).odb)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py $(CELL_GDS) $$($(1)_MACRO_GDS)
 	@echo "$(1): gds"
@@ -267,6 +284,47 @@ endef
 
 $(eval $(call design_stages,$(LANE)))
 $(eval $(call design_stages,$(TOP)))
+
+# ECO
+# The top's current RTL is synthesized as the base was. The ECO takes the
+# cones of the registers that changed into the routed base, and the final
+# stage writes its results as for any routed design.
+TOP_SYNTH := $(BUILD)/$(TOP)/eco/synth/netlist.v
+
+$(BUILD)/$(TOP)/eco/synth.hash: $($(TOP)_RTL) $($(TOP)_SDC) $(SYNTH_SCRIPT) $(TECH_LEF) $(SC_LEF) \
+  $(SLOW_LIB_FILES) $($(TOP)_MACRO_LIBS) FORCE
+	$(call stamp,$(DONT_USE_CELLS) $($(TOP)_BLACKBOXES) $($(TOP)_RTL),$(filter-out FORCE,$^))
+
+$(TOP_SYNTH): $(BUILD)/$(TOP)/eco/synth.hash
+	@mkdir -p $(@D)
+	@echo "$(TOP): synthesis of the current RTL"
+	@env DESIGN=$(TOP) SYNTH_RTL="$($(TOP)_RTL)" SYNTH_SDC=$($(TOP)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_LIBS="$(SLOW_LIB_FILES) $($(TOP)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" \
+	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$($(TOP)_BLACKBOXES)" \
+	  SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(@D) \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(TOP)/eco/logs/synth.log 2>&1
+
+# The patch names the registers that go, the cones of those that come or
+# change, and where each cone starts in the routed base.
+ECO_PATCH := $(BUILD)/$(TOP)/eco/patch.tcl
+ECO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach m,$($(TOP)_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v) $(BUILD)/$(LANE)/final.v
+
+$(ECO_PATCH): $(BUILD)/$(TOP)/synth/netlist.v $(TOP_SYNTH) $(BUILD)/$(TOP)/base.odb $(BUILD)/$(LANE)/final.odb \
+  flow/top/eco_patch.py tests/scan/netlist.py
+	@echo "$(TOP): ECO patch"
+	@$(PLAN_PYTHON) -B flow/top/eco_patch.py --top $(TOP) --base-synth $(BUILD)/$(TOP)/synth/netlist.v \
+	  --synth $(TOP_SYNTH) --layout $(BUILD)/$(TOP)/base.v $(addprefix --models ,$(ECO_MODELS)) \
+	  --chains $(BUILD)/$(TOP)/reports/chains.txt --lane-chains $(BUILD)/$(LANE)/reports/chains.txt \
+	  --output $@ > $(BUILD)/$(TOP)/eco/logs/patch.log
+
+$(eval $(call layout_stage,$(TOP),eco,$(BUILD)/$(TOP)/base.odb,flow/top/eco.tcl,$(ECO_PATCH) $(BUILD)/$(TOP)/reports/chains.txt $$($(TOP)_LIBS_SLOW) $$($(TOP)_LIBS_FAST)))
+# The frozen check's exceptions are the cells that the ECO removed, moved or
+# resized and the flops it added, written into the sign-off configuration.
+eco-frozen: $(BUILD)/$(TOP)/eco.odb flow/top/eco_frozen.py
+	$(PLAN_PYTHON) -B flow/top/eco_frozen.py $(BUILD)/$(TOP)/reports/eco_changes.txt signoff/$(TOP)_eco.toml '$$build/base.def'
+
+$(eval $(call layout_stage,$(TOP),eco_final,$(BUILD)/$(TOP)/eco.odb,flow/common/final.tcl,$$($(TOP)_LIBS_SLOW) $$($(TOP)_LIBS_FAST),$(BUILD)/$(TOP)/final.odb))
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own. With
@@ -305,7 +363,7 @@ final-lane: $(BUILD)/$(LANE)/final.odb
 gds-lane: $(BUILD)/$(LANE)/final.gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 
-synth-top: $(BUILD)/$(TOP)/synth/netlist.v
+synth-top: $(BUILD)/$(TOP)/synth/netlist.v $(TOP_SYNTH)
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 scan-top: $(BUILD)/$(TOP)/scan.odb
 pdn-top: $(BUILD)/$(TOP)/pdn.odb
@@ -317,6 +375,8 @@ global-route-top: $(BUILD)/$(TOP)/global_route.odb
 route-top: $(BUILD)/$(TOP)/route.odb
 trim-top: $(BUILD)/$(TOP)/trim.odb
 fill-top: $(BUILD)/$(TOP)/fill.odb
+base-top: $(BUILD)/$(TOP)/base.odb
+eco-top: $(BUILD)/$(TOP)/eco.odb
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 

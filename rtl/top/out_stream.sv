@@ -50,7 +50,9 @@ module out_stream (
   logic        frame_end;
   logic        frame_flagged;
 
-  logic signed [8:0] lead;      // frames dispatch has started less frames sent
+  logic signed [8:0] lead;      // frames dispatch has started less frames sent, but for the last end
+  logic        frame_ended;     // a frame ended in the last cycle
+  logic signed [9:0] lead_now;
   logic [1:0]  near_flags;      // the frame being sent and the next one
   logic [7:0]  far_reach;       // frames from two ahead to this many ahead are flagged
   logic [7:0]  input_behind;
@@ -144,8 +146,9 @@ module out_stream (
   // the lead, less how far its frame lies behind dispatch's own. Both outcomes of a frame end
   // are prepared from registered state, so out_tready only selects between them.
   assign input_behind = dispatch_err_frame - input_err_frame;
-  assign input_ahead = 10'(lead) - 10'(input_behind);
-  assign dispatch_ahead = 10'(lead);
+  assign lead_now = 10'(lead) - 10'(frame_ended);
+  assign input_ahead = lead_now - 10'(input_behind);
+  assign dispatch_ahead = lead_now;
 
   assign input_far = (err_packet || err_late) && input_ahead >= 10'sd2 ? input_ahead[7:0] : 8'd0;
   assign dispatch_far = (err_underrun || err_bad_record) && dispatch_ahead >= 10'sd2 ? dispatch_ahead[7:0] : 8'd0;
@@ -186,18 +189,21 @@ module out_stream (
   end
 
   // LEAD
-  assign lead_up = (frame_started && lead != LEAD_MAX) ? lead + 9'sd1 : lead;
-  assign lead_down = (!frame_started && lead != LEAD_MIN) ? lead - 9'sd1 : lead;
+  // A frame end reaches the lead one cycle late, so that out_tready stays out
+  // of the lead's adder, and lead_now makes up for it.
+  assign lead_up = (frame_started && !frame_ended && lead != LEAD_MAX) ? lead + 9'sd1 : lead;
+  assign lead_down = (frame_ended && !frame_started && lead != LEAD_MIN) ? lead - 9'sd1 : lead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_ended <= 1'b0;
       lead <= '0;
     end else if (restart) begin
+      frame_ended <= 1'b0;
       lead <= '0;
-    end else if (frame_end) begin
-      lead <= lead_down;
     end else begin
-      lead <= lead_up;
+      frame_ended <= frame_end;
+      lead <= frame_ended ? lead_down : lead_up;
     end
   end
 
