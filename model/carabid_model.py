@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -16,6 +17,8 @@ CONFIG_LENGTH = 6
 SEQUENCE_MODULUS = 16384
 HOLD_DISTANCE = 3
 RING_SLOTS = 4
+FRAME_MODULUS = 256
+LEAD_RANGE = (-256, 254)
 
 DEPTH_MIN = 32
 DEPTH_MAX = 96
@@ -311,13 +314,27 @@ def sequence_before(s, n):
     return (s - n) % SEQUENCE_MODULUS >= SEQUENCE_MODULUS // 2
 
 
+def top_flags(ahead, sending):
+    """Output frames whose out_tuser[1] a top error sets when it lies `ahead` frames ahead of
+    frame `sending`, the frame being sent. The case where the frame being sent ends in the
+    same cycle, which moves a flag for 0 or less to the next frame, is left out."""
+    if ahead <= 0:
+        return [sending]
+    if ahead == 1:
+        return [sending + 1]
+    return list(range(sending + 2, sending + ahead + 1))
+
+
 class ParameterPath:
     """Parameter input, ring and dispatch, driven by words and dispatch events.
 
     Words are given in stream order with ``push``. A record block that is
     more than three rows ahead of dispatch holds the stream on its first
     payload word, so later words wait until ``dispatch`` has moved far
-    enough. Errors are kept per frame, counted from the last reset.
+    enough. Errors are kept per frame, counted from the last reset. Each
+    is also placed on the output frames whose flag it sets, by the lead of
+    dispatch over the output, which ``frame_sent`` advances; output frames
+    are counted from the last reset too.
     """
 
     def __init__(self):
@@ -325,20 +342,46 @@ class ParameterPath:
 
     def reset(self):
         self.errors = {}
+        self.output_flags = {}
+        self.raised = {}
+        self.frames_sent = 0
         self.next_sequence = 0
         self.state = "flush"
-        self.waiting = []
+        self.waiting = deque()
         self.ring = [None] * RING_SLOTS
         self.shadow = reset_table()
         self.active = reset_table()
         self.packet = None
 
-    def flag(self, frame, name):
+    def flag(self, frame, name, started=None):
+        """Error `name` of frame `frame`, raised while the last row that dispatch started is in
+        frame `started` (by default the frame of the last row already passed)."""
+        if started is None:
+            started = self.started_frame
         if frame >= 0:
             self.errors.setdefault(frame, set()).add(name)
+        self.raised.setdefault(self.frames_sent, set()).add(name)
+
+        lead = started - self.frames_sent
+        assert LEAD_RANGE[0] <= lead <= LEAD_RANGE[1], lead
+        ahead = lead - (started - frame) % FRAME_MODULUS
+        for output in top_flags(ahead, self.frames_sent):
+            self.output_flags.setdefault(output, set()).add(name)
+
+    def frame_sent(self):
+        self.frames_sent += 1
 
     def frame_errors(self, frame):
+        """Errors of dispatch frame `frame`."""
         return set(self.errors.get(frame, ()))
+
+    def output_errors(self, frame):
+        """Errors that set out_tuser[1] of output frame `frame`."""
+        return set(self.output_flags.get(frame, ()))
+
+    def raised_while(self, frame):
+        """Errors raised while output frame `frame` was being sent."""
+        return set(self.raised.get(frame, ()))
 
     @property
     def dispatch_frame(self):
@@ -372,9 +415,9 @@ class ParameterPath:
         if entry is not None and entry[0] == self.next_sequence % SEQUENCE_MODULUS:
             records = entry[1]
             if decode_records(records)[4].any():
-                self.flag(frame, "bad record")
+                self.flag(frame, "bad record", frame)
         else:
-            self.flag(frame, "underrun")
+            self.flag(frame, "underrun", frame)
         self.ring[slot] = None
         self.next_sequence += 1
         self._process()
@@ -388,7 +431,7 @@ class ParameterPath:
                     return
                 self.state = "payload"
                 self.ring[self.packet["sequence"] % RING_SLOTS] = None
-            word, last = self.waiting.pop(0)
+            word, last = self.waiting.popleft()
             self._take(word, last)
 
     def _take(self, word, last):
@@ -461,11 +504,12 @@ FRAME_BEATS = OUTPUT_SIZE * ROW_BEATS
 HELD_ROWS = 16     # output buffer's two rows and the pipelines, with margin
 
 
-def drained_frames(lenslet_rows, waits=None):
+def drained_frames(lenslet_rows, waits=None, held=False):
     """Frame being drained while the contributions of each frame come, or None where that
     is not certain. The frames are sent back to back from a restart, except that frame f
     holds its first beat until the output has sent waits[f] frames. lenslet_rows gives each
-    frame's length.
+    frame's length. With held, the output stops inside frame 0, before its last HELD_ROWS
+    rows, until every frame has been sent, so the drain stays in frame 0 throughout.
 
     The streams carry a beat a cycle, and a lane is taken to be done with a lenslet row
     within one lenslet row's time after its last beat. The drain ends a frame before the
@@ -475,6 +519,10 @@ def drained_frames(lenslet_rows, waits=None):
     frames. A held frame starts at that moment only if the frames before it are certain to
     have been sent by then."""
     waits = waits or {}
+    if held:
+        assert not waits
+        return [0] * len(lenslet_rows)
+
     window = (OUTPUT_SIZE - HELD_ROWS) * ROW_BEATS
     drained = []
     anchor = 0
@@ -494,10 +542,10 @@ def drained_frames(lenslet_rows, waits=None):
     return drained
 
 
-def frames_ahead(lenslet_rows, waits=None):
+def frames_ahead(lenslet_rows, waits=None, held=False):
     """(frame, drained frame) of the frames whose every contribution comes while the drain
     is two or more frames behind, as drained_frames gives them."""
-    drained = drained_frames(lenslet_rows, waits)
+    drained = drained_frames(lenslet_rows, waits, held)
     return [(frame, behind) for frame, behind in enumerate(drained)
             if behind is not None and frame - behind >= 2]
 
@@ -527,8 +575,10 @@ def simulate(frames, words, lane_errors=None):
     lane_errors: optional {frame index: error names}.
 
     Returns the Frame results (None where skipped) and the parameter path.
-    Errors of a frame are the top errors of the dispatch frame with the
-    same index, plus its lane errors.
+    Errors of a frame are its lane errors and the top errors that set its
+    flag, with the output taken to be in frame 0 while dispatch serves every
+    row. A segment whose output finishes frame 0 earlier must raise no top
+    error after that.
     """
     path = ParameterPath()
     for word, last in words:
@@ -539,7 +589,7 @@ def simulate(frames, words, lane_errors=None):
     results = []
     base = 0
     for index, (image, count) in enumerate(frames):
-        errors = path.frame_errors(index) | set((lane_errors or {}).get(index, ()))
+        errors = path.output_errors(index) | set((lane_errors or {}).get(index, ()))
         frame = None
         if image is not None:
             rows = served[base:base + count]

@@ -11,6 +11,7 @@ OP_SEND = 0
 OP_FIRST_PAYLOAD = 1
 OP_SEGMENT_END = 2
 OP_RESET_POINT = 3
+OP_FILLER_BLOCKS = 4
 OP_END = 7
 
 CHECK = 1 << 0
@@ -30,6 +31,17 @@ ROW_CYCLES = 256
 LENSLET_CYCLES = 32 * ROW_CYCLES
 LAG_CONTINUES = 0xFF
 LENSLET_ROW_0_OUTPUT = 10     # output rows 0 to 9
+SCRIPT_WORDS = 1 << 20        # the parameter source's script, with the filler blocks expanded
+FRAME_ENTRIES = 256           # the bench's frame table, with the closing empty entry
+FILLER_RECORD = model.pack_record(0, 0, 96, 0)
+
+# A sensor row on which no sample falls due needs no beats, but the patch generator still
+# takes about a cycle for each of the lane's 16 lenslets on it, and a generator that falls
+# a row behind skips rows, the first of a lenslet row among them. Such rows are sent with 32
+# beats, and the rows where samples fall due in full.
+SHORT_ROW_BEATS = 32
+CUT_ROW_BEATS = 160           # time for dispatch to serve the next frame's row 0
+LEAD_STALL_ROW = 384
 
 FILLER = [0]
 
@@ -109,6 +121,20 @@ class Script:
         for sequence in sequences:
             self.block(kind, sequence)
 
+    def filler_blocks(self, first, count):
+        """Blocks of FILLER_RECORD for `count` rows from sequence `first`, which the bench's
+        parameter source makes from one script line."""
+        self.lines.append((OP_FILLER_BLOCKS, False, (count << 14) | first))
+        for sequence in range(first, first + count):
+            frame, row = divmod(sequence % model.SEQUENCE_MODULUS, model.LENSLETS)
+            words = model.record_block(frame, row, [FILLER_RECORD] * model.LENSLETS)
+            self.segments[-1].extend((word, index == len(words) - 1)
+                                     for index, word in enumerate(words))
+
+    def expanded_length(self):
+        return sum(65 * (word >> 14) if op == OP_FILLER_BLOCKS else 1
+                   for op, _last, word in self.lines)
+
     def segment_end(self):
         self.lines.append((OP_SEGMENT_END, False, 0))
         self.segments.append([])
@@ -134,7 +160,8 @@ class Frames:
         self.segments.append([])
 
     def frame(self, count, flags=0, checked=0, lane_errors=0, lagging=0, arrival=None,
-              lag_from=0, cut=0, cut_beats=0, dropped=False, start_after=0):
+              lag_from=0, cut=0, cut_beats=0, dropped=False, start_after=0, row_beats=0,
+              full_rows=0, stall_row=0):
         """lagging: groups that fall behind the others at lenslet row lag_from, by a lenslet
         row and `arrival` sensor rows, so that the leading lanes get the records of every
         later lenslet row in that sensor row. lag_from LAG_CONTINUES keeps the lag of the
@@ -144,7 +171,10 @@ class Frames:
         sent of the last lenslet row, 0 for all 32. cut_beats: beats of the last sensor row
         sent, 0 for all 256; no sample due on that row may need a later beat. dropped: every
         contribution is dropped, so every row of a checked frame is zero. start_after: output
-        frames of the segment that must have gone out before the first beat."""
+        frames of the segment that must have gone out before the first beat. row_beats: beats
+        of every sensor row but the cell rows set in the mask full_rows, 0 for all 256, in a
+        frame whose pixels are not checked. stall_row: output row of this frame from which
+        out_tready stays low until every pixel of the segment has been sent, 0 for none."""
         index = sum(len(segment) for segment in self.segments)
         seed = noise(index, len(self.name), sum(map(ord, self.name))) | (index << 12)
         if self.segments[-1] == [] and len(self.segments) > 1:
@@ -174,7 +204,9 @@ class Frames:
                                   "leading": leading, "first_late": first_late,
                                   "last_late": last_late,
                                   "arrival": arrival, "cut": cut, "cut_beats": cut_beats,
-                                  "dropped": dropped, "start_after": start_after})
+                                  "dropped": dropped, "start_after": start_after,
+                                  "row_beats": row_beats, "full_rows": full_rows,
+                                  "stall_row": stall_row})
 
 
 def lag_cycles(arrival):
@@ -304,6 +336,7 @@ def write_case(name, frames, script):
     directory = CASES / name
     directory.mkdir(parents=True, exist_ok=True)
     assert len(frames.segments) == len(script.segments), name
+    assert script.expanded_length() < SCRIPT_WORDS, name
 
     frame_lines = []
     expect_lines = []
@@ -311,6 +344,7 @@ def write_case(name, frames, script):
         jobs = []
         for entry in entries:
             assert not (entry["dropped"] and entry["checked"]), name
+            assert not (entry["row_beats"] and entry["flags"] & CHECK), name
             image = None
             if entry["flags"] & CHECK and not entry["dropped"]:
                 image = model.sensor_image(entry["seed"])
@@ -335,23 +369,25 @@ def write_case(name, frames, script):
                            lost_samples(entry, words_of_rows))
 
         for index, (entry, result) in enumerate(zip(entries, results)):
-            top = path.frame_errors(index)
-            bits = error_bits(top) | entry["lane_errors"]
-            assert not (top and index > 0), (name, index, top)
+            bits = error_bits(path.raised_while(index)) | entry["lane_errors"]
+            flagged = bool(path.output_errors(index) or entry["lane_errors"])
             if entry["flags"] & FULL:
-                assert bool(entry["flags"] & ERROR) == bool(bits), (name, index, bits)
+                assert bool(entry["flags"] & ERROR) == flagged, (name, index, bits)
             if result is not None:
                 checked = entry["checked"]
                 assert result.pixels[checked:].max(initial=0) == 0, (name, index)
                 expect_lines.extend(f"{word:08x}" for word in result.beats()[:checked].reshape(-1))
-            value = ((entry["start_after"] << 104) | (entry["seed"] << 88)
+            value = ((entry["stall_row"] << 152) | (entry["full_rows"] << 120)
+                     | (entry["row_beats"] << 112)
+                     | (entry["start_after"] << 104) | (entry["seed"] << 88)
                      | (entry["count"] << 80) | (entry["checked"] << 64)
                      | (entry["flags"] << 56) | (entry["lagging"] << 52) | (entry["lag"] << 36)
                      | (entry["lag_from"] << 28) | (entry["cut"] << 20) | bits)
             value = (value << 8) | entry["cut_beats"]
-            frame_lines.append(f"{value:030x}")
-        assert not any(frame >= len(entries) for frame in path.errors), name
-    frame_lines.append(f"{0:030x}")
+            frame_lines.append(f"{value:044x}")
+        assert not any(frame >= len(entries) for frame in path.output_flags), name
+    frame_lines.append(f"{0:044x}")
+    assert len(frame_lines) <= FRAME_ENTRIES, name
 
     param_lines = [f"{(op << 33) | (int(last) << 32) | word:09x}"
                    for op, last, word in script.lines]
@@ -534,28 +570,77 @@ def skew():
     return frames, script
 
 
-def short_frames(frames, script, count, full, table, waits=None):
+def filler_full_rows(lenslet_rows):
+    """Mask of the cell rows on which samples of FILLER_RECORD fall due in a frame of
+    `lenslet_rows` lenslet rows whose last is cut to its first sensor row."""
+    due = due_rows([[FILLER_RECORD]])[0, 0]
+    mask = 0
+    for j in range(lenslet_rows - 1):
+        for ky in range(model.PATCH):
+            if 0 <= 8 * j - 2 + ky < model.OUTPUT_SIZE:
+                mask |= 1 << int(due[ky])
+    return mask
+
+
+def short_frames(frames, script, count, full, table, waits=None, lead=0, lead_rows=2):
     """`count` frames of one lenslet row after a restart, the first `full` of them checked
     in full. Each frame follows the one before, or holds its first beat until the output
     has sent waits[frame] frames. A frame sent two or more frames ahead of the drain has its
-    contributions dropped."""
+    contributions dropped.
+
+    With a lead, frames of `lead_rows` lenslet rows follow while the output is held in frame
+    0, until dispatch has started its frame `lead`, whose row 0 has no block. The underrun then
+    lies `lead` frames ahead of the frame being sent. The block of the row before carries a
+    bad record, and a malformed packet and a late block follow it, all three raised while
+    dispatch is in its frame lead - 1. Each of these frames cuts its last
+    lenslet row to the first sensor row and sends short rows where no sample falls due. A
+    lenslet row then takes 2,816 cycles instead of 8,192, and a frame of two 2,752 cycles in
+    all. Their records are all FILLER_RECORD."""
     waits = waits or {}
-    assert None not in model.drained_frames([1] * count, waits), count
-    ahead = model.frames_ahead([1] * count, waits)
+    rows = [1] * count
+    remaining = model.LENSLETS * lead - count
+    while remaining > 0:
+        rows.append(min(lead_rows, remaining))
+        remaining -= rows[-1]
+    assert LEAD_STALL_ROW < model.OUTPUT_SIZE - model.HELD_ROWS
+    assert None not in model.drained_frames(rows, waits, held=bool(lead)), count
+    ahead = model.frames_ahead(rows, waits, held=bool(lead))
     dropped = [frame for frame, _drained in ahead]
     flagged = model.range_flags(ahead)
+    if lead:
+        flagged.update(model.top_flags(lead, 0), model.top_flags(lead - 1, 0))
+
     frames.segment()
-    for frame in range(count):
+    for frame, lenslet_rows in enumerate(rows):
         flags = 0
         checked = 0
         if frame < full:
             flags = CHECK | FULL | (ERROR if frame in flagged else 0)
             checked = 0 if frame in dropped else LENSLET_ROW_0_OUTPUT
-        frames.frame(1, flags, checked, FRAME_AHEAD_ALL_LANES if frame in dropped else 0,
-                     dropped=frame in dropped, start_after=waits.get(frame, 0))
+        shape = {}
+        if frame >= count:
+            shape = {"cut": 1, "cut_beats": CUT_ROW_BEATS, "row_beats": SHORT_ROW_BEATS,
+                     "full_rows": filler_full_rows(lenslet_rows)}
+        frames.frame(lenslet_rows, flags, checked,
+                     FRAME_AHEAD_ALL_LANES if frame in dropped else 0, dropped=frame in dropped,
+                     start_after=waits.get(frame, 0),
+                     stall_row=LEAD_STALL_ROW if lead and frame == 0 else 0, **shape)
     script.filler()
     script.config(table)
-    script.blocks("M", range(count + 4))
+    if not lead:
+        script.blocks("M", range(count + 4))
+        return
+
+    last = model.LENSLETS * lead - 1
+    frame, row = divmod(last, model.LENSLETS)
+    bad = [FILLER_RECORD] * model.LENSLETS
+    bad[0] = model.pack_record(0, 0, 97, 0)
+    script.blocks("M", range(count))
+    script.filler_blocks(count, last - count)
+    script.send(model.record_block(frame, row, bad), well_formed_block=True)
+    script.send([model.header(False, 63, frame, row)] + [FILLER_RECORD] * 63)
+    script.send(model.record_block(frame, 8, [FILLER_RECORD] * model.LENSLETS),
+                well_formed_block=True)
 
 
 def backpressure():
@@ -587,13 +672,28 @@ def ahead():
     script = Script()
 
     # Ten in a row leave the lanes nine frames ahead of the drain, so frame 3 must still be
-    # flagged once the drain has moved on twice
-    short_frames(frames, script, 10, 4, TB)
+    # flagged once the drain has moved on twice. Short rows then take dispatch into its frame
+    # 4 while the output is held in frame 0. The underrun there must flag frames 2 to 4, the
+    # other three errors frames 2 and 3, and frame 0, four frames behind the underrun, and
+    # frame 1 must stay unflagged.
+    short_frames(frames, script, 10, 5, TB, lead=4)
     script.end()
     return frames, script
 
 
-SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead]
+def far():
+    frames = Frames("far")
+    script = Script()
+
+    # Errors 129 and 130 frames ahead of the frame being sent must not flag it. The lead
+    # takes 23 million cycles, so this run stays out of sign-off's list.
+    short_frames(frames, script, 2, 2, TA, lead=130, lead_rows=model.LENSLETS)
+    script.end()
+    return frames, script
+
+
+SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
+             far]
 
 
 def main():

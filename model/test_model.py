@@ -322,9 +322,99 @@ def test_short_frames_with_a_held_frame():
     assert [entry["start_after"] for entry in segment] == [0, 0, 0, 0, 2]
 
 
-def test_ten_short_frames():
+def test_ten_short_frames_and_a_lead_of_four():
     segment, flagged = short_segment(gen_cases.ahead, 0)
-    assert flagged == [False, False, True, True]
-    assert [entry["dropped"] for entry in segment] == [False] * 2 + [True] * 8
-    assert [entry["checked"] for entry in segment[:4]] == [10, 10, 0, 0]
+    assert flagged == [False, False, True, True, True]
+    assert [entry["dropped"] for entry in segment] == [False] * 2 + [True] * 131
+    assert [entry["checked"] for entry in segment[:5]] == [10, 10, 0, 0, 0]
     assert not any(entry["start_after"] for entry in segment)
+    assert [entry["stall_row"] for entry in segment[:2]] == [gen_cases.LEAD_STALL_ROW, 0]
+
+    # dispatch starts row 0 of its frame 4 when the lanes start the last lenslet row
+    assert sum(entry["count"] for entry in segment) == 4 * model.LENSLETS
+    assert [entry["count"] for entry in segment[9:12]] == [1, 2, 2]
+    assert all(entry["cut"] == 1 and entry["cut_beats"] == gen_cases.CUT_ROW_BEATS
+               for entry in segment[10:])
+
+
+def test_filler_rows_in_full():
+    assert gen_cases.FILLER_RECORD == 0x0018_0000     # as the bench's parameter source makes it
+    # depth code 96 and dy = 0: ky = 11 falls due on cell row 13, ky = 0 on cell row 20
+    assert gen_cases.filler_full_rows(64) == sum(1 << row for row in range(13, 21))
+    assert gen_cases.filler_full_rows(2) == sum(1 << row for row in range(13, 20))
+    assert gen_cases.filler_full_rows(1) == 0
+
+
+def test_far_lead():
+    segment, flagged = short_segment(gen_cases.far, 0)
+    assert flagged == [False, False]
+    assert sum(entry["count"] for entry in segment) == 130 * model.LENSLETS
+    assert len(segment) - 1 <= 254     # the lanes' lead over the drain
+
+
+# TOP FLAGS
+
+def test_top_flag_rule():
+    assert model.top_flags(0, 3) == [3]
+    assert model.top_flags(-5, 3) == [3]
+    assert model.top_flags(1, 3) == [4]
+    assert model.top_flags(2, 3) == [5]
+    assert model.top_flags(4, 0) == [2, 3, 4]
+    assert 0 not in model.top_flags(130, 0)
+    assert model.top_flags(130, 0) == list(range(2, 131))
+
+
+def blocks_through(path, last_sequence):
+    for sequence in range(last_sequence + 1):
+        path.push_packet(block(sequence // 64, sequence % 64))
+
+
+def test_underrun_four_frames_ahead():
+    path = started_path()
+    blocks_through(path, 255)
+    for _ in range(257):
+        path.dispatch()
+    assert path.frame_errors(4) == {"underrun"}
+    assert path.raised_while(0) == {"underrun"}
+    assert [path.output_errors(frame) for frame in range(6)] == [
+        set(), set(), {"underrun"}, {"underrun"}, {"underrun"}, set()]
+
+
+def test_lead_falls_as_frames_are_sent():
+    path = started_path()
+    blocks_through(path, 255)
+    for _ in range(256):
+        path.dispatch()
+    for _ in range(3):
+        path.frame_sent()
+    path.dispatch()
+    assert path.raised_while(3) == {"underrun"}
+    assert {frame for frame in range(8) if path.output_errors(frame)} == {4}
+
+
+def test_late_block_behind_the_output():
+    # frames cut short leave the output two frames ahead of dispatch's numbering
+    path = started_path()
+    path.push_packet(block(0, 0))
+    path.dispatch()
+    path.dispatch()
+    path.frame_sent()
+    path.frame_sent()
+    path.push_packet(block(0, 1))
+    assert path.frame_errors(0) == {"underrun", "late"}
+    assert path.output_errors(0) == {"underrun"}
+    assert path.output_errors(2) == {"late"}
+
+
+def test_packet_error_follows_the_lead():
+    path = started_path()
+    blocks_through(path, 69)
+    for _ in range(70):
+        path.dispatch()
+    path.push_packet([model.header(False, 63, 1, 6)] + [0] * 63)
+    assert path.frame_errors(1) == {"packet"}
+    assert path.output_errors(1) == {"packet"}
+    path.frame_sent()
+    path.push_packet([model.header(False, 63, 1, 6)] + [0] * 63)
+    assert path.output_errors(1) == {"packet"}
+    assert path.output_errors(0) == set()

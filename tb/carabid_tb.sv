@@ -120,7 +120,7 @@ module carabid_tb;
   // RUN STATE
 
   string        test_name;
-  frame_entry_t frames [64];
+  frame_entry_t frames [FRAME_ENTRIES];
   int           frame_index;     // first frame of the current segment
   int           errors;
   longint       watchdog_limit;
@@ -504,7 +504,7 @@ module carabid_tb;
   int   play_first;
   int   play_last;
   int   play_frame;
-  int   frame_jobs [64];   // pixel jobs queued up to the end of each frame
+  int   frame_jobs [FRAME_ENTRIES];   // pixel jobs queued up to the end of each frame
 
   function automatic int segment_last(input int first);
     int last;
@@ -556,16 +556,19 @@ module carabid_tb;
         end
         if (!play_abort && first < lagged) begin
           u_pixels.send_rows(frames[f].seed, first, lagged - first, 4'd0, 0, 1'b0,
-                             lagged == rows ? int'(frames[f].cut_beats) : 0);
+                             lagged == rows ? int'(frames[f].cut_beats) : 0,
+                             int'(frames[f].row_beats), frames[f].full_rows);
         end
         if (!play_abort && lagged < held) begin
           u_pixels.send_rows(frames[f].seed, lagged, held - lagged, frames[f].lag_groups,
                              int'(frames[f].lag_cycles), 1'b0,
-                             held == rows ? int'(frames[f].cut_beats) : 0);
+                             held == rows ? int'(frames[f].cut_beats) : 0,
+                             int'(frames[f].row_beats), frames[f].full_rows);
         end
         if (!play_abort && held < rows) begin
           u_pixels.send_rows(frames[f].seed, held, rows - held, 4'd0, 0, 1'b1,
-                             int'(frames[f].cut_beats));
+                             int'(frames[f].cut_beats), int'(frames[f].row_beats),
+                             frames[f].full_rows);
         end
         frame_jobs[f] = u_pixels.jobs_queued;
 
@@ -593,7 +596,7 @@ module carabid_tb;
   endtask
 
   task automatic play_segment();
-    for (int f = 0; f < 64; f++) begin
+    for (int f = 0; f < FRAME_ENTRIES; f++) begin
       frame_jobs[f] = 32'h7FFF_FFFF;
     end
     play_first = frame_index;
@@ -639,12 +642,44 @@ module carabid_tb;
     end
   endtask
 
+  // The output is held off from a frame's stall row until every pixel of the segment is sent.
+  // ERR_STATUS must then hold every error of the segment, so all of them came while that
+  // frame was being sent.
+  task automatic stall_output();
+    logic [19:0] status;
+
+    for (int f = frame_index; f <= segment_last(frame_index); f++) begin
+      if (frames[f].stall_row != 0) begin
+        while (u_output.rows_seen(f - frame_index) < int'(frames[f].stall_row)) begin
+          @(negedge clk);
+        end
+        if (u_output.frame_number != f - frame_index) begin
+          fail($sformatf("frame %0d was sent before its stall row %0d", f, frames[f].stall_row));
+        end
+        u_output.ready_percent = 0;
+        while (play_busy) begin
+          @(negedge clk);
+        end
+        wait_cycles(256);
+        read_err_status(status);
+        if (status !== segment_errors()) begin
+          fail($sformatf("ERR_STATUS %05h before the output resumed in frame %0d, expected %05h",
+                         status, f, segment_errors()));
+        end
+        $display("output held in frame %0d from row %0d until cycle %0d", f, frames[f].stall_row,
+                 cycle);
+        u_output.ready_percent = 100;
+      end
+    end
+  endtask
+
   // SCENARIOS
 
   task automatic run_plain();
     power_up(1'b1);
     wait_cycles(1024);
     play_segment();
+    stall_output();
     finish_segment();
   endtask
 
@@ -1101,6 +1136,7 @@ module carabid_tb;
 
   initial begin
     string path;
+    logic  script_overflow;
 
     errors = 0;
     frame_index = 0;
@@ -1113,14 +1149,18 @@ module carabid_tb;
     end
 
     path = {"tests/cases/", test_name, "/"};
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < FRAME_ENTRIES; i++) begin
       frames[i] = '0;
     end
     $readmemh({path, "frames.hex"}, frames);
-    u_params.load({path, "param.hex"});
+    u_params.load({path, "param.hex"}, script_overflow);
     u_output.load({path, "frames.hex"}, {path, "expect.hex"});
     if (frames[0].lenslet_rows == 0) begin
       fail($sformatf("no frames in %sframes.hex", path));
+      finish_run();
+    end
+    if (script_overflow) begin
+      fail($sformatf("%sparam.hex does not fit the parameter source", path));
       finish_run();
     end
 
@@ -1134,7 +1174,8 @@ module carabid_tb;
       "packets":      watchdog_limit = 420_000;
       "backpressure": watchdog_limit = 1_250_000;
       "skew":         watchdog_limit = 250_000;
-      "ahead":        watchdog_limit = 650_000;
+      "ahead":        watchdog_limit = 1_100_000;
+      "far":          watchdog_limit = 25_000_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

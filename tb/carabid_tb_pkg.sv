@@ -14,7 +14,9 @@ package carabid_tb_pkg;
   localparam int ERR_UNDERRUN = 1;
   localparam int ERR_BAD_RECORD = 0;
 
-  // FRAME TABLE FLAGS
+  // FRAME TABLE
+  localparam int FRAME_ENTRIES = 256;
+
   localparam int FLAG_CHECK = 0;
   localparam int FLAG_FULL = 1;
   localparam int FLAG_ERROR = 2;
@@ -31,6 +33,7 @@ package carabid_tb_pkg;
   localparam logic [2:0] OP_FIRST_PAYLOAD = 3'd1;
   localparam logic [2:0] OP_SEGMENT_END = 3'd2;
   localparam logic [2:0] OP_RESET_POINT = 3'd3;
+  localparam logic [2:0] OP_FILLER_BLOCKS = 3'd4;
   localparam logic [2:0] OP_END = 3'd7;
 
   // GEOMETRY
@@ -39,7 +42,14 @@ package carabid_tb_pkg;
   localparam int OUTPUT_ROWS = 512;
   localparam int ROWS_PER_LENSLET = 32;
 
+  // RECORD BLOCKS MADE BY THE PARAMETER SOURCE
+  localparam logic [7:0] SYNC_CODE = 8'hC5;
+  localparam logic [31:0] FILLER_RECORD = 32'h0018_0000;   // depth code 96, type 0
+
   typedef struct packed {
+    logic [15:0] stall_row;      // output row where out_tready falls until the pixels are sent
+    logic [31:0] full_rows;      // cell rows sent in full when row_beats is set
+    logic [7:0]  row_beats;      // beats of the other sensor rows, 0 for all
     logic [7:0]  start_after;    // output frames of the segment sent before the first beat
     logic [15:0] seed;
     logic [7:0]  lenslet_rows;

@@ -10,7 +10,7 @@ module out_checker
   output logic        out_tready
 );
 
-  localparam int FRAME_SLOTS = 64;
+  localparam int FRAME_SLOTS = FRAME_ENTRIES;
   localparam int EXPECT_WORDS = 1 << 19;
   localparam int REPORT_LIMIT = 20;
 

@@ -10,9 +10,11 @@ module param_source
   output logic        param_tlast
 );
 
-  localparam int SCRIPT_WORDS = 65536;
+  localparam int SOURCE_LINES = 65536;
+  localparam int SCRIPT_WORDS = 1 << 20;
   localparam int HOLD_LIMIT = 512;   // cycles a due block may still be held
 
+  logic [35:0] source [SOURCE_LINES];
   logic [35:0] script [SCRIPT_WORDS];
   int          index;
   logic        accepted;
@@ -34,11 +36,42 @@ module param_source
     return op_at(index) == OP_RESET_POINT;
   endfunction
 
-  task automatic load(input string path);
+  // A line of filler blocks holds the first sequence number in bits 13:0 and the count above
+  task automatic load(input string path, output logic overflow);
+    int length;
+
+    for (int i = 0; i < SOURCE_LINES; i++) begin
+      source[i] = {OP_END, 33'd0};
+    end
     for (int i = 0; i < SCRIPT_WORDS; i++) begin
       script[i] = {OP_END, 33'd0};
     end
-    $readmemh(path, script);
+    $readmemh(path, source);
+
+    length = 0;
+    overflow = 1'b0;
+    for (int i = 0; i < SOURCE_LINES && source[i][35:33] != OP_END; i++) begin
+      if (source[i][35:33] == OP_FILLER_BLOCKS) begin
+        for (int b = 0; b < int'(source[i][31:14]); b++) begin
+          logic [13:0] sequence_number;
+
+          if (length + 65 >= SCRIPT_WORDS) begin
+            overflow = 1'b1;
+            break;
+          end
+          sequence_number = source[i][13:0] + 14'(b);
+          script[length++] = {OP_SEND, 1'b0, SYNC_CODE, 1'b0, 7'd64, sequence_number[13:6],
+                              2'b00, sequence_number[5:0]};
+          for (int r = 0; r < 64; r++) begin
+            script[length++] = {r == 0 ? OP_FIRST_PAYLOAD : OP_SEND, r == 63, FILLER_RECORD};
+          end
+        end
+      end else if (length + 1 >= SCRIPT_WORDS) begin
+        overflow = 1'b1;
+      end else begin
+        script[length++] = source[i];
+      end
+    end
   endtask
 
   // Drop what is left of this segment and continue after its mark

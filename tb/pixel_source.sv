@@ -17,6 +17,8 @@ module pixel_source
     int          lag_cycles;
     logic        held;          // starts only at release_cycle
     int          last_beats;    // beats of the last row, 0 for all
+    int          row_beats;     // beats of the other rows, 0 for all
+    logic [31:0] full_rows;     // cell rows that keep all their beats
   } job_t;
 
   typedef struct packed {
@@ -74,7 +76,8 @@ module pixel_source
 
   task automatic send_rows(input logic [15:0] seed, input int first_row, input int row_count,
                            input logic [3:0] lag_groups = '0, input int lag_cycles = 0,
-                           input logic held = 1'b0, input int last_beats = 0);
+                           input logic held = 1'b0, input int last_beats = 0,
+                           input int row_beats = 0, input logic [31:0] full_rows = '0);
     job_t job;
 
     job.seed = seed;
@@ -84,6 +87,8 @@ module pixel_source
     job.lag_cycles = lag_cycles;
     job.held = held;
     job.last_beats = last_beats;
+    job.row_beats = row_beats;
+    job.full_rows = full_rows;
     jobs.push_back(job);
     jobs_queued++;
   endtask
@@ -128,6 +133,7 @@ module pixel_source
     beat_t fresh [4];
     beat_t sent;
     int    fewest;
+    int    length;
 
     if (stop_request) begin
       jobs.delete();
@@ -168,9 +174,15 @@ module pixel_source
         fresh[k].data[23:12] = pixel(512 * k + 2 * beat + 1, row, {16'd0, jobs[0].seed});
       end
 
+      length = BEATS_PER_ROW;
+      if (row == jobs[0].first_row + jobs[0].row_count - 1 && jobs[0].last_beats != 0) begin
+        length = jobs[0].last_beats;
+      end else if (jobs[0].row_beats != 0 && !jobs[0].full_rows[row % ROWS_PER_LENSLET]) begin
+        length = jobs[0].row_beats;
+      end
+
       beat++;
-      if (beat == BEATS_PER_ROW || (beat == jobs[0].last_beats
-                                    && row == jobs[0].first_row + jobs[0].row_count - 1)) begin
+      if (beat == length) begin
         beat = 0;
         row++;
         if (row == jobs[0].first_row + jobs[0].row_count) begin
