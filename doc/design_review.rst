@@ -6,8 +6,8 @@ cases through it. R1 to R12 came from the review before design work, R13 to R18 
 second review, R19 to R22 from the plan's revision of the scan chains, R23 to R33 from a
 review of the revised chain plan and its scripts on a trial layout, and R34 to R36 from a
 review of the lane's frame tracking for frames that run ahead of the drain. Every fault was fixed in
-the plan, the interface note or the flow, except those marked open, which stand in the
-pending list.
+the plan, the interface note, the RTL or the flow, except those marked open, which stand in
+the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +269,12 @@ pending list.
        With ``out_tready`` low near the end of frame 0 and an underrun in frame 4, frame 0
        ends with ``out_tuser[1]`` set; an underrun in frame 130 flags frame 0 too.
      - moderate
-     - Open. The output stream should keep the lanes' scheme: exact flags for the frame
-       being sent and the next, and a range for frames two or more ahead. The frame with the
-       error is flagged in any case, since the lanes drop its contributions; the fault is a
-       false flag on a clean frame.
-     - no run; listed in ``signoff/pending`` as ``top-flags-ahead``
+     - Fixed. The output stream keeps the lanes' scheme: exact flags for the frame being
+       sent and the next, and a range for frames two or more ahead, placed by the lead of
+       dispatch over the output (interface note, Errors). The change was taken into the
+       routed top by a functional ECO.
+     - bench check of ``runs/top_r34_bench.rst``, which fails on the previous RTL; ECO in
+       ``runs/top_r9_eco.rst``
    * - R35
      - Dispatch numbers lenslet rows 64 to a frame whatever the pixel streams do, so after a
        frame cut short a missing block of output frame 1 raises an underrun for frame 0.
