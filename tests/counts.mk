@@ -32,7 +32,7 @@ cell-counts:
 	@mkdir -p $(COUNTS)
 	$(TEST_PYTHON) $(COUNTS_SCRIPT) report $(COUNT_OPTIONS) $(ADDED_GROUPS) --commit $(COUNTS_COMMIT) \
 	  --level $(LANE):$(BUILD)/$(LANE)/synth/netlist.v:$(BUILD)/$(LANE)/final.def \
-	  --level $(TOP):$(BUILD)/$(TOP)/synth/netlist.v:$(BUILD)/$(TOP)/final.def \
+	  --level $(TOP):$(TOP_SYNTH):$(BUILD)/$(TOP)/final.def \
 	  --lane $(LANE) --top $(TOP) --lanes $(LANE_COUNT) --lockup-cell $(COUNT_LOCKUP_CELL) \
 	  --estimate $(LANE)=$($(LANE)_CELL_ESTIMATE) --estimate $(TOP)=$($(TOP)_CELL_ESTIMATE) \
 	  --estimate placed=$(PLACED_CELL_ESTIMATE) --output $(COUNTS)/cell_counts.rst
