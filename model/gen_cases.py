@@ -672,11 +672,15 @@ def ahead():
     script = Script()
 
     # Ten in a row leave the lanes nine frames ahead of the drain, so frame 3 must still be
-    # flagged once the drain has moved on twice. Short rows then take dispatch into its frame
-    # 4 while the output is held in frame 0. The underrun there must flag frames 2 to 4, the
-    # other three errors frames 2 and 3, and frame 0, four frames behind the underrun, and
-    # frame 1 must stay unflagged.
-    short_frames(frames, script, 10, 5, TB, lead=4)
+    # flagged once the drain has moved on twice. This runs in a segment of its own, because
+    # the top's errors of the next segment flag frames 2 to 4 as well.
+    short_frames(frames, script, 10, 5, TB)
+    script.segment_end()
+
+    # Short rows then take dispatch into its frame 4 while the output is held in frame 0.
+    # The underrun there must flag frames 2 to 4, the other three errors frames 2 and 3,
+    # and frame 0, four frames behind the underrun, and frame 1 must stay unflagged.
+    short_frames(frames, script, 5, 5, TB, lead=4)
     script.end()
     return frames, script
 

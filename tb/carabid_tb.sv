@@ -1174,7 +1174,7 @@ module carabid_tb;
       "packets":      watchdog_limit = 420_000;
       "backpressure": watchdog_limit = 1_250_000;
       "skew":         watchdog_limit = 250_000;
-      "ahead":        watchdog_limit = 1_100_000;
+      "ahead":        watchdog_limit = 1_600_000;
       "far":          watchdog_limit = 25_000_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -24,7 +24,7 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/eco_chains.txt
 
-.PHONY: x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
+.PHONY: bench-far x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
   test-clock-check
 
@@ -64,6 +64,18 @@ x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH)
 	@mkdir -p $(X_CHECK)
 	@printf '%s\n' $(X_CHECK_RTL) $(X_CHECK_MODELS) $(X_CHECK_BENCH) > $(X_CHECK)/files.f
 	$(call verdict,$(call sim_run,$(X_CHECK)/files.f,x_check_tb),$(X_CHECK)/x_check.log,X-CHECK,x-check $(TOP),^unknown)
+
+# BENCH RUN FAR
+# The bench's run far drives dispatch 130 frames ahead of a held output. It
+# takes 23 million cycles, too long for sign-off's bench runs, so it runs
+# here, with the design description's RTL and bench files.
+BENCH_FAR := $(TESTS)/bench_far
+BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('designs/$(TOP).json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+bench-far: $(BENCH_FILES) $(wildcard tests/cases/far/*.hex)
+	@mkdir -p $(BENCH_FAR)
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_FAR)/files.f
+	$(call verdict,$(call sim_run,$(BENCH_FAR)/files.f,carabid_tb,+test=far),$(BENCH_FAR)/bench.log,BENCH,bench-far $(TOP),^ERROR)
 
 test-x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH) $(X_CHECK_CASE)
 	@mkdir -p $(X_CHECK)/bad
