@@ -305,6 +305,202 @@ The routed figures are close to the stitching estimates in
 the 5% limit. The lane misses it by 1.5 points, as expected for a lane whose
 flops lie far from its north edge.
 
+Scan wiring floor
+-----------------
+
+The lane's 32 segments start at the west end of its north edge and end at the east end, and
+4,000 scan flops lie between them on the placement. We bound the least scan wire that any
+chain plan could have on today's placement and pins, to see how much of the 5% limit (about
+76 mm of the 1,521 mm routed) a better plan could still win. ``tests/analysis/scan_floor.py``
+reads the stitched DEF with the LEFs of the cells and the SRAMs, follows every segment from
+pin to pin and prints the figures. Lengths are Manhattan between cell centres and pin
+centres, as in the stitch report. The run takes about 30 s.
+
+.. code-block:: sh
+
+   make scan-floor    # writes build/tests/analysis/scan_floor.txt
+
+The script fails with ``SCAN-FLOOR FAIL`` and a reason when the DEF has no scan pins, when a
+placed master has no LEF size, or when a chain cannot be followed to its own ``scan_out``.
+
+Parts of the wire
+~~~~~~~~~~~~~~~~~
+
+- Crossings. A segment is at least as long as the distance between its two pins, 951.4 um,
+  so the 32 segments take 30.44 mm in every plan.
+- Fan-out and gather. Every segment runs down from the pins to its lowest flop and back.
+  The segments that hold the lowest flops must be the largest, so the j-th deepest segment
+  reaches at least the flop that follows the j - 1 largest segments in depth order. With
+  today's sizes (68 to 277 flops) this descent is at least 25.33 mm, 17.95 mm of it above
+  the banks' north edge. A plan free to size its segments up to the longest chain (563
+  flops) needs only 9.54 mm, with three segments below the banks.
+- Column trips. The eight long segments each run down past the banks' south edge and back,
+  at least 14.74 mm together, of which 6.20 mm lies beside the banks. This is vertical wire
+  and is part of the descent, not an addition to it.
+- Visiting the flops. Their spanning tree is 44.25 mm, and the mean distance to the nearest
+  flop is 9.2 um. With the scan inputs as one node and the outputs as another the tree is
+  44.48 mm, which alone is a floor, because the segments join every flop to the pins.
+
+The pins set the crossings. The top's chain rule sets the eight column trips and the
+segment sizes, because each chain takes one long segment across the four lanes and a short
+one in each of the others. The placement sets the rest: 1,369 flops lie south of the banks,
+the flops spread to a 44 mm tree, and the 2,176 flops of the 49 clock-gate branches lie
+among the 1,824 ungated ones.
+
+Combining the parts
+~~~~~~~~~~~~~~~~~~~
+
+The parts cannot be added. A short segment crosses the north band through the flops that it
+visits, so its 951 um and its share of the tree are largely the same wire. The sum of
+crossings, descent and tree is 100.0 mm with today's segment sizes. With the sizes of a plan
+that the chain planner found at 90.2 mm (below) it is 100.2 mm, so the sum is no floor. Two
+combinations are floors:
+
+- Horizontal and vertical wire counted apart. The crossings are horizontal and the descent
+  is vertical, so every plan with today's segment sizes needs at least 55.78 mm, and any
+  plan at least 39.99 mm.
+- Weak duality. Each flop gets a disc, which its segment must cross twice, the sets that a
+  shortest-path potential draws between the inputs and the outputs are crossed once by
+  every segment, and the height bands of the macros are crossed twice by every segment that
+  reaches below them. No hop is charged more than its length. This gives 57.03 mm for any
+  plan and 59.36 mm with today's segment sizes. The script checks that no two discs
+  overlap and that none reaches a pin.
+
+Neither floor counts a detour round the banks, so both hold whichever way a wire passes
+them.
+
+The routed figure counts only the scan branches of nets that also feed logic, so it can be
+shorter than the planned length. It was 0.91 to 0.99 times the stitched estimate in the runs
+``scan_a2_chain_plan`` and ``scan_a4_density`` and 0.94 times (101.6 against 108.4 mm) on
+today's layout. At those ratios the proved floor is about 52 to 56 mm routed, 3.4% to 3.7%.
+
+Plans found
+~~~~~~~~~~~
+
+The chain planner ran on the lane's ``reports/chain_plan.in`` with the flow's options
+(``--long 8 --hop-bound 150``) and only the price of a clock change altered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - price of a clock change
+     - estimate at the stitched placement
+     - clock changes
+   * - 0 um
+     - 90.17 mm
+     - 1,882
+   * - 40 um (flow)
+     - 108.40 mm
+     - 836
+   * - 1,000 um
+     - 153.41 mm
+     - 346
+
+With four long segments and clock changes free the planner reaches 83.31 mm. The top's
+plan takes exactly eight long segments a lane, one a chain, so it cannot join these, and a
+chain of one such long segment (387 to 457 flops) and three short ones would pass 563
+flops.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+The lane has 836 lockup latches, one at each of its 836 clock changes. The stitch drops each
+latch on its previous flop, where it adds 5.7 um to the chain, and after legalization it
+adds 9.7 um (8.12 mm in all, from ``place.def``). A plan that keeps each clock-gate branch
+in one run needs at least 18 changes, because a segment that holds n clock nets changes at
+least n - 1 times and the 50 nets share 32 segments. With the ungated flops on both sides
+of each branch it needs 98. That saves 738 to 818 latches with their tie cells (about
+27,000 um2 for 738) and about 7 mm of latch detours. It raises the floor to 93.91 mm,
+though, the spanning trees of the branches plus that of the rest with each branch as one
+node. Even at the lowest routed ratio that is 85 mm, above the 76 mm allowed. The planner's
+own trade points the same way, since fewer changes cost more wire.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - figure
+     - value
+     - kind
+     - set by
+     - source
+   * - crossings, 32 x 951.4 um
+     - 30.44 mm
+     - floor
+     - pins
+     - ``stitch.def``
+   * - descent, today's segment sizes
+     - 25.33 mm (17.95 above the banks)
+     - floor for those sizes
+     - chain rule, placement
+     - ``stitch.def``
+   * - descent, segments up to 563 flops
+     - 9.54 mm (5.67 above the banks)
+     - floor
+     - placement
+     - ``stitch.def``
+   * - eight column trips past the banks
+     - 14.74 mm (6.20 beside them)
+     - floor for eight
+     - chain rule, floorplan
+     - ``stitch.def``
+   * - spanning tree of the flops
+     - 44.25 mm, 44.48 mm with the pins
+     - floor with the pins
+     - placement
+     - ``stitch.def``
+   * - crossings and descent, today's sizes
+     - 55.78 mm
+     - floor for those sizes
+     - pins, chain rule, placement
+     - ``stitch.def``
+   * - dual floor, any plan
+     - 57.03 mm
+     - floor
+     - pins, placement
+     - ``stitch.def``
+   * - dual floor, today's segment sizes
+     - 59.36 mm
+     - floor for those sizes
+     - pins, placement, chain rule
+     - ``stitch.def``
+   * - sum of crossings, descent and tree
+     - 100.02 mm
+     - estimate, above a plan found
+     - pins, chain rule, placement
+     - ``stitch.def``
+   * - best plan found, today's structure
+     - 90.17 mm, 1,882 clock changes
+     - reached
+     - clock price
+     - chain planner, price 0
+   * - today's plan
+     - 108.40 mm, 836 clock changes
+     - reached
+     - clock price
+     - ``reports/stitch.rpt``
+   * - floor with each branch in one run
+     - 93.91 mm
+     - floor for such plans
+     - placement
+     - ``stitch.def``
+   * - latch detour after legalization
+     - 8.12 mm, 9.7 um a latch
+     - measured
+     - chain plan
+     - ``place.def``
+
+The least scan wire that a plan can have on this placement therefore lies between 57.0 mm,
+which we can prove, and 90.2 mm, which the planner reached within today's chain rule. The
+proof alone does not rule the 5% limit out. Part of the gap is the weakness of the floor,
+which cannot count the tree and the crossings together, and part is wire that a better
+search could still win. We estimate the least reachable wire with today's structure at
+about 90 mm planned, some 85 mm routed at today's ratio (5.6%). That estimate rests on the
+planner's local search and is no bound.
+
 IR drop by workload
 -------------------
 

@@ -279,3 +279,14 @@ $(BAD_LANE_BIST): $(POWER)/bad/bist.txt $(BUILD)/$(LANE)/final.def $(ANALYSIS)/$
 test-ir-workloads: $(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS) $(BAD_LANE_BIST) $(ANALYSIS_SCRIPT)
 	$(call expect_failure,$(call ir_run,$(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS)),$(BAD)/ir/ir_workloads.log,IR-WORKLOADS,test-ir-workloads,^FAIL $(TOP) .*drops)
 	$(call expect_failure,$(call ir_run,$(filter-out %_bist.txt,$(IR_LANE_SESSIONS)) $(BAD_LANE_BIST)),$(BAD)/ir/unknown_start.log,IR-WORKLOADS,test-ir-workloads,^FAIL $(LANE) bist: .* unknown)
+
+# SCAN WIRING FLOOR
+# The least scan wire that any chain plan could have on the lane's stitched
+# placement and pins (Own analysis of the routed levels, Scan wiring floor).
+.PHONY: scan-floor
+
+scan-floor: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_floor.py
+	@mkdir -p $(TESTS)/analysis
+	$(TEST_PYTHON) tests/analysis/scan_floor.py $(BUILD)/$(LANE)/stitch.def $(addprefix --lef ,$(SC_LEF) $($(LANE)_MACRO_LEFS)) \
+	  > $(TESTS)/analysis/scan_floor.txt
+	@cat $(TESTS)/analysis/scan_floor.txt
