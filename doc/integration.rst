@@ -326,13 +326,13 @@ fault classes and what the patterns do not cover.
      - 90.25%
      - 585
    * - top
-     - 756,220 (528,083)
-     - 529,560
-     - 152,011
-     - 69,232
+     - 758,210 (528,910)
+     - 531,431
+     - 152,065
+     - 69,297
      - 99.21%
-     - 90.13%
-     - 1,022
+     - 90.15%
+     - 1,021
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable
@@ -382,7 +382,7 @@ Scan chains
 
 The chip drives 32 scan chains. Chain k enters at ``scan_in[k]`` on the west edge and leaves
 at ``scan_out[k]`` on the east edge, and shifts on the rising edge of ``test_clk`` with
-``test_mode`` and ``scan_en`` high. The chains hold from 554 to 563 flops each, within 2% of
+``test_mode`` and ``scan_en`` high. The chains hold from 554 to 565 flops each, within 2% of
 each other, and the last cell before every ``scan_out`` is a flop.
 
 Inside a lane the 32 segments differ in length by plan. Eight long segments take the flops

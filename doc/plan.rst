@@ -382,17 +382,22 @@ lane, most of them in the patch generator, samplers and lane control.
      - 17,000
    * - ``carabid``
      - 7,910
-     - 11,959
+     - 12,329
      - 12,000
    * - ``carabid`` with four lanes
      - 73,226
-     - 106,455
+     - 106,825
      - about 80,000 placed
+
+The top's layout came from the base's synthesis and took the change of review R34 by an
+ECO, so it is counted against that netlist, with the ECO's 233 cells as a group of their own.
+The current RTL of the top synthesizes to 7,993 cells. The tables of units below come from an
+earlier layout, and ``make cell-counts`` writes the current ones.
 
 The estimates are those of the specification's Function section for the levels and of its
 Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 66%
-at the top. The placed block is 33% above 80,000, because the layout adds 39,368 cells and
-removes 6,139 of the buffers that synthesis put in. Of the added cells, 3,545 are scan
+at the top. The placed block is 33% above 80,000, because the layout adds 39,869 cells and
+removes 6,270 of the cells that synthesis put in. Of the added cells, 3,545 are scan
 lockup latches (836 a lane), which the chain plan trades against scan wiring.
 
 .. list-table::
@@ -403,37 +408,41 @@ lockup latches (836 a lane), which the chain plan trades against scan wiring.
      - top
      - with four lanes
    * - clock tree buffers
-     - 1,067
-     - 569
-     - 4,837
+     - 998
+     - 577
+     - 4,569
    * - repair buffers
-     - 3,351
-     - 1,930
-     - 15,334
+     - 3,805
+     - 2,063
+     - 17,283
    * - hold buffers
-     - 2,127
-     - 1,047
-     - 9,555
+     - 1,997
+     - 1,209
+     - 9,197
    * - port buffers
      - 220
      - 239
      - 1,119
    * - logic restructured by repair
-     - 137
-     - 180
-     - 728
+     - 234
+     - 372
+     - 1,308
+   * - cones and flops of the ECO
+     - 0
+     - 233
+     - 233
    * - scan lockup latches
-     - 753
-     - 220
-     - 3,232
+     - 836
+     - 201
+     - 3,545
    * - tie cells
-     - 579
-     - 227
-     - 2,543
+     - 596
+     - 231
+     - 2,615
    * - synthesized cells removed
-     - -1,272
-     - -571
-     - -5,659
+     - -1,391
+     - -706
+     - -6,270
 
 Most tie cells hold constant SRAM inputs, such as the bit masks of the functional and BIST
 ports, one cell a pin, and the rest hold the lockup latches' ``RESET_B`` pins. The lane's

@@ -20,3 +20,15 @@ top_r8_chain_trim,make clock-check and sign-off top-full,0.447,0,0.124,0,0,own s
 bench5-mut (frames ahead),sign-off mutants lane,n/a,n/a,n/a,n/a,n/a,26 of 30 caught
 lane-full (clean 2172352),whole sign-off,0.732,0,0.046,0,0,461206 cells
 top-full (clean 2172352),whole sign-off,0.447,0,0.124,0,0,224744 cells
+bench-r34-before-top (top flags ahead),sign-off bench top at 762e984 before the check,n/a,n/a,n/a,n/a,n/a,10 runs pass in 46 s quiet / 61 s loaded
+bench-r34-before-lane (top flags ahead),sign-off bench lane at 762e984 before the check,n/a,n/a,n/a,n/a,n/a,10 runs pass in 47 s quiet / 72 s loaded
+bench-r34 ahead on f3fdbf8 (top flags ahead),own bench build run ahead,n/a,n/a,n/a,n/a,n/a,BENCH FAIL: frame 0 flagged by the underrun of frame 4
+bench-r34 far on f3fdbf8 (top flags ahead),own bench build run far,n/a,n/a,n/a,n/a,n/a,BENCH FAIL: frame 0 flagged by errors 129 and 130 ahead
+bench-r34 far on 762e984 (top flags ahead),own bench build run far,n/a,n/a,n/a,n/a,n/a,BENCH PASS in 23276400 cycles (222 to 262 s)
+bench-r34-top (top flags ahead),sign-off bench top,n/a,n/a,n/a,n/a,n/a,10 runs pass in 51 s quiet / 63 s loaded
+bench-r34-lane (top flags ahead),sign-off bench lane,n/a,n/a,n/a,n/a,n/a,10 runs pass in 51 s quiet / 73 s loaded
+bench-r34-mut (top flags ahead),sign-off mutants and coverage top,n/a,n/a,n/a,n/a,n/a,30 of 30 and 17 of 20 caught / 99.9% lines and 99.7% branches
+top-eco-phys (ECO of R34),sign-off logic timing layout decks,0.119,0,0.125,0,0 router,228622 cells
+lane-full (clean 1494095),whole sign-off,0.732,0,0.046,0,0,461206 cells
+top-full (clean 1494095),whole sign-off after the ECO,0.119,0,0.125,0,0,228622 cells
+lane-release (release 1.1),signoff --release,0.732,0,0.046,0,0,461206 cells
