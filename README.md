@@ -99,7 +99,7 @@ scan lockup latches a lane.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/` |
+| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, and in `base/` the two top files as the routed top's base was signed off with |
 | `tb/` | the self-checking top-level testbench, ten runs |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench's vectors in `tests/cases/` |
 | `constraints/` | one SDC per level, for the flow and the four modes (func, shift, capture, bist) |
@@ -129,9 +129,13 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make ci                 # the CI test: sign-off's function checks, the lane flow through
                             # placement, equivalence, chain and floorplan checks, early checks
     make place              # both levels through placement
-    make final              # both levels to routed database, GDS and pictures
+    make final              # both levels to routed database, GDS and pictures, the top
+                            # through its base and the ECO
+    make eco-frozen         # the ECO's changed cells into signoff/carabid_eco.toml
     make handoff            # every view of both levels in build/handoff
     make handoff-check      # each view read back by the tool that consumes it
     make signoff            # both levels' whole sign-off, then every own check and the hand-off
+    make bench-far          # the bench's run far (a lead of 130 frames), 13 min
+    make scan-floor         # the least scan wire of any chain plan on the lane's placement
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
