@@ -31,15 +31,15 @@ same clone, after it had taken the recorded figures and the later document commi
      - 30 passed, record compared
    * - ``top-release``
      - ``signoff/carabid.toml --release``
-     - TOP_RELEASE_VERDICT
-     - TOP_RELEASE_CHECKS
+     - SIGNOFF PASS
+     - 32 passed, record compared
 
 .. code-block:: text
 
    SIGNOFF PASS carabid_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS carabid: 31 passed; not applicable: rebuilt, faults, record
    SIGNOFF PASS carabid_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   TOP_RELEASE_LINE
+   SIGNOFF PASS carabid: 32 passed; not applicable: rebuilt, faults
 
 Own checks in the same clone:
 

@@ -32,3 +32,4 @@ top-eco-phys (ECO of R34),sign-off logic timing layout decks,0.119,0,0.125,0,0 r
 lane-full (clean 1494095),whole sign-off,0.732,0,0.046,0,0,461206 cells
 top-full (clean 1494095),whole sign-off after the ECO,0.119,0,0.125,0,0,228622 cells
 lane-release (release 1.1),signoff --release,0.732,0,0.046,0,0,461206 cells
+top-release (release 1.1),signoff --release,0.119,0,0.125,0,0,228622 cells
