@@ -58,6 +58,13 @@ Own checks in the same clone:
    ir-workloads: PASS, carabid_lane bist 32.1 mW, 0.039% (limit 0.6%); carabid bist 140.7 mW, 0.687% (limit 1%); added bist VSS 0.726% (limit 2%)
    handoff-check: PASS, 30 checks: all views present, each SPEF on every driver, each SDC read with its case values, pins alike in every view, GDS complete, scan shift through both netlists
 
+The clean run built the own checks' environment under ``build/python`` from
+``tests/requirements.txt`` (python-sat 1.9.dev24, six 1.17.0), without the machine's site
+packages, so ``sram-ports`` and ``atpg`` ran on the project's own python-sat. In a clean
+clone with ``HOME=/nonexistent`` the environment built in 6 s, ``/usr/bin/python3 -c 'import
+pysat'`` failed there, and ``make sram-ports atpg`` passed at both levels. With python-sat
+left out of the list both generators failed with ``No module named 'pysat'``.
+
 The lane's checks gave the same figures as in the clean run of 2172352. ``scan-share``
 misses its target in the lane, as listed in ``signoff/pending``.
 
