@@ -118,8 +118,12 @@ $(TOP)_pdn := LANE_MASTER=$(LANE) STRAP_WIDTH=3.2 \
 $(LANE)_abstract := PORT_DRIVERS=0
 
 # GLOBAL PLACEMENT
-$(LANE)_global_place := PLACE_DENSITY=0.60
-$(TOP)_global_place := PLACE_DENSITY=0.60
+# The lane's gated clock nets are weighted so that each branch lies together.
+CLOCK_GATE := CLOCK_GATE_CELL=sg13g2_slgcp_1
+LANE_DENSITY := 0.60
+LANE_GATED_WEIGHT := 8
+$(LANE)_global_place := PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT)
+$(TOP)_global_place := PLACE_DENSITY=0.60 $(CLOCK_GATE) GATED_CLOCK_WEIGHT=1
 
 # SCAN STITCHING
 # A change of clock branch inside a chain costs a lockup latch, which the
@@ -129,6 +133,11 @@ STITCH := SCAN_CHAINS=32 SCAN_SYNC_FIRST_STAGE=stage1 LOCKUP_CELL=sg13g2_dllrq_1
   TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI
 $(LANE)_stitch := $(STITCH) MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 \
   PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150'
+# Each placement round pulls the chains' hops together at sixteen times a
+# net's weight, with the gated branches held together as before, and the
+# chains are planned again. Rounds stop once the plan gains under 1%.
+$(LANE)_stitch += PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) \
+  SCAN_ROUNDS=6 SCAN_NET_WEIGHT=16 SCAN_ROUND_GAIN=0.01 SCAN_ROUND_PLACE=-incremental
 $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt MACRO_PIN_HALO=12 \
   PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150 --slack 4'
 
@@ -212,7 +221,7 @@ $(TOP)_eco_final := $($(TOP)_final)
 # PICTURES
 # Placement shows the cells on Metal1, and the routed layout its signal and
 # clock wiring on the upper layers, at the size of the README's picture.
-PICTURE_place := IMAGE_WIDTH=1200 PICTURE_LAYERS=Metal1 PICTURE_NETS=
+PICTURE_place := IMAGE_WIDTH=1600 PICTURE_LAYERS=Metal1 PICTURE_NETS=
 PICTURE_final := IMAGE_WIDTH=480 PICTURE_LAYERS=$(call commas,Metal4 Metal5 TopMetal1) \
   PICTURE_NETS=$(call commas,Signal Clock)
 
@@ -260,7 +269,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 $(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
-$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl)
+$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl,flow/common/chains.tcl)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl flow/common/chain_plan.py $$($(1)_STITCH_INPUTS))
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))

@@ -299,6 +299,14 @@ def plan_lane(data, args):
             pieces[args.long + g]['cells'] = band
         else:
             pieces[g - shorts]['cells'] = band + pieces[g - shorts]['cells']
+    if args.start:
+        index = {c[0]: i for i, c in enumerate(cells)}
+        with open(args.start) as file:
+            for line in file:
+                fields = line.split()
+                pieces[int(fields[1])]['cells'] = [index[name] for name in fields[4:]]
+        if sorted(i for piece in pieces for i in piece['cells']) != list(range(len(cells))):
+            raise ValueError(f'{args.start} does not hold every scan cell exactly once')
     south_set = set(south)
     low = [args.long_min] * args.long + [args.short_min] * shorts
     high = [args.long_max] * args.long + [args.short_max] * shorts
@@ -432,6 +440,7 @@ def main():
     parser.add_argument('--long-min', type=int, default=150)
     parser.add_argument('--long-max', type=int, default=420)
     parser.add_argument('--slack', type=int, default=4)
+    parser.add_argument('--start', help='an earlier plan of the same cells to improve on')
     args = parser.parse_args()
     data = read_input(args.input)
     if args.level == 'lane':

@@ -195,3 +195,55 @@ proc chain_wire {input cells output} {
   lassign [terminal_centre $output] x y
   return [expr {$wire + abs($x - $px) + abs($y - $py)}]
 }
+
+# UNSTITCHING
+# Takes the chains off again before a new plan: the lockup latches and their
+# ties go, every data input is opened and the scan outputs are freed.
+proc unstitch_chains {chains} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_chain*_lockup* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach cell [scan_cells] {
+    [[lindex $cell 0] findITerm SCD] disconnect
+  }
+  for {set k 0} {$k < $chains} {incr k} {
+    [$block findBTerm "scan_out\[$k\]"] disconnect
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# The nets that carry the chains from one cell to the next
+proc scan_nets {} {
+  set nets [dict create]
+  foreach cell [scan_cells] {
+    set net [[[lindex $cell 0] findITerm SCD] getNet]
+    if {$net ne "NULL"} {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The clock nets behind the clock gates
+proc gated_clock_nets {cell} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $nets
+}
