@@ -67,7 +67,7 @@ proc branch {inst} {
     return ""
   }
   set name [$net getName]
-  regsub {^clknet_(leaf_)?[0-9_]+_} $name {} name
+  regsub {^clknet_(leaf_)?(eco_)?[0-9_]+_} $name {} name
   return $name
 }
 
@@ -354,15 +354,56 @@ proc nearest_net {inst pin candidates match} {
   }
   return $best
 }
+# Where every leaf of the branch is full, the new flop gets a leaf of its
+# own: a copy of the nearest leaf's driver, on the same net above it, so
+# that the new leaf keeps the branch's polarity and nearly its delay.
+proc new_clock_leaf {inst candidates} {
+  set block [ord::get_db_block]
+  set nearest ""
+  foreach other $candidates {
+    if {[branch $other] ne $::sibling_branch} {
+      continue
+    }
+    set gap [distance $::place($inst) [centre $other]]
+    if {$nearest eq "" || $gap < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $gap
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  set output [$leaf getFirstOutput]
+  set driver [$output getInst]
+  set input [[$driver findITerm A] getNet]
+  if {[load_count $input] >= $::env(MAX_FANOUT)} {
+    error "no CLK net with room near [$inst getName], nor above its leaf [$leaf getName]"
+  }
+  set index [llength $::clock_leaves]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_leaf$index"]
+  set net [odb::dbNet_create $block "clknet_leaf_eco_${index}_$::sibling_branch"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm [[$output getMTerm] getName]] connect $net
+  $buffer setLocation {*}$::place($inst)
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_leaves $buffer
+  puts "eco: new clock leaf [$net getName] from [$input getName] for [$inst getName]"
+  return $net
+}
+
+set clock_leaves {}
 foreach pair $new_flops {
   lassign $pair inst sibling
   set ::sibling_branch [branch $sibling]
   set ::sibling_reset [source_net [[$sibling findITerm RESET_B] getNet]]
-  [$inst findITerm CLK] connect [nearest_net $inst CLK $scan_flops {apply {{other} {expr {[branch $other] eq $::sibling_branch}}}}]
+  if {[catch {nearest_net $inst CLK $scan_flops {apply {{other} {expr {[branch $other] eq $::sibling_branch}}}}} clock]} {
+    set clock [new_clock_leaf $inst $scan_flops]
+  }
+  [$inst findITerm CLK] connect $clock
   [$inst findITerm RESET_B] connect [nearest_net $inst RESET_B $scan_flops \
     {apply {{other} {expr {[source_net [[$other findITerm RESET_B] getNet]] eq $::sibling_reset}}}}]
   [$inst findITerm SCE] connect [nearest_net $inst SCE $scan_flops {apply {{other} {expr 1}}}]
 }
+set new_insts [concat $new_insts $clock_leaves]
 
 # STITCHING
 # Each new flop goes between two neighbours of one chain on its own clock
