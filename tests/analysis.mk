@@ -283,10 +283,18 @@ test-ir-workloads: $(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS) $(BAD_LANE_BIST) $(ANA
 # SCAN WIRING FLOOR
 # The least scan wire that any chain plan could have on the lane's stitched
 # placement and pins (Own analysis of the routed levels, Scan wiring floor).
-.PHONY: scan-floor
+.PHONY: scan-floor scan-tours
 
 scan-floor: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_floor.py
 	@mkdir -p $(TESTS)/analysis
 	$(TEST_PYTHON) tests/analysis/scan_floor.py $(BUILD)/$(LANE)/stitch.def $(addprefix --lef ,$(SC_LEF) $($(LANE)_MACRO_LEFS)) \
 	  > $(TESTS)/analysis/scan_floor.txt
 	@cat $(TESTS)/analysis/scan_floor.txt
+
+# The lane's segments drawn over its stitched placement, one colour each
+scan-tours: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_tours.py
+	@mkdir -p $(TESTS)/analysis
+	$(TEST_PYTHON) tests/analysis/scan_tours.py $(BUILD)/$(LANE)/stitch.def --chains $(BUILD)/$(LANE)/reports/chains.txt \
+	  $(addprefix --lef ,$(SC_LEF) $($(LANE)_MACRO_LEFS)) --output $(TESTS)/analysis/scan_tours.png \
+	  > $(TESTS)/analysis/scan_tours.txt
+	@tail -1 $(TESTS)/analysis/scan_tours.txt
