@@ -49,3 +49,15 @@ proc route_edit {{level global}} {
   }
   return [follow_edits]
 }
+
+# PRICE OF SPEED
+# The router's repair stops where a step costs more area than the period it
+# gains is worth; the ratio sets that price.
+proc setup_price {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}
+
+# EFFORT
+proc repair_effort {level} {
+  set_effort $level
+}
