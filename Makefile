@@ -136,8 +136,10 @@ $(LANE)_stitch := $(STITCH) MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 \
 # Each placement round pulls the chains' hops together at sixteen times a
 # net's weight, with the gated branches held together as before, and the
 # chains are planned again. Rounds stop once the plan gains under 1%.
+LANE_SCAN_ROUNDS := 6
+LANE_SCAN_WEIGHT := 16
 $(LANE)_stitch += PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) \
-  SCAN_ROUNDS=6 SCAN_NET_WEIGHT=16 SCAN_ROUND_GAIN=0.01 SCAN_ROUND_PLACE=-incremental
+  SCAN_ROUNDS=$(LANE_SCAN_ROUNDS) SCAN_NET_WEIGHT=$(LANE_SCAN_WEIGHT) SCAN_ROUND_GAIN=0.01 SCAN_ROUND_PLACE=-incremental
 $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt MACRO_PIN_HALO=12 \
   PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150 --slack 4'
 
@@ -205,11 +207,11 @@ $(LANE)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS)
 $(TOP)_fill := $($(LANE)_fill)
 
 # ECO
-# The edit keeps the clock tree's fanout limit and the chains' balance, and
-# repairs only its own cells and nets: setup where it lost slack, hold with
-# the routed stages' margin.
+# The edit keeps the clock tree's fanout limit and the chains' balance, taps
+# a clock leaf only within 60 um, and repairs only its own cells and nets:
+# setup where it lost slack, hold with the routed stages' margin.
 $(TOP)_eco := $(TIMING) PATCH=$(BUILD)/$(TOP)/eco/patch.tcl CHAINS=$(BUILD)/$(TOP)/reports/chains.txt \
-  LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 CHAIN_BALANCE=0.02 SETUP_MARGIN=0.4 HOLD_MARGIN=0.15 DESIGN_MARGIN=15 \
+  LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 CLOCK_TAP_REACH=60 CHAIN_BALANCE=0.02 AREA_PER_PERIOD=20 SETUP_MARGIN=0.4 HOLD_MARGIN=0.15 DESIGN_MARGIN=15 \
   DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS=$(FILL_CELLS)
 
 # FINAL

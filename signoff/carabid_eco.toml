@@ -3,63 +3,108 @@
 start = "$build/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  '_07064_',
-  '_07065_',
-  '_07068_',
-  '_07069_',
-  '_07070_',
+  '_07039_',
+  '_07040_',
+  '_07042_',
+  '_07043_',
+  '_07044_',
+  '_07045_',
+  '_07050_',
+  '_07051_',
+  '_07052_',
+  '_07053_',
+  '_07060_',
   '_07071_',
   '_07072_',
   '_07073_',
   '_07074_',
   '_07075_',
   '_07076_',
+  '_07079_',
+  '_07080_',
+  '_07081_',
+  '_07082_',
+  '_07083_',
+  '_07084_',
+  '_07085_',
+  '_07086_',
+  '_07087_',
+  '_07088_',
+  '_07089_',
+  '_07091_',
+  '_07092_',
+  '_07093_',
+  '_07094_',
+  '_07095_',
+  '_07096_',
+  '_07097_',
+  '_07098_',
+  '_07099_',
+  '_07100_',
+  '_07101_',
+  '_07102_',
+  '_07103_',
+  '_07104_',
+  '_07105_',
+  '_07106_',
+  '_07107_',
+  '_07108_',
+  '_07109_',
+  '_07110_',
+  '_07111_',
+  '_07112_',
   '_07113_',
   '_07114_',
-  '_07576_',
-  '_08584_',
-  '_08585_',
-  '_08586_',
-  '_08588_',
-  '_08589_',
-  '_08590_',
-  '_08593_',
-  '_08594_',
-  '_08595_',
-  '_08596_',
-  '_08597_',
-  '_08598_',
-  '_08599_',
-  '_08600_',
-  '_08601_',
-  '_08602_',
-  '_08604_',
-  '_08605_',
-  '_08606_',
-  '_08607_',
-  '_08608_',
-  '_08609_',
-  '_09491_',
-  '_10458_',
-  '_10459_',
-  '_10460_',
-  '_10744_',
-  '_11999_',
-  '_12000_',
-  '_12030_',
-  '_12031_',
-  '_12032_',
-  '_12033_',
-  '_12034_',
-  '_12035_',
-  '_12036_',
-  '_12037_',
-  '_12038_',
-  '_12039_',
-  '_12040_',
-  '_12041_',
-  '_12042_',
-  '_12043_',
+  '_07115_',
+  '_07116_',
+  '_07117_',
+  '_07118_',
+  '_07119_',
+  '_07120_',
+  '_07121_',
+  '_07122_',
+  '_07123_',
+  '_07124_',
+  '_07125_',
+  '_07126_',
+  '_07127_',
+  '_07128_',
+  '_07129_',
+  '_07130_',
+  '_07134_',
+  '_07135_',
+  '_07700_',
+  '_07701_',
+  '_09193_',
+  '_11975_',
+  '_11982_',
+  '_12005_',
+  '_12006_',
+  '_12007_',
+  '_12012_',
+  '_12013_',
+  '_12019_',
+  '_12020_',
+  '_12021_',
+  '_12063_',
+  '_12064_',
+  '_12065_',
+  '_12066_',
+  '_12067_',
+  '_12068_',
+  '_12070_',
+  '_12071_',
+  '_12072_',
+  '_12073_',
+  '_12074_',
+  '_12075_',
+  '_12076_',
+  '_12077_',
+  '_12078_',
+  '_12079_',
+  '_12080_',
+  '_12081_',
+  '_12082_',
   '_12083_',
   '_12084_',
   '_12085_',
@@ -70,73 +115,41 @@ except = [
   '_12090_',
   '_12091_',
   '_12092_',
-  '_12093_',
-  '_12094_',
-  '_12095_',
-  '_12096_',
-  '_12097_',
-  '_12098_',
-  '_12099_',
-  '_12100_',
-  '_12101_',
-  '_12102_',
-  '_12103_',
-  '_12104_',
-  '_12105_',
-  '_12106_',
-  '_12107_',
-  '_12108_',
-  '_12109_',
-  '_12110_',
-  '_12111_',
-  '_12112_',
-  '_12113_',
-  '_12114_',
-  '_12115_',
-  '_12116_',
-  '_12119_',
-  '_12120_',
-  '_12121_',
-  '_12122_',
-  '_12123_',
-  '_12124_',
-  '_12125_',
-  '_12126_',
-  '_12127_',
-  '_12128_',
-  '_12129_',
-  '_12130_',
-  '_12131_',
-  '_12132_',
-  '_12133_',
-  '_12134_',
-  '_12135_',
-  '_12136_',
-  '_12137_',
-  '_12138_',
-  '_12139_',
-  '_12140_',
-  '_12141_',
-  '_12142_',
-  '_12143_',
-  '_12144_',
-  '_12145_',
-  '_12146_',
-  'fanout2786',
-  'rebuffer1898',
-  'rebuffer2216',
-  'rebuffer2832',
-  'rebuffer2961',
-  'rebuffer3293',
-  'rebuffer3351',
-  'rebuffer3791',
-  'rebuffer692',
-  'remap3206',
-  'remap3344',
-  'remap3345',
-  'remap3346',
-  'remap3347',
-  'remap3690',
+  'eco_clock_leaf0',
+  'eco_clock_leaf1',
+  'eco_clock_leaf2',
+  'rebuffer1971',
+  'rebuffer2847',
+  'rebuffer2848',
+  'rebuffer2883',
+  'rebuffer2884',
+  'rebuffer3096',
+  'rebuffer3121',
+  'rebuffer3182',
+  'rebuffer707',
+  'remap3245',
+  'remap3246',
+  'remap3247',
+  'remap3248',
+  'remap3249',
+  'remap3250',
+  'remap3251',
+  'remap3254',
+  'remap3255',
+  'remap3256',
+  'remap3257',
+  'remap3258',
+  'remap3259',
+  'remap3260',
+  'remap3261',
+  'remap3264',
+  'remap3269',
+  'remap3270',
+  'remap3271',
+  'remap3272',
+  'remap3650',
+  'remap3651',
+  'remap3652',
   'u_out_stream.far_reach\[0\]$_DFF_PP0_',
   'u_out_stream.far_reach\[1\]$_DFF_PP0_',
   'u_out_stream.far_reach\[2\]$_DFF_PP0_',
@@ -170,4 +183,4 @@ except = [
   'u_out_stream.near_flags\[0\]$_DFF_PP0_',
   'u_out_stream.near_flags\[1\]$_DFF_PP0_',
 ]
-reason = "functional ECO of review R34 on the routed top: the registers of the old frame flags and their dead cones are removed, the new flags and lead come with their cones, scan stitching and clock, reset and scan-enable taps, and the repairs of the new nets replace some of their buffers"
+reason = "functional ECO of review R34 on the routed top: the registers of the old frame flags and their dead cones are removed, the new flags and lead come with their cones, scan stitching and clock, reset and scan-enable taps, a clock leaf where no leaf within reach had room, and the repairs of the new nets replace some of their buffers"

@@ -352,30 +352,41 @@ proc nearest_net {inst pin candidates match} {
   if {$best eq ""} {
     error "no $pin net with room near [$inst getName]"
   }
+  set ::nearest_distance [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   return $best
 }
-# Where every leaf of the branch is full, the new flop gets a leaf of its
-# own: a copy of the nearest leaf's driver, on the same net above it, so
-# that the new leaf keeps the branch's polarity and nearly its delay.
+# Where no leaf of the branch within reach has room, the new flop gets a
+# leaf of its own: a copy of the nearest leaf's driver, on the same net
+# above it, so that the new leaf keeps the branch's polarity and nearly its
+# delay. A far leaf would break the clock's slew limit. Later new flops may
+# share the new leaf.
 proc new_clock_leaf {inst candidates} {
   set block [ord::get_db_block]
-  set nearest ""
+  set leaves {}
+  set seen [dict create]
   foreach other $candidates {
     if {[branch $other] ne $::sibling_branch} {
       continue
     }
-    set gap [distance $::place($inst) [centre $other]]
-    if {$nearest eq "" || $gap < $nearest_distance} {
-      set nearest $other
-      set nearest_distance $gap
+    set leaf [[$other findITerm CLK] getNet]
+    if {![dict exists $seen $leaf]} {
+      dict set seen $leaf 1
+      lappend leaves [list [distance $::place($inst) [centre $other]] $leaf]
     }
   }
-  set leaf [[$nearest findITerm CLK] getNet]
-  set output [$leaf getFirstOutput]
-  set driver [$output getInst]
-  set input [[$driver findITerm A] getNet]
-  if {[load_count $input] >= $::env(MAX_FANOUT)} {
-    error "no CLK net with room near [$inst getName], nor above its leaf [$leaf getName]"
+  # The nearest leaf whose driver's own net still has room is copied.
+  set driver ""
+  foreach pair [lsort -integer -index 0 $leaves] {
+    set leaf [lindex $pair 1]
+    set output [$leaf getFirstOutput]
+    set input [[[$output getInst] findITerm A] getNet]
+    if {[load_count $input] < $::env(MAX_FANOUT)} {
+      set driver [$output getInst]
+      break
+    }
+  }
+  if {$driver eq ""} {
+    error "no CLK net with room near [$inst getName], nor above any leaf of its branch"
   }
   set index [llength $::clock_leaves]
   set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_leaf$index"]
@@ -391,14 +402,17 @@ proc new_clock_leaf {inst candidates} {
 }
 
 set clock_leaves {}
+set clock_sinks $scan_flops
 foreach pair $new_flops {
   lassign $pair inst sibling
   set ::sibling_branch [branch $sibling]
   set ::sibling_reset [source_net [[$sibling findITerm RESET_B] getNet]]
-  if {[catch {nearest_net $inst CLK $scan_flops {apply {{other} {expr {[branch $other] eq $::sibling_branch}}}}} clock]} {
-    set clock [new_clock_leaf $inst $scan_flops]
+  if {[catch {nearest_net $inst CLK $clock_sinks {apply {{other} {expr {[branch $other] eq $::sibling_branch}}}}} clock]
+      || $::nearest_distance > $::env(CLOCK_TAP_REACH)} {
+    set clock [new_clock_leaf $inst $clock_sinks]
   }
   [$inst findITerm CLK] connect $clock
+  lappend clock_sinks $inst
   [$inst findITerm RESET_B] connect [nearest_net $inst RESET_B $scan_flops \
     {apply {{other} {expr {[source_net [[$other findITerm RESET_B] getNet]] eq $::sibling_reset}}}}]
   [$inst findITerm SCE] connect [nearest_net $inst SCE $scan_flops {apply {{other} {expr 1}}}]
@@ -526,6 +540,10 @@ proc lock_old {status} {
   }
 }
 
+# The edit's cones are few, so their repair may buy speed with more area
+# and effort than the router's defaults allow.
+setup_price $::env(AREA_PER_PERIOD)
+repair_effort high
 lock_old LOCKED
 set result [route_edit]
 puts "eco: placed $result"
@@ -537,12 +555,19 @@ hold_old 0
 set result [route_edit detailed]
 puts "eco: first route $result"
 
-hold_old 1
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-hold_old 0
-set result [route_edit detailed]
-puts "eco: repaired $result"
+# Each route reads the new wires, so setup is repaired again on them while
+# it is short of the margin, three rounds at most.
+for {set round 0} {$round < 3} {incr round} {
+  hold_old 1
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  hold_old 0
+  set result [route_edit detailed]
+  puts "eco: repair round $round $result"
+  if {![regexp {setup (\S+)} $result - setup] || $setup >= $::env(SETUP_MARGIN)} {
+    break
+  }
+}
 
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)

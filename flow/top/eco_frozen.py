@@ -3,7 +3,8 @@ import sys
 KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 REASON = ("functional ECO of review R34 on the routed top: the registers of the old frame flags and "
           "their dead cones are removed, the new flags and lead come with their cones, scan "
-          "stitching and clock, reset and scan-enable taps, and the repairs of the new nets "
+          "stitching and clock, reset and scan-enable taps, a clock leaf where no leaf within reach had "
+          "room, and the repairs of the new nets "
           "replace some of their buffers")
 
 
@@ -15,7 +16,7 @@ def main():
         kind, name = fields[0], fields[1]
         if kind in ("removed", "moved", "resized"):
             names.append(name)
-        elif kind == "added" and fields[2].startswith("sg13g2_sdf"):
+        elif kind == "added" and (fields[2].startswith("sg13g2_sdf") or name.startswith("eco_clock_leaf")):
             names.append(name)
     if not names:
         sys.exit("eco_frozen: the ECO changed no cell")
