@@ -283,7 +283,7 @@ test-ir-workloads: $(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS) $(BAD_LANE_BIST) $(ANA
 # SCAN WIRING FLOOR
 # The least scan wire that any chain plan could have on the lane's stitched
 # placement and pins (Own analysis of the routed levels, Scan wiring floor).
-.PHONY: scan-floor scan-tours
+.PHONY: scan-floor scan-tours layout-figures
 
 scan-floor: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_floor.py
 	@mkdir -p $(TESTS)/analysis
@@ -298,3 +298,10 @@ scan-tours: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_tours.py
 	  $(addprefix --lef ,$(SC_LEF) $($(LANE)_MACRO_LEFS)) --output $(TESTS)/analysis/scan_tours.png \
 	  > $(TESTS)/analysis/scan_tours.txt
 	@tail -1 $(TESTS)/analysis/scan_tours.txt
+
+# Clock buffers and global-route wire of the lane's global route stage
+layout-figures: $(BUILD)/$(LANE)/global_route.odb tests/analysis/layout_figures.tcl
+	@mkdir -p $(TESTS)/analysis
+	env INPUT=$< OUTPUT=$(TESTS)/analysis/layout_figures.txt MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	  $(PNR) -log $(TESTS)/analysis/layout_figures.log tests/analysis/layout_figures.tcl > /dev/null
+	@cat $(TESTS)/analysis/layout_figures.txt
