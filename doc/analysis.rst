@@ -22,12 +22,12 @@ Every check reads the layouts in ``build/carabid_lane`` and ``build/carabid``.
 The flow writes one nominal SPEF, so the corners come from the sign-off run
 whose exported DEF matches the level's own DEF.
 
-The results below come from the layouts built at commit 31f8fb4, with the lane's 8-bit
-frame counts, and the clean checkout of commit 2172352 rebuilt them byte for byte. The
+The results below come from the clean checkout of commit 48a7472 (release 1.2), whose
+``make signoff`` built both levels, ran their whole sign-off and then these checks. The
 parasitics come from the sign-off runs ``lane-full`` and ``top-full`` in
 ``build/signoff-runs``, and the rendering power from the runs ``lane-rendering`` and
 ``top-rendering``. The sections after the table describe the release 1.0 layouts of
-commit 848efd9 and keep their figures.
+commit 848efd9 and keep their figures, except where they say otherwise.
 
 Results
 -------
@@ -42,67 +42,67 @@ Results
      - verdict
      - source run
    * - flat timing, setup
-     - 0.380 ns, at ``func`` and ``bist`` slow
+     - 0.115 ns, at ``func`` and ``bist`` slow
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - flat timing, hold
-     - 0.070 ns, at ``shift`` and ``capture`` fast
+     - 0.033 ns, at ``shift`` and ``capture`` fast
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, slow
-     - 4.815 ns in ``shift`` and ``capture``
+     - 4.829 ns in ``shift`` and ``capture``
      - 5.1 ns
      - pass
      - ``lane-full``, ``top-full``
    * - timer's skew, slow
-     - 0.516 ns
+     - 0.538 ns
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - spread of clock arrivals, slow
-     - 0.345 ns flat, 0.182 ns at the top, 0.345 ns over the lanes
+     - 0.384 ns flat, 0.226 ns at the top, 0.238 ns over the lanes
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, timer's skew and spread, fast
-     - 2.144 ns, 0.341 ns and 0.251 ns
+     - 2.214 ns, 0.410 ns and 0.319 ns
      - 5.1, 0.6 and 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - hold cells, lane
-     - 4.85% of cell area (22,386 of 461,206 um2, 2,126 cells)
+     - 3.50% of cell area (15,054 of 429,561 um2, 1,557 cells)
      - 8%
      - pass
      - layout only
    * - hold cells, top
-     - 5.83% of cell area (13,100 of 224,744 um2, 1,259 cells)
+     - 6.75% of cell area (15,762 of 233,506 um2, 1,376 cells)
      - 10%
      - pass
      - layout only
    * - scan wiring, lane
-     - 6.68% of routed wire (101.6 of 1,521.3 mm)
+     - 4.04% of routed wire (58.5 of 1,446.5 mm)
      - 5%
-     - fail
+     - pass
      - layout only
    * - scan wiring, top
-     - 4.65% of routed wire (50.9 of 1,094.8 mm)
+     - 4.60% of routed wire (53.3 of 1,159.4 mm)
      - 5%
      - pass
      - layout only
    * - IR drop, lane, BIST at 1.25 times
-     - 0.039%, 32.1 mW
+     - 0.076%, 32.1 mW
      - 0.6%
      - pass
      - ``lane-full``
    * - IR drop, top, BIST at 1.25 times
-     - 0.687% (``VSS``), 140.6 mW
+     - 0.690% (``VSS``), 141.0 mW
      - 1.0%
      - pass
      - ``lane-full``, ``top-full``
    * - IR drop, lane and top added, BIST
-     - 0.726% (``VSS``)
+     - 0.766% (``VSS``)
      - 2%
      - pass
      - ``lane-full``, ``top-full``
@@ -500,6 +500,49 @@ which cannot count the tree and the crossings together, and part is wire that a 
 search could still win. We estimate the least reachable wire with today's structure at
 about 90 mm planned, some 85 mm routed at today's ratio (5.6%). That estimate rests on the
 planner's local search and is no bound.
+
+Placement for the chains
+------------------------
+
+The floor above holds for the placement of release 1.1, on which the flops were placed for
+function alone. Since release 1.2 the lane's placement takes the chains into account
+(run ``scan_a5_placement_rounds``). Global placement weights the net behind each clock gate
+eight times, so each gated branch lies together. After the first plan, the stitch stage
+runs placement rounds. In each round every hop of every chain becomes a two-pin net of
+sixteen times a net's weight, an incremental global placement draws the hops together, and
+the chains are planned again from the last plan. The rounds stop once a round gains under
+1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - planned scan wire at the stitched placement
+     - 108.40 mm
+     - 77.30 mm
+   * - spanning tree of the flops
+     - 44.25 mm
+     - 42.63 mm
+   * - mean hop
+     - 26 um
+     - 18.4 um
+   * - lockup latches
+     - 836
+     - 297
+   * - floor with each branch in one run
+     - 93.91 mm
+     - 48.35 mm
+   * - floor for any plan
+     - 57.03 mm
+     - 55.31 mm
+
+Figures of release 1.2 are from ``reports/stitch_rounds.rpt`` and ``make scan-floor`` on the
+kept layout. The crossings (30.44 mm) and the column trips are unchanged, since the pins and
+the chain rule are. What changed is the visit of the flops. The chains now come within
+1.8 times the spanning tree, against 2.45 before, and the branches no longer cost latches
+in the hundreds.
 
 IR drop by workload
 -------------------

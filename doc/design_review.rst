@@ -81,8 +81,9 @@ the pending list.
      - No per-sample queue, flop-dense units near the column and the north band, the top's
        flops in bands between the lanes, and placement-order stitching. The figure is
        measured at the first stitched placement.
-     - ``make scan-share``: 11.0% in the lane and 10.1% at the top on the routed layouts,
-       so the finding stands open in the pending list
+     - ``make scan-share``: 11.0% in the lane and 10.1% at the top on the first routed
+       layouts; since release 1.2, with the lane placed for its chains, 4.04% in the lane and
+       4.60% at the top (run ``scan_a5_placement_rounds``)
    * - R9
      - The column beside the banks needs about 390 wires against about 450 usable tracks.
      - serious
@@ -200,8 +201,10 @@ the pending list.
      - The lane's scan wiring is over 5%, and the plan's budget paragraph assumed an old
        wire total.
      - must fix
-     - Open. The plan now gives the measured figures and the three attempts.
-     - ``make scan-share``
+     - Closed in release 1.2. Global placement keeps each clock-gate branch together, and
+       placement rounds in the stitch stage draw each chain's hops together and plan again.
+       The lane measures 4.04%.
+     - ``make scan-share``, run ``scan_a5_placement_rounds``
    * - R24
      - The committed chain check failed chains that end on a lane segment, as the plan
        wants.
@@ -248,8 +251,8 @@ the pending list.
    * - R31
      - 749 lockup latches in the lane, one tie cell each.
      - note
-     - Accepted. A higher price per latch lengthens the scan wiring (run
-       ``scan_a2_chain_plan``).
+     - A higher price per latch lengthens the scan wiring (run ``scan_a2_chain_plan``).
+       Since release 1.2 the gated branches lie together and the lane has 297 latches.
      - ``make cell-counts``
    * - R32
      - Long segments are chosen by size, not by position.

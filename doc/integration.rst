@@ -304,7 +304,8 @@ The SRAMs are black boxes in the model, so a captured bit that depends on read d
 compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup latch is
 taken as open before the capture edge, and a flop behind a clock gate captures only when the
 gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
-fault classes and what the patterns do not cover.
+fault classes and what the patterns do not cover. The figures below come from the clean
+checkout of commit 48a7472 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -318,21 +319,21 @@ fault classes and what the patterns do not cover.
      - fault coverage
      - patterns
    * - lane
-     - 168,912 (119,101)
-     - 118,265
-     - 34,171
-     - 15,198
-     - 99.17%
-     - 90.25%
-     - 585
+     - 160,934 (116,008)
+     - 117,319
+     - 28,463
+     - 14,617
+     - 99.63%
+     - 90.58%
+     - 580
    * - top
-     - 758,210 (528,910)
-     - 531,431
-     - 152,065
-     - 69,297
-     - 99.21%
-     - 90.15%
-     - 1,021
+     - 727,378 (516,684)
+     - 528,725
+     - 129,465
+     - 66,742
+     - 99.63%
+     - 90.49%
+     - 980
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable

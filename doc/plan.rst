@@ -363,11 +363,11 @@ and the lanes at the top, are not counted. A cell belongs to the unit at the fir
 its instance name, and at the top the test block is split into the TAP and the BIST engine.
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
-therefore count with the samplers, which register their output. The totals below come from
-the synthesized netlists and routed layouts of both levels built from commit 31f8fb4, with
-the lane's 8-bit frame counts. The tables by unit and of added cells further down come from
-the build at commit e7b83bb, before that change, which added 433 cells to the synthesized
-lane, most of them in the patch generator, samplers and lane control.
+therefore count with the samplers, which register their output. The totals and the cells
+added by the layout below come from the clean build of commit 48a7472 (release 1.2). The
+table by unit further down comes from the build at commit e7b83bb, before the lane's 8-bit
+frame counts, which added 433 cells to the synthesized lane, most of them in the patch
+generator, samplers and lane control.
 
 .. list-table::
    :header-rows: 1
@@ -378,27 +378,28 @@ lane, most of them in the patch generator, samplers and lane control.
      - estimate
    * - ``carabid_lane``
      - 16,329
-     - 23,624
+     - 22,132
      - 17,000
    * - ``carabid``
-     - 7,910
-     - 12,329
+     - 7,875
+     - 12,593
      - 12,000
    * - ``carabid`` with four lanes
-     - 73,226
-     - 106,825
+     - 73,191
+     - 101,121
      - about 80,000 placed
 
 The top's layout came from the base's synthesis and took the change of review R34 by an
-ECO, so it is counted against that netlist, with the ECO's 233 cells as a group of their own.
-The current RTL of the top synthesizes to 7,993 cells. The tables of units below come from an
-earlier layout, and ``make cell-counts`` writes the current ones.
+ECO, so it is counted against that netlist, with the ECO's 215 cells as a group of their own.
+The current RTL of the top synthesizes to 7,990 cells. ``make cell-counts`` writes the
+current tables.
 
 The estimates are those of the specification's Function section for the levels and of its
 Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 66%
-at the top. The placed block is 33% above 80,000, because the layout adds 39,869 cells and
-removes 6,270 of the cells that synthesis put in. Of the added cells, 3,545 are scan
-lockup latches (836 a lane), which the chain plan trades against scan wiring.
+at the top. The placed block is 26% above 80,000, because the layout adds 33,777 cells and
+removes 5,847 of the cells that synthesis put in. Of the added cells, 1,396 are scan
+lockup latches (297 a lane), fewer than the 3,545 of release 1.1 because the lane's gated
+clock branches now lie together.
 
 .. list-table::
    :header-rows: 1
@@ -408,41 +409,41 @@ lockup latches (836 a lane), which the chain plan trades against scan wiring.
      - top
      - with four lanes
    * - clock tree buffers
-     - 998
-     - 577
-     - 4,569
+     - 913
+     - 553
+     - 4,205
    * - repair buffers
-     - 3,805
-     - 2,063
-     - 17,283
+     - 3,428
+     - 2,349
+     - 16,061
    * - hold buffers
-     - 1,997
-     - 1,209
-     - 9,197
+     - 1,491
+     - 1,273
+     - 7,237
    * - port buffers
      - 220
      - 239
      - 1,119
    * - logic restructured by repair
-     - 234
-     - 372
-     - 1,308
+     - 219
+     - 252
+     - 1,128
    * - cones and flops of the ECO
      - 0
-     - 233
-     - 233
+     - 215
+     - 215
    * - scan lockup latches
-     - 836
-     - 201
-     - 3,545
+     - 297
+     - 208
+     - 1,396
    * - tie cells
-     - 596
-     - 231
-     - 2,615
+     - 546
+     - 232
+     - 2,416
    * - synthesized cells removed
-     - -1,391
-     - -706
-     - -6,270
+     - -1,311
+     - -603
+     - -5,847
 
 Most tie cells hold constant SRAM inputs, such as the bit masks of the functional and BIST
 ports, one cell a pin, and the rest hold the lockup latches' ``RESET_B`` pins. The lane's
@@ -834,10 +835,13 @@ because every scan segment starts and ends on the north edge. The 5% scan-wiring
 counts the scan wire in its own total, so at the lane's routed total of about 1.52 m the
 scan wire may take about 76 mm. The chains' crossing of the lane takes 32 x 945 um = 30 mm,
 and the eight long segments' trips down the column and back about 14 mm more, which leaves
-about 30 mm, or 8 um a flop, for the hops between flops. The second chain plan measured
-105.8 mm at the stitched placement and 96.7 mm routed (6.5%), with a mean hop of about
-26 um. On the lane with 8-bit frame counts it routes to 101.6 mm (6.68%), so the lane's
-limit stays open (runs ``scan_a2_chain_plan`` to ``scan_a4_density``).
+about 30 mm, or 8 um a flop, for the hops between flops. Chain plans alone on a placement
+made for function reached 96 to 102 mm routed, with a mean hop of about 26 um (runs
+``scan_a2_chain_plan`` to ``scan_a4_density``). The lane is therefore placed for its chains
+as well. Global placement weights the nets behind the clock gates, so each gated branch
+lies together, and the stitch stage pulls each chain's hops together in incremental
+placement rounds and plans again. The chains then plan at 77.3 mm with a mean hop of
+18.4 um and route to 58.5 mm (4.04%, run ``scan_a5_placement_rounds``).
 
 Top
 ~~~
