@@ -36,3 +36,5 @@ top-release (release 1.1),signoff --release,0.119,0,0.125,0,0,228622 cells
 scan_a5_placement_rounds,final (flow) and scan-share,1.009,0,0.158,0,0,scan share 4.04% lane
 lane-full (clean 48a7472),whole sign-off,0.537,0,0.142,0,0,429561 cells
 top-full (clean 48a7472),whole sign-off after the ECO,0.054,0,0.144,0,0,233506 cells
+lane-release (release 1.2),signoff --release,0.537,0,0.142,0,0,429561 cells
+top-release (release 1.2),signoff --release,0.054,0,0.144,0,0,233506 cells
