@@ -46,7 +46,7 @@ comma := ,
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
   place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
   cts-top global-route-top route-top trim-top fill-top base-top eco-top eco-frozen final-top gds-top \
-  abstract-lane pictures routed-pictures final signoff check-floorplan test-check-floorplan clean
+  abstract-lane pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
 
@@ -226,6 +226,8 @@ $(TOP)_eco_final := $($(TOP)_final)
 PICTURE_place := IMAGE_WIDTH=1600 PICTURE_LAYERS=Metal1 PICTURE_NETS=
 PICTURE_final := IMAGE_WIDTH=480 PICTURE_LAYERS=$(call commas,Metal4 Metal5 TopMetal1) \
   PICTURE_NETS=$(call commas,Signal Clock)
+PICTURE_routed := IMAGE_WIDTH=1600 PICTURE_LAYERS=$(call commas,Metal4 Metal5 TopMetal1) \
+  PICTURE_NETS=$(call commas,Signal Clock)
 
 # STAGES
 # A stage runs again only when the content of its inputs or its settings
@@ -291,6 +293,11 @@ $(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$
 	@echo "$(1): picture of $$*"
 	@env INPUT=$(BUILD)/$(1)/$$*.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PICTURE_$$*) \
 	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_$$*.log flow/common/picture.tcl > /dev/null
+
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
+	@echo "$(1): large picture of final"
+	@env INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PICTURE_routed) \
+	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_routed.log flow/common/picture.tcl > /dev/null
 endef
 
 $(eval $(call design_stages,$(LANE)))
@@ -393,6 +400,7 @@ gds-top: $(BUILD)/$(TOP)/final.gds
 
 pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
 routed-pictures: $(BUILD)/$(LANE)/final.png $(BUILD)/$(TOP)/final.png
+large-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png
 
 final: gds-lane abstract-lane gds-top routed-pictures
 

@@ -26,8 +26,11 @@ Changes since release 1.1 (commit 9e59f38, `runs/release_1_1.rst`):
 - The lane is placed for its scan chains. Global placement keeps each clock-gate branch
   together, and the stitch stage pulls each chain's hops together in incremental placement
   rounds and plans again. Scan wiring in the lane fell from 6.68% to **4.04%** of routed
-  signal wire and its lockup latches from 836 to 297 (`runs/scan_a5_placement_rounds.rst`,
-  picture of the tours in `doc/img/carabid_lane_tours.png`).
+  signal wire and its lockup latches from 836 to 297 (`runs/scan_a5_placement_rounds.rst`).
+  Pictures 1,600 pixels wide from the clean run: the lane's scan tours
+  (`doc/img/carabid_lane_tours.png`, `make scan-tours`), its placement
+  (`doc/img/carabid_lane_place.png`) and both routed levels (`doc/img/carabid_lane_routed.png`,
+  `doc/img/carabid_routed.png`, `make large-pictures`).
 - The lane's pins and outline are unchanged. Its views changed, so the top was laid out
   again by its committed scripts, base and ECO. The ECO script now taps a clock leaf only
   within 60 um and repeats its setup repair after each route (commit 48a7472).
@@ -135,6 +138,7 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make bench-far          # the bench's run far (a lead of 130 frames), 13 min
     make scan-floor         # the least scan wire of any chain plan on the lane's placement
     make scan-tours         # the lane's scan segments drawn over its stitched placement
+    make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide
     make layout-figures     # clock buffers and global-route wire of the lane
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
