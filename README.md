@@ -19,7 +19,7 @@ IEEE 1149.1 TAP.
 the ECO among them), and then the project's own checks; `signoff run --release` then passed
 at both levels in the same clone on bf9a0c1 (`runs/release_1_2.rst`). The figures below
 come from that clone. Commit bf9a0c1 adds the recorded figures and the pending list's text,
-and later commits change only documents, run records and pictures.
+and later commits change only documents, run records, and pictures with their make target.
 
 Changes since release 1.1 (commit 9e59f38, `runs/release_1_1.rst`):
 
