@@ -145,8 +145,9 @@ flow at 974459e.
 Slacks and the spread are in ns, wires in mm. ``make layout-figures`` stops with "no global
 route wire" on a database without global routes (tried on the lane's ``place.odb``), and
 ``make scan-tours`` fails with ``SCAN-TOURS FAIL`` on a chain list that names a cell the DEF
-lacks, on a DEF without scan ports and without the SRAMs' LEFs (each tried once). The third round gained 0.05% and ended the
-rounds. Keeping the branches together did most for the latches (836 to 302) and the first
+lacks, on a DEF without scan ports and without the SRAMs' LEFs (each tried once).
+
+The third round gained 0.05% and ended the rounds. Keeping the branches together did most for the latches (836 to 302) and the first
 round most for the wire (94.9 to 78.4 mm). The rounds cost little functional wire: routed
 signal wire less scan wiring is 1,419.7 mm on release 1.1 and 1,388.0 mm on the kept
 layout. Weight 32 reached about the same share with 63 mm more functional wire, and
