@@ -74,13 +74,23 @@ $(TOP)_BLACKBOXES := $(LANE)
 $(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE)/place.odb
 $(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
 
-# The top's layout before the ECO is built from the RTL that it was signed
-# off with, whose changed files are kept in rtl/base/. The ECO then takes the
-# routed layout to the RTL of rtl/top/.
+# Each level is laid out from its current RTL.
 $(LANE)_LAYOUT_RTL := $($(LANE)_RTL)
-$(TOP)_LAYOUT_RTL := $(foreach file,$($(TOP)_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
+$(TOP)_LAYOUT_RTL := $($(TOP)_RTL)
 $(LANE)_ROUTED := final
-$(TOP)_ROUTED := base
+$(TOP)_ROUTED := final
+
+# RELEASE 1.1 OF THE TOP
+# Release 1.1 took the top's routed layout of release 1.0, built from the
+# RTL whose changed files are kept in rtl/base/, to the current RTL by an
+# ECO. That build stays under its own folder as the record of the release:
+# make base-top eco-top. Its design name is the top's, and every setting
+# is the top's.
+BASE := $(TOP)_base
+$(BASE)_NAME := $(TOP)
+$(BASE)_LAYOUT_RTL := $(foreach file,$($(TOP)_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
+$(BASE)_ROUTED := base
+design_name = $(or $($(1)_NAME),$(1))
 
 # SYNTHESIS
 # Scan flops, latches, clock gates and hold cells are left to the layout
@@ -210,7 +220,7 @@ $(TOP)_fill := $($(LANE)_fill)
 # The edit keeps the clock tree's fanout limit and the chains' balance, taps
 # a clock leaf only within 60 um, and repairs only its own cells and nets:
 # setup where it lost slack, hold with the routed stages' margin.
-$(TOP)_eco := $(TIMING) PATCH=$(BUILD)/$(TOP)/eco/patch.tcl CHAINS=$(BUILD)/$(TOP)/reports/chains.txt \
+$(BASE)_eco := $(TIMING) PATCH=$(BUILD)/$(BASE)/eco/patch.tcl CHAINS=$(BUILD)/$(BASE)/reports/chains.txt \
   LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 CLOCK_TAP_REACH=60 CHAIN_BALANCE=0.02 AREA_PER_PERIOD=20 SETUP_MARGIN=0.4 HOLD_MARGIN=0.15 DESIGN_MARGIN=15 \
   DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS=$(FILL_CELLS)
 
@@ -218,7 +228,7 @@ $(TOP)_eco := $(TIMING) PATCH=$(BUILD)/$(TOP)/eco/patch.tcl CHAINS=$(BUILD)/$(TO
 MODES := func,shift,capture,bist
 $(LANE)_final := $(TIMING) FILL_CELLS=$(FILL_CELLS) MODES=$(MODES)
 $(TOP)_final := $($(LANE)_final)
-$(TOP)_eco_final := $($(TOP)_final)
+$(BASE)_eco_final := $($(TOP)_final)
 
 # PICTURES
 # Placement shows the cells on Metal1, and the routed layout its signal and
@@ -249,7 +259,7 @@ $(BUILD)/$(1)/$(2).hash: $(3) $(4) $(5) flow/common/load.tcl $$($(1)_SDC) $$(PNR
 $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
 	@mkdir -p $$(@D)
 	@echo "$(1): $(2)"
-	@env DESIGN=$(1) INPUT=$(3) OUTPUT=$$(basename $$@) REPORT_DIR=$(BUILD)/$(1)/reports \
+	@env DESIGN=$(call design_name,$(1)) INPUT=$(3) OUTPUT=$$(basename $$@) REPORT_DIR=$(BUILD)/$(1)/reports \
 	  SDC_FILE=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	  LIBS_SLOW="$$($(1)_LIBS_SLOW)" LIBS_TYP="$$($(1)_LIBS_TYP)" LIBS_FAST="$$($(1)_LIBS_FAST)" \
 	  $$($(1)_LAYERS) $$($(1)_$(2)) \
@@ -264,7 +274,7 @@ $(BUILD)/$(1)/synth.hash: $$($(1)_LAYOUT_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(T
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $$(@D)
 	@echo "$(1): synthesis"
-	@env DESIGN=$(1) SYNTH_RTL="$$($(1)_LAYOUT_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	@env DESIGN=$(call design_name,$(1)) SYNTH_RTL="$$($(1)_LAYOUT_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  SYNTH_LIBS="$(SLOW_LIB_FILES) $$($(1)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" \
 	  SYNTH_DONT_USE="$$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  SYNTH_THREADS=$$(THREADS) SYNTH_OUT=$$(@D) \
@@ -285,7 +295,7 @@ $(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py $(CELL_GDS) $$($(1)_MACRO_GDS)
 	@echo "$(1): gds"
-	@env DESIGN=$(1) INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	@env DESIGN=$(call design_name,$(1)) INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  CELL_GDS=$(CELL_GDS) MACRO_GDS="$$($(1)_MACRO_GDS)" \
 	  $$(GDS_PYTHON) flow/common/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1
 
@@ -300,49 +310,56 @@ $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
 	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_routed.log flow/common/picture.tcl > /dev/null
 endef
 
+# Release 1.1's build takes every setting of the top's.
+BASE_SETTINGS := FLOW RTL SDC MACROS MACRO_LEFS MACRO_LIBS MACRO_GDS BLACKBOXES STITCH_INPUTS \
+  LIBS_SLOW LIBS_TYP LIBS_FAST LAYERS floorplan scan pdn global_place stitch place cts global_route \
+  route trim fill final
+$(foreach setting,$(BASE_SETTINGS),$(eval $(BASE)_$(setting) := $$($(TOP)_$(setting))))
+
 $(eval $(call design_stages,$(LANE)))
 $(eval $(call design_stages,$(TOP)))
+$(eval $(call design_stages,$(BASE)))
 
-# ECO
+# ECO OF RELEASE 1.1
 # The top's current RTL is synthesized as the base was. The ECO takes the
 # cones of the registers that changed into the routed base, and the final
 # stage writes its results as for any routed design.
-TOP_SYNTH := $(BUILD)/$(TOP)/eco/synth/netlist.v
+BASE_ECO_SYNTH := $(BUILD)/$(BASE)/eco/synth/netlist.v
 
-$(BUILD)/$(TOP)/eco/synth.hash: $($(TOP)_RTL) $($(TOP)_SDC) $(SYNTH_SCRIPT) $(TECH_LEF) $(SC_LEF) \
+$(BUILD)/$(BASE)/eco/synth.hash: $($(TOP)_RTL) $($(TOP)_SDC) $(SYNTH_SCRIPT) $(TECH_LEF) $(SC_LEF) \
   $(SLOW_LIB_FILES) $($(TOP)_MACRO_LIBS) FORCE
 	$(call stamp,$(DONT_USE_CELLS) $($(TOP)_BLACKBOXES) $($(TOP)_RTL),$(filter-out FORCE,$^))
 
-$(TOP_SYNTH): $(BUILD)/$(TOP)/eco/synth.hash
+$(BASE_ECO_SYNTH): $(BUILD)/$(BASE)/eco/synth.hash
 	@mkdir -p $(@D)
 	@echo "$(TOP): synthesis of the current RTL"
 	@env DESIGN=$(TOP) SYNTH_RTL="$($(TOP)_RTL)" SYNTH_SDC=$($(TOP)_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  SYNTH_LIBS="$(SLOW_LIB_FILES) $($(TOP)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$($(TOP)_BLACKBOXES)" \
 	  SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(@D) \
-	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(TOP)/eco/logs/synth.log 2>&1
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(BASE)/eco/logs/synth.log 2>&1
 
 # The patch names the registers that go, the cones of those that come or
 # change, and where each cone starts in the routed base.
-ECO_PATCH := $(BUILD)/$(TOP)/eco/patch.tcl
+ECO_PATCH := $(BUILD)/$(BASE)/eco/patch.tcl
 ECO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(foreach m,$($(TOP)_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v) $(BUILD)/$(LANE)/final.v
 
-$(ECO_PATCH): $(BUILD)/$(TOP)/synth/netlist.v $(TOP_SYNTH) $(BUILD)/$(TOP)/base.odb $(BUILD)/$(LANE)/final.odb \
+$(ECO_PATCH): $(BUILD)/$(BASE)/synth/netlist.v $(BASE_ECO_SYNTH) $(BUILD)/$(BASE)/base.odb $(BUILD)/$(LANE)/final.odb \
   flow/top/eco_patch.py tests/scan/netlist.py
 	@echo "$(TOP): ECO patch"
-	@$(PLAN_PYTHON) -B flow/top/eco_patch.py --top $(TOP) --base-synth $(BUILD)/$(TOP)/synth/netlist.v \
-	  --synth $(TOP_SYNTH) --layout $(BUILD)/$(TOP)/base.v $(addprefix --models ,$(ECO_MODELS)) \
-	  --chains $(BUILD)/$(TOP)/reports/chains.txt --lane-chains $(BUILD)/$(LANE)/reports/chains.txt \
-	  --output $@ > $(BUILD)/$(TOP)/eco/logs/patch.log
+	@$(PLAN_PYTHON) -B flow/top/eco_patch.py --top $(TOP) --base-synth $(BUILD)/$(BASE)/synth/netlist.v \
+	  --synth $(BASE_ECO_SYNTH) --layout $(BUILD)/$(BASE)/base.v $(addprefix --models ,$(ECO_MODELS)) \
+	  --chains $(BUILD)/$(BASE)/reports/chains.txt --lane-chains $(BUILD)/$(LANE)/reports/chains.txt \
+	  --output $@ > $(BUILD)/$(BASE)/eco/logs/patch.log
 
-$(eval $(call layout_stage,$(TOP),eco,$(BUILD)/$(TOP)/base.odb,flow/top/eco.tcl,$(ECO_PATCH) $(BUILD)/$(TOP)/reports/chains.txt $$($(TOP)_LIBS_SLOW) $$($(TOP)_LIBS_FAST)))
+$(eval $(call layout_stage,$(BASE),eco,$(BUILD)/$(BASE)/base.odb,flow/top/eco.tcl,$(ECO_PATCH) $(BUILD)/$(BASE)/reports/chains.txt $$($(BASE)_LIBS_SLOW) $$($(BASE)_LIBS_FAST)))
 # The frozen check's exceptions are the cells that the ECO removed, moved or
 # resized and the flops it added, written into the sign-off configuration.
-eco-frozen: $(BUILD)/$(TOP)/eco.odb flow/top/eco_frozen.py
-	$(PLAN_PYTHON) -B flow/top/eco_frozen.py $(BUILD)/$(TOP)/reports/eco_changes.txt signoff/$(TOP)_eco.toml '$$build/base.def'
+eco-frozen: $(BUILD)/$(BASE)/eco.odb flow/top/eco_frozen.py
+	$(PLAN_PYTHON) -B flow/top/eco_frozen.py $(BUILD)/$(BASE)/reports/eco_changes.txt signoff/$(TOP)_eco.toml '$$build/base.def'
 
-$(eval $(call layout_stage,$(TOP),eco_final,$(BUILD)/$(TOP)/eco.odb,flow/common/final.tcl,$$($(TOP)_LIBS_SLOW) $$($(TOP)_LIBS_FAST),$(BUILD)/$(TOP)/final.odb))
+$(eval $(call layout_stage,$(BASE),eco_final,$(BUILD)/$(BASE)/eco.odb,flow/common/final.tcl,$$($(BASE)_LIBS_SLOW) $$($(BASE)_LIBS_FAST),$(BUILD)/$(BASE)/final.odb))
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own. With
@@ -381,7 +398,7 @@ final-lane: $(BUILD)/$(LANE)/final.odb
 gds-lane: $(BUILD)/$(LANE)/final.gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 
-synth-top: $(BUILD)/$(TOP)/synth/netlist.v $(TOP_SYNTH)
+synth-top: $(BUILD)/$(TOP)/synth/netlist.v
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 scan-top: $(BUILD)/$(TOP)/scan.odb
 pdn-top: $(BUILD)/$(TOP)/pdn.odb
@@ -393,8 +410,8 @@ global-route-top: $(BUILD)/$(TOP)/global_route.odb
 route-top: $(BUILD)/$(TOP)/route.odb
 trim-top: $(BUILD)/$(TOP)/trim.odb
 fill-top: $(BUILD)/$(TOP)/fill.odb
-base-top: $(BUILD)/$(TOP)/base.odb
-eco-top: $(BUILD)/$(TOP)/eco.odb
+base-top: $(BUILD)/$(BASE)/base.odb
+eco-top: $(BUILD)/$(BASE)/eco.odb $(BUILD)/$(BASE)/final.gds
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
@@ -446,7 +463,7 @@ test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE)/place.odb
 	grep FAIL $(BUILD)/$(LANE)/test/pin_moved.check.log
 
 clean:
-	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/$(BASE)
 
 include tests/tests.mk
 include tests/analysis.mk

@@ -22,7 +22,7 @@ ci-function:
 # CONSTRAINTS BEFORE ROUTING
 ci-early: place-lane synth-top
 	signoff run signoff/carabid_lane.toml --early $(BUILD)/$(LANE)/place.def --out $(CI_OUT)/lane-early
-	signoff run signoff/carabid.toml -D lane_macro=lane_rtl --early $(TOP_SYNTH) --out $(CI_OUT)/top-early
+	signoff run signoff/carabid.toml -D lane_macro=lane_rtl --early $(BUILD)/$(TOP)/synth/netlist.v --out $(CI_OUT)/top-early
 
 # EQUIVALENCE OF THE PLACED LANE
 ci-equivalence: place-lane

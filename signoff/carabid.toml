@@ -1,4 +1,4 @@
-include = ["signoff/carabid.limits.toml", "signoff/$lane_macro.toml", "signoff/carabid_eco.toml"]
+include = ["signoff/carabid.limits.toml", "signoff/$lane_macro.toml"]
 design = "designs/carabid.json"
 
 [vars]
@@ -11,7 +11,7 @@ lane_macro = "lane_views"  # lane_rtl where the lane has no views yet
 lane_report = "build/signoff-runs/lane-full/report.json"  # the lane's whole run
 
 [files]
-synth = "$build/eco/synth/netlist.v"
+synth = "$build/synth/netlist.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 

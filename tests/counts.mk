@@ -14,9 +14,8 @@ PLACED_CELL_ESTIMATE := 80000
 # The top's test block holds both the TAP and the BIST engine, which are
 # counted apart. Cells that the layout added are grouped by the names that
 # the router and the clock scripts give them. A new name fails the report
-# until it is given a group here. The top's layout takes its names from the
-# base's synthesis, so the top is counted against that netlist, and the
-# cells that the ECO brought are a group of their own.
+# until it is given a group here. Each level is counted against the
+# synthesis that its layout was built from.
 COUNT_LEFS := $(SC_LEF) $(foreach macro,$($(LANE)_MACROS) $($(TOP)_MACROS),$(call sram_lef,$(macro)))
 COUNT_OPTIONS := $(foreach lef,$(COUNT_LEFS),--lef $(lef)) --split u_test \
   --tie-cell sg13g2_tiehi --tie-cell sg13g2_tielo --block $(LANE) \
@@ -25,8 +24,7 @@ COUNT_LOCKUP_CELL := $(patsubst LOCKUP_CELL=%,%,$(filter LOCKUP_CELL=%,$(STITCH)
 ADDED_GROUPS := --added 'clock tree buffers=clkbuf_*,clock_*,gate_clock*,macro_clock*' \
   --added 'repair buffers=rebuffer*,fanout*,load_slew*,max_cap*,split*' \
   --added 'hold buffers=hold*' --added 'port buffers=input*,output*' \
-  --added 'logic restructured by repair=remap*' \
-  --added 'cones and flops of the ECO=eco_*,u_out_stream.*'
+  --added 'logic restructured by repair=remap*'
 
 # COUNTS BY LEVEL
 # The netlists and layouts are read where they lie and are never named as

@@ -22,7 +22,7 @@ TOP_MODELS := $(call sram_models,$($(TOP)_MACROS))
 LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
 TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
-TOP_CHAINS := $(BUILD)/$(TOP)/reports/eco_chains.txt
+TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
 .PHONY: bench-far x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
