@@ -130,14 +130,14 @@ proc add_clock_stage {name cell net pins} {
   return [add_clock_buffer $name $cell $net $pins]
 }
 
-# Removes the last pairs of inverters of a chain: their output's loads move
-# to the input of the first removed.
-proc remove_inverters {cells} {
+# Removes the last stages of a chain, an even count of inverters among
+# them: their output's loads move to the input of the first removed.
+proc remove_stages {cells} {
   set block [ord::get_db_block]
   set first [$block findInst [get_full_name [lindex $cells end]]]
   set last [$block findInst [get_full_name [lindex $cells 0]]]
   set input [[$first findITerm A] getNet]
-  set output [[$last findITerm Y] getNet]
+  set output [[$last getFirstOutput] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
@@ -150,7 +150,7 @@ proc remove_inverters {cells} {
   }
   foreach cell $cells {
     set inst [$block findInst [get_full_name $cell]]
-    set net [[$inst findITerm Y] getNet]
+    set net [[$inst getFirstOutput] getNet]
     odb::dbInst_destroy $inst
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
@@ -285,6 +285,17 @@ proc trim_chain {chain target pattern measure {extracted 1}} {
         lappend changes [list remove $count]
       }
     }
+    # A trim buffer at the end of a chain of inverter pairs goes alone or
+    # with pairs behind it.
+    set behind [lindex [chain_tail $chain $end 2] 1]
+    if {!$inverted && $behind ne "" && [string match *_inv_* [get_property [get_lib_cells -of_objects $behind] name]]} {
+      set changes {}
+      foreach count {1 3 5 7} {
+        if {[llength [chain_tail $chain $end [expr {$count + 1}]]] > $count} {
+          lappend changes [list strip $count]
+        }
+      }
+    }
     foreach fine [split $::env(CLOCK_FINE_CELLS) ,] {
       if {!$inverted} {
         lappend changes [list size $fine]
@@ -308,7 +319,7 @@ proc trim_chain {chain target pattern measure {extracted 1}} {
     trim_change $chain $end $net {*}$best
     estimate_parasitics -global_routing
     lappend made $best
-    if {[lindex $best 0] ne "remove"} {
+    if {[lindex $best 0] ni {remove strip}} {
       break
     }
   }
@@ -320,8 +331,8 @@ proc trim_chain {chain target pattern measure {extracted 1}} {
 
 proc trim_change {chain end net kind cell} {
   global_route -start_incremental
-  if {$kind eq "remove" && [string match *_inv_* [get_property [get_lib_cells -of_objects $end] name]]} {
-    remove_inverters [chain_tail $chain $end $cell]
+  if {$kind eq "strip" || ($kind eq "remove" && [string match *_inv_* [get_property [get_lib_cells -of_objects $end] name]])} {
+    remove_stages [chain_tail $chain $end $cell]
   } elseif {$kind eq "remove"} {
     remove_buffers [lmap buffer [chain_tail $chain $end $cell] {get_full_name $buffer}]
   } elseif {$kind eq "size"} {
@@ -330,4 +341,64 @@ proc trim_change {chain end net kind cell} {
     insert_buffer -buffer_cell $cell -net $net -buffer_name ${chain}_trim -net_name ${chain}_trim
   }
   global_route -end_incremental
+}
+
+# The cells of a delay chain in order from the net that drives it, by the
+# prefix of their names
+proc chain_order {net prefix} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${prefix}_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend cells $next
+    set net [[$next getFirstOutput] getNet]
+  }
+  return $cells
+}
+
+# Places groups of cells in the rows of an area, from its top row down,
+# each group from a new row and in order, snaking so that each cell abuts
+# the one before, and holds them FIRM. Returns the count of rows used.
+proc place_in_area {groups x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+    set box [$row getBBox]
+    if {$y >= $y0 - 1e-3 && $y < $y1 - 1e-3 && [$box xMin] <= round($x0 * $dbu) && [$box xMax] >= round($x1 * $dbu)} {
+      lappend rows [list $y $row]
+    }
+  }
+  set rows [lmap item [lsort -real -decreasing -index 0 $rows] {lindex $item 1}]
+  set index -1
+  foreach group $groups {
+    incr index
+    set cursor [expr {$index % 2 ? $x1 : $x0}]
+    foreach inst $group {
+      set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+      if {($index % 2 == 0 && $cursor + $width > $x1 + 1e-3) || ($index % 2 == 1 && $cursor - $width < $x0 - 1e-3)} {
+        incr index
+        set cursor [expr {$index % 2 ? $x1 : $x0}]
+      }
+      if {$index >= [llength $rows]} {
+        error "clock area: [llength $rows] rows hold no more of the chains"
+      }
+      set row [lindex $rows $index]
+      set x [expr {$index % 2 ? $cursor - $width : $cursor}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {round($x * $dbu)}] [lindex [$row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+      set cursor [expr {$index % 2 ? $cursor - $width : $cursor + $width}]
+    }
+  }
+  return [expr {$index + 1}]
 }

@@ -30,6 +30,31 @@ foreach lane $lanes {
 }
 set lane_top [microns [[[lindex $lanes 0] getBBox] yMax]]
 
+# CLOCK AREA
+# The keep-out of the clock area goes; the delay chains are placed there
+# once they are built.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set die_centre [microns [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
+set core_x0 [microns [$core xMin]]
+set core_y1 [microns [$core yMax]]
+set area_x0 [expr {$core_x0 + round(($die_centre - $::env(CLOCK_AREA_WIDTH) / 2.0 - $core_x0) / 0.48) * 0.48}]
+set area_x1 [expr {$area_x0 + round($::env(CLOCK_AREA_WIDTH) / 0.48) * 0.48}]
+set area_y0 [expr {$core_y1 - $::env(CLOCK_AREA_ROWS) * 3.78}]
+set area_found 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == round($area_x0 * $dbu) && [$box yMin] == round($area_y0 * $dbu) &&
+      [$box xMax] == round($area_x1 * $dbu) && [$box yMax] == round($core_y1 * $dbu)} {
+    odb::dbBlockage_destroy $blockage
+    set area_found 1
+  }
+}
+if {!$area_found} {
+  error "clock area: no keep-out at $area_x0 $area_y0 $area_x1 $core_y1"
+}
+
 # ROOT MUX
 # The mux between clk and test_clk stands under the clock pins, so the
 # root's wire is short and the same for every branch.
@@ -194,11 +219,19 @@ foreach name $gated group $groups {
   incr index
 }
 
+# CHAINS IN PLACE
+# The root mux with the root's chain, and each branch buffer with its
+# chain, stand in the clock area in the order of the signal, each chain
+# from a row of its own, every stage beside the one before, and held there.
+set area_groups [list [concat [list $mux] [chain_order $root clock_root]] \
+  [concat [list $top_buffer] [chain_order [[$top_buffer getFirstOutput] getNet] clock_top_delay]] \
+  [concat [list $gate_buffer] [chain_order [[$gate_buffer getFirstOutput] getNet] clock_gates_delay]]]
+set area_rows [place_in_area $area_groups $area_x0 $area_y0 $area_x1 $core_y1]
+puts "clock area: [join [lmap group $area_groups {llength $group}] { + }] cells in $area_rows rows"
+
 # TRIM
-# Every cell of a chain was placed on its driver, and legalization spreads
-# them over some 40 um, which made the top's sinks 0.25 ns late. So each
-# chain is trimmed again on the global routes of the legal placement, before
-# the repairs see it.
+# Each chain is trimmed again on the global routes of the legal placement,
+# before the repairs see it.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -264,6 +297,7 @@ puts $report "root buffers   [llength $root_buffers]"
 puts $report "top buffers    [llength $top_buffers]"
 puts $report "gate buffers   [llength $gate_buffers]"
 puts $report "lane diodes    $diodes"
+puts $report "clock area     [join [lmap group $area_groups {llength $group}] { + }] cells in $area_rows rows"
 report_insertion $report lanes $lane_sinks
 report_insertion $report gated $gated_sinks
 report_insertion $report ungated $plain_sinks

@@ -115,6 +115,13 @@ foreach lane $lanes {
       [expr {round(($core_y0 + $k * 3.78) * $dbu)}] [expr {$k % 2 ? "MX" : "R0"}] HORIZONTAL $sites [$site getWidth]
   }
 }
+# The clock area, CLOCK_AREA_WIDTH wide and CLOCK_AREA_ROWS rows high, on
+# the site grid around the given centre and against the core's north edge
+proc clock_area_box {core_x0 core_y1 centre} {
+  set x0 [expr {$core_x0 + round(($centre - $::env(CLOCK_AREA_WIDTH) / 2.0 - $core_x0) / 0.48) * 0.48}]
+  set x1 [expr {$x0 + round($::env(CLOCK_AREA_WIDTH) / 0.48) * 0.48}]
+  return [list $x0 [expr {$core_y1 - $::env(CLOCK_AREA_ROWS) * 3.78}] $x1 $core_y1]
+}
 proc block_area {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   odb::dbBlockage_create [ord::get_db_block] \
@@ -145,6 +152,15 @@ foreach inst [$block getInsts] {
       [expr {[microns [$box xMax]] + $side_halo}] $y
   }
 }
+
+# CLOCK AREA
+# The clock's delay chains stand in an area of their own under the clock
+# pins, kept free of logic until the clock tree places them there in order.
+# Legalization spread chains that were placed on their drivers over some
+# 40 um, in no order, and their hops then added 0.25 ns that the trims had
+# to find again after every change.
+set clock_area [clock_area_box $core_x0 $core_y1 [expr {$width / 2.0}]]
+block_area {*}$clock_area
 
 # PINS
 # The parameter, TAP and scan inputs enter on the west edge, the output
