@@ -92,6 +92,36 @@ clock_tree_run = $(analysis_run) clock-tree --insertion $(CLOCK_INSERTION_LIMIT)
 clock-tree: $(FLAT_SESSIONS) $(ANALYSIS_SCRIPT)
 	$(call verdict,$(call clock_tree_run,$(FLAT_SESSIONS),$(FLAT_MODES)),$(FLAT)/clock_tree.log,CLOCK-TREE,clock-tree,^FAIL)
 
+# WORST PATHS
+# The top's worst setup paths of each mode at the slow corner and its worst
+# hold paths at the fast corner, one for each endpoint and path group, on
+# sign-off's parasitics of its present layout, each with the class of its
+# cause.
+PATHS := $(ANALYSIS)/paths
+WORST_PATH_COUNT := 20
+WORST_PATHS := $(foreach mode,$(FLAT_MODES),$(PATHS)/$(mode)_slow_setup.tsv $(PATHS)/$(mode)_fast_hold.tsv)
+
+.PHONY: worst-paths
+
+# $(1) mode, $(2) corner, $(3) max or min, $(4) output
+worst_session = env LIBS="$($(TOP)_LIBS_$(call upper,$(2)))" INPUT=$(BUILD)/$(TOP)/final.odb \
+  SPEF=$(call signoff_file,$(TOP),parasitics/$(call corner_name,$(2)).spef) SDC_FILE=$($(TOP)_SDC) \
+  MODE=$(1) CORNER=$(2) KIND=$(3) PATHS=$(WORST_PATH_COUNT) BLOCK=$(LANE) OUTPUT=$(4) \
+  $(PNR) -log $(basename $(4)).log tests/analysis/worst_paths.tcl > /dev/null || \
+  { echo "worst-paths: FAIL, the $(1) $(2) session stopped (see $(basename $(4)).log)"; exit 1; }
+WORST_INPUTS := $(BUILD)/$(TOP)/final.odb $(ANALYSIS)/$(TOP).run tests/analysis/worst_paths.tcl $($(TOP)_SDC)
+
+$(PATHS)/%_slow_setup.tsv: $(WORST_INPUTS)
+	@mkdir -p $(@D)
+	@$(call worst_session,$*,slow,max,$@)
+
+$(PATHS)/%_fast_hold.tsv: $(WORST_INPUTS)
+	@mkdir -p $(@D)
+	@$(call worst_session,$*,fast,min,$@)
+
+worst-paths: $(WORST_PATHS)
+	@for file in $(WORST_PATHS); do echo "== $$file"; grep '^# ' $$file | tail -n +3; done
+
 # HOLD CELLS AND SCAN WIRING
 SHARES := $(ANALYSIS)/shares
 SHARE_LEVELS := $(SHARES)/$(LANE).txt $(SHARES)/$(TOP).txt
