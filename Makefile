@@ -311,6 +311,14 @@ $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
 	@echo "$(1): large picture of final"
 	@env INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PICTURE_routed) \
 	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_routed.log flow/common/picture.tcl > /dev/null
+
+# The clock tree viewer draws the core clock's tree by arrival at the slow
+# corner, in func, on the flow's own extraction, without derates.
+$(BUILD)/$(1)/clock_tree.png: $(BUILD)/$(1)/final.odb flow/common/clock_picture.tcl $$($(1)_SDC)
+	@echo "$(1): clock tree picture of final"
+	@env INPUT=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/final.spef OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  LIBS="$$($(1)_LIBS_SLOW)" SDC_FILE=$$($(1)_SDC) CLOCK=clk IMAGE_WIDTH=1600 IMAGE_HEIGHT=900 \
+	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_clock_tree.log flow/common/clock_picture.tcl > /dev/null
 endef
 
 # Release 1.1's build takes every setting of the top's.
@@ -420,7 +428,8 @@ gds-top: $(BUILD)/$(TOP)/final.gds
 
 pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
 routed-pictures: $(BUILD)/$(LANE)/final.png $(BUILD)/$(TOP)/final.png
-large-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png
+large-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png \
+  $(BUILD)/$(TOP)/clock_tree.png
 
 final: gds-lane abstract-lane gds-top routed-pictures
 
