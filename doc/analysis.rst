@@ -22,7 +22,7 @@ Every check reads the layouts in ``build/carabid_lane`` and ``build/carabid``.
 The flow writes one nominal SPEF, so the corners come from the sign-off run
 whose exported DEF matches the level's own DEF.
 
-The results below come from the clean checkout of commit 48a7472 (release 1.2), whose
+The results below come from the clean checkout of commit 4802580 (release 1.3), whose
 ``make signoff`` built both levels, ran their whole sign-off and then these checks. The
 parasitics come from the sign-off runs ``lane-full`` and ``top-full`` in
 ``build/signoff-runs``, and the rendering power from the runs ``lane-rendering`` and
@@ -42,32 +42,32 @@ Results
      - verdict
      - source run
    * - flat timing, setup
-     - 0.115 ns, at ``func`` and ``bist`` slow
+     - 0.405 ns, at ``func`` and ``bist`` slow
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - flat timing, hold
-     - 0.033 ns, at ``shift`` and ``capture`` fast
+     - 0.053 ns, at ``shift`` and ``capture`` fast
      - 0 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, slow
-     - 4.829 ns in ``shift`` and ``capture``
+     - 4.675 ns in ``shift`` and ``capture``
      - 5.1 ns
      - pass
      - ``lane-full``, ``top-full``
    * - timer's skew, slow
-     - 0.538 ns
+     - 0.406 ns
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - spread of clock arrivals, slow
-     - 0.384 ns flat, 0.226 ns at the top, 0.238 ns over the lanes
+     - 0.265 ns flat, 0.206 ns at the top, 0.239 ns over the lanes
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, timer's skew and spread, fast
-     - 2.214 ns, 0.410 ns and 0.319 ns
+     - 2.134 ns, 0.318 ns and 0.254 ns
      - 5.1, 0.6 and 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
@@ -77,7 +77,7 @@ Results
      - pass
      - layout only
    * - hold cells, top
-     - 6.75% of cell area (15,762 of 233,506 um2, 1,376 cells)
+     - 6.74% of cell area (15,473 of 229,714 um2, 1,386 cells)
      - 10%
      - pass
      - layout only
@@ -87,7 +87,7 @@ Results
      - pass
      - layout only
    * - scan wiring, top
-     - 4.60% of routed wire (53.3 of 1,159.4 mm)
+     - 4.77% of routed wire (53.4 of 1,119.7 mm)
      - 5%
      - pass
      - layout only
@@ -97,12 +97,12 @@ Results
      - pass
      - ``lane-full``
    * - IR drop, top, BIST at 1.25 times
-     - 0.690% (``VSS``), 141.0 mW
+     - 0.687% (``VSS``), 140.9 mW
      - 1.0%
      - pass
      - ``lane-full``, ``top-full``
    * - IR drop, lane and top added, BIST
-     - 0.766% (``VSS``)
+     - 0.762% (``VSS``)
      - 2%
      - pass
      - ``lane-full``, ``top-full``

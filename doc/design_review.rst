@@ -83,7 +83,8 @@ the pending list.
        measured at the first stitched placement.
      - ``make scan-share``: 11.0% in the lane and 10.1% at the top on the first routed
        layouts; since release 1.2, with the lane placed for its chains, 4.04% in the lane and
-       4.60% at the top (run ``scan_a5_placement_rounds``)
+       4.60% at the top (run ``scan_a5_placement_rounds``); 4.77% at the top laid out from its
+       own RTL in release 1.3 (run ``top_r10_own_rtl``)
    * - R9
      - The column beside the banks needs about 390 wires against about 450 usable tracks.
      - serious

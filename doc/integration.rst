@@ -166,6 +166,15 @@ while ``test_clk`` is stopped. After a core reset the block discards parameter w
 first ``param_tlast``, so the parameter source restarts with a filler word that has
 ``param_tlast`` set, then frame 0.
 
+Pixel streams
+-------------
+
+The sensor side must keep every sensor row at least 210 cycles long from one ``pixK_sol``
+to the next, or 114 cycles while every depth code is at most 64 (interface note, Pixel
+streams). Full rows of 256 beats meet this. Shorter rows can leave a lane's patch generator
+behind, so that it skips a row, misses the records of a lenslet row and falls out of step
+with dispatch. No run checks this requirement yet.
+
 Production test
 ---------------
 
@@ -305,7 +314,7 @@ compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup
 taken as open before the capture edge, and a flop behind a clock gate captures only when the
 gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
 fault classes and what the patterns do not cover. The figures below come from the clean
-checkout of commit 48a7472 (release 1.2).
+checkout of commit 4802580 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +336,13 @@ checkout of commit 48a7472 (release 1.2).
      - 90.58%
      - 580
    * - top
-     - 727,378 (516,684)
-     - 528,725
-     - 129,465
-     - 66,742
+     - 725,738 (516,399)
+     - 527,257
+     - 129,278
+     - 66,768
      - 99.63%
-     - 90.49%
-     - 980
+     - 90.46%
+     - 1,036
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable

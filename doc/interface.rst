@@ -143,6 +143,28 @@ each other with no blanking. A cycle with ``pixK_valid`` low carries no beat and
 anywhere, between rows or within them. ``pixK_sof`` starts a frame and resets the row count. A row that
 ends early or late is not detected; the beat count restarts at every ``pixK_sol``.
 
+Input requirement, sensor row length. Every sensor row must last at least 210 cycles from
+its ``pixK_sol`` to the next, or 114 cycles while every record's depth code is at most 64. A
+full row of 256 beats meets this with any blanking. The bound comes from the lane's patch
+generator. The generator takes a row once the row's first beat has arrived and it has
+finished the row before. If two rows have begun in the meantime, it jumps to the newer one and
+skips the row between. Its work on a row is one cycle for each of up to 18 items (a frame
+mark, 16 lenslets, a lenslet-row mark) and one cycle for each word job, launched once its
+beat has arrived or dropped once that beat can no longer come. A lenslet has up to 12 jobs
+on a sensor row above v = 4 and up to 6 otherwise (plan, Sample rate), so a row takes up to
+18 + 16 x 12 = 210 cycles, or 18 + 16 x 6 = 114. Rows that are all at least that long never
+leave the generator behind. A skipped row that begins a lenslet row (row 32j of the frame)
+misses the swap of the lane's records. The lane then sets the record-missing error and asks
+dispatch for no more records. Dispatch serves a lenslet row only once all four lanes have
+asked for it, so the lanes fall out of step with it. The same bound also covers the
+records' round trip. A lane asks for the next row's records when its generator starts a
+lenslet row, up to 16 cycles after the row's first beat. Dispatch sends the 64 records
+about 70 cycles after the last lane asked. A lenslet row that is cut to a single sensor row
+by a frame start must therefore last about 90 cycles, which is less than 114. The bench
+has seen rows of 5 beats fail in this way. A row of 32 beats cut before a frame start
+missed the records. One cut row of 160 beats passes in run ``ahead``. No
+run checks the bound itself.
+
 The four groups are expected to run in step, as they come from one sensor readout. Record
 dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
 

@@ -363,11 +363,11 @@ and the lanes at the top, are not counted. A cell belongs to the unit at the fir
 its instance name, and at the top the test block is split into the TAP and the BIST engine.
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
-therefore count with the samplers, which register their output. The totals and the cells
-added by the layout below come from the clean build of commit 48a7472 (release 1.2). The
-table by unit further down comes from the build at commit e7b83bb, before the lane's 8-bit
-frame counts, which added 433 cells to the synthesized lane, most of them in the patch
-generator, samplers and lane control.
+therefore count with the samplers, which register their output. The totals, the cells
+added by the layout and the top's units below come from the clean build of commit 4802580
+(release 1.3). The lane's table by unit further down comes from the build at commit e7b83bb,
+before the lane's 8-bit frame counts, which added 433 cells to the synthesized lane, most of
+them in the patch generator, samplers and lane control.
 
 .. list-table::
    :header-rows: 1
@@ -381,23 +381,21 @@ generator, samplers and lane control.
      - 22,132
      - 17,000
    * - ``carabid``
-     - 7,875
-     - 12,593
+     - 7,990
+     - 12,202
      - 12,000
    * - ``carabid`` with four lanes
-     - 73,191
-     - 101,121
+     - 73,306
+     - 100,730
      - about 80,000 placed
 
-The top's layout came from the base's synthesis and took the change of review R34 by an
-ECO, so it is counted against that netlist, with the ECO's 215 cells as a group of their own.
-The current RTL of the top synthesizes to 7,990 cells. ``make cell-counts`` writes the
-current tables.
+Since release 1.3 the top is laid out from its current RTL and counted against its own
+synthesis. ``make cell-counts`` writes the current tables.
 
 The estimates are those of the specification's Function section for the levels and of its
-Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 66%
-at the top. The placed block is 26% above 80,000, because the layout adds 33,777 cells and
-removes 5,847 of the cells that synthesis put in. Of the added cells, 1,396 are scan
+Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 67%
+at the top. The placed block is 26% above 80,000, because the layout adds 33,314 cells and
+removes 5,890 of the cells that synthesis put in. Of the added cells, 1,387 are scan
 lockup latches (297 a lane), fewer than the 3,545 of release 1.1 because the lane's gated
 clock branches now lie together.
 
@@ -410,40 +408,36 @@ clock branches now lie together.
      - with four lanes
    * - clock tree buffers
      - 913
-     - 553
-     - 4,205
+     - 558
+     - 4,210
    * - repair buffers
      - 3,428
-     - 2,349
-     - 16,061
+     - 1,890
+     - 15,602
    * - hold buffers
      - 1,491
-     - 1,273
-     - 7,237
+     - 1,321
+     - 7,285
    * - port buffers
      - 220
-     - 239
-     - 1,119
+     - 240
+     - 1,120
    * - logic restructured by repair
      - 219
-     - 252
-     - 1,128
-   * - cones and flops of the ECO
-     - 0
-     - 215
-     - 215
+     - 420
+     - 1,296
    * - scan lockup latches
      - 297
-     - 208
-     - 1,396
+     - 199
+     - 1,387
    * - tie cells
      - 546
-     - 232
-     - 2,416
+     - 230
+     - 2,414
    * - synthesized cells removed
      - -1,311
-     - -603
-     - -5,847
+     - -646
+     - -5,890
 
 Most tie cells hold constant SRAM inputs, such as the bit masks of the functional and BIST
 ports, one cell a pin, and the rest hold the lockup latches' ``RESET_B`` pins. The lane's
@@ -508,48 +502,48 @@ The top's units are:
      - placed
    * - ``u_normalizer``
      - 449
-     - 1,914
-     - 1,907
+     - 1,905
+     - 1,845
    * - ``u_seam_merger``
      - 286
-     - 1,477
-     - 1,273
+     - 1,434
+     - 1,199
    * - ``u_config_regs``
      - 544
-     - 1,035
-     - 958
+     - 1,026
+     - 968
    * - ``u_out_buffer``
      - 213
-     - 976
-     - 809
+     - 961
+     - 784
    * - ``u_record_dispatch``
      - 101
-     - 853
-     - 821
+     - 824
+     - 798
    * - ``u_out_stream``
-     - 81
-     - 462
-     - 406
+     - 89
+     - 607
+     - 548
    * - ``u_param_input``
      - 69
-     - 437
-     - 423
+     - 428
+     - 412
    * - ``u_param_ring``
      - 85
-     - 370
-     - 345
+     - 367
+     - 334
    * - ``u_test.u_tap_registers``
      - 86
-     - 252
+     - 250
      - 250
    * - ``u_test.u_top_bist``
      - 35
-     - 148
+     - 145
      - 156
    * - ``u_test.u_tap_controller``
      - 7
-     - 42
-     - 39
+     - 38
+     - 37
    * - ``u_clock_reset``
      - 2
      - 3
@@ -561,34 +555,34 @@ The top's units are:
    * - cells added by the layout
      -
      -
-     - 4,412
+     - 4,858
 
 The totals also hold the two tie cells of each level's synthesis, of which the layout keeps
 one in the lane and both at the top. The eight buffers at the top drive the upper four bits
 of each 16-bit pixel field of ``out_tdata``, which are always 0.
 
-The top synthesizes to 7,971 cells against the estimate of 12,000. Every function that the
+The top synthesizes to 7,990 cells against the estimate of 12,000. Every function that the
 specification gives the top is built, and the difference lies in how each is built. We add
 no logic to reach the estimate.
 
 - Ports. The pixel ports go straight to the lanes, and the stream handshakes are registers
   of the parameter input and the output stream, so the ports have no logic of their own
-  until the layout adds 239 port buffers.
-- Parameter input and ring (807 cells). The 256 records are held in ``u_parambuf``, so the
+  until the layout adds 240 port buffers.
+- Parameter input and ring (795 cells). The 256 records are held in ``u_parambuf``, so the
   cells check packets and keep the four slot tags, the port multiplexer and the collar.
-- Record dispatch (853). The step 4/v is a table of the 65 depth codes rather than a
+- Record dispatch (824). The step 4/v is a table of the 65 depth codes rather than a
   divider, and the focus look-up is a multiplexer on the active table.
-- Seam merger (1,477). A row streams through, and only the previous lane's words 64 and 65
+- Seam merger (1,434). A row streams through, and only the previous lane's words 64 and 65
   are held, beside the adders of the seam words.
-- Normalizer and divider (1,914). Two restoring dividers of six stages, two quotient bits
+- Normalizer and divider (1,905). Two restoring dividers of six stages, two quotient bits
   a stage, make the largest function at the top.
-- Output buffer and stream (1,438). The two rows are held in ``u_outbuf``, so the cells pack
+- Output buffer and stream (1,568). The two rows are held in ``u_outbuf``, so the cells pack
   pixel pairs, queue reads and keep the frame's error flags.
-- Configuration registers (1,035). Of these, 544 are registers (five staging words and the
+- Configuration registers (1,026). Of these, 544 are registers (five staging words and the
   shadow and active focus tables), loaded through clock gates, so none needs a hold
   multiplexer.
-- TAP (294). One shift register serves every data register.
-- BIST controller (148). One March C- engine tests both top macros in parallel, and their
+- TAP (288). One shift register serves every data register.
+- BIST controller (145). One March C- engine tests both top macros in parallel, and their
   compare collars are counted with the ring and the output buffer.
 - Clock and reset (3). The root multiplexer is one kit cell and the reset synchronizer two
   flops.
@@ -912,6 +906,15 @@ ends of the range around the mean. Against a top sink that gives a skew of at mo
 so their sinks differ by at most 0.3 + 0.05 = 0.35 ns. The latest sink is at
 2.225 + 2.6 = 4.825 ns, 0.275 ns under the insertion limit. The trunk is an H-tree from the
 centre of the north edge to the middles of the lanes' north edges.
+
+The top's delay comes from three chains of inverter pairs: one behind the clock mux that
+brings the lanes' pins to 2.2 ns, and one behind each of the two branch buffers, for the
+top's plain sinks and for its clock gates, that brings their sinks to 4.4 ns. The chains
+stand in a clock area of ten rows by 60 um under the clock pins, kept free of logic until
+the clock tree stage places the mux, the branch buffers and the chains there in signal
+order, each stage beside the one before, and holds them. Their wires are then the same at
+the clock tree stage and after routing, so the trims there only correct (run record Top
+from its own RTL, delay chains in a clock area).
 
 Macros get no early clock tap, because it would break the skew limit and buys only about
 0.14 ns at the fast corner. Hold into the SRAM inputs, up to 0.48 ns at the fast corner, is
