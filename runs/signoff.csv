@@ -7,19 +7,19 @@ carabid,bench_lane_pixels_per_cycle,2
 carabid,bench_pixels_per_cycle,8
 carabid,bench_workload_end_ns,580570
 carabid,bench_workload_start_ns,9060.19
-carabid,cell_area_um2,233506
+carabid,cell_area_um2,229714
 carabid,core_area_um2,6.93539e+06
 carabid,die_area_um2,7.02316e+06
 carabid,excepted_endpoints,2784
 carabid,exceptions,10
-carabid,hold_slack_ns,0.143614
+carabid,hold_slack_ns,0.135152
 carabid,max_delays_ns,68.695
 carabid,period_ns,8.695
-carabid,power_mw,155.213
-carabid,setup_slack_ns,0.053951
+carabid,power_mw,155.085
+carabid,setup_slack_ns,0.405022
 carabid,synth_cells,7990
-carabid,timed_endpoints,21611
-carabid,wire_length_um,1.15572e+06
+carabid,timed_endpoints,21575
+carabid,wire_length_um,1.11574e+06
 carabid_lane,bench_bist_cycles,5668
 carabid_lane,bench_bist_end_ns,59649.8
 carabid_lane,bench_bist_start_ns,14872.8
