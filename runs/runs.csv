@@ -41,3 +41,5 @@ top-release (release 1.2),signoff --release,0.054,0,0.144,0,0,233506 cells
 top_r10_own_rtl,whole sign-off (clean 4802580),0.405,0,0.135,0,0,own sinks 4.336 to 4.488 ns
 lane-full (clean 4802580),whole sign-off,0.537,0,0.142,0,0,429561 cells
 top-full (clean 4802580),whole sign-off,0.405,0,0.135,0,0,229714 cells
+lane-release (release 1.3),signoff --release,0.537,0,0.142,0,0,429561 cells
+top-release (release 1.3),signoff --release,0.405,0,0.135,0,0,229714 cells

@@ -13,51 +13,49 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.2** is declared on commit bf9a0c1. A clean checkout of commit 48a7472 ran
+**Release 1.3** is declared on commit f3cc59c. A clean checkout of commit 4802580 ran
 `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
-`lane-full`, 29 checks) and for `carabid` (run `top-full`, 31 checks, the frozen check of
-the ECO among them), and then the project's own checks; `signoff run --release` then passed
-at both levels in the same clone on bf9a0c1 (`runs/release_1_2.rst`). The figures below
-come from that clone. Commit bf9a0c1 adds the recorded figures and the pending list's text,
-and later commits change only documents, run records, and pictures with their make target.
+`lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
+project's own checks, every one of which passed; `signoff run --release` then passed at
+both levels in the same clone on f3cc59c (`runs/release_1_3.rst`). The figures below come
+from that clone. Commit f3cc59c adds the recorded figures and the pending list, and later
+commits change only documents, run records and pictures.
 
-Changes since release 1.1 (commit 9e59f38, `runs/release_1_1.rst`):
+Changes since release 1.2 (commit bf9a0c1, `runs/release_1_2.rst`):
 
-- The lane is placed for its scan chains. Global placement keeps each clock-gate branch
-  together, and the stitch stage pulls each chain's hops together in incremental placement
-  rounds and plans again. Scan wiring in the lane fell from 6.68% to **4.04%** of routed
-  signal wire and its lockup latches from 836 to 297 (`runs/scan_a5_placement_rounds.rst`).
-  Pictures 1,600 pixels wide from the clean run: the lane's scan tours
-  (`doc/img/carabid_lane_tours.png`, `make scan-tours`), its placement
-  (`doc/img/carabid_lane_place.png`) and both routed levels (`doc/img/carabid_lane_routed.png`,
-  `doc/img/carabid_routed.png`, `make large-pictures`).
-- The lane's pins and outline are unchanged. Its views changed, so the top was laid out
-  again by its committed scripts, base and ECO. The ECO script now taps a clock leaf only
-  within 60 um and repeats its setup repair after each route (commit 48a7472).
+- The top is laid out from its current RTL. Its layout stages synthesize `rtl/top` as it
+  stands, and its sign-off reads that synthesis, with no frozen section. Release 1.1's build
+  (the routed layout of release 1.0's RTL in `rtl/base`, then the ECO) stays buildable in
+  `build/carabid_base` by `make base-top eco-top`, as the record of that release; it is not
+  the release. The top's setup margin went from +0.054 to **+0.405 ns**, and flat timing
+  from +0.115 / +0.033 to **+0.405 / +0.053 ns** (`runs/top_r10_own_rtl.rst`).
+- The top's clock delay chains stand in a clock area of their own under the clock pins,
+  placed in signal order and held there, so legalization no longer spreads them; the
+  routed trim may now strip a trim buffer at a chain's end. The top's own sinks arrive from
+  4.336 to 4.488 ns against the plan's 4.40 +- 0.15 ns (**clock-check passes** at both
+  levels), and the timer's skew fell from 0.538 to 0.406 ns. `doc/img/carabid_clock_tree.png`
+  shows the tree by arrival, and `doc/img/carabid_routed.png` the routed top (`make
+  large-pictures`).
+- `make worst-paths` lists the top's worst paths of each mode by class of cause.
+- The interface note states how long a sensor row must be for the lanes to stay in step
+  with dispatch: at least 210 cycles from one `pixK_sol` to the next, or 114 while every
+  depth code is at most 64. Full rows of 256 beats meet it.
+- The lane is unchanged: its DEF and views are byte for byte those of release 1.2.
 
-One own check misses its target, so the design is not signed off in full:
+Open, and limits of what was run:
 
-- **The top's own clock sinks arrive from 4.448 to 4.618 ns** at the slow corner, against
-  the plan's budget of 4.40 +- 0.15 ns each (`make clock-check`). The routed clock trim
-  cannot take stages out of a delay chain that ends on a trim buffer behind inverter pairs,
-  so it only resized that buffer. A trim that strips such a buffer brought the sinks to
-  4.307 to 4.473 ns, but the ECO on that base then missed setup, so it was not taken. Flat
-  timing and the specification's insertion and skew limits pass. It stands in
-  `signoff/pending`.
-
-Other limits of what was run:
-
-- The top's worst setup path, from `out_tready` into the output stream, has +0.054 ns; the
-  lane's worst setup path fell from +0.732 to +0.537 ns with the new placement, and flat
-  hold is +0.033 ns. These are the smallest margins of the block.
-- The ten bench runs took 62 s (lane) and 60 s (top) in the clean run, over the 40 s that
+- **No run checks the sensor row requirement.** It is derived from the patch generator and
+  from the bench's failures on rows of 5 and 32 beats (`runs/top_r34_bench.rst`); it stands
+  in `signoff/pending`.
+- The smallest margins: the top's worst setup path is now the parameter stream's
+  `param_tvalid` into the ring's slot flags (+0.405 ns); flat hold is +0.053 ns, in shift at
+  the fast corner; scan wiring at the top is 4.77%, up from 4.60% over less total wire.
+- The ten bench runs took 83 s (lane) and 77 s (top) in the clean run, over the 40 s that
   sign-off advises, because the checks of frames run ahead of the drain need whole output
   frames.
   The run `far`, which checks a lead of 128 frames and more, takes 23 million cycles and
-  runs only in `make bench-far` (13 min).
-- Sensor rows cut to a few beats make the lanes' patch generator drop jobs and skip rows,
-  so the lanes fall out of step with dispatch; the interface note does not bound how short
-  a row may be, and no run checks it (`runs/top_r34_bench.rst`).
+  runs only in `make bench-far` (13 min); it was not run for this release (RTL and bench
+  unchanged).
 - Not run: metal fill and the density rules (left to the chip), the kit's stricter antenna
   deck, and at-speed or transition tests of any kind. The stuck-at patterns treat the SRAMs
   as black boxes and leave the TAP in reset (`runs/atpg_r1.rst`). Every SRAM figure rests on
@@ -65,33 +63,33 @@ Other limits of what was run:
 
 | target | limit | lane | top | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns | setup +0.537 ns | setup +0.054 ns | sign-off slack |
-| hold, fast corner, all modes | 0 ns | +0.142 ns | +0.144 ns | sign-off slack |
+| core clock, slow corner | 8.695 ns | setup +0.537 ns | setup +0.405 ns | sign-off slack |
+| hold, fast corner, all modes | 0 ns | +0.142 ns | +0.135 ns | sign-off slack |
 | shift and capture at 20 ns | 0 ns | setup +5.630 ns | setup +6.659 ns | sign-off slack |
-| flat timing across both levels | 0 ns | | setup +0.115 ns, hold +0.033 ns | `make flat-timing` |
-| insertion delay to every flop and SRAM | 5.1 ns | | 4.829 ns worst (shift, slow) | `make clock-tree` |
-| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.384 ns, timer 0.538 ns | `make clock-tree` |
-| spread of the level's own sinks | 0.6 ns | 0.124 ns | 0.169 ns | `make clock-check` |
-| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.175 ns | **4.448 to 4.618 ns** (mean 4.536) | `make clock-check` |
-| hold cells, share of cell area | 8% / 10% | 3.50% | 6.75% | `make hold-share` |
-| scan chains | 32, within 2% | segments of 66 to 274 flops | 554 to 565 flops | `make chain-check` |
-| scan wiring, share of routed wire | 5% | 4.04% (58.5 of 1,446 mm) | 4.60% (53.3 of 1,159 mm) | `make scan-share` |
-| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.076% | 0.690%, 0.766% added (VSS) | `make ir-workloads` |
+| flat timing across both levels | 0 ns | | setup +0.405 ns, hold +0.053 ns | `make flat-timing` |
+| insertion delay to every flop and SRAM | 5.1 ns | | 4.675 ns worst (shift, slow) | `make clock-tree` |
+| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.265 ns, timer 0.406 ns | `make clock-tree` |
+| spread of the level's own sinks | 0.6 ns | 0.124 ns | 0.152 ns | `make clock-check` |
+| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.175 ns | 4.336 to 4.488 ns (mean 4.396) | `make clock-check` |
+| hold cells, share of cell area | 8% / 10% | 3.50% | 6.74% | `make hold-share` |
+| scan chains | 32, within 2% | segments of 66 to 274 flops | 554 to 563 flops | `make chain-check` |
+| scan wiring, share of routed wire | 5% | 4.04% (58.5 of 1,446 mm) | 4.77% (53.4 of 1,120 mm) | `make scan-share` |
+| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.076% | 0.687%, 0.762% added (VSS) | `make ir-workloads` |
 | throughput, all lanes / slowest lane | 8.0 / 2.0 pixels a cycle | 2.0 | 8.0 | bench run workload |
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
 | SRAM functional ports in capture | every address and data bit | 82 patterns, 6,113 read bits | 82 patterns, 27,081 read bits, all 14 SRAMs | `make sram-ports` |
-| stuck-at coverage of the logic | | 99.63% (90.58% of all faults), 580 patterns | 99.63% (90.49%), 980 patterns, flat with four lanes | `make atpg` |
+| stuck-at coverage of the logic | | 99.63% (90.58% of all faults), 580 patterns | 99.63% (90.46%), 1,036 patterns, flat with four lanes | `make atpg` |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | 100% / 85% (30 of 30, 17 of 20) | sign-off mutants |
 | line and branch coverage | 90% | 99.7% / 99.4% | 99.9% / 99.2% | sign-off coverage |
 | DRC, LVS, antennas, router markers | 0 | 0, clean | 0, clean | sign-off |
 | die | lane 1.45 to 1.50 mm2 | 997.44 x 1,496.16 um (1.492 mm2) | 4,065.60 x 1,727.46 um | sign-off placement |
 | utilization at the start of global placement | 53% | 53.11% | | `make check-floorplan` |
-| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,329 / 22,132 | 7,990 for the current RTL (7,875 in the base) / 12,593; 73,191 / 101,121 with four lanes | `make cell-counts`, sign-off size |
-| power, BIST window / rendering at depth 6 | | 35.2 / 23.9 mW | 155.2 / 151.9 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
+| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,329 / 22,132 | 7,990 / 12,202; 73,306 / 100,730 with four lanes | `make cell-counts`, sign-off size |
+| power, BIST window / rendering at depth 6 | | 35.2 / 23.9 mW | 155.1 / 151.8 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
 
 SAMPLERS is 2, the smallest count that sustains depths 2 to 6 at full rate: one sampler
 gives 13,456 cells a lane but sustains depths 2 to 4 only (`make trial-samplers`). The top
-synthesizes to 7,993 cells against the estimate of 12,000 because its records and output
+synthesizes to 7,990 cells against the estimate of 12,000 because its records and output
 rows live in SRAMs; no function was added or removed to move the figure (`doc/plan.rst`,
 Cell counts). The placed block is 26% above 80,000, mostly repair and hold buffers.
 
@@ -99,7 +97,7 @@ Cell counts). The placed block is 26% above 80,000, mostly repair and hold buffe
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, and in `base/` the two top files as the routed top's base was signed off with |
+| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, and in `base/` the two top files of release 1.0, from which release 1.1's build lays out the top's base |
 | `tb/` | the self-checking top-level testbench, ten runs |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench's vectors in `tests/cases/` |
 | `constraints/` | one SDC per level, for the flow and the four modes (func, shift, capture, bist) |
@@ -129,16 +127,20 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make ci                 # the CI test: sign-off's function checks, the lane flow through
                             # placement, equivalence, chain and floorplan checks, early checks
     make place              # both levels through placement
-    make final              # both levels to routed database, GDS and pictures, the top
-                            # through its base and the ECO
-    make eco-frozen         # the ECO's changed cells into signoff/carabid_eco.toml
+    make final              # both levels to routed database, GDS and pictures, each from
+                            # its current RTL
+    make base-top eco-top   # release 1.1's build of the top in build/carabid_base: the
+                            # base from rtl/base, then the ECO (not the release)
+    make eco-frozen         # that ECO's changed cells into signoff/carabid_eco.toml
     make handoff            # every view of both levels in build/handoff
     make handoff-check      # each view read back by the tool that consumes it
     make signoff            # both levels' whole sign-off, then every own check and the hand-off
     make bench-far          # the bench's run far (a lead of 130 frames), 13 min
     make scan-floor         # the least scan wire of any chain plan on the lane's placement
     make scan-tours         # the lane's scan segments drawn over its stitched placement
-    make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide
+    make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide,
+                            # and the top's clock tree by arrival
+    make worst-paths        # the top's worst setup and hold paths by mode, by class of cause
     make layout-figures     # clock buffers and global-route wire of the lane
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
