@@ -50,7 +50,7 @@ Open, and limits of what was run:
 - The smallest margins: the top's worst setup path is now the parameter stream's
   `param_tvalid` into the ring's slot flags (+0.405 ns); flat hold is +0.053 ns, in shift at
   the fast corner; scan wiring at the top is 4.77%, up from 4.60% over less total wire.
-- The ten bench runs took 83 s (lane) and 77 s (top) in the clean run, over the 40 s that
+- The ten bench runs took 62 s (lane) and 50 s (top) in the clean run, over the 40 s that
   sign-off advises, because the checks of frames run ahead of the drain need whole output
   frames.
   The run `far`, which checks a lead of 128 frames and more, takes 23 million cycles and
