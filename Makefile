@@ -129,13 +129,29 @@ $(TOP)_pdn := LANE_MASTER=$(LANE) STRAP_WIDTH=3.2 \
 # LANE VIEWS
 $(LANE)_abstract := PORT_DRIVERS=0
 
+# AREA TRIAL
+# make AREA_TRIAL=1 builds the layouts of the area recovery trial of run
+# record Area recovery, first trial, which release 1.3 does not take: the
+# constants and the scan enable get trees of at most eight loads a driver,
+# the Liberty's fanout limit; the nets of the bank SRAMs' data outputs,
+# whose views give a capacitance limit of 6.4e-14 pF that no load meets,
+# are left out of repair; the routed hold repair takes the inputs' least
+# delay 0.05 ns lower; and the limits are mended once more after the
+# routed repair.
+AREA_TRIAL ?= 0
+ifeq ($(AREA_TRIAL),1)
+PLANNED := PLANNED_NETS=1 PLANNED_TREES=scan_en MAX_FANOUT=8 TREE_CELL=sg13g2_buf_2
+TRIAL_PLACE := $(PLANNED) SRAM_HELD_OUTPUTS=RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x48_c2_bm_bist
+TRIAL_ROUTE := PORT_HOLD_EXTRA=0.05 ROUTED_LIMITS=1
+endif
+
 # GLOBAL PLACEMENT
 # The lane's gated clock nets are weighted so that each branch lies together.
 CLOCK_GATE := CLOCK_GATE_CELL=sg13g2_slgcp_1
 LANE_DENSITY := 0.60
 LANE_GATED_WEIGHT := 8
-$(LANE)_global_place := PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT)
-$(TOP)_global_place := PLACE_DENSITY=0.60 $(CLOCK_GATE) GATED_CLOCK_WEIGHT=1
+$(LANE)_global_place := PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) $(PLANNED)
+$(TOP)_global_place := PLACE_DENSITY=0.60 $(CLOCK_GATE) GATED_CLOCK_WEIGHT=1 $(PLANNED)
 
 # SCAN STITCHING
 # A change of clock branch inside a chain costs a lockup latch, which the
@@ -157,8 +173,8 @@ $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/repo
 
 # PLACEMENT
 LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15
-$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode
-$(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode
+$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $(TRIAL_PLACE)
+$(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $(TRIAL_PLACE)
 
 # LAYOUT CELLS
 # From the clock tree on, repairs may use delay cells for hold, and never
@@ -199,7 +215,7 @@ $(TOP)_global_route := $($(LANE)_global_route) SETUP_MARGIN=0.4
 # 0.09 ns worse than the router's, so routed hold keeps 0.15 ns in hand.
 FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
 ROUTED_REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.15 DESIGN_MARGIN=15
-$(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+$(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 $(TRIAL_ROUTE)
 $(TOP)_route := $($(LANE)_route) SETUP_MARGIN=0.4
 
 # CLOCK TRIM
@@ -286,9 +302,9 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 $(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
-$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl,flow/common/chains.tcl)
+$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl,flow/common/chains.tcl flow/common/planned_nets.tcl)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl flow/common/chain_plan.py $$($(1)_STITCH_INPUTS))
-$(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl)
+$(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl,flow/common/planned_nets.tcl)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb,flow/common/global_route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))

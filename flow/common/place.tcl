@@ -3,6 +3,52 @@ source flow/common/load.tcl
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# PLANNED NETS
+# With PLANNED_NETS, each constant takes tie cells shared by neighbouring
+# loads, and the scan enable a tree behind its port buffer. Repair leaves
+# the tie nets as they are.
+source flow/common/planned_nets.tcl
+set ties {}
+set tree_buffers 0
+if {[info exists ::env(PLANNED_NETS)] && $::env(PLANNED_NETS)} {
+  set ties [concat [plan_ties sg13g2_tiehi L_HI tie_high] [plan_ties sg13g2_tielo L_LO tie_low]]
+  foreach tie $ties {
+    [[$tie getFirstOutput] getNet] setDoNotTouch 1
+  }
+  foreach port [split $::env(PLANNED_TREES) ,] {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+      set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    }
+    incr tree_buffers [llength [plan_tree $net $::env(TREE_CELL) ${port}_tree]]
+  }
+}
+
+# SRAM OUTPUTS
+# Some SRAM views give their data outputs a capacitance limit below any
+# cell's input, so a buffer there meets nothing and only adds delay. The
+# nets of the masters in SRAM_HELD_OUTPUTS are left out of repair.
+set sram_outputs 0
+set held_masters [expr {[info exists ::env(SRAM_HELD_OUTPUTS)] ? [split $::env(SRAM_HELD_OUTPUTS) ,] : {}}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $held_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [string match *DOUT* [[$iterm getMTerm] getName]]} {
+      $net setDoNotTouch 1
+      incr sram_outputs
+    }
+  }
+}
+set report [open $::env(REPORT_DIR)/planned_nets.rpt w]
+puts $report "tie cells      [llength $ties]"
+puts $report "tree buffers   $tree_buffers"
+puts $report "sram outputs   $sram_outputs"
+close $report
+
 # DESIGN REPAIR
 # Timing-driven global placement has already buffered the scan enable and
 # the other wide nets; this mends the slews and loads left over.

@@ -14,6 +14,17 @@ detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 # more capacitance, which the margin on the limits covers.
 repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(DESIGN_MARGIN)
 
+# LIMITS
+# A round of that repair which only mends a limit can be taken back for the
+# slack it costs, so with ROUTED_LIMITS the limits are mended once more and
+# routed again.
+if {[info exists ::env(ROUTED_LIMITS)] && $::env(ROUTED_LIMITS)} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  repair_design -cap_margin $::env(DESIGN_MARGIN) -slew_margin $::env(DESIGN_MARGIN)
+  detailed_placement
+  detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+}
+
 # ANTENNAS
 # Nets that the repairs routed again can break the ratios, mostly long runs
 # on TopMetal1 from a port. Diodes go on them and their nets are routed

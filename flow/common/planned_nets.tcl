@@ -1,0 +1,152 @@
+# Nets that timing never sees in a sign-off mode, the constants and the scan
+# enable, are built here as planned trees of at most MAX_FANOUT loads a
+# driver, after global placement has placed their loads. Left to repair,
+# they became chains of buffers one after another.
+
+proc planned_net_names {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [constant_nets] {
+    lappend names [$net getName]
+  }
+  foreach port [split $::env(PLANNED_TREES) ,] {
+    lappend names [[[$block findBTerm $port] getNet] getName]
+  }
+  return $names
+}
+
+# Nets driven by a tie cell
+proc constant_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc hold_planned_nets {held} {
+  set block [ord::get_db_block]
+  foreach name [planned_net_names] {
+    [$block findNet $name] setDoNotTouch $held
+  }
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Splits located items, {x y item}, into groups of at most size loads by
+# cutting the longer side of their box, so that every group but one is full
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -integer -index $index $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set cut [expr {($groups + 1) / 2 * $size}]
+  return [concat [split_groups [lrange $items 0 $cut-1] $size] \
+                 [split_groups [lrange $items $cut end] $size]]
+}
+
+proc centre {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc place_new {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# TIES
+# Every load of the constant nets of one value takes a tie cell shared with
+# its nearest loads, at most MAX_FANOUT of them. Returns the tie cells.
+proc plan_ties {master pin prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set loads {}
+  foreach net [constant_nets] {
+    set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    if {[[$driver getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [concat [pin_location $iterm] [list $iterm]]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  set ties {}
+  foreach group [split_groups $loads $::env(MAX_FANOUT)] {
+    set name "${prefix}[llength $ties]"
+    set tie [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$tie findITerm $pin] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    place_new $tie {*}[centre $group]
+    lappend ties $tie
+  }
+  return $ties
+}
+
+# TREES
+# The loads of a net are grouped, a buffer placed at the middle of each
+# group drives it, and the buffers are grouped in turn until the net's
+# driver has at most MAX_FANOUT loads. Returns the buffers.
+proc plan_tree {net cell prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [concat [pin_location $iterm] [list $iterm]]
+    }
+  }
+  set buffers {}
+  while {[llength $items] > $::env(MAX_FANOUT)} {
+    set next {}
+    foreach group [split_groups $items $::env(MAX_FANOUT)] {
+      set name "${prefix}[llength $buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm X] connect $output
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      lassign [centre $group] x y
+      place_new $buffer $x $y
+      lappend buffers $buffer
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set items $next
+  }
+  return $buffers
+}
