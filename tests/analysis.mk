@@ -335,3 +335,73 @@ layout-figures: $(BUILD)/$(LANE)/global_route.odb tests/analysis/layout_figures.
 	env INPUT=$< OUTPUT=$(TESTS)/analysis/layout_figures.txt MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
 	  $(PNR) -log $(TESTS)/analysis/layout_figures.log tests/analysis/layout_figures.tcl > /dev/null
 	@cat $(TESTS)/analysis/layout_figures.txt
+
+# CELLS ADDED BY THE LAYOUT
+# Each level's added cells by the stage that made them and its limit, their
+# places, the setup slack through the repair cells at the slow corner in
+# func and the hold slack through the hold cells at both corners in every
+# mode, on sign-off's parasitics. Like the cell counts, the target reads the
+# layouts and logs where they lie and names none of them as a prerequisite.
+ADDED := $(ANALYSIS)/added
+ADDED_SCRIPT := tests/analysis/added_cells.py
+# The summary needs the standard library alone, so it runs without the checks' environment.
+ADDED_PYTHON := python3 -B
+ADDED_STAGES := pdn global_place stitch place cts global_route route trim fill final
+ADDED_LOGS := global_place stitch place cts global_route route trim
+ADDED_TIMED := rebuffer*,fanout*,load_slew*,max_cap*,split*,remap*,input*,output*
+# Ports are driven as the SDCs' set_driving_cell drives them.
+ADDED_PORT_DRIVER := sg13g2_buf_4/X
+ADDED_OPTIONS = $(ADDED_GROUPS) --tie-cell sg13g2_tiehi --tie-cell sg13g2_tielo --lockup-cell $(COUNT_LOCKUP_CELL) \
+  $(foreach cell,sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*,--register-cell '$(cell)') --block $(LANE) \
+  --clock-gate-cell $(patsubst CLOCK_GATE_CELL=%,%,$(CLOCK_GATE)) --placement-stage global_place --stitch-stage stitch \
+  --port-driver $(ADDED_PORT_DRIVER) --named-port scan_en --named-port rst_n --named-port test_mode \
+  --tie-reach 20 --tie-reach 50 --wire-rc $(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: added-cells test-added-cells
+
+added_settings = $(foreach stage,cts global_route route,$(foreach setting,$(filter DESIGN_MARGIN=% SETUP_MARGIN=% \
+  HOLD_MARGIN=%,$($(1)_$(stage))),--setting $(stage):$(setting)))
+added_area = $(if $(filter $(TOP),$(1)),--clock-area $(subst $(space),$(comma),$(patsubst CLOCK_AREA_%=,,$(subst =,= ,$(CLOCK_AREA)))))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) max or min, $(5) cell names, $(6) output
+added_session = env LEVEL=$(1) LIBS="$($(1)_LIBS_$(call upper,$(3)))" INPUT=$(BUILD)/$(1)/final.odb \
+  SPEF=$(call signoff_file,$(1),parasitics/$(call corner_name,$(3)).spef) SDC_FILE=$($(1)_SDC) \
+  MODE=$(2) CORNER=$(3) KIND=$(4) NAMES='$(5)' OUTPUT=$(6) \
+  $(PNR) -log $(basename $(6)).log tests/analysis/added_cells.tcl > /dev/null || \
+  { echo "added-cells: FAIL, the $(1) $(2) $(3) session stopped (see $(basename $(6)).log)"; exit 1; }
+
+# $(1) level, $(2) its final DEF, $(3) output
+added_summary = $(ADDED_PYTHON) $(ADDED_SCRIPT) --level $(1) --commit $(COUNTS_COMMIT) --run $$(cat $(ANALYSIS)/$(1).run) \
+  --synth $(BUILD)/$(1)/synth/netlist.v $(foreach stage,$(filter-out final,$(ADDED_STAGES)),--stage $(stage)=$(BUILD)/$(1)/$(stage).def) \
+  --stage final=$(2) $(foreach stage,$(ADDED_LOGS),--log $(stage)=$(BUILD)/$(1)/logs/$(stage).log) \
+  $(foreach lef,$(SC_LEF) $($(1)_MACRO_LEFS),--lef $(lef)) $(foreach lib,$($(1)_LIBS_SLOW),--liberty $(lib)) \
+  --setup $(ADDED)/$(1)_setup.tsv $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+  --hold $(corner):$(mode)=$(ADDED)/$(1)_$(mode)_$(corner)_hold.tsv)) \
+  --stitch-report $(BUILD)/$(1)/reports/stitch.rpt --chains $(BUILD)/$(1)/reports/chains.txt \
+  $(ADDED_OPTIONS) $(call added_settings,$(1)) $(call added_area,$(1)) --output $(3)
+
+# $(1) level
+define added_level
+	@test -f $(ANALYSIS)/$(1).run || { echo "added-cells: FAIL, no $(ANALYSIS)/$(1).run names the sign-off run of $(1)"; exit 1; }
+	@$(call added_session,$(1),func,slow,max,$(ADDED_TIMED),$(ADDED)/$(1)_setup.tsv)
+	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call added_session,$(1),$(mode),$(corner),min,hold*,$(ADDED)/$(1)_$(mode)_$(corner)_hold.tsv);))
+	@$(call added_summary,$(1),$(BUILD)/$(1)/final.def,$(ADDED)/$(1).txt)
+endef
+
+added-cells:
+	@mkdir -p $(ADDED)
+	$(call added_level,$(LANE))
+	$(call added_level,$(TOP))
+
+# The lane's final layout with one repair buffer renamed to a prefix of no
+# group must fail the summary, with a line that names the cell.
+ADDED_BAD := $(ADDED)/bad
+ADDED_BAD_CELL := rebuffer1000
+
+test-added-cells:
+	@mkdir -p $(ADDED_BAD)
+	@sed 's/\<$(ADDED_BAD_CELL)\>/spare$(ADDED_BAD_CELL:rebuffer%=%)/g' $(BUILD)/$(LANE)/final.def > $(ADDED_BAD)/$(LANE).def
+	@if cmp -s $(BUILD)/$(LANE)/final.def $(ADDED_BAD)/$(LANE).def; then \
+	  echo "test-added-cells: FAIL, $(ADDED_BAD_CELL) is no longer in $(BUILD)/$(LANE)/final.def"; exit 1; fi
+	$(call expect_failure,$(call added_summary,$(LANE),$(ADDED_BAD)/$(LANE).def,$(ADDED_BAD)/$(LANE).txt),\
+	  $(ADDED_BAD)/$(LANE).log,$(LANE):,test-added-cells,fit no group: spare$(ADDED_BAD_CELL:rebuffer%=%))
