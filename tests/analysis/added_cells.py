@@ -1119,6 +1119,16 @@ def report(arguments):
                              f"{statistics.median(item[2]['load'] * 1000 for item in chosen):.1f}"])
         lines += table(["sinks", "nets", "buffers", "median wire (um)", "median load (fF)"], rows)
         lines += [""]
+        grouped = defaultdict(lambda: [0, 0, []])
+        for tree, broken, figures_, made in estimates:
+            key = (broken[0] if broken else "none", driver_kind(layouts[estimate_stage], tree.driver, arguments))
+            grouped[key][0] += 1
+            grouped[key][1] += len(made)
+            grouped[key][2].append(figures_["fanout"])
+        rows = [[limit, kind, figure(nets), figure(count), f"{statistics.median(sinks):.0f}"]
+                for (limit, kind), (nets, count, sinks) in sorted(grouped.items(), key=lambda item: (item[0][0], -item[1][1]))]
+        lines += table(["first limit", "driver", "nets", "buffers", "median sinks"], rows)
+        lines += [""]
         macro_outputs = [item for item in estimates if "capacitance" in item[1] and item[0].driver[0]
                          and layouts[estimate_stage].masters[item[0].driver[0]].startswith("RM_")]
         lines += [f"{figure(len(macro_outputs))} of the nets that break the capacitance limit are SRAM outputs, "
