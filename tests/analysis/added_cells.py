@@ -689,9 +689,9 @@ def read_wire_rc(path):
 
 
 # PLACES
-# Each cell is put in the first region that holds it: beside a port, in the
-# top's clock area, on an SRAM's pin side, beside an SRAM, and then by where
-# it lies against the lanes (at the top) or the SRAMs (in the lane).
+# Each cell is put in the first region that holds it: in the top's clock
+# area, beside a port, on an SRAM's pin side, beside an SRAM, and then by
+# where it lies against the lanes (at the top) or the SRAMs (in the lane).
 
 PORT_REACH = 20.0
 PIN_SIDE_REACH = 45.0
@@ -733,12 +733,12 @@ class Floor:
         return found + ["rows beside an SRAM", "north of the SRAMs", "between the SRAMs", "south of the SRAMs"]
 
     def region(self, x, y):
-        if any(max(abs(x - px), abs(y - py)) <= PORT_REACH for px, py in self.ports):
-            return "beside a port"
         if self.clock_area:
             x0, y0, x1, y1 = self.clock_area
             if x0 <= x <= x1 and y0 <= y <= y1:
                 return "clock area"
+        if any(max(abs(x - px), abs(y - py)) <= PORT_REACH for px, py in self.ports):
+            return "beside a port"
         for x0, y0, x1, y1, side in self.macros:
             if x0 - SIDE_REACH <= x <= x1 + SIDE_REACH:
                 if side == "south" and y0 - PIN_SIDE_REACH <= y < y0:
@@ -767,7 +767,7 @@ class Floor:
         return "between the SRAMs"
 
 
-REGIONS = ["beside a port", "clock area", "SRAM pin side", "beside an SRAM", "rows beside an SRAM",
+REGIONS = ["clock area", "beside a port", "SRAM pin side", "beside an SRAM", "rows beside an SRAM",
            "north of the SRAMs", "between the SRAMs", "south of the SRAMs", "strip above the lanes",
            "channel between lanes", "under the lanes", "over a lane"]
 
@@ -1278,10 +1278,13 @@ def report(arguments):
 
     # PLACES
     lines += ["Places", "------", ""]
-    lines += [f"Regions, in this order: within {PORT_REACH:g} um of a port pin, the clock area, within "
+    lines += [f"Regions, in this order: the clock area, within {PORT_REACH:g} um of a port pin, within "
               f"{PIN_SIDE_REACH:g} um of an SRAM's pin side, within {SIDE_REACH:g} um of an SRAM, then by where "
               "the cell lies against the lanes or the SRAMs.", ""]
     counted = defaultdict(Counter)
+    for cell, master in final.masters.items():
+        if counts.kind_of(master, library) == "cell":
+            counted["all placed cells"][floor.region(*final.centre(cell))] += 1
     for cell, group in found.items():
         key = group
         if group == REPAIR:
@@ -1290,7 +1293,7 @@ def report(arguments):
     present = [region for region in REGIONS if any(counter[region] for counter in counted.values())
                or region in floor.regions()]
     rows = []
-    for key in sorted(counted, key=lambda name: (name not in class_names, name)):
+    for key in sorted(counted, key=lambda name: (name != "all placed cells", name not in class_names, name)):
         rows.append([key] + [figure(counted[key][region]) if counted[key][region] else "" for region in present])
     lines += table(["cells"] + present, rows)
     lines += [""]
