@@ -1078,14 +1078,14 @@ def report(arguments):
         for prefix, (made, broken, loads, wires, nets, sram) in sorted(checked.items()):
             rows.append([prefix, stage, figure(made), figure(len(nets)), figure(sram),
                          ", ".join(f"{count} {name}" for name, count in broken.most_common()),
-                         f"{statistics.median(loads):.0f}" if loads else "-",
+                         f"{min(loads)} to {max(loads)}, median {statistics.median(loads):.0f}" if loads else "-",
                          f"{statistics.median(wires):.0f}" if wires else "-"])
     if rows:
         lines += ["Each buffer named for a limit is checked on the net it was put on, as the stage before left it,",
                   "with the stage's margin, by the estimate described below. The buffers are counted by what",
                   "their net broke.", ""]
         lines += table(["prefix", "stage", "buffers", "nets", "driving an SRAM pin", "limits that the net broke before",
-                        "median loads", "median wire (um)"], rows)
+                        "loads", "median wire (um)"], rows)
         lines += [""]
 
     if estimates:
@@ -1137,7 +1137,8 @@ def report(arguments):
         if quiet:
             lines += [f"{figure(len(quiet))} nets with {figure(sum(len(item[3]) for item in quiet))} buffers break "
                       "no limit by the estimate. Their sinks number "
-                      f"{min(item[2]['fanout'] for item in quiet)} to {max(item[2]['fanout'] for item in quiet)}, "
+                      f"{min(item[2]['fanout'] for item in quiet)} to {max(item[2]['fanout'] for item in quiet)} "
+                      f"({sum(1 for item in quiet if item[2]['fanout'] == 1)} nets with one), "
                       f"their wire {statistics.median(item[2]['wire'] for item in quiet):.0f} um at the median "
                       f"(largest {max(item[2]['wire'] for item in quiet):.0f} um), and their slew at the farthest "
                       f"sink {max((item[2]['slew'] or 0) for item in quiet):.2f} ns at most.", ""]
