@@ -107,6 +107,430 @@ Results
      - pass
      - ``lane-full``, ``top-full``
 
+Cells added by the layout
+-------------------------
+
+The lane synthesizes to 16,329 cells and places to 22,132, the top to 7,990 and 12,202. We
+traced every cell that the layout added in the clean run of commit 4802580 (release 1.3) to
+the stage that made it, the limit or check that it serves, the net it sits on and its place,
+and timed it on the parasitics of the sign-off runs ``lane-full`` and ``top-full``.
+
+.. code-block:: sh
+
+   make added-cells        # writes build/analysis/added/carabid_lane.txt and carabid.txt
+   make test-added-cells
+
+``tests/analysis/added_cells.tcl`` reads a level's ``final.odb`` with the Liberty views and
+sign-off's SPEF of one corner and the SDC of one mode, as the worst-path report does. It
+writes the worst setup slack through the output of every repair, restructured and port
+buffer at the slow corner in ``func``, and for every hold buffer the worst hold slack through
+it, the endpoint of that path and the delay of the hold cells on it, at both corners in all
+four modes. ``tests/analysis/added_cells.py`` compares the instance names of the stage DEFs
+from ``pdn`` to ``final``, reads the stage logs, the chain map and the stitch report, and
+writes the tables. It sorts cells into the classes of the cell counts by the same rules, and
+its totals match them. It fails on a missing input, on a repair message or table row of a
+log that it cannot read, and on an added cell that fits no class. The test renames one repair
+buffer of the lane's ``final.def`` to ``spare1000`` and passes when the summary fails with
+``1 cells that the layout added fit no group: spare1000``. The target takes about 40 s and
+names no stage as a prerequisite.
+
+.. list-table:: Added cells by the stage that made them, clean run of 4802580
+   :header-rows: 1
+   :widths: 22 9 35 9 35
+
+   * - class
+     - lane
+     - made by, lane
+     - top
+     - made by, top
+   * - repair buffers
+     - 3,428
+     - 2,617 global placement, 288 placement, 455 clock tree, 68 global route
+     - 1,890
+     - 1,455 global placement, 60 placement, 359 clock tree, 15 global route, 1 route
+   * - hold buffers
+     - 1,491
+     - 384 clock tree, 24 global route, 1,083 route
+     - 1,321
+     - 248 clock tree, 166 global route, 907 route
+   * - clock tree buffers
+     - 913
+     - clock tree
+     - 558
+     - 557 clock tree, 1 trim
+   * - tie cells
+     - 546
+     - 114 stitch, 432 placement
+     - 230
+     - 59 stitch, 171 placement
+   * - scan lockup latches
+     - 297
+     - stitch
+     - 199
+     - stitch
+   * - port buffers
+     - 220
+     - placement
+     - 240
+     - placement
+   * - logic restructured by repair
+     - 219
+     - clock tree
+     - 420
+     - 115 clock tree, 305 global route
+
+The margins in force are those of the Makefile. Global placement and placement repair with
+no margin given. From the clock tree on, the slew and capacitance limits are kept 15% tighter
+(``DESIGN_MARGIN``), which takes a buffer's 0.3 pF to 0.255 pF and an SRAM input's 0.595 ns
+to 0.506 ns. Setup is repaired to 0.1 ns in the lane and to 0.4 ns at the top from the global
+route on, hold to 0.1 ns at the clock tree and the global route and to 0.15 ns after routing.
+The fanout limit is the Liberty default of 8. No SDC sets one.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+Most repair buffers come from timing-driven global placement, which drops the synthesized
+buffers and inverters (1,120 in the lane, 311 at the top) and builds its own trees, named
+``rebuffer*``. Its log gives only their area (+5.78% of cell area in the lane, +10.97% at
+the top), so we estimate each tree's limit on the net as it would be without the tree: the
+driver with all the sinks, at the placement's places, wire by the spanning tree of the pins,
+slew by the driver's Liberty table. The first limit broken, in the order fanout,
+capacitance, slew, is the tree's. The buffers that later stages made are named for the limit
+they repaired (``fanout*``, ``load_slew*``, ``max_cap*``), except the setup repair's
+``rebuffer*`` cells of the clock tree stage.
+
+.. list-table:: Repair buffers by the limit of their net, made and left in final
+   :header-rows: 1
+
+   * - limit
+     - lane, nets
+     - lane, buffers
+     - lane, in final
+     - top, nets
+     - top, buffers
+     - top, in final
+   * - fanout
+     - 540
+     - 3,291
+     - 2,683
+     - 150
+     - 1,200
+     - 944
+   * - capacitance
+     - 137
+     - 137
+     - 137
+     - 121
+     - 276
+     - 246
+   * - slew
+     - 97
+     - 132
+     - 117
+     - 64
+     - 79
+     - 76
+   * - setup (clock tree stage)
+     - 176
+     - 395
+     - 395
+     - 118
+     - 334
+     - 331
+   * - none broken (global placement)
+     - 133
+     - 140
+     - 96
+     - 481
+     - 509
+     - 293
+
+Fanout drives the lane's repair. Three nets that span the whole lane carry 1,485 of its
+3,428 repair buffers: ``scan_en`` with 730 buffers to its 4,000 flop and 49 clock gate
+``SCE`` pins, the synthesized tie cell that holds the 3,588 ``RESET_B`` pins of the flops
+without reset with 656, and ``rst_n`` with 99. Their trees span 2.2 mm and are 11, 26 and 12
+buffers deep. No mode times either of them, since the tie cell is constant and every mode
+holds ``scan_en``. At the top ``scan_en`` carries 351 buffers and the tie cell of 1,272
+``RESET_B`` pins 257, 32% of the top's repair buffers, and the reset multiplexer behind
+``rst_n`` another 122. In the lane the other fanout trees sit on logic and flop outputs with a
+median of 17 sinks.
+
+The capacitance limit is broken mostly where it cannot be met. The two banks' ``A_DOUT``
+pins carry a ``max_capacitance`` of 6.4e-14 in the Liberty's unit of pF, in effect zero
+(the kit's 2-port view gives 0.064). Global placement put one buffer on each of the 128 pins,
+and every later repair still reports those 128 drivers over the limit (``RSZ-9601``). The
+top's output buffer has the same value on its 48 outputs, which got 48 buffers. Most of the
+top's other capacitance trees are long flop outputs across the strip (57 nets, 181 buffers).
+
+The buffers named for a limit at later stages mostly sit on nets that break none. Of the 380
+``fanout`` buffers of the lane's placement, 9 are on flop outputs that the stitch took from
+8 to 9 loads with a scan input, which are the 9 fanout violations of the log. 363 are on nets
+of 7 or 8 loads (median wire 166 um) that break no limit by our estimate, and 8 on nets that
+placement made. The log does not say what made the 363. The ``load_slew`` buffers are the same, and 22 of the 38 at
+placement drive an SRAM pin, where the router aims at sharper edges than the limit
+(``RSZ-9972``, 29 nets at placement). At the top, 481 trees of global placement break no limit.
+345 of them drive a single sink, 153 from a lane output, and their median wire is 676 um
+across the strip.
+
+The setup repair of the clock tree stage made 395 ``rebuffer`` cells in the lane and 334 at
+the top. At the top 160 of them sit on the ``scan_en`` tree. The flow's own reading of the
+SDC leaves ``scan_en`` free, so its setup repair times that tree at the functional period,
+while every sign-off mode holds ``scan_en`` and times none of it.
+
+.. list-table:: Worst setup slack through repair buffers, slow corner, ``func``, sign-off's SPEF
+   :header-rows: 1
+
+   * - level
+     - repair buffers
+     - on no timed path
+     - over 2 ns
+     - 1 to 2 ns
+     - under 1 ns
+   * - lane
+     - 3,428
+     - 1,389
+     - 1,547
+     - 462
+     - 30
+   * - top
+     - 1,890
+     - 620
+     - 1,043
+     - 116
+     - 111
+
+In the lane 3,398 repair buffers (99%) lie only on paths with more than 1 ns of setup slack
+or on none, and 2,936 (86%) with more than 2 ns or none. At the top these are 1,779 (94%) and
+1,663 (88%). The untimed ones are nearly all on the tie cells' and the ``scan_en`` trees.
+By prefix, in the lane 2,594 of the 2,617 ``rebuffer`` cells of global placement, 390 of the
+395 of the clock tree, all 329 ``fanout``, 76 of 78 ``load_slew`` and all 9 ``max_cap`` cells
+have over 1 ns or no path. At the top these are 1,361 of 1,455, 315 of 331, all 61, 42 of 42
+and none of 1. ``build/analysis/added/LEVEL.txt`` lists them by stage.
+
+The repair buffers follow the logic. In the lane 1,314 of global placement's buffers lie
+north of the banks, 840 between the row buffer and the banks and 456 within 45 um of an
+SRAM's pin side, in about the shares of all placed cells (49%, 35% and 14%). None lie in the
+rows beside the banks, which hold one placed cell. At the top 1,204 of 1,455 lie in the strip
+above the lanes and 228 along the SRAMs' pin sides.
+
+The causes that a recovery would have to address are the Liberty fanout limit of 8 applied
+to constant and test nets that span a level, which are buffered one repair buffer after
+another, the SRAM output limit that no buffer can meet, repairs on nets that break no limit,
+and the margins, since nearly all repair buffers sit where setup has more than 1 ns in hand.
+
+Hold buffers
+~~~~~~~~~~~~
+
+For each hold buffer we take its worst hold path at the fast corner in each mode and the
+delay that the hold cells on that path add. A buffer is needed in a mode where the slack less
+that delay falls below zero, so the chain is judged as a whole and the load it takes off is
+ignored. Its endpoint class is that of the path in the mode that needs it most.
+
+.. list-table:: Hold buffers by endpoint, fast corner, sign-off's SPEF
+   :header-rows: 1
+
+   * - endpoint
+     - lane
+     - lane, needed
+     - top
+     - top, needed
+   * - functional D pin of a flop
+     - 555
+     - 0
+     - 568
+     - 0
+   * - SRAM data input (``A_DIN``, ``B_DIN``)
+     - 416
+     - 408
+     - 177
+     - 177
+   * - lockup latch D
+     - 243
+     - 0
+     - 416
+     - 119
+   * - scan input (``SCD``)
+     - 107
+     - 0
+     - 46
+     - 3
+   * - SRAM BIST collar (``A_BIST_*``)
+     - 77
+     - 63
+     - 5
+     - 0
+   * - SRAM address
+     - 48
+     - 28
+     - 16
+     - 10
+   * - output port
+     - 27
+     - 0
+     - 81
+     - 0
+   * - SRAM enable, reset, scan enable
+     - 18
+     - 10
+     - 12
+     - 0
+
+No hold buffer is needed only in ``shift``. In the lane 509 (34%) are needed in ``func``,
+``capture`` and ``bist`` and in no other mode, all of them in front of SRAM inputs, which
+``shift`` does not time. 982 are needed in no mode. At the top 122 are needed in all four
+modes, 119 of them on lockup latch D pins, 187 in ``func``, ``capture`` and ``bist`` on SRAM
+inputs, and 1,012 (77%) in none. The slow corner needs no buffer that the fast corner does
+not, but for two in the lane.
+
+.. list-table:: Hold buffers needed in no mode, by the slack they would leave
+   :header-rows: 1
+
+   * - made by
+     - lane
+     - lane, under 0.15 ns left
+     - top
+     - top, under 0.15 ns left
+   * - clock tree
+     - 47
+     - 47
+     - 83
+     - 81
+   * - global route
+     - 23
+     - 23
+     - 122
+     - 65
+   * - route
+     - 912
+     - 789
+     - 807
+     - 287
+
+Of the buffers needed in no mode, 859 in the lane would leave between 0 and 0.15 ns of hold
+slack without their chain, inside the routed margin of 0.15 ns. Most are ``sg13g2_buf_1``
+cells of the routed repair on flop D, lockup latch D and scan inputs. On functional D pins
+the median slack is 0.185 ns against a median chain delay of 0.044 ns. At the top 573 would
+leave more than 0.15 ns, 515 of them from the routed repair, so the routed repair read those
+paths at least 0.15 ns worse than sign-off reads them now. It read them on its own
+extraction and before the clock trim, and we did not time the routed database to tell the
+two apart. In the lane 557 of the 1,491 hold buffers lie within 45 um of an SRAM's pin side.
+At the top 1,053 lie in the strip and 250 along the SRAMs.
+
+The figures point to the routed hold margin as the cause of most hold buffers, and to the
+SRAM inputs' hold requirement for those that are needed. Shift is not a cause.
+
+Clock tree buffers
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock tree buffers by part, final layouts
+   :header-rows: 1
+
+   * - part
+     - lane
+     - top
+     - loads per cell
+   * - tree builder (``clkbuf_*``)
+     - 906, 673 of them leaves
+     - 399, 310 of them leaves
+     - mean 5.8 (lane) and 6.4 (top), at most 8
+   * - root delay chain (``clock_root*``)
+     - 7
+     - 17
+     - 1 to 3
+   * - top's delay chains (``clock_top_delay*``, ``clock_gates_delay*``)
+     - none
+     - 60 and 52
+     - 1
+   * - trunk, lane leaves and branch buffers (``clock_trunk*``, ``clock_lane*``, ``clock_top``, ``clock_gates``)
+     - none
+     - 19
+     - 1 or 2
+   * - clock pins of gates and SRAMs (``gate_clock*``, ``macro_clock*``)
+     - none
+     - 7 and 4
+     - 1
+
+The tree builder makes the lane's tree for 4,305 sinks from clusters of 8, the fanout limit,
+with 673 leaves. At the top it builds 239 buffers for the 1,459 sinks of ``clock_top_net``, 32
+for ``tck`` and 127 behind the seven clock gates. The top's delay chains of inverter pairs
+bring its own sinks to 4.4 ns and take 129 cells, which stand in the clock area with the
+branch buffers (131 clock tree buffers lie there).
+
+Tie cells
+~~~~~~~~~
+
+Up to the stitch, the constant SRAM pins hang on the synthesized tie cells (432 pins in the
+lane). Placement gave each of them a tie cell of its own, because the synthesized ones held
+too many pins or too much wire (``RSZ-9912``: 432 cells added in the lane and 171 at the top).
+It also removed the stitch's lockup tie cells where a neighbour serves (175 and 138).
+
+.. list-table:: Pins held by the added tie cells
+   :header-rows: 1
+
+   * - pins
+     - lane
+     - top
+   * - SRAM bit masks, functional and BIST (``A_BM``, ``B_BM``, ``A_BIST_BM``, ``B_BIST_BM``)
+     - 384
+     - 160
+   * - other SRAM inputs (``B_DIN``, ``A_DIN``, ``A_DLY``, ``B_DLY``, enables)
+     - 48
+     - 11
+   * - lockup latch ``RESET_B``
+     - 297 (114 cells)
+     - 199 (59 cells)
+   * - tie cells
+     - 546, 482 holding one pin
+     - 230, 198 holding one pin
+   * - cells if one serves a 20 um square
+     - 407
+     - 170
+   * - cells if one serves a 50 um square
+     - 188
+     - 82
+
+433 of the lane's tie cells and 172 of the top's lie along an SRAM's pin side. A cell in the
+middle of a square reaches every pin of its square within the square's side, measured along
+the axes, so one cell a 20 um square would hold the same pins with 139 fewer cells in the
+lane, and one a 50 um square with 358 fewer. The cause is one tie cell a pin. The synthesized
+tie cells are the opposite case, since one cell a level holds every flop ``RESET_B`` behind a
+repair tree (above).
+
+Scan lockup latches
+~~~~~~~~~~~~~~~~~~~
+
+In the lane 30 of the 32 chains change clock net 297 times along the chain map, 248 times
+between two gated branches and 49 times between a gated branch and the ungated clock, and
+each change has its latch. The plan prices a change at 40 um of wire, so a chain changes
+branch wherever keeping to one would cost more. At the top 69 of
+the 199 latches sit on the hops from one lane's segment to the next lane's, which hang on
+different leaves of the trunk, 71 at changes between the top's own branches, and 59 where a
+chain's part of top cells begins or ends against a lane's segment or a port.
+
+Port and restructured cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement buffers the ports (111 inputs and 109 outputs in the lane, 178 and 62 at the top),
+and 215 and 180 of the buffers stay within 20 um of their port. All but one in the lane and
+two at the top lie only on paths with more than 1 ns of setup slack or on none. The setup
+repair rebuilt cones of logic into the ``remap*`` cells (127 cones in the lane at the clock
+tree, 109 and 65 at the top's clock tree and global route). In the lane 216 of 219 have more
+than 1 ns of slack. At the top, where setup keeps 0.4 ns in hand from the global route on,
+162 of 420 have less.
+
+Not measured
+~~~~~~~~~~~~
+
+- The limits of global placement's trees are estimates on the unbuffered net, with a slew
+  model of the driver's table and the wire to the farthest sink. The log gives no counts to
+  check them against.
+- We could not tell why placement and later stages put ``fanout`` and ``load_slew`` buffers
+  on nets that break no limit, nor why the top's routed repair added hold buffers that
+  sign-off does not need. Neither the routed database nor the router's own extraction was
+  timed.
+- A hold chain is judged as a whole. Whether part of a needed chain would do is not
+  measured.
+
 Flat timing
 -----------
 
