@@ -138,11 +138,17 @@ $(LANE)_abstract := PORT_DRIVERS=0
 # are left out of repair; the routed hold repair takes the inputs' least
 # delay 0.05 ns lower; and the limits are mended once more after the
 # routed repair.
+# The later runs of that record set TIE_SPAN (um within which macro pins
+# share a tie cell), SRAM_HELD (the masters whose outputs repair leaves
+# alone) and MACRO_LATE (the lateness, in ns, at which a lane SRAM's clock
+# pin moves up the tree) on the command line.
 AREA_TRIAL ?= 0
+SRAM_HELD ?= RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x48_c2_bm_bist
 ifeq ($(AREA_TRIAL),1)
-PLANNED := PLANNED_NETS=1 PLANNED_TREES=scan_en MAX_FANOUT=8 TREE_CELL=sg13g2_buf_2
-TRIAL_PLACE := $(PLANNED) SRAM_HELD_OUTPUTS=RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x48_c2_bm_bist
+PLANNED := PLANNED_NETS=1 PLANNED_TREES=scan_en MAX_FANOUT=8 TREE_CELL=sg13g2_buf_2 $(if $(TIE_SPAN),TIE_SPAN=$(TIE_SPAN))
+TRIAL_PLACE := $(PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD)
 TRIAL_ROUTE := PORT_HOLD_EXTRA=0.05 ROUTED_LIMITS=1
+TRIAL_CLOCK := $(if $(MACRO_LATE),MACRO_LATE_TOLERANCE=$(MACRO_LATE))
 endif
 
 # GLOBAL PLACEMENT
@@ -191,7 +197,8 @@ CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_
 CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
   CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS)
 REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15
-$(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4
+$(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4 \
+  $(TRIAL_CLOCK)
 # The top's H-tree reaches the lanes' clock pins at 2.2 ns, and its own
 # sinks are balanced to the lanes' registers at 4.4 ns. Four repeaters
 # cover each half of the trunk and two each lane's branch. The top's delay

@@ -193,6 +193,60 @@ proc delay_clock {name cell target measured {net ""} {pins {}} {measure mean_arr
   return $added
 }
 
+# A macro clock pin that the tree taps later than the registers' mean by
+# more than the tolerance moves up the tree, to the nearest net above whose
+# edge is the same and which has room under the fanout limit, while it stays
+# late. Returns the count of moves.
+proc raise_late_macro_pins {macro_pins registers tolerance max_fanout} {
+  set moves 0
+  clock_estimate
+  set mean [mean_arrival $registers]
+  foreach pin $macro_pins {
+    while {[get_property $pin arrival_max_rise] > $mean + $tolerance} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set inverted 0
+      set target ""
+      while {$target eq ""} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver getFirstInput] eq "NULL"} {
+          break
+        }
+        if {[string match *_inv_* [[$driver getMaster] getName]]} {
+          set inverted [expr {!$inverted}]
+        }
+        set net [[$driver getFirstInput] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          break
+        }
+        set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+        if {!$inverted && $loads < $max_fanout} {
+          set target $net
+        }
+      }
+      if {$target eq ""} {
+        break
+      }
+      if {$::clock_routes} {
+        global_route -start_incremental
+      }
+      $iterm disconnect
+      $iterm connect $target
+      if {$::clock_routes} {
+        global_route -end_incremental
+      }
+      clock_estimate
+      incr moves
+    }
+  }
+  return $moves
+}
+
 # Each macro clock pin that the tree taps before the registers' mean gets
 # buffers in front until it meets that mean. Returns the buffers.
 proc balance_macro_pins {cell macro_pins registers} {

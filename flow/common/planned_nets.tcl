@@ -47,20 +47,27 @@ proc pin_location {iterm} {
 }
 
 # Splits located items, {x y item}, into groups of at most size loads by
-# cutting the longer side of their box, so that every group but one is full
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
+# cutting the longer side of their box, so that every group but one is full.
+# A group whose box is wider or taller than span, in database units, is cut
+# again.
+proc split_groups {items size {span 0}} {
+  if {[llength $items] == 0} {
+    return {}
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span > 0 && max($width, $height) > $span}]
+  if {[llength $items] <= 1 || ([llength $items] <= $size && !$wide)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
   set items [lsort -integer -index $index $items]
   set groups [expr {([llength $items] + $size - 1) / $size}]
-  set cut [expr {($groups + 1) / 2 * $size}]
-  return [concat [split_groups [lrange $items 0 $cut-1] $size] \
-                 [split_groups [lrange $items $cut end] $size]]
+  set cut [expr {$groups > 1 ? ($groups + 1) / 2 * $size : [llength $items] / 2}]
+  return [concat [split_groups [lrange $items 0 $cut-1] $size $span] \
+                 [split_groups [lrange $items $cut end] $size $span]]
 }
 
 proc centre {group} {
@@ -80,7 +87,9 @@ proc place_new {inst x y} {
 
 # TIES
 # Every load of the constant nets of one value takes a tie cell shared with
-# its nearest loads, at most MAX_FANOUT of them. Returns the tie cells.
+# its nearest loads, at most MAX_FANOUT of them. With TIE_SPAN, the pins of
+# macros, whose inputs take sharp edges, share one only within that many
+# um. Returns the tie cells.
 proc plan_ties {master pin prefix} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -100,7 +109,15 @@ proc plan_ties {master pin prefix} {
     odb::dbNet_destroy $net
   }
   set ties {}
-  foreach group [split_groups $loads $::env(MAX_FANOUT)] {
+  set span [expr {[info exists ::env(TIE_SPAN)] ? round($::env(TIE_SPAN) * [$block getDbUnitsPerMicron]) : 0}]
+  if {$span > 0} {
+    set macro_loads [lmap item $loads {expr {[[[lindex $item 2] getInst] isBlock] ? $item : [continue]}}]
+    set cell_loads [lmap item $loads {expr {[[[lindex $item 2] getInst] isBlock] ? [continue] : $item}}]
+    set groups [concat [split_groups $macro_loads $::env(MAX_FANOUT) $span] [split_groups $cell_loads $::env(MAX_FANOUT)]]
+  } else {
+    set groups [split_groups $loads $::env(MAX_FANOUT)]
+  }
+  foreach group $groups {
     set name "${prefix}[llength $ties]"
     set tie [odb::dbInst_create $block [$db findMaster $master] $name]
     set net [odb::dbNet_create $block "${name}_net"]

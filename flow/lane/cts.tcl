@@ -21,7 +21,9 @@ set ::clock_routes 1
 # MACRO CLOCK PINS
 # The tree taps the SRAMs' clock pins about 0.3 ns before the flops. Each
 # pin gets buffers in front until it meets the flops' mean, because an
-# early macro clock adds to the skew between the levels.
+# early macro clock adds to the skew between the levels. With
+# MACRO_LATE_TOLERANCE, a pin that the tree taps late moves up the tree
+# first.
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -31,6 +33,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set registers [lmap pin [clock_sinks] {expr {$pin in $macro_pins ? [continue] : $pin}}]
+if {[info exists ::env(MACRO_LATE_TOLERANCE)]} {
+  puts "late macro clock pins moved up [raise_late_macro_pins $macro_pins $registers $::env(MACRO_LATE_TOLERANCE) $::env(CTS_CLUSTER_SIZE)]"
+}
 balance_macro_pins $::env(CLOCK_DELAY_CELL) $macro_pins $registers
 
 # ROOT DELAY
