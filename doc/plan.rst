@@ -397,7 +397,12 @@ Scope section for the placed block. Synthesis stays under both, at 96% in the la
 at the top. The placed block is 26% above 80,000, because the layout adds 33,314 cells and
 removes 5,890 of the cells that synthesis put in. Of the added cells, 1,387 are scan
 lockup latches (297 a lane), fewer than the 3,545 of release 1.1 because the lane's gated
-clock branches now lie together.
+clock branches now lie together. The analysis notes (Cells added by the layout) trace the
+rest: in a lane, 1,485 repair buffers sit on the scan enable, the tie cell of the flops'
+``RESET_B`` pins and ``rst_n``, 128 on SRAM outputs whose views set a limit that no load
+meets, and 982 hold buffers are needed in no mode at sign-off, most of them set by the routed
+hold margin. Planned trees for those nets took the block to 97,300 cells in a trial that kept
+not every margin and was not released (run record Area recovery, first trial).
 
 .. list-table::
    :header-rows: 1

@@ -43,3 +43,6 @@ lane-full (clean 4802580),whole sign-off,0.537,0,0.142,0,0,429561 cells
 top-full (clean 4802580),whole sign-off,0.405,0,0.135,0,0,229714 cells
 lane-release (release 1.3),signoff --release,0.537,0,0.142,0,0,429561 cells
 top-release (release 1.3),signoff --release,0.405,0,0.135,0,0,229714 cells
+area_r1 A9 lane (AREA_TRIAL=1),sign-off slack electrical clocks,0.696,0,0.154,0,0,21336 cells 425074 um2; clock-check fails
+area_r1 A9 top (AREA_TRIAL=1),sign-off slack electrical clocks,0.375,0,0.150,0,0,11956 cells 226004 um2; electrical fails
+area_r1 T3 (AREA_TRIAL=1 TIE_SPAN=20),sign-off slack electrical clocks,0.247,0,0.048,0,0,lane 21685 / top 11793 cells

@@ -24,7 +24,8 @@ COUNT_LOCKUP_CELL := $(patsubst LOCKUP_CELL=%,%,$(filter LOCKUP_CELL=%,$(STITCH)
 ADDED_GROUPS := --added 'clock tree buffers=clkbuf_*,clock_*,gate_clock*,macro_clock*' \
   --added 'repair buffers=rebuffer*,fanout*,load_slew*,max_cap*,split*' \
   --added 'hold buffers=hold*' --added 'port buffers=input*,output*' \
-  --added 'logic restructured by repair=remap*'
+  --added 'logic restructured by repair=remap*' \
+  --added 'scan enable tree=scan_en_tree*'
 
 # COUNTS BY LEVEL
 # The netlists and layouts are read where they lie and are never named as

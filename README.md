@@ -42,6 +42,18 @@ Changes since release 1.2 (commit bf9a0c1, `runs/release_1_2.rst`):
   depth code is at most 64. Full rows of 256 beats meet it.
 - The lane is unchanged: its DEF and views are byte for byte those of release 1.2.
 
+Since release 1.3, area recovery was tried and not released (`runs/area_r1_recovery.rst`).
+`make added-cells` traces every cell that the layout adds to its stage, limit, net and place
+(`doc/analysis.rst`, Cells added by the layout): most repair buffers sit on the tie nets and
+the scan enable, where the fanout limit of 8 was met one repair buffer after another, and on
+SRAM outputs whose views set a limit that no load meets; most hold buffers come from the
+routed hold margin. Planned trees for those nets took the placed block from 100,730 to
+97,300 cells and the lane's cell area from 429,561 to 425,074 um2 (`make final AREA_TRIAL=1`),
+but no trial kept every margin of release 1.3 at both levels: in the best one the lane's
+SRAM clock pins missed the plan's insertion window by 0.004 ns, and the top's setup fell to
++0.375 ns and one SRAM input broke its slew limit. Release 1.3 stands, and the flow's
+defaults build it byte for byte.
+
 Open, and limits of what was run:
 
 - **No run checks the sensor row requirement.** It is derived from the patch generator and
@@ -141,6 +153,8 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide,
                             # and the top's clock tree by arrival
     make worst-paths        # the top's worst setup and hold paths by mode, by class of cause
+    make added-cells        # every cell that the layout added, by stage, limit, net, place and need
+    make final AREA_TRIAL=1 # the area recovery trial's layouts, not the release (its record)
     make layout-figures     # clock buffers and global-route wire of the lane
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
