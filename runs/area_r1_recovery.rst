@@ -8,8 +8,9 @@ that it names first, at both levels, and kept every margin of release 1.3 as the
 setup +0.537 / +0.405 ns and hold +0.142 / +0.135 ns at sign-off (lane / top), every
 electrical limit, and every own check. No run met that bar at both levels, so release 1.3
 stands and the flow's defaults are those of release 1.3. ``make final AREA_TRIAL=1`` builds
-the trial's main run (A9 below); with ``AREA_TRIAL`` unset, a clean checkout of 6557791
-rebuilt the DEFs and the top's synthesis of release 1.3 byte for byte.
+the trial's main run (A9 below), and it rebuilt A9's cell counts exactly. With
+``AREA_TRIAL`` unset, clean checkouts of 6557791 and of e613d9a rebuilt the synthesis and the
+DEF of both levels and the lane's views of release 1.3 byte for byte.
 
 Changes tried
 -------------

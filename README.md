@@ -18,8 +18,10 @@ IEEE 1149.1 TAP.
 `lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
 project's own checks, every one of which passed; `signoff run --release` then passed at
 both levels in the same clone on f3cc59c (`runs/release_1_3.rst`). The figures below come
-from that clone. Commit f3cc59c adds the recorded figures and the pending list, and later
-commits change only documents, run records and pictures.
+from that clone. Commit f3cc59c adds the recorded figures and the pending list. Later
+commits add documents, pictures, the added-cells analysis and the options of the area
+recovery trial, which are off by default: with them off, a clean checkout of e613d9a rebuilt
+both levels' synthesis, DEF and the lane's views byte for byte those of the release.
 
 Changes since release 1.2 (commit bf9a0c1, `runs/release_1_2.rst`):
 
