@@ -114,6 +114,11 @@ wiring 4.04% and hold cells 3.50%, and 12,202 cells at the top, 229,714 um2, 4.7
      - +0.683 / +0.113; top +0.247 / +0.048
      - hold into SRAM address pins at both levels
 
+Three more variants were started and stopped before routing: the span bound with both
+outputs held, the span bound with the lane's bank outputs held, and the bank outputs held
+without the span bound. Each would have given the top new views of a lane already run (T3's
+or A9's), which had missed the bar.
+
 Run T3 rebuilds with ``make final AREA_TRIAL=1 TIE_SPAN=20
 SRAM_HELD=RM_IHPSG13_1P_512x64_c2_bm_bist MACRO_LATE=0.05``. Runs A2 to A8 and T2 were
 intermediate states of the same scripts, and their differences are those given in the
