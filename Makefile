@@ -505,6 +505,7 @@ include tests/analysis.mk
 include tests/sram_ports.mk
 include tests/atpg.mk
 include tests/counts.mk
+include tests/power_groups.mk
 include flow/ci.mk
 
 # HAND-OFF

@@ -531,6 +531,78 @@ Not measured
 - A hold chain is judged as a whole. Whether part of a needed chain would do is not
   measured.
 
+Rendering power by group
+------------------------
+
+Sign-off's power check on the bench's rendering workload gives the power of every instance
+(``lane-rendering`` and ``top-rendering``). ``make power-groups`` sums those tables into the
+groups below with the rules of the cell counts and of the added-cells report, and fails when
+an instance fits no group or the groups do not sum to the run's total within 0.001 mW.
+``make test-power-groups`` renames one repair buffer, drops the leakage column and adds
+1 mW to one row, and passes only when each of the three runs fails. The figures are those of
+release 1.3 (clean run of 4802580).
+
+.. code-block:: sh
+
+   make power-groups       # writes build/analysis/power/LEVEL_groups.txt
+   make test-power-groups
+
+.. list-table:: Rendering power by group, mW, release 1.3
+   :header-rows: 1
+
+   * - group
+     - lane, cells
+     - lane
+     - top, cells
+     - top
+   * - clock network
+     - 962
+     - 4.108
+     - 567
+     - 3.011
+   * - registers and lockup latches
+     - 4,297
+     - 10.539
+     - 2,165
+     - 6.920
+   * - SRAMs
+     - 3
+     - 7.705
+     - 2
+     - 0.270
+   * - synthesized logic
+     - 10,969
+     - 0.619
+     - 5,369
+     - 0.297
+   * - cells added by the layout
+     - 5,904
+     - 0.951
+     - 4,101
+     - 0.339
+   * - total of the level's own cells
+     -
+     - 23.922
+     -
+     - 10.837
+
+The top's run counts each of its four lanes with 35.234 mW, the total of the lane's own
+sign-off run ``lane-full``, whose power check takes the BIST window. Its 151.773 mW are
+therefore the top's own 10.837 mW and four lanes in BIST. With the lanes at their rendering
+power the block would draw 106.5 mW.
+
+In the lane the registers and SRAMs take 76% and the clock network 17%, nearly all of it in
+the tree builder's buffers (3.976 mW) and little in the clock gates (0.095 mW) or the root
+chain (0.036 mW). The cells that the layout added take 4.0%: repair buffers 0.783 mW, hold
+buffers 0.109 mW, port buffers 0.050 mW. At the top the clock network takes 28% of the own
+power, of which the top's three delay chains (129 cells) take 0.248 mW and the trunk
+0.278 mW. The 199 lockup latches at the top take 0.615 mW against 0.085 mW for the lane's
+297. We did not look for the cause.
+
+The groups show that removing cells added by the layout saves little power. Their whole
+share is below 1 mW in a lane, so the rendering power can only fall by a few tenths of a
+milliwatt from that cause, and the clock network and registers set the rest.
+
 Flat timing
 -----------
 

@@ -682,6 +682,41 @@ taken from the core clock edge at the sinks. Minimum delays are 0.
 The requirements give no budget for ``out_tready``, so it takes the parameter stream's
 4.7 ns. The flow splits the lanes' port budgets from these.
 
+Sign-off guard bands
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off already times every mode with the specification's uncertainties (3% of the period
+for setup, 0.261 ns on ``clk``, and 50 ps for hold) and with 5% derates, early and late, on
+cells and nets. A release of this block keeps the margins below on top of those, at
+sign-off's own extraction. They are floors: no release goes below them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - check
+     - guard band
+     - reason
+   * - setup at the slow corner in ``func`` and ``bist``, each level and flat across both
+     - +0.35 ns
+     - a re-placement of the same netlist moved the worst paths by up to 0.3 ns, and the
+       integrator extracts the block's wires with its own rules
+   * - hold at the fast and slow corners in every mode, each level
+     - +0.10 ns
+     - the SRAMs' fast views are characterized at -55 C and the cells at -40 C, and the
+       layout's extraction read port hold paths up to 0.09 ns away from sign-off's
+   * - hold flat across both levels
+     - +0.05 ns
+     - flat timing reads the lane's own wires and tree rather than its views, so the
+       views' error is no longer in it
+   * - slew, capacitance, fanout, insertion, skew and the clock windows of the clock tree
+       section
+     - none
+     - these are met exactly as the specification and this plan state them
+
+The layout's repair margins are set so that its own reading of a path meets these at
+sign-off's reading (Floorplan, Clock tree and the Makefile's settings by stage).
+
 Test
 ----
 
