@@ -506,6 +506,7 @@ include tests/sram_ports.mk
 include tests/atpg.mk
 include tests/counts.mk
 include tests/power_groups.mk
+include tests/hold_reading.mk
 include flow/ci.mk
 
 # HAND-OFF

@@ -525,11 +525,77 @@ Not measured
   model of the driver's table and the wire to the farthest sink. The log gives no counts to
   check them against.
 - We could not tell why placement and later stages put ``fanout`` and ``load_slew`` buffers
-  on nets that break no limit, nor why the top's routed repair added hold buffers that
-  sign-off does not need. Neither the routed database nor the router's own extraction was
-  timed.
+  on nets that break no limit.
+- Why the routed repair added hold buffers that sign-off does not need is answered in the
+  section Hold reading below: the repair read hold as sign-off does, and padded ends that
+  already met its margin.
 - A hold chain is judged as a whole. Whether part of a needed chain would do is not
   measured.
+
+Hold reading
+------------
+
+``make hold-reading`` times each level's fast hold slack in steps from the routed repair's
+view to sign-off's: the routed database before the last trim and the final one, both with
+the flow's extraction and both corners loaded as the repair loads them, the final one with
+the fast corner alone, and the final one on sign-off's fast SPEF, with no mode and in each
+of the four modes. It writes the shift of each step at every endpoint under 0.5 ns, by
+endpoint class, and counts the hold cells that would leave more than the routed margin at
+sign-off without their chain. It fails on a missing input, a crashed session, or a reading
+file that is cut short or holds an unparsed line, and ``make test-hold-reading`` plants the
+last three. The sessions take about 10 s with ``make -j2``. ``EXTRACTION`` gives the flow's
+extraction arguments. For release 1.3 (clean run of 4802580) we read with the rules' own
+resistance, which that release's flow took.
+
+.. list-table:: Shift of fast hold slack from the routed repair's reading to sign-off's, ns, release 1.3
+   :header-rows: 1
+
+   * - step
+     - lane, median
+     - lane, least
+     - top, median
+     - top, least
+   * - clock trim after the repair
+     - 0.000
+     - 0.000
+     - 0.000
+     - -0.038
+   * - both corners in one session
+     - 0.000
+     - -0.004
+     - 0.000
+     - 0.000
+   * - sign-off's extraction
+     - -0.005
+     - -0.060
+     - -0.003
+     - -0.061
+   * - sign-off's modes
+     - 0.000
+     - 0.000
+     - 0.000
+     - -0.004
+   * - all steps
+     - -0.004
+     - -0.060
+     - -0.004
+     - -0.061
+
+The trim moved only the top's pixel inputs into the lanes, which keep 0.29 ns at sign-off.
+The worst shifts of the extraction lie at SRAM address, control and BIST pins (median
+-0.044 ns at the top), where sign-off reads the SRAM clock pin later. The routed repair
+therefore read hold within 0.061 ns of sign-off. Its surplus buffers come from the repair
+itself, which by default also pads ends that already meet the margin: before the repair
+512 ends of the lane and 167 of the top were under 0.15 ns, by at most 0.067 ns, and the
+repair added 1,083 and 907 buffers. Without their chains, 59 of the lane's 1,557 hold cells
+and 367 of the top's 1,386 would leave over 0.16 ns at sign-off in every mode. The run record
+Area recovery, second trial takes this up.
+
+With the technology LEF's resistance (the default ``EXTRACTION`` since that trial) the same
+layouts read up to 0.247 ns better in the flow than at sign-off at the lane's SRAM BIST
+pins (``u_accum.u_bank1.u_macro/A_BIST_ADDR[2]``), and 0.132 ns at the top, while an SRAM
+read path at the top reads closer to sign-off for setup. The run record Area recovery,
+second trial gives the same table on the layouts of that trial.
 
 Rendering power by group
 ------------------------
