@@ -62,20 +62,15 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $core]
 
-# The routed hold repair reads the inputs' hold from this least delay, taken
-# PORT_HOLD_EXTRA lower, since sign-off's extraction reads hold from the
-# ports up to 0.04 ns below the router's. Sign-off reads 0.
-set input_min [expr {[info exists ::env(PORT_HOLD_EXTRA)] ? -$::env(PORT_HOLD_EXTRA) : 0.0}]
-
 # Pixel streams
 set pixel_inputs [get_ports {pix0_* pix1_* pix2_* pix3_*}]
 set_input_delay {*}$outside -max 3.5 $pixel_inputs
-set_input_delay {*}$outside -min $input_min $pixel_inputs
+set_input_delay {*}$outside -min 0.0 $pixel_inputs
 
 # Parameter stream
 set parameter_inputs [get_ports {param_tdata param_tvalid param_tlast}]
 set_input_delay {*}$outside -max 4.7 $parameter_inputs
-set_input_delay {*}$outside -min $input_min $parameter_inputs
+set_input_delay {*}$outside -min 0.0 $parameter_inputs
 set_output_delay {*}$outside -max 4.3 [get_ports param_tready]
 set_output_delay {*}$outside -min 0.0 [get_ports param_tready]
 
@@ -84,12 +79,12 @@ set output_outputs [get_ports {out_tdata out_tvalid out_tlast out_tuser}]
 set_output_delay {*}$outside -max 4.3 $output_outputs
 set_output_delay {*}$outside -min 0.0 $output_outputs
 set_input_delay {*}$outside -max 4.7 [get_ports out_tready]
-set_input_delay {*}$outside -min $input_min [get_ports out_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports out_tready]
 
 # Scan and test
 set test_inputs [get_ports {test_mode scan_en scan_in}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs
-set_input_delay {*}$outside -min $input_min $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 
@@ -99,7 +94,7 @@ set tap_outside [at_mean_arrival tck]
 set tap_budget [expr {0.4 * $tck_period}]
 
 set_input_delay {*}$tap_outside -max $tap_budget [get_ports {tms tdi}]
-set_input_delay {*}$tap_outside -min $input_min [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -min 0.0 [get_ports {tms tdi}]
 
 # tdo is launched on the falling edge of tck, so it has the low phase less this budget
 set_output_delay {*}$tap_outside -max $tap_budget [get_ports tdo]

@@ -60,20 +60,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set half [expr {0.5 * $period}]
 
-# The routed hold repair reads the inputs' hold from this least delay, taken
-# PORT_HOLD_EXTRA lower, since sign-off's extraction reads hold from the
-# ports up to 0.04 ns below the router's. Sign-off reads 0.
-set input_min [expr {[info exists ::env(PORT_HOLD_EXTRA)] ? -$::env(PORT_HOLD_EXTRA) : 0.0}]
-
 # Pixel stream
 set pixel_inputs [get_ports {pix_data pix_valid pix_sol pix_sof}]
 set_input_delay {*}$outside -max 4.1 $pixel_inputs
-set_input_delay {*}$outside -min $input_min $pixel_inputs
+set_input_delay {*}$outside -min 0.0 $pixel_inputs
 
 # Record bus
 set record_inputs [get_ports {rec_valid rec_index rec_dx rec_dy rec_step rec_focus}]
 set_input_delay {*}$outside -max $half $record_inputs
-set_input_delay {*}$outside -min $input_min $record_inputs
+set_input_delay {*}$outside -min 0.0 $record_inputs
 set_output_delay {*}$outside -max $half [get_ports rec_req]
 set_output_delay {*}$outside -min 0.0 [get_ports rec_req]
 
@@ -81,7 +76,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports rec_req]
 set drain_inputs [get_ports {drain_req drain_row}]
 set drain_outputs [get_ports {drain_valid drain_data drain_last drain_err}]
 set_input_delay {*}$outside -max $half $drain_inputs
-set_input_delay {*}$outside -min $input_min $drain_inputs
+set_input_delay {*}$outside -min 0.0 $drain_inputs
 set_output_delay {*}$outside -max $half $drain_outputs
 set_output_delay {*}$outside -min 0.0 $drain_outputs
 
@@ -89,19 +84,19 @@ set_output_delay {*}$outside -min 0.0 $drain_outputs
 set control_inputs [get_ports {bist_start stat_clear}]
 set status_outputs [get_ports {bist_busy bist_done bist_fail stat_err}]
 set_input_delay {*}$outside -max $half $control_inputs
-set_input_delay {*}$outside -min $input_min $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
 set_output_delay {*}$outside -max $half $status_outputs
 set_output_delay {*}$outside -min 0.0 $status_outputs
 
 # Core reset, released on clk by the top
 set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports rst_n]
-set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan and test
 set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs
-set_input_delay {*}$outside -min $input_min $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
 set_input_delay {*}$outside -max [expr {0.6 * $period}] [get_ports scan_in]
-set_input_delay {*}$outside -min $input_min [get_ports scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
 set_output_delay {*}$outside -max $half [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

@@ -4,11 +4,24 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ROUTED REPAIR
 # The router repairs setup, hold and the limits on extracted wires in
-# rounds, routes each round again and takes back a round that loses.
+# rounds, routes each round again and takes back a round that loses. Its
+# hold repair by default also pads ends that already meet the margin, which
+# sign-off does not need, so only the ends that miss it are repaired. A
+# round whose routing left antenna violations on a port's net was put back,
+# hold repair there with it, so the stage's own antenna rounds mend them
+# after the repair. The first round gives setup slack above the margin back
+# for area.
 proc repair_routed {setup_margin hold_margin design_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -hold_args [list -hold_missed_only] -skip_antennas -recover \
     -design_args [list -cap_margin $design_margin -slew_margin $design_margin]
+}
+
+# HOLD REPAIR
+# Only the ends that miss the margin get hold cells.
+proc repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # TRIALS
@@ -19,6 +32,10 @@ proc trial_begin {} {
 
 proc trial_undo {} {
   end_trial -undo
+}
+
+proc trial_keep {} {
+  end_trial -keep
 }
 
 # ROUTER MARKERS
