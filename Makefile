@@ -129,35 +129,29 @@ $(TOP)_pdn := LANE_MASTER=$(LANE) STRAP_WIDTH=3.2 \
 # LANE VIEWS
 $(LANE)_abstract := PORT_DRIVERS=0
 
-# AREA TRIAL
-# make AREA_TRIAL=1 builds the layouts of the area recovery trial of run
-# record Area recovery, first trial, which release 1.3 does not take: the
-# constants and the scan enable get trees of at most eight loads a driver,
-# the Liberty's fanout limit; the nets of the bank SRAMs' data outputs,
-# whose views give a capacitance limit of 6.4e-14 pF that no load meets,
-# are left out of repair; the routed hold repair takes the inputs' least
-# delay 0.05 ns lower; and the limits are mended once more after the
-# routed repair.
-# The later runs of that record set TIE_SPAN (um within which macro pins
-# share a tie cell), SRAM_HELD (the masters whose outputs repair leaves
-# alone) and MACRO_LATE (the lateness, in ns, at which a lane SRAM's clock
-# pin moves up the tree) on the command line.
-AREA_TRIAL ?= 0
-SRAM_HELD ?= RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x48_c2_bm_bist
-ifeq ($(AREA_TRIAL),1)
-PLANNED := PLANNED_NETS=1 PLANNED_TREES=scan_en MAX_FANOUT=8 TREE_CELL=sg13g2_buf_2 $(if $(TIE_SPAN),TIE_SPAN=$(TIE_SPAN))
-TRIAL_PLACE := $(PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD)
-TRIAL_ROUTE := PORT_HOLD_EXTRA=0.05 ROUTED_LIMITS=1
-TRIAL_CLOCK := $(if $(MACRO_LATE),MACRO_LATE_TOLERANCE=$(MACRO_LATE))
-endif
+# PLANNED NETS
+# The constants, the scan enable and the reset get trees of at most eight
+# loads a driver, the Liberty's fanout limit, built once their loads are
+# placed. An SRAM's inputs share a tie cell only within 20 um, since a longer
+# tie net breaks the SRAM's slew limit. The bank SRAMs' views give their data
+# outputs a capacitance limit of 6.4e-14 pF, which no load meets, so repair
+# leaves those nets alone.
+PLANNED := MAX_FANOUT=8 TREE_CELL=sg13g2_buf_2 TIE_SPAN=20
+$(LANE)_PLANNED := $(PLANNED) PLANNED_TREES=scan_en:0,rst_n:1
+$(TOP)_PLANNED := $(PLANNED) PLANNED_TREES=scan_en:0,u_lane0/rst_n:1
+SRAM_HELD := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Every sign-off mode holds the scan enable, so the repairs time nothing
+# from it.
+UNTIMED := UNTIMED_PORTS=scan_en
 
 # GLOBAL PLACEMENT
 # The lane's gated clock nets are weighted so that each branch lies together.
 CLOCK_GATE := CLOCK_GATE_CELL=sg13g2_slgcp_1
 LANE_DENSITY := 0.60
 LANE_GATED_WEIGHT := 8
-$(LANE)_global_place := PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) $(PLANNED)
-$(TOP)_global_place := PLACE_DENSITY=0.60 $(CLOCK_GATE) GATED_CLOCK_WEIGHT=1 $(PLANNED)
+$(LANE)_global_place := PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) $($(LANE)_PLANNED)
+$(TOP)_global_place := PLACE_DENSITY=0.60 $(CLOCK_GATE) GATED_CLOCK_WEIGHT=1 $($(TOP)_PLANNED)
 
 # SCAN STITCHING
 # A change of clock branch inside a chain costs a lockup latch, which the
@@ -179,8 +173,8 @@ $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/repo
 
 # PLACEMENT
 LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15
-$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $(TRIAL_PLACE)
-$(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $(TRIAL_PLACE)
+$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $($(LANE)_PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD)
+$(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $($(TOP)_PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD)
 
 # LAYOUT CELLS
 # From the clock tree on, repairs may use delay cells for hold, and never
@@ -196,9 +190,9 @@ TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
 CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
 CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
   CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS)
-REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15
+REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15 $(UNTIMED)
 $(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4 \
-  $(TRIAL_CLOCK)
+  MACRO_LATE_TOLERANCE=0.05
 # The top's H-tree reaches the lanes' clock pins at 2.2 ns, and its own
 # sinks are balanced to the lanes' registers at 4.4 ns. Four repeaters
 # cover each half of the trunk and two each lane's branch. The top's delay
@@ -211,25 +205,32 @@ $(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=
   $(CLOCK_AREA)
 
 # GLOBAL ROUTE
-$(LANE)_global_route := $(TIMING) $(LAYER_ADJUST) $(REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 # Sign-off read an SRAM read path at the top 0.28 ns slower than the router's
-# extraction, which takes the platform's low via resistance, so the top's
-# repair keeps 0.4 ns of setup in hand.
-$(TOP)_global_route := $($(LANE)_global_route) SETUP_MARGIN=0.4
+# extraction, which takes the platform's low via resistance, and a lane
+# input behind its port buffer 0.13 ns slower, so from here on setup keeps
+# 0.4 ns in hand for the guard band of 0.35 ns.
+$(LANE)_global_route := $(TIMING) $(LAYER_ADJUST) $(REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 \
+  SETUP_MARGIN=0.4
+$(TOP)_global_route := $($(LANE)_global_route)
 
 # DETAILED ROUTE
-# Sign-off's own extraction read port hold paths at the fast corner up to
-# 0.09 ns worse than the router's, so routed hold keeps 0.15 ns in hand.
+# Sign-off's own extraction reads hold up to 0.06 ns below the router's, so
+# routed hold keeps 0.16 ns in hand for the guard band of 0.10 ns, and the
+# SRAMs' clock pins, where most of that gap lies, take 0.04 ns of
+# uncertainty more than the specification's 0.05 ns. Its slow corner takes
+# 12% more capacitance than the router's, which cost a weak cell on a long
+# wire 0.17 ns at the top, so routed setup keeps 0.5 ns in hand.
 FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
-ROUTED_REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.15 DESIGN_MARGIN=15
-$(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 $(TRIAL_ROUTE)
-$(TOP)_route := $($(LANE)_route) SETUP_MARGIN=0.4
+ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 $(UNTIMED) \
+  SRAM_MASTERS=RM_IHPSG13_* SRAM_HOLD_UNCERTAINTY=0.09
+$(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+$(TOP)_route := $($(LANE)_route)
 
 # CLOCK TRIM
 # Each delay chain of the tree is held to the sinks that set it: the lane's
 # by their mean, the top's own by the middle of their window. The chains are
-# set at the clock tree, trimmed again there once they are legal, and last on
-# the routed design.
+# set at the clock tree, trimmed again there once they are legal, on the
+# routed design ahead of its repair, and last after that repair.
 $(LANE)_TRIMS := clock_root:2.2:*:mean_arrival
 $(TOP)_TRIMS := $(call commas,clock_root:2.2:u_lane*:mean_arrival clock_top_delay:4.4:*:middle_arrival \
   clock_gates_delay:4.4:*:middle_arrival)
@@ -237,6 +238,8 @@ $(LANE)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(L
 $(TOP)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(TOP)_TRIMS)
 $(LANE)_cts += CLOCK_TRIMS=$($(LANE)_TRIMS)
 $(TOP)_cts += CLOCK_TRIMS=$($(TOP)_TRIMS)
+$(LANE)_route += CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS)
+$(TOP)_route += CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(TOP)_TRIMS)
 
 # FILL
 $(LANE)_fill := $(TIMING) FILL_CELLS=$(FILL_CELLS)

@@ -334,8 +334,9 @@ def plan_top(data, args):
     search = Search(cells, floor, args.clock_price, args.hop_bound)
 
     # Lane segments to chains: chain k takes a long segment in lane k // per_lane
-    # and short ones elsewhere, and the short ones go to the chains with the
-    # fewest cells so far.
+    # and short ones elsewhere. Every long segment is given out first, and then
+    # each lane's short ones, the shortest to the chain with the most cells so
+    # far.
     order = sorted(segments, key=lambda j: (-segments[j], j))
     long_segments = sorted(order[:args.long])
     short_segments = order[args.long:]
@@ -349,6 +350,7 @@ def plan_top(data, args):
         for k, j in zip(longs, long_segments):
             taken[k][lane] = j
             totals[k] += segments[j]
+    for lane in range(len(lanes)):
         others = sorted((k for k in range(chains) if k // per_lane != lane), key=lambda k: (-totals[k], k))
         for k, j in zip(others, sorted(short_segments, key=lambda j: (segments[j], j))):
             taken[k][lane] = j

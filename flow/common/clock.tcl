@@ -168,7 +168,24 @@ proc delay_clock {name cell target measured {net ""} {pins {}} {measure mean_arr
   set step 0.0
   clock_estimate
   set now [$measure $measured]
-  while {$target - $now > $step / 2 && ($step > 0 || [llength $added] == 0) && [llength $added] < 80} {
+
+  # A first stage that would overshoot by more than the sinks lag is not
+  # built, so that sinks a little early stay early rather than late.
+  if {$target > $now} {
+    trial_begin
+    set first [add_clock_stage "${name}_0" $cell $net $pins]
+    set later [$measure $measured]
+    if {abs($target - $later) < $target - $now} {
+      trial_keep
+      lappend added {*}$first
+      set step [expr {$later - $now}]
+      set now $later
+    } else {
+      trial_undo
+      clock_estimate
+    }
+  }
+  while {[llength $added] > 0 && $target - $now > $step / 2 && $step > 0 && [llength $added] < 80} {
     lappend added {*}[add_clock_stage "${name}_[llength $added]" $cell $net $pins]
     set before $now
     set now [$measure $measured]

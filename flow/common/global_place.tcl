@@ -9,25 +9,16 @@ set gated [gated_clock_nets $::env(CLOCK_GATE_CELL)]
 foreach net $gated {
   $net setWeight $::env(GATED_CLOCK_WEIGHT)
 }
-# With PLANNED_NETS, the constant nets and the scan enable are held out of
-# the placer's repair, and get planned trees once their loads are placed.
-# The enable is held at 0 meanwhile, as in func, since its unbuffered net
-# would else make every scan input the worst path that placement weights
-# its nets by.
-set planned [expr {[info exists ::env(PLANNED_NETS)] && $::env(PLANNED_NETS)}]
-if {$planned} {
-  hold_planned_nets 1
-  foreach port [split $::env(PLANNED_TREES) ,] {
-    set_case_analysis 0 [get_ports $port]
-  }
-}
+# The constant nets, the scan enable and the reset are held out of the
+# placer's repair, and get planned trees once their loads are placed. The
+# enable and the reset are held inactive meanwhile, since their unbuffered
+# nets would else make every scan input and reset pin the worst path that
+# placement weights its nets by.
+hold_planned_nets 1
+hold_planned_values 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-if {$planned} {
-  foreach port [split $::env(PLANNED_TREES) ,] {
-    unset_case_analysis [get_ports $port]
-  }
-  hold_planned_nets 0
-}
+hold_planned_values 0
+hold_planned_nets 0
 foreach net $gated {
   $net setWeight 1
 }

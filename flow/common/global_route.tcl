@@ -20,11 +20,13 @@ puts $timing "before repair: setup [format %.3f [worst_slack -max]] hold [format
 
 # TIMING REPAIR
 # Repairs on the routes' parasitics change a few cells, whose nets are
-# routed again at the end of the session.
+# routed again at the end of the session. The port budgets' reference is
+# taken again on these parasitics.
+read_constraints
 global_route -start_incremental
 repair_design -cap_margin $::env(DESIGN_MARGIN) -slew_margin $::env(DESIGN_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt
 estimate_parasitics -global_routing

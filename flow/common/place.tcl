@@ -4,25 +4,19 @@ source flow/common/load.tcl
 buffer_ports -inputs -outputs
 
 # PLANNED NETS
-# With PLANNED_NETS, each constant takes tie cells shared by neighbouring
-# loads, and the scan enable a tree behind its port buffer. Repair leaves
-# the tie nets as they are.
+# Each constant takes tie cells shared by neighbouring loads, and the scan
+# enable and the reset each a tree behind their driver. Repair leaves the
+# tie nets as they are.
 source flow/common/planned_nets.tcl
-set ties {}
+set ties [concat [plan_ties sg13g2_tiehi L_HI tie_high] [plan_ties sg13g2_tielo L_LO tie_low]]
+foreach tie $ties {
+  [[$tie getFirstOutput] getNet] setDoNotTouch 1
+}
 set tree_buffers 0
-if {[info exists ::env(PLANNED_NETS)] && $::env(PLANNED_NETS)} {
-  set ties [concat [plan_ties sg13g2_tiehi L_HI tie_high] [plan_ties sg13g2_tielo L_LO tie_low]]
-  foreach tie $ties {
-    [[$tie getFirstOutput] getNet] setDoNotTouch 1
-  }
-  foreach port [split $::env(PLANNED_TREES) ,] {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
-      set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
-    }
-    incr tree_buffers [llength [plan_tree $net $::env(TREE_CELL) ${port}_tree]]
-  }
+foreach tree [split $::env(PLANNED_TREES) ,] {
+  set name [lindex [split $tree :] 0]
+  set prefix [string map {/ _} $name]_tree
+  incr tree_buffers [llength [plan_tree [planned_tree_net $name] $::env(TREE_CELL) $prefix]]
 }
 
 # SRAM OUTPUTS

@@ -1,18 +1,54 @@
 # Nets that timing never sees in a sign-off mode, the constants and the scan
-# enable, are built here as planned trees of at most MAX_FANOUT loads a
-# driver, after global placement has placed their loads. Left to repair,
-# they became chains of buffers one after another.
+# enable, and the reset, whose loads span the level, are built here as
+# planned trees of at most MAX_FANOUT loads a driver, after global placement
+# has placed their loads. Left to repair, they became chains of buffers one
+# after another.
 
 proc planned_net_names {} {
-  set block [ord::get_db_block]
   set names {}
   foreach net [constant_nets] {
     lappend names [$net getName]
   }
-  foreach port [split $::env(PLANNED_TREES) ,] {
-    lappend names [[[$block findBTerm $port] getNet] getName]
+  foreach tree [split $::env(PLANNED_TREES) ,] {
+    lappend names [[planned_tree_net [lindex [split $tree :] 0]] getName]
   }
   return $names
+}
+
+# A tree is named by its port or by a load pin, instance/pin, and after the
+# port's buffer it starts at the buffer's output.
+proc planned_tree_net {name} {
+  set block [ord::get_db_block]
+  if {[string first / $name] < 0} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set net [[$block findITerm $name] getNet]
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+    set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
+  return $net
+}
+
+# Each planned tree's net is held at its inactive value, given after a
+# colon, while global placement times the design without the tree.
+proc hold_planned_values {held} {
+  foreach tree [split $::env(PLANNED_TREES) ,] {
+    lassign [split $tree :] name value
+    set net [planned_tree_net $name]
+    if {[llength [$net getBTerms]] > 0} {
+      set pin [get_ports [[lindex [$net getBTerms] 0] getName]]
+    } else {
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    }
+    if {$held} {
+      set_case_analysis $value $pin
+    } else {
+      unset_case_analysis $pin
+    }
+  }
 }
 
 # Nets driven by a tie cell

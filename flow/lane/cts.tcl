@@ -58,14 +58,14 @@ foreach trim [split $::env(CLOCK_TRIMS) ,] {
 set ::clock_routes 0
 
 # TIMING REPAIR
-# Port budgets follow the tree once it is built, so the constraints are read
-# again before the repair.
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree is built and its wires estimated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints
 repair_design -cap_margin $::env(DESIGN_MARGIN) -slew_margin $::env(DESIGN_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

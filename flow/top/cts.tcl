@@ -39,9 +39,12 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set die_centre [microns [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
 set core_x0 [microns [$core xMin]]
 set core_y1 [microns [$core yMax]]
-set area_x0 [expr {$core_x0 + round(($die_centre - $::env(CLOCK_AREA_WIDTH) / 2.0 - $core_x0) / 0.48) * 0.48}]
-set area_x1 [expr {$area_x0 + round($::env(CLOCK_AREA_WIDTH) / 0.48) * 0.48}]
-set area_y0 [expr {$core_y1 - $::env(CLOCK_AREA_ROWS) * 3.78}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set area_x0 [expr {$core_x0 + round(($die_centre - $::env(CLOCK_AREA_WIDTH) / 2.0 - $core_x0) / $site_width) * $site_width}]
+set area_x1 [expr {$area_x0 + round($::env(CLOCK_AREA_WIDTH) / $site_width) * $site_width}]
+set area_y0 [expr {$core_y1 - $::env(CLOCK_AREA_ROWS) * $row_height}]
 set area_found 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -242,12 +245,14 @@ foreach trim [split $::env(CLOCK_TRIMS) ,] {
 set ::clock_routes 0
 
 # TIMING REPAIR
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree is built and its wires estimated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints
 repair_design -cap_margin $::env(DESIGN_MARGIN) -slew_margin $::env(DESIGN_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 
 # LANE PIN DIODES

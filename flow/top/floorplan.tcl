@@ -106,21 +106,22 @@ cut_rows -halo_width_x [expr {max($side_halo, $channel / 2.0 + 0.48)}] -halo_wid
 # again under each lane, on the site grid and clear of the lane's halo.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
 foreach lane $lanes {
   set box [$lane getBBox]
   set x0 [expr {$core_x0 + ceil(([microns [$box xMin]] - $core_x0) / $site_width) * $site_width}]
   set sites [expr {int(([microns [$box xMax]] - $x0) / $site_width)}]
-  for {set k 0} {($k + 1) * 3.78 <= $band - $side_halo} {incr k} {
+  for {set k 0} {($k + 1) * $row_height <= $band - $side_halo} {incr k} {
     odb::dbRow_create $block "PORT_ROW_[$lane getName]_$k" $site [expr {round($x0 * $dbu)}] \
-      [expr {round(($core_y0 + $k * 3.78) * $dbu)}] [expr {$k % 2 ? "MX" : "R0"}] HORIZONTAL $sites [$site getWidth]
+      [expr {round(($core_y0 + $k * $row_height) * $dbu)}] [expr {$k % 2 ? "MX" : "R0"}] HORIZONTAL $sites [$site getWidth]
   }
 }
 # The clock area, CLOCK_AREA_WIDTH wide and CLOCK_AREA_ROWS rows high, on
 # the site grid around the given centre and against the core's north edge
-proc clock_area_box {core_x0 core_y1 centre} {
-  set x0 [expr {$core_x0 + round(($centre - $::env(CLOCK_AREA_WIDTH) / 2.0 - $core_x0) / 0.48) * 0.48}]
-  set x1 [expr {$x0 + round($::env(CLOCK_AREA_WIDTH) / 0.48) * 0.48}]
-  return [list $x0 [expr {$core_y1 - $::env(CLOCK_AREA_ROWS) * 3.78}] $x1 $core_y1]
+proc clock_area_box {core_x0 core_y1 centre site_width row_height} {
+  set x0 [expr {$core_x0 + round(($centre - $::env(CLOCK_AREA_WIDTH) / 2.0 - $core_x0) / $site_width) * $site_width}]
+  set x1 [expr {$x0 + round($::env(CLOCK_AREA_WIDTH) / $site_width) * $site_width}]
+  return [list $x0 [expr {$core_y1 - $::env(CLOCK_AREA_ROWS) * $row_height}] $x1 $core_y1]
 }
 proc block_area {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -159,7 +160,7 @@ foreach inst [$block getInsts] {
 # Legalization spread chains that were placed on their drivers over some
 # 40 um, in no order, and their hops then added 0.25 ns that the trims had
 # to find again after every change.
-set clock_area [clock_area_box $core_x0 $core_y1 [expr {$width / 2.0}]]
+set clock_area [clock_area_box $core_x0 $core_y1 [expr {$width / 2.0}] $site_width $row_height]
 block_area {*}$clock_area
 
 # PINS
