@@ -9,12 +9,11 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # sign-off does not need, so only the ends that miss it are repaired. A
 # round whose routing left antenna violations on a port's net was put back,
 # hold repair there with it, so the stage's own antenna rounds mend them
-# after the repair. The first round gives setup slack above the margin back
-# for area.
+# after the repair.
 proc repair_routed {setup_margin hold_margin design_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -hold_args [list -hold_missed_only] -skip_antennas -recover \
+    -extract_args $::extraction \
+    -hold_args [list -hold_missed_only] -skip_antennas \
     -design_args [list -cap_margin $design_margin -slew_margin $design_margin]
 }
 
@@ -51,8 +50,12 @@ proc route_markers {report} {
 
 # CLOCK TREE
 # The router's tree builder spends skew on the data paths unless -max_skew
-# bounds it.
+# bounds it. With CLOCK_SINK_SLEW its leaves aim at that slew at the
+# registers, in place of the one it takes from the libraries.
 proc build_clock_tree {max_skew args} {
+  if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+    lappend args -max_slew $::env(CLOCK_SINK_SLEW)
+  }
   clock_tree_synthesis -max_skew $max_skew {*}$args
 }
 
