@@ -173,7 +173,8 @@ $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/repo
 
 # PLACEMENT
 LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15
-$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $($(LANE)_PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD)
+$(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $($(LANE)_PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD) \
+  GPL_BUFFER_PREFIX=rebuffer
 $(TOP)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $($(TOP)_PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD)
 
 # LAYOUT CELLS
@@ -189,7 +190,7 @@ TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
 # in hand at the fast corner.
 CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
 CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
-  CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS)
+  CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_SINK_SLEW=0.13
 REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15 $(UNTIMED)
 $(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4 \
   MACRO_LATE_TOLERANCE=0.05
@@ -234,8 +235,10 @@ $(TOP)_route := $($(LANE)_route)
 $(LANE)_TRIMS := clock_root:2.2:*:mean_arrival
 $(TOP)_TRIMS := $(call commas,clock_root:2.2:u_lane*:mean_arrival clock_top_delay:4.4:*:middle_arrival \
   clock_gates_delay:4.4:*:middle_arrival)
-$(LANE)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS)
-$(TOP)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(TOP)_TRIMS)
+$(LANE)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS) \
+  $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+$(TOP)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(TOP)_TRIMS) \
+  $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 $(LANE)_cts += CLOCK_TRIMS=$($(LANE)_TRIMS)
 $(TOP)_cts += CLOCK_TRIMS=$($(TOP)_TRIMS)
 $(LANE)_route += CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS)
@@ -317,8 +320,8 @@ $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/sti
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl,flow/common/planned_nets.tcl)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb,flow/common/global_route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
-$(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
-$(call layout_stage,$(1),trim,$(BUILD)/$(1)/route.odb,flow/common/trim.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.tcl,flow/common/clock.tcl flow/common/routed_repair.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
+$(call layout_stage,$(1),trim,$(BUILD)/$(1)/route.odb,flow/common/trim.tcl,flow/common/clock.tcl flow/common/routed_repair.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),fill,$(BUILD)/$(1)/trim.odb,flow/common/fill.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST),$(BUILD)/$(1)/$($(1)_ROUTED).odb)
 

@@ -335,7 +335,7 @@ proc trim_chain {chain target pattern measure {extracted 1}} {
   set measured [lmap pin [sinks_below $net] {expr {[string match $pattern [get_full_name $pin]] ? $pin : [continue]}}]
   set offset 0.0
   if {$extracted} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing {*}$::extraction
     set offset [$measure $measured]
   }
   estimate_parasitics -global_routing

@@ -8,7 +8,7 @@ write_def $::env(OUTPUT).def
 write_verilog -remove_cells [split $::env(FILL_CELLS) ,] $::env(OUTPUT).v
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics {*}$::extraction
 write_spef $::env(OUTPUT).spef
 read_spef $::env(OUTPUT).spef
 

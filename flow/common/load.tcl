@@ -42,7 +42,11 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
 read_constraints
 
 # PARASITICS
+# Extraction takes wire and via resistance from the technology LEF, as
+# sign-off does. With the rules' own values it read an SRAM read path at
+# the top 0.09 ns faster than sign-off.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set ::extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res]
 
 if {[info exists ::env(PNR_HOOK_TCL)]} {
   source $::env(PNR_HOOK_TCL)

@@ -19,6 +19,21 @@ foreach tree [split $::env(PLANNED_TREES) ,] {
   incr tree_buffers [llength [plan_tree [planned_tree_net $name] $::env(TREE_CELL) $prefix]]
 }
 
+# GLOBAL PLACEMENT'S TREES
+# Timing-driven global placement buffers nets for the placement it plans,
+# and keeps its buffers. Trees on nets of at most MAX_FANOUT sinks serve no
+# fanout limit, so in the lane, with GPL_BUFFER_PREFIX, they go, and the
+# repairs below and at the clock tree put back what a limit or a path needs.
+# At the top the repair put back more buffers than it took out, for the
+# slew of single loads across the strip.
+set removed {}
+if {[info exists ::env(GPL_BUFFER_PREFIX)]} {
+  set removed [gpl_buffers_within $::env(GPL_BUFFER_PREFIX) $::env(MAX_FANOUT)]
+}
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+
 # SRAM OUTPUTS
 # Some SRAM views give their data outputs a capacitance limit below any
 # cell's input, so a buffer there meets nothing and only adds delay. The
@@ -41,6 +56,7 @@ set report [open $::env(REPORT_DIR)/planned_nets.rpt w]
 puts $report "tie cells      [llength $ties]"
 puts $report "tree buffers   $tree_buffers"
 puts $report "sram outputs   $sram_outputs"
+puts $report "gpl buffers    [llength $removed] removed"
 close $report
 
 # DESIGN REPAIR

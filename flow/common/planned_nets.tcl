@@ -203,3 +203,75 @@ proc plan_tree {net cell prefix} {
   }
   return $buffers
 }
+
+# GLOBAL PLACEMENT'S TREES
+# The buffers, named with prefix, of each tree of buffers alone that global
+# placement built on a net whose sinks outside the tree number at most size.
+# Trees behind a port or a macro's output stay: the port's buffer is among
+# them, and they keep the macro pin's wire short.
+proc gpl_buffers_within {prefix size} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      dict set buffers [$inst getName] $inst
+    }
+  }
+  set found {}
+  set done {}
+  dict for {name inst} $buffers {
+    if {[dict exists $done $name]} {
+      continue
+    }
+    # Walk up to the tree's root, then down to its sinks
+    set root $inst
+    while {1} {
+      set driver ""
+      foreach iterm [[[$root getFirstInput] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![dict exists $buffers [$driver getName]]} {
+        break
+      }
+      set root $driver
+    }
+    set source ""
+    foreach iterm [[[$root getFirstInput] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    set tree {}
+    set sinks 0
+    set open [list $root]
+    while {[llength $open] > 0} {
+      set cell [lindex $open 0]
+      set open [lrange $open 1 end]
+      lappend tree [$cell getName]
+      foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[dict exists $buffers [[$iterm getInst] getName]]} {
+          lappend open [$iterm getInst]
+        } else {
+          incr sinks
+        }
+      }
+      incr sinks [llength [[[$cell getFirstOutput] getNet] getBTerms]]
+    }
+    set inverting 0
+    foreach member $tree {
+      dict set done $member 1
+      if {![string match *_buf_* [[[$block findInst $member] getMaster] getName]]} {
+        set inverting 1
+      }
+    }
+    if {$sinks <= $size && !$inverting && $source ne "" && ![[$source getMaster] isBlock]} {
+      lappend found {*}$tree
+    }
+  }
+  return $found
+}

@@ -23,42 +23,8 @@ foreach trim [split $::env(CLOCK_TRIMS) ,] {
 }
 
 # TIMING REPAIR
-# Setup, hold and the limits are repaired once more on extracted wires, and
-# each round is routed again. Sign-off extracts the slow corner with 12 %
-# more capacitance, which the margin on the limits covers. The port budgets'
-# reference is taken on the extracted wires, as sign-off takes it.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_constraints
-
-# Sign-off's own extraction reads the SRAMs' clock pins up to 0.06 ns later
-# than the router's, so hold into the SRAMs is repaired with more
-# uncertainty.
-set sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $::env(SRAM_MASTERS) [[$inst getMaster] getName]]} {
-    lappend sram_clock_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
-  }
-}
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
-repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(DESIGN_MARGIN)
-
-# LIMITS
-# A round of that repair which only mends a limit can be taken back for the
-# slack it costs, so the limits are mended once more and routed again.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_design -cap_margin $::env(DESIGN_MARGIN) -slew_margin $::env(DESIGN_MARGIN)
-detailed_placement
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
-
-# ANTENNAS
-# Nets that the repairs routed again can break the ratios, mostly long runs
-# on TopMetal1 from a port. Diodes go on them and their nets are routed
-# again, for up to three rounds.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_placement
-  detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
-}
+source flow/common/routed_repair.tcl
+repair_on_routes $::env(REPORT_DIR)/route_drc.rpt
 
 check_placement
 
