@@ -172,6 +172,8 @@ $(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/repo
   PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150 --slack 4'
 
 # PLACEMENT
+# In the lane, global placement's buffer trees on nets of at most eight
+# sinks are taken out before the repair.
 LAYER_ADJUST := LAYER_ADJUST_METAL2=0.65 LAYER_ADJUST_METAL3=0.5 LAYER_ADJUST_UPPER=0.15
 $(LANE)_place := $(LAYER_ADJUST) TEST_PORTS=scan_en,test_mode $($(LANE)_PLANNED) SRAM_HELD_OUTPUTS=$(SRAM_HELD) \
   GPL_BUFFER_PREFIX=rebuffer
@@ -187,7 +189,10 @@ TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
 # CLOCK TREE
 # The lane's mean insertion is 2.2 ns at the slow corner, which the top
 # matches at the lane's clock pin. Hold into the SRAM inputs needs 0.1 ns
-# in hand at the fast corner.
+# in hand at the fast corner. The leaves aim at 0.13 ns of slew at the
+# registers, not the libraries' 0.094 ns, which took 0.45 mW off the lane's
+# clock network in rendering. A lane SRAM clock pin that the tree taps more
+# than 0.05 ns late moves up the tree, and an early one gets delay.
 CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
 CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
   CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_SINK_SLEW=0.13
@@ -206,10 +211,9 @@ $(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=
   $(CLOCK_AREA)
 
 # GLOBAL ROUTE
-# Sign-off read an SRAM read path at the top 0.28 ns slower than the router's
-# extraction, which takes the platform's low via resistance, and a lane
-# input behind its port buffer 0.13 ns slower, so from here on setup keeps
-# 0.4 ns in hand for the guard band of 0.35 ns.
+# Sign-off read an SRAM read path at the top up to 0.28 ns slower than the
+# router's estimate, so from here on setup keeps 0.4 ns in hand for the
+# guard band of 0.35 ns.
 $(LANE)_global_route := $(TIMING) $(LAYER_ADJUST) $(REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 \
   SETUP_MARGIN=0.4
 $(TOP)_global_route := $($(LANE)_global_route)
