@@ -25,7 +25,7 @@ ADDED_GROUPS := --added 'clock tree buffers=clkbuf_*,clock_*,gate_clock*,macro_c
   --added 'repair buffers=rebuffer*,fanout*,load_slew*,max_cap*,split*' \
   --added 'hold buffers=hold*' --added 'port buffers=input*,output*' \
   --added 'logic restructured by repair=remap*' \
-  --added 'scan enable tree=scan_en_tree*'
+  --added 'scan enable tree=scan_en_tree*' --added 'reset tree=rst_n_tree*,u_lane0_rst_n_tree*'
 
 # COUNTS BY LEVEL
 # The netlists and layouts are read where they lie and are never named as
