@@ -228,8 +228,13 @@ $(TOP)_global_route := $($(LANE)_global_route)
 FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
 ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 $(UNTIMED) \
   SRAM_MASTERS=RM_IHPSG13_* SRAM_HOLD_UNCERTAINTY=0.09
+# Flat timing reads the top's port paths from the mean arrival of all
+# registers, the lanes' included, which came 0.10 ns later at the slow
+# corner and 0.04 ns earlier at the fast one than the top's own mean, so the
+# top keeps 0.1 ns more setup and 0.02 ns more hold in hand.
+TOP_ROUTED_REPAIR := $(ROUTED_REPAIR) SETUP_MARGIN=0.6 HOLD_MARGIN=0.18
 $(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
-$(TOP)_route := $($(LANE)_route)
+$(TOP)_route := $(TIMING) $(TOP_ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 
 # CLOCK TRIM
 # Each delay chain of the tree is held to the sinks that set it: the lane's
@@ -242,7 +247,7 @@ $(TOP)_TRIMS := $(call commas,clock_root:2.2:u_lane*:mean_arrival clock_top_dela
 $(LANE)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS) \
   $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 $(TOP)_trim := $(TIMING) CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(TOP)_TRIMS) \
-  $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+  $(TOP_ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 $(LANE)_cts += CLOCK_TRIMS=$($(LANE)_TRIMS)
 $(TOP)_cts += CLOCK_TRIMS=$($(TOP)_TRIMS)
 $(LANE)_route += CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_TRIMS=$($(LANE)_TRIMS)
