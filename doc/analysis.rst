@@ -22,12 +22,14 @@ Every check reads the layouts in ``build/carabid_lane`` and ``build/carabid``.
 The flow writes one nominal SPEF, so the corners come from the sign-off run
 whose exported DEF matches the level's own DEF.
 
-The results below come from the clean checkout of commit 4802580 (release 1.3), whose
+The results below come from the clean checkout of commit 5170606 (release 1.4), whose
 ``make signoff`` built both levels, ran their whole sign-off and then these checks. The
 parasitics come from the sign-off runs ``lane-full`` and ``top-full`` in
 ``build/signoff-runs``, and the rendering power from the runs ``lane-rendering`` and
 ``top-rendering``. The sections after the table describe the release 1.0 layouts of
-commit 848efd9 and keep their figures, except where they say otherwise.
+commit 848efd9 and keep their figures, except where they say otherwise. The sections Cells
+added by the layout and Rendering power by group describe release 1.3, before the second
+area trial; that trial's record gives the same tables for release 1.4.
 
 Results
 -------
@@ -42,67 +44,67 @@ Results
      - verdict
      - source run
    * - flat timing, setup
-     - 0.405 ns, at ``func`` and ``bist`` slow
-     - 0 ns
+     - 0.375 ns, at ``func`` and ``bist`` slow
+     - 0 ns, guard band 0.35 ns
      - pass
      - ``lane-full``, ``top-full``
    * - flat timing, hold
-     - 0.053 ns, at ``shift`` and ``capture`` fast
-     - 0 ns
+     - 0.073 ns, at ``shift`` and ``capture`` fast
+     - 0 ns, guard band 0.05 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, slow
-     - 4.675 ns in ``shift`` and ``capture``
+     - 4.736 ns in ``shift`` and ``capture``
      - 5.1 ns
      - pass
      - ``lane-full``, ``top-full``
    * - timer's skew, slow
-     - 0.406 ns
+     - 0.545 ns
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - spread of clock arrivals, slow
-     - 0.265 ns flat, 0.206 ns at the top, 0.239 ns over the lanes
+     - 0.341 ns flat, 0.243 ns at the top, 0.281 ns over the lanes
      - 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - insertion delay, timer's skew and spread, fast
-     - 2.134 ns, 0.318 ns and 0.254 ns
+     - 2.098 ns, 0.321 ns and 0.233 ns
      - 5.1, 0.6 and 0.6 ns
      - pass
      - ``lane-full``, ``top-full``
    * - hold cells, lane
-     - 3.50% of cell area (15,054 of 429,561 um2, 1,557 cells)
+     - 2.76% of cell area (11,697 of 423,926 um2, 987 cells)
      - 8%
      - pass
      - layout only
    * - hold cells, top
-     - 6.74% of cell area (15,473 of 229,714 um2, 1,386 cells)
+     - 4.63% of cell area (10,228 of 221,087 um2, 886 cells)
      - 10%
      - pass
      - layout only
    * - scan wiring, lane
-     - 4.04% of routed wire (58.5 of 1,446.5 mm)
+     - 4.48% of routed wire (64.6 of 1,441.2 mm)
      - 5%
      - pass
      - layout only
    * - scan wiring, top
-     - 4.77% of routed wire (53.4 of 1,119.7 mm)
+     - 3.81% of routed wire (42.4 of 1,112.5 mm)
      - 5%
      - pass
      - layout only
    * - IR drop, lane, BIST at 1.25 times
-     - 0.076%, 32.1 mW
+     - 0.052%, 31.7 mW
      - 0.6%
      - pass
      - ``lane-full``
    * - IR drop, top, BIST at 1.25 times
-     - 0.687% (``VSS``), 140.9 mW
+     - 0.678% (``VSS``), 139.2 mW
      - 1.0%
      - pass
      - ``lane-full``, ``top-full``
    * - IR drop, lane and top added, BIST
-     - 0.762% (``VSS``)
+     - 0.724% (``VSS``)
      - 2%
      - pass
      - ``lane-full``, ``top-full``

@@ -314,7 +314,7 @@ compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup
 taken as open before the capture edge, and a flop behind a clock gate captures only when the
 gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
 fault classes and what the patterns do not cover. The figures below come from the clean
-checkout of commit 4802580 (release 1.3).
+checkout of commit 5170606 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -328,21 +328,21 @@ checkout of commit 4802580 (release 1.3).
      - fault coverage
      - patterns
    * - lane
-     - 160,934 (116,008)
-     - 117,319
-     - 28,463
-     - 14,617
+     - 156,482 (115,286)
+     - 115,243
+     - 28,174
+     - 12,534
      - 99.63%
-     - 90.58%
-     - 580
+     - 91.65%
+     - 627
    * - top
-     - 725,738 (516,399)
-     - 527,257
-     - 129,278
-     - 66,768
-     - 99.63%
-     - 90.46%
-     - 1,036
+     - 704,644 (512,981)
+     - 516,844
+     - 127,749
+     - 57,622
+     - 99.62%
+     - 91.48%
+     - 1,087
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable

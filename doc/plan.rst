@@ -363,11 +363,8 @@ and the lanes at the top, are not counted. A cell belongs to the unit at the fir
 its instance name, and at the top the test block is split into the TAP and the BIST engine.
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
-therefore count with the samplers, which register their output. The totals, the cells
-added by the layout and the top's units below come from the clean build of commit 4802580
-(release 1.3). The lane's table by unit further down comes from the build at commit e7b83bb,
-before the lane's 8-bit frame counts, which added 433 cells to the synthesized lane, most of
-them in the patch generator, samplers and lane control.
+therefore count with the samplers, which register their output. The figures below come from
+the clean build of commit 5170606 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -378,31 +375,45 @@ them in the patch generator, samplers and lane control.
      - estimate
    * - ``carabid_lane``
      - 16,329
-     - 22,132
+     - 21,091
      - 17,000
    * - ``carabid``
-     - 7,990
-     - 12,202
+     - 8,011
+     - 11,403
      - 12,000
    * - ``carabid`` with four lanes
-     - 73,306
-     - 100,730
+     - 73,327
+     - 95,767
      - about 80,000 placed
 
-Since release 1.3 the top is laid out from its current RTL and counted against its own
-synthesis. ``make cell-counts`` writes the current tables.
+The top is laid out from its current RTL and counted against its own synthesis, which
+reads the lane's slow timing view: the lane of release 1.4 took the top's synthesis from
+7,990 to 8,011 cells. ``make cell-counts`` writes the current tables.
 
 The estimates are those of the specification's Function section for the levels and of its
 Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 67%
-at the top. The placed block is 26% above 80,000, because the layout adds 33,314 cells and
-removes 5,890 of the cells that synthesis put in. Of the added cells, 1,387 are scan
-lockup latches (297 a lane), fewer than the 3,545 of release 1.1 because the lane's gated
-clock branches now lie together. The analysis notes (Cells added by the layout) trace the
-rest: in a lane, 1,485 repair buffers sit on the scan enable, the tie cell of the flops'
-``RESET_B`` pins and ``rst_n``, 128 on SRAM outputs whose views set a limit that no load
-meets, and 982 hold buffers are needed in no mode at sign-off, most of them set by the routed
-hold margin. Planned trees for those nets took the block to 97,300 cells in a trial that kept
-not every margin and was not released (run record Area recovery, first trial).
+at the top. The placed block is 20% above 80,000, because the layout adds 27,606 cells and
+removes 5,166 of the cells that synthesis put in. The second area trial (run record Area
+recovery, second trial) took the block from 100,730 to 95,767 cells. The placed size that a
+layout of this design needs, class by class, is:
+
+- Fanout trees. The Liberty's fanout limit of 8 holds on every net, clocks too. In a lane
+  global placement builds about 1,550 buffers on the logic's nets of more than eight sinks,
+  and placement and the later repairs about 660 more for slew and capacitance, among them
+  the sharper edges that the router gives SRAM inputs. The scan enable's 4,053 loads need a tree of 579
+  buffers and the reset's 412 loads one of 59, and at the top 238 and 75.
+- Tie cells. Every flop has a reset pin, so the 3,588 flops of a lane without a reset each
+  hold ``RESET_B`` by a tie cell shared by at most eight pins, and the SRAMs' constant pins
+  share one only within 20 um, which is 645 tie cells a lane and 255 at the top.
+- Hold. 416 of the lane's 891 hold buffers are needed in some sign-off mode, nearly all in
+  front of SRAM inputs, which ask up to 0.5 ns of hold at the fast corner. The rest keep the
+  guard band of 0.10 ns over the gap between the router's reading and sign-off's. At the
+  top the routed margin of 0.18 ns, which flat timing needs, sets most of its 806.
+- Clock tree. 986 buffers a lane (fanout 8, 4,303 sinks) and 559 at the top, with the
+  top's three delay chains.
+- Scan. 295 lockup latches a lane and 207 at the top, one for each change of clock branch
+  inside a chain.
+- Ports. 221 port buffers a lane and 240 at the top, one for each port that switches.
 
 .. list-table::
    :header-rows: 1
@@ -412,40 +423,48 @@ not every margin and was not released (run record Area recovery, first trial).
      - top
      - with four lanes
    * - clock tree buffers
-     - 913
-     - 558
-     - 4,210
+     - 986
+     - 559
+     - 4,503
    * - repair buffers
-     - 3,428
-     - 1,890
-     - 15,602
+     - 2,214
+     - 1,308
+     - 10,164
    * - hold buffers
-     - 1,491
-     - 1,321
-     - 7,285
+     - 891
+     - 806
+     - 4,370
    * - port buffers
-     - 220
+     - 221
      - 240
-     - 1,120
+     - 1,124
    * - logic restructured by repair
-     - 219
-     - 420
-     - 1,296
+     - 16
+     - 294
+     - 358
+   * - scan enable tree
+     - 579
+     - 238
+     - 2,554
+   * - reset tree
+     - 59
+     - 75
+     - 311
    * - scan lockup latches
-     - 297
-     - 199
+     - 295
+     - 207
      - 1,387
    * - tie cells
-     - 546
-     - 230
-     - 2,414
+     - 645
+     - 255
+     - 2,835
    * - synthesized cells removed
-     - -1,311
-     - -646
-     - -5,890
+     - -1,144
+     - -590
+     - -5,166
 
-Most tie cells hold constant SRAM inputs, such as the bit masks of the functional and BIST
-ports, one cell a pin, and the rest hold the lockup latches' ``RESET_B`` pins. The lane's
+Most tie cells hold the ``RESET_B`` pins of flops and lockup latches, eight to a cell, and
+the rest the constant SRAM inputs, such as the bit masks of the functional and BIST ports. The lane's
 units are:
 
 .. list-table::
@@ -456,45 +475,45 @@ units are:
      - synthesized
      - placed
    * - ``u_sampler``
-     - 388
-     - 5,680
-     - 5,156
+     - 412
+     - 5,674
+     - 5,171
    * - ``u_accum``
-     - 834
-     - 4,185
-     - 3,762
+     - 847
+     - 4,289
+     - 3,974
    * - ``u_patch_gen``
-     - 352
-     - 2,522
-     - 2,286
+     - 390
+     - 2,624
+     - 2,406
    * - ``u_records``
      - 1,454
      - 2,140
-     - 2,097
+     - 2,084
    * - ``u_history``
      - 768
-     - 807
-     - 810
+     - 808
+     - 815
+   * - ``u_control``
+     - 36
+     - 307
+     - 306
    * - ``u_bist``
      - 43
-     - 226
-     - 224
+     - 241
+     - 232
    * - ``u_row_buffer``
      - 2
-     - 136
-     - 92
+     - 135
+     - 87
    * - ``u_pixel_in``
      - 48
-     - 111
-     - 107
-   * - ``u_control``
-     - 22
-     - 87
-     - 88
+     - 109
+     - 110
    * - cells added by the layout
      -
      -
-     - 8,234
+     - 5,906
 
 The top's units are:
 
@@ -507,47 +526,47 @@ The top's units are:
      - placed
    * - ``u_normalizer``
      - 449
-     - 1,905
-     - 1,845
+     - 1,904
+     - 1,859
    * - ``u_seam_merger``
      - 286
-     - 1,434
-     - 1,199
+     - 1,439
+     - 1,233
    * - ``u_config_regs``
      - 544
-     - 1,026
-     - 968
+     - 1,025
+     - 972
    * - ``u_out_buffer``
      - 213
-     - 961
-     - 784
+     - 963
+     - 811
    * - ``u_record_dispatch``
      - 101
-     - 824
-     - 798
+     - 832
+     - 805
    * - ``u_out_stream``
      - 89
-     - 607
-     - 548
+     - 605
+     - 542
    * - ``u_param_input``
      - 69
-     - 428
-     - 412
+     - 438
+     - 422
    * - ``u_param_ring``
      - 85
      - 367
-     - 334
+     - 326
    * - ``u_test.u_tap_registers``
      - 86
      - 250
-     - 250
+     - 247
    * - ``u_test.u_top_bist``
      - 35
-     - 145
+     - 144
      - 156
    * - ``u_test.u_tap_controller``
      - 7
-     - 38
+     - 39
      - 37
    * - ``u_clock_reset``
      - 2
@@ -560,34 +579,34 @@ The top's units are:
    * - cells added by the layout
      -
      -
-     - 4,858
+     - 3,982
 
-The totals also hold the two tie cells of each level's synthesis, of which the layout keeps
-one in the lane and both at the top. The eight buffers at the top drive the upper four bits
+The placement stage replaces the two tie cells of each level's synthesis with its own, which
+the tables count among the tie cells. The eight buffers at the top drive the upper four bits
 of each 16-bit pixel field of ``out_tdata``, which are always 0.
 
-The top synthesizes to 7,990 cells against the estimate of 12,000. Every function that the
+The top synthesizes to 8,011 cells against the estimate of 12,000. Every function that the
 specification gives the top is built, and the difference lies in how each is built. We add
 no logic to reach the estimate.
 
 - Ports. The pixel ports go straight to the lanes, and the stream handshakes are registers
   of the parameter input and the output stream, so the ports have no logic of their own
   until the layout adds 240 port buffers.
-- Parameter input and ring (795 cells). The 256 records are held in ``u_parambuf``, so the
+- Parameter input and ring (805 cells). The 256 records are held in ``u_parambuf``, so the
   cells check packets and keep the four slot tags, the port multiplexer and the collar.
-- Record dispatch (824). The step 4/v is a table of the 65 depth codes rather than a
+- Record dispatch (832). The step 4/v is a table of the 65 depth codes rather than a
   divider, and the focus look-up is a multiplexer on the active table.
-- Seam merger (1,434). A row streams through, and only the previous lane's words 64 and 65
+- Seam merger (1,439). A row streams through, and only the previous lane's words 64 and 65
   are held, beside the adders of the seam words.
-- Normalizer and divider (1,905). Two restoring dividers of six stages, two quotient bits
+- Normalizer and divider (1,904). Two restoring dividers of six stages, two quotient bits
   a stage, make the largest function at the top.
 - Output buffer and stream (1,568). The two rows are held in ``u_outbuf``, so the cells pack
   pixel pairs, queue reads and keep the frame's error flags.
-- Configuration registers (1,026). Of these, 544 are registers (five staging words and the
+- Configuration registers (1,025). Of these, 544 are registers (five staging words and the
   shadow and active focus tables), loaded through clock gates, so none needs a hold
   multiplexer.
-- TAP (288). One shift register serves every data register.
-- BIST controller (145). One March C- engine tests both top macros in parallel, and their
+- TAP (289). One shift register serves every data register.
+- BIST controller (144). One March C- engine tests both top macros in parallel, and their
   compare collars are counted with the ring and the output buffer.
 - Clock and reset (3). The root multiplexer is one kit cell and the reset synchronizer two
   flops.
@@ -955,6 +974,13 @@ the clock tree stage places the mux, the branch buffers and the chains there in 
 order, each stage beside the one before, and holds them. Their wires are then the same at
 the clock tree stage and after routing, so the trims there only correct (run record Top
 from its own RTL, delay chains in a clock area).
+
+The tree's leaves aim at a slew of 0.13 ns at the registers at the slow corner, rather than
+the 0.094 ns that the libraries suggest, which takes 0.42 mW off the lane's clock network in
+rendering and stays under the clock-pin slew limit of 0.15 ns at the typical corner. A lane
+SRAM's clock pin is brought to the registers' mean both ways: a pin that the tree taps more
+than 0.05 ns late moves up the tree, and an early one gets a delay stage only where that
+stage brings it nearer.
 
 Macros get no early clock tap, because it would break the skew limit and buys only about
 0.14 ns at the fast corner. Hold into the SRAM inputs, up to 0.48 ns at the fast corner, is

@@ -46,3 +46,13 @@ top-release (release 1.3),signoff --release,0.405,0,0.135,0,0,229714 cells
 area_r1 A9 lane (AREA_TRIAL=1),sign-off slack electrical clocks,0.696,0,0.154,0,0,21336 cells 425074 um2; clock-check fails
 area_r1 A9 top (AREA_TRIAL=1),sign-off slack electrical clocks,0.375,0,0.150,0,0,11956 cells 226004 um2; electrical fails
 area_r1 T3 (AREA_TRIAL=1 TIE_SPAN=20),sign-off slack electrical clocks,0.247,0,0.048,0,0,lane 21685 / top 11793 cells
+area_r2 B1 lane,sign-off slack electrical clocks,0.256,0,0.154,0,0,21893 cells
+area_r2 B2 lane / top,sign-off slack electrical clocks,0.273 / 0.257,0,0.121 / 0.071,0,0,21377 / 11046 cells
+area_r2 B3 lane / top,sign-off slack electrical clocks,0.608 / 0.428,0,0.123 / 0.084,0,0,21444 / 11097 cells
+area_r2 B4 lane / top,sign-off slack electrical clocks,0.410 / 0.437,0,0.118 / 0.129,0,0,21438 / 11015 cells
+area_r2 B5 lane / top,whole sign-off (top fails record only),0.388 / 0.420,0,0.118 / 0.129,0,0,21452 / 10918 cells
+area_r2 B6 lane / top,sign-off slack electrical clocks (electrical fails),0.369 / 0.295,0,0.124 / 0.106,0,0,21134 / 11035 cells
+area_r2 B7 lane / top,sign-off slack electrical clocks,0.348 / 0.336,0,0.091 / 0.099,0,0,21011 / 10840 cells
+area_r2 B8 lane / top,sign-off slack electrical clocks,0.409 / 0.133,0,0.146 / 0.107,0,0,21057 / 11012 cells
+area_r2 B9 lane / top,whole sign-off (top fails record only; flat 0.318 / 0.048),0.643 / 0.414,0,0.143 / 0.126,0,0,21091 / 11053 cells
+release_1_4 (B10) lane / top,whole sign-off and release,0.643 / 0.468,0,0.143 / 0.151,0,0,21091 / 11403 cells 423930 / 221090 um2
