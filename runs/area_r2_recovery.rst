@@ -42,6 +42,17 @@ Causes and fixes
 - SRAM clock pins. The lane's SRAM pins came 0.08 to 0.10 ns after the registers because the
   clock tree stage always built a first delay stage for a pin that was early at all, even by
   0.02 ns. A first stage is now built only where it brings the pin nearer the registers' mean.
+- Hold into the SRAM inputs. The fast views of the bank SRAMs ask 0.075 to 0.479 ns of hold
+  on ``A_DIN``, ``A_BM`` and their BIST twins and up to 0.642 ns on the addresses, by slew.
+  In release 1.4's lane 329 of the 337 hold buffers in front of SRAM data inputs are needed
+  in ``func``, ``capture`` and ``bist``, with a median chain of 0.502 ns, and the SRAM clock
+  pins arrive 0.04 ns after the registers' mean. None of the three other means removes that
+  need. The plan's window holds the SRAM pins within 0.10 ns of 2.20 ns, so an earlier macro
+  clock buys at most 0.16 ns at the slow corner at the window's edge, about 0.07 ns at the
+  fast corner where hold is read, and the 0.5 ns that the chains give would
+  break the window and the skew budget (a change of the architecture, not made). A launching
+  register beside the pin edge only shortens the data path, and a weaker launching cell
+  adds some 0.02 to 0.05 ns against a need of up to 0.5 ns. The delay cells stay.
 - Planned nets. The constants, ``scan_en`` and the reset get trees of at most eight loads,
   SRAM pins share a tie cell only within 20 um, and only the bank SRAMs' outputs are left out
   of repair. The repairs time no path from ``scan_en``.
