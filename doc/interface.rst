@@ -140,30 +140,54 @@ Column group K carries sensor columns 512K to 512K + 511. A row is 256 beats, be
 columns 2b and 2b + 1 of the group. A frame is 2048 rows. The stream has no backpressure. A
 lane accepts a beat in every cycle, so a frame takes 524,288 cycles, and frames may follow
 each other with no blanking. A cycle with ``pixK_valid`` low carries no beat and may come
-anywhere, between rows or within them. ``pixK_sof`` starts a frame and resets the row count. A row that
-ends early or late is not detected; the beat count restarts at every ``pixK_sol``.
+anywhere, between rows or within them. ``pixK_sof`` starts a frame and resets the row count. The
+beat count restarts at every ``pixK_sol``, so a row may end early, before its beat 255.
 
-Input requirement, sensor row length. Every sensor row must last at least 210 cycles from
-its ``pixK_sol`` to the next, or 114 cycles while every record's depth code is at most 64. A
-full row of 256 beats meets this with any blanking. The bound comes from the lane's patch
-generator. The generator takes a row once the row's first beat has arrived and it has
-finished the row before. If two rows have begun in the meantime, it jumps to the newer one and
-skips the row between. Its work on a row is one cycle for each of up to 18 items (a frame
-mark, 16 lenslets, a lenslet-row mark) and one cycle for each word job, launched once its
-beat has arrived or dropped once that beat can no longer come. A lenslet has up to 12 jobs
-on a sensor row above v = 4 and up to 6 otherwise (plan, Sample rate), so a row takes up to
-18 + 16 x 12 = 210 cycles, or 18 + 16 x 6 = 114. Rows that are all at least that long never
-leave the generator behind. A skipped row that begins a lenslet row (row 32j of the frame)
-misses the swap of the lane's records. The lane then sets the record-missing error and asks
-dispatch for no more records. Dispatch serves a lenslet row only once all four lanes have
-asked for it, so the lanes fall out of step with it. The same bound also covers the
+Input requirement, sensor row length. Frames are exact only while every sensor row lasts at
+least 210 cycles from its ``pixK_sol`` to the next, or 114 cycles while every record's depth
+code is at most 64, and while no row that ends early misses a beat that a sample with a
+non-zero focus weight reads. A full row of 256 beats meets this with any blanking. The bound
+comes from the lane's patch generator. The generator takes a row once the row's first beat
+has arrived and it has finished the row before. If two or more rows have begun in the
+meantime, it jumps to the newest and skips the rows between. Its work on a row is one cycle
+for each of up to 18 items (a frame mark, 16 lenslets, a lenslet-row mark) and one cycle for
+each word job, launched once its beat has arrived or dropped once that beat can no longer
+come. A lenslet has up to 12 jobs on a sensor row above v = 4 and up to 6 otherwise (plan,
+Sample rate), so a row takes up to 18 + 16 x 12 = 210 cycles, or 18 + 16 x 6 = 114. Rows
+that are all at least that long never leave the generator behind. The same bound covers the
 records' round trip. A lane asks for the next row's records when its generator starts a
-lenslet row, up to 16 cycles after the row's first beat. Dispatch sends the 64 records
+lenslet row, up to 16 cycles after the row's first beat, and dispatch sends the 64 records
 about 70 cycles after the last lane asked. A lenslet row that is cut to a single sensor row
-by a frame start must therefore last about 90 cycles, which is less than 114. The bench
-has seen rows of 5 beats fail in this way. A row of 32 beats cut before a frame start
-missed the records. One cut row of 160 beats passes in run ``ahead``. No
-run checks the bound itself.
+by a frame start must therefore last about 90 cycles, which is less than 114.
+
+Short rows. Rows that break the requirement give flagged frames, never silent damage, and
+the lanes recover at the next frame start with no reset:
+
+- A row that the generator skips sets the job-drop error for the frame that holds the row,
+  whether or not a sample falls due on it. A job that needs a beat that its row never
+  delivered is dropped, and sets the job-drop error for its frame unless its focus weight
+  is 0.
+- The lane follows every frame start and lenslet-row start of its stream, also those of
+  rows that the generator skips. A skipped frame start still advances the lane's frame
+  number and ends the frame before. A skipped row 31 of a lenslet row still ends that
+  lenslet row for the drain. A skipped lenslet-row start still moves the next-row records
+  to the current-row buffer when the generator takes its next row.
+- Each lenslet-row start of the stream takes exactly one set of 16 records from dispatch.
+  Where the generator skips a lenslet row whole (for example a lenslet row cut to one
+  sensor row by a frame start), the set meant for it is discarded and the next lenslet row
+  starts without records, which sets the record-missing error as a late set does.
+- Each lane therefore asks dispatch for records once for every lenslet-row start, as the
+  other lanes do, so record dispatch, the parameter stream's record blocks and the lanes'
+  frame numbers stay in step through short rows. Dispatch still counts 64 lenslet rows to
+  a frame, and a frame of 2048 rows, short rows or not, leaves its numbering on the output
+  frames.
+
+The frames that a short row can damage are the frame that holds it and, when the short row
+lies in the last lenslet row before a frame start, the next frame, whose lenslet row 0 can
+start before its records arrive. Each such frame is either exact or flagged. Every later
+frame is exact and unflagged: the first clean frame is the first one that starts after the
+last short row, or the one after it when the last short row lay in the last lenslet row
+before that frame's start. The sticky bits keep the errors until the TAP clears them.
 
 The four groups are expected to run in step, as they come from one sensor readout. Record
 dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
@@ -297,8 +321,9 @@ Errors
      - that row's frame
    * - job drop
      - lane
-     - the patch generator fell more than its pixel history behind the stream
-     - the contribution's frame
+     - the patch generator fell more than its pixel history behind the stream, skipped a
+       sensor row, or met a job whose beat its row never delivered (see Short rows)
+     - the contribution's or the skipped row's frame
    * - slot full
      - lane
      - no free row slot for a contribution
@@ -483,9 +508,11 @@ reset, BIST or its zero sweep. Dispatch starts a lenslet row when ``rec_req`` of
 lanes is high, and then sends the 64 records of the row on the shared bus in lenslet order,
 one a cycle at most, with ``rec_valid`` of lane (i div 16) high for record i. ``rec_req``
 falls within two cycles of the lane's 16th record. The lane moves its next-row buffer to its
-current-row buffer when its patch generator starts a lenslet row (sensor rows 0, 32, 64 and
-so on), which can be up to 16 cycles after the row's first beat while jobs of the previous
-row finish, and raises ``rec_req`` again. After its zero sweep the lane asks for lenslet
+current-row buffer when its patch generator takes the first row that it works of a lenslet
+row (sensor row 32j, or a later row of lenslet row j after a skipped row), which can be up to
+16 cycles after the row's first beat while jobs of the previous row finish, and raises
+``rec_req`` again. A set meant for a lenslet row that the generator skipped whole is
+discarded when it is complete (Short rows). After its zero sweep the lane asks for lenslet
 row 0 before the first frame start. Records that arrive after their row has started are
 used for the rest of that row, so the lane stays in step with dispatch, and the record
 missing error flags the frame. The pixels of that lenslet row are then undefined: sample
