@@ -170,10 +170,20 @@ Pixel streams
 -------------
 
 The sensor side must keep every sensor row at least 210 cycles long from one ``pixK_sol``
-to the next, or 114 cycles while every depth code is at most 64 (interface note, Pixel
-streams). Full rows of 256 beats meet this. Shorter rows can leave a lane's patch generator
-behind, so that it skips a row, misses the records of a lenslet row and falls out of step
-with dispatch. No run checks this requirement yet.
+to the next, or 114 cycles while every depth code is at most 64, for exact frames
+(interface note, Pixel streams). Full rows of 256 beats meet this. A camera can still cut
+rows, for example when a readout restarts, a frame starts in the middle of a row or a
+deserializer loses lock. The block flags each frame that such a row can damage on
+``out_tuser[1]`` and in the job-drop or record-missing sticky bits, and its output is exact
+and unflagged again from the first frame that starts after the last short row, or from the
+frame after that when the short row lay in the last lenslet row before a frame start. No
+reset, BIST run or TAP access is needed.
+
+The record stream needs nothing new for short rows. Every lenslet-row start of the pixel
+streams, in a skipped row or not, takes one record block, so dispatch's numbering stays on
+the output frames while each frame has 2048 rows. A frame cut short still shifts that
+numbering, as before, and the record blocks must then follow the dispatch order
+(interface note, Parameter stream).
 
 Production test
 ---------------
