@@ -4,8 +4,9 @@ Carabid-PR design review
 Reviewers who had no part in the plan read the requirements and the plan and worked concrete
 cases through it. R1 to R12 came from the review before design work, R13 to R18 from a
 second review, R19 to R22 from the plan's revision of the scan chains, R23 to R33 from a
-review of the revised chain plan and its scripts on a trial layout, and R34 to R36 from a
-review of the lane's frame tracking for frames that run ahead of the drain. Every fault was fixed in
+review of the revised chain plan and its scripts on a trial layout, R34 to R36 from a
+review of the lane's frame tracking for frames that run ahead of the drain, and R37 from a
+review of the sensor row requirement after release 1.4. Every fault was fixed in
 the plan, the interface note, the RTL or the flow, except those marked open, which stand in
 the pending list.
 
@@ -293,3 +294,17 @@ the pending list.
      - The note now calls a longer lead outside the interface, with data and flags undefined
        until a reset or BIST run.
      - interface note, Drain
+   * - R37
+     - A sensor row shorter than the row-length requirement lets the patch generator skip
+       a row. A skipped row 32j loses the lane's record swap, so the lane stops asking for
+       records and the four lanes fall out of step with dispatch until a core reset or BIST
+       run; if every lane skips it, each lane applies the records of one lenslet row to the
+       next with no flag. A skipped frame start leaves the lane's frame number one behind
+       the drain, and a row cut before beat 255 feeds jobs from stale history with no flag.
+     - serious
+     - Fixed in release 1.5. The generator follows every frame and lenslet-row start of the
+       stream, each lenslet-row start takes one record set (sets of wholly skipped lenslet
+       rows are discarded), and skipped rows and missing beats set the job-drop error
+       (interface note, Short rows). The change was taken into the routed lane by a
+       functional ECO.
+     - BENCH_RUNS_R37

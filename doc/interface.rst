@@ -165,8 +165,8 @@ the lanes recover at the next frame start with no reset:
 
 - A row that the generator skips sets the job-drop error for the frame that holds the row,
   whether or not a sample falls due on it. A job that needs a beat that its row never
-  delivered is dropped, and sets the job-drop error for its frame unless its focus weight
-  is 0.
+  delivered gets a focus weight of 0, so it adds nothing to its pixel, and it sets the
+  job-drop error for its frame unless its focus weight was 0 already.
 - The lane follows every frame start and lenslet-row start of its stream, also those of
   rows that the generator skips. A skipped frame start still advances the lane's frame
   number and ends the frame before. A skipped row 31 of a lenslet row still ends that
