@@ -170,7 +170,8 @@ Pixel streams
 -------------
 
 The sensor side must keep every sensor row at least 210 cycles long from one ``pixK_sol``
-to the next, or 114 cycles while every depth code is at most 64, for exact frames
+to the next, or 114 cycles while every depth code is at most 64, for exact frames, and a
+row that ends before its beat 255 at least 32 cycles after the last beat that a sample reads
 (interface note, Pixel streams). Full rows of 256 beats meet this. A camera can still cut
 rows, for example when a readout restarts, a frame starts in the middle of a row or a
 deserializer loses lock. The block flags each frame that such a row can damage on

@@ -146,7 +146,8 @@ beat count restarts at every ``pixK_sol``, so a row may end early, before its be
 Input requirement, sensor row length. Frames are exact only while every sensor row lasts at
 least 210 cycles from its ``pixK_sol`` to the next, or 114 cycles while every record's depth
 code is at most 64, and while no row that ends early misses a beat that a sample with a
-non-zero focus weight reads. A full row of 256 beats meets this with any blanking. The bound
+non-zero focus weight reads or ends less than 32 cycles after the last beat that a sample
+reads. A full row of 256 beats meets this with any blanking. The bound
 comes from the lane's patch generator. The generator takes a row once the row's first beat
 has arrived and it has finished the row before. If two or more rows have begun in the
 meantime, it jumps to the newest and skips the rows between. Its work on a row is one cycle
@@ -159,6 +160,14 @@ records' round trip. A lane asks for the next row's records when its generator s
 lenslet row, up to 16 cycles after the row's first beat, and dispatch sends the 64 records
 about 70 cycles after the last lane asked. A lenslet row that is cut to a single sensor row
 by a frame start must therefore last about 90 cycles, which is less than 114.
+
+A row that ends before its beat 255 must also last at least 32 cycles after the last beat
+that one of its samples reads. The generator launches a word job only once the job's beats
+have arrived, one job a cycle in the samplers' bank order, and a job of lenslets 0 to 14
+can't wait into the next row, whose first beats overwrite its slots of the pixel history.
+The 12 jobs of the lenslet that reads the last beat can wait behind up to 12 of the lenslet
+before, so 32 cycles cover them with the launch pipeline. Lenslet 15's jobs may wait into
+the next row until its first beats reach their slots, so a full row meets this too.
 
 Short rows. Rows that break the requirement give flagged frames, never silent damage, and
 the lanes recover at the next frame start with no reset:
