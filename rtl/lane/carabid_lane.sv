@@ -57,7 +57,8 @@ module carabid_lane #(
 
   // RECORDS
   logic        swap;
-  logic        next_full;
+  logic [2:0]  swap_skip;
+  logic        next_ready;
   logic        current_valid;
   logic [3:0]  read_index;
   logic [6:0]  read_dx;
@@ -222,7 +223,8 @@ module carabid_lane #(
     .rec_step      (rec_step),
     .rec_focus     (rec_focus),
     .swap          (swap),
-    .next_full     (next_full),
+    .swap_skip     (swap_skip),
+    .next_ready    (next_ready),
     .current_valid (current_valid),
     .read_index    (read_index),
     .read_dx       (read_dx),
@@ -247,7 +249,8 @@ module carabid_lane #(
     .row_seq            (row_seq),
     .row_sof            (row_sof),
     .swap               (swap),
-    .next_full          (next_full),
+    .swap_skip          (swap_skip),
+    .next_ready         (next_ready),
     .current_valid      (current_valid),
     .read_index         (read_index),
     .read_dx            (read_dx),

@@ -14,7 +14,8 @@ module lane_patch_gen #(
 
   // RECORDS
   output logic        swap,
-  input  logic        next_full,
+  output logic [2:0]  swap_skip,        // lenslet rows passed before this one
+  input  logic        next_ready,
   input  logic        current_valid,
   output logic [3:0]  read_index,
   input  logic [6:0]  read_dx,
@@ -84,17 +85,39 @@ module lane_patch_gen #(
     end
   endfunction
 
+  // STREAM EVENTS
+  logic [1:0]  seen_seq;
+  logic        new_row;
+  logic        row_waiting;     // a row has begun that the generator has not taken
+  logic        row_skipped;
+  logic        lrow_start;
+  logic        frame_start;
+  logic        stream_started;
+  logic [7:0]  stream_frame;    // frame of the newest row
+  logic [7:0]  newest_frame;
+  logic [2:0]  pend_frames;     // since the last row begin
+  logic [2:0]  pend_lrows;
+  logic [2:0]  pend_marks;
+  logic        mark_open;       // lenslet row without its mark yet
+  logic [2:0]  seen_frames;
+  logic [2:0]  seen_lrows;
+  logic [2:0]  seen_marks;
+  logic        seen_open;
+  logic [7:0]  beat_before;
+  logic [7:0]  last_beat;       // of the row before the newest
+  logic [7:0]  ended_beat;
+
   // ROW SEQUENCE
   logic        row_active;
   item_t       item_kind;
   logic [3:0]  item_lenslet;
+  logic [2:0]  frames_due;
+  logic [2:0]  marks_due;
   logic        item_last;
   logic        row_begin;
   logic [10:0] gen_row;
   logic [1:0]  gen_seq;
   logic [7:0]  gen_frame;
-  logic [7:0]  start_frame;
-  logic        gen_started;
 
   // LENSLET STAGE
   logic        p1_valid;
@@ -199,66 +222,164 @@ module lane_patch_gen #(
   logic        slot_free;
   logic        launch;
   logic        drop;
+  logic        short_row;
   logic        mark_go;
   logic        advance;
+
+  // DROP ERROR
+  logic        job_lost;
+  logic        drop_held;
+  logic [7:0]  drop_held_frame;
+  logic        job_left;
+  logic        skip_left;
+
+  // STREAM EVENTS
+  // Every row start of the stream is followed here, including the rows that
+  // the generator skips, so swaps, marks and frame numbers keep to the stream.
+  function automatic logic [2:0] count_up(input logic [2:0] count, input logic step);
+    return (step && count != 3'd7) ? count + 3'd1 : count;
+  endfunction
+
+  assign new_row = row_seq != seen_seq;
+  assign row_skipped = new_row && row_waiting;
+  assign lrow_start = new_row && row[4:0] == 5'd0;
+  assign frame_start = new_row && row_sof;
+  assign newest_frame = !frame_start ? stream_frame : stream_started ? stream_frame + 8'd1 : 8'd0;
+
+  assign seen_frames = count_up(pend_frames, frame_start);
+  assign seen_lrows = count_up(pend_lrows, lrow_start);
+  assign seen_marks = frame_start ? 3'd0 : count_up(pend_marks, lrow_start && mark_open);
+  assign seen_open = lrow_start || mark_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_seq <= '0;
+      row_waiting <= 1'b0;
+      stream_started <= 1'b0;
+      stream_frame <= '0;
+      pend_frames <= '0;
+      pend_lrows <= '0;
+      pend_marks <= '0;
+      mark_open <= 1'b0;
+    end else if (!run) begin
+      seen_seq <= row_seq;
+      row_waiting <= 1'b0;
+      stream_started <= 1'b0;
+      pend_frames <= '0;
+      pend_lrows <= '0;
+      pend_marks <= '0;
+      mark_open <= 1'b0;
+    end else begin
+      seen_seq <= row_seq;
+      stream_frame <= newest_frame;
+      if (frame_start) begin
+        stream_started <= 1'b1;
+      end
+      if (row_begin) begin
+        row_waiting <= 1'b0;
+        pend_frames <= '0;
+        pend_lrows <= '0;
+        pend_marks <= '0;
+        mark_open <= seen_open && row[4:0] != 5'd31;
+      end else begin
+        if (new_row) begin
+          row_waiting <= 1'b1;
+        end
+        pend_frames <= seen_frames;
+        pend_lrows <= seen_lrows;
+        pend_marks <= seen_marks;
+        mark_open <= seen_open;
+      end
+    end
+  end
+
+  // Last beat of the row that ended last
+  assign ended_beat = new_row ? beat_before : last_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_before <= 8'd255;
+      last_beat <= 8'd255;
+    end else begin
+      beat_before <= beat_index;
+      last_beat <= ended_beat;
+    end
+  end
 
   // ROW START
   // A row is taken once its first beat has arrived and the previous row has
   // left the lenslet stage. A generator that fell behind jumps to the newest row.
   assign row_begin = run && !row_active && !p1_valid && row_seq != gen_seq;
-  assign swap = row_begin && row[4:0] == 5'd0;
-  assign start_frame = gen_started ? gen_frame + 8'd1 : 8'd0;
+  assign swap = row_begin && seen_lrows != 3'd0;
+  assign swap_skip = seen_lrows == 3'd0 ? 3'd0 : seen_lrows - 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_row <= '0;
       gen_seq <= '0;
       gen_frame <= '0;
-      gen_started <= 1'b0;
     end else if (!run) begin
       gen_seq <= row_seq;
-      gen_started <= 1'b0;
     end else if (row_begin) begin
       gen_row <= row;
       gen_seq <= row_seq;
-      if (row_sof) begin
-        gen_frame <= start_frame;
-        gen_started <= 1'b1;
-      end
+      gen_frame <= newest_frame;
     end
   end
 
+  // A skipped lenslet row also starts without its records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_rec_missing <= 1'b0;
       err_missing_frame <= '0;
     end else begin
-      err_rec_missing <= swap && !next_full;
-      err_missing_frame <= row_sof ? start_frame : gen_frame;
+      err_rec_missing <= swap && (!next_ready || swap_skip != 3'd0);
+      err_missing_frame <= newest_frame;
     end
   end
 
   // ITEM SEQUENCE
-  // Frame mark, lenslets 0 to 15, then the lenslet-row mark after the last
-  // sensor row of a lenslet row.
-  assign item_last = item_kind == ITEM_ROW || (item_kind == ITEM_LENSLET && item_lenslet == 4'd15 && gen_row[4:0] != 5'd31);
+  // Frame marks, owed lenslet-row marks, lenslets 0 to 15, then the
+  // lenslet-row mark after the last sensor row of a lenslet row. A mark is
+  // repeated for every frame or lenslet row that the stream passed while the
+  // generator was behind.
+  assign item_last = (item_kind == ITEM_ROW && marks_due == 3'd0)
+                  || (item_kind == ITEM_LENSLET && item_lenslet == 4'd15 && gen_row[4:0] != 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_active <= 1'b0;
       item_kind <= ITEM_FRAME;
       item_lenslet <= '0;
+      frames_due <= '0;
+      marks_due <= '0;
     end else if (!run) begin
       row_active <= 1'b0;
     end else if (row_begin) begin
       row_active <= 1'b1;
-      item_kind <= row_sof ? ITEM_FRAME : ITEM_LENSLET;
+      if (seen_frames != 3'd0) begin
+        item_kind <= ITEM_FRAME;
+      end else if (seen_marks != 3'd0) begin
+        item_kind <= ITEM_ROW;
+      end else begin
+        item_kind <= ITEM_LENSLET;
+      end
       item_lenslet <= '0;
+      frames_due <= seen_frames;
+      marks_due <= seen_marks;
     end else if (row_active && p1_accept) begin
       if (item_last) begin
         row_active <= 1'b0;
       end else if (item_kind == ITEM_FRAME) begin
-        item_kind <= ITEM_LENSLET;
+        frames_due <= frames_due - 3'd1;
+        if (frames_due == 3'd1) begin
+          item_kind <= marks_due != 3'd0 ? ITEM_ROW : ITEM_LENSLET;
+        end
+      end else if (item_kind == ITEM_ROW) begin
+        marks_due <= marks_due - 3'd1;
+        if (marks_due == 3'd1) begin
+          item_kind <= ITEM_LENSLET;
+        end
       end else if (item_lenslet == 4'd15) begin
         item_kind <= ITEM_ROW;
       end else begin
@@ -481,6 +602,12 @@ module lane_patch_gen #(
     assign slot_free = 1'b1;
   end
 
+  // A row cut short leaves the history slots past its last beat stale. A job
+  // that needs one of those beats once the next row has begun still launches,
+  // so the pipeline's enables stay as they were, but with zero focus weight it
+  // adds nothing to its pixel.
+  assign short_row = lag == 2'd1 && (lower ? n_lo_ready : n_hi_ready) > ended_beat;
+
   assign launch = n_valid && !is_mark && ready && alive && phase_ok && slot_free;
   assign drop = n_valid && !is_mark && !alive;
   assign mark_go = n_valid && is_mark && slot_free;
@@ -537,7 +664,7 @@ module lane_patch_gen #(
       job_word <= {n_group == 2'd0, n_group == 2'd1, !lower};
       job_fy <= second_row ? n_fy1 : n_fy0;
       job_ky_weight <= second_row ? n_weight1 : n_weight0;
-      job_focus <= n_focus;
+      job_focus <= short_row ? 8'd0 : n_focus;
       job_even_column <= lower ? n_lo_even[8:4] : n_hi_even[8:4];
       job_even_fx <= lower ? n_lo_even[3:0] : n_hi_even[3:0];
       job_odd_column <= lower ? n_lo_odd[8:4] : n_hi_odd[8:4];
@@ -546,13 +673,39 @@ module lane_patch_gen #(
   end
 
   // DROP ERROR
+  // A short-row job whose focus weight was zero already changes no pixel, so
+  // it is not flagged, launched or dropped. A skipped row flags its own frame.
+  // Two events of different frames in one cycle go out on consecutive cycles
+  // through a one-entry hold register.
+  assign job_lost = short_row ? (launch || drop) && n_focus != 8'd0 : drop;
+
+  assign job_left = drop_held && job_lost && n_frame != drop_held_frame;
+  assign skip_left = (drop_held || job_lost) && row_skipped
+                  && stream_frame != (drop_held ? drop_held_frame : n_frame)
+                  && !(job_left && stream_frame == n_frame);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_job_drop <= 1'b0;
       err_drop_frame <= '0;
+      drop_held <= 1'b0;
+      drop_held_frame <= '0;
     end else begin
-      err_job_drop <= drop;
-      err_drop_frame <= n_frame;
+      err_job_drop <= drop_held || job_lost || row_skipped;
+      if (drop_held) begin
+        err_drop_frame <= drop_held_frame;
+      end else if (job_lost) begin
+        err_drop_frame <= n_frame;
+      end else begin
+        err_drop_frame <= stream_frame;
+      end
+
+      drop_held <= job_left || skip_left;
+      if (job_left) begin
+        drop_held_frame <= n_frame;
+      end else if (skip_left) begin
+        drop_held_frame <= stream_frame;
+      end
     end
   end
 

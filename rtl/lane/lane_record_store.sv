@@ -16,7 +16,8 @@ module lane_record_store (
 
   // LENSLET ROW CHANGE
   input  logic        swap,
-  output logic        next_full,
+  input  logic [2:0]  swap_skip,
+  output logic        next_ready,
   output logic        current_valid,
 
   // GENERATOR READ
@@ -43,7 +44,11 @@ module lane_record_store (
   logic [15:0] first_py;
   logic        store;
   logic [4:0]  next_count;
+  logic        next_full;
   logic        waiting;      // lenslet row started without its records
+  logic [2:0]  stale;        // sets to discard before the awaited one
+  logic [3:0]  stale_sum;
+  logic        discard;
   logic        transfer;
   logic        current_clk;
 
@@ -81,26 +86,39 @@ module lane_record_store (
   // FILL COUNT
   assign store = in_valid && !next_full;
   assign next_full = next_count[4];
-  assign transfer = next_full && (swap || waiting);
+  assign next_ready = next_full && !waiting;
   assign rec_req = run && !next_full;
+
+  // Every lenslet-row start of the stream takes one set from dispatch, so
+  // the lanes stay in step with it. The sets of lenslet rows that the
+  // generator skipped are discarded once complete, and the last one is
+  // awaited through the late path.
+  assign discard = next_full && stale != 3'd0;
+  assign transfer = next_full && stale == 3'd0 && (swap ? !waiting && swap_skip == 3'd0 : waiting);
+  assign stale_sum = {1'b0, stale} - {3'd0, discard} + (swap ? {3'd0, waiting} + {1'b0, swap_skip} : 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_count <= '0;
       waiting <= 1'b0;
+      stale <= '0;
       current_valid <= 1'b0;
     end else if (!run) begin
       next_count <= '0;
       waiting <= 1'b0;
+      stale <= '0;
       current_valid <= 1'b0;
     end else if (transfer) begin
       next_count <= '0;
       waiting <= 1'b0;
       current_valid <= 1'b1;
     end else begin
-      if (store) begin
+      if (discard) begin
+        next_count <= '0;
+      end else if (store) begin
         next_count <= next_count + 5'd1;
       end
+      stale <= stale_sum[3] ? 3'd7 : stale_sum[2:0];
       // Late records still belong to the row that started without them,
       // so they are moved across as soon as the set is complete.
       if (swap) begin
