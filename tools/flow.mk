@@ -4,6 +4,9 @@ THREADS := 8
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
+# EQUIVALENCE
+EQUIVALENCE := tools/equivalence.sh
+
 # PLACE AND ROUTE
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 export PNR_HOOK_TCL := tools/pnr_hook.tcl
