@@ -2,7 +2,7 @@ include tools/flow.mk
 
 LANE := carabid_lane
 TOP := carabid
-lane := $(LANE)
+lane = $(LANE_BASE)
 top := $(TOP)
 BUILD := build
 
@@ -46,7 +46,7 @@ comma := ,
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
   place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
   cts-top global-route-top route-top trim-top fill-top base-top eco-top eco-frozen final-top gds-top \
-  abstract-lane pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
+  abstract-lane base-lane eco-lane test-equivalence-eco-lane eco-frozen-lane check-frozen-lane release-1-4 pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
 
@@ -61,22 +61,36 @@ $(LANE)_MACRO_GDS := $(foreach m,$($(LANE)_MACROS),$(call sram_gds,$(m)))
 $(foreach c,SLOW TYP FAST,$(eval $(LANE)_LIBS_$(c) := $(call corner_libs,$(LANE),$(c))))
 
 # The top reads each lane as a block, by the views written from the
-# routed lane.
+# routed lane. Release 1.5 keeps the top's layout of release 1.4, so the
+# top is laid out from the views of the base lane, and the lane of the
+# release, carried to its RTL by an ECO, comes in at the GDS merge and in
+# the checks.
+LANE_BASE := $(LANE)_base
+LANE_BASE_VIEWS := $(BUILD)/$(LANE_BASE)/abstract
 LANE_VIEWS := $(BUILD)/$(LANE)/abstract
 $(TOP)_FLOW := flow/top
 $(TOP)_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/lane/$(LANE).sv
 $(TOP)_SDC := constraints/$(TOP).sdc
 $(TOP)_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-$(TOP)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
-$(TOP)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_VIEWS)/$(LANE)_slow.lib
+$(TOP)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_BASE_VIEWS)/$(LANE).lef
+$(TOP)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_BASE_VIEWS)/$(LANE)_slow.lib
 $(TOP)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE)/final.gds
 $(TOP)_BLACKBOXES := $(LANE)
-$(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE)/place.odb
-$(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
+$(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE_BASE)/place.odb
+$(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_BASE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
 
-# Each level is laid out from its current RTL.
+# The checks of the top read the lane of the release.
+$(foreach c,SLOW TYP FAST,$(eval $(TOP)_CHECK_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
+
+# The lane's base is laid out from release 1.4's copies of the files that
+# release 1.5 changed, kept in rtl/base_lane/, and the top from the lane's
+# ports of release 1.4 as well.
+base_lane_rtl = $(foreach file,$(1),$(or $(wildcard rtl/base_lane/$(notdir $(file))),$(file)))
+$(LANE_BASE)_LAYOUT_RTL := $(call base_lane_rtl,$($(LANE)_RTL))
+$(TOP)_LAYOUT_RTL := $(call base_lane_rtl,$($(TOP)_RTL))
 $(LANE)_LAYOUT_RTL := $($(LANE)_RTL)
-$(TOP)_LAYOUT_RTL := $($(TOP)_RTL)
+$(LANE_BASE)_NAME := $(LANE)
+$(LANE_BASE)_ROUTED := final
 $(LANE)_ROUTED := final
 $(TOP)_ROUTED := final
 
@@ -168,7 +182,7 @@ LANE_SCAN_ROUNDS := 6
 LANE_SCAN_WEIGHT := 16
 $(LANE)_stitch += PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) \
   SCAN_ROUNDS=$(LANE_SCAN_ROUNDS) SCAN_NET_WEIGHT=$(LANE_SCAN_WEIGHT) SCAN_ROUND_GAIN=0.01 SCAN_ROUND_PLACE=-incremental
-$(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt MACRO_PIN_HALO=12 \
+$(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt MACRO_PIN_HALO=12 \
   PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150 --slack 4'
 
 # PLACEMENT
@@ -265,11 +279,24 @@ $(BASE)_eco := $(TIMING) PATCH=$(BUILD)/$(BASE)/eco/patch.tcl CHAINS=$(BUILD)/$(
   LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 CLOCK_TAP_REACH=60 CHAIN_BALANCE=0.02 AREA_PER_PERIOD=20 SETUP_MARGIN=0.4 HOLD_MARGIN=0.15 DESIGN_MARGIN=15 \
   DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS=$(FILL_CELLS)
 
+# The lane's ECO keeps the routed stages' hold margin, since it ends at the
+# lane's final stage. Its setup margin is 0.9 ns, because sign-off read the
+# long new wires of release 1.5's cones about 0.5 ns slower than the router
+# did (+0.509 ns in the router's reading was -0.0001 ns at sign-off). The
+# router's repair stops near +0.79 ns either way, and at a price of 40 it
+# buys the last 0.04 ns that sign-off needed above its +0.35 ns guard band.
+# PULL_FANOUT bounds the nets whose every pin pulls a new cell into place,
+# and EDIT_MAX_SLEW (ns) is the slew to which the new nets are repaired.
+$(LANE)_eco := $(TIMING) PATCH=$(BUILD)/$(LANE)/eco/patch.tcl CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt \
+  LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 PULL_FANOUT=16 EDIT_MAX_SLEW=0.5 CLOCK_TAP_REACH=60 CHAIN_BALANCE=0.02 AREA_PER_PERIOD=40 SETUP_MARGIN=0.9 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 \
+  DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS=$(FILL_CELLS)
+
 # FINAL
 MODES := func,shift,capture,bist
 $(LANE)_final := $(TIMING) FILL_CELLS=$(FILL_CELLS) MODES=$(MODES)
 $(TOP)_final := $($(LANE)_final)
 $(BASE)_eco_final := $($(TOP)_final)
+$(LANE)_eco_final := $($(LANE)_final)
 
 # PICTURES
 # Placement shows the cells on Metal1, and the routed layout its signal and
@@ -307,7 +334,7 @@ $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
 	  $$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(4) > /dev/null
 endef
 
-define design_stages
+define design_synthesis
 $(BUILD)/$(1)/synth.hash: $$($(1)_LAYOUT_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(TECH_LEF) $$(SC_LEF) \
   $$(SLOW_LIB_FILES) $$($(1)_MACRO_LIBS) FORCE
 	$$(call stamp,$$(DONT_USE_CELLS) $$($(1)_BLACKBOXES) $$($(1)_LAYOUT_RTL),$$(filter-out FORCE,$$^))
@@ -320,7 +347,9 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 	  SYNTH_DONT_USE="$$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  SYNTH_THREADS=$$(THREADS) SYNTH_OUT=$$(@D) \
 	  $$(SYNTH) $$(SYNTH_SCRIPT) > $(BUILD)/$(1)/logs/synth.log 2>&1
+endef
 
+define design_layout
 $(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
@@ -333,7 +362,9 @@ $(call layout_stage,$(1),route,$(BUILD)/$(1)/global_route.odb,flow/common/route.
 $(call layout_stage,$(1),trim,$(BUILD)/$(1)/route.odb,flow/common/trim.tcl,flow/common/clock.tcl flow/common/routed_repair.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),fill,$(BUILD)/$(1)/trim.odb,flow/common/fill.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
 $(call layout_stage,$(1),final,$(BUILD)/$(1)/fill.odb,flow/common/final.tcl,$$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST),$(BUILD)/$(1)/$($(1)_ROUTED).odb)
+endef
 
+define design_results
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py $(CELL_GDS) $$($(1)_MACRO_GDS)
 	@echo "$(1): gds"
 	@env DESIGN=$(call design_name,$(1)) INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
@@ -359,13 +390,39 @@ $(BUILD)/$(1)/clock_tree.png: $(BUILD)/$(1)/final.odb flow/common/clock_picture.
 	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_clock_tree.log flow/common/clock_picture.tcl > /dev/null
 endef
 
+define design_stages
+$(call design_synthesis,$(1))
+$(call design_layout,$(1))
+$(call design_results,$(1))
+endef
+
 # Release 1.1's build takes every setting of the top's.
 BASE_SETTINGS := FLOW RTL SDC MACROS MACRO_LEFS MACRO_LIBS MACRO_GDS BLACKBOXES STITCH_INPUTS \
   LIBS_SLOW LIBS_TYP LIBS_FAST LAYERS floorplan scan pdn global_place stitch place cts global_route \
   route trim fill final
 $(foreach setting,$(BASE_SETTINGS),$(eval $(BASE)_$(setting) := $$($(TOP)_$(setting))))
 
-$(eval $(call design_stages,$(LANE)))
+# The lane's base takes every setting of the lane's, and so does release
+# 1.4's top of the top's.
+$(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
+
+# RELEASE 1.4
+# make release-1-4 builds release 1.4 again in folders of its own: the base
+# lane, and the top, laid out from the base lane's views as release 1.5's top
+# is, with its GDS merged with the base lane's.
+RELEASE_1_4 := $(TOP)_1_4
+$(RELEASE_1_4)_NAME := $(TOP)
+$(RELEASE_1_4)_LAYOUT_RTL := $($(TOP)_LAYOUT_RTL)
+$(RELEASE_1_4)_ROUTED := final
+$(foreach setting,$(BASE_SETTINGS),$(eval $(RELEASE_1_4)_$(setting) := $$($(TOP)_$(setting))))
+$(RELEASE_1_4)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE_BASE)/final.gds
+$(eval $(call design_stages,$(RELEASE_1_4)))
+
+# The lane of release 1.5 is synthesized from its RTL as the base was, and
+# its layout is the base's, carried over by the ECO below.
+$(eval $(call design_synthesis,$(LANE)))
+$(eval $(call design_results,$(LANE)))
+$(eval $(call design_stages,$(LANE_BASE)))
 $(eval $(call design_stages,$(TOP)))
 $(eval $(call design_stages,$(BASE)))
 
@@ -410,39 +467,112 @@ eco-frozen: $(BUILD)/$(BASE)/eco.odb flow/top/eco_frozen.py
 
 $(eval $(call layout_stage,$(BASE),eco_final,$(BUILD)/$(BASE)/eco.odb,flow/common/final.tcl,$$($(BASE)_LIBS_SLOW) $$($(BASE)_LIBS_FAST),$(BUILD)/$(BASE)/final.odb))
 
+# ECO OF RELEASE 1.5
+# The lane of release 1.5 is the routed base carried to the lane's current
+# RTL. The patch compares the base's synthesis with the current one, in the
+# checks' Python, which has the SAT solver for its proofs, and
+# takes the chains that each lane segment counts in from the top's chain
+# report. The ECO writes the lane's chain report anew.
+LANE_PATCH := $(BUILD)/$(LANE)/eco/patch.tcl
+LANE_ECO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach m,$($(LANE)_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v)
+
+$(LANE_PATCH): $(BUILD)/$(LANE_BASE)/synth/netlist.v $(BUILD)/$(LANE)/synth/netlist.v $(BUILD)/$(LANE_BASE)/final.odb \
+  $(BUILD)/$(TOP)/stitch.odb flow/lane/eco_patch.py flow/top/eco_patch.py tests/scan/netlist.py tests/sram_ports/design.py \
+  $(SLOW_LIB_FILES) $(LANE_ECO_MODELS) | $$(PYTHON_READY)
+	@mkdir -p $(@D)/logs
+	@echo "$(LANE): ECO patch"
+	@$(TEST_PYTHON) flow/lane/eco_patch.py --top $(LANE) --base-synth $(BUILD)/$(LANE_BASE)/synth/netlist.v \
+	  --synth $(BUILD)/$(LANE)/synth/netlist.v --layout $(BUILD)/$(LANE_BASE)/final.v \
+	  $(addprefix --models ,$(LANE_ECO_MODELS)) --liberty $(SLOW_LIB_FILES) \
+	  --chains $(BUILD)/$(LANE_BASE)/reports/chains.txt --top-chains $(BUILD)/$(TOP)/reports/chains.txt \
+	  --lanes $(LANE_COUNT) --output $@ > $(@D)/logs/patch.log 2>&1 || { tail -3 $(@D)/logs/patch.log; exit 1; }
+
+$(eval $(call layout_stage,$(LANE),eco,$(BUILD)/$(LANE_BASE)/final.odb,flow/lane/eco.tcl,$(LANE_PATCH) $(BUILD)/$(LANE_BASE)/reports/chains.txt $$($(LANE)_LIBS_SLOW) $$($(LANE)_LIBS_FAST)))
+$(eval $(call layout_stage,$(LANE),eco_final,$(BUILD)/$(LANE)/eco.odb,flow/common/final.tcl,$$($(LANE)_LIBS_SLOW) $$($(LANE)_LIBS_FAST),$(BUILD)/$(LANE)/final.odb))
+
+$(BUILD)/$(LANE_BASE)/reports/chains.txt: $(BUILD)/$(LANE_BASE)/stitch.odb
+	@test -f $@
+
+$(BUILD)/$(BASE)/reports/chains.txt: $(BUILD)/$(BASE)/stitch.odb
+	@test -f $@
+
+$(BUILD)/$(LANE)/reports/chains.txt: $(BUILD)/$(LANE)/eco.odb
+	@cp $(BUILD)/$(LANE)/reports/eco_chains.txt $@
+
+# The routed lane after the ECO, scan held off, must be proved equal to the
+# lane's current RTL. The check must fail on a copy of that netlist with one
+# NAND gate of the new cones turned into a NOR.
+LANE_ECO_PROOF := $(BUILD)/$(LANE)/eco/equivalence
+LANE_ECO_CHECK = $(EQUIVALENCE) $(LANE) $(1) $(BUILD)/$(LANE)/synth/stages $(2) "$($(LANE)_RTL)" \
+  "$(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS)" "$($(LANE)_MACROS)"
+
+$(LANE_ECO_PROOF)/proved: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(LANE)/synth/netlist.v $($(LANE)_RTL) \
+  $(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS) $(EQUIVALENCE)
+	@echo "$(LANE): equivalence of the ECO"
+	@rm -f $@
+	@$(call LANE_ECO_CHECK,$(BUILD)/$(LANE)/final.v,$(LANE_ECO_PROOF)) > $(LANE_ECO_PROOF).log 2>&1 || \
+	  { tail -6 $(LANE_ECO_PROOF).log; exit 1; }
+	@tail -1 $(LANE_ECO_PROOF).log | tee $@
+
+test-equivalence-eco-lane: $(BUILD)/$(LANE)/final.odb
+	@mkdir -p $(BUILD)/$(LANE)/test
+	sed '0,/sg13g2_nand2_1 eco_/s//sg13g2_nor2_1 eco_/' $(BUILD)/$(LANE)/final.v > $(BUILD)/$(LANE)/test/eco_nand_to_nor.v
+	! cmp -s $(BUILD)/$(LANE)/final.v $(BUILD)/$(LANE)/test/eco_nand_to_nor.v
+	! $(call LANE_ECO_CHECK,$(BUILD)/$(LANE)/test/eco_nand_to_nor.v,$(BUILD)/$(LANE)/test/eco_equivalence)
+
+# The frozen check's exceptions are the cells that the ECO removed, moved or
+# resized and the flops and clock leaves it added. The table is written
+# into the build, and make eco-frozen-lane copies it into the sign-off
+# configuration. Sign-off stops while the two differ.
+LANE_FROZEN := signoff/$(LANE)_frozen.toml
+
+$(BUILD)/$(LANE)/eco/frozen.toml: $(BUILD)/$(LANE)/eco.odb flow/lane/eco_frozen.py
+	@$(PLAN_PYTHON) -B flow/lane/eco_frozen.py $(BUILD)/$(LANE)/reports/eco_changes.txt $@ $(BUILD)/$(LANE_BASE)/final.def
+
+eco-frozen-lane: $(BUILD)/$(LANE)/eco/frozen.toml
+	cp $< $(LANE_FROZEN)
+
+check-frozen-lane: $(BUILD)/$(LANE)/eco/frozen.toml
+	@cmp -s $< $(LANE_FROZEN) || { echo "check-frozen-lane: FAIL, $(LANE_FROZEN) is not the ECO's table (make eco-frozen-lane)"; exit 1; }
+	@echo "check-frozen-lane: PASS"
+
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own. With
 # several corners loaded, every view would take the slow clock-to-output.
-$(BUILD)/$(LANE)/abstract.hash: $(BUILD)/$(LANE)/final.odb flow/lane/abstract.tcl flow/common/load.tcl \
-  $($(LANE)_SDC) $(PNR_HOOK_TCL) $($(LANE)_LIBS_SLOW) $($(LANE)_LIBS_TYP) $($(LANE)_LIBS_FAST) FORCE
-	$(call stamp,$($(LANE)_abstract),$(filter-out FORCE,$^))
+define lane_views
+$(BUILD)/$(1)/abstract.hash: $(BUILD)/$(1)/final.odb flow/lane/abstract.tcl flow/common/load.tcl \
+  $$($(1)_SDC) $$(PNR_HOOK_TCL) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_TYP) $$($(1)_LIBS_FAST) FORCE
+	$$(call stamp,$$($(1)_abstract),$$(filter-out FORCE,$$^))
 
-$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typ.lib \
-  $(LANE_VIEWS)/$(LANE)_fast.lib &: $(BUILD)/$(LANE)/abstract.hash
-	@mkdir -p $(@D)
-	@echo "$(LANE): views"
+$(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(BUILD)/$(1)/abstract/$(LANE)$(view)) &: $(BUILD)/$(1)/abstract.hash
+	@mkdir -p $$(@D)
+	@echo "$(1): views"
 	@for corner in slow typ fast; do \
-	  env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/final.odb SPEF=$(BUILD)/$(LANE)/final.spef \
-	    OUTPUT=$(LANE_VIEWS)/$(LANE) SDC_FILE=$($(LANE)_SDC) CORNERS=$$corner \
-	    LIBS_SLOW="$($(LANE)_LIBS_SLOW)" LIBS_TYP="$($(LANE)_LIBS_TYP)" LIBS_FAST="$($(LANE)_LIBS_FAST)" \
-	    $($(LANE)_abstract) $(PNR) -log $(BUILD)/$(LANE)/logs/abstract_$$corner.log flow/lane/abstract.tcl \
+	  env DESIGN=$(LANE) INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
+	    OUTPUT=$(BUILD)/$(1)/abstract/$(LANE) SDC_FILE=$$($(1)_SDC) CORNERS=$$$$corner \
+	    LIBS_SLOW="$$($(1)_LIBS_SLOW)" LIBS_TYP="$$($(1)_LIBS_TYP)" LIBS_FAST="$$($(1)_LIBS_FAST)" \
+	    $$($(1)_abstract) $$(PNR) -log $(BUILD)/$(1)/logs/abstract_$$$$corner.log flow/lane/abstract.tcl \
 	    > /dev/null || exit 1; \
 	done
+endef
 
+$(eval $(call lane_views,$(LANE)))
+$(eval $(call lane_views,$(LANE_BASE)))
 
 # TARGETS
 synth-lane: $(BUILD)/$(LANE)/synth/netlist.v
-floorplan-lane: $(BUILD)/$(LANE)/floorplan.odb
-scan-lane: $(BUILD)/$(LANE)/scan.odb
-pdn-lane: $(BUILD)/$(LANE)/pdn.odb
-global-place-lane: $(BUILD)/$(LANE)/global_place.odb
-stitch-lane: $(BUILD)/$(LANE)/stitch.odb
-place-lane: $(BUILD)/$(LANE)/place.odb
-cts-lane: $(BUILD)/$(LANE)/cts.odb
-global-route-lane: $(BUILD)/$(LANE)/global_route.odb
-route-lane: $(BUILD)/$(LANE)/route.odb
-trim-lane: $(BUILD)/$(LANE)/trim.odb
-fill-lane: $(BUILD)/$(LANE)/fill.odb
+floorplan-lane: $(BUILD)/$(LANE_BASE)/floorplan.odb
+scan-lane: $(BUILD)/$(LANE_BASE)/scan.odb
+pdn-lane: $(BUILD)/$(LANE_BASE)/pdn.odb
+global-place-lane: $(BUILD)/$(LANE_BASE)/global_place.odb
+stitch-lane: $(BUILD)/$(LANE_BASE)/stitch.odb
+place-lane: $(BUILD)/$(LANE_BASE)/place.odb
+cts-lane: $(BUILD)/$(LANE_BASE)/cts.odb
+global-route-lane: $(BUILD)/$(LANE_BASE)/global_route.odb
+route-lane: $(BUILD)/$(LANE_BASE)/route.odb
+trim-lane: $(BUILD)/$(LANE_BASE)/trim.odb
+fill-lane: $(BUILD)/$(LANE_BASE)/fill.odb
 final-lane: $(BUILD)/$(LANE)/final.odb
 gds-lane: $(BUILD)/$(LANE)/final.gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
@@ -464,12 +594,17 @@ eco-top: $(BUILD)/$(BASE)/eco.odb $(BUILD)/$(BASE)/final.gds
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
+base-lane: $(BUILD)/$(LANE_BASE)/final.gds $(LANE_BASE_VIEWS)/$(LANE).lef
+eco-lane: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(LANE)/reports/chains.txt $(LANE_ECO_PROOF)/proved
+
+pictures: $(BUILD)/$(LANE_BASE)/place.png $(BUILD)/$(TOP)/place.png
 routed-pictures: $(BUILD)/$(LANE)/final.png $(BUILD)/$(TOP)/final.png
-large-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png \
+large-pictures: $(BUILD)/$(LANE_BASE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png \
   $(BUILD)/$(TOP)/clock_tree.png
 
-final: gds-lane abstract-lane gds-top routed-pictures
+final: eco-lane gds-lane abstract-lane gds-top routed-pictures
+
+release-1-4: base-lane $(BUILD)/$(RELEASE_1_4)/final.gds
 
 # SIGN-OFF
 # The lane runs whole first, since the top's run reads its report, then
@@ -480,7 +615,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff-runs
 SIGNOFF_FLAGS ?=
 RENDERING := -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
 
-signoff: final
+signoff: final check-frozen-lane $(BUILD)/$(RELEASE_1_4)/final.odb
 	signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/lane-full
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/top-full
 	signoff run signoff/$(LANE).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/lane-rendering
@@ -488,32 +623,32 @@ signoff: final
 	$(MAKE) -k x-check chain-check scan-shift sram-ports atpg clock-check analysis cell-counts handoff handoff-check
 
 # FLOORPLAN CHECK
-CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
+CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane check-floorplan-top: check-floorplan-%: $(BUILD)/$$($$*)/place.odb
-	env DESIGN=$($*) INPUT=$< START_DEF=$(BUILD)/$($*)/pdn.def MACRO_LEFS="$($($*)_MACRO_LEFS)" \
+	env DESIGN=$(call design_name,$($*)) INPUT=$< START_DEF=$(BUILD)/$($*)/pdn.def MACRO_LEFS="$($($*)_MACRO_LEFS)" \
 	  $($($*)_LAYERS) $($($*)_floorplan) $(CHECK) \
 	  $(PNR) flow/check_floorplan.tcl
 
 # The check must fail on a lane whose last scan output was moved to the
 # south edge.
-PIN_MOVED := $(BUILD)/$(LANE)/test/pin_moved.def
+PIN_MOVED := $(BUILD)/$(LANE_BASE)/test/pin_moved.def
 
-$(PIN_MOVED): $(BUILD)/$(LANE)/place.odb tests/cases/check_floorplan/pin_moved.tcl
+$(PIN_MOVED): $(BUILD)/$(LANE_BASE)/place.odb tests/cases/check_floorplan/pin_moved.tcl
 	@mkdir -p $(@D)
 	env INPUT=$< OUTPUT=$@ $(PNR) -log $(@D)/pin_moved.log tests/cases/check_floorplan/pin_moved.tcl > /dev/null
 
-test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE)/place.odb
-	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/place.def START_DEF=$(BUILD)/$(LANE)/pdn.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
-	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/good.check.log
-	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE)/pdn.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
-	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/pin_moved.check.log
-	grep FAIL $(BUILD)/$(LANE)/test/pin_moved.check.log
+test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE_BASE)/place.odb
+	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE_BASE)/place.def START_DEF=$(BUILD)/$(LANE_BASE)/pdn.def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
+	  $($(LANE_BASE)_LAYERS) $($(LANE_BASE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE_BASE)/test/good.check.log
+	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE_BASE)/pdn.def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
+	  $($(LANE_BASE)_LAYERS) $($(LANE_BASE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE_BASE)/test/pin_moved.check.log
+	grep FAIL $(BUILD)/$(LANE_BASE)/test/pin_moved.check.log
 
 clean:
-	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/$(BASE)
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(LANE_BASE) $(BUILD)/$(TOP) $(BUILD)/$(RELEASE_1_4) $(BUILD)/$(BASE)
 
 include tests/tests.mk
 include tests/analysis.mk

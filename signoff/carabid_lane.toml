@@ -1,4 +1,4 @@
-include = "signoff/carabid_lane.limits.toml"
+include = ["signoff/carabid_lane.limits.toml", "signoff/carabid_lane_frozen.toml"]
 design = "designs/carabid_lane.json"
 
 [vars]
