@@ -599,3 +599,134 @@ def simulate(frames, words, lane_errors=None):
         results.append(frame)
         base += count
     return results, path
+
+
+# SHORT SENSOR ROWS
+
+DEEP_ROW_CYCLES = 210         # 18 + 16 x 12, some depth code above 64
+SHALLOW_ROW_CYCLES = 114      # 18 + 16 x 6, every depth code at most 64
+GENERATOR_LENSLET_CYCLES = 16     # one cycle for each lenslet on every row
+READ_MARGIN = 32              # cycles that a cut row must last after its last read beat
+ROWS_PER_LENSLET = 32
+LANE_BEATS = 256
+
+EXACT = "exact"
+EITHER = "either"
+FLAGGED = "flagged"
+
+JOB_DROP = "job drop"
+RECORD_MISSING = "record missing"
+
+
+@dataclass
+class StreamFrame:
+    """The pixel stream of one frame as the lanes see it, with what dispatch served to it.
+
+    beats: (LANES, rows) beats delivered on each sensor row of each group. Rows follow each
+    other with no idle cycles, so a row lasts as many cycles as it has beats, except that
+    the last row of the frame may last longer. words: the 64 record words served to each
+    lenslet row, nominal ones included. tables: the focus table of each lenslet row.
+    """
+    beats: np.ndarray
+    words: np.ndarray
+    tables: np.ndarray
+
+
+@dataclass
+class Expectation:
+    kind: str                   # EXACT, EITHER or FLAGGED
+    required: dict              # lane: lane error names that must be set
+    optional: dict              # lane: lane error names that may be set
+
+
+def row_bound(words):
+    """Shortest row that never leaves the generator behind, for the records of a lenslet row."""
+    _dx, _dy, depth, _type, _bad = decode_records(words)
+    return DEEP_ROW_CYCLES if int(np.max(depth)) > NOMINAL_DEPTH else SHALLOW_ROW_CYCLES
+
+
+def row_bounds(frame):
+    """Bound of every row of every group, (LANES, rows). A row that ends early must reach the
+    bound of its lenslet row's records and last READ_MARGIN cycles past the last beat that a
+    job computed on it reads, whatever the job's focus weight. Jobs on the row after read
+    this row from the row buffer and do not count."""
+    count, rows = len(frame.words), frame.beats.shape[1]
+    lenslet_rows = np.array([row_bound(frame.words[j]) for j in range(count)], dtype=np.int64)
+    bounds = np.tile(np.repeat(lenslet_rows, ROWS_PER_LENSLET)[:rows], (LANES, 1))
+    for lane, row, beat, _weighted in frame_jobs(frame):
+        bounds[lane, row] = max(bounds[lane, row], beat + READ_MARGIN)
+    return bounds
+
+
+def frame_jobs(frame):
+    """(lane, sensor row, beat, weighted) of every word job of a frame, the rows counted from
+    the frame start. Jobs of rows that the frame never reaches are left out."""
+    count, rows = len(frame.words), frame.beats.shape[1]
+    dx, dy, depth, lens_type, _bad = decode_records(np.asarray(frame.words, dtype=np.int64))
+    tables = np.asarray(frame.tables, dtype=np.int64).reshape(count, TYPES, BINS)
+    focus = tables[np.arange(count)[:, None], lens_type, focus_bin(depth)]
+    jobs = []
+    for j in range(count):
+        for i in range(LENSLETS):
+            weighted = int(focus[j, i]) != 0
+            for row, beat, _ky, _word in word_jobs(int(frame.words[j][i]), i, j):
+                if row < rows:
+                    jobs.append((i // LENSLETS_PER_LANE, row, beat, weighted))
+    return jobs
+
+
+def certain_skips(beats):
+    """Rows that the generator must skip in one group's rows of a frame. It spends at least a
+    cycle on each of 16 lenslets of a row, so when rows r and r + 1 last 14 cycles or less
+    together, both r + 1 and r + 2 have begun before it is done with r. Runs that start in
+    the first two rows, or reach the last row, are left out: the rows of the frame before
+    and the idle cycles after the last row can move the generator."""
+    skipped = []
+    for row in range(2, len(beats) - 2):
+        if beats[row] + beats[row + 1] <= GENERATOR_LENSLET_CYCLES - 2:
+            skipped.append(row + 1)
+    return skipped
+
+
+def stream_expectations(frames):
+    """What the bench must see of each frame of a stream that may hold short rows.
+
+    A frame that holds a row shorter than its bound, or whose last lenslet row before the
+    next frame start held one, may be damaged: it is either exact or flagged, and job drops
+    and missing records may be set in every lane, since dispatch serves all lanes together.
+    It is flagged for certain when a lane must skip a row, or when a job with a non-zero
+    focus weight needs a beat that its row never delivered. Every other frame is exact and
+    unflagged. A job whose row before ended ahead of its beat makes the frame either exact
+    or flagged as well."""
+    expectations = []
+    carried = False
+    for frame in frames:
+        count, rows = len(frame.words), frame.beats.shape[1]
+        bounds = row_bounds(frame)
+        short = [[lane for lane in range(LANES)
+                  if frame.beats[lane, row] < min(bounds[lane, row], LANE_BEATS)]
+                 for row in range(rows)]
+        damaged = carried or any(short)
+        required = {lane: set() for lane in range(LANES)}
+        for lane in range(LANES):
+            if certain_skips(frame.beats[lane]):
+                required[lane].add(JOB_DROP)
+        for lane, row, beat, weighted in frame_jobs(frame):
+            if weighted and beat >= frame.beats[lane, row]:
+                required[lane].add(JOB_DROP)
+
+            # the row before comes from the row buffer, which keeps no mark of a missing beat
+            if weighted and row > 0 and beat >= frame.beats[lane, row - 1]:
+                damaged = True
+
+        kind = EXACT
+        optional = {lane: set() for lane in range(LANES)}
+        if damaged:
+            kind = FLAGGED if any(required.values()) else EITHER
+            optional = {lane: {JOB_DROP, RECORD_MISSING} - required[lane]
+                        for lane in range(LANES)}
+        expectations.append(Expectation(kind, required, optional))
+
+        last_band = range(ROWS_PER_LENSLET * (count - 1), rows)
+        carried = any(short[row] for row in last_band)
+    return expectations

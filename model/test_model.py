@@ -316,25 +316,26 @@ def short_segment(scenario, index):
 
 def test_short_frames_with_a_held_frame():
     segment, flagged = short_segment(gen_cases.backpressure, 1)
-    assert flagged == [False, False, True, True]
-    assert [entry["dropped"] for entry in segment] == [False, False, True, True, True]
-    assert [entry["checked"] for entry in segment[:4]] == [10, 10, 0, 0]
-    assert [entry["start_after"] for entry in segment] == [0, 0, 0, 0, 2]
+    assert flagged == [False, False, True, True, True, False]
+    assert [entry["dropped"] for entry in segment] == [False, False, True, True, True, False,
+                                                       True]
+    assert [entry["checked"] for entry in segment[:6]] == [10, 10, 0, 0, 0, 10]
+    assert [entry["start_after"] for entry in segment] == [0, 0, 0, 0, 2, 4, 0]
 
 
 def test_ten_short_frames_and_a_lead_of_four():
-    segment, flagged = short_segment(gen_cases.ahead, 0)
+    segment, flagged = short_segment(gen_cases.ahead, 1)
     assert flagged == [False, False, True, True, True]
-    assert [entry["dropped"] for entry in segment] == [False] * 2 + [True] * 131
+    assert [entry["dropped"] for entry in segment] == [False] * 2 + [True] * 129
     assert [entry["checked"] for entry in segment[:5]] == [10, 10, 0, 0, 0]
     assert not any(entry["start_after"] for entry in segment)
     assert [entry["stall_row"] for entry in segment[:2]] == [gen_cases.LEAD_STALL_ROW, 0]
 
     # dispatch starts row 0 of its frame 4 when the lanes start the last lenslet row
     assert sum(entry["count"] for entry in segment) == 4 * model.LENSLETS
-    assert [entry["count"] for entry in segment[9:12]] == [1, 2, 2]
+    assert [entry["count"] for entry in segment[4:7]] == [1, 2, 2]
     assert all(entry["cut"] == 1 and entry["cut_beats"] == gen_cases.CUT_ROW_BEATS
-               for entry in segment[10:])
+               for entry in segment[5:])
 
 
 def test_filler_rows_in_full():
@@ -418,3 +419,149 @@ def test_packet_error_follows_the_lead():
     path.push_packet([model.header(False, 63, 1, 6)] + [0] * 63)
     assert path.output_errors(1) == {"packet"}
     assert path.output_errors(0) == set()
+
+
+# SHORT ROWS
+
+def stream_frame(kinds, beats, table=None):
+    """A frame of one lenslet row per record kind, with every group's rows at `beats`."""
+    words = np.array([gen_cases.records(kind, 1) for kind in kinds], dtype=np.int64)
+    tables = np.stack([gen_cases.TA if table is None else table] * len(kinds))
+    rows = np.broadcast_to(np.asarray(beats, dtype=np.int64),
+                           (model.LANES, model.ROWS_PER_LENSLET * len(kinds))).copy()
+    return model.StreamFrame(rows, words, tables)
+
+
+def lane_set(names):
+    return {lane: set(names) for lane in range(model.LANES)}
+
+
+def test_row_bound():
+    assert model.row_bound(gen_cases.records("B6", 1)) == 210
+    assert model.row_bound(gen_cases.records("B4", 1)) == 114
+    assert model.row_bound(gen_cases.records("D2", 1)) == 114
+    assert model.row_bound([model.pack_record(0, 0, 65, 0)] * 64) == 210
+    # a bad record becomes nominal, depth code 64
+    assert model.row_bound([model.pack_record(0, 0, 100, 0)] * 64) == 114
+
+
+def test_bound_records_stay_in_their_rows():
+    for kind, length in (("B6", 210), ("B4", 114)):
+        full = gen_cases.bound_full_rows(kind)
+        for lane, row, beat, weighted in model.frame_jobs(stream_frame([kind], 256)):
+            assert weighted
+            assert beat < length or (full >> row & 1 and full >> (row - 1) & 1), (kind, row)
+    # the busiest row of the short rows at 210 has 13 lenslets of 12 jobs
+    rows = Counter((lane, row) for lane, row, _beat, _weighted
+                   in model.frame_jobs(stream_frame(["B6"], 256))
+                   if not gen_cases.bound_full_rows("B6") >> row & 1)
+    assert max(rows.values()) == 13 * 12
+
+
+def test_certain_skips():
+    assert model.certain_skips([256, 256, 5, 5, 5, 5, 256, 256]) == [3, 4, 5]
+    assert model.certain_skips([256, 256, 7, 7, 256, 256]) == [3]
+    assert model.certain_skips([256, 256, 8, 7, 256, 256]) == []
+    # runs at the frame start or that reach the last row are left out
+    assert model.certain_skips([5, 5, 256, 256]) == []
+
+
+def bound_frame(kinds, under=0):
+    entry = {"count": len(kinds), "cut": 0, "cut_beats": 0, "row_beats": 0, "full_rows": 0,
+             "short_rows": tuple(gen_cases.bound_rows(kinds, 0, under))}
+    words = np.array([gen_cases.records(kind, j) for j, kind in enumerate(kinds)],
+                     dtype=np.int64)
+    return model.StreamFrame(gen_cases.frame_beats(entry), words,
+                             np.stack([gen_cases.TA] * len(kinds)))
+
+
+def test_rows_at_the_bound_are_exact():
+    for kind in ("B6", "B4"):
+        frames = [bound_frame([kind, kind]), bound_frame([kind])]
+        assert [result.kind for result in model.stream_expectations(frames)] == [model.EXACT] * 2
+    under = bound_frame(["B4", "B6", "M"], 1)
+    assert model.stream_expectations([under])[0].kind == model.EITHER
+
+
+def test_cut_row_lasts_past_its_last_read_beat():
+    # lenslet 12 of lane 0 reads beat 204 on rows 9 to 15
+    frame = bound_frame(["B6"])
+    assert (frame.beats[:, 9:16] == 204 + model.READ_MARGIN).all()
+    assert (model.row_bounds(frame)[0, 9:16] == 236).all()
+    assert (model.row_bounds(frame)[:, :9] == 210).all()
+    for beats, kind in ((236, model.EXACT), (235, model.EITHER), (210, model.EITHER),
+                        (256, model.EXACT)):
+        frame.beats[:, 9:16] = beats
+        assert model.stream_expectations([frame])[0].kind == kind, beats
+
+    # a lane whose own bound is lower is not short at the others' bound less one
+    frame.beats[:, 9:16] = 256
+    frame.beats[1, 9:16] = int(model.row_bounds(frame)[1, 9]) - 1
+    assert model.stream_expectations([frame])[0].kind == model.EITHER
+    frame.beats[1, 9:16] += 1
+    assert model.stream_expectations([frame])[0].kind == model.EXACT
+
+
+def test_lead_frames_may_set_lane_errors():
+    for scenario, first in ((gen_cases.ahead, 5), (gen_cases.far, 2)):
+        frames, _script = scenario()
+        segment = frames.segments[-1]
+        assert not any(entry["optional_errors"] for entry in segment[:first])
+        assert all(entry["optional_errors"] == 0x99990 for entry in segment[first:])
+
+
+def test_row_under_the_bound_may_damage_the_next_frame():
+    full = gen_cases.bound_full_rows("B4")
+    under = [256 if full >> row & 1 else 113 for row in range(32)]
+    frames = [stream_frame(["M"], 256), stream_frame(["B4", "B6"], under + [256] * 32),
+              stream_frame(["M"], 256), stream_frame(["B4"], 113), stream_frame(["M"], 256),
+              stream_frame(["M"], 256)]
+    results = model.stream_expectations(frames)
+    assert [result.kind for result in results] == [
+        model.EXACT, model.EITHER, model.EXACT, model.FLAGGED, model.EITHER, model.EXACT]
+    assert results[1].required == lane_set([])
+    assert results[1].optional == lane_set([model.JOB_DROP, model.RECORD_MISSING])
+    assert results[0].optional == results[5].optional == lane_set([])
+
+
+def test_beat_never_delivered():
+    # lenslet 12 of every lane reads beats up to 204 at depth 96, so rows of 200 beats
+    # flag the frame, and only in the lanes whose weight is not 0
+    table = gen_cases.TA.copy()
+    frame = stream_frame(["B6"], 256, table)
+    frame.beats[2, 9:17] = 200
+    result = model.stream_expectations([frame])[0]
+    assert result.kind == model.FLAGGED
+    assert result.required == {0: set(), 1: set(), 2: {model.JOB_DROP}, 3: set()}
+    assert model.RECORD_MISSING in result.optional[0]
+
+    table[:] = 0
+    frame = stream_frame(["B6"], 256, table)
+    frame.beats[2, 9:17] = 200
+    assert model.stream_expectations([frame])[0].kind == model.EITHER
+
+
+def test_row_before_from_the_row_buffer():
+    # a full row whose row before ended ahead of its beats
+    beats = np.full((model.LANES, 32), 256)
+    beats[1, 16] = 200
+    frame = model.StreamFrame(beats, np.array([gen_cases.records("B6", 1)]),
+                              np.stack([gen_cases.TA]))
+    frame.beats[1, 16] = 250
+    assert model.stream_expectations([frame])[0].kind == model.EXACT
+    jobs = model.frame_jobs(stream_frame(["B6"], 256))
+    first = min(row for lane, row, _beat, _weighted in jobs if lane == 1)
+    beat = max(beat for lane, row, beat, _weighted in jobs if lane == 1 and row == first)
+    frame.beats[1, first - 1] = beat
+    assert model.stream_expectations([frame])[0].kind == model.EITHER
+
+
+def test_short_row_scenarios():
+    frames, _script = gen_cases.bound()
+    assert [[entry["expect"] for entry in segment] for segment in frames.segments] == [
+        [model.EXACT, model.EXACT, None]] * 2 + [[model.EITHER, model.EXACT, None]]
+    frames, _script = gen_cases.short()
+    assert [entry["expect"] for entry in frames.segments[0]] == [
+        model.FLAGGED, model.EITHER, model.EXACT, None]
+    beats = gen_cases.frame_beats(frames.segments[1][0])
+    assert (beats[1, 30:34] == 5).all() and (beats[[0, 2, 3]] == 256).all()
