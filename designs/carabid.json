@@ -95,7 +95,9 @@
       "+test=config",
       "+test=backpressure",
       "+test=ahead",
-      "+test=skew"
+      "+test=skew",
+      "+test=bound",
+      "+test=short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,6 +34,8 @@ LENSLET_ROW_0_OUTPUT = 10     # output rows 0 to 9
 SCRIPT_WORDS = 1 << 20        # the parameter source's script, with the filler blocks expanded
 FRAME_ENTRIES = 256           # the bench's frame table, with the closing empty entry
 FILLER_RECORD = model.pack_record(0, 0, 96, 0)
+FRAME_DIGITS = 114            # a frame table entry of 456 bits
+SHORT_RUNS = 8
 
 # A sensor row on which no sample falls due needs no beats, but the patch generator still
 # takes about a cycle for each of the lane's 16 lenslets on it, and a generator that falls
@@ -63,6 +65,11 @@ def record(kind, lenslet, sequence):
     if kind == "W":
         return model.pack_record(dx, dy, 96, (lenslet + row) % 3)
 
+    if kind in BOUND_KINDS:
+        depth, reach = BOUND_KINDS[kind]
+        local = lenslet % model.LENSLETS_PER_LANE
+        return model.pack_record(dx, -64 if local < reach else 63, depth, local % 2)
+
     lens_type = noise(lenslet, sequence, 13) % 3
     if kind == "D2":
         return model.pack_record(dx, dy, 32, lens_type)
@@ -71,6 +78,47 @@ def record(kind, lenslet, sequence):
     depth_bin = (lenslet + row) % 8
     depth = 32 + 8 * depth_bin + noise(lenslet, sequence, 14) % (9 if depth_bin == 7 else 8)
     return model.pack_record(dx, dy, depth, lens_type)
+
+
+# Rows at the bound carry 210 or 114 beats, and the last lenslets of a lane read later beats
+# whatever their offsets. Those lenslets take dy = +63 and the rows where their samples fall
+# due come in full, with the row before each. The others take dy = -64 and share their
+# busiest rows, which lie in the short rows.
+BOUND_KINDS = {"B6": (96, 13), "B4": (64, 7)}
+
+
+def bound_full_rows(kind):
+    """Mask of the cell rows that a lenslet row of `kind` needs in full."""
+    _depth, reach = BOUND_KINDS[kind]
+    mask = 0
+    for lenslet in range(model.LENSLETS):
+        if lenslet % model.LENSLETS_PER_LANE >= reach:
+            for row, _beat, _ky, _word in model.word_jobs(record(kind, lenslet, 1), lenslet, 1):
+                mask |= 3 << (row - model.ROWS_PER_LENSLET - 1)
+    return mask
+
+
+def bound_rows(kinds, first_sequence, under=0):
+    """Runs of the rows of a frame of `kinds` that end early, each at the bound of the group
+    that reads latest less `under` cycles, in every group. Rows in bound_full_rows and the
+    lenslet rows of other kinds are sent in full."""
+    words = np.array([records(kind, first_sequence + j) for j, kind in enumerate(kinds)],
+                     dtype=np.int64)
+    rows = model.ROWS_PER_LENSLET * len(kinds)
+    frame = model.StreamFrame(np.full((model.LANES, rows), model.LANE_BEATS, dtype=np.int64),
+                              words, np.stack([TA] * len(kinds)))
+    bounds = model.row_bounds(frame).max(axis=0)
+    runs = []
+    for row in range(rows):
+        kind = kinds[row // model.ROWS_PER_LENSLET]
+        if kind not in BOUND_KINDS or bound_full_rows(kind) >> row % model.ROWS_PER_LENSLET & 1:
+            continue
+        length = int(bounds[row]) - under
+        if runs and runs[-1][0] + runs[-1][1] == row and runs[-1][2] == length:
+            runs[-1][1] += 1
+        else:
+            runs.append([row, 1, length])
+    return [(first, count, length, ALL_GROUPS) for first, count, length in runs]
 
 
 def records(kind, sequence):
@@ -161,7 +209,7 @@ class Frames:
 
     def frame(self, count, flags=0, checked=0, lane_errors=0, lagging=0, arrival=None,
               lag_from=0, cut=0, cut_beats=0, dropped=False, start_after=0, row_beats=0,
-              full_rows=0, stall_row=0):
+              full_rows=0, stall_row=0, short_rows=(), expect=None):
         """lagging: groups that fall behind the others at lenslet row lag_from, by a lenslet
         row and `arrival` sensor rows, so that the leading lanes get the records of every
         later lenslet row in that sensor row. lag_from LAG_CONTINUES keeps the lag of the
@@ -174,7 +222,12 @@ class Frames:
         frames of the segment that must have gone out before the first beat. row_beats: beats
         of every sensor row but the cell rows set in the mask full_rows, 0 for all 256, in a
         frame whose pixels are not checked. stall_row: output row of this frame from which
-        out_tready stays low until every pixel of the segment has been sent, 0 for none."""
+        out_tready stays low until every pixel of the segment has been sent, 0 for none.
+        short_rows: up to eight runs (first row, rows, beats, group mask) of rows that the
+        groups in the mask end early, the other groups sending them in full. expect: what
+        the short rows of the segment leave of this frame, as model.stream_expectations
+        gives it; the flags and sticky bits of such a segment come from the model."""
+        assert all(0 < beats < model.LANE_BEATS for _first, _rows, beats, _groups in short_rows)
         index = sum(len(segment) for segment in self.segments)
         seed = noise(index, len(self.name), sum(map(ord, self.name))) | (index << 12)
         if self.segments[-1] == [] and len(self.segments) > 1:
@@ -206,7 +259,8 @@ class Frames:
                                   "arrival": arrival, "cut": cut, "cut_beats": cut_beats,
                                   "dropped": dropped, "start_after": start_after,
                                   "row_beats": row_beats, "full_rows": full_rows,
-                                  "stall_row": stall_row})
+                                  "stall_row": stall_row, "short_rows": tuple(short_rows),
+                                  "expect": expect, "either": False, "optional_errors": 0})
 
 
 def lag_cycles(arrival):
@@ -320,6 +374,64 @@ def lost_samples(entry, words):
     return lost
 
 
+LANE_BITS = {model.RECORD_MISSING: 4, "frame ahead": 5, "slot full": 6, model.JOB_DROP: 7}
+
+
+def lane_bits(errors):
+    return sum(1 << (4 * lane + LANE_BITS[name]) for lane, names in errors.items()
+               for name in names)
+
+
+def frame_beats(entry):
+    """Beats of each sensor row of each group, as the bench's pixel source sends them."""
+    rows = model.ROWS_PER_LENSLET * entry["count"]
+    if entry["cut"]:
+        rows += entry["cut"] - model.ROWS_PER_LENSLET
+    beats = np.full((model.LANES, rows), model.LANE_BEATS, dtype=np.int64)
+    if entry["row_beats"]:
+        for row in range(rows):
+            if not entry["full_rows"] >> (row % model.ROWS_PER_LENSLET) & 1:
+                beats[:, row] = entry["row_beats"]
+    for first, count, length, groups in reversed(entry["short_rows"]):
+        for lane in range(model.LANES):
+            if groups >> lane & 1:
+                beats[lane, first:first + count] = length
+    if entry["cut_beats"]:
+        beats[:, rows - 1] = entry["cut_beats"]
+    return beats
+
+
+def judge_rows(name, entries, served):
+    """Flags and sticky bits of a segment with short rows, from the model. Each frame must
+    be declared with the outcome that the model gives it."""
+    stream = []
+    base = 0
+    for entry in entries:
+        rows = served[base:base + entry["count"]]
+        base += entry["count"]
+        words = np.array([row.records if row.records is not None
+                          else [model.NOMINAL_RECORD] * model.LENSLETS for row in rows],
+                         dtype=np.int64)
+        stream.append(model.StreamFrame(frame_beats(entry), words,
+                                        np.stack([row.table for row in rows])))
+    for index, (entry, result) in enumerate(zip(entries, model.stream_expectations(stream))):
+        if entry["expect"] is None:
+            continue
+        assert entry["expect"] == result.kind, (name, index, result.kind)
+        flags = entry["flags"] & ~(CHECK | FULL | ERROR)
+        if result.kind == model.EXACT:
+            flags |= CHECK | FULL
+        elif result.kind == model.FLAGGED:
+            flags |= FULL | ERROR
+            entry["checked"] = 0
+        else:
+            flags |= CHECK
+            entry["either"] = True
+        entry["flags"] = flags
+        entry["lane_errors"] |= lane_bits(result.required)
+        entry["optional_errors"] = lane_bits(result.optional)
+
+
 def error_bits(names):
     return sum(1 << TOP_BITS[name] for name in names)
 
@@ -341,16 +453,20 @@ def write_case(name, frames, script):
     frame_lines = []
     expect_lines = []
     for entries, words in zip(frames.segments, script.segments):
+        served = served_rows(words, sum(entry["count"] for entry in entries))
+        if any(entry["expect"] for entry in entries):
+            judge_rows(name, entries, served)
+
         jobs = []
         for entry in entries:
             assert not (entry["dropped"] and entry["checked"]), name
-            assert not (entry["row_beats"] and entry["flags"] & CHECK), name
+            assert not (entry["row_beats"] and entry["flags"] & CHECK and not entry["expect"]), name
+            assert len(entry["short_rows"]) <= SHORT_RUNS, name
             image = None
             if entry["flags"] & CHECK and not entry["dropped"]:
                 image = model.sensor_image(entry["seed"])
             jobs.append((image, entry["count"]))
         results, path = model.simulate(jobs, words)
-        served = served_rows(words, sum(entry["count"] for entry in entries))
 
         base = 0
         for entry, result in zip(entries, results):
@@ -384,9 +500,13 @@ def write_case(name, frames, script):
                      | (entry["flags"] << 56) | (entry["lagging"] << 52) | (entry["lag"] << 36)
                      | (entry["lag_from"] << 28) | (entry["cut"] << 20) | bits)
             value = (value << 8) | entry["cut_beats"]
-            frame_lines.append(f"{value:044x}")
+            for run, (first, rows, beats, groups) in enumerate(entry["short_rows"]):
+                value |= ((groups << 28) | (beats << 20) | (rows << 12) | first) << (176 + 32 * run)
+            outcome = (entry["optional_errors"] << 4) | int(entry["either"])
+            value |= outcome << (176 + 32 * SHORT_RUNS)
+            frame_lines.append(f"{value:0{FRAME_DIGITS}x}")
         assert not any(frame >= len(entries) for frame in path.output_flags), name
-    frame_lines.append(f"{0:044x}")
+    frame_lines.append(f"{0:0{FRAME_DIGITS}x}")
     assert len(frame_lines) <= FRAME_ENTRIES, name
 
     param_lines = [f"{(op << 33) | (int(last) << 32) | word:09x}"
@@ -631,6 +751,8 @@ def short_frames(frames, script, count, full, table, waits=None, lead=0, lead_ro
         script.blocks("M", range(count + 4))
         return
 
+    lead_errors(frames.segments[-1][count:], table)
+
     last = model.LENSLETS * lead - 1
     frame, row = divmod(last, model.LENSLETS)
     bad = [FILLER_RECORD] * model.LENSLETS
@@ -641,6 +763,25 @@ def short_frames(frames, script, count, full, table, waits=None, lead=0, lead_ro
     script.send([model.header(False, 63, frame, row)] + [FILLER_RECORD] * 63)
     script.send(model.record_block(frame, 8, [FILLER_RECORD] * model.LENSLETS),
                 well_formed_block=True)
+
+
+def lead_errors(entries, table):
+    """The lead frames send rows under the bound, so each of them may be flagged and may set
+    job drop and record missing in every lane. None may be flagged for certain. Their records
+    are all FILLER_RECORD, so the model judges one frame of each shape, after one like it."""
+    judged = {}
+    for entry in entries:
+        shape = (entry["count"], entry["cut"], entry["cut_beats"], entry["row_beats"],
+                 entry["full_rows"])
+        if shape not in judged:
+            words = np.full((entry["count"], model.LENSLETS), FILLER_RECORD, dtype=np.int64)
+            frame = model.StreamFrame(frame_beats(entry), words,
+                                      np.stack([table] * entry["count"]))
+            results = model.stream_expectations([frame, frame])
+            assert [result.kind for result in results] == [model.EITHER] * 2, shape
+            assert not any(results[1].required.values()), shape
+            judged[shape] = lane_bits(results[1].optional)
+        entry["optional_errors"] = judged[shape]
 
 
 def backpressure():
@@ -661,8 +802,9 @@ def backpressure():
     # Four in a row leave the lanes three frames ahead of the drain. Frame 2 shares frame 0's
     # parity, and its errors must flag frame 2 alone. Frame 4 starts only once two frames
     # have gone out. It is then two ahead and flags itself alone, so nothing but its own
-    # errors flags frame 3.
-    short_frames(frames, script, 5, 4, TC, {4: 2})
+    # errors flags frame 3. Frame 5 waits for four frames and is one ahead, and no range of
+    # the frames before it may reach it. Frame 6 only ends it.
+    short_frames(frames, script, 7, 6, TC, {4: 2, 5: 4})
     script.end()
     return frames, script
 
@@ -696,8 +838,109 @@ def far():
     return frames, script
 
 
+# SHORT ROWS
+
+ALL_GROUPS = 0b1111
+LENSLET_ROW_OUTPUT = 8        # output rows that each further lenslet row adds
+
+
+def rows_segment(frames, script, table, plan):
+    """A segment of frames whose rows may be short. plan: per frame (record kinds of its
+    lenslet rows, expected outcome, output frames that must have gone out before its first
+    beat, further frame keywords). A frame of no outcome only closes the one before, so is
+    not checked. The records follow the frames' lenslet rows, with four blocks of M after."""
+    frames.segment()
+    for index, (kinds, expect, wait, shape) in enumerate(plan):
+        checked = 0
+        if expect is not None:
+            checked = LENSLET_ROW_0_OUTPUT + LENSLET_ROW_OUTPUT * (len(kinds) - 1)
+        frames.frame(len(kinds), 0, checked, start_after=wait, expect=expect, **shape)
+
+        # A frame may not wait for the one before, which completes only when it starts, and
+        # none may come two ahead of the drain. Each frame after the first is then one ahead
+        # while the frame before goes out, and must fit its rows into a bank's 15 row slots.
+        assert wait == max(index - 1, 0), plan
+        assert index == 0 or len(kinds) == 1, plan
+    script.filler()
+    script.config(table)
+    kinds = [kind for frame_kinds, _expect, _wait, _shape in plan for kind in frame_kinds]
+    for sequence, kind in enumerate(kinds + ["M"] * 4):
+        script.block(kind, sequence)
+
+
+def bound():
+    frames = Frames("bound")
+    script = Script()
+
+    # Rows at the bound over two lenslet rows and the start of the next frame, which follows
+    # with no idle cycles, at depth code 96. With depth codes of at most 64 the first frame
+    # has one lenslet row, because after a frame of two the next one's 114-cycle rows run
+    # out of row slots (run slots).
+    rows_segment(frames, script, TA, [
+        (["B6", "B6"], model.EXACT, 0, {"short_rows": bound_rows(["B6", "B6"], 0)}),
+        (["B6"], model.EXACT, 0, {"short_rows": bound_rows(["B6"], 2)}),
+        (["M"], None, 1, {}),
+    ])
+    script.segment_end()
+    rows_segment(frames, script, TA, [
+        (["B4"], model.EXACT, 0, {"short_rows": bound_rows(["B4"], 0)}),
+        (["B4"], model.EXACT, 0, {"short_rows": bound_rows(["B4"], 1)}),
+        (["M"], None, 1, {}),
+    ])
+    script.segment_end()
+
+    # One cycle under each bound, for a lenslet row each, then a clean frame
+    rows_segment(frames, script, TA, [
+        (["B4", "B6", "M"], model.EITHER, 0, {"short_rows": bound_rows(["B4", "B6", "M"], 0, 1)}),
+        (["M"], model.EXACT, 0, {}),
+        (["M"], None, 1, {}),
+    ])
+    script.end()
+    return frames, script
+
+
+def slots():
+    frames = Frames("slots")
+    script = Script()
+
+    # A frame of two lenslet rows, then rows at the bound with depth codes of at most 64.
+    # The second frame's rows need row slots that the first frame's waiting rows still hold.
+    rows_segment(frames, script, TA, [
+        (["B4", "B4"], model.EXACT, 0, {"short_rows": bound_rows(["B4", "B4"], 0)}),
+        (["B4"], model.EXACT, 0, {"short_rows": bound_rows(["B4"], 2)}),
+        (["M"], None, 1, {}),
+    ])
+    script.end()
+    return frames, script
+
+
+def short():
+    frames = Frames("short")
+    script = Script()
+
+    # Rows of 5 beats in every group up to the last sensor row before a frame start, which
+    # is the only row of its lenslet row and has 32 beats. The frame after it may be damaged.
+    rows_segment(frames, script, TA, [
+        (["M", "M"], model.FLAGGED, 0,
+         {"short_rows": [(28, 4, 5, ALL_GROUPS)], "cut": 1, "cut_beats": 32}),
+        (["M"], model.EITHER, 0, {}),
+        (["M"], model.EXACT, 1, {}),
+        (["M"], None, 2, {}),
+    ])
+    script.segment_end()
+
+    # Rows of 5 beats in group 1 alone, over the start of lenslet row 1
+    rows_segment(frames, script, TB, [
+        (["M", "M", "M"], model.FLAGGED, 0, {"short_rows": [(30, 4, 5, 0b0010)]}),
+        (["M"], model.EXACT, 0, {}),
+        (["M"], None, 1, {}),
+    ])
+    script.end()
+    return frames, script
+
+
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far]
+             far, bound, slots, short]
 
 
 def main():

@@ -91,17 +91,104 @@ against 35.1 s and 31.5 s for the eight in ``lane-full`` and ``top-full``.
 Remaining survivors
 -------------------
 
+The survivors are those of the release 1.4 draws ``lane-full`` and ``top-full``. The lane
+numbers of the earlier list did not match ``lane-full``, whose mutants.csv numbers the
+``lrow_done`` cap 24, the sample-row compare 26, the flush 110 and the port-B march 107. Its
+survivors 23 and 104 were missing from that list.
+
+Two survivors now have a test, and each new check was seen to fail on its mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run
+     - failing line on the mutant
+   * - top 98
+     - ``upd_valid`` of lane 0's sampler is never reset
+     - ``resets``
+     - ``ERR_STATUS 00020 after a reset with the clocks stopped at cycle 102340, expected 00000``, at three of the six points
+   * - lane 104
+     - bit 3 of the far-flag offset stuck at 1 where ``far_reach`` loads it
+     - ``backpressure``
+     - ``frame 9 row 511 beat 255: tuser[1] is 1 on the last beat, expected 0``
+
+- top 98: a reset that meets no clock edge leaves ``upd_valid`` high, and the first edge
+  after it sends an update of the frame that lane 0 was rendering. In functional mode the
+  synchronizer always gives two edges with the core reset still asserted, which clear the
+  flop. In test mode ``rst_n`` reaches the core directly, so ``resets`` now ends with six
+  resets taken in test mode with both clocks stopped while lane 0 renders its frame 2. Every
+  one must leave ERR_STATUS clear, because the reset clears the core and no error cause
+  follows it. The update bursts last about six cycles a lenslet, so the clocks stop at six
+  points three cycles apart.
+- lane 104: the mutant widens a far-flag range from two frames ahead to ten. The last group
+  of ``backpressure`` gains a frame 5 that waits until the output has sent four frames. It
+  is then one ahead, has no error of its own, and must be exact and unflagged. Frame 4,
+  already sent, is now also checked (all zero and flagged).
+
+The two checks lengthen two runs, and the other eight are unchanged. In ``so_bench`` the
+ten runs took 65 s together (the lane's ``so_bench_lane``, run at the same time, 87 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - seconds in ``so_bench``
+   * - ``resets``
+     - 97,347
+     - 134,661
+     - 3.6
+   * - ``backpressure``
+     - 1,107,971
+     - 1,395,865
+     - 18.2
+
 These change nothing at the ports:
 
-- lane 19, ``item_lenslet`` after a row's last item, which the next row start reloads
-- lane 23, the cap of ``lrow_done`` moved from 64 to 68, only compared with values up to 63
-- lane 24, bit 0 of the sample-row counter, which never changes the compare with 11
-- lane 108, the bank pipeline flush, which is always empty when the sweep starts
-- top 100, a one-cycle detour of the BIST start, top 98, a reset lost only without clock
-  edges, and top 102, a new sensor row before the generator ends the last one
+- lane 19: ``item_lenslet`` is read only through ``read_index`` into the lenslet stage,
+  whose registers are used only while ``p1_valid`` is high. After a row's last item
+  ``row_active`` falls, so ``p1_valid`` is low until the next row start, which reloads
+  ``item_lenslet`` with 0.
+- lane 24: ``lrow_done`` is read only in ``lrow_done > lenslet_row``, with ``lenslet_row``
+  clamped to 63. Every value from 64 to 68 gives the same result.
+- lane 26: inverting bit 0 of ``p1_ky`` maps 2k and 2k + 1 onto each other, and 11 is odd,
+  so ``p1_ky <= 11`` is unchanged for every 4-bit value.
+- lane 110: ``flush`` is ``sweep_start``, which comes only after a reset, where the bank
+  pipeline is already clear, or after a BIST run. During a run ``run`` is low, no update
+  enters the pipeline and a drain answer in progress ends within about 140 cycles, so the
+  pipeline has been empty for thousands of cycles when the sweep starts.
+- top 100: the compare is shared by every register of lane 3's bank march, so a start
+  outside the march first goes to DRAIN with ``restart`` set and reaches OPEN a cycle late.
+  That cycle holds ``BIST_EN`` high with no access. The bank march then ends after 5,125
+  cycles instead of 5,124, still before the same lane's row-buffer march (5,126), so the
+  lane's done, busy and zero sweep keep their cycles. Two tests that ran a second full BIST
+  over banks holding rows (in ``skew``, then in ``bist``) passed on the mutant and were
+  removed.
+- lane 107 skips the row buffer's port-B march. With a sound port B the march passes either
+  way and leaves the array at 0. The only other effect is that lane 0 ends its run two
+  cycles early (5,124 cycles, the length of the bank march, instead of 5,126). BIST_STATUS
+  combines all lanes, whose unchanged engines hide this, and the interface note gives the
+  time at which a lane takes its first frame start after a run only as about 5,650 cycles.
+  A faulty port B would need a model inside the design, which the bench may not reach.
 
-Lane 105 skips the row buffer's port-B march. It shows only with a faulty port B, and the
-bench can't make one, because it may not reach inside the design.
+Two survivors need rows shorter than the requirement of the interface note (sensor row
+length), which the short-row runs of release 1.5 provide:
+
+- lane 23, bit 2 of the job-drop error's frame tag: the tag is read only together with
+  ``err_job_drop``. With rows that meet the requirement the generator never falls behind
+  the pixel history, so no job is dropped. A drop in a frame whose number has bit 2 clear
+  then flags the wrong frames.
+- top 102, lane 2's ``gen_row`` loaded in every cycle except a row start: it then follows
+  the stream's row number one cycle late. This is harmless while the generator finishes a
+  row before the next one begins, which every run of the requirement ensures. A row that
+  starts while lenslets of the last row are still in the lenslet stage changes their cell
+  row, and with it the sample rows they emit and the lenslet-row mark.
+
+Both come from ``lane_patch_gen.sv``, which release 1.5 changes, so the new draw must be read
+again for them.
 
 Frames run ahead of the drain
 -----------------------------

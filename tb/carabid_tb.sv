@@ -12,6 +12,7 @@ module carabid_tb;
   logic   rst_n = 1'b0;       // both resets are asserted from power-up
   logic   trst_n = 1'b0;
   logic   test_clock_on = 1'b0;
+  logic   clock_on = 1'b1;    // clk holds low while this is 0
   longint cycle = 0;
   longint reset_cycle = 3;    // outputs are judged once the power-up reset has acted
   real    period_ns = 8.695;
@@ -140,7 +141,7 @@ module carabid_tb;
     high_ps = period_ps / 2;
     forever begin
       #(real'(high_ps) / 1000.0);
-      clk = 1'b1;
+      clk = clock_on;
       #(real'(period_ps - high_ps) / 1000.0);
       clk = 1'b0;
     end
@@ -350,12 +351,22 @@ module carabid_tb;
     end
   endtask
 
-  task automatic check_errors(input logic [19:0] expected, input string when);
+  task automatic check_errors(input logic [19:0] expected, input string when,
+                              input logic [19:0] optional = '0);
     logic [19:0] status;
 
     read_err_status(status);
-    if (status !== expected) begin
-      fail($sformatf("ERR_STATUS %05h %s, expected %05h", status, when, expected));
+    if (optional != 0) begin
+      $display("ERR_STATUS %05h %s, expected %05h with any of %05h", status, when, expected,
+               optional);
+    end
+    if ((status & expected) !== expected || (status & ~(expected | optional)) !== 20'd0) begin
+      if (optional != 0) begin
+        fail($sformatf("ERR_STATUS %05h %s, expected %05h, and bits of %05h allowed", status,
+                       when, expected, optional));
+      end else begin
+        fail($sformatf("ERR_STATUS %05h %s, expected %05h", status, when, expected));
+      end
     end
     if (status !== 20'd0) begin
       write_control(run_bit, 1'b1);
@@ -557,24 +568,30 @@ module carabid_tb;
         if (!play_abort && first < lagged) begin
           u_pixels.send_rows(frames[f].seed, first, lagged - first, 4'd0, 0, 1'b0,
                              lagged == rows ? int'(frames[f].cut_beats) : 0,
-                             int'(frames[f].row_beats), frames[f].full_rows);
+                             int'(frames[f].row_beats), frames[f].full_rows,
+                             frames[f].short_runs);
         end
         if (!play_abort && lagged < held) begin
           u_pixels.send_rows(frames[f].seed, lagged, held - lagged, frames[f].lag_groups,
                              int'(frames[f].lag_cycles), 1'b0,
                              held == rows ? int'(frames[f].cut_beats) : 0,
-                             int'(frames[f].row_beats), frames[f].full_rows);
+                             int'(frames[f].row_beats), frames[f].full_rows,
+                             frames[f].short_runs);
         end
         if (!play_abort && held < rows) begin
           u_pixels.send_rows(frames[f].seed, held, rows - held, 4'd0, 0, 1'b1,
                              int'(frames[f].cut_beats), int'(frames[f].row_beats),
-                             frames[f].full_rows);
+                             frames[f].full_rows, frames[f].short_runs);
         end
         frame_jobs[f] = u_pixels.jobs_queued;
 
-        // The groups are in step again before a frame that does not keep the lag
+        // The groups are in step again before a frame that does not keep the lag, and after
+        // rows that some groups end early
         if (frames[f].lag_groups != 0
             && (f == play_last || frames[f + 1].lag_from != LAG_CONTINUES)) begin
+          u_pixels.wait_sent();
+        end
+        if (uneven_rows(f)) begin
           u_pixels.wait_sent();
         end
       end
@@ -582,6 +599,15 @@ module carabid_tb;
       play_busy = 1'b0;
     end
   end
+
+  function automatic logic uneven_rows(input int f);
+    for (int i = 0; i < SHORT_RUNS; i++) begin
+      if (frames[f].short_runs[i].rows != 0 && frames[f].short_runs[i].groups != 4'hF) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic stop_play();
     if (play_busy || play_request) begin
@@ -629,10 +655,21 @@ module carabid_tb;
     return bits;
   endfunction
 
+  function automatic logic [19:0] segment_optional();
+    logic [19:0] bits;
+
+    bits = '0;
+    for (int f = frame_index; f <= segment_last(frame_index); f++) begin
+      bits |= frames[f].optional_errors;
+    end
+    return bits;
+  endfunction
+
   task automatic finish_segment();
     wait_checks();
     stop_play();
-    check_errors(segment_errors(), $sformatf("after segment from frame %0d", frame_index));
+    check_errors(segment_errors(), $sformatf("after segment from frame %0d", frame_index),
+                 segment_optional());
     frame_index = segment_last(frame_index) + 1;
   endtask
 
@@ -662,9 +699,11 @@ module carabid_tb;
         end
         wait_cycles(256);
         read_err_status(status);
-        if (status !== segment_errors()) begin
-          fail($sformatf("ERR_STATUS %05h before the output resumed in frame %0d, expected %05h",
-                         status, f, segment_errors()));
+        if ((status & segment_errors()) !== segment_errors()
+            || (status & ~(segment_errors() | segment_optional())) !== 20'd0) begin
+          fail($sformatf("ERR_STATUS %05h before the output resumed in frame %0d, expected %05h%s",
+                         status, f, segment_errors(), segment_optional() == 0 ? "" :
+                         $sformatf(", and bits of %05h allowed", segment_optional())));
         end
         $display("output held in frame %0d from row %0d until cycle %0d", f, frames[f].stall_row,
                  cycle);
@@ -675,12 +714,22 @@ module carabid_tb;
 
   // SCENARIOS
 
+  // Every segment after the first starts from a core reset
   task automatic run_plain();
     power_up(1'b1);
-    wait_cycles(1024);
-    play_segment();
-    stall_output();
-    finish_segment();
+    while (frames[frame_index].lenslet_rows != 0) begin
+      if (frame_index != 0) begin
+        core_reset(4, 1'b1);
+      end
+      wait_cycles(1024);
+      play_segment();
+      stall_output();
+      wait_checks();
+      $display("segment from frame %0d: shortest rows %0d %0d %0d %0d cycles", frame_index,
+               u_pixels.shortest_row[0], u_pixels.shortest_row[1], u_pixels.shortest_row[2],
+               u_pixels.shortest_row[3]);
+      finish_segment();
+    end
   endtask
 
   task automatic run_workload();
@@ -813,6 +862,55 @@ module carabid_tb;
     wait_cycles(1024);
     play_segment();
     finish_segment();
+    stopped_clock_reset();
+  endtask
+
+  // Both clocks stop while lane 0 renders its frame 2. In test mode rst_n bypasses the
+  // synchronizer, so the core leaves this reset without a clock edge, and the first edges
+  // after it must raise no error. Updates come in bursts of about six cycles a lenslet, so
+  // the clocks stop at six points three cycles apart.
+  task automatic stopped_clock_reset();
+    int done;
+
+    u_output.suspend();
+    for (int offset = 0; offset < 18; offset += 3) begin
+      done = u_pixels.jobs_done;
+      u_pixels.send_rows(16'h0B0B, 0, 1);
+      u_pixels.send_rows(16'h0C0C, 0, 1);
+      u_pixels.send_rows(16'h0D0D, 0, 18);
+      while (u_pixels.jobs_done < done + 2) begin
+        @(negedge clk);
+      end
+      wait_cycles(2);
+      wait_row(17);
+      wait_cycles(128 + offset);
+      clock_on = 1'b0;
+      #(2.0 * period_ns);
+      test_mode = 1'b1;
+      #20.0;
+      rst_n = 1'b0;
+      reset_cycle = cycle;
+      #80.0;
+      rst_n = 1'b1;
+      #20.0;
+      clock_on = 1'b1;
+      u_pixels.stop();
+      test_clock_on = 1'b1;
+      repeat (32) @(negedge test_clk);
+      check_errors(20'd0, $sformatf("after a reset with the clocks stopped at cycle %0d",
+                                    reset_cycle));
+
+      // Back to functional mode
+      @(negedge clk);
+      rst_n = 1'b0;
+      reset_cycle = cycle;
+      wait_cycles(2);
+      test_mode = 1'b0;
+      test_clock_on = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_cycles(1024);
+    end
   endtask
 
   task automatic trst_in_frame();
@@ -1172,10 +1270,13 @@ module carabid_tb;
       "tap":          watchdog_limit = 150_000;
       "bist":         watchdog_limit = 200_000;
       "packets":      watchdog_limit = 420_000;
-      "backpressure": watchdog_limit = 1_250_000;
+      "backpressure": watchdog_limit = 1_500_000;
       "skew":         watchdog_limit = 250_000;
-      "ahead":        watchdog_limit = 1_600_000;
+      "ahead":        watchdog_limit = 2_000_000;
       "far":          watchdog_limit = 25_000_000;
+      "bound":        watchdog_limit = 1_100_000;
+      "slots":        watchdog_limit = 700_000;
+      "short":        watchdog_limit = 1_100_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -46,7 +46,21 @@ package carabid_tb_pkg;
   localparam logic [7:0] SYNC_CODE = 8'hC5;
   localparam logic [31:0] FILLER_RECORD = 32'h0018_0000;   // depth code 96, type 0
 
+  localparam logic [3:0] OUTCOME_EITHER = 4'd1;   // flagged, or exact when not
+
+  localparam int SHORT_RUNS = 8;   // runs of short rows in a frame entry
+
   typedef struct packed {
+    logic [3:0]  groups;         // groups that end these rows early
+    logic [7:0]  beats;
+    logic [7:0]  rows;           // 0 for none
+    logic [11:0] first;
+  } short_run_t;
+
+  typedef struct packed {
+    logic [19:0] optional_errors;   // sticky bits the frame may set besides errors
+    logic [3:0]  outcome;        // OUTCOME_EITHER, or 0 for what the flags say
+    short_run_t [SHORT_RUNS-1:0] short_runs;
     logic [15:0] stall_row;      // output row where out_tready falls until the pixels are sent
     logic [31:0] full_rows;      // cell rows sent in full when row_beats is set
     logic [7:0]  row_beats;      // beats of the other sensor rows, 0 for all

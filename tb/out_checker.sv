@@ -29,6 +29,9 @@ module out_checker
   logic [34:0]  stalled_beat;
   int           errors;
   int           reported;
+  int           differ;           // beats of an either frame that differ from the model
+  int           differ_row;
+  int           differ_beat;
 
   initial begin
     active = 1'b0;
@@ -42,6 +45,7 @@ module out_checker
     stalled_beat = '0;
     errors = 0;
     reported = 0;
+    differ = 0;
     out_tready = 1'b0;
   end
 
@@ -79,6 +83,7 @@ module out_checker
     row = 0;
     beat = 0;
     frames_done = 0;
+    differ = 0;
     active = 1'b1;
   endtask
 
@@ -161,10 +166,29 @@ module out_checker
         if (row < int'(entry.checked_rows)) begin
           want = expected[expect_base[global_frame % FRAME_SLOTS] + row * BEATS_PER_ROW + beat];
         end
-        if (out_tdata !== want) begin
+        if (out_tdata !== want && entry.outcome == OUTCOME_EITHER) begin
+          if (differ == 0) begin
+            differ_row = row;
+            differ_beat = beat;
+          end
+          differ++;
+        end else if (out_tdata !== want) begin
           fail($sformatf("pixels %03h %03h, expected %03h %03h", out_tdata[11:0],
                          out_tdata[27:16], want[11:0], want[27:16]));
         end
+      end
+
+      // A frame that may be damaged must be flagged unless every pixel is exact
+      if (row == OUTPUT_ROWS - 1 && beat == BEATS_PER_ROW - 1
+          && entry.outcome == OUTCOME_EITHER) begin
+        $display("out: frame %0d %s, %0d beats differ from the model", global_frame,
+                 out_tuser[1] === 1'b1 ? "flagged" : "not flagged", differ);
+        if (out_tuser[1] !== 1'b1 && differ != 0) begin
+          fail($sformatf({"tuser[1] is %b on the last beat, but %0d beats differ from the model,",
+                          " the first at row %0d beat %0d"},
+                         out_tuser[1], differ, differ_row, differ_beat));
+        end
+        differ = 0;
       end
 
       beat++;

@@ -19,6 +19,7 @@ module pixel_source
     int          last_beats;    // beats of the last row, 0 for all
     int          row_beats;     // beats of the other rows, 0 for all
     logic [31:0] full_rows;     // cell rows that keep all their beats
+    short_run_t [SHORT_RUNS-1:0] short_runs;
   } job_t;
 
   typedef struct packed {
@@ -45,6 +46,8 @@ module pixel_source
   longint done_last_cycle;
   int     jobs_queued;
   int     jobs_done;
+  longint sol_cycle [4];       // last pix_sol of each group
+  longint shortest_row [4];    // fewest cycles from one pix_sol to the next since the last count
 
   initial begin
     jobs.delete();
@@ -64,6 +67,8 @@ module pixel_source
       stall[k] = 0;
       group_starts[k] = 0;
       group_row[k] = -1;
+      sol_cycle[k] = -1;
+      shortest_row[k] = 0;
     end
     lenslet_starts = 0;
     pix_valid = '0;
@@ -77,7 +82,8 @@ module pixel_source
   task automatic send_rows(input logic [15:0] seed, input int first_row, input int row_count,
                            input logic [3:0] lag_groups = '0, input int lag_cycles = 0,
                            input logic held = 1'b0, input int last_beats = 0,
-                           input int row_beats = 0, input logic [31:0] full_rows = '0);
+                           input int row_beats = 0, input logic [31:0] full_rows = '0,
+                           input short_run_t [SHORT_RUNS-1:0] short_runs = '0);
     job_t job;
 
     job.seed = seed;
@@ -89,6 +95,7 @@ module pixel_source
     job.last_beats = last_beats;
     job.row_beats = row_beats;
     job.full_rows = full_rows;
+    job.short_runs = short_runs;
     jobs.push_back(job);
     jobs_queued++;
   endtask
@@ -123,17 +130,54 @@ module pixel_source
     current_row = -1;
     for (int k = 0; k < 4; k++) begin
       group_starts[k] = 0;
+      sol_cycle[k] = -1;
+      shortest_row[k] = 0;
     end
   endtask
 
+  // ROW LENGTHS
+
+  function automatic int row_length(input job_t job, input int row_number, input int k);
+    if (row_number == job.first_row + job.row_count - 1 && job.last_beats != 0) begin
+      return job.last_beats;
+    end
+    for (int i = 0; i < SHORT_RUNS; i++) begin
+      if (job.short_runs[i].rows != 0 && job.short_runs[i].groups[k]
+          && row_number >= int'(job.short_runs[i].first)
+          && row_number < int'(job.short_runs[i].first) + int'(job.short_runs[i].rows)) begin
+        return int'(job.short_runs[i].beats);
+      end
+    end
+    if (job.row_beats != 0 && !job.full_rows[row_number % ROWS_PER_LENSLET]) begin
+      return job.row_beats;
+    end
+    return BEATS_PER_ROW;
+  endfunction
+
+  function automatic beat_t make_beat(input logic [15:0] seed, input int row_number,
+                                      input int beat_number, input int k);
+    beat_t made;
+
+    made.sol = beat_number == 0;
+    made.sof = beat_number == 0 && row_number == 0;
+    made.row = 12'(row_number);
+    made.data[11:0] = pixel(512 * k + 2 * beat_number, row_number, {16'd0, seed});
+    made.data[23:12] = pixel(512 * k + 2 * beat_number + 1, row_number, {16'd0, seed});
+    return made;
+  endfunction
+
   // BEAT GENERATION
+  // The stream runs at the pace of the group with the shortest row. A group that sends the
+  // row in full owes the rest of it and falls behind by that many beats.
 
   always @(negedge clk) begin
     logic  valid;
     beat_t fresh [4];
+    beat_t owed [4][$];
     beat_t sent;
     int    fewest;
     int    length;
+    int    group_length [4];
 
     if (stop_request) begin
       jobs.delete();
@@ -166,23 +210,20 @@ module pixel_source
 
       valid = 1'b1;
       current_row = row;
-      for (int k = 0; k < 4; k++) begin
-        fresh[k].sol = beat == 0;
-        fresh[k].sof = beat == 0 && row == 0;
-        fresh[k].row = 12'(row);
-        fresh[k].data[11:0] = pixel(512 * k + 2 * beat, row, {16'd0, jobs[0].seed});
-        fresh[k].data[23:12] = pixel(512 * k + 2 * beat + 1, row, {16'd0, jobs[0].seed});
-      end
-
       length = BEATS_PER_ROW;
-      if (row == jobs[0].first_row + jobs[0].row_count - 1 && jobs[0].last_beats != 0) begin
-        length = jobs[0].last_beats;
-      end else if (jobs[0].row_beats != 0 && !jobs[0].full_rows[row % ROWS_PER_LENSLET]) begin
-        length = jobs[0].row_beats;
+      for (int k = 0; k < 4; k++) begin
+        fresh[k] = make_beat(jobs[0].seed, row, beat, k);
+        group_length[k] = row_length(jobs[0], row, k);
+        length = group_length[k] < length ? group_length[k] : length;
       end
 
       beat++;
       if (beat == length) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int b = length; b < group_length[k]; b++) begin
+            owed[k].push_back(make_beat(jobs[0].seed, row, b, k));
+          end
+        end
         beat = 0;
         row++;
         if (row == jobs[0].first_row + jobs[0].row_count) begin
@@ -213,9 +254,20 @@ module pixel_source
         pix_valid[k] = 1'b1;
       end
 
+      while (owed[k].size() != 0) begin
+        queued[k].push_back(owed[k].pop_front());
+      end
+
       pix_sol[k] = pix_valid[k] && sent.sol;
       pix_sof[k] = pix_valid[k] && sent.sof;
       pix_data[k] = pix_valid[k] ? sent.data : pix_data[k];
+      if (pix_valid[k] && sent.sol) begin
+        if (sol_cycle[k] >= 0
+            && (shortest_row[k] == 0 || cycle_now - sol_cycle[k] < shortest_row[k])) begin
+          shortest_row[k] = cycle_now - sol_cycle[k];
+        end
+        sol_cycle[k] = cycle_now;
+      end
       if (pix_valid[k]) begin
         group_row[k] = int'(sent.row);
         if (sent.sol && sent.row % ROWS_PER_LENSLET == 0) begin

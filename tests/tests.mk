@@ -24,7 +24,7 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
-.PHONY: bench-far x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
+.PHONY: bench-far bench-slots x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
   test-clock-check
 
@@ -76,6 +76,16 @@ bench-far: $(BENCH_FILES) $(wildcard tests/cases/far/*.hex)
 	@mkdir -p $(BENCH_FAR)
 	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_FAR)/files.f
 	$(call verdict,$(call sim_run,$(BENCH_FAR)/files.f,carabid_tb,+test=far),$(BENCH_FAR)/bench.log,BENCH,bench-far $(TOP),^ERROR)
+
+# Run slots, rows at the bound right after a frame of two lenslet rows, runs out
+# of row slots in lanes 2 and 3 with no stall of the output. It is a listed miss,
+# kept out of sign-off's runs so that it does not hide the others' verdict.
+BENCH_SLOTS := $(TESTS)/bench_slots
+
+bench-slots: $(BENCH_FILES) $(wildcard tests/cases/slots/*.hex)
+	@mkdir -p $(BENCH_SLOTS)
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_SLOTS)/files.f
+	$(call verdict,$(call sim_run,$(BENCH_SLOTS)/files.f,carabid_tb,+test=slots),$(BENCH_SLOTS)/bench.log,BENCH,bench-slots $(TOP),^ERROR)
 
 test-x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH) $(X_CHECK_CASE)
 	@mkdir -p $(X_CHECK)/bad
