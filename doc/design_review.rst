@@ -307,5 +307,5 @@ the pending list.
        rows are discarded), and skipped rows and missing beats set the job-drop error
        (interface note, Short rows). The change was taken into the routed lane by a
        functional ECO.
-     - bench runs ``short`` and ``bound``, which fail on release 1.4's lane, and
-       ``runs/top_r37_short_rows.rst``; ECO in ``runs/lane_r5_eco.rst``
+     - bench run ``short``, which fails on release 1.4's lane, and run ``bound`` at the
+       requirement (``runs/top_r37_short_rows.rst``); ECO in ``runs/lane_r5_eco.rst``
