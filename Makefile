@@ -46,7 +46,7 @@ comma := ,
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
   place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
   cts-top global-route-top route-top trim-top fill-top base-top eco-top eco-frozen final-top gds-top \
-  abstract-lane base-lane eco-lane test-equivalence-eco-lane eco-frozen-lane check-frozen-lane release-1-4 pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
+  abstract-lane base-lane eco-lane test-equivalence-eco-lane eco-frozen-lane check-frozen-lane release-1-4 check-top-unchanged test-check-top-unchanged pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
 
@@ -615,7 +615,23 @@ SIGNOFF_RUNS := $(BUILD)/signoff-runs
 SIGNOFF_FLAGS ?=
 RENDERING := -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
 
-signoff: final check-frozen-lane $(BUILD)/$(RELEASE_1_4)/final.odb
+# The top keeps release 1.4's layout. Sign-off's frozen check can't take a
+# start that is the final layout itself, so the two DEFs are compared here.
+TOP_UNCHANGED_BAD := $(BUILD)/$(TOP)/test/final_moved.def
+
+check-top-unchanged: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(RELEASE_1_4)/final.odb
+	@cmp -s $(BUILD)/$(TOP)/final.def $(BUILD)/$(RELEASE_1_4)/final.def \
+	  && echo "check-top-unchanged: PASS, the top's DEF is release 1.4's byte for byte" \
+	  || { echo "check-top-unchanged: FAIL, $(BUILD)/$(TOP)/final.def differs from release 1.4's"; exit 1; }
+
+# The comparison must fail on a copy of the top's DEF with one placed cell moved.
+test-check-top-unchanged: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(RELEASE_1_4)/final.odb
+	@mkdir -p $(dir $(TOP_UNCHANGED_BAD))
+	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(BUILD)/$(TOP)/final.def > $(TOP_UNCHANGED_BAD)
+	! cmp -s $(TOP_UNCHANGED_BAD) $(BUILD)/$(TOP)/final.def
+	! cmp -s $(TOP_UNCHANGED_BAD) $(BUILD)/$(RELEASE_1_4)/final.def
+
+signoff: final check-frozen-lane check-top-unchanged
 	signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/lane-full
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/top-full
 	signoff run signoff/$(LANE).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/lane-rendering

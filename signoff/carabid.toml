@@ -1,4 +1,4 @@
-include = ["signoff/carabid.limits.toml", "signoff/$lane_macro.toml", "signoff/carabid_frozen.toml"]
+include = ["signoff/carabid.limits.toml", "signoff/$lane_macro.toml"]
 design = "designs/carabid.json"
 
 [vars]
