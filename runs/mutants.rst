@@ -235,3 +235,30 @@ need a lead of exactly three frames and of eight or more, which the frame-4 hold
      - ten runs, as committed
      - 26
      - 17 (2 proved equivalent)
+
+Release 1.5 draw
+----------------
+
+The RTL of release 1.5 moved the draw in the lane's patch generator and record store. The
+clean run of release 1.5 (run record Release 1.5) caught, in the lane, 28 of 30 (93.3%) and
+17 of 20 in control logic, and at the top 29 of 30 (96.7%) and 18 of 20. Its survivors:
+
+- lane 19 and 23, as in release 1.4 (``item_lenslet`` after a row's last item, the cap of
+  ``lrow_done``);
+- lane 110, the row buffer's port-B march skipped, as release 1.4's 107;
+- lane 95, bit 1 of ``pend_marks`` stuck at 0, which needs two owed lenslet-row marks, that
+  is a lenslet row skipped whole inside a frame, and no run sends one;
+- lane 102, ``!waiting`` inverted in the record store's transfer, which shows only when a
+  lenslet row starts while the lane still waits for the records of the one before, and no
+  run holds records back that long;
+- top 6, bit 2 of the record store's stale count, which needs four or more sets to discard;
+- top 103, the bank march's phase compare stuck at 1, a one-cycle detour like release 1.4's
+  top 100;
+- top 105, ``row_begin`` inverted as the enable of ``gen_row``, so that ``gen_row`` follows
+  the stream's row while the generator works a row. It shows only where a row starts before
+  the generator ends the last, the case of release 1.4's top 102. The runs ``bound`` and
+  ``short`` reach that case only in frames that they allow to be flagged, whose pixels
+  they do not compare.
+
+Lane 95, lane 102, top 6 and top 105 are in the new logic and have no test yet. They are
+listed as open in the README.
