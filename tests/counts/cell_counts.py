@@ -487,6 +487,9 @@ def report(arguments):
         level = Level(name)
         synthesized = read_verilog(netlist, library, arguments.block)
         names = classify_synthesized(level, synthesized, library, arguments)
+        for pair in arguments.layout_netlist:
+            if pair.split("=", 1)[0] == name:
+                names |= set(read_verilog(pair.split("=", 1)[1], library, arguments.block).masters)
         placed = read_def(layout, library, arguments.block)
         classify_placed(level, placed, library, names, arguments)
         level.sources = (netlist, layout)
@@ -685,6 +688,8 @@ def main():
     command = commands.add_parser("report")
     common(command)
     command.add_argument("--level", action="append", required=True, help="NAME:NETLIST:DEF")
+    command.add_argument("--layout-netlist", action="append", default=[],
+                         help="LEVEL=NETLIST, the synthesis that an ECO's base was laid out from")
     command.add_argument("--lane", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--lanes", type=int, required=True)
