@@ -15,7 +15,7 @@ carabid,exceptions,10
 carabid,hold_slack_ns,0.151351
 carabid,max_delays_ns,68.695
 carabid,period_ns,8.695
-carabid,power_mw,153.293
+carabid,power_mw,154.84
 carabid,setup_slack_ns,0.468464
 carabid,synth_cells,8011
 carabid,timed_endpoints,21607
@@ -28,15 +28,15 @@ carabid_lane,bench_lane_pixels_per_cycle,2
 carabid_lane,bench_pixels_per_cycle,8
 carabid_lane,bench_workload_end_ns,580570
 carabid_lane,bench_workload_start_ns,9060.19
-carabid_lane,cell_area_um2,423925
+carabid_lane,cell_area_um2,436194
 carabid_lane,core_area_um2,1.45149e+06
 carabid_lane,die_area_um2,1.49233e+06
 carabid_lane,excepted_endpoints,0
 carabid_lane,exceptions,2
-carabid_lane,hold_slack_ns,0.14329
+carabid_lane,hold_slack_ns,0.145228
 carabid_lane,period_ns,8.695
-carabid_lane,power_mw,34.7888
-carabid_lane,setup_slack_ns,0.642867
-carabid_lane,synth_cells,16329
-carabid_lane,timed_endpoints,36756
-carabid_lane,wire_length_um,1.43392e+06
+carabid_lane,power_mw,35.1755
+carabid_lane,setup_slack_ns,0.380718
+carabid_lane,synth_cells,16566
+carabid_lane,timed_endpoints,37416
+carabid_lane,wire_length_um,1.57684e+06
