@@ -325,7 +325,7 @@ compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup
 taken as open before the capture edge, and a flop behind a clock gate captures only when the
 gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
 fault classes and what the patterns do not cover. The figures below come from the clean
-checkout of commit 5170606 (release 1.4).
+checkout of commit dc75894 (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -339,21 +339,21 @@ checkout of commit 5170606 (release 1.4).
      - fault coverage
      - patterns
    * - lane
-     - 156,482 (115,286)
-     - 115,243
-     - 28,174
-     - 12,534
-     - 99.63%
-     - 91.65%
-     - 627
+     - 162,568 (118,595)
+     - 120,573
+     - 28,744
+     - 12,720
+     - 99.65%
+     - 91.85%
+     - 614
    * - top
-     - 704,644 (512,981)
-     - 516,844
-     - 127,749
-     - 57,622
-     - 99.62%
-     - 91.48%
-     - 1,087
+     - 728,988 (526,217)
+     - 538,188
+     - 130,029
+     - 58,342
+     - 99.64%
+     - 91.66%
+     - 1,202
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable
@@ -403,7 +403,7 @@ Scan chains
 
 The chip drives 32 scan chains. Chain k enters at ``scan_in[k]`` on the west edge and leaves
 at ``scan_out[k]`` on the east edge, and shifts on the rising edge of ``test_clk`` with
-``test_mode`` and ``scan_en`` high. The chains hold from 554 to 565 flops each, within 2% of
+``test_mode`` and ``scan_en`` high. The chains hold from 562 to 573 flops each, within 2% of
 each other, and the last cell before every ``scan_out`` is a flop.
 
 Inside a lane the 32 segments differ in length by plan. Eight long segments take the flops

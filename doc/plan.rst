@@ -364,7 +364,9 @@ its instance name, and at the top the test block is split into the TAP and the B
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
 therefore count with the samplers, which register their output. The figures below come from
-the clean build of commit 5170606 (release 1.4).
+the clean build of commit 5170606 (release 1.4). Release 1.5's ECO takes the lane to 16,566
+synthesized and 22,102 placed cells, of which 1,087 are the ECO's cones, and the block to
+99,811 placed cells (clean build of dc75894, run record Release 1.5).
 
 .. list-table::
    :header-rows: 1

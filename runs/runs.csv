@@ -56,3 +56,6 @@ area_r2 B7 lane / top,sign-off slack electrical clocks,0.348 / 0.336,0,0.091 / 0
 area_r2 B8 lane / top,sign-off slack electrical clocks,0.409 / 0.133,0,0.146 / 0.107,0,0,21057 / 11012 cells
 area_r2 B9 lane / top,whole sign-off (top fails record only; flat 0.318 / 0.048),0.643 / 0.414,0,0.143 / 0.126,0,0,21091 / 11053 cells
 release_1_4 (B10) lane / top,whole sign-off and release,0.643 / 0.468,0,0.143 / 0.151,0,0,21091 / 11403 cells 423930 / 221090 um2
+lane_r5 eco first RTL (lane),sign-off timing (fails setup and clock slew),-1.551,,,0,0,+3386 / -1484 cells +20345 um2
+lane_r5 eco r6 (lane / top),sign-off timing,0.381 / 0.468,0,0.145 / 0.151,0,0,+1590 / -579 cells +12269 um2
+release_1_5 lane / top,whole sign-off and release,0.381 / 0.468,0,0.145 / 0.151,0,0,22102 / 11403 cells 436194 / 221086 um2

@@ -13,105 +13,120 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.4** is declared on commit 961366c. A clean checkout of commit 5170606 ran
+**Release 1.5** is declared on commit 3e205ea. A clean checkout of commit dc75894 ran
 `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
-`lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
-project's own checks, every one of which passed. `signoff run --release` then passed at
-both levels in the same clone on 961366c, which adds the recorded figures (run record
-Release 1.4). The figures below come from that clone. Later commits add documents and
-pictures only.
+`lane-full`, 30 checks, the frozen check of the ECO among them) and for `carabid`
+(run `top-full`, 30 checks), and then the project's own checks, every one of which
+passed but `make cell-counts`, which passed on the same build once it counted the ECO'd
+lane against its base's synthesis. `signoff run --release` then passed at both levels in the
+same clone on 3e205ea (run record Release 1.5). The figures below come from that clone.
+Release 1.4 (commit 961366c) can be rebuilt with `make release-1-4`.
 
-Changes since release 1.3 (commit f3cc59c), from the second area recovery trial (run
-record Area recovery, second trial):
+Release 1.5 is release 1.4 with one late change, review R37, for sensor rows shorter than
+the row-length requirement (interface note, Pixel streams, Short rows):
 
-- **Placed cells 100,730 to 95,767** with four lanes (lane 22,132 to 21,091, top 12,202 to
-  11,403), cell area 429,561 to 423,930 um2 (lane) and 229,714 to 221,090 um2 (top),
-  rendering power 23.92 to 23.48 mW (lane) and 151.77 to 150.00 mW (top's run).
-- The router's hold repair padded ends that already met its margin, which made most of the
-  hold buffers that no mode needed. The repairs now mend only the ends that miss, against
-  the plan's guard bands: 0.16 ns in hand after routing (0.18 ns at the top), 0.04 ns more
-  at SRAM clock pins. Hold buffers fell from 1,491 to 891 in the lane and from 1,321 to 806
-  at the top. `make hold-reading` times the steps from the repair's reading to sign-off's.
-- The constants, the scan enable and the reset get planned trees of at most eight loads,
-  and no repair times a path from `scan_en`, which every sign-off mode holds. The lane's
-  placement takes out global placement's trees on nets of at most eight sinks.
-- The flow reads hold and setup closer to sign-off: the port budgets' reference is taken
-  once the wires are estimated or extracted, extraction takes the technology LEF's
-  resistance, and the delay chains are trimmed ahead of the routed repair, with a repair
-  again after any later trim.
-- The clock tree's leaves aim at 0.13 ns of slew, which took 0.42 mW off the lane's clock
-  network. A lane SRAM clock pin no longer gets a delay stage that would make it late.
-- `make power-groups` gives each level's rendering power by group.
-- The plan states the sign-off guard bands (Clocks, resets and modes, Sign-off guard bands):
-  setup +0.35 ns at each level and flat, hold +0.10 ns at each level and +0.05 ns flat. The
-  release keeps them all: setup +0.643 / +0.468 / +0.375 ns (lane, top, flat), hold
-  +0.143 / +0.151 / +0.073 ns.
-- The RTL, the bench and the SDCs are those of release 1.3.
+- Such rows no longer damage frames without a flag. A row that the lane's patch generator
+  skips, and a sample that needs a beat that its row never delivered, set the job-drop error
+  for their frame.
+- The lanes recover at the next frame start with no reset, BIST run or TAP access. Each
+  lane follows every frame and lenslet-row start of its stream, also in rows that it skips,
+  and takes one record set for each lenslet-row start, so all four lanes stay in step with
+  record dispatch. The first clean frame is the first that starts after the last short row,
+  or the one after it when that row lay in the last lenslet row before a frame start.
+- The row-length requirement stays the condition for exact frames. The note now also says
+  what release 1.4's note left out: a row that ends before its beat 255 must last at least
+  32 cycles after the last beat that a sample reads.
+- The change was carried into release 1.4's routed lane by a functional ECO (run record
+  Lane, functional ECO). The ECO added 1,590 cells and removed 579, cell area
+  +12,260 um2 (423,930 to 436,190 um2), 1,590 nets were added, 579 removed and 561 kept nets changed pins; no old cell moved or
+  was resized. The lane has 22,102 placed cells and the block 99,811. The top's layout is
+  release 1.4's, byte for byte, which `make check-top-unchanged` shows against
+  `make release-1-4`'s top, since sign-off's frozen check can't take a start that is the final
+  layout itself.
+- The bench has twelve runs. `bound` sends rows at their bound and one cycle under it, and
+  `short` sends rows of 5 beats, a cut row before a frame start and a skipped lenslet-row
+  start, in one lane and in all four. `short` fails on release 1.4's lane. `resets` and
+  `backpressure` gained checks that catch two of release 1.4's surviving mutants, and
+  `ahead` now plays its second segment, which it never did before (runs/mutants.rst,
+  runs/top_r37_short_rows.rst).
 
 Open, and limits of what was run:
 
-- The block is 95,767 cells, over the aim of 93,000 of the recovery work and 20% over the
-  specification's estimate of about 80,000. The plan's cell-count section gives the placed
-  size that this layout needs, class by class.
-- The margins of the routed repair, not a match of readings, keep the guard bands: the flow's
-  hold reading differed from sign-off's by up to -0.165 ns at the top's SRAM BIST pins and,
-  with both corners loaded, by up to -0.107 ns at 108 of the lane's endpoints, which had
-  slack to spare. Each re-placement moved the worst paths by tenths of a nanosecond.
-- The timer's skew is 0.545 ns and the flat spread 0.341 ns, under the 0.6 ns limit with
-  less room than release 1.3's 0.406 and 0.265 ns.
-- The top's own cells take 0.012 mW more in rendering; the top's run is lower because it
-  counts each lane at its BIST window power, which fell.
-- **No run checks the sensor row requirement** (at least 210 cycles from one `pixK_sol` to
-  the next, or 114 while every depth code is at most 64). It stands in `signoff/pending`.
-- The ten bench runs took 67 s (lane) and 68 s (top) in the clean run, on a machine busy with
-  other runs, over the 40 s that sign-off advises, because the checks of frames
-  run ahead of the drain need whole output frames. The run `far` runs only in
-  `make bench-far` (13 min) and was not run for this release (RTL and bench unchanged).
-- Not run: metal fill and the density rules (left to the chip), the kit's stricter antenna
-  deck, and at-speed or transition tests of any kind. The stuck-at patterns treat the SRAMs
-  as black boxes and leave the TAP in reset. Every SRAM figure rests on the kit's Liberty
-  views, and the SRAMs' power on their typical view.
+- **Row slots after a frame cut short.** `make bench-slots` fails, on the lanes of release
+  1.4 and 1.5 alike: cut rows at their bound with depth codes of at most 64, right after a
+  frame of two lenslet rows, run out of row slots in lanes 2 and 3 with no stall of the
+  output, so frame 1 loses contributions and is flagged (slot full). The interface note lets
+  row slots run out only behind a stall of `out_tready`. It stands in `signoff/pending`
+  (`row-slots`), outside sign-off's bench runs.
+- The ECO carries whole cones from register outputs, so it changed the 304 tracking
+  registers of the record store rather than the one transfer net they select on. The router
+  re-wired about 380 unchanged nets. Lane setup is +0.381 ns, close to the guard band
+  of +0.35 ns, and the clock tree's timer skew 0.581 ns, close to the limit of 0.6 ns.
+- Runs `bound` and `short` do not reach a skipped frame start, a lenslet row skipped whole,
+  2048-row frames with short rows, or a zero-focus job whose beat never came, and no run
+  requires the record-missing bit. `bound`'s rows at exactly 210 or 114 cycles carry no
+  jobs, and its busiest cut row has 174 of the generator's 210 cycles of work.
+- Four mutants of the new logic survive with no test yet (lane 95 and 102, top 6 and 105,
+  runs/mutants.rst), and the job-drop hold register of the patch generator is never reached
+  (8 lines, 10 branches uncovered).
+- The twelve bench runs took 111 s together, over the 40 s that sign-off advises, and CI
+  took 29 min against its aim of 20.
+- `make cell-counts` failed in the clean run, because it did not yet count the ECO'd lane
+  against its base's synthesis; it passed on the same build once that was fixed (run record
+  Release 1.5).
+- A frame cut short in rows still shifts dispatch's numbering against the output frames, as
+  in release 1.4 (review R35), and the record blocks must then follow the dispatch order. The
+  fix keeps the lanes in step with dispatch through short rows; it does not realign dispatch
+  to the sensor's frames.
+- As in release 1.4: the block (99,811 placed cells) is over the aim of 93,000 and 25% over
+  the specification's estimate of about 80,000; the guard bands are kept by the routed repair's
+  margins, not by a match of readings; timer skew and flat spread have less room than in
+  release 1.3; metal fill, the density rules, the kit's stricter antenna deck and at-speed
+  tests were not run. The stuck-at patterns treat the SRAMs as black boxes and leave the
+  TAP in reset. Every SRAM figure rests on the kit's Liberty views, and the SRAMs' power on
+  their typical view.
 
 | target | limit | lane | top | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns, guard band +0.35 ns | setup +0.643 ns | setup +0.468 ns | sign-off slack |
-| hold, fast and slow corners, all modes | 0 ns, guard band +0.10 ns | +0.143 ns | +0.151 ns | sign-off slack |
-| shift and capture at 20 ns | 0 ns | setup +5.622 ns | setup +2.265 ns, `tdo` on `tck` (release 1.3: +2.329 ns) | sign-off slack |
-| flat timing across both levels | guard bands +0.35 / +0.05 ns | | setup +0.375 ns, hold +0.073 ns | `make flat-timing` |
-| insertion delay to every flop and SRAM | 5.1 ns | | 4.736 ns worst (shift, slow) | `make clock-tree` |
-| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.341 ns, timer 0.545 ns | `make clock-tree` |
-| spread of the level's own sinks | 0.3 ns | 0.143 ns | 0.193 ns | `make clock-check` |
-| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.222 ns, SRAM pins 2.259 ns | 4.285 to 4.479 ns (mean 4.356) | `make clock-check` |
-| hold cells, share of cell area | 8% / 10% | 2.76% | 4.63% | `make hold-share` |
-| scan chains | 32, within 2% | segments of 70 to 303 flops | 554 to 563 flops | `make chain-check` |
-| scan wiring, share of routed wire | 5% | 4.48% (64.6 of 1,441 mm) | 3.81% (42.4 of 1,113 mm) | `make scan-share` |
-| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.052% | 0.678%, 0.724% added (VSS) | `make ir-workloads` |
+| core clock, slow corner | 8.695 ns, guard band +0.35 ns | setup +0.381 ns | setup +0.468 ns | sign-off slack |
+| hold, fast and slow corners, all modes | 0 ns, guard band +0.10 ns | +0.145 ns | +0.151 ns | sign-off slack |
+| shift and capture at 20 ns | 0 ns | setup +5.614 ns | setup +2.265 ns, `tdo` on `tck` (release 1.3: +2.329 ns) | sign-off slack |
+| flat timing across both levels | guard bands +0.35 / +0.05 ns | | setup +0.341 ns, hold +0.084 ns | `make flat-timing` |
+| insertion delay to every flop and SRAM | 5.1 ns | | 4.777 ns worst (shift, slow) | `make clock-tree` |
+| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.383 ns, timer 0.581 ns | `make clock-tree` |
+| spread of the level's own sinks | 0.3 ns | 0.158 ns | 0.193 ns | `make clock-check` |
+| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.253 ns, SRAM pins 2.285 ns | 4.285 to 4.479 ns (mean 4.356) | `make clock-check` |
+| hold cells, share of cell area | 8% / 10% | 2.78% | 4.63% | `make hold-share` |
+| scan chains | 32, within 2% | segments of 70 to 307 flops | 562 to 573 flops | `make chain-check` |
+| scan wiring, share of routed wire | 5% | 4.30% (68.1 of 1,584 mm) | 3.81% (42.4 of 1,113 mm) | `make scan-share` |
+| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.053% | 0.683%, 0.730% added (VSS) | `make ir-workloads` |
 | throughput, all lanes / slowest lane | 8.0 / 2.0 pixels a cycle | 2.0 | 8.0 | bench run workload |
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
 | SRAM functional ports in capture | every address and data bit | 82 patterns, 6,113 read bits | 82 patterns, 27,081 read bits, all 14 SRAMs | `make sram-ports` |
-| stuck-at coverage of the logic | | 99.63% (91.65% of all faults), 627 patterns | 99.62% (91.48%), 1,087 patterns, flat with four lanes | `make atpg` |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | 100% / 85% (30 of 30, 17 of 20) | sign-off mutants |
-| line and branch coverage | 90% | 99.7% / 99.4% | 99.9% / 99.2% | sign-off coverage |
+| stuck-at coverage of the logic | | 99.65% (91.85% of all faults), 614 patterns | 99.64% (91.66%), 1,202 patterns, flat with four lanes | `make atpg` |
+| mutants caught, all / control | 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20) | 96.7% / 90% (29 of 30, 18 of 20) | sign-off mutants |
+| line and branch coverage | 90% | 99.1% / 97.2% | 99.5% / 98.7% | sign-off coverage |
 | DRC, LVS, antennas, router markers | 0 | 0, clean | 0, clean | sign-off |
 | die | lane 1.45 to 1.50 mm2 | 997.44 x 1,496.16 um (1.492 mm2) | 4,065.60 x 1,727.46 um | sign-off placement |
-| utilization at the start of global placement | 53% | 53.11% | | `make check-floorplan` |
-| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,329 / 21,091 | 8,011 / 11,403; 73,327 / 95,767 with four lanes | `make cell-counts` (the plan's Cell counts section), sign-off size |
-| cell area | | 423,930 um2 | 221,090 um2 | sign-off size |
-| power, BIST window / rendering at depth 6 | | 34.8 / 23.5 mW | 153.3 / 150.0 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
+| utilization at the start of global placement | 53% | 53.11% (the base lane) | | `make check-floorplan` |
+| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,566 / 22,102 | 8,011 / 11,403; 74,275 / 99,811 with four lanes | `make cell-counts` (the plan's Cell counts section), sign-off size |
+| cell area | | 436,190 um2 | 221,090 um2 | sign-off size |
+| power, BIST window / rendering at depth 6 | | 35.2 / 24.0 mW | 154.8 / 151.6 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
 
 SAMPLERS is 2, the smallest count that sustains depths 2 to 6 at full rate: one sampler
 gives 13,456 cells a lane but sustains depths 2 to 4 only (`make trial-samplers`). The top
 synthesizes to 8,011 cells against the estimate of 12,000 because its records and output
 rows live in SRAMs; no function was added or removed to move the figure (`doc/plan.rst`,
-Cell counts). The placed block is 20% above 80,000, mostly the fanout trees that the limit
-of 8 needs, the hold buffers of the SRAM inputs and of the guard bands, and tie cells.
+Cell counts). The placed block is 25% above 80,000, mostly the fanout trees that the limit
+of 8 needs, the hold buffers of the SRAM inputs and of the guard bands, tie cells, and in
+release 1.5 the ECO's 1,087 cone cells and their repair buffers in each lane.
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, and in `base/` the two top files of release 1.0, from which release 1.1's build lays out the top's base |
-| `tb/` | the self-checking top-level testbench, ten runs |
+| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, in `base/` the two top files of release 1.0, from which release 1.1's build lays out the top's base, and in `base_lane/` release 1.4's copies of the three lane files that release 1.5 changed |
+| `tb/` | the self-checking top-level testbench, twelve runs |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench's vectors in `tests/cases/` |
 | `constraints/` | one SDC per level, for the flow and the four modes (func, shift, capture, bist) |
 | `flow/` | the layout scripts, one per stage, the chain planner, the hand-off rules and the floorplan check |
@@ -140,8 +155,12 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make ci                 # the CI test: sign-off's function checks, the lane flow through
                             # placement, equivalence, chain and floorplan checks, early checks
     make place              # both levels through placement
-    make final              # both levels to routed database, GDS and pictures, each from
-                            # its current RTL
+    make final              # release 1.5: the base lane, its ECO to the current RTL, and
+                            # the top laid out from the base lane's views, to GDS and pictures
+    make base-lane          # release 1.4's lane, the ECO's base, in build/carabid_lane_base
+    make eco-lane           # the lane's ECO, its chain report and its equivalence proof
+    make eco-frozen-lane    # the ECO's changed cells into signoff/carabid_lane_frozen.toml
+    make release-1-4        # release 1.4 again: the base lane and the top in build/carabid_1_4
     make base-top eco-top   # release 1.1's build of the top in build/carabid_base: the
                             # base from rtl/base, then the ECO (not the release)
     make eco-frozen         # that ECO's changed cells into signoff/carabid_eco.toml
@@ -149,6 +168,7 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make handoff-check      # each view read back by the tool that consumes it
     make signoff            # both levels' whole sign-off, then every own check and the hand-off
     make bench-far          # the bench's run far (a lead of 130 frames), 13 min
+    make bench-slots        # the bench's run slots, a listed miss (signoff/pending, row-slots)
     make scan-floor         # the least scan wire of any chain plan on the lane's placement
     make scan-tours         # the lane's scan segments drawn over its stitched placement
     make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide,
