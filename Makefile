@@ -2,7 +2,7 @@ include tools/flow.mk
 
 LANE := carabid_lane
 TOP := carabid
-lane = $(LANE_BASE)
+lane = $(LANE)
 top := $(TOP)
 BUILD := build
 
@@ -46,7 +46,7 @@ comma := ,
   pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
   place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
   cts-top global-route-top route-top trim-top fill-top base-top eco-top eco-frozen final-top gds-top \
-  abstract-lane base-lane eco-lane test-equivalence-eco-lane eco-frozen-lane check-frozen-lane release-1-4 check-top-unchanged test-check-top-unchanged pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
+  abstract-lane base-lane eco-lane test-equivalence-eco-lane eco-frozen-lane check-frozen-lane release-1-4 release-1-5 pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
 
 place: place-lane place-top
 
@@ -61,36 +61,21 @@ $(LANE)_MACRO_GDS := $(foreach m,$($(LANE)_MACROS),$(call sram_gds,$(m)))
 $(foreach c,SLOW TYP FAST,$(eval $(LANE)_LIBS_$(c) := $(call corner_libs,$(LANE),$(c))))
 
 # The top reads each lane as a block, by the views written from the
-# routed lane. Release 1.5 keeps the top's layout of release 1.4, so the
-# top is laid out from the views of the base lane, and the lane of the
-# release, carried to its RTL by an ECO, comes in at the GDS merge and in
-# the checks.
-LANE_BASE := $(LANE)_base
-LANE_BASE_VIEWS := $(BUILD)/$(LANE_BASE)/abstract
+# routed lane.
 LANE_VIEWS := $(BUILD)/$(LANE)/abstract
 $(TOP)_FLOW := flow/top
 $(TOP)_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/lane/$(LANE).sv
 $(TOP)_SDC := constraints/$(TOP).sdc
 $(TOP)_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-$(TOP)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_BASE_VIEWS)/$(LANE).lef
-$(TOP)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_BASE_VIEWS)/$(LANE)_slow.lib
+$(TOP)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
+$(TOP)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_VIEWS)/$(LANE)_slow.lib
 $(TOP)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE)/final.gds
 $(TOP)_BLACKBOXES := $(LANE)
-$(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE_BASE)/place.odb
-$(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_BASE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
+$(TOP)_STITCH_INPUTS := $(BUILD)/$(LANE)/place.odb
+$(foreach c,SLOW TYP FAST,$(eval $(TOP)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
 
-# The checks of the top read the lane of the release.
-$(foreach c,SLOW TYP FAST,$(eval $(TOP)_CHECK_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
-
-# The lane's base is laid out from release 1.4's copies of the files that
-# release 1.5 changed, kept in rtl/base_lane/, and the top from the lane's
-# ports of release 1.4 as well.
-base_lane_rtl = $(foreach file,$(1),$(or $(wildcard rtl/base_lane/$(notdir $(file))),$(file)))
-$(LANE_BASE)_LAYOUT_RTL := $(call base_lane_rtl,$($(LANE)_RTL))
-$(TOP)_LAYOUT_RTL := $(call base_lane_rtl,$($(TOP)_RTL))
 $(LANE)_LAYOUT_RTL := $($(LANE)_RTL)
-$(LANE_BASE)_NAME := $(LANE)
-$(LANE_BASE)_ROUTED := final
+$(TOP)_LAYOUT_RTL := $($(TOP)_RTL)
 $(LANE)_ROUTED := final
 $(TOP)_ROUTED := final
 
@@ -116,7 +101,9 @@ DONT_USE_CELLS := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
 # The channel between lanes at the top also sets the lanes' strap pitch.
 LANE_CHANNEL := 20
 $(LANE)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-$(LANE)_floorplan := CORE_UTILIZATION=53 ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
+# The lane keeps release 1.4's outline, which the top's floorplan abuts.
+LANE_WIDTH := 997.44
+$(LANE)_floorplan := CORE_UTILIZATION=53 DIE_WIDTH=$(LANE_WIDTH) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
   MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 BANK_GAP=5 COLUMN_DENSITY=40 \
   SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
   PIN_LAYER=Metal4 SCAN_PIN_PITCH=0.96
@@ -182,7 +169,7 @@ LANE_SCAN_ROUNDS := 6
 LANE_SCAN_WEIGHT := 16
 $(LANE)_stitch += PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) \
   SCAN_ROUNDS=$(LANE_SCAN_ROUNDS) SCAN_NET_WEIGHT=$(LANE_SCAN_WEIGHT) SCAN_ROUND_GAIN=0.01 SCAN_ROUND_PLACE=-incremental
-$(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt MACRO_PIN_HALO=12 \
+$(TOP)_stitch := $(STITCH) LANE_MASTER=$(LANE) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt MACRO_PIN_HALO=12 \
   PLAN_OPTIONS='--long 8 --clock-price 40 --hop-bound 150 --slack 4'
 
 # PLACEMENT
@@ -231,6 +218,13 @@ $(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=
 $(LANE)_global_route := $(TIMING) $(LAYER_ADJUST) $(REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 \
   SETUP_MARGIN=0.4
 $(TOP)_global_route := $($(LANE)_global_route)
+# From release 1.6 on, the lane's global route repairs hold to the routed
+# stages' margin of 0.16 ns. At 0.1 ns the fresh lane reached detailed
+# routing with 672 endpoints short of 0.16 ns, the routed repair's round
+# came out worse at one of them and was undone, and sign-off read hold at
+# +0.060 ns. Release 1.4's lane keeps its own setting.
+LANE_GLOBAL_ROUTE_1_4 := $($(LANE)_global_route)
+$(LANE)_global_route += HOLD_MARGIN=0.16
 
 # DETAILED ROUTE
 # Sign-off's own extraction reads hold up to 0.06 ns below the router's, so
@@ -287,7 +281,7 @@ $(BASE)_eco := $(TIMING) PATCH=$(BUILD)/$(BASE)/eco/patch.tcl CHAINS=$(BUILD)/$(
 # buys the last 0.04 ns that sign-off needed above its +0.35 ns guard band.
 # PULL_FANOUT bounds the nets whose every pin pulls a new cell into place,
 # and EDIT_MAX_SLEW (ns) is the slew to which the new nets are repaired.
-$(LANE)_eco := $(TIMING) PATCH=$(BUILD)/$(LANE)/eco/patch.tcl CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt \
+$(LANE)_eco := $(TIMING) PATCH=$(BUILD)/$(LANE)_1_5/eco/patch.tcl CHAINS=$(BUILD)/$(LANE)_base/reports/chains.txt \
   LOCKUP_CELL=sg13g2_dllrq_1 MAX_FANOUT=8 PULL_FANOUT=16 EDIT_MAX_SLEW=0.5 CLOCK_TAP_REACH=60 CHAIN_BALANCE=0.02 AREA_PER_PERIOD=40 SETUP_MARGIN=0.9 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 \
   DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS=$(FILL_CELLS)
 
@@ -402,29 +396,63 @@ BASE_SETTINGS := FLOW RTL SDC MACROS MACRO_LEFS MACRO_LIBS MACRO_GDS BLACKBOXES 
   route trim fill final
 $(foreach setting,$(BASE_SETTINGS),$(eval $(BASE)_$(setting) := $$($(TOP)_$(setting))))
 
-# The lane's base takes every setting of the lane's, and so does release
-# 1.4's top of the top's.
-$(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
+# RELEASES 1.4 AND 1.5
+# make release-1-4 and make release-1-5 build the two releases again in
+# folders of their own. Release 1.4 is laid out from its copies of the files
+# that later releases changed, in rtl/base_lane/, and release 1.5 from its
+# copies in rtl/release_1_5/, where one differs from the current RTL.
+# Release 1.5's lane is release 1.4's routed lane carried to release 1.5's
+# RTL by an ECO, and its top is release 1.4's top, merged with that lane.
+release_rtl = $(foreach file,$(2),$(firstword $(foreach dir,$(1),$(wildcard $(dir)/$(notdir $(file)))) $(file)))
+RTL_1_5 := rtl/release_1_5
+RTL_1_4 := rtl/base_lane $(RTL_1_5)
+$(LANE)_RTL_1_5 := $(call release_rtl,$(RTL_1_5),$($(LANE)_RTL))
 
-# RELEASE 1.4
-# make release-1-4 builds release 1.4 again in folders of its own: the base
-# lane, and the top, laid out from the base lane's views as release 1.5's top
-# is, with its GDS merged with the base lane's.
+LANE_BASE := $(LANE)_base
+LANE_BASE_VIEWS := $(BUILD)/$(LANE_BASE)/abstract
+$(LANE_BASE)_NAME := $(LANE)
+$(LANE_BASE)_ROUTED := final
+$(LANE_BASE)_LAYOUT_RTL := $(call release_rtl,$(RTL_1_4),$($(LANE)_RTL))
+$(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
+$(LANE_BASE)_floorplan := $(filter-out DIE_WIDTH=%,$($(LANE)_floorplan))
+$(LANE_BASE)_global_route := $(LANE_GLOBAL_ROUTE_1_4)
+
 RELEASE_1_4 := $(TOP)_1_4
 $(RELEASE_1_4)_NAME := $(TOP)
-$(RELEASE_1_4)_LAYOUT_RTL := $($(TOP)_LAYOUT_RTL)
+$(RELEASE_1_4)_LAYOUT_RTL := $(call release_rtl,$(RTL_1_4),$($(TOP)_RTL))
 $(RELEASE_1_4)_ROUTED := final
 $(foreach setting,$(BASE_SETTINGS),$(eval $(RELEASE_1_4)_$(setting) := $$($(TOP)_$(setting))))
+$(RELEASE_1_4)_MACRO_LEFS := $(foreach m,$($(TOP)_MACROS),$(call sram_lef,$(m))) $(LANE_BASE_VIEWS)/$(LANE).lef
+$(RELEASE_1_4)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m))) $(LANE_BASE_VIEWS)/$(LANE)_slow.lib
 $(RELEASE_1_4)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE_BASE)/final.gds
-$(eval $(call design_stages,$(RELEASE_1_4)))
+$(RELEASE_1_4)_STITCH_INPUTS := $(BUILD)/$(LANE_BASE)/place.odb
+$(RELEASE_1_4)_stitch := $(subst $(BUILD)/$(LANE)/,$(BUILD)/$(LANE_BASE)/,$($(TOP)_stitch))
+$(foreach c,SLOW TYP FAST,$(eval $(RELEASE_1_4)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_BASE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
 
-# The lane of release 1.5 is synthesized from its RTL as the base was, and
-# its layout is the base's, carried over by the ECO below.
-$(eval $(call design_synthesis,$(LANE)))
-$(eval $(call design_results,$(LANE)))
-$(eval $(call design_stages,$(LANE_BASE)))
+LANE_1_5 := $(LANE)_1_5
+$(LANE_1_5)_NAME := $(LANE)
+$(LANE_1_5)_ROUTED := final
+$(LANE_1_5)_LAYOUT_RTL := $($(LANE)_RTL_1_5)
+$(foreach setting,$(BASE_SETTINGS) abstract eco eco_final,$(eval $(LANE_1_5)_$(setting) := $$($(LANE)_$(setting))))
+
+RELEASE_1_5 := $(TOP)_1_5
+RELEASE_1_5_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE_1_5)/final.gds
+
+$(eval $(call design_stages,$(LANE)))
 $(eval $(call design_stages,$(TOP)))
 $(eval $(call design_stages,$(BASE)))
+$(eval $(call design_stages,$(LANE_BASE)))
+$(eval $(call design_stages,$(RELEASE_1_4)))
+$(eval $(call design_synthesis,$(LANE_1_5)))
+$(eval $(call design_results,$(LANE_1_5)))
+
+# Release 1.5's top is release 1.4's layout with release 1.5's lane merged in.
+$(BUILD)/$(RELEASE_1_5)/final.gds: $(BUILD)/$(RELEASE_1_4)/final.odb flow/common/gds.py $(CELL_GDS) $(RELEASE_1_5_GDS)
+	@mkdir -p $(@D)/logs
+	@echo "$(RELEASE_1_5): gds"
+	@env DESIGN=$(TOP) INPUT=$(BUILD)/$(RELEASE_1_4)/final.def OUTPUT=$@ MACRO_LEFS="$($(RELEASE_1_4)_MACRO_LEFS)" \
+	  CELL_GDS=$(CELL_GDS) MACRO_GDS="$(RELEASE_1_5_GDS)" \
+	  $(GDS_PYTHON) flow/common/gds.py > $(@D)/logs/gds.log 2>&1
 
 # ECO OF RELEASE 1.1
 # The top's current RTL is synthesized as the base was. The ECO takes the
@@ -468,28 +496,30 @@ eco-frozen: $(BUILD)/$(BASE)/eco.odb flow/top/eco_frozen.py
 $(eval $(call layout_stage,$(BASE),eco_final,$(BUILD)/$(BASE)/eco.odb,flow/common/final.tcl,$$($(BASE)_LIBS_SLOW) $$($(BASE)_LIBS_FAST),$(BUILD)/$(BASE)/final.odb))
 
 # ECO OF RELEASE 1.5
-# The lane of release 1.5 is the routed base carried to the lane's current
-# RTL. The patch compares the base's synthesis with the current one, in the
+# The lane of release 1.5 is the routed base carried to release 1.5's RTL. The patch compares the base's synthesis with the current one, in the
 # checks' Python, which has the SAT solver for its proofs, and
 # takes the chains that each lane segment counts in from the top's chain
 # report. The ECO writes the lane's chain report anew.
-LANE_PATCH := $(BUILD)/$(LANE)/eco/patch.tcl
+LANE_PATCH := $(BUILD)/$(LANE_1_5)/eco/patch.tcl
 LANE_ECO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(foreach m,$($(LANE)_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v)
 
-$(LANE_PATCH): $(BUILD)/$(LANE_BASE)/synth/netlist.v $(BUILD)/$(LANE)/synth/netlist.v $(BUILD)/$(LANE_BASE)/final.odb \
-  $(BUILD)/$(TOP)/stitch.odb flow/lane/eco_patch.py flow/top/eco_patch.py tests/scan/netlist.py tests/sram_ports/design.py \
+$(LANE_PATCH): $(BUILD)/$(LANE_BASE)/synth/netlist.v $(BUILD)/$(LANE_1_5)/synth/netlist.v $(BUILD)/$(LANE_BASE)/final.odb \
+  $(BUILD)/$(RELEASE_1_4)/stitch.odb flow/lane/eco_patch.py flow/top/eco_patch.py tests/scan/netlist.py tests/sram_ports/design.py \
   $(SLOW_LIB_FILES) $(LANE_ECO_MODELS) | $$(PYTHON_READY)
 	@mkdir -p $(@D)/logs
-	@echo "$(LANE): ECO patch"
+	@echo "$(LANE_1_5): ECO patch"
 	@$(TEST_PYTHON) flow/lane/eco_patch.py --top $(LANE) --base-synth $(BUILD)/$(LANE_BASE)/synth/netlist.v \
-	  --synth $(BUILD)/$(LANE)/synth/netlist.v --layout $(BUILD)/$(LANE_BASE)/final.v \
+	  --synth $(BUILD)/$(LANE_1_5)/synth/netlist.v --layout $(BUILD)/$(LANE_BASE)/final.v \
 	  $(addprefix --models ,$(LANE_ECO_MODELS)) --liberty $(SLOW_LIB_FILES) \
-	  --chains $(BUILD)/$(LANE_BASE)/reports/chains.txt --top-chains $(BUILD)/$(TOP)/reports/chains.txt \
+	  --chains $(BUILD)/$(LANE_BASE)/reports/chains.txt --top-chains $(BUILD)/$(RELEASE_1_4)/reports/chains.txt \
 	  --lanes $(LANE_COUNT) --output $@ > $(@D)/logs/patch.log 2>&1 || { tail -3 $(@D)/logs/patch.log; exit 1; }
 
-$(eval $(call layout_stage,$(LANE),eco,$(BUILD)/$(LANE_BASE)/final.odb,flow/lane/eco.tcl,$(LANE_PATCH) $(BUILD)/$(LANE_BASE)/reports/chains.txt $$($(LANE)_LIBS_SLOW) $$($(LANE)_LIBS_FAST)))
-$(eval $(call layout_stage,$(LANE),eco_final,$(BUILD)/$(LANE)/eco.odb,flow/common/final.tcl,$$($(LANE)_LIBS_SLOW) $$($(LANE)_LIBS_FAST),$(BUILD)/$(LANE)/final.odb))
+$(eval $(call layout_stage,$(LANE_1_5),eco,$(BUILD)/$(LANE_BASE)/final.odb,flow/lane/eco.tcl,$(LANE_PATCH) $(BUILD)/$(LANE_BASE)/reports/chains.txt $$($(LANE_1_5)_LIBS_SLOW) $$($(LANE_1_5)_LIBS_FAST)))
+$(eval $(call layout_stage,$(LANE_1_5),eco_final,$(BUILD)/$(LANE_1_5)/eco.odb,flow/common/final.tcl,$$($(LANE_1_5)_LIBS_SLOW) $$($(LANE_1_5)_LIBS_FAST),$(BUILD)/$(LANE_1_5)/final.odb))
+
+$(BUILD)/$(LANE)/reports/chains.txt: $(BUILD)/$(LANE)/stitch.odb
+	@test -f $@
 
 $(BUILD)/$(LANE_BASE)/reports/chains.txt: $(BUILD)/$(LANE_BASE)/stitch.odb
 	@test -f $@
@@ -497,43 +527,43 @@ $(BUILD)/$(LANE_BASE)/reports/chains.txt: $(BUILD)/$(LANE_BASE)/stitch.odb
 $(BUILD)/$(BASE)/reports/chains.txt: $(BUILD)/$(BASE)/stitch.odb
 	@test -f $@
 
-$(BUILD)/$(LANE)/reports/chains.txt: $(BUILD)/$(LANE)/eco.odb
-	@cp $(BUILD)/$(LANE)/reports/eco_chains.txt $@
+$(BUILD)/$(LANE_1_5)/reports/chains.txt: $(BUILD)/$(LANE_1_5)/eco.odb
+	@cp $(BUILD)/$(LANE_1_5)/reports/eco_chains.txt $@
 
 # The routed lane after the ECO, scan held off, must be proved equal to the
-# lane's current RTL. The check must fail on a copy of that netlist with one
+# lane's RTL of release 1.5. The check must fail on a copy of that netlist with one
 # NAND gate of the new cones turned into a NOR.
-LANE_ECO_PROOF := $(BUILD)/$(LANE)/eco/equivalence
-LANE_ECO_CHECK = $(EQUIVALENCE) $(LANE) $(1) $(BUILD)/$(LANE)/synth/stages $(2) "$($(LANE)_RTL)" \
+LANE_ECO_PROOF := $(BUILD)/$(LANE_1_5)/eco/equivalence
+LANE_ECO_CHECK = $(EQUIVALENCE) $(LANE) $(1) $(BUILD)/$(LANE_1_5)/synth/stages $(2) "$($(LANE)_RTL_1_5)" \
   "$(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS)" "$($(LANE)_MACROS)"
 
-$(LANE_ECO_PROOF)/proved: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(LANE)/synth/netlist.v $($(LANE)_RTL) \
+$(LANE_ECO_PROOF)/proved: $(BUILD)/$(LANE_1_5)/final.odb $(BUILD)/$(LANE_1_5)/synth/netlist.v $($(LANE)_RTL_1_5) \
   $(SLOW_LIB_FILES) $($(LANE)_MACRO_LIBS) $(EQUIVALENCE)
-	@echo "$(LANE): equivalence of the ECO"
+	@echo "$(LANE_1_5): equivalence of the ECO"
 	@rm -f $@
-	@$(call LANE_ECO_CHECK,$(BUILD)/$(LANE)/final.v,$(LANE_ECO_PROOF)) > $(LANE_ECO_PROOF).log 2>&1 || \
+	@$(call LANE_ECO_CHECK,$(BUILD)/$(LANE_1_5)/final.v,$(LANE_ECO_PROOF)) > $(LANE_ECO_PROOF).log 2>&1 || \
 	  { tail -6 $(LANE_ECO_PROOF).log; exit 1; }
 	@tail -1 $(LANE_ECO_PROOF).log | tee $@
 
-test-equivalence-eco-lane: $(BUILD)/$(LANE)/final.odb
-	@mkdir -p $(BUILD)/$(LANE)/test
-	sed '0,/sg13g2_nand2_1 eco_/s//sg13g2_nor2_1 eco_/' $(BUILD)/$(LANE)/final.v > $(BUILD)/$(LANE)/test/eco_nand_to_nor.v
-	! cmp -s $(BUILD)/$(LANE)/final.v $(BUILD)/$(LANE)/test/eco_nand_to_nor.v
-	! $(call LANE_ECO_CHECK,$(BUILD)/$(LANE)/test/eco_nand_to_nor.v,$(BUILD)/$(LANE)/test/eco_equivalence)
+test-equivalence-eco-lane: $(BUILD)/$(LANE_1_5)/final.odb
+	@mkdir -p $(BUILD)/$(LANE_1_5)/test
+	sed '0,/sg13g2_nand2_1 eco_/s//sg13g2_nor2_1 eco_/' $(BUILD)/$(LANE_1_5)/final.v > $(BUILD)/$(LANE_1_5)/test/eco_nand_to_nor.v
+	! cmp -s $(BUILD)/$(LANE_1_5)/final.v $(BUILD)/$(LANE_1_5)/test/eco_nand_to_nor.v
+	! $(call LANE_ECO_CHECK,$(BUILD)/$(LANE_1_5)/test/eco_nand_to_nor.v,$(BUILD)/$(LANE_1_5)/test/eco_equivalence)
 
 # The frozen check's exceptions are the cells that the ECO removed, moved or
 # resized and the flops and clock leaves it added. The table is written
 # into the build, and make eco-frozen-lane copies it into the sign-off
 # configuration. Sign-off stops while the two differ.
-LANE_FROZEN := signoff/$(LANE)_frozen.toml
+LANE_FROZEN := signoff/$(LANE_1_5)_frozen.toml
 
-$(BUILD)/$(LANE)/eco/frozen.toml: $(BUILD)/$(LANE)/eco.odb flow/lane/eco_frozen.py
-	@$(PLAN_PYTHON) -B flow/lane/eco_frozen.py $(BUILD)/$(LANE)/reports/eco_changes.txt $@ $(BUILD)/$(LANE_BASE)/final.def
+$(BUILD)/$(LANE_1_5)/eco/frozen.toml: $(BUILD)/$(LANE_1_5)/eco.odb flow/lane/eco_frozen.py
+	@$(PLAN_PYTHON) -B flow/lane/eco_frozen.py $(BUILD)/$(LANE_1_5)/reports/eco_changes.txt $@ $(BUILD)/$(LANE_BASE)/final.def
 
-eco-frozen-lane: $(BUILD)/$(LANE)/eco/frozen.toml
+eco-frozen-lane: $(BUILD)/$(LANE_1_5)/eco/frozen.toml
 	cp $< $(LANE_FROZEN)
 
-check-frozen-lane: $(BUILD)/$(LANE)/eco/frozen.toml
+check-frozen-lane: $(BUILD)/$(LANE_1_5)/eco/frozen.toml
 	@cmp -s $< $(LANE_FROZEN) || { echo "check-frozen-lane: FAIL, $(LANE_FROZEN) is not the ECO's table (make eco-frozen-lane)"; exit 1; }
 	@echo "check-frozen-lane: PASS"
 
@@ -559,20 +589,21 @@ endef
 
 $(eval $(call lane_views,$(LANE)))
 $(eval $(call lane_views,$(LANE_BASE)))
+$(eval $(call lane_views,$(LANE_1_5)))
 
 # TARGETS
 synth-lane: $(BUILD)/$(LANE)/synth/netlist.v
-floorplan-lane: $(BUILD)/$(LANE_BASE)/floorplan.odb
-scan-lane: $(BUILD)/$(LANE_BASE)/scan.odb
-pdn-lane: $(BUILD)/$(LANE_BASE)/pdn.odb
-global-place-lane: $(BUILD)/$(LANE_BASE)/global_place.odb
-stitch-lane: $(BUILD)/$(LANE_BASE)/stitch.odb
-place-lane: $(BUILD)/$(LANE_BASE)/place.odb
-cts-lane: $(BUILD)/$(LANE_BASE)/cts.odb
-global-route-lane: $(BUILD)/$(LANE_BASE)/global_route.odb
-route-lane: $(BUILD)/$(LANE_BASE)/route.odb
-trim-lane: $(BUILD)/$(LANE_BASE)/trim.odb
-fill-lane: $(BUILD)/$(LANE_BASE)/fill.odb
+floorplan-lane: $(BUILD)/$(LANE)/floorplan.odb
+scan-lane: $(BUILD)/$(LANE)/scan.odb
+pdn-lane: $(BUILD)/$(LANE)/pdn.odb
+global-place-lane: $(BUILD)/$(LANE)/global_place.odb
+stitch-lane: $(BUILD)/$(LANE)/stitch.odb
+place-lane: $(BUILD)/$(LANE)/place.odb
+cts-lane: $(BUILD)/$(LANE)/cts.odb
+global-route-lane: $(BUILD)/$(LANE)/global_route.odb
+route-lane: $(BUILD)/$(LANE)/route.odb
+trim-lane: $(BUILD)/$(LANE)/trim.odb
+fill-lane: $(BUILD)/$(LANE)/fill.odb
 final-lane: $(BUILD)/$(LANE)/final.odb
 gds-lane: $(BUILD)/$(LANE)/final.gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
@@ -594,17 +625,18 @@ eco-top: $(BUILD)/$(BASE)/eco.odb $(BUILD)/$(BASE)/final.gds
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
-base-lane: $(BUILD)/$(LANE_BASE)/final.gds $(LANE_BASE_VIEWS)/$(LANE).lef
-eco-lane: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(LANE)/reports/chains.txt $(LANE_ECO_PROOF)/proved
-
-pictures: $(BUILD)/$(LANE_BASE)/place.png $(BUILD)/$(TOP)/place.png
+pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
 routed-pictures: $(BUILD)/$(LANE)/final.png $(BUILD)/$(TOP)/final.png
-large-pictures: $(BUILD)/$(LANE_BASE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png \
+large-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png \
   $(BUILD)/$(TOP)/clock_tree.png
 
-final: eco-lane gds-lane abstract-lane gds-top routed-pictures
+final: gds-lane abstract-lane gds-top routed-pictures
 
+base-lane: $(BUILD)/$(LANE_BASE)/final.gds $(LANE_BASE_VIEWS)/$(LANE).lef
+eco-lane: $(BUILD)/$(LANE_1_5)/final.gds $(BUILD)/$(LANE_1_5)/reports/chains.txt $(LANE_ECO_PROOF)/proved \
+  $(BUILD)/$(LANE_1_5)/abstract/$(LANE).lef
 release-1-4: base-lane $(BUILD)/$(RELEASE_1_4)/final.gds
+release-1-5: release-1-4 eco-lane check-frozen-lane $(BUILD)/$(RELEASE_1_5)/final.gds
 
 # SIGN-OFF
 # The lane runs whole first, since the top's run reads its report, then
@@ -615,23 +647,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff-runs
 SIGNOFF_FLAGS ?=
 RENDERING := -D power_run=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
 
-# The top keeps release 1.4's layout. Sign-off's frozen check can't take a
-# start that is the final layout itself, so the two DEFs are compared here.
-TOP_UNCHANGED_BAD := $(BUILD)/$(TOP)/test/final_moved.def
-
-check-top-unchanged: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(RELEASE_1_4)/final.odb
-	@cmp -s $(BUILD)/$(TOP)/final.def $(BUILD)/$(RELEASE_1_4)/final.def \
-	  && echo "check-top-unchanged: PASS, the top's DEF is release 1.4's byte for byte" \
-	  || { echo "check-top-unchanged: FAIL, $(BUILD)/$(TOP)/final.def differs from release 1.4's"; exit 1; }
-
-# The comparison must fail on a copy of the top's DEF with one placed cell moved.
-test-check-top-unchanged: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(RELEASE_1_4)/final.odb
-	@mkdir -p $(dir $(TOP_UNCHANGED_BAD))
-	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(BUILD)/$(TOP)/final.def > $(TOP_UNCHANGED_BAD)
-	! cmp -s $(TOP_UNCHANGED_BAD) $(BUILD)/$(TOP)/final.def
-	! cmp -s $(TOP_UNCHANGED_BAD) $(BUILD)/$(RELEASE_1_4)/final.def
-
-signoff: final check-frozen-lane check-top-unchanged
+signoff: final
 	signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/lane-full
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/top-full
 	signoff run signoff/$(LANE).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/lane-rendering
@@ -639,7 +655,7 @@ signoff: final check-frozen-lane check-top-unchanged
 	$(MAKE) -k x-check chain-check scan-shift sram-ports atpg clock-check analysis cell-counts handoff handoff-check
 
 # FLOORPLAN CHECK
-CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt
+CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 
@@ -650,21 +666,22 @@ check-floorplan-lane check-floorplan-top: check-floorplan-%: $(BUILD)/$$($$*)/pl
 
 # The check must fail on a lane whose last scan output was moved to the
 # south edge.
-PIN_MOVED := $(BUILD)/$(LANE_BASE)/test/pin_moved.def
+PIN_MOVED := $(BUILD)/$(LANE)/test/pin_moved.def
 
-$(PIN_MOVED): $(BUILD)/$(LANE_BASE)/place.odb tests/cases/check_floorplan/pin_moved.tcl
+$(PIN_MOVED): $(BUILD)/$(LANE)/place.odb tests/cases/check_floorplan/pin_moved.tcl
 	@mkdir -p $(@D)
 	env INPUT=$< OUTPUT=$@ $(PNR) -log $(@D)/pin_moved.log tests/cases/check_floorplan/pin_moved.tcl > /dev/null
 
-test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE_BASE)/place.odb
-	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE_BASE)/place.def START_DEF=$(BUILD)/$(LANE_BASE)/pdn.def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
-	  $($(LANE_BASE)_LAYERS) $($(LANE_BASE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE_BASE)/test/good.check.log
-	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE_BASE)/pdn.def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
-	  $($(LANE_BASE)_LAYERS) $($(LANE_BASE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE_BASE)/test/pin_moved.check.log
-	grep FAIL $(BUILD)/$(LANE_BASE)/test/pin_moved.check.log
+test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE)/place.odb
+	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/place.def START_DEF=$(BUILD)/$(LANE)/pdn.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/good.check.log
+	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE)/pdn.def MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
+	  $($(LANE)_LAYERS) $($(LANE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE)/test/pin_moved.check.log
+	grep FAIL $(BUILD)/$(LANE)/test/pin_moved.check.log
 
 clean:
-	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(LANE_BASE) $(BUILD)/$(TOP) $(BUILD)/$(RELEASE_1_4) $(BUILD)/$(BASE)
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/$(LANE_BASE) $(BUILD)/$(LANE_1_5) $(BUILD)/$(RELEASE_1_4) \
+  $(BUILD)/$(RELEASE_1_5) $(BUILD)/$(BASE)
 
 include tests/tests.mk
 include tests/analysis.mk

@@ -1,4 +1,4 @@
-include = ["signoff/carabid_lane.limits.toml", "signoff/carabid_lane_frozen.toml"]
+include = ["signoff/carabid_lane.limits.toml"]
 design = "designs/carabid_lane.json"
 
 [vars]

@@ -315,24 +315,24 @@ test-ir-workloads: $(IR_LANE_SESSIONS) $(BAD_IR_SESSIONS) $(BAD_LANE_BIST) $(ANA
 # placement and pins (Own analysis of the routed levels, Scan wiring floor).
 .PHONY: scan-floor scan-tours layout-figures
 
-scan-floor: $(BUILD)/$(LANE_BASE)/stitch.odb tests/analysis/scan_floor.py
+scan-floor: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_floor.py
 	@mkdir -p $(TESTS)/analysis
-	$(TEST_PYTHON) tests/analysis/scan_floor.py $(BUILD)/$(LANE_BASE)/stitch.def $(addprefix --lef ,$(SC_LEF) $($(LANE_BASE)_MACRO_LEFS)) \
+	$(TEST_PYTHON) tests/analysis/scan_floor.py $(BUILD)/$(LANE)/stitch.def $(addprefix --lef ,$(SC_LEF) $($(LANE)_MACRO_LEFS)) \
 	  > $(TESTS)/analysis/scan_floor.txt
 	@cat $(TESTS)/analysis/scan_floor.txt
 
 # The lane's segments drawn over its stitched placement, one colour each
-scan-tours: $(BUILD)/$(LANE_BASE)/stitch.odb tests/analysis/scan_tours.py
+scan-tours: $(BUILD)/$(LANE)/stitch.odb tests/analysis/scan_tours.py
 	@mkdir -p $(TESTS)/analysis
-	$(TEST_PYTHON) tests/analysis/scan_tours.py $(BUILD)/$(LANE_BASE)/stitch.def --chains $(BUILD)/$(LANE_BASE)/reports/chains.txt \
-	  $(addprefix --lef ,$(SC_LEF) $($(LANE_BASE)_MACRO_LEFS)) --output $(TESTS)/analysis/scan_tours.png \
+	$(TEST_PYTHON) tests/analysis/scan_tours.py $(BUILD)/$(LANE)/stitch.def --chains $(BUILD)/$(LANE)/reports/chains.txt \
+	  $(addprefix --lef ,$(SC_LEF) $($(LANE)_MACRO_LEFS)) --output $(TESTS)/analysis/scan_tours.png \
 	  > $(TESTS)/analysis/scan_tours.txt
 	@tail -1 $(TESTS)/analysis/scan_tours.txt
 
 # Clock buffers and global-route wire of the lane's global route stage
-layout-figures: $(BUILD)/$(LANE_BASE)/global_route.odb tests/analysis/layout_figures.tcl
+layout-figures: $(BUILD)/$(LANE)/global_route.odb tests/analysis/layout_figures.tcl
 	@mkdir -p $(TESTS)/analysis
-	env INPUT=$< OUTPUT=$(TESTS)/analysis/layout_figures.txt MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
+	env INPUT=$< OUTPUT=$(TESTS)/analysis/layout_figures.txt MACRO_LEFS="$($(LANE)_MACRO_LEFS)" \
 	  $(PNR) -log $(TESTS)/analysis/layout_figures.log tests/analysis/layout_figures.tcl > /dev/null
 	@cat $(TESTS)/analysis/layout_figures.txt
 

@@ -15,8 +15,7 @@ PLACED_CELL_ESTIMATE := 80000
 # counted apart. Cells that the layout added are grouped by the names that
 # the router and the clock scripts give them. A new name fails the report
 # until it is given a group here. Each level is counted against the
-# synthesis that its layout was built from, and the ECO'd lane also against
-# its base's, whose cells it keeps.
+# synthesis that its layout was built from.
 COUNT_LEFS := $(SC_LEF) $(foreach macro,$($(LANE)_MACROS) $($(TOP)_MACROS),$(call sram_lef,$(macro)))
 COUNT_OPTIONS := $(foreach lef,$(COUNT_LEFS),--lef $(lef)) --split u_test \
   --tie-cell sg13g2_tiehi --tie-cell sg13g2_tielo --block $(LANE) \
@@ -26,8 +25,7 @@ ADDED_GROUPS := --added 'clock tree buffers=clkbuf_*,clock_*,gate_clock*,macro_c
   --added 'repair buffers=rebuffer*,fanout*,load_slew*,max_cap*,split*' \
   --added 'hold buffers=hold*' --added 'port buffers=input*,output*' \
   --added 'logic restructured by repair=remap*' \
-  --added 'scan enable tree=scan_en_tree*' --added 'reset tree=rst_n_tree*,u_lane0_rst_n_tree*' \
-  --added 'ECO cones=eco_*'
+  --added 'scan enable tree=scan_en_tree*' --added 'reset tree=rst_n_tree*,u_lane0_rst_n_tree*'
 
 # COUNTS BY LEVEL
 # The netlists and layouts are read where they lie and are never named as
@@ -36,7 +34,6 @@ cell-counts:
 	@mkdir -p $(COUNTS)
 	$(TEST_PYTHON) $(COUNTS_SCRIPT) report $(COUNT_OPTIONS) $(ADDED_GROUPS) --commit $(COUNTS_COMMIT) \
 	  --level $(LANE):$(BUILD)/$(LANE)/synth/netlist.v:$(BUILD)/$(LANE)/final.def \
-	  --layout-netlist $(LANE)=$(BUILD)/$(LANE_BASE)/synth/netlist.v \
 	  --level $(TOP):$(BUILD)/$(TOP)/synth/netlist.v:$(BUILD)/$(TOP)/final.def \
 	  --lane $(LANE) --top $(TOP) --lanes $(LANE_COUNT) --lockup-cell $(COUNT_LOCKUP_CELL) \
 	  --estimate $(LANE)=$($(LANE)_CELL_ESTIMATE) --estimate $(TOP)=$($(TOP)_CELL_ESTIMATE) \

@@ -39,6 +39,12 @@ set b [expr {-2.0 * ($margin_y + $ratio * $margin_x)}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
 set width [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 set width [expr {round($width / 0.96) * 0.96}]
+
+# A lane that must keep an earlier outline, which the top's floorplan abuts,
+# takes its width from DIE_WIDTH, and the utilization is then what results.
+if {[info exists ::env(DIE_WIDTH)]} {
+  set width $::env(DIE_WIDTH)
+}
 set height [expr {$width * $ratio}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width $height] \
