@@ -198,6 +198,18 @@ frame is exact and unflagged: the first clean frame is the first one that starts
 last short row, or the one after it when the last short row lay in the last lenslet row
 before that frame's start. The sticky bits keep the errors until the TAP clears them.
 
+Frames cut short. A frame that ends before its row 2047 leaves the twelve output rows of its
+last lenslet row J (8J - 2 to 8J + 9) waiting for the drain, where a full frame leaves ten
+(502 to 511). The next frame's lenslet row 0 opens ten rows of its own in the lanes' 15 row
+slots, so the drain must free seven of the twelve while that lenslet row streams in. A frame
+that follows a frame cut short is therefore exact only while every sensor row of its
+lenslet row 0 lasts at least 176 cycles from its ``pixK_sol`` to the next. With shorter rows
+it is either exact or flagged, and slot full may be set in any lane. The contributions that
+find no slot are dropped, the frame still has 512 rows, and the lanes recover with no reset:
+slot full flags only the frame whose contributions it dropped, and later frames are exact
+under the same rules as any other frame. After a full frame the rows of the requirement
+above are enough.
+
 The four groups are expected to run in step, as they come from one sensor readout. Record
 dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
 
@@ -297,7 +309,8 @@ beat 0 of row 0, and ``out_tuser[1]`` beat 255 of row 511 when an error was reco
 that frame. The stream follows AXI4-Stream: once ``out_tvalid`` is high, data stay stable
 until ``out_tready`` is seen high. When ``out_tready`` is held low the lanes keep rendering;
 once their row slots run out, contributions are dropped and the frame's error flag is set,
-but every frame still has 512 rows.
+but every frame still has 512 rows. Row slots can also run out with no stall in the first
+lenslet row of a frame that follows a frame cut short (Pixel streams, Frames cut short).
 
 A pixel is round(S / W) of its weighted sum S and weight sum W, that is
 (S + floor(W / 2)) div W, and 0 where W is 0.
@@ -335,7 +348,8 @@ Errors
      - the contribution's or the skipped row's frame
    * - slot full
      - lane
-     - no free row slot for a contribution
+     - no free row slot for a contribution, behind a stall of ``out_tready`` or after a
+       frame cut short (see Frames cut short)
      - the contribution's frame
    * - frame ahead
      - lane
