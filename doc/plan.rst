@@ -248,10 +248,100 @@ row 32j + 40, eight sensor rows (2,048 cycles) after row j ends. Draining one ro
 lanes of 66 words, about 300 cycles when the output stream takes every beat. A lenslet
 row's eight rows need 528 drain reads per lane in 8,192 cycles. Even at v = 6 the updates
 leave a quarter of the bank cycles free while a lenslet row samples and all of them in the
-other sensor rows, so the drain keeps up. At a frame boundary the ten rows 502 to 511 are
-complete when lenslet row 63 ends, and the next frame's lenslet row 0 opens ten new rows.
-Five find free slots, and the sixth opens at sensor row 12 at the earliest, 3,072 cycles
-after the frame ended.
+other sensor rows, so the drain keeps up.
+
+At a frame start the rows of the frame before are still waiting. After a full frame these
+are the ten rows 502 to 511, complete when lenslet row 63 ends. A frame cut short after
+lenslet row J leaves twelve, rows 8J - 2 to 8J + 9: the eight rows of J and its four partial
+rows, which complete only when the next frame starts (interface note, Drain). With N rows
+waiting, 15 - N slots are free, and the next frame's lenslet row 0 opens ten new rows
+(Y = 9 down to 0, ky = 11 down to 2). New row m (ky = 12 - m) therefore needs the drain's
+free number m - 15 + N, from m = 6 after a full frame and from m = 4 after a frame cut
+short. With dy = -4, the earliest, row m opens on sensor row floor(12 + (m - 6.5) * 4/v) + 1
+of the new frame, 14 cycles after that row's first beat. At v = 4 that is sensor row 6 + m,
+one new row per sensor row, and at v = 2 sensor row 2m.
+
+The drain is paced by the merger, which takes one lane at a time. Once a waiting row is
+complete, a lane answers in 74 cycles while no update takes its banks: 7 cycles from the
+request to the first word, 66 words and one cycle to the next request. A row takes 296
+cycles across the four lanes, and lane 3, the last, frees its first waiting row 293 cycles
+after the rows complete. Updates go before the drain, and both banks together do one
+read-modify-write a cycle, so a lane answer takes about 66 / (1 - J / L) + 8 cycles where J
+word jobs fall on each sensor row of L cycles. A row that ends early carries jobs only for
+the lenslets whose beats come 32 cycles before its end, lenslets 0 to (L - 32) / 16, with 6v/4
+jobs each on average (up to 6 at v <= 4 and 12 above). The waiting rows are taken to
+complete at the frame start. The new frame's rows carry no jobs before the first new row
+opens, so the drain runs at 296 cycles a row until then and at the loaded period after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (cycles)
+     - v
+     - jobs a row
+     - loaded row period
+     - row 10 opens
+     - lane 3's 5th free, after a full frame
+     - lane 3's 7th free, after a frame cut short
+   * - 114
+     - 2
+     - 18
+     - 346
+     - 2,294
+     - 1,687 (+607)
+     - 2,378 (-84)
+   * - 114
+     - 3
+     - 27
+     - 378
+     - 1,952
+     - 1,729 (+223)
+     - 2,485 (-533)
+   * - 114
+     - 4
+     - 36
+     - 418
+     - 1,838
+     - 1,757 (+81)
+     - 2,593 (-755)
+   * - 176
+     - 4
+     - 54
+     - 433
+     - 2,830
+     - 1,591 (+1,239)
+     - 2,456 (+374)
+   * - 210
+     - 6
+     - 108
+     - 576
+     - 3,164
+     - 1,477 (+1,687)
+     - 2,239 (+925)
+   * - 256
+     - 6
+     - 135
+     - 591
+     - 3,854
+     - 1,477 (+2,377)
+     - 2,069 (+1,785)
+
+Cycles count from the new frame's first beat, and the margin in parentheses is row 10's
+opening less the free it needs. Row 10 binds in every case, because the drain frees a row
+more slowly than the frame opens one. After a full frame every row length that the
+requirement allows keeps a margin, the smallest about 80 cycles at 114-cycle rows and
+v = 4. After a frame cut short, 114-cycle rows fail at every v up to 4, and the margin is
+positive only from about 118 cycles at v = 2 and 154 at v = 4. The interface note therefore
+asks 176 cycles of the rows of lenslet row 0 after a frame cut short, which keeps about 370
+cycles at v = 4. Depth codes above 64 need 210 cycles anyway, which is enough.
+
+No change to the drain alone can close the 114-cycle case. The merger passes one lane word a
+cycle, so seven rows in four lanes take at least 7 x 264 = 1,848 cycles, more than the 1,838
+cycles in which lenslet row 0 opens its tenth row at v = 4, even before an update takes a bank
+cycle. The bench's run ``slots`` (rows of 141 cycles where jobs fall, v = 4, after a frame of
+two lenslet rows) measures lane 3's seventh free at cycle 2,385 against row 10's opening at
+2,311. A full frame followed by rows at the bound kept 670 cycles at v = 4 and 2,016 at
+v = 6 (run record Row slots at a frame start).
 
 When the output stream is held off, slots run out, contributions are dropped and the frame's
 error flag is set. The drain rules of the interface note keep every frame at 512 rows even
