@@ -280,7 +280,7 @@ opens, so the drain runs at 296 cycles a row until then and at the loaded period
      - v
      - jobs a row
      - loaded row period
-     - row 10 opens
+     - new row 10 opens
      - lane 3's 5th free, after a full frame
      - lane 3's 7th free, after a frame cut short
    * - 114
@@ -327,7 +327,7 @@ opens, so the drain runs at 296 cycles a row until then and at the loaded period
      - 2,069 (+1,785)
 
 Cycles count from the new frame's first beat, and the margin in parentheses is row 10's
-opening less the free it needs. Row 10 binds in every case, because the drain frees a row
+opening less the free it needs. New row 10 binds in every case, because the drain frees a row
 more slowly than the frame opens one. After a full frame every row length that the
 requirement allows keeps a margin, the smallest about 80 cycles at 114-cycle rows and
 v = 4. After a frame cut short, 114-cycle rows fail at every v up to 4, and the margin is
@@ -339,7 +339,7 @@ No change to the drain alone can close the 114-cycle case. The merger passes one
 cycle, so seven rows in four lanes take at least 7 x 264 = 1,848 cycles, more than the 1,838
 cycles in which lenslet row 0 opens its tenth row at v = 4, even before an update takes a bank
 cycle. The bench's run ``slots`` (rows of 141 cycles where jobs fall, v = 4, after a frame of
-two lenslet rows) measures lane 3's seventh free at cycle 2,385 against row 10's opening at
+two lenslet rows) measures lane 3's seventh free at cycle 2,385 against new row 10 opening at
 2,311. A full frame followed by rows at the bound kept 670 cycles at v = 4 and 2,016 at
 v = 6 (run record Row slots at a frame start).
 
