@@ -6,7 +6,8 @@ cases through it. R1 to R12 came from the review before design work, R13 to R18 
 second review, R19 to R22 from the plan's revision of the scan chains, R23 to R33 from a
 review of the revised chain plan and its scripts on a trial layout, R34 to R36 from a
 review of the lane's frame tracking for frames that run ahead of the drain, and R37 from a
-review of the sensor row requirement after release 1.4. Every fault was fixed in
+review of the sensor row requirement after release 1.4. R38 and R39 came from the bench's
+run ``slots`` and the derivation of the plan's row slots that followed it. Every fault was fixed in
 the plan, the interface note, the RTL or the flow, except those marked open, which stand in
 the pending list.
 
@@ -309,3 +310,26 @@ the pending list.
        functional ECO.
      - bench run ``short``, which fails on release 1.4's lane, and run ``bound`` at the
        requirement (``runs/top_r37_short_rows.rst``); ECO in ``runs/lane_r5_eco.rst``
+   * - R38
+     - The frame-start margin of the row slots was derived only for rows of 256 cycles and
+       the ten rows that a full frame leaves. At 114-cycle rows and v = 4 the tenth new row
+       of lenslet row 0 opens 1,838 cycles after the frame start, and the drain slows to
+       about 418 cycles a row once the new frame's updates take bank cycles.
+     - moderate
+     - The plan derives the margin for rows of 114, 176, 210 and 256 cycles, after a full
+       frame (ten rows waiting) and after a frame cut short (twelve), with the drain's
+       loaded rate. A full frame keeps at least about 80 cycles.
+     - plan, Row slots; a full frame followed by rows at the bound in the build folder
+       (``runs/rtl_row_slots.rst``)
+   * - R39
+     - After a frame of two lenslet rows, cut rows at their bound with depth codes of at
+       most 64 run out of row slots in lanes 2 and 3 with no stall of ``out_tready``, and
+       frame 1 row 0 loses contributions. Twelve rows wait, and lane 3 frees the seventh
+       at cycle 2,385 while the tenth new row opens at 2,311.
+     - serious
+     - Open. No local change can free seven rows in time at 114-cycle rows, since the
+       merger needs at least 1,848 cycles for them; three attempts (merger requests, the
+       drain's frees, slot hand-over) fell short. The interface note now asks rows of 176
+       cycles in lenslet row 0 of a frame that follows a frame cut short, and lets such a
+       frame be flagged slot full otherwise. The model must give it the outcome either.
+     - ``make bench-slots``, a listed miss (``row-slots``); ``runs/rtl_row_slots.rst``

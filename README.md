@@ -55,9 +55,12 @@ Open, and limits of what was run:
 - **Row slots after a frame cut short.** `make bench-slots` fails, on the lanes of release
   1.4 and 1.5 alike: cut rows at their bound with depth codes of at most 64, right after a
   frame of two lenslet rows, run out of row slots in lanes 2 and 3 with no stall of the
-  output, so frame 1 loses contributions and is flagged (slot full). The interface note lets
-  row slots run out only behind a stall of `out_tready`. It stands in `signoff/pending`
-  (`row-slots`), outside sign-off's bench runs.
+  output, so frame 1 loses contributions and is flagged (slot full). Twelve rows of the cut
+  frame wait for the drain, and no local change frees them in time (runs/rtl_row_slots.rst).
+  The interface note now lets a frame that follows a frame cut short be flagged slot full
+  when the rows of its first lenslet row last less than 176 cycles, and the model still
+  expects it exact. It stands in `signoff/pending` (`row-slots`), outside sign-off's bench
+  runs.
 - The ECO carries whole cones from register outputs, so it changed the 304 tracking
   registers of the record store rather than the one transfer net they select on. The router
   re-wired about 380 unchanged nets. Lane setup is +0.381 ns, close to the guard band
