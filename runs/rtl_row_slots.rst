@@ -118,7 +118,7 @@ Results
      - after
    * - sign-off's twelve bench runs
      - all pass, 149 s of runs (93 s wall)
-     - all pass, RTL unchanged
+     - all pass, 117 s of runs (82 s wall), RTL unchanged
    * - ``make bench-slots``
      - fail, slot full in lanes 2 and 3, 24 output errors, 7 s
      - unchanged; frame 1 is now allowed to be flagged
