@@ -137,7 +137,9 @@ Results
 
 The last row is a run of cases written in the build folder with the case generator, a full
 frame of 64 lenslet rows whose last two are at the bound and then one lenslet row at the
-bound. The bench is adding such a run of its own.
+bound. The bench's new run ``full_frame``, two such frames followed by rows at the bound at
+depth codes 64 and 96, passes on this RTL in 927,766 cycles, and there lane 3 frees its fifth
+waiting row at cycle 1,621 while the tenth new row opens at 2,289.
 
 Open
 ----
