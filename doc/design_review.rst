@@ -331,5 +331,6 @@ the pending list.
        merger needs at least 1,848 cycles for them; three attempts (merger requests, the
        drain's frees, slot hand-over) fell short. The interface note now asks rows of 176
        cycles in lenslet row 0 of a frame that follows a frame cut short, and lets such a
-       frame be flagged slot full otherwise. The model must give it the outcome either.
+       frame be flagged slot full otherwise. The run's check is kept as it is, so the
+       case stays a listed miss.
      - ``make bench-slots``, a listed miss (``row-slots``); ``runs/rtl_row_slots.rst``

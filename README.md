@@ -58,8 +58,8 @@ Open, and limits of what was run:
   output, so frame 1 loses contributions and is flagged (slot full). Twelve rows of the cut
   frame wait for the drain, and no local change frees them in time (runs/rtl_row_slots.rst).
   The interface note now lets a frame that follows a frame cut short be flagged slot full
-  when the rows of its first lenslet row last less than 176 cycles, and the model still
-  expects it exact. It stands in `signoff/pending` (`row-slots`), outside sign-off's bench
+  when the rows of its first lenslet row last less than 176 cycles. The run's check, which
+  expects that frame exact, is kept as it was. It stands in `signoff/pending` (`row-slots`), outside sign-off's bench
   runs.
 - The ECO carries whole cones from register outputs, so it changed the 304 tracking
   registers of the record store rather than the one transfer net they select on. The router
