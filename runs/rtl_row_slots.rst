@@ -9,7 +9,7 @@ cycles and only for the ten rows that a full frame leaves waiting. We traced the
 probes on the slot table, the drain and the merger, derived the margin again for the rows
 that the interface note allows (plan, Row slots) and tried three local changes. None closes
 the case, so the interface note now states which frames can be flagged slot full, and
-``slots`` stays on the pending list (``row-slots``) until the model follows the note.
+``slots`` stays in with its check as it was, as a listed miss (``row-slots``).
 
 Cause
 -----
@@ -144,10 +144,10 @@ waiting row at cycle 1,621 while the tenth new row opens at 2,289.
 Open
 ----
 
-- ``slots`` still expects frame 1 exact. The interface note now allows it to be flagged,
-  because its rows are shorter than 176 cycles after a frame cut short, so the model must
-  give such a frame the outcome either, with slot full allowed in every lane. Until then
-  ``slots`` stays on the pending list.
+- ``slots`` still expects frame 1 exact, as the interface note did before this change. The
+  note now allows that frame to be flagged, because its rows are shorter than 176 cycles
+  after a frame cut short. The check is kept as it was, so the design's miss of the earlier
+  note stays visible, and ``slots`` stays on the pending list.
 - The margins come from the measured drain periods and a model of the bank load. Only
   the bench's record patterns were simulated, not the worst case of every lenslet at
   dy = -4 on 114-cycle rows, where a full frame keeps about 80 cycles.
