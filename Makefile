@@ -43,7 +43,7 @@ comma := ,
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: FORCE place synth-lane synth-top floorplan-lane floorplan-top scan-lane scan-top \
-  pdn-lane pdn-top global-place-lane global-place-top stitch-lane stitch-top \
+  pdn-lane pdn-top spares-lane spares-top global-place-lane global-place-top stitch-lane stitch-top \
   place-lane place-top cts-lane global-route-lane route-lane trim-lane fill-lane final-lane gds-lane \
   cts-top global-route-top route-top trim-top fill-top base-top eco-top eco-frozen final-top gds-top \
   abstract-lane base-lane eco-lane test-equivalence-eco-lane eco-frozen-lane check-frozen-lane release-1-4 check-top-unchanged test-check-top-unchanged pictures routed-pictures large-pictures final signoff check-floorplan test-check-floorplan clean
@@ -140,6 +140,22 @@ $(TOP)_pdn := LANE_MASTER=$(LANE) STRAP_WIDTH=3.2 \
   TOP_STRAP_WIDTH=6.0 TOP_STRAP_SPACING=14 TOP_STRAP_PITCH=40 TOP_STRAP_OFFSET=10 \
   MACRO_STRAP_WIDTH=2.4 MACRO_STRAP_SPACING=3.6 MACRO_STRAP_PITCH=12 MACRO_STRAP_OFFSET=2
 
+# SPARE CELLS
+# Each group holds the cells of a small metal-only ECO with its own tie
+# cells. Groups take 1.3% of the cell area that enters global placement,
+# which is about 1.1% of the routed cell area in the lane and keeps the
+# lane's starting utilization within half a point of 53%. The flops' clock
+# pins join the core clock net, and their RESET_B is tied high.
+SPARE_GROUP := $(call commas,sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_1:2 sg13g2_a21oi_1:1 \
+  sg13g2_o21ai_1:1 sg13g2_mux2_1:1 sg13g2_dfrbp_1:1 sg13g2_buf_2:1)
+SPARE_PREFIX := spare_
+SPARES := SPARE_PREFIX=$(SPARE_PREFIX) SPARE_GROUP=$(SPARE_GROUP) SPARE_SHARE=1.3 MAX_FANOUT=8 \
+  TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI TIE_LOW_CELL=sg13g2_tielo TIE_LOW_PIN=L_LO \
+  SPARE_HIGH_PINS=RESET_B SPARE_CLOCK_PIN=CLK SPARE_PIN_CLEARANCE=40
+$(LANE)_spares := $(SPARES) SPARE_CLOCK=clk
+$(TOP)_spares := $(SPARES) SPARE_CLOCK=u_clock_reset.u_clock_mux.u_cell/X LANE_MASTER=$(LANE) \
+  SPARE_LANE_CLEARANCE=25 SPARE_CHANNEL_CLEARANCE=50
+
 # LANE VIEWS
 $(LANE)_abstract := PORT_DRIVERS=0
 
@@ -223,6 +239,8 @@ $(TOP)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 LANE_PIN_INSERTION=
   LANE_MASTER=$(LANE) CLOCK_MUX=u_clock_reset.u_clock_mux.u_cell CLOCK_GATE_CELL=sg13g2_slgcp_1 \
   TRUNK_CELL=sg13g2_buf_8 TRUNK_REPEATERS=4 LANE_REPEATERS=2 MACRO_PIN_HALO=12 DIODE_CELL=sg13g2_antennanp \
   $(CLOCK_AREA)
+$(LANE)_cts += SPARE_PREFIX=$(SPARE_PREFIX)
+$(TOP)_cts += SPARE_PREFIX=$(SPARE_PREFIX)
 
 # GLOBAL ROUTE
 # Sign-off read an SRAM read path at the top up to 0.28 ns slower than the
@@ -349,11 +367,15 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.hash
 	  $$(SYNTH) $$(SYNTH_SCRIPT) > $(BUILD)/$(1)/logs/synth.log 2>&1
 endef
 
+# Global placement starts from the spare cells' stage where a level has one.
+placement_start = $(if $($(1)_spares),spares,pdn)
+
 define design_layout
 $(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,$$($(1)_FLOW)/floorplan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/common/scan.tcl,flow/common/scan_twins.tcl)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb,$$($(1)_FLOW)/pdn.tcl)
-$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/pdn.odb,flow/common/global_place.tcl,flow/common/chains.tcl flow/common/planned_nets.tcl)
+$(if $($(1)_spares),$(call layout_stage,$(1),spares,$(BUILD)/$(1)/pdn.odb,flow/common/spares.tcl))
+$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/$(call placement_start,$(1)).odb,flow/common/global_place.tcl,flow/common/chains.tcl flow/common/planned_nets.tcl)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/global_place.odb,$$($(1)_FLOW)/stitch.tcl,flow/common/chains.tcl flow/common/chain_plan.py $$($(1)_STITCH_INPUTS))
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/stitch.odb,flow/common/place.tcl,flow/common/planned_nets.tcl)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$$($(1)_FLOW)/cts.tcl,flow/common/clock.tcl $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST))
@@ -404,7 +426,7 @@ $(foreach setting,$(BASE_SETTINGS),$(eval $(BASE)_$(setting) := $$($(TOP)_$(sett
 
 # The lane's base takes every setting of the lane's, and so does release
 # 1.4's top of the top's.
-$(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
+$(foreach setting,$(BASE_SETTINGS) abstract spares,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
 
 # RELEASE 1.4
 # make release-1-4 builds release 1.4 again in folders of its own: the base
@@ -565,6 +587,7 @@ synth-lane: $(BUILD)/$(LANE)/synth/netlist.v
 floorplan-lane: $(BUILD)/$(LANE_BASE)/floorplan.odb
 scan-lane: $(BUILD)/$(LANE_BASE)/scan.odb
 pdn-lane: $(BUILD)/$(LANE_BASE)/pdn.odb
+spares-lane: $(BUILD)/$(LANE_BASE)/spares.odb
 global-place-lane: $(BUILD)/$(LANE_BASE)/global_place.odb
 stitch-lane: $(BUILD)/$(LANE_BASE)/stitch.odb
 place-lane: $(BUILD)/$(LANE_BASE)/place.odb
@@ -581,6 +604,7 @@ synth-top: $(BUILD)/$(TOP)/synth/netlist.v
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 scan-top: $(BUILD)/$(TOP)/scan.odb
 pdn-top: $(BUILD)/$(TOP)/pdn.odb
+spares-top: $(BUILD)/$(TOP)/spares.odb
 global-place-top: $(BUILD)/$(TOP)/global_place.odb
 stitch-top: $(BUILD)/$(TOP)/stitch.odb
 place-top: $(BUILD)/$(TOP)/place.odb
@@ -644,7 +668,7 @@ CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE_BASE)/reports/chains.txt
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane check-floorplan-top: check-floorplan-%: $(BUILD)/$$($$*)/place.odb
-	env DESIGN=$(call design_name,$($*)) INPUT=$< START_DEF=$(BUILD)/$($*)/pdn.def MACRO_LEFS="$($($*)_MACRO_LEFS)" \
+	env DESIGN=$(call design_name,$($*)) INPUT=$< START_DEF=$(BUILD)/$($*)/$(call placement_start,$($*)).def MACRO_LEFS="$($($*)_MACRO_LEFS)" \
 	  $($($*)_LAYERS) $($($*)_floorplan) $(CHECK) \
 	  $(PNR) flow/check_floorplan.tcl
 
@@ -657,9 +681,9 @@ $(PIN_MOVED): $(BUILD)/$(LANE_BASE)/place.odb tests/cases/check_floorplan/pin_mo
 	env INPUT=$< OUTPUT=$@ $(PNR) -log $(@D)/pin_moved.log tests/cases/check_floorplan/pin_moved.tcl > /dev/null
 
 test-check-floorplan: $(PIN_MOVED) $(BUILD)/$(LANE_BASE)/place.odb
-	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE_BASE)/place.def START_DEF=$(BUILD)/$(LANE_BASE)/pdn.def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
+	env DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE_BASE)/place.def START_DEF=$(BUILD)/$(LANE_BASE)/$(call placement_start,$(LANE_BASE)).def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
 	  $($(LANE_BASE)_LAYERS) $($(LANE_BASE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE_BASE)/test/good.check.log
-	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE_BASE)/pdn.def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
+	! env DESIGN=$(LANE) INPUT=$(PIN_MOVED) START_DEF=$(BUILD)/$(LANE_BASE)/$(call placement_start,$(LANE_BASE)).def MACRO_LEFS="$($(LANE_BASE)_MACRO_LEFS)" \
 	  $($(LANE_BASE)_LAYERS) $($(LANE_BASE)_floorplan) $(CHECK) $(PNR) flow/check_floorplan.tcl > $(BUILD)/$(LANE_BASE)/test/pin_moved.check.log
 	grep FAIL $(BUILD)/$(LANE_BASE)/test/pin_moved.check.log
 

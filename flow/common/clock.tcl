@@ -473,3 +473,12 @@ proc place_in_area {groups x0 y0 x1 y1} {
   }
   return [expr {$index + 1}]
 }
+
+# SPARE FLOPS
+proc hold_spare_flops {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}

@@ -51,11 +51,12 @@ proc hold_planned_values {held} {
   }
 }
 
-# Nets driven by a tie cell
+# Nets driven by a tie cell. Held tie cells, those of the spare cells,
+# keep their nets as they are.
 proc constant_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       set net [[$inst getFirstOutput] getNet]
       if {$net ne "NULL"} {
         lappend nets $net

@@ -166,6 +166,13 @@ foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 build_clock_tree $::env(CTS_MAX_SKEW) -clk_nets $tree_nets
 
+# SPARE FLOPS
+# The spare flops are sinks of the tree and are held from here on, like the
+# other spare cells. Held before, their clock pins could not be moved.
+if {[info exists ::env(SPARE_PREFIX)]} {
+  hold_spare_flops $::env(SPARE_PREFIX)
+}
+
 # ROUTES FOR THE MEASURES
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
