@@ -19,7 +19,8 @@ ATPG_CASES := tests/cases/atpg
 
 # The held inputs are those of the benches, which hold every other input low.
 ATPG_COMMON := --cells $(CELL_VERILOG)/sg13g2_stdcell.v --liberty $(SLOW_LIB_FILES) \
-  $(addprefix --macro-model ,$(LANE_MODELS) $(TOP_MODELS)) --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS)
+  $(addprefix --macro-model ,$(LANE_MODELS) $(TOP_MODELS)) --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) \
+  --spare-prefix $(SPARE_PREFIX)
 $(LANE)_ATPG_INPUTS := $(LANE_NETLIST) $(LANE_CHAINS)
 $(LANE)_ATPG := --top $(LANE) --netlist $(LANE_NETLIST) --chains $(LANE_CHAINS) \
   --test-clock clk --clock clk --input rst_n=1

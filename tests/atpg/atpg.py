@@ -20,7 +20,7 @@ import design as netlist_design
 
 CHAINS = 32
 RANK = {"detected": 0, "flush": 1, "aborted": 2, "unmodelled": 3, "untestable": 4}
-CLASSES = ["detected", "flush", "untestable", "aborted", "unmodelled"]
+CLASSES = ["detected", "flush", "untestable", "spare", "aborted", "unmodelled"]
 
 
 class SimulatorError(Exception):
@@ -358,6 +358,20 @@ class Run:
             self.class_status.append(status)
             self.class_reason.append(reason)
 
+        # Spare cells and their ties drive nothing by construction, so their
+        # faults are a class of their own rather than untestable. A class
+        # that joins them with other cells keeps its outcome.
+        prefix = self.arguments.spare_prefix
+        if not prefix:
+            return
+        for number, members in enumerate(level.classes):
+            spare = [level.fault_names[member][0].split("/")[-1].startswith(prefix) for member in members]
+            if all(spare):
+                self.class_status[number] = "spare"
+                self.class_reason[number] = "spare"
+            elif any(spare):
+                self.mismatches.append(f"class {number}: faults on spare cells share it with other cells")
+
 
 # SPOT CHECKS
 # A few detections are evaluated again from the cells' truth tables, apart
@@ -530,7 +544,7 @@ def figures(run, level):
         total = len(level.classes) if kind == "collapsed" else level.fault_count
         found = count.get("detected", 0) + count.get("flush", 0)
         count["all"] = total
-        count["coverage"] = percent(found, total - count.get("untestable", 0))
+        count["coverage"] = percent(found, total - count.get("untestable", 0) - count.get("spare", 0))
         count["fault_coverage"] = percent(found, total)
     return counts
 
@@ -557,11 +571,12 @@ REASONS = {
     "flush": [("shift", "shift cycle simulated"), ("clock", "stopped clock")],
     "untestable": [("constant", "held constant"), ("unknown", "always X"), ("blocked", "no path to a flop"),
                    ("solver", "proved by the solver"), ("clock", "clock off the chains"), ("open", "output left open")],
+    "spare": [("spare", "spare cell or its tie cell")],
     "aborted": [("solver", "solver's limit"), ("mismatch", "tools disagree")],
     "unmodelled": [("clock", "lockup latch held open")],
 }
 NAMES = {"detected": "detected by a pattern", "flush": "detected by the flush", "untestable": "untestable",
-         "aborted": "aborted", "unmodelled": "not modelled"}
+         "spare": "on spare cells", "aborted": "aborted", "unmodelled": "not modelled"}
 
 
 def summary_lines(top, result, run, level, confirmed, elapsed):
@@ -579,8 +594,8 @@ def summary_lines(top, result, run, level, confirmed, elapsed):
     lines.append(f"{'coverage':36} {uncollapsed['coverage']:11.2f}% {collapsed['coverage']:11.2f}%")
     lines.append(f"{'fault coverage':36} {uncollapsed['fault_coverage']:11.2f}% {collapsed['fault_coverage']:11.2f}%")
     lines.append("")
-    lines.append("Coverage is detected, by a pattern or by the flush, over all faults less the untestable ones;")
-    lines.append("fault coverage is detected over all faults.")
+    lines.append("Coverage is detected, by a pattern or by the flush, over all faults less the untestable ones")
+    lines.append("and those on spare cells; fault coverage is detected over all faults.")
     lines.append(f"Spot checks: {confirmed[0]} detections confirmed from truth tables, {confirmed[1]} structural "
                  f"proofs confirmed by the solver.")
     lines.append(f"Generated in {elapsed:.0f} s.")
@@ -609,6 +624,7 @@ def main():
     parser.add_argument("--conflicts", type=int, default=20000)
     parser.add_argument("--batch", type=int, default=2, help="faults a worker solves in one round")
     parser.add_argument("--spot-checks", type=int, default=16)
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells and their tie cells")
     parser.add_argument("--output", required=True, help="folder for the model, patterns and reports")
     arguments = parser.parse_args()
 
@@ -676,6 +692,7 @@ def main():
         output.write(f"{uncollapsed['all']:,} faults ({collapsed['all']:,} collapsed): "
                      f"{uncollapsed.get('detected', 0):,} detected by {len(run.patterns):,} patterns, "
                      f"{uncollapsed.get('flush', 0):,} by the flush, {uncollapsed.get('untestable', 0):,} untestable, "
+                     f"{uncollapsed.get('spare', 0):,} on spare cells, "
                      f"{uncollapsed.get('aborted', 0):,} aborted, {uncollapsed.get('unmodelled', 0):,} not modelled; "
                      f"coverage {uncollapsed['coverage']:.2f}%, fault coverage {uncollapsed['fault_coverage']:.2f}% "
                      f"({collapsed['coverage']:.2f}% and {collapsed['fault_coverage']:.2f}% collapsed), "

@@ -169,9 +169,9 @@ class Design(netlist_design.Design):
         super().__init__(top, modules, masters, liberty)
 
     def place(self, instance, cell, master, pins):
+        super().place(instance, cell, master, pins)
         directions = {pin: master.directions[re.sub(r"\[\d+\]$", "", pin)] for pin in pins}
         self.cells.append(CellRecord(instance, cell, pins, directions))
-        super().place(instance, cell, master, pins)
 
     def finish(self):
         super().finish()

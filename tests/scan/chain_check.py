@@ -326,7 +326,8 @@ class Level:
         self.results = results
 
         # COVERAGE
-        # Every flop outside the TAP's clock domain must be in exactly one chain.
+        # Every flop outside the TAP's clock domain must be in exactly one
+        # chain. Spare flops are plain flops off the chains.
         chained = {}
         for chain, result in results.items():
             for element in result["elements"]:
@@ -334,8 +335,16 @@ class Level:
                     chained.setdefault(element[1], []).append(chain)
         self.tap_flops = 0
         self.plain_flops = 0
+        self.spare_flops = 0
         for name, kind in sorted(self.roles.items()):
             if kind not in ("flop", "scan_flop"):
+                continue
+            if self.options.spare_prefix and name.startswith(self.options.spare_prefix):
+                self.spare_flops += 1
+                if kind != "flop":
+                    self.fault(f"spare flop {name} is a scan flop")
+                if name in chained:
+                    self.fault(f"spare flop {name} is in chains {chained[name]}")
                 continue
             root = self.element_clock(("flop", name))[1]
             in_tap = root == f"port {self.options.tap_clock}"
@@ -403,6 +412,8 @@ def main():
     parser.add_argument("--tap-clock", default="tck")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--block-clock", default="clk")
+    parser.add_argument("--spare-prefix", default="",
+                        help="name prefix of the spare flops, which stay off the chains")
     parser.add_argument("--output", required=True)
     parser.add_argument("--segments", action="store_true",
                         help="the level is a block whose segments differ in length by plan")
@@ -446,7 +457,7 @@ def main():
     with open(options.output, "w") as output:
         output.write(f"level {options.top}, clock root {level.core_root}\n")
         output.write(f"flops in the {options.tap_clock} domain {level.tap_flops}, "
-                     f"flops without scan {level.plain_flops}\n\n")
+                     f"flops without scan {level.plain_flops}, spare flops {level.spare_flops}\n\n")
         output.write("chain  flops  lockups  last cell\n")
         for chain, result in sorted(level.results.items()):
             elements = result["elements"]
@@ -465,7 +476,9 @@ def main():
     span = f"{min(values)} to {max(values)} flops" if values else "no chain traced"
     verdict = "PASS" if not faults else "FAIL"
     count = {0: "no faults", 1: "1 fault"}.get(len(faults), f"{len(faults)} faults")
-    print(f"CHAIN-CHECK {verdict}, {len(level.results)} chains of {span}, {lockups} lockup latches, {count}")
+    spares = "".join(f" ({block.spare_flops} in each {name})" for name, block in blocks.items())
+    print(f"CHAIN-CHECK {verdict}, {len(level.results)} chains of {span}, {lockups} lockup latches, "
+          f"{level.spare_flops} spare flops off the chains{spares}, {count}")
     for fault in faults[:20]:
         print(f"  {fault}")
     if len(faults) > 20:

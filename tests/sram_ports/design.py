@@ -328,6 +328,9 @@ class Design:
             self.macros[instance] = Macro(instance, cell, pins, master)
             return
         kind = role(master)
+        if kind in ("scan_flop", "flop") and "Q" not in pins:
+            # An open Q, as on a spare flop, gets a net that nothing reads.
+            pins["Q"] = self.new_net(f"{instance}/Q")
         if kind == "scan_flop":
             self.flops.append(Cell(instance, cell, pins, True))
         elif kind == "flop":
