@@ -142,18 +142,21 @@ $(TOP)_pdn := LANE_MASTER=$(LANE) STRAP_WIDTH=3.2 \
 
 # SPARE CELLS
 # Each group holds the cells of a small metal-only ECO with its own tie
-# cells. Groups take 1.3% of the cell area that enters global placement,
-# which is about 1.1% of the routed cell area in the lane and keeps the
-# lane's starting utilization within half a point of 53%. The flops' clock
-# pins join the core clock net, and their RESET_B is tied high.
+# cells. The groups' share is of the cell area that enters global
+# placement. In the lane 1.3% is 1.13% of the routed cell area and keeps the
+# starting utilization within half a point of 53%. The top's layout adds
+# more cells to its netlist, so it takes 1.5% to stay above 1% of its routed
+# cell area (1.20%). Groups keep 80 um from an SRAM's pin edge, where the
+# read registers lie. The flops' clock pins join the core clock net, and
+# their RESET_B is tied high.
 SPARE_GROUP := $(call commas,sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_1:2 sg13g2_a21oi_1:1 \
   sg13g2_o21ai_1:1 sg13g2_mux2_1:1 sg13g2_dfrbp_1:1 sg13g2_buf_2:1)
 SPARE_PREFIX := spare_
-SPARES := SPARE_PREFIX=$(SPARE_PREFIX) SPARE_GROUP=$(SPARE_GROUP) SPARE_SHARE=1.3 MAX_FANOUT=8 \
+SPARES := SPARE_PREFIX=$(SPARE_PREFIX) SPARE_GROUP=$(SPARE_GROUP) MAX_FANOUT=8 \
   TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI TIE_LOW_CELL=sg13g2_tielo TIE_LOW_PIN=L_LO \
-  SPARE_HIGH_PINS=RESET_B SPARE_CLOCK_PIN=CLK SPARE_PIN_CLEARANCE=40
-$(LANE)_spares := $(SPARES) SPARE_CLOCK=clk
-$(TOP)_spares := $(SPARES) SPARE_CLOCK=u_clock_reset.u_clock_mux.u_cell/X LANE_MASTER=$(LANE) \
+  SPARE_HIGH_PINS=RESET_B SPARE_CLOCK_PIN=CLK SPARE_PIN_CLEARANCE=80
+$(LANE)_spares := $(SPARES) SPARE_SHARE=1.3 SPARE_CLOCK=clk
+$(TOP)_spares := $(SPARES) SPARE_SHARE=1.5 SPARE_CLOCK=u_clock_reset.u_clock_mux.u_cell/X LANE_MASTER=$(LANE) \
   SPARE_LANE_CLEARANCE=25 SPARE_CHANNEL_CLEARANCE=50
 
 # LANE VIEWS
