@@ -16,34 +16,37 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 CAPACITANCE_SCALE := slow 1.12 fast 0.88
 
 # VIEWS BY LEVEL
+# The lane's views come from the layout that the checks read.
+handoff_build = $(if $(filter $(LANE),$(1)),$(LANE_LAYOUT),$(BUILD)/$(1))
+
 # Each mode's constraints are written in a session of their own, because
 # the core clock differs between modes and a later read would keep the
 # earlier clock.
 define handoff_level
-$(HANDOFF_CORNERS:%=$(BUILD)/$(1)/abstract/$(1)_%.spef) &: $(BUILD)/$(1)/final.odb flow/handoff_parasitics.tcl \
+$(HANDOFF_CORNERS:%=$(call handoff_build,$(1))/abstract/$(1)_%.spef) &: $(call handoff_build,$(1))/final.odb flow/handoff_parasitics.tcl \
   $(RCX_RULES) $(TECH_LEF)
 	@mkdir -p $$(@D)
 	@echo "$(1): parasitics"
 	@env INPUT=$$< OUTPUT=$$(@D)/$(1) RCX_RULES=$(RCX_RULES) CAPACITANCE_SCALE="$(CAPACITANCE_SCALE)" \
-	  $$(PNR) -log $(BUILD)/$(1)/logs/handoff_parasitics.log flow/handoff_parasitics.tcl > /dev/null
+	  $$(PNR) -log $(call handoff_build,$(1))/logs/handoff_parasitics.log flow/handoff_parasitics.tcl > /dev/null
 
 
-$(BUILD)/$(1)/abstract/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/abstract/$(1)_%.spef) \
+$(call handoff_build,$(1))/abstract/$(1)_%.sdc: $(call handoff_build,$(1))/final.odb $(HANDOFF_CORNERS:%=$(call handoff_build,$(1))/abstract/$(1)_%.spef) \
   flow/handoff_constraints.tcl $$($(1)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_TYP) $$($(1)_LIBS_FAST)
 	@echo "$(1): constraints of $$*"
 	@env SIGNOFF_MODE=$$* INPUT=$$< SPEF=$$(@D)/$(1) OUTPUT=$$@ SDC_FILE=$$($(1)_SDC) \
 	  CORNERS=$(call commas,$(HANDOFF_CORNERS)) \
 	  LIBS_SLOW="$$($(1)_LIBS_SLOW)" LIBS_TYP="$$($(1)_LIBS_TYP)" LIBS_FAST="$$($(1)_LIBS_FAST)" \
-	  $$(PNR) -log $(BUILD)/$(1)/logs/handoff_$$*.log flow/handoff_constraints.tcl > /dev/null
+	  $$(PNR) -log $(call handoff_build,$(1))/logs/handoff_$$*.log flow/handoff_constraints.tcl > /dev/null
 
 $(1)_HANDOFF := $(addprefix $(HANDOFF)/$(1),.gds .odb .def .v .lef $(HANDOFF_CORNERS:%=_%.lib) \
   $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 
-$(addprefix $(HANDOFF)/$(1),.gds .odb .def .v): $(HANDOFF)/$(1).%: $(BUILD)/$(1)/final.%
+$(addprefix $(HANDOFF)/$(1),.gds .odb .def .v): $(HANDOFF)/$(1).%: $(call handoff_build,$(1))/final.%
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$$(filter-out $(addprefix $(HANDOFF)/$(1),.gds .odb .def .v),$$($(1)_HANDOFF)): $(HANDOFF)/%: $(BUILD)/$(1)/abstract/%
+$$(filter-out $(addprefix $(HANDOFF)/$(1),.gds .odb .def .v),$$($(1)_HANDOFF)): $(HANDOFF)/%: $(call handoff_build,$(1))/abstract/%
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 endef

@@ -23,11 +23,11 @@ COUNT_OPTIONS := $(foreach lef,$(COUNT_LEFS),--lef $(lef)) --split u_test \
   $(foreach cell,sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*,--register-cell '$(cell)')
 COUNT_LOCKUP_CELL := $(patsubst LOCKUP_CELL=%,%,$(filter LOCKUP_CELL=%,$(STITCH)))
 ADDED_GROUPS := --added 'clock tree buffers=clkbuf_*,clock_*,gate_clock*,macro_clock*' \
-  --added 'repair buffers=rebuffer*,fanout*,load_slew*,max_cap*,split*' \
+  --added 'repair buffers=rebuffer*,fanout*,load_slew*,max_cap*,max_length*,split*,wire*' \
   --added 'hold buffers=hold*' --added 'port buffers=input*,output*' \
   --added 'logic restructured by repair=remap*' \
   --added 'scan enable tree=scan_en_tree*' --added 'reset tree=rst_n_tree*,u_lane0_rst_n_tree*' \
-  --added 'ECO cones=eco_*'
+  --added 'ECO cones=eco_*' --spare '$(SPARE_PREFIX)*'
 
 # COUNTS BY LEVEL
 # The netlists and layouts are read where they lie and are never named as
@@ -35,7 +35,7 @@ ADDED_GROUPS := --added 'clock tree buffers=clkbuf_*,clock_*,gate_clock*,macro_c
 cell-counts:
 	@mkdir -p $(COUNTS)
 	$(TEST_PYTHON) $(COUNTS_SCRIPT) report $(COUNT_OPTIONS) $(ADDED_GROUPS) --commit $(COUNTS_COMMIT) \
-	  --level $(LANE):$(BUILD)/$(LANE)/synth/netlist.v:$(BUILD)/$(LANE)/final.def \
+	  --level $(LANE):$(BUILD)/$(LANE)/synth/netlist.v:$(LANE_LAYOUT)/final.def \
 	  --layout-netlist $(LANE)=$(BUILD)/$(LANE_BASE)/synth/netlist.v \
 	  --level $(TOP):$(BUILD)/$(TOP)/synth/netlist.v:$(BUILD)/$(TOP)/final.def \
 	  --lane $(LANE) --top $(TOP) --lanes $(LANE_COUNT) --lockup-cell $(COUNT_LOCKUP_CELL) \

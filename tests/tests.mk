@@ -18,15 +18,17 @@ sram_models = $(foreach macro,$(1),$(SRAM_VERILOG)/$(macro).v)
 LANE_MODELS := $(call sram_models,$($(LANE)_MACROS))
 TOP_MODELS := $(call sram_models,$($(TOP)_MACROS))
 
-# Final netlists, written without supply pins
-LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
+# Final netlists, written without supply pins. LANE_LAYOUT names the lane's
+# build folder whose layout the checks read.
+LANE_LAYOUT ?= $(BUILD)/$(LANE)
+LANE_NETLIST ?= $(LANE_LAYOUT)/final.v
 TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
-LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
+LANE_CHAINS := $(LANE_LAYOUT)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
 .PHONY: bench-far bench-slots x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
-  test-clock-check
+  test-clock-check spare-check spare-check-lane spare-check-top test-spare-check
 
 # $(1) command, $(2) log, $(3) verdict word of the bench or script, $(4) name
 # of the check, $(5) pattern of the lines that explain a failure
@@ -145,7 +147,8 @@ CHAIN_CHECK := $(TESTS)/chain_check
 CHAIN_SCRIPT := tests/scan/chain_check.py
 CHAIN_CHECK_CASE := tests/cases/chain_check/bypass_lockup.py
 CHAIN_OPTIONS := --models $(CELL_VERILOG)/sg13g2_stdcell.v $(addprefix --models ,$(LANE_MODELS) $(TOP_MODELS)) \
-  --lockup-cell sg13g2_dllrq_1 --sync-first-stage stage1 --tap-clock tck --scan-enable scan_en --block-clock clk
+  --lockup-cell sg13g2_dllrq_1 --sync-first-stage stage1 --tap-clock tck --scan-enable scan_en --block-clock clk \
+  --spare-prefix $(SPARE_PREFIX)
 
 chain-check: chain-check-lane chain-check-top
 
@@ -181,12 +184,37 @@ clock-check-top: $(BUILD)/$(TOP)/final.odb $(CLOCK_SCRIPT)
 	@mkdir -p $(CLOCK_CHECK)
 	$(call verdict,env $(call clock_check_env,$(TOP)) INPUT=$< SPEF=$(BUILD)/$(TOP)/final.spef OUTPUT=$(CLOCK_CHECK)/$(TOP).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/$(TOP).log,CLOCK-CHECK,clock-check $(TOP),^FAIL)
 
-clock-check-lane: $(BUILD)/$(LANE)/final.odb $(CLOCK_SCRIPT)
+clock-check-lane: $(LANE_LAYOUT)/final.odb $(CLOCK_SCRIPT)
 	@mkdir -p $(CLOCK_CHECK)
-	$(call verdict,env $(call clock_check_env,$(LANE)) INPUT=$< SPEF=$(BUILD)/$(LANE)/final.spef OUTPUT=$(CLOCK_CHECK)/$(LANE).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/$(LANE).log,CLOCK-CHECK,clock-check $(LANE),^FAIL)
+	$(call verdict,env $(call clock_check_env,$(LANE)) INPUT=$< SPEF=$(LANE_LAYOUT)/final.spef OUTPUT=$(CLOCK_CHECK)/$(LANE).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/$(LANE).log,CLOCK-CHECK,clock-check $(LANE),^FAIL)
 
 test-clock-check: $(BUILD)/$(LANE)/final.odb $(CLOCK_SCRIPT) $(CLOCK_CHECK_CASE)
 	@mkdir -p $(CLOCK_CHECK)/bad
 	@env INPUT=$< OUTPUT=$(CLOCK_CHECK)/bad/$(LANE).odb \
 	  $(PNR) -log $(CLOCK_CHECK)/bad/early_tap.log $(CLOCK_CHECK_CASE) > /dev/null
 	$(call expect_failure,env $(call clock_check_env,$(LANE)) INPUT=$(CLOCK_CHECK)/bad/$(LANE).odb OUTPUT=$(CLOCK_CHECK)/bad/$(LANE).rpt $(PNR) $(CLOCK_SCRIPT),$(CLOCK_CHECK)/bad/$(LANE).log,CLOCK-CHECK,test-clock-check,^FAIL macros)
+
+# SPARE CHECK
+# The spare cells of each level's final database against the placement of
+# the spares stage. The bad input is the lane's final database with one
+# spare gate renamed.
+SPARE_CHECK := $(TESTS)/spare_check
+SPARE_SCRIPT := tests/spares/spare_check.tcl
+SPARE_CHECK_CASE := tests/cases/spare_check/rename_spare.tcl
+SPARE_BAD_CELL := $(SPARE_PREFIX)0_nand2_1_0
+
+spare-check: spare-check-lane spare-check-top
+
+spare-check-lane: $(LANE_LAYOUT)/final.odb $(SPARE_SCRIPT)
+	@mkdir -p $(SPARE_CHECK)
+	$(call verdict,env $(SPARES) INPUT=$< START_DEF=$(LANE_LAYOUT)/spares.def OUTPUT=$(SPARE_CHECK)/$(LANE).txt $(PNR) $(SPARE_SCRIPT),$(SPARE_CHECK)/$(LANE).log,SPARE-CHECK,spare-check $(LANE),^  )
+
+spare-check-top: $(BUILD)/$(TOP)/final.odb $(SPARE_SCRIPT)
+	@mkdir -p $(SPARE_CHECK)
+	$(call verdict,env $(SPARES) INPUT=$< START_DEF=$(BUILD)/$(TOP)/spares.def OUTPUT=$(SPARE_CHECK)/$(TOP).txt $(PNR) $(SPARE_SCRIPT),$(SPARE_CHECK)/$(TOP).log,SPARE-CHECK,spare-check $(TOP),^  )
+
+test-spare-check: $(LANE_LAYOUT)/final.odb $(SPARE_SCRIPT) $(SPARE_CHECK_CASE)
+	@mkdir -p $(SPARE_CHECK)/bad
+	@env INPUT=$< OUTPUT=$(SPARE_CHECK)/bad/$(LANE).odb SPARE_CELL=$(SPARE_BAD_CELL) \
+	  $(PNR) -log $(SPARE_CHECK)/bad/rename.log $(SPARE_CHECK_CASE) > /dev/null
+	$(call expect_failure,env $(SPARES) INPUT=$(SPARE_CHECK)/bad/$(LANE).odb START_DEF=$(LANE_LAYOUT)/spares.def OUTPUT=$(SPARE_CHECK)/bad/$(LANE).txt $(PNR) $(SPARE_SCRIPT),$(SPARE_CHECK)/bad/$(LANE).log,SPARE-CHECK,test-spare-check,$(SPARE_BAD_CELL) .* is missing)

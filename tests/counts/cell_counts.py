@@ -338,6 +338,7 @@ def attribute(design, cells, named, split):
 CLOCK_GROUP = "clock tree buffers"
 LOCKUP_GROUP = "scan lockup latches"
 TIE_GROUP = "tie cells"
+SPARE_GROUP = "spare cells"
 PORTS_ONLY = "(ports only)"
 
 
@@ -409,7 +410,9 @@ def classify_placed(level, design, library, synthesized_names, arguments):
     unknown = []
     for cell in cells:
         master = design.masters[cell]
-        if master in arguments.tie_cell:
+        if matches(cell, arguments.spare):
+            group = SPARE_GROUP
+        elif master in arguments.tie_cell:
             group = TIE_GROUP
         elif cell in synthesized_names:
             group = labels.get(cell, PORTS_ONLY)
@@ -481,6 +484,8 @@ def report(arguments):
     estimates = dict(pair.split("=") for pair in arguments.estimate)
     added = [CLOCK_GROUP] + [group for group, patterns in added_groups(arguments.added)
                              if group != CLOCK_GROUP] + [LOCKUP_GROUP, TIE_GROUP]
+    if arguments.spare:
+        added.append(SPARE_GROUP)
     levels = []
     for entry in arguments.level:
         name, netlist, layout = entry.split(":")
@@ -696,6 +701,8 @@ def main():
     command.add_argument("--estimate", action="append", required=True, help="LEVEL=CELLS or placed=CELLS")
     command.add_argument("--lockup-cell", action="append", required=True)
     command.add_argument("--added", action="append", required=True, help="GROUP=PATTERN,PATTERN")
+    command.add_argument("--spare", action="append", default=[],
+                         help="name pattern of the spare cells and their tie cells, a group of their own")
     command.set_defaults(run=report)
 
     command = commands.add_parser("samplers")
