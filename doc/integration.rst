@@ -145,6 +145,100 @@ or GatPoly fill is drawn, and the density rules were not run at block level. The
 and density checks must cover the whole area of the block, the SRAMs and the channels between
 the lanes included.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, in groups of eleven cells with their own
+tie cells, spread over the standard-cell area and clear of the SRAMs' pin edges and, at the
+top, of the lanes and their channels. Each is fixed in place and dont-touch. Every input is
+tied (``RESET_B`` of the flops high, all others low) and every output is open. The spare
+flops are sinks of the core clock tree and are on no scan chain, and ATPG counts the spares'
+faults as a class of their own. The plan's section Spare cells gives the placement and how an
+ECO takes a group. In the names, G is the group and N the cell's place in it.
+
+``carabid_lane``, 29 groups (4,841 um2, 1.13% of the routed cell area), in each of the four
+lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - name pattern
+   * - ``sg13g2_nand2_1``
+     - 58
+     - ``spare_G_nand2_1_N``
+   * - ``sg13g2_nor2_1``
+     - 58
+     - ``spare_G_nor2_1_N``
+   * - ``sg13g2_inv_1``
+     - 58
+     - ``spare_G_inv_1_N``
+   * - ``sg13g2_a21oi_1``
+     - 29
+     - ``spare_G_a21oi_1_N``
+   * - ``sg13g2_o21ai_1``
+     - 29
+     - ``spare_G_o21ai_1_N``
+   * - ``sg13g2_mux2_1``
+     - 29
+     - ``spare_G_mux2_1_N``
+   * - ``sg13g2_dfrbp_1``
+     - 29
+     - ``spare_G_dfrbp_1_N``
+   * - ``sg13g2_buf_2``
+     - 29
+     - ``spare_G_buf_2_N``
+   * - ``sg13g2_tielo``
+     - 87
+     - ``spare_G_tielo_K``, net ``spare_G_tieK``
+   * - ``sg13g2_tiehi``
+     - 29
+     - ``spare_G_tiehi_K``, net ``spare_G_tieK``
+
+``carabid``, 16 groups (2,671 um2, 1.20% of the routed cell area), in the strip
+above the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - name pattern
+   * - ``sg13g2_nand2_1``
+     - 32
+     - ``spare_G_nand2_1_N``
+   * - ``sg13g2_nor2_1``
+     - 32
+     - ``spare_G_nor2_1_N``
+   * - ``sg13g2_inv_1``
+     - 32
+     - ``spare_G_inv_1_N``
+   * - ``sg13g2_a21oi_1``
+     - 16
+     - ``spare_G_a21oi_1_N``
+   * - ``sg13g2_o21ai_1``
+     - 16
+     - ``spare_G_o21ai_1_N``
+   * - ``sg13g2_mux2_1``
+     - 16
+     - ``spare_G_mux2_1_N``
+   * - ``sg13g2_dfrbp_1``
+     - 16
+     - ``spare_G_dfrbp_1_N``
+   * - ``sg13g2_buf_2``
+     - 16
+     - ``spare_G_buf_2_N``
+   * - ``sg13g2_tielo``
+     - 48
+     - ``spare_G_tielo_K``, net ``spare_G_tieK``
+   * - ``sg13g2_tiehi``
+     - 16
+     - ``spare_G_tiehi_K``, net ``spare_G_tieK``
+
+``make spare-check`` finds every spare cell of the spares stage in each level's final
+database at its place, fixed, dont-touch and on its own tie nets.
+
 Clocks and resets
 -----------------
 
@@ -357,7 +451,8 @@ checkout of commit dc75894 (release 1.5).
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable
-faults, and fault coverage is over all faults. No fault was aborted. The lockup latches'
+faults and those on spare cells, and fault coverage is over all faults. The spare cells'
+faults (1,624 in a lane, 7,224 at the top with its lanes) are reported as a class of their own. No fault was aborted. The lockup latches'
 ``GATE_N`` stuck at 0 is not modelled and counts as not detected.
 
 ``make atpg`` generates both levels (``atpg-lane``, ``atpg-top``) and runs 64 patterns of

@@ -359,7 +359,8 @@ Cell counts
 in its routed layout, and writes ``build/tests/counts/cell_counts.rst``. Placed counts leave
 out every master of LEF class CORE SPACER or ANTENNACELL (``sg13g2_fill_*``,
 ``sg13g2_decap_*`` and ``sg13g2_antennanp``). The kit has no tap or end-cap cell. Macros,
-and the lanes at the top, are not counted. A cell belongs to the unit at the first level of
+and the lanes at the top, are not counted. The spare cells and their tie cells (section Spare
+cells) are a group of their own. A cell belongs to the unit at the first level of
 its instance name, and at the top the test block is split into the TAP and the BIST engine.
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
@@ -988,6 +989,135 @@ Macros get no early clock tap, because it would break the skew limit and buys on
 0.14 ns at the fast corner. Hold into the SRAM inputs, up to 0.48 ns at the fast corner, is
 met with delay cells on about 260 inputs a lane, about 1.2% of the lane's cell area against
 the 8% limit for hold buffers.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a small change after tape-out can be made
+in metal only. Every group is the same row of cells, all taken from the kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - serves
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gates of a changed condition
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversions
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an enable or a clear on an existing term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select between two values
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a new register
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater or a hold buffer
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - the group's own ties
+
+A group is 44.16 um wide and 167 um2 in area. The count of groups is derived from the cell area
+that enters global placement, whole groups only. The top's layout adds relatively more
+cells to its netlist than the lane's, so its share is set higher to stay above 1% of the
+routed cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share set
+     - groups
+     - spare area (um2)
+     - of the cells entering placement
+     - of the routed cells
+   * - ``carabid_lane``
+     - 1.3%
+     - 29
+     - 4,841
+     - 1.29% of 374,360 um2
+     - 1.13%
+   * - ``carabid``
+     - 1.5%
+     - 16
+     - 2,671
+     - 1.49% of 179,413 um2
+     - 1.20%
+
+The lane keeps release 1.4's outline of 997.44 x 1,496.16 um. Its starting utilization is
+53.11% without the spares and 53.44% with them, which the floorplan check holds to 53%
+within half a point. The spares are therefore the main limit on a larger share in the lane.
+
+Placement
+~~~~~~~~~
+
+The spares stage runs after the power grid and before global placement, so the placer and
+every later step work around the groups. The stage finds the free area from the database
+itself: each row is cut into slots of one group's width, and a slot is taken only if it
+clears every blockage, every macro with its halo, a band of 80 um in front of each SRAM's pin
+edge, and at the top the lanes with 25 um and the channels between them with 50 um to each
+side. The pin edge is the side of the macro nearest its signal pins. The free slots are then
+halved across the longer side of their box, with the groups shared in proportion, until each
+part holds one group, and the group takes the slot nearest the middle of its part. The groups
+therefore lie evenly over the free area: in the lane over the south region and the north band,
+clear of the column east of the banks, and at the top in one line along the strip above the
+lanes. Every cell is placed with its row's orientation and fixed.
+
+The band in front of the pin edges keeps the groups out of the area where the read registers
+and collars lie. The data outputs of the banks are left out of repair, because their views
+set a capacitance limit below any load, so their nets depend on placement alone. On the lane
+with spares, sign-off's electrical check read up to three of them above the 64 fF that the
+constraints hold them to (89.97 fF on ``A_DOUT[57]`` at the slow corner), with the band at
+40 um and at 80 um alike. This is open.
+
+Ties, clock and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare cell is tied, and every output is left open. ``RESET_B`` of the spare
+flop is tied high, so that the flop is out of reset, and all other inputs are tied low. A tie
+net takes whole cells up to the Liberty's fanout limit of 8 pins, and each tie cell stands in
+the middle of the cells that it serves, so no tie net is longer than about 15 um. The gates,
+the tie cells and the tie nets are set dont-touch at the spares stage, and the placement
+stage's tie planning leaves tie cells that are dont-touch alone.
+
+The spare flop's clock pin joins the level's core clock net at the spares stage: the ``clk``
+port in the lane, and the output of the root clock multiplexer at the top. The tree builder
+therefore balances it as one more sink, and the top's clock script moves it behind the branch
+buffer of the plain sinks with the top's other registers, so it meets the 4.4 ns target with
+them. A flop that is dont-touch cannot have its clock pin moved by the tree builder, so the
+spare flops are set dont-touch only once the tree is built.
+
+Scan and ATPG
+~~~~~~~~~~~~~
+
+The spares stage runs after the scan swap, so the spare flops stay plain flops and no chain
+takes them. The chain check counts them apart and fails a spare flop that is a scan flop or
+sits on a chain. Spare cells drive nothing by construction, so their faults can never be
+observed. ATPG gives every fault on a spare cell or its tie cell a class of its own,
+"on spare cells", which coverage leaves out together with the untestable faults and fault
+coverage counts as not detected.
+
+ECOs
+~~~~
+
+An ECO takes the group nearest to the change. It lifts dont-touch from the cells and the tie
+net that it uses, disconnects the chosen inputs from their tie net and connects them and the
+outputs to the logic, and routes only the nets that it touched, so the base layers stay as
+they are. A tie net that loses all its loads leaves its tie cell driving nothing, which is
+harmless. A spare flop is already on the clock tree, so only its data and its ``RESET_B``
+need new wiring. ``RESET_B`` joins the nearest buffer of the reset tree (``rst_n_tree*`` in
+the lane, ``u_lane0_rst_n_tree*`` at the top) that has a load to spare under the fanout
+limit.
+Every spare cell is named ``spare_G_CELL_N`` (group, cell without the kit's prefix, position
+in the group), its tie cells ``spare_G_tielo_K`` or ``spare_G_tiehi_K`` and their nets
+``spare_G_tieK``, so ``make spare-check`` and the cell counts find them by the prefix.
 
 Verification
 ------------
