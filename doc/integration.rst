@@ -452,8 +452,9 @@ checkout of commit dc75894 (release 1.5).
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable
 faults and those on spare cells, and fault coverage is over all faults. The spare cells'
-faults (1,624 in a lane, 7,392 at the top with its lanes) are reported as a class of their own. No fault was aborted. The lockup latches'
-``GATE_N`` stuck at 0 is not modelled and counts as not detected.
+faults (1,624 in a lane, 7,392 at the top with its lanes) are reported as a class of their
+own. No fault was aborted. The lockup latches' ``GATE_N`` stuck at 0 is not modelled and
+counts as not detected.
 
 ``make atpg`` generates both levels (``atpg-lane``, ``atpg-top``) and runs 64 patterns of
 each, spread over the set, through the chains of the same netlist in the simulator, which
