@@ -35,8 +35,19 @@ foreach kind {unannotated {partially unannotated}} {
     continue
   }
   regexp {Found ([0-9]+)} [lindex $lines $at] -> count
-  if {$count > 0} {
-    lappend faults "$kind drivers in [file tail $::env(SPEF)]: $count, first [string trim [lindex $lines $at+1]]"
+  # An output on no net, as on a spare cell, drives nothing and needs no
+  # parasitics.
+  set drivers {}
+  foreach line [lrange $lines $at+1 $at+$count] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      continue
+    }
+    lappend drivers $name
+  }
+  if {[llength $drivers] > 0} {
+    lappend faults "$kind drivers in [file tail $::env(SPEF)]: [llength $drivers], first [lindex $drivers 0]"
   }
 }
 
