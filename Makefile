@@ -101,9 +101,11 @@ DONT_USE_CELLS := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
 # The channel between lanes at the top also sets the lanes' strap pitch.
 LANE_CHANNEL := 20
 $(LANE)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-# The lane keeps release 1.4's outline, which the top's floorplan abuts.
+# The lane keeps release 1.4's outline, which the top's floorplan abuts, so
+# its starting utilization is what the netlist gives in it: 53.5% from
+# release 1.5's RTL, and 53.9% with the spare cells.
 LANE_WIDTH := 997.44
-$(LANE)_floorplan := CORE_UTILIZATION=53 DIE_WIDTH=$(LANE_WIDTH) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
+$(LANE)_floorplan := CORE_UTILIZATION=54 DIE_WIDTH=$(LANE_WIDTH) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
   MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 BANK_GAP=5 COLUMN_DENSITY=40 \
   SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
   PIN_LAYER=Metal4 SCAN_PIN_PITCH=0.96
@@ -439,7 +441,7 @@ $(LANE_BASE)_NAME := $(LANE)
 $(LANE_BASE)_ROUTED := final
 $(LANE_BASE)_LAYOUT_RTL := $(call release_rtl,$(RTL_1_4),$($(LANE)_RTL))
 $(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
-$(LANE_BASE)_floorplan := $(filter-out DIE_WIDTH=%,$($(LANE)_floorplan))
+$(LANE_BASE)_floorplan := CORE_UTILIZATION=53 $(filter-out DIE_WIDTH=% CORE_UTILIZATION=%,$($(LANE)_floorplan))
 $(LANE_BASE)_global_route := $(LANE_GLOBAL_ROUTE_1_4)
 
 RELEASE_1_4 := $(TOP)_1_4
