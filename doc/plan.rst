@@ -264,7 +264,7 @@ one new row per sensor row, and at v = 2 sensor row 2m.
 The drain is paced by the merger, which takes one lane at a time. Once a waiting row is
 complete, a lane answers in 74 cycles while no update takes its banks: 7 cycles from the
 request to the first word, 66 words and one cycle to the next request. A row takes 296
-cycles across the four lanes, and lane 3, the last, frees its first waiting row 293 cycles
+cycles across the four lanes, and lane 3, the last, frees its first waiting row 295 cycles
 after the rows complete. Updates go before the drain, and both banks together do one
 read-modify-write a cycle, so a lane answer takes about 66 / (1 - J / L) + 8 cycles where J
 word jobs fall on each sensor row of L cycles. A row that ends early carries jobs only for
@@ -306,7 +306,7 @@ opens, so the drain runs at 296 cycles a row until then and at the loaded period
      - 2,593 (-755)
    * - 176
      - 4
-     - 54
+     - 60
      - 433
      - 2,830
      - 1,591 (+1,239)
@@ -320,8 +320,8 @@ opens, so the drain runs at 296 cycles a row until then and at the loaded period
      - 2,239 (+925)
    * - 256
      - 6
-     - 135
-     - 591
+     - 144
+     - 635
      - 3,854
      - 1,477 (+2,377)
      - 2,069 (+1,785)
