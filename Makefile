@@ -174,6 +174,12 @@ LANE_DENSITY := 0.60
 LANE_GATED_WEIGHT := 8
 $(LANE)_global_place := PLACE_DENSITY=$(LANE_DENSITY) $(CLOCK_GATE) GATED_CLOCK_WEIGHT=$(LANE_GATED_WEIGHT) $($(LANE)_PLANNED)
 $(TOP)_global_place := PLACE_DENSITY=0.60 $(CLOCK_GATE) GATED_CLOCK_WEIGHT=1 $($(TOP)_PLANNED)
+# From release 1.6 on, the top's SRAM read nets and collar fail registers are
+# weighted eight times, which took the output buffer's collar 310 um nearer
+# its macro and sign-off setup from +0.346 to +0.509 ns. Release 1.4's top
+# keeps its own setting.
+TOP_GLOBAL_PLACE_1_4 := $($(TOP)_global_place)
+$(TOP)_global_place += SRAM_READ_MASTERS=RM_IHPSG13_1P_256x* SRAM_READ_WEIGHT=8
 
 # SCAN STITCHING
 # A change of clock branch inside a chain costs a lockup latch, which the
@@ -454,6 +460,7 @@ $(RELEASE_1_4)_MACRO_LIBS := $(foreach m,$($(TOP)_MACROS),$(call sram_lib,$(m)))
 $(RELEASE_1_4)_MACRO_GDS := $(foreach m,$($(TOP)_MACROS),$(call sram_gds,$(m))) $(BUILD)/$(LANE_BASE)/final.gds
 $(RELEASE_1_4)_STITCH_INPUTS := $(BUILD)/$(LANE_BASE)/place.odb
 $(RELEASE_1_4)_stitch := $(subst $(BUILD)/$(LANE)/,$(BUILD)/$(LANE_BASE)/,$($(TOP)_stitch))
+$(RELEASE_1_4)_global_place := $(TOP_GLOBAL_PLACE_1_4)
 $(foreach c,SLOW TYP FAST,$(eval $(RELEASE_1_4)_LIBS_$(c) := $(call corner_libs,$(TOP),$(c)) $(LANE_BASE_VIEWS)/$(LANE)_$(call lower,$(c)).lib))
 
 LANE_1_5 := $(LANE)_1_5
