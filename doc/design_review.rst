@@ -7,7 +7,8 @@ second review, R19 to R22 from the plan's revision of the scan chains, R23 to R3
 review of the revised chain plan and its scripts on a trial layout, R34 to R36 from a
 review of the lane's frame tracking for frames that run ahead of the drain, and R37 from a
 review of the sensor row requirement after release 1.4. R38 and R39 came from the bench's
-run ``slots`` and the derivation of the plan's row slots that followed it. Every fault was fixed in
+run ``slots`` and the derivation of the plan's row slots that followed it, R40 from the
+review of release 1.5, and R41 to R44 from a review of that derivation. Every fault was fixed in
 the plan, the interface note, the RTL or the flow, except those marked open, which stand in
 the pending list.
 
@@ -334,3 +335,55 @@ the pending list.
        frame be flagged slot full otherwise. The run's check is kept as it is, so the
        case stays a listed miss.
      - ``make bench-slots``, a listed miss (``row-slots``); ``runs/rtl_row_slots.rst``
+   * - R40
+     - Neither level has spare cells, so any later fix, however small, needs new base layers.
+       Release 1.5's lane change took a functional ECO that added 1,590 cells and re-wired
+       about 380 nets that it did not change.
+     - moderate
+     - Fixed in release 1.6. Each level carries groups of spare gates, muxes, buffers and
+       resettable flops, 1.3% of the lane's cell area and 1.5% of the top's, placed by
+       query of the free area, inputs tied, outputs open, flops on the clock tree (plan,
+       Spare cells).
+     - ``make spare-check`` and its bad input; cell counts, ATPG and chain checks count
+       them apart; sign-off's LVS and logic checks on the final netlists
+   * - R41
+     - Inside a frame, at 114-cycle rows: lenslet row j at v = 2 with dy = +3 15/16 samples
+       up to its last sensor row, and row j + 1 at depth code 64 with dy = -4 opens its
+       eighth new row on sensor row 14, 1,610 cycles after row j ends, when it needs the
+       drain's fifth free. Lane 3 frees it at 1,751, so that row's contributions in lane 3
+       are dropped with no stall. The plan's in-frame argument was worked only for rows of
+       256 cycles. The worst depth code is 58 (-150 cycles), and rows from 122 cycles pass.
+     - serious
+     - Open. The figures come from the plan's drain model, not from a run. If a run
+       confirms them, depth codes up to 64 need rows of about 130 cycles in every lenslet
+       row, or a faster drain.
+     - none yet
+   * - R42
+     - A frame start on a sensor row that is not the first of a lenslet row leaves up to 14
+       or 15 rows waiting, not 12: lenslet row J + 1 has already opened rows that the drain
+       has not freed. After a cut at sensor row 15 of J + 1 at 114-cycle rows, a new frame
+       at 176-cycle rows opens new row 10 at 4,540 cycles and needs the 14th free, which
+       comes at 5,006. Three frames can then hold slots at once.
+     - serious
+     - Open. The interface note's 176-cycle rule covers only frames cut at a lenslet-row
+       boundary. Either a frame start is allowed only on a multiple of 32 sensor rows, or
+       the rule is derived for 15 waiting rows (about 230 cycles).
+     - none yet
+   * - R43
+     - A frame cut short after lenslet row 31 is still sent as 512 rows. The drain then
+       answers 254 rows with zeros, about 75,000 cycles, while the next frame's rows wait
+       for slots, so that frame loses contributions whatever its row length.
+     - serious if confirmed
+     - Open. The interface note keeps every frame at 512 rows and promises an exact next
+       frame at 176-cycle rows, which this case contradicts unless the drain passes the
+       missing rows faster than the plan's model. The run ``slots`` cuts after two lenslet
+       rows and measured only a 74-cycle miss, which the model does not explain.
+     - none yet
+   * - R44
+     - Jobs a row at 176 cycles and v = 4 were given as 54 (60), and at 256 cycles and
+       v = 6 as 135 with a 591-cycle period (144 and 635). Lane 3's first free comes at 295
+       cycles, not 293. The bench figures quoted in the plan do not sit at the derivation's
+       worst cases.
+     - minor
+     - Table and text corrected; no margin changes. The worst cases are not yet run.
+     - plan, Row slots
