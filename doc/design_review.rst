@@ -375,9 +375,9 @@ the pending list.
        for slots, so that frame loses contributions whatever its row length.
      - serious if confirmed
      - Open. The interface note keeps every frame at 512 rows and promises an exact next
-       frame at 176-cycle rows, which this case contradicts unless the drain passes the
-       missing rows faster than the plan's model. The run ``slots`` cuts after two lenslet
-       rows and measured only a 74-cycle miss, which the model does not explain.
+       frame at 176-cycle rows, which this case would contradict. The figures come from
+       the plan's drain model; no run yet cuts a frame after lenslet row 31 and checks the
+       next frame whole.
      - none yet
    * - R44
      - Jobs a row at 176 cycles and v = 4 were given as 54 (60), and at 256 cycles and
