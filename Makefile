@@ -327,6 +327,8 @@ $(LANE)_eco_final := $($(LANE)_final)
 PICTURE_place := IMAGE_WIDTH=1600 PICTURE_LAYERS=Metal1 PICTURE_NETS=
 PICTURE_final := IMAGE_WIDTH=480 PICTURE_LAYERS=$(call commas,Metal4 Metal5 TopMetal1) \
   PICTURE_NETS=$(call commas,Signal Clock)
+# The spare cells are drawn highlighted over the placed cells.
+PICTURE_spares := IMAGE_WIDTH=1200 PICTURE_LAYERS=Metal1 PICTURE_NETS= PICTURE_HIGHLIGHT=$(SPARE_PREFIX)*
 PICTURE_routed := IMAGE_WIDTH=1600 PICTURE_LAYERS=$(call commas,Metal4 Metal5 TopMetal1) \
   PICTURE_NETS=$(call commas,Signal Clock)
 
@@ -402,6 +404,11 @@ $(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$
 	@echo "$(1): picture of $$*"
 	@env INPUT=$(BUILD)/$(1)/$$*.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PICTURE_$$*) \
 	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_$$*.log flow/common/picture.tcl > /dev/null
+
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
+	@echo "$(1): picture of the spare cells"
+	@env INPUT=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PICTURE_spares) \
+	  $$(VIEWER) -log $(BUILD)/$(1)/logs/picture_spares.log flow/common/picture.tcl > /dev/null
 
 $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
 	@echo "$(1): large picture of final"
@@ -664,7 +671,7 @@ gds-top: $(BUILD)/$(TOP)/final.gds
 pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(TOP)/place.png
 routed-pictures: $(BUILD)/$(LANE)/final.png $(BUILD)/$(TOP)/final.png
 large-pictures: $(BUILD)/$(LANE)/place.png $(BUILD)/$(LANE)/routed.png $(BUILD)/$(TOP)/routed.png \
-  $(BUILD)/$(TOP)/clock_tree.png
+  $(BUILD)/$(TOP)/clock_tree.png $(BUILD)/$(LANE)/spares.png $(BUILD)/$(TOP)/spares.png
 
 final: gds-lane abstract-lane gds-top routed-pictures
 

@@ -15,5 +15,8 @@ gui::show {
   foreach kind [split $::env(PICTURE_NETS) ,] {
     gui::set_display_controls "Nets/$kind" visible true
   }
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(OUTPUT)
 } false
