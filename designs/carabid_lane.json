@@ -81,7 +81,8 @@
       "+test=ahead",
       "+test=skew",
       "+test=bound",
-      "+test=short"
+      "+test=short",
+      "+test=full_frame"
     ]
   },
   "spec": "doc/plan.rst",

@@ -899,6 +899,66 @@ def bound():
     return frames, script
 
 
+def frame_rows(kinds, first_sequence, exact):
+    """Row keywords of a frame of `kinds`. The cut rows of the lenslet rows in `exact` lie
+    at their bound, as in bound_rows. The other lenslet rows, which must all have records of
+    one bound, cut every row outside the union of the kinds' full rows to the longest bound
+    among them, which keeps them within the requirement with one row length."""
+    words = np.array([records(kind, first_sequence + j) for j, kind in enumerate(kinds)],
+                     dtype=np.int64)
+    rows = model.ROWS_PER_LENSLET * len(kinds)
+    frame = model.StreamFrame(np.full((model.LANES, rows), model.LANE_BEATS, dtype=np.int64),
+                              words, np.stack([TA] * len(kinds)))
+    bounds = model.row_bounds(frame).max(axis=0)
+    full = 0
+    for kind in set(kinds):
+        full |= bound_full_rows(kind)
+    plain = [row for row in range(rows) if row // model.ROWS_PER_LENSLET not in exact
+             and not full >> row % model.ROWS_PER_LENSLET & 1]
+    runs = []
+    for row in range(rows):
+        kind = kinds[row // model.ROWS_PER_LENSLET]
+        if (row // model.ROWS_PER_LENSLET not in exact
+                or bound_full_rows(kind) >> row % model.ROWS_PER_LENSLET & 1):
+            continue
+        length = int(bounds[row])
+        if runs and runs[-1][0] + runs[-1][1] == row and runs[-1][2] == length:
+            runs[-1][1] += 1
+        else:
+            runs.append([row, 1, length])
+    return {"row_beats": int(bounds[plain].max()), "full_rows": full,
+            "short_rows": [(first, count, length, ALL_GROUPS) for first, count, length in runs]}
+
+
+def full_frame():
+    frames = Frames("full_frame")
+    script = Script()
+
+    # Two frames of 64 lenslet rows, each ending at the bound, and a frame of two lenslet
+    # rows at the bound after each. Frame 1 starts at depth codes of 64 and ends at 96, so
+    # frame 2 starts at depth code 96. The other lenslet rows keep one row length within
+    # the requirement. Frame 3 only closes frame 2.
+    first = ["B4"] * model.LENSLETS
+    second = ["B4"] * (model.LENSLETS - 1) + ["B6"]
+    third = ["B6", "B6"]
+    last = model.LENSLETS - 1
+    plan = [(first, frame_rows(first, 0, {last}), 0),
+            (second, frame_rows(second, model.LENSLETS, {0, 1, last}), 0),
+            (third, {"short_rows": bound_rows(third, 2 * model.LENSLETS)}, 1)]
+    frames.segment()
+    for kinds, shape, wait in plan:
+        checked = min(model.OUTPUT_SIZE, LENSLET_ROW_0_OUTPUT + LENSLET_ROW_OUTPUT * (len(kinds) - 1))
+        frames.frame(len(kinds), 0, checked, start_after=wait, expect=model.EXACT, **shape)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    kinds = first + second + third
+    for sequence, kind in enumerate(kinds + ["M"] * 5):
+        script.block(kind, sequence)
+    script.end()
+    return frames, script
+
+
 def slots():
     frames = Frames("slots")
     script = Script()
@@ -940,7 +1000,7 @@ def short():
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short]
+             far, bound, slots, short, full_frame]
 
 
 def main():

@@ -565,3 +565,29 @@ def test_short_row_scenarios():
         model.FLAGGED, model.EITHER, model.EXACT, None]
     beats = gen_cases.frame_beats(frames.segments[1][0])
     assert (beats[1, 30:34] == 5).all() and (beats[[0, 2, 3]] == 256).all()
+
+
+def test_full_frame_rows_meet_the_requirement():
+    frames, _script = gen_cases.full_frame()
+    entries = frames.segments[0]
+    assert [entry["count"] for entry in entries] == [64, 64, 2, 1]
+    sequence = 0
+    for entry, exact in zip(entries, ({63}, {0, 1, 63}, {0, 1})):
+        kinds = ["B4"] * entry["count"]
+        if entry["count"] == 2:
+            kinds = ["B6", "B6"]
+        elif sequence:
+            kinds[-1] = "B6"
+        words = np.array([gen_cases.records(kind, sequence + j) for j, kind in enumerate(kinds)],
+                         dtype=np.int64)
+        sequence += entry["count"]
+        beats = gen_cases.frame_beats(entry)
+        frame = model.StreamFrame(beats, words, np.stack([gen_cases.TA] * len(kinds)))
+        bounds = np.minimum(model.row_bounds(frame), model.LANE_BEATS)
+        assert (beats >= bounds).all()
+
+        # every cut row of the lenslet rows at the bound lasts its bound in the latest group
+        for j in exact:
+            rows = slice(32 * j, 32 * j + 32)
+            cut = beats[0, rows] < model.LANE_BEATS
+            assert (beats[0, rows][cut] == bounds[:, rows].max(axis=0)[cut]).all()
