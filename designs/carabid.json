@@ -98,7 +98,8 @@
       "+test=skew",
       "+test=bound",
       "+test=short",
-      "+test=full_frame"
+      "+test=full_frame",
+      "+test=skips"
     ]
   },
   "spec": "doc/plan.rst",

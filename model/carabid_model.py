@@ -606,6 +606,8 @@ def simulate(frames, words, lane_errors=None):
 DEEP_ROW_CYCLES = 210         # 18 + 16 x 12, some depth code above 64
 SHALLOW_ROW_CYCLES = 114      # 18 + 16 x 6, every depth code at most 64
 GENERATOR_LENSLET_CYCLES = 16     # one cycle for each lenslet on every row
+JOBS_PER_LENSLET = 12         # word jobs of a lenslet on one sensor row, at most
+SKIP_MARGIN = 8               # cycles of the generator's pipeline
 READ_MARGIN = 32              # cycles that a cut row must last after its last read beat
 ROWS_PER_LENSLET = 32
 LANE_BEATS = 256
@@ -688,18 +690,32 @@ def certain_skips(beats):
     return skipped
 
 
+def jobs_left(frame):
+    """Jobs of each lane that the last row of a frame leaves waiting for beats it never
+    delivered. They launch or drop one a cycle once the next row begins, and until only
+    the last two lenslets' jobs are left the generator cannot take that row."""
+    rows = frame.beats.shape[1]
+    left = [0] * LANES
+    for lane, row, beat, _weighted in frame_jobs(frame):
+        if row == rows - 1 and beat >= frame.beats[lane, row]:
+            left[lane] += 1
+    return [max(0, count - 2 * JOBS_PER_LENSLET) for count in left]
+
+
 def stream_expectations(frames):
     """What the bench must see of each frame of a stream that may hold short rows.
 
     A frame that holds a row shorter than its bound, or whose last lenslet row before the
     next frame start held one, may be damaged: it is either exact or flagged, and job drops
     and missing records may be set in every lane, since dispatch serves all lanes together.
-    It is flagged for certain when a lane must skip a row, or when a job with a non-zero
-    focus weight needs a beat that its row never delivered. Every other frame is exact and
+    It is flagged for certain when a lane must skip a row, its first row among them when the
+    jobs left by the frame before outlast it, or when a job with a non-zero focus weight
+    needs a beat that its row never delivered. Every other frame is exact and
     unflagged. A job whose row before ended ahead of its beat makes the frame either exact
     or flagged as well."""
     expectations = []
     carried = False
+    left = [0] * LANES
     for frame in frames:
         count, rows = len(frame.words), frame.beats.shape[1]
         bounds = row_bounds(frame)
@@ -710,6 +726,10 @@ def stream_expectations(frames):
         required = {lane: set() for lane in range(LANES)}
         for lane in range(LANES):
             if certain_skips(frame.beats[lane]):
+                required[lane].add(JOB_DROP)
+
+            # a first row that ends while the last frame's jobs still hold the generator
+            if frame.beats[lane, 0] + SKIP_MARGIN <= left[lane]:
                 required[lane].add(JOB_DROP)
         for lane, row, beat, weighted in frame_jobs(frame):
             if weighted and beat >= frame.beats[lane, row]:
@@ -729,4 +749,5 @@ def stream_expectations(frames):
 
         last_band = range(ROWS_PER_LENSLET * (count - 1), rows)
         carried = any(short[row] for row in last_band)
+        left = jobs_left(frame)
     return expectations

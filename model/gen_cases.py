@@ -209,7 +209,7 @@ class Frames:
 
     def frame(self, count, flags=0, checked=0, lane_errors=0, lagging=0, arrival=None,
               lag_from=0, cut=0, cut_beats=0, dropped=False, start_after=0, row_beats=0,
-              full_rows=0, stall_row=0, short_rows=(), expect=None):
+              full_rows=0, stall_row=0, short_rows=(), expect=None, allowed=0, lag_shift=0):
         """lagging: groups that fall behind the others at lenslet row lag_from, by a lenslet
         row and `arrival` sensor rows, so that the leading lanes get the records of every
         later lenslet row in that sensor row. lag_from LAG_CONTINUES keeps the lag of the
@@ -226,7 +226,9 @@ class Frames:
         short_rows: up to eight runs (first row, rows, beats, group mask) of rows that the
         groups in the mask end early, the other groups sending them in full. expect: what
         the short rows of the segment leave of this frame, as model.stream_expectations
-        gives it; the flags and sticky bits of such a segment come from the model."""
+        gives it; the flags and sticky bits of such a segment come from the model. allowed:
+        sticky bits that such a frame may set besides the model's. lag_shift: cycles added
+        to the lag, with arrival 32 for records that come a whole lenslet row late."""
         assert all(0 < beats < model.LANE_BEATS for _first, _rows, beats, _groups in short_rows)
         index = sum(len(segment) for segment in self.segments)
         seed = noise(index, len(self.name), sum(map(ord, self.name))) | (index << 12)
@@ -244,8 +246,8 @@ class Frames:
                 arrival = 0
                 last_late = 0
         elif lagging:
-            assert 0 <= arrival < 31 and lag_from < count
-            lag = lag_cycles(arrival)
+            assert (0 <= arrival < 31 or arrival == 32) and lag_from < count
+            lag = lag_cycles(arrival) + lag_shift
             first_late = lag_from + 1
         if lagging:
             leading = [lane for lane in range(model.LANES) if not lagging >> lane & 1]
@@ -260,7 +262,8 @@ class Frames:
                                   "dropped": dropped, "start_after": start_after,
                                   "row_beats": row_beats, "full_rows": full_rows,
                                   "stall_row": stall_row, "short_rows": tuple(short_rows),
-                                  "expect": expect, "either": False, "optional_errors": 0})
+                                  "expect": expect, "either": False, "optional_errors": 0,
+                                  "allowed": allowed})
 
 
 def lag_cycles(arrival):
@@ -429,7 +432,7 @@ def judge_rows(name, entries, served):
             entry["either"] = True
         entry["flags"] = flags
         entry["lane_errors"] |= lane_bits(result.required)
-        entry["optional_errors"] = lane_bits(result.optional)
+        entry["optional_errors"] = lane_bits(result.optional) | entry["allowed"]
 
 
 def error_bits(names):
@@ -959,6 +962,85 @@ def full_frame():
     return frames, script
 
 
+HEAVY_ROW = 13                # cell row with two sample rows of every FILLER_RECORD lenslet
+MARK_ROW = 62                 # lenslet row whose mark waits behind jobs of zero weight
+LATE_SET_SHIFT = -40          # dispatch and the record bus, found in the simulator
+
+
+def filler_rows():
+    """Cell rows that FILLER_RECORD's samples read, the row before each due row included."""
+    mask = 0
+    for ky in range(model.PATCH):
+        mask |= 3 << int(due_rows([[FILLER_RECORD]])[0, 0, ky]) - 1
+    return mask
+
+
+def skips():
+    frames = Frames("skips")
+    script = Script()
+
+    # The skipped lenslet rows pass in 160 cycles, faster than the parameter stream can
+    # send their blocks (underrun, then late), and their output rows complete together when
+    # the generator sends the owed marks, so lenslet row 8 runs out of row slots (slot full).
+    # All three fall on frame 0, which is flagged anyway.
+    #
+    # Rows where no sample falls due have 32 beats, but those of the last lenslet row before
+    # frame 1 lie at the bound. Frame 0 cuts sensor row 13 of lenslet row 2 to one beat, and so leaves the generator
+    # with 192 jobs a lane while rows of one beat pass to sensor row 4 of lenslet row 8. It
+    # skips lenslet rows 3 to 7 whole, owes their marks and discards their record sets.
+    # Frame 1 starts only once frame 0 has gone out, which needs every mark, and must be
+    # exact. Frame 2 ends on its row 13, cut to one beat, after which frame 3's first row of
+    # five beats is skipped while frame 2's jobs drop.
+    # In lenslet row 62 lenslets 13 and 14 of every lane have a focus weight of 0 and
+    # samples on sensor row 31, which ends before their beats. Lenslet 15 then enters the
+    # lenslet stage only after the next lenslet row has begun, and must still be followed
+    # by the mark of lenslet row 62.
+    table = TA.copy()
+    table[1, 0] = 0
+    words = [FILLER_RECORD] * model.LENSLETS
+    for lenslet in range(model.LENSLETS):
+        if lenslet % model.LENSLETS_PER_LANE in (13, 14):
+            words[lenslet] = model.pack_record(0, 63, 32, 1)
+
+    first = model.ROWS_PER_LENSLET * 2 + HEAVY_ROW
+    passed = model.ROWS_PER_LENSLET * 8 + 5 - first
+    last = model.ROWS_PER_LENSLET * (model.LENSLETS - 1)
+    full = filler_rows()
+    low = (full & -full).bit_length() - 1
+    high = full.bit_length()
+    bound = model.DEEP_ROW_CYCLES
+    frames.segment()
+    frames.frame(model.LENSLETS, row_beats=SHORT_ROW_BEATS, full_rows=full,
+                 short_rows=[(first, passed, 1, ALL_GROUPS), (last, low, bound, ALL_GROUPS),
+                             (last + high, model.ROWS_PER_LENSLET - high, bound, ALL_GROUPS)],
+                 expect=model.FLAGGED,
+                 allowed=SLOT_FULL_ALL_LANES | error_bits(["underrun", "late"]))
+    frames.frame(1, checked=LENSLET_ROW_0_OUTPUT, start_after=1, expect=model.EXACT)
+    frames.frame(1, WAIT, cut=HEAVY_ROW + 1, short_rows=[(HEAVY_ROW, 1, 1, ALL_GROUPS)],
+                 expect=model.FLAGGED)
+    frames.frame(1, short_rows=[(0, 1, 5, ALL_GROUPS)], expect=model.FLAGGED)
+    frames.frame(1, start_after=3)
+    script.filler()
+    script.config(table)
+    script.filler_blocks(0, MARK_ROW)
+    script.send(model.record_block(0, MARK_ROW, words), well_formed_block=True)
+    script.filler_blocks(MARK_ROW + 1, model.LENSLETS + 7 - MARK_ROW)
+    script.segment_end()
+
+    # Lane 0 runs two lenslet rows ahead of the others, less the cycles that dispatch takes,
+    # so that the last of its records for lenslet row 1 is stored in the very cycle in which
+    # it starts lenslet row 2. That set comes too late and must be discarded, so lane 0
+    # renders nothing in lenslet rows 1 and 2. The lag is fitted to that cycle.
+    frames.segment()
+    frames.frame(3, CHECK, 26, lagging=0b1110, arrival=32, lag_from=0, lag_shift=LATE_SET_SHIFT)
+    frames.frame(1)
+    script.filler()
+    script.config(TB)
+    script.blocks("M", range(8))
+    script.end()
+    return frames, script
+
+
 def slots():
     frames = Frames("slots")
     script = Script()
@@ -1000,7 +1082,7 @@ def short():
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short, full_frame]
+             far, bound, slots, short, full_frame, skips]
 
 
 def main():

@@ -591,3 +591,25 @@ def test_full_frame_rows_meet_the_requirement():
             rows = slice(32 * j, 32 * j + 32)
             cut = beats[0, rows] < model.LANE_BEATS
             assert (beats[0, rows][cut] == bounds[:, rows].max(axis=0)[cut]).all()
+
+
+def test_first_row_skipped_behind_the_last_frame():
+    # row 13 of FILLER_RECORD holds 12 jobs of each of 16 lenslets a lane
+    words = np.full((1, model.LENSLETS), gen_cases.FILLER_RECORD, dtype=np.int64)
+    table = np.stack([gen_cases.TA])
+    cut = model.StreamFrame(np.full((model.LANES, 14), 256), words, table)
+    cut.beats[:, 13] = 1
+    assert model.jobs_left(cut) == [192 - 24] * model.LANES
+    after = model.StreamFrame(np.full((model.LANES, 32), 256), words, table)
+    after.beats[:, 0] = 5
+    results = model.stream_expectations([cut, after])
+    assert [result.kind for result in results] == [model.FLAGGED] * 2
+    assert results[1].required == lane_set([model.JOB_DROP])
+    after.beats[:, 0] = 192 - 24 - model.SKIP_MARGIN + 1
+    assert model.stream_expectations([cut, after])[1].kind == model.EITHER
+
+
+def test_skip_scenario():
+    frames, _script = gen_cases.skips()
+    assert [entry["expect"] for entry in frames.segments[0]] == [
+        model.FLAGGED, model.EXACT, model.FLAGGED, model.FLAGGED, None]

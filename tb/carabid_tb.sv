@@ -1278,6 +1278,7 @@ module carabid_tb;
       "slots":        watchdog_limit = 700_000;
       "short":        watchdog_limit = 1_100_000;
       "full_frame":   watchdog_limit = 1_200_000;
+      "skips":        watchdog_limit = 900_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
