@@ -81,9 +81,7 @@
       "+test=ahead",
       "+test=skew",
       "+test=bound",
-      "+test=short",
-      "+test=full_frame",
-      "+test=skips"
+      "+test=short"
     ]
   },
   "spec": "doc/plan.rst",

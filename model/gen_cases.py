@@ -898,6 +898,8 @@ def bound():
         (["M"], model.EXACT, 0, {}),
         (["M"], None, 1, {}),
     ])
+    script.segment_end()
+    full_frame_segment(frames, script)
     script.end()
     return frames, script
 
@@ -933,14 +935,12 @@ def frame_rows(kinds, first_sequence, exact):
             "short_rows": [(first, count, length, ALL_GROUPS) for first, count, length in runs]}
 
 
-def full_frame():
-    frames = Frames("full_frame")
-    script = Script()
-
-    # Two frames of 64 lenslet rows, each ending at the bound, and a frame of two lenslet
-    # rows at the bound after each. Frame 1 starts at depth codes of 64 and ends at 96, so
-    # frame 2 starts at depth code 96. The other lenslet rows keep one row length within
-    # the requirement. Frame 3 only closes frame 2.
+def full_frame_segment(frames, script):
+    # Two frames of 64 lenslet rows, each ending at the bound, each followed straight away
+    # by a frame that starts at the bound. The second frame starts at depth codes of 64 and
+    # ends at 96, so the third, of two lenslet rows, starts at depth code 96. The other
+    # lenslet rows keep one row length within the requirement. The last frame only closes
+    # the third.
     first = ["B4"] * model.LENSLETS
     second = ["B4"] * (model.LENSLETS - 1) + ["B6"]
     third = ["B6", "B6"]
@@ -958,8 +958,6 @@ def full_frame():
     kinds = first + second + third
     for sequence, kind in enumerate(kinds + ["M"] * 5):
         script.block(kind, sequence)
-    script.end()
-    return frames, script
 
 
 HEAVY_ROW = 13                # cell row with two sample rows of every FILLER_RECORD lenslet
@@ -975,22 +973,21 @@ def filler_rows():
     return mask
 
 
-def skips():
-    frames = Frames("skips")
-    script = Script()
-
+def skip_segments(frames, script):
+    # The first frame cuts sensor row 13 of lenslet row 2 to one beat, and so leaves the
+    # generator with 192 jobs a lane while rows of one beat pass to sensor row 4 of lenslet
+    # row 8. It skips lenslet rows 3 to 7 whole, owes their marks and discards their record
+    # sets. The second frame starts only once the first has gone out, which needs every
+    # mark, and must be exact. The third ends on its row 13, cut to one beat, after which
+    # the fourth frame's first row of five beats is skipped while the third frame's jobs
+    # drop. Rows where no sample falls due have 32 beats, but those of the first frame's
+    # last lenslet row lie at the bound.
+    #
     # The skipped lenslet rows pass in 160 cycles, faster than the parameter stream can
     # send their blocks (underrun, then late), and their output rows complete together when
     # the generator sends the owed marks, so lenslet row 8 runs out of row slots (slot full).
-    # All three fall on frame 0, which is flagged anyway.
+    # All three fall on the first frame, which is flagged anyway.
     #
-    # Rows where no sample falls due have 32 beats, but those of the last lenslet row before
-    # frame 1 lie at the bound. Frame 0 cuts sensor row 13 of lenslet row 2 to one beat, and so leaves the generator
-    # with 192 jobs a lane while rows of one beat pass to sensor row 4 of lenslet row 8. It
-    # skips lenslet rows 3 to 7 whole, owes their marks and discards their record sets.
-    # Frame 1 starts only once frame 0 has gone out, which needs every mark, and must be
-    # exact. Frame 2 ends on its row 13, cut to one beat, after which frame 3's first row of
-    # five beats is skipped while frame 2's jobs drop.
     # In lenslet row 62 lenslets 13 and 14 of every lane have a focus weight of 0 and
     # samples on sensor row 31, which ends before their beats. Lenslet 15 then enters the
     # lenslet stage only after the next lenslet row has begun, and must still be followed
@@ -1037,8 +1034,6 @@ def skips():
     script.filler()
     script.config(TB)
     script.blocks("M", range(8))
-    script.end()
-    return frames, script
 
 
 def slots():
@@ -1077,12 +1072,14 @@ def short():
         (["M"], model.EXACT, 0, {}),
         (["M"], None, 1, {}),
     ])
+    script.segment_end()
+    skip_segments(frames, script)
     script.end()
     return frames, script
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short, full_frame, skips]
+             far, bound, slots, short]
 
 
 def main():
