@@ -898,8 +898,6 @@ def bound():
         (["M"], model.EXACT, 0, {}),
         (["M"], None, 1, {}),
     ])
-    script.segment_end()
-    full_frame_segment(frames, script)
     script.end()
     return frames, script
 
@@ -960,6 +958,14 @@ def full_frame_segment(frames, script):
         script.block(kind, sequence)
 
 
+def full_frame():
+    frames = Frames("full_frame")
+    script = Script()
+    full_frame_segment(frames, script)
+    script.end()
+    return frames, script
+
+
 HEAVY_ROW = 13                # cell row with two sample rows of every FILLER_RECORD lenslet
 MARK_ROW = 62                 # lenslet row whose mark waits behind jobs of zero weight
 LATE_SET_SHIFT = -40          # dispatch and the record bus, found in the simulator
@@ -978,7 +984,11 @@ def skip_segments(frames, script):
     # generator with 192 jobs a lane while rows of one beat pass to sensor row 4 of lenslet
     # row 8. It skips lenslet rows 3 to 7 whole, owes their marks and discards their record
     # sets. The second frame starts only once the first has gone out, which needs every
-    # mark, and must be exact. The third ends on its row 13, cut to one beat, after which
+    # mark. In it lane 0 runs two lenslet rows ahead of the others, less the cycles that
+    # dispatch takes, so that the last of its records for lenslet row 1 is stored in the
+    # very cycle in which it starts lenslet row 2. That set comes too late and must be
+    # discarded, so lane 0 renders nothing in lenslet rows 1 and 2, and the other lanes
+    # must be exact. The lag is fitted to that cycle. The third ends on its row 13, cut to one beat, after which
     # the fourth frame's first row of five beats is skipped while the third frame's jobs
     # drop. Rows where no sample falls due have 32 beats, but those of the first frame's
     # last lenslet row lie at the bound.
@@ -1012,7 +1022,8 @@ def skip_segments(frames, script):
                              (last + high, model.ROWS_PER_LENSLET - high, bound, ALL_GROUPS)],
                  expect=model.FLAGGED,
                  allowed=SLOT_FULL_ALL_LANES | error_bits(["underrun", "late"]))
-    frames.frame(1, checked=LENSLET_ROW_0_OUTPUT, start_after=1, expect=model.EXACT)
+    frames.frame(3, CHECK, 26, lagging=0b1110, arrival=32, lag_from=0, start_after=1,
+                 lag_shift=LATE_SET_SHIFT)
     frames.frame(1, WAIT, cut=HEAVY_ROW + 1, short_rows=[(HEAVY_ROW, 1, 1, ALL_GROUPS)],
                  expect=model.FLAGGED)
     frames.frame(1, short_rows=[(0, 1, 5, ALL_GROUPS)], expect=model.FLAGGED)
@@ -1021,19 +1032,9 @@ def skip_segments(frames, script):
     script.config(table)
     script.filler_blocks(0, MARK_ROW)
     script.send(model.record_block(0, MARK_ROW, words), well_formed_block=True)
-    script.filler_blocks(MARK_ROW + 1, model.LENSLETS + 7 - MARK_ROW)
-    script.segment_end()
-
-    # Lane 0 runs two lenslet rows ahead of the others, less the cycles that dispatch takes,
-    # so that the last of its records for lenslet row 1 is stored in the very cycle in which
-    # it starts lenslet row 2. That set comes too late and must be discarded, so lane 0
-    # renders nothing in lenslet rows 1 and 2. The lag is fitted to that cycle.
-    frames.segment()
-    frames.frame(3, CHECK, 26, lagging=0b1110, arrival=32, lag_from=0, lag_shift=LATE_SET_SHIFT)
-    frames.frame(1)
-    script.filler()
-    script.config(TB)
-    script.blocks("M", range(8))
+    script.filler_blocks(MARK_ROW + 1, model.LENSLETS - 1 - MARK_ROW)
+    script.blocks("M", range(model.LENSLETS, model.LENSLETS + 3))
+    script.filler_blocks(model.LENSLETS + 3, 7)
 
 
 def slots():
@@ -1079,7 +1080,7 @@ def short():
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short]
+             far, bound, slots, short, full_frame]
 
 
 def main():

@@ -559,8 +559,7 @@ def test_row_before_from_the_row_buffer():
 def test_short_row_scenarios():
     frames, _script = gen_cases.bound()
     assert [[entry["expect"] for entry in segment] for segment in frames.segments] == [
-        [model.EXACT, model.EXACT, None]] * 2 + [[model.EITHER, model.EXACT, None]] + [
-        [model.EXACT, model.EXACT, model.EXACT, None]]
+        [model.EXACT, model.EXACT, None]] * 2 + [[model.EITHER, model.EXACT, None]]
     frames, _script = gen_cases.short()
     assert [entry["expect"] for entry in frames.segments[0]] == [
         model.FLAGGED, model.EITHER, model.EXACT, None]
@@ -569,8 +568,8 @@ def test_short_row_scenarios():
 
 
 def test_full_frame_rows_meet_the_requirement():
-    frames, _script = gen_cases.bound()
-    entries = frames.segments[3]
+    frames, _script = gen_cases.full_frame()
+    entries = frames.segments[0]
     assert [entry["count"] for entry in entries] == [64, 64, 2, 1]
     sequence = 0
     for entry, exact in zip(entries, ({63}, {0, 1, 63}, {0, 1})):
@@ -613,6 +612,6 @@ def test_first_row_skipped_behind_the_last_frame():
 def test_skip_scenario():
     frames, _script = gen_cases.short()
     assert [entry["expect"] for entry in frames.segments[2]] == [
-        model.FLAGGED, model.EXACT, model.FLAGGED, model.FLAGGED, None]
-    late = frames.segments[3][0]
+        model.FLAGGED, None, model.FLAGGED, model.FLAGGED, None]
+    late = frames.segments[2][1]
     assert late["leading"] == [0] and late["lag"] == 2 * gen_cases.LENSLET_CYCLES + 16 - 40

@@ -1274,9 +1274,10 @@ module carabid_tb;
       "skew":         watchdog_limit = 250_000;
       "ahead":        watchdog_limit = 2_000_000;
       "far":          watchdog_limit = 25_000_000;
-      "bound":        watchdog_limit = 2_100_000;
+      "bound":        watchdog_limit = 1_100_000;
       "slots":        watchdog_limit = 700_000;
       "short":        watchdog_limit = 1_700_000;
+      "full_frame":   watchdog_limit = 1_200_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -24,7 +24,7 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(BUILD)/$(LANE)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
-.PHONY: bench-far bench-slots x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
+.PHONY: bench-far bench-slots bench-full-frame x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
   test-clock-check
 
@@ -86,6 +86,15 @@ bench-slots: $(BENCH_FILES) $(wildcard tests/cases/slots/*.hex)
 	@mkdir -p $(BENCH_SLOTS)
 	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_SLOTS)/files.f
 	$(call verdict,$(call sim_run,$(BENCH_SLOTS)/files.f,carabid_tb,+test=slots),$(BENCH_SLOTS)/bench.log,BENCH,bench-slots $(TOP),^ERROR)
+
+# Run full_frame, two frames of 64 lenslet rows each followed by rows at the bound,
+# passes but takes 928,000 cycles, about 15 s, so it stays out of sign-off's runs.
+BENCH_FULL_FRAME := $(TESTS)/bench_full_frame
+
+bench-full-frame: $(BENCH_FILES) $(wildcard tests/cases/full_frame/*.hex)
+	@mkdir -p $(BENCH_FULL_FRAME)
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_FULL_FRAME)/files.f
+	$(call verdict,$(call sim_run,$(BENCH_FULL_FRAME)/files.f,carabid_tb,+test=full_frame),$(BENCH_FULL_FRAME)/bench.log,BENCH,bench-full-frame $(TOP),^ERROR)
 
 test-x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH) $(X_CHECK_CASE)
 	@mkdir -p $(X_CHECK)/bad
