@@ -1027,6 +1027,12 @@ output beat with the model. The bench computes the sensor images itself with the
      - bench run bist, printing ``FIGURE bist_cycles`` (at most 20,000)
    * - TAP registers, pause states and scans joined through Update-DR
      - bench run tap
+   * - sensor rows at the row-length bound and one cycle under it, at depth codes of 64
+       and 96, and after a frame of 64 lenslet rows
+     - bench runs bound and full_frame (``make bench-full-frame``)
+   * - short sensor rows, skipped rows and frame starts, lenslet rows skipped whole, jobs
+       of zero focus weight past the end of their row, records a lenslet row late
+     - bench run short
    * - every chain shifts
      - scan shift simulation on each level's netlist
    * - no control output unknown after reset

@@ -262,3 +262,66 @@ clean run of release 1.5 (run record Release 1.5) caught, in the lane, 28 of 30 
 
 Lane 95, lane 102, top 6 and top 105 are in the new logic and have no test yet. They are
 listed as open in the README.
+
+Tests for the survivors of release 1.5
+--------------------------------------
+
+Run ``short`` gained a third segment that reaches all four survivors of the new logic. We
+applied each mutant's change by hand to a copy of the RTL, in the lane instance that the
+draw names (lane 0 for the lane's draw), and ran the bench on it. Every one fails, and
+the RTL of release 1.5 passes.
+
+- Frame 7 has 64 lenslet rows. Its sensor row 13 of lenslet row 2 is cut to one beat, which
+  leaves the generator with 192 jobs a lane while rows of one beat pass up to sensor row 4
+  of lenslet row 8. Lenslet rows 3 to 7 are skipped whole, so the generator owes six
+  lenslet-row marks and each lane discards five record sets. In lenslet row 62 lenslets 13
+  and 14 of every lane have a focus weight of 0 and samples on a sensor row that ends
+  before their beats, so lenslet 15 reaches the lenslet stage only after the next lenslet
+  row has begun. Frame 8 starts only once frame 7 has gone out, which needs every mark.
+- In frame 8 lane 0 runs two lenslet rows ahead of the other lanes less 40 cycles, so that
+  the last record of its set for lenslet row 1 is stored in the cycle in which it starts
+  lenslet row 2. That set must be discarded, and frame 8 is compared with the model over its
+  26 rows.
+- Frames 9 and 10 reach the job-drop hold register (see run record Bench, full frame and
+  skipped rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run
+     - failing line on the mutant
+   * - lane 95
+     - bit 1 of ``pend_marks`` stuck at 0
+     - ``short``
+     - ``ERROR watchdog: short still running after 1700001 cycles, output at frame 7 row 462``
+   * - lane 102
+     - ``!waiting`` inverted in the record store's transfer
+     - ``short``
+     - ``frame 8 row 20 beat 0: pixels d34 736, expected 000 000``
+   * - top 6
+     - bit 2 of ``stale - discard`` stuck at 0 in lane 3's record store
+     - ``short``
+     - ``frame 8 row 0 beat 0: pixels 000 000, expected 925 d5f``
+   * - top 105
+     - ``row_begin`` inverted as the enable of ``gen_row`` in lane 2
+     - ``short``
+     - ``ERROR watchdog: short still running after 1700001 cycles, output at frame 7 row 494``
+
+- lane 95: the six owed marks of lenslet rows 2 to 7 read as none, so the drain's count of
+  ended lenslet rows stays six behind. Output rows from 462 on then wait for a frame start,
+  which waits for them.
+- lane 102: the late set is moved into lenslet row 2, which renders with the records of
+  lenslet row 1, and lane 0 stays one set behind dispatch.
+- top 6: stale 5 less the first discard reads as 0 instead of 4, so lane 3 takes the set of
+  lenslet row 4 for row 8 and stays four sets off. Frame 8 is wrong in lane 3's columns, and
+  the parameter source sees held blocks that dispatch never reaches.
+- top 105: ``gen_row`` follows the stream's row while lenslet 15 waits, so the lenslet is
+  read on cell row 0 of the next lenslet row, ends the row's items and drops the mark of
+  lenslet row 62. Rows 494 to 511 then wait for the next frame start.
+
+The lag of frame 8 is fitted to the cycle in the simulator (``LATE_SET_SHIFT`` in the case
+generator). A change in the latency of dispatch or of the record bus moves the arrival off
+that cycle. The run then still passes but no longer reaches lane 102's case, so the lag must
+be fitted again after any change of the record path.

@@ -88,7 +88,7 @@ bench-slots: $(BENCH_FILES) $(wildcard tests/cases/slots/*.hex)
 	$(call verdict,$(call sim_run,$(BENCH_SLOTS)/files.f,carabid_tb,+test=slots),$(BENCH_SLOTS)/bench.log,BENCH,bench-slots $(TOP),^ERROR)
 
 # Run full_frame, two frames of 64 lenslet rows each followed by rows at the bound,
-# passes but takes 928,000 cycles, about 15 s, so it stays out of sign-off's runs.
+# passes but takes 928,000 cycles (36 s), so it stays out of sign-off's runs.
 BENCH_FULL_FRAME := $(TESTS)/bench_full_frame
 
 bench-full-frame: $(BENCH_FILES) $(wildcard tests/cases/full_frame/*.hex)

@@ -49,6 +49,14 @@ the row-length requirement (interface note, Pixel streams, Short rows):
   `backpressure` gained checks that catch two of release 1.4's surviving mutants, and
   `ahead` now plays its second segment, which it never did before (runs/mutants.rst,
   runs/top_r37_short_rows.rst).
+- Since release 1.5, `short` has a third segment: a frame of 64 lenslet rows that skips five
+  lenslet rows whole, records that reach lane 0 in the cycle in which its next lenslet row
+  starts, and a frame start skipped while the frame before drops its jobs. It catches the
+  four surviving mutants of the new logic and reaches the generator's job-drop hold
+  register. The run `full_frame` (`make bench-full-frame`) sends two frames of 64 lenslet
+  rows that end at the bound, each followed at once by a frame whose first lenslet rows are
+  at the bound, at depth codes of 64 and 96, and passes. It stays out of sign-off's runs to
+  keep their time down (runs/bench_full_frame.rst).
 
 Open, and limits of what was run:
 
@@ -62,14 +70,14 @@ Open, and limits of what was run:
   registers of the record store rather than the one transfer net they select on. The router
   re-wired about 380 unchanged nets. Lane setup is +0.381 ns, close to the guard band
   of +0.35 ns, and the clock tree's timer skew 0.581 ns, close to the limit of 0.6 ns.
-- Runs `bound` and `short` do not reach a skipped frame start, a lenslet row skipped whole,
-  2048-row frames with short rows, or a zero-focus job whose beat never came, and no run
-  requires the record-missing bit. `bound`'s rows at exactly 210 or 114 cycles carry no
-  jobs, and its busiest cut row has 174 of the generator's 210 cycles of work.
-- Four mutants of the new logic survive with no test yet (lane 95 and 102, top 6 and 105,
-  runs/mutants.rst), and the job-drop hold register of the patch generator is never reached
-  (8 lines, 10 branches uncovered).
-- The twelve bench runs took 111 s together, over the 40 s that sign-off advises, and CI
+- `bound`'s rows at exactly 210 or 114 cycles carry no jobs, and its busiest cut row has 174
+  of the generator's 210 cycles of work. Whether a damaged frame is flagged is checked only
+  where the model is certain of it.
+- The test for lane 102 in `short` depends on a lag fitted to the cycle in the simulator. A
+  change of the record path's latency must be followed by fitting it again
+  (runs/mutants.rst).
+- The twelve bench runs took 134 s together, against 119 s for release 1.5's bench in the
+  same session (recorded as 111 s at release), over the 40 s that sign-off advises, and CI
   took 29 min against its aim of 20.
 - `make cell-counts` failed in the clean run, because it did not yet count the ECO'd lane
   against its base's synthesis; it passed on the same build once that was fixed (run record
@@ -169,6 +177,7 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make signoff            # both levels' whole sign-off, then every own check and the hand-off
     make bench-far          # the bench's run far (a lead of 130 frames), 13 min
     make bench-slots        # the bench's run slots, a listed miss (signoff/pending, row-slots)
+    make bench-full-frame   # the bench's run full_frame, rows at the bound after full frames
     make scan-floor         # the least scan wire of any chain plan on the lane's placement
     make scan-tours         # the lane's scan segments drawn over its stitched placement
     make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide,
