@@ -64,8 +64,8 @@ its own with ``make bench-full-frame`` (tests/tests.mk), outside sign-off's list
 Skipped rows in run short
 -------------------------
 
-X
-runs/mutants.rst and the hold register. Frames 9 and 10 reach the register: frame 9 ends on
+Segment 3 of ``short`` (frames 7 to 11, records FILLER_RECORD but M in frame 8) holds the
+survivors' tests of runs/mutants.rst and the hold register. Frames 9 and 10 reach the register: frame 9 ends on
 its sensor row 13, cut to one beat, which leaves 192 jobs a lane, and frame 10's first row
 of five beats is skipped while they drop. The skip of frame 10 and the drop of frame 9 meet
 in one cycle, and the next drop of frame 9 comes while the register holds frame 10, so
