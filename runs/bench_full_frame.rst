@@ -65,12 +65,13 @@ Skipped rows in run short
 -------------------------
 
 Segment 3 of ``short`` (frames 7 to 11, records FILLER_RECORD but M in frame 8) holds the
-survivors' tests of runs/mutants.rst and the hold register. Frames 9 and 10 reach the register: frame 9 ends on
-its sensor row 13, cut to one beat, which leaves 192 jobs a lane, and frame 10's first row
-of five beats is skipped while they drop. The skip of frame 10 and the drop of frame 9 meet
-in one cycle, and the next drop of frame 9 comes while the register holds frame 10, so
-both of its branches are taken. A copy of the generator that prints the register's events
-(lane frames 2 and 3 are frames 9 and 10 of the run) showed it in every lane, here lane 0:
+survivors' tests of runs/mutants.rst and the hold register. Frames 9 and 10 reach the
+register: frame 9 ends on its sensor row 13, cut to one beat, which leaves 192 jobs a lane,
+and frame 10's first row of five beats is skipped while they drop. The skip of frame 10 and
+the drop of frame 9 meet in one cycle, and the next drop of frame 9 comes while the
+register holds frame 10, so both of its branches are taken. A copy of the generator that
+prints the register's events (lane frames 2 and 3 are frames 9 and 10 of the run) showed it
+in every lane, here lane 0:
 
 .. code-block:: text
 
