@@ -209,7 +209,7 @@ class Frames:
 
     def frame(self, count, flags=0, checked=0, lane_errors=0, lagging=0, arrival=None,
               lag_from=0, cut=0, cut_beats=0, dropped=False, start_after=0, row_beats=0,
-              full_rows=0, stall_row=0, short_rows=(), expect=None):
+              full_rows=0, stall_row=0, short_rows=(), expect=None, allowed=0, lag_shift=0):
         """lagging: groups that fall behind the others at lenslet row lag_from, by a lenslet
         row and `arrival` sensor rows, so that the leading lanes get the records of every
         later lenslet row in that sensor row. lag_from LAG_CONTINUES keeps the lag of the
@@ -226,7 +226,9 @@ class Frames:
         short_rows: up to eight runs (first row, rows, beats, group mask) of rows that the
         groups in the mask end early, the other groups sending them in full. expect: what
         the short rows of the segment leave of this frame, as model.stream_expectations
-        gives it; the flags and sticky bits of such a segment come from the model."""
+        gives it; the flags and sticky bits of such a segment come from the model. allowed:
+        sticky bits that such a frame may set besides the model's. lag_shift: cycles added
+        to the lag, with arrival 32 for records that come a whole lenslet row late."""
         assert all(0 < beats < model.LANE_BEATS for _first, _rows, beats, _groups in short_rows)
         index = sum(len(segment) for segment in self.segments)
         seed = noise(index, len(self.name), sum(map(ord, self.name))) | (index << 12)
@@ -244,8 +246,8 @@ class Frames:
                 arrival = 0
                 last_late = 0
         elif lagging:
-            assert 0 <= arrival < 31 and lag_from < count
-            lag = lag_cycles(arrival)
+            assert (0 <= arrival < 31 or arrival == 32) and lag_from < count
+            lag = lag_cycles(arrival) + lag_shift
             first_late = lag_from + 1
         if lagging:
             leading = [lane for lane in range(model.LANES) if not lagging >> lane & 1]
@@ -260,7 +262,8 @@ class Frames:
                                   "dropped": dropped, "start_after": start_after,
                                   "row_beats": row_beats, "full_rows": full_rows,
                                   "stall_row": stall_row, "short_rows": tuple(short_rows),
-                                  "expect": expect, "either": False, "optional_errors": 0})
+                                  "expect": expect, "either": False, "optional_errors": 0,
+                                  "allowed": allowed})
 
 
 def lag_cycles(arrival):
@@ -429,7 +432,7 @@ def judge_rows(name, entries, served):
             entry["either"] = True
         entry["flags"] = flags
         entry["lane_errors"] |= lane_bits(result.required)
-        entry["optional_errors"] = lane_bits(result.optional)
+        entry["optional_errors"] = lane_bits(result.optional) | entry["allowed"]
 
 
 def error_bits(names):
@@ -899,6 +902,141 @@ def bound():
     return frames, script
 
 
+def frame_rows(kinds, first_sequence, exact):
+    """Row keywords of a frame of `kinds`. The cut rows of the lenslet rows in `exact` lie
+    at their bound, as in bound_rows. The other lenslet rows, which must all have records of
+    one bound, cut every row outside the union of the kinds' full rows to the longest bound
+    among them, which keeps them within the requirement with one row length."""
+    words = np.array([records(kind, first_sequence + j) for j, kind in enumerate(kinds)],
+                     dtype=np.int64)
+    rows = model.ROWS_PER_LENSLET * len(kinds)
+    frame = model.StreamFrame(np.full((model.LANES, rows), model.LANE_BEATS, dtype=np.int64),
+                              words, np.stack([TA] * len(kinds)))
+    bounds = model.row_bounds(frame).max(axis=0)
+    full = 0
+    for kind in set(kinds):
+        full |= bound_full_rows(kind)
+    plain = [row for row in range(rows) if row // model.ROWS_PER_LENSLET not in exact
+             and not full >> row % model.ROWS_PER_LENSLET & 1]
+    runs = []
+    for row in range(rows):
+        kind = kinds[row // model.ROWS_PER_LENSLET]
+        if (row // model.ROWS_PER_LENSLET not in exact
+                or bound_full_rows(kind) >> row % model.ROWS_PER_LENSLET & 1):
+            continue
+        length = int(bounds[row])
+        if runs and runs[-1][0] + runs[-1][1] == row and runs[-1][2] == length:
+            runs[-1][1] += 1
+        else:
+            runs.append([row, 1, length])
+    return {"row_beats": int(bounds[plain].max()), "full_rows": full,
+            "short_rows": [(first, count, length, ALL_GROUPS) for first, count, length in runs]}
+
+
+def full_frame_segment(frames, script):
+    # Two frames of 64 lenslet rows, each ending at the bound, each followed straight away
+    # by a frame that starts at the bound. The second frame starts at depth codes of 64 and
+    # ends at 96, so the third, of two lenslet rows, starts at depth code 96. The other
+    # lenslet rows keep one row length within the requirement. The last frame only closes
+    # the third.
+    first = ["B4"] * model.LENSLETS
+    second = ["B4"] * (model.LENSLETS - 1) + ["B6"]
+    third = ["B6", "B6"]
+    last = model.LENSLETS - 1
+    plan = [(first, frame_rows(first, 0, {last}), 0),
+            (second, frame_rows(second, model.LENSLETS, {0, 1, last}), 0),
+            (third, {"short_rows": bound_rows(third, 2 * model.LENSLETS)}, 1)]
+    frames.segment()
+    for kinds, shape, wait in plan:
+        checked = min(model.OUTPUT_SIZE, LENSLET_ROW_0_OUTPUT + LENSLET_ROW_OUTPUT * (len(kinds) - 1))
+        frames.frame(len(kinds), 0, checked, start_after=wait, expect=model.EXACT, **shape)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    kinds = first + second + third
+    for sequence, kind in enumerate(kinds + ["M"] * 5):
+        script.block(kind, sequence)
+
+
+def full_frame():
+    frames = Frames("full_frame")
+    script = Script()
+    full_frame_segment(frames, script)
+    script.end()
+    return frames, script
+
+
+HEAVY_ROW = 13                # cell row with two sample rows of every FILLER_RECORD lenslet
+MARK_ROW = 62                 # lenslet row whose mark waits behind jobs of zero weight
+LATE_SET_SHIFT = -40          # dispatch and the record bus, found in the simulator
+
+
+def filler_rows():
+    """Cell rows that FILLER_RECORD's samples read, the row before each due row included."""
+    mask = 0
+    for ky in range(model.PATCH):
+        mask |= 3 << int(due_rows([[FILLER_RECORD]])[0, 0, ky]) - 1
+    return mask
+
+
+def skip_segments(frames, script):
+    # The first frame cuts sensor row 13 of lenslet row 2 to one beat, and so leaves the
+    # generator with 192 jobs a lane while rows of one beat pass to sensor row 4 of lenslet
+    # row 8. It skips lenslet rows 3 to 7 whole, owes their marks and discards their record
+    # sets. The second frame starts only once the first has gone out, which needs every
+    # mark. In it lane 0 runs two lenslet rows ahead of the others, less the cycles that
+    # dispatch takes, so that the last of its records for lenslet row 1 is stored in the
+    # very cycle in which it starts lenslet row 2. That set comes too late and must be
+    # discarded, so lane 0 renders nothing in lenslet rows 1 and 2, and the other lanes
+    # must be exact. The lag is fitted to that cycle. The third ends on its row 13, cut to one beat, after which
+    # the fourth frame's first row of five beats is skipped while the third frame's jobs
+    # drop. Rows where no sample falls due have 32 beats, but those of the first frame's
+    # last lenslet row lie at the bound.
+    #
+    # The skipped lenslet rows pass in 160 cycles, faster than the parameter stream can
+    # send their blocks (underrun, then late), and their output rows complete together when
+    # the generator sends the owed marks, so lenslet row 8 runs out of row slots (slot full).
+    # All three fall on the first frame, which is flagged anyway.
+    #
+    # In lenslet row 62 lenslets 13 and 14 of every lane have a focus weight of 0 and
+    # samples on sensor row 31, which ends before their beats. Lenslet 15 then enters the
+    # lenslet stage only after the next lenslet row has begun, and must still be followed
+    # by the mark of lenslet row 62.
+    table = TA.copy()
+    table[1, 0] = 0
+    words = [FILLER_RECORD] * model.LENSLETS
+    for lenslet in range(model.LENSLETS):
+        if lenslet % model.LENSLETS_PER_LANE in (13, 14):
+            words[lenslet] = model.pack_record(0, 63, 32, 1)
+
+    first = model.ROWS_PER_LENSLET * 2 + HEAVY_ROW
+    passed = model.ROWS_PER_LENSLET * 8 + 5 - first
+    last = model.ROWS_PER_LENSLET * (model.LENSLETS - 1)
+    full = filler_rows()
+    low = (full & -full).bit_length() - 1
+    high = full.bit_length()
+    bound = model.DEEP_ROW_CYCLES
+    frames.segment()
+    frames.frame(model.LENSLETS, row_beats=SHORT_ROW_BEATS, full_rows=full,
+                 short_rows=[(first, passed, 1, ALL_GROUPS), (last, low, bound, ALL_GROUPS),
+                             (last + high, model.ROWS_PER_LENSLET - high, bound, ALL_GROUPS)],
+                 expect=model.FLAGGED,
+                 allowed=SLOT_FULL_ALL_LANES | error_bits(["underrun", "late"]))
+    frames.frame(3, CHECK, 26, lagging=0b1110, arrival=32, lag_from=0, start_after=1,
+                 lag_shift=LATE_SET_SHIFT)
+    frames.frame(1, WAIT, cut=HEAVY_ROW + 1, short_rows=[(HEAVY_ROW, 1, 1, ALL_GROUPS)],
+                 expect=model.FLAGGED)
+    frames.frame(1, short_rows=[(0, 1, 5, ALL_GROUPS)], expect=model.FLAGGED)
+    frames.frame(1, start_after=3)
+    script.filler()
+    script.config(table)
+    script.filler_blocks(0, MARK_ROW)
+    script.send(model.record_block(0, MARK_ROW, words), well_formed_block=True)
+    script.filler_blocks(MARK_ROW + 1, model.LENSLETS - 1 - MARK_ROW)
+    script.blocks("M", range(model.LENSLETS, model.LENSLETS + 3))
+    script.filler_blocks(model.LENSLETS + 3, 7)
+
+
 def slots():
     frames = Frames("slots")
     script = Script()
@@ -935,12 +1073,14 @@ def short():
         (["M"], model.EXACT, 0, {}),
         (["M"], None, 1, {}),
     ])
+    script.segment_end()
+    skip_segments(frames, script)
     script.end()
     return frames, script
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short]
+             far, bound, slots, short, full_frame]
 
 
 def main():
