@@ -136,8 +136,8 @@ release 1.5 the ECO's 1,087 cone cells and their repair buffers in each lane.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, in `base/` the two top files of release 1.0, from which release 1.1's build lays out the top's base, and in `base_lane/` release 1.4's copies of the three lane files that release 1.5 changed |
-| `tb/` | the self-checking top-level testbench, twelve runs |
+| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, in `base/` the two top files of release 1.0, from which release 1.1's build lays out the top's base, and in `base_lane/` release 1.4's copies of the three lane files that release 1.5 changed, from which `make release-1-4` lays out release 1.4's lane |
+| `tb/` | the self-checking top-level testbench: the twelve runs of sign-off, and `far`, `slots` and `full_frame`, each with a make target |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench's vectors in `tests/cases/` |
 | `constraints/` | one SDC per level, for the flow and the four modes (func, shift, capture, bist) |
 | `flow/` | the layout scripts, one per stage, the chain planner, the hand-off rules and the floorplan check |
@@ -166,25 +166,28 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make ci                 # the CI test: sign-off's function checks, the lane flow through
                             # placement, equivalence, chain and floorplan checks, early checks
     make place              # both levels through placement
-    make final              # release 1.5: the base lane, its ECO to the current RTL, and
-                            # the top laid out from the base lane's views, to GDS and pictures
-    make base-lane          # release 1.4's lane, the ECO's base, in build/carabid_lane_base
-    make eco-lane           # the lane's ECO, its chain report and its equivalence proof
-    make eco-frozen-lane    # the ECO's changed cells into signoff/carabid_lane_frozen.toml
-    make release-1-4        # release 1.4 again: the base lane and the top in build/carabid_1_4
+    make final              # both levels from the current RTL to GDS, views and pictures
+    make release-1-4        # release 1.4 again: its lane in build/carabid_lane_base and its
+                            # top in build/carabid_1_4
+    make release-1-5        # release 1.5 again: release 1.4, the lane's ECO to release 1.5's
+                            # RTL in build/carabid_lane_1_5 with its equivalence proof and
+                            # frozen table, and the top's GDS with that lane in build/carabid_1_5
+    make eco-frozen-lane    # that ECO's changed cells into signoff/carabid_lane_1_5_frozen.toml
     make base-top eco-top   # release 1.1's build of the top in build/carabid_base: the
                             # base from rtl/base, then the ECO (not the release)
     make eco-frozen         # that ECO's changed cells into signoff/carabid_eco.toml
     make handoff            # every view of both levels in build/handoff
     make handoff-check      # each view read back by the tool that consumes it
     make signoff            # both levels' whole sign-off, then every own check and the hand-off
+    make spare-check        # the spare cells of both levels, placed, held and tied as the
+                            # spare stage left them
     make bench-far          # the bench's run far (a lead of 130 frames), 13 min
     make bench-slots        # the bench's run slots, a listed miss (signoff/pending, row-slots)
     make bench-full-frame   # the bench's run full_frame, rows at the bound after full frames
     make scan-floor         # the least scan wire of any chain plan on the lane's placement
     make scan-tours         # the lane's scan segments drawn over its stitched placement
     make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide,
-                            # and the top's clock tree by arrival
+                            # the top's clock tree by arrival and each level's spare cells
     make worst-paths        # the top's worst setup and hold paths by mode, by class of cause
     make added-cells        # every cell that the layout added, by stage, limit, net, place and need
     make power-groups       # each level's rendering power by group
