@@ -942,9 +942,11 @@ area.
      - 1,454,400
 
 With margins of 7.68 um at the sides and 7.56 um at top and bottom, and the width a
-multiple of two sites, the die is 997.44 x 1,496.16 um (1.492 mm2). The floorplan check
-holds the utilization at the start of global placement to 53% within half a point, and
-the placed utilization from 53% to 68%. Pixels enter on the south edge and every other
+multiple of two sites, the die is 997.44 x 1,496.16 um (1.492 mm2). This sizing set the
+outline in release 1.4. From release 1.6 on the lane keeps that outline (``DIE_WIDTH``),
+because the top's floorplan abuts it, and its starting utilization follows from the
+netlist: 53.85% with release 1.5's RTL and the spare cells (Spare cells). The floorplan
+check holds it to 54% within half a point, and the placed utilization from 54% to 69%. Pixels enter on the south edge and every other
 port is on the north edge. The macros block Metal1 to Metal4 and Metal5 runs horizontally,
 so no signal crosses a macro from south to north.
 
@@ -1132,7 +1134,7 @@ routed cell area.
      - 1.3%
      - 29
      - 4,841
-     - 1.29% of 374,360 um2
+     - 1.30% of 372,750 um2
      - 1.13%
    * - ``carabid``
      - 1.5%
@@ -1141,9 +1143,11 @@ routed cell area.
      - 1.49% of 179,413 um2
      - 1.20%
 
-The lane keeps release 1.4's outline of 997.44 x 1,496.16 um. Its starting utilization is
-53.11% without the spares and 53.44% with them, which the floorplan check holds to 53%
-within half a point. The spares are therefore the main limit on a larger share in the lane.
+The lane keeps release 1.4's outline of 997.44 x 1,496.16 um, which the top's floorplan
+abuts, so its starting utilization is what the netlist gives in it: 53.52% without the
+spares and 53.85% with them, from release 1.5's RTL (release 1.4's netlist gave 53.11%).
+The floorplan check holds it to 54% within half a point. A larger share of spares would
+take the lane past that figure, and its placed utilization is 55.5%.
 
 Placement
 ~~~~~~~~~
