@@ -70,6 +70,11 @@ def record(kind, lenslet, sequence):
         local = lenslet % model.LENSLETS_PER_LANE
         return model.pack_record(dx, -64 if local < reach else 63, depth, local % 2)
 
+    if kind in REVIEW_KINDS:
+        early, late = REVIEW_KINDS[kind]
+        depth, offset = early if lenslet % model.LENSLETS_PER_LANE < REVIEW_REACH else late
+        return model.pack_record(dx, offset, depth, noise(lenslet, sequence, 13) % 3)
+
     lens_type = noise(lenslet, sequence, 13) % 3
     if kind == "D2":
         return model.pack_record(dx, dy, 32, lens_type)
@@ -85,6 +90,15 @@ def record(kind, lenslet, sequence):
 # due come in full, with the row before each. The others take dy = -64 and share their
 # busiest rows, which lie in the short rows.
 BOUND_KINDS = {"B6": (96, 13), "B4": (64, 7)}
+
+
+# Records of the review cases of the row slots, as (depth code, dy) of lenslets 0 to 4 of a
+# lane and of the others. Lenslets 0 to 4 read beats early enough for 114-cycle rows and
+# open the lane's rows, while the others take dy = +63 at depth code 64, whose samples fall
+# due from cell row 15 on, where the rows come in full.
+REVIEW_REACH = 5
+REVIEW_KINDS = {"U2": ((32, 63), (32, 63)), "O4": ((64, -64), (64, 63)),
+                "O58": ((58, -64), (64, 63)), "O2": ((32, -64), (64, 63))}
 
 
 def bound_full_rows(kind):
@@ -1052,6 +1066,115 @@ def slots():
     return frames, script
 
 
+# ROW SLOTS OF THE DESIGN REVIEW
+
+def note_rows(kinds, first_sequence, shortest, cut=0):
+    """Runs of the rows of a frame of `kinds` that end early, each as short as the input
+    requirement allows but no shorter than `shortest` of its lenslet row (256 keeps a lenslet
+    row in full). A row must also last READ_MARGIN cycles past every beat that a sample of
+    the row after reads from it, and a row that would need 256 beats or more comes in full."""
+    words = np.array([records(kind, first_sequence + j) for j, kind in enumerate(kinds)],
+                     dtype=np.int64)
+    rows = model.ROWS_PER_LENSLET * len(kinds)
+    if cut:
+        rows += cut - model.ROWS_PER_LENSLET
+    frame = model.StreamFrame(np.full((model.LANES, rows), model.LANE_BEATS, dtype=np.int64),
+                              words, np.stack([TA] * len(kinds)))
+    lengths = model.row_bounds(frame).max(axis=0)
+    for _lane, row, beat, _weighted in model.frame_jobs(frame):
+        if row > 0:
+            lengths[row - 1] = max(lengths[row - 1], beat + model.READ_MARGIN)
+    runs = []
+    for row in range(rows):
+        length = max(int(lengths[row]), shortest[row // model.ROWS_PER_LENSLET])
+        if length >= model.LANE_BEATS:
+            continue
+        if runs and runs[-1][0] + runs[-1][1] == row and runs[-1][2] == length:
+            runs[-1][1] += 1
+        else:
+            runs.append([row, 1, length])
+    assert len(runs) <= SHORT_RUNS, (kinds, runs)
+    return [(first, count, length, ALL_GROUPS) for first, count, length in runs]
+
+
+def review_segment(frames, script, plan):
+    """A segment of frames, each (record kinds, shortest rows of each lenslet row, cut, output
+    frames sent before its first beat). Every frame but the last is checked whole and must
+    be exact and unflagged, and the last only closes the one before. A frame can't wait for
+    the one just before it, whose last rows complete only when it starts."""
+    frames.segment()
+    sequence = 0
+    kinds_sent = []
+    for index, (kinds, shortest, cut, wait) in enumerate(plan):
+        closing = index == len(plan) - 1
+        checked = 0 if closing else min(model.OUTPUT_SIZE,
+                                        LENSLET_ROW_0_OUTPUT + LENSLET_ROW_OUTPUT * (len(kinds) - 1))
+        frames.frame(len(kinds), 0, checked, start_after=wait, cut=cut,
+                     expect=None if closing else model.EXACT,
+                     short_rows=note_rows(kinds, sequence, shortest, cut))
+        sequence += len(kinds)
+        kinds_sent += kinds
+    script.filler()
+    script.config(TA)
+    for number, kind in enumerate(kinds_sent + ["M"] * 4):
+        script.block(kind, number)
+
+
+SHALLOW = model.SHALLOW_ROW_CYCLES
+FULL_ROWS = model.LANE_BEATS
+AFTER_CUT_ROW_CYCLES = 176
+
+
+def in_frame():
+    frames = Frames("in_frame")
+    script = Script()
+
+    # Lenslet row 1 samples up to its last cell row at depth code 32, and lenslet row 2 opens
+    # its new rows from cell row 7 on at depth code 64, eight of them by cell row 14. The
+    # drain must by then have freed five of lenslet row 1's twelve rows. Then again at depth
+    # code 58.
+    for index, opening in enumerate(["O4", "O58"]):
+        if index:
+            script.segment_end()
+        review_segment(frames, script, [
+            (["M", "U2", opening], [FULL_ROWS, SHALLOW, SHALLOW], 0, 0),
+            (["M"], [FULL_ROWS], 0, 0),
+        ])
+    script.end()
+    return frames, script
+
+
+def mid_row():
+    frames = Frames("mid_row")
+    script = Script()
+
+    # Frame 0 ends after cell row 14 of lenslet row 2, whose records at depth code 32 have
+    # opened seven new rows by then, so frame 1 starts with up to 15 rows waiting. Its
+    # lenslet row 0 follows a frame cut short at 176-cycle rows and depth code 64.
+    review_segment(frames, script, [
+        (["M", "U2", "O2"], [FULL_ROWS, SHALLOW, SHALLOW], 15, 0),
+        (["O4"], [AFTER_CUT_ROW_CYCLES], 0, 0),
+        (["M"], [FULL_ROWS], 0, 1),
+    ])
+    script.end()
+    return frames, script
+
+
+def half_frame():
+    frames = Frames("half_frame")
+    script = Script()
+
+    # Frame 0 ends after lenslet row 31, so the drain still sends its rows 258 to 511 as
+    # zero rows while frame 1, of three lenslet rows in full rows, fills its row slots.
+    review_segment(frames, script, [
+        (["M"] * (model.LENSLETS // 2), [FULL_ROWS] * (model.LENSLETS // 2), 0, 0),
+        (["M"] * 3, [FULL_ROWS] * 3, 0, 0),
+        (["M"], [FULL_ROWS], 0, 1),
+    ])
+    script.end()
+    return frames, script
+
+
 def short():
     frames = Frames("short")
     script = Script()
@@ -1080,7 +1203,7 @@ def short():
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short, full_frame]
+             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame]
 
 
 def main():

@@ -1246,7 +1246,11 @@ module carabid_tb;
       test_name = "workload";
     end
 
-    path = {"tests/cases/", test_name, "/"};
+    // A bad input comes as a copy of the case folder elsewhere
+    if (!$value$plusargs("cases=%s", path)) begin
+      path = "tests/cases/";
+    end
+    path = {path, test_name, "/"};
     for (int i = 0; i < FRAME_ENTRIES; i++) begin
       frames[i] = '0;
     end
@@ -1278,6 +1282,9 @@ module carabid_tb;
       "slots":        watchdog_limit = 700_000;
       "short":        watchdog_limit = 1_700_000;
       "full_frame":   watchdog_limit = 1_200_000;
+      "in_frame":     watchdog_limit = 700_000;
+      "mid_row":      watchdog_limit = 600_000;
+      "half_frame":   watchdog_limit = 900_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
