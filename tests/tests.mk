@@ -26,7 +26,8 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(LANE_LAYOUT)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
-.PHONY: bench-far bench-slots bench-full-frame x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
+.PHONY: bench-far bench-slots bench-full-frame bench-review test-bench-review \
+  $(addprefix bench-,$(REVIEW_RUNS)) $(addprefix test-bench-,$(REVIEW_RUNS)) x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
   test-clock-check spare-check spare-check-lane spare-check-top test-spare-check
 
@@ -49,6 +50,19 @@ define expect_failure
 	  echo "$(4): PASS, the bad input fails with: $$fault"; \
 	else \
 	  echo "$(4): FAIL, the bad input was not caught (see $(2))"; exit 1; \
+	fi
+endef
+
+# The bench exits cleanly after its verdict, so a bad input of a bench run is judged by the
+# verdict and the fault line alone
+define expect_bench_failure
+	@$(1) > $(2) 2>&1 || true; \
+	line=$$(sed -n 's/.*BENCH \(PASS\|FAIL\)/\1/p' $(2) | tail -1); \
+	fault=$$(grep -h -m1 "$(4)" $(2) | sed 's/^ *//'); \
+	if test "$$line" = FAIL && test -n "$$fault"; then \
+	  echo "$(3): PASS, the bad input fails with: $$fault"; \
+	else \
+	  echo "$(3): FAIL, the bad input was not caught (see $(2))"; exit 1; \
 	fi
 endef
 
@@ -97,6 +111,32 @@ bench-full-frame: $(BENCH_FILES) $(wildcard tests/cases/full_frame/*.hex)
 	@mkdir -p $(BENCH_FULL_FRAME)
 	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_FULL_FRAME)/files.f
 	$(call verdict,$(call sim_run,$(BENCH_FULL_FRAME)/files.f,carabid_tb,+test=full_frame),$(BENCH_FULL_FRAME)/bench.log,BENCH,bench-full-frame $(TOP),^ERROR)
+
+# Runs in_frame, mid_row and half_frame send the design review's cases of the row slots
+# (R41 to R43) at rows that meet the input requirement, and check the frames that the
+# interface note keeps exact whole. They stay out of sign-off's runs, like slots.
+BENCH_REVIEW := $(TESTS)/bench_review
+REVIEW_RUNS := in-frame mid-row half-frame
+
+bench-review: $(addprefix bench-,$(REVIEW_RUNS))
+
+$(addprefix bench-,$(REVIEW_RUNS)): bench-%: $(BENCH_FILES)
+	@mkdir -p $(BENCH_REVIEW)/$*
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_REVIEW)/$*/files.f
+	$(call verdict,$(call sim_run,$(BENCH_REVIEW)/$*/files.f,carabid_tb,+test=$(subst -,_,$*)),$(BENCH_REVIEW)/$*/bench.log,BENCH,bench-$* $(TOP),^ERROR)
+
+# The bad input of each is a copy of its case with the first pixel of frame 0 changed
+test-bench-review: $(addprefix test-bench-,$(REVIEW_RUNS))
+
+$(addprefix test-bench-,$(REVIEW_RUNS)): test-bench-%: $(BENCH_FILES)
+	@rm -rf $(BENCH_REVIEW)/bad/$*
+	@mkdir -p $(BENCH_REVIEW)/bad/$*
+	@cp -r tests/cases/$(subst -,_,$*) $(BENCH_REVIEW)/bad/$*/
+	@word=$$(sed -n 2p tests/cases/$(subst -,_,$*)/expect.hex); \
+	  sed "2s/.*/$$(printf '%08x' $$((0x$$word ^ 1)))/" tests/cases/$(subst -,_,$*)/expect.hex \
+	  > $(BENCH_REVIEW)/bad/$*/$(subst -,_,$*)/expect.hex
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_REVIEW)/bad/$*/files.f
+	$(call expect_bench_failure,$(call sim_run,$(BENCH_REVIEW)/bad/$*/files.f,carabid_tb,+test=$(subst -,_,$*) +cases=$(BENCH_REVIEW)/bad/$*/),$(BENCH_REVIEW)/bad/$*/bench.log,test-bench-$*,^ERROR out: frame 0 row 0 beat 0: pixels)
 
 test-x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH) $(X_CHECK_CASE)
 	@mkdir -p $(X_CHECK)/bad
