@@ -357,7 +357,8 @@ the pending list.
      - Open. The figures come from the plan's drain model, not from a run. If a run
        confirms them, depth codes up to 64 need rows of about 130 cycles in every lenslet
        row, or a faster drain.
-     - none yet
+     - ``make bench-in-frame``, fails: slot full in lane 3 at depth code 64 and in lanes 2
+       and 3 at 58; rows of 120 cycles pass (``runs/bench_review_slots.rst``)
    * - R42
      - A frame start on a sensor row that is not the first of a lenslet row leaves up to 14
        or 15 rows waiting, not 12: lenslet row J + 1 has already opened rows that the drain
@@ -368,7 +369,8 @@ the pending list.
      - Open. The interface note's 176-cycle rule covers only frames cut at a lenslet-row
        boundary. Either a frame start is allowed only on a multiple of 32 sensor rows, or
        the rule is derived for 15 waiting rows (about 230 cycles).
-     - none yet
+     - ``make bench-mid-row``, fails: slot full in lanes 1 to 3 of the new frame, which
+       passes from rows of about 200 cycles (``runs/bench_review_slots.rst``)
    * - R43
      - A frame cut short after lenslet row 31 is still sent as 512 rows. The drain then
        answers 254 rows with zeros, about 75,000 cycles, while the next frame's rows wait
@@ -378,7 +380,8 @@ the pending list.
        frame at 176-cycle rows, which this case would contradict. The figures come from
        the plan's drain model; no run yet cuts a frame after lenslet row 31 and checks the
        next frame whole.
-     - none yet
+     - ``make bench-half-frame``, fails with full rows: slot full in every lane of the
+       next frame from its row 10 (``runs/bench_review_slots.rst``)
    * - R44
      - Jobs a row at 176 cycles and v = 4 were given as 54 (60), and at 256 cycles and
        v = 6 as 135 with a 591-cycle period (144 and 635). Lane 3's first free comes at 295
