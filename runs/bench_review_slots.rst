@@ -45,8 +45,9 @@ is written.
 Results
 -------
 
-``make bench-review`` runs the three. Every checked frame must match the model and end
-unflagged, and ERR_STATUS must read 0 after each segment.
+``make -k bench-review`` runs the three (without ``-k`` make stops at the first failure).
+Every checked frame must match the model and end unflagged, and ERR_STATUS must read 0 after
+each segment.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,6 @@ Not checked
   cycles throughout, so the thresholds hold for the records used here, not for every record
   set that meets the requirement.
 - The threshold copies were run once each, at one seed, and are not committed.
+- The model's own tests (``model/test_model.py``) were not run, because the checks'
+  environment has no pytest. The generator changed only by the new record kinds and
+  scenarios, and the other cases were not written again.
