@@ -354,9 +354,9 @@ the pending list.
        are dropped with no stall. The plan's in-frame argument was worked only for rows of
        256 cycles. The worst depth code is 58 (-150 cycles), and rows from 122 cycles pass.
      - serious
-     - Open. The figures come from the plan's drain model, not from a run. If a run
-       confirms them, depth codes up to 64 need rows of about 130 cycles in every lenslet
-       row, or a faster drain.
+     - Open. The run confirms it. The drain runs at the output's rate, so only rows of about
+       122 cycles or more at depth codes up to 64, or more row slots, would close it. The
+       interface note now says that such frames can be flagged slot full.
      - ``make bench-in-frame``, fails: slot full in lane 3 at depth code 64 and in lanes 2
        and 3 at 58; rows of 120 cycles pass (``runs/bench_review_slots.rst``)
    * - R42
@@ -366,20 +366,19 @@ the pending list.
        at 176-cycle rows opens new row 10 at 4,540 cycles and needs the 14th free, which
        comes at 5,006. Three frames can then hold slots at once.
      - serious
-     - Open. The interface note's 176-cycle rule covers only frames cut at a lenslet-row
-       boundary. Either a frame start is allowed only on a multiple of 32 sensor rows, or
-       the rule is derived for 15 waiting rows (about 230 cycles).
+     - Open. The run confirms it. The interface note's 176-cycle rule was derived for cuts at
+       a lenslet-row boundary; it now gives 200 cycles for a cut inside a lenslet row, which
+       the run passes, and says that such frames can be flagged slot full.
      - ``make bench-mid-row``, fails: slot full in lanes 1 to 3 of the new frame, which
        passes from rows of about 200 cycles (``runs/bench_review_slots.rst``)
    * - R43
      - A frame cut short after lenslet row 31 is still sent as 512 rows. The drain then
        answers 254 rows with zeros, about 75,000 cycles, while the next frame's rows wait
        for slots, so that frame loses contributions whatever its row length.
-     - serious if confirmed
-     - Open. The interface note keeps every frame at 512 rows and promises an exact next
-       frame at 176-cycle rows, which this case would contradict. The figures come from
-       the plan's drain model; no run yet cuts a frame after lenslet row 31 and checks the
-       next frame whole.
+     - serious
+     - Open. The run confirms it. Only an interface change (a cut frame sent with fewer
+       rows) or more row slots would close it. The interface note no longer promises an
+       exact frame after a frame cut short and says that it can be flagged slot full.
      - ``make bench-half-frame``, fails with full rows: slot full in every lane of the
        next frame from its row 10 (``runs/bench_review_slots.rst``)
    * - R44

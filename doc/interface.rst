@@ -201,14 +201,25 @@ before that frame's start. The sticky bits keep the errors until the TAP clears 
 Frames cut short. A frame that ends before its row 2047 leaves the twelve output rows of its
 last lenslet row J (8J - 2 to 8J + 9) waiting for the drain, where a full frame leaves ten
 (502 to 511). The next frame's lenslet row 0 opens ten rows of its own in the lanes' 15 row
-slots, so the drain must free seven of the twelve while that lenslet row streams in. A frame
-that follows a frame cut short is therefore exact only while every sensor row of its
-lenslet row 0 lasts at least 176 cycles from its ``pixK_sol`` to the next. With shorter rows
-it is either exact or flagged, and slot full may be set in any lane. The contributions that
-find no slot are dropped, the frame still has 512 rows, and the lanes recover with no reset:
-slot full flags only the frame whose contributions it dropped, and later frames are exact
-under the same rules as any other frame. After a full frame the rows of the requirement
-above are enough.
+slots, so the drain must free seven of the twelve while that lenslet row streams in. Its
+later lenslet rows need slots that are freed only once the cut frame has been sent whole,
+512 rows of 256 beats, including the rows that its missing lenslet rows never fed. A frame
+that follows a frame cut short is therefore either exact or flagged, and slot full may be
+set in any lane. It can be exact only while every sensor row of its lenslet row 0 lasts at
+least 176 cycles from its ``pixK_sol`` to the next (200 cycles where the cut frame ended
+inside a lenslet row), and a frame of more than one lenslet row that follows a frame cut
+after lenslet row 31 loses contributions whatever its rows (bench runs ``slots``,
+``mid_row`` and ``half_frame``). The contributions that find no slot are dropped, the frame
+still has 512 rows, and the lanes recover with no reset: slot full flags only the frame
+whose contributions it dropped, and later frames are exact under the same rules as any
+other frame. After a full frame the rows of the requirement above are enough.
+
+Row slots within a frame. The 114-cycle bound above comes from the patch generator, and the
+drain can fall behind it. Where a lenslet row samples up to its last sensor row (v = 2,
+dy near +4) and the next one, at a depth code of at most 64, opens its rows early
+(dy = -4), rows shorter than about 122 cycles can run a lane out of row slots with no stall
+of ``out_tready`` (bench run ``in_frame``: 114 and 118 cycles fail, 120 and 122 pass). Such
+a frame is either exact or flagged slot full, and the lanes recover as above.
 
 The four groups are expected to run in step, as they come from one sensor readout. Record
 dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
