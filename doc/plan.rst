@@ -343,6 +343,23 @@ two lenslet rows) measures lane 3's seventh free at cycle 2,385 against new row 
 2,311. A full frame followed by rows at the bound kept 670 cycles at v = 4 and 2,016 at
 v = 6 (run record Row slots at a frame start).
 
+Three more cases run the slots out with no stall, and bench runs confirm each:
+
+- Inside a frame, a lenslet row at v = 2 that samples up to its last sensor row, followed by
+  one at a depth code of at most 64 with dy = -4, needs its eighth new row while lane 3 has
+  freed only four rows. At 114-cycle rows lane 3 frees the fifth about 141 cycles late.
+  Rows of 120 cycles pass the run ``in_frame``, and the drain model gives about 122.
+- A frame start inside a lenslet row leaves up to 15 rows waiting, so the next frame's
+  lenslet row 0 needs rows of about 200 cycles (run ``mid_row``).
+- A frame cut short is still sent as 512 rows, 256 cycles each, so the next frame's later
+  lenslet rows find no slot until the missing rows have gone out. A frame cut after lenslet
+  row 31 costs every row of the next frame from row 10, whatever its row length (run
+  ``half_frame``).
+
+The drain cannot run faster than the output, and the banks keep 15 slots, so none of the
+three has a local fix. They stay open, and the interface note says which frames they can
+flag.
+
 When the output stream is held off, slots run out, contributions are dropped and the frame's
 error flag is set. The drain rules of the interface note keep every frame at 512 rows even
 then.
