@@ -8,7 +8,7 @@ CI_OUT := build/ci
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LANE_EQUIVALENCE ?= $(MAKE) equivalence-lane test-equivalence-lane
 
-.PHONY: ci ci-function ci-early ci-equivalence ci-floorplan ci-gates
+.PHONY: ci ci-function ci-function-lane ci-function-top ci-early ci-equivalence ci-floorplan ci-gates
 
 ci: ci-function ci-early ci-equivalence ci-floorplan ci-gates
 
@@ -16,8 +16,14 @@ ci-gates: place-lane
 	$(MAKE) gate-check-lane test-gate-check-lane
 
 # FUNCTION
-ci-function:
+# The mutants of each level take most of CI, so the two levels' function
+# checks and the layout run side by side (make -j).
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
 	signoff run signoff/carabid_lane.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/lane-function
+
+ci-function-top:
 	signoff run signoff/carabid.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top-function
 
 # CONSTRAINTS BEFORE ROUTING

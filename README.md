@@ -163,7 +163,7 @@ in `model/` are run by hand and need NumPy and pytest besides.
 
 ## Use
 
-    make ci                 # the CI test: sign-off's function checks, the lane flow through
+    make -j4 ci             # the CI test: sign-off's function checks, the lane flow through
                             # placement, equivalence, chain and floorplan checks, early checks
     make place              # both levels through placement
     make final              # both levels from the current RTL to GDS, views and pictures
