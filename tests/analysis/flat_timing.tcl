@@ -31,9 +31,22 @@ set ::env(SIGNOFF_MODE) $::env(MODE)
 read_sdc $::env(SDC_FILE)
 
 # Parasitics on every driver
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# An output on no net, as on a spare cell, drives nothing and needs no
+# parasitics, so the listed drivers are counted without those.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set lines [split $annotation "\n"]
+set at [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+if {$at < 0} {
   error "no count of unannotated drivers in: $annotation"
+}
+regexp {Found (\d+) unannotated drivers} [lindex $lines $at] -> listed
+set unannotated 0
+foreach line [lrange $lines $at+1 $at+$listed] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    continue
+  }
+  incr unannotated
 }
 
 # SLACK
