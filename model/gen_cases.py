@@ -1051,6 +1051,22 @@ def skip_segments(frames, script):
     script.filler_blocks(model.LENSLETS + 3, 7)
 
 
+def late_set_segment(frames, script):
+    # Lane 0 leads as in skip_segments, one cycle less, so that the last record of its set
+    # for lenslet row 1 is stored in the cycle before it starts lenslet row 2. The set is
+    # then used for what is left of lenslet row 1, which is nothing, and lenslet row 2 waits
+    # for its own set. A record store that moves the set only in the cycle after a row start
+    # also delays every lane's request by a cycle, so its set arrives in the very cycle of
+    # the row start. The two lags together cover both sides of that cycle.
+    frames.segment()
+    frames.frame(3, CHECK, 26, lagging=0b1110, arrival=32, lag_from=0,
+                 lag_shift=LATE_SET_SHIFT - 1)
+    frames.frame(1)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", range(4 + 4))
+
+
 def slots():
     frames = Frames("slots")
     script = Script()
@@ -1198,6 +1214,8 @@ def short():
     ])
     script.segment_end()
     skip_segments(frames, script)
+    script.segment_end()
+    late_set_segment(frames, script)
     script.end()
     return frames, script
 
