@@ -268,8 +268,10 @@ Tests for the survivors of release 1.5
 
 Run ``short`` gained a third segment that reaches all four survivors of the new logic. We
 applied each mutant's change by hand to a copy of the RTL, in the lane instance that the
-draw names (lane 0 for the lane's draw), and ran the bench on it. Every one fails, and
-the RTL of release 1.5 passes.
+draw names (lane 0 for the lane's draw), and ran the bench on it. Every one failed, and
+the RTL of release 1.5 passed. Sign-off's next mutant runs caught lane 95, top 6 and top 105
+in ``short``, but lane 102 survived. The lane's draw mutates the module, so all four lanes
+carry the change, which the hand copy did not reproduce (see Lane 102 in every lane below).
 
 - Frame 7 has 64 lenslet rows. Its sensor row 13 of lenslet row 2 is cut to one beat, which
   leaves the generator with 192 jobs a lane while rows of one beat pass up to sensor row 4
@@ -296,7 +298,7 @@ the RTL of release 1.5 passes.
      - bit 1 of ``pend_marks`` stuck at 0
      - ``short``
      - ``ERROR watchdog: short still running after 1700001 cycles, output at frame 7 row 462``
-   * - lane 102
+   * - lane 102, lane 0 only
      - ``!waiting`` inverted in the record store's transfer
      - ``short``
      - ``frame 8 row 20 beat 0: pixels d34 736, expected 000 000``
@@ -312,8 +314,8 @@ the RTL of release 1.5 passes.
 - lane 95: the six owed marks of lenslet rows 2 to 7 read as none, so the drain's count of
   ended lenslet rows stays six behind. Output rows from 462 on then wait for a frame start,
   which waits for them.
-- lane 102: the late set is moved into lenslet row 2, which renders with the records of
-  lenslet row 1, and lane 0 stays one set behind dispatch.
+- lane 102, in lane 0 only: the late set is moved into lenslet row 2, which renders with the
+  records of lenslet row 1, and lane 0 stays one set behind dispatch.
 - top 6: stale 5 less the first discard reads as 0 instead of 4, so lane 3 takes the set of
   lenslet row 4 for row 8 and stays four sets off. Frame 8 is wrong in lane 3's columns, and
   the parameter source sees held blocks that dispatch never reaches.
@@ -325,3 +327,72 @@ The lag of frame 8 is fitted to the cycle in the simulator (``LATE_SET_SHIFT`` i
 generator). A change in the latency of dispatch or of the record bus moves the arrival off
 that cycle. The run then still passes but no longer reaches lane 102's case, so the lag must
 be fitted again after any change of the record path.
+
+Lane 102 in every lane
+----------------------
+
+Sign-off's lane run reported lane 102 as a survivor (28 of 30, 18 of 20 in control logic,
+with lane 19, 23, 102 and 110 left). Its bench run ``short`` passes on the mutant in about
+70 s. The mutated transfer reads ``waiting`` where the RTL reads ``!waiting`` on a lenslet-row
+start, so the transfer condition becomes::
+
+  next_full && stale == 0 && (swap ? waiting && swap_skip == 0 : waiting)
+
+The mutant changes two things at the ports:
+
+- On every ordinary row start (set complete, nothing stale, no skip) the set is not moved.
+  The lane sets ``waiting`` instead and moves the set one cycle later through the late path,
+  so ``rec_req`` rises one cycle late. Pixels do not change. With all four lanes mutated,
+  the last lane's request comes a cycle late at every lenslet row, and dispatch sends every
+  set one cycle later.
+- A set that completes in the very cycle of the next row start, while the lane still waits
+  for it, is moved into the new row instead of being discarded. The row then renders with
+  the records of the row before.
+
+Frame 8 places the last record of lane 0's late set in the cycle of its row start on the
+RTL. On the mutant the whole dispatch is one cycle later, so the set completes a cycle
+after the row start and is discarded, as on the RTL. The hand copy mutated lane 0 alone, so
+dispatch kept its timing and the late set met the row start.
+
+Run ``short`` now has a fourth segment, which repeats frame 8 with the lag one cycle
+shorter (``LATE_SET_SHIFT - 1``), then closes with a frame of one lenslet row. On the RTL the
+set of lenslet row 1 completes in the cycle before lane 0 starts lenslet row 2. It is used
+for what is left of lenslet row 1, which is nothing, and lenslet row 2 waits for its own
+set, so lane 0 renders nothing in either row, as in frame 8. On the mutant the set
+completes in the cycle of the row start and is moved into lenslet row 2. Frame 8 and the
+new frame together cover both sides of that cycle, so a record store that is one cycle
+late or early at the row start is caught by one of them.
+
+We built the bench in Verilator with sign-off's options, once on the RTL and once with the
+mutant's change in a copy of the record store, so that all four lanes carry it, and ran
+``short`` as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - cases
+     - result
+   * - RTL
+     - three segments
+     - ``BENCH PASS``, 1,409,988 cycles
+   * - mutant in all lanes
+     - three segments
+     - ``BENCH PASS``
+   * - RTL
+     - four segments
+     - ``BENCH PASS``, 1,455,997 cycles
+   * - mutant in all lanes
+     - four segments
+     - ``BENCH FAIL``, 22 errors, the first two below
+
+.. code-block:: text
+
+   ERROR param: block 7 still held 512 cycles after lenslet row 2 began
+   ERROR out: frame 12 row 20 beat 0: pixels b46 b2f, expected 000 000
+
+The segment adds 46,009 cycles, about one second of the run. The new frame's lag is
+fitted to the cycle like frame 8's and must be fitted again with it. The first effect of
+the mutant, ``rec_req`` one cycle late, stays unchecked, because the interface note gives
+the round trip of the records only as about 70 cycles, so no check may hold the lane to
+that cycle. The mutant was not rerun through sign-off's mutant check.

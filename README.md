@@ -51,12 +51,15 @@ the row-length requirement (interface note, Pixel streams, Short rows):
   runs/top_r37_short_rows.rst).
 - Since release 1.5, `short` has a third segment: a frame of 64 lenslet rows that skips five
   lenslet rows whole, records that reach lane 0 in the cycle in which its next lenslet row
-  starts, and a frame start skipped while the frame before drops its jobs. It catches the
-  four surviving mutants of the new logic and reaches the generator's job-drop hold
-  register. The run `full_frame` (`make bench-full-frame`) sends two frames of 64 lenslet
-  rows that end at the bound, each followed at once by a frame whose first lenslet rows are
-  at the bound, at depth codes of 64 and 96, and passes. It stays out of sign-off's runs to
-  keep their time down (runs/bench_full_frame.rst).
+  starts, and a frame start skipped while the frame before drops its jobs. It reaches the
+  generator's job-drop hold register. In sign-off's mutant runs it caught lane 95, top 6 and
+  top 105, while lane 102 survived, because with the mutant in all four lanes every set comes
+  one cycle later and misses the row start. A fourth segment repeats the late set one cycle
+  earlier and fails on that mutant (runs/mutants.rst, Lane 102 in every lane). The run
+  `full_frame` (`make bench-full-frame`) sends two frames of 64 lenslet rows that end at the
+  bound, each followed at once by a frame whose first lenslet rows are at the bound, at depth
+  codes of 64 and 96, and passes. It stays out of sign-off's runs to keep their time down
+  (runs/bench_full_frame.rst).
 
 Open, and limits of what was run:
 
@@ -76,9 +79,11 @@ Open, and limits of what was run:
 - `bound`'s rows at exactly 210 or 114 cycles carry no jobs, and its busiest cut row has 174
   of the generator's 210 cycles of work. Whether a damaged frame is flagged is checked only
   where the model is certain of it.
-- The test for lane 102 in `short` depends on a lag fitted to the cycle in the simulator. A
-  change of the record path's latency must be followed by fitting it again
-  (runs/mutants.rst).
+- Lane 102 survived sign-off's mutant run. The fourth segment of `short` catches it in a
+  Verilator build with the mutant in all four lanes, but sign-off's mutant check has not been
+  rerun. Both late-set frames of `short` depend on a lag fitted to the cycle in the
+  simulator, and a change of the record path's latency must be followed by fitting it
+  again (runs/mutants.rst).
 - The twelve bench runs took 134 s together, against 119 s for release 1.5's bench in the
   same session (recorded as 111 s at release), over the 40 s that sign-off advises, and CI
   took 29 min against its aim of 20.
