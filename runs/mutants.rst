@@ -391,8 +391,15 @@ mutant's change in a copy of the record store, so that all four lanes carry it, 
    ERROR param: block 7 still held 512 cycles after lenslet row 2 began
    ERROR out: frame 12 row 20 beat 0: pixels b46 b2f, expected 000 000
 
+A copy of the record store that prints its row starts and transfers confirmed the cycles.
+In frame 8 on the RTL, lane 0's set is complete in the cycle in which lenslet row 2 starts,
+and it is discarded. In the new frame on the RTL it is complete and moved one cycle before
+that row start, and on the mutant it is complete in the cycle of the row start and moved
+into lenslet row 2.
+
 The segment adds 46,009 cycles, about one second of the run. The new frame's lag is
 fitted to the cycle like frame 8's and must be fitted again with it. The first effect of
 the mutant, ``rec_req`` one cycle late, stays unchecked, because the interface note gives
 the round trip of the records only as about 70 cycles, so no check may hold the lane to
-that cycle. The mutant was not rerun through sign-off's mutant check.
+that cycle. The mutant was not rerun through sign-off's mutant check. Sign-off's bench check passes
+with the new segment (17 of 17 items, 140 s for the twelve runs on a loaded machine).
