@@ -472,9 +472,9 @@ its instance name, and at the top the test block is split into the TAP and the B
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
 therefore count with the samplers, which register their output. The figures below come from
-the clean build of commit 5170606 (release 1.4). Release 1.5's ECO takes the lane to 16,566
-synthesized and 22,102 placed cells, of which 1,087 are the ECO's cones, and the block to
-99,811 placed cells (clean build of dc75894, run record Release 1.5).
+the clean build of commit 89cc511 (release 1.6, run record Release 1.6). Release 1.4 had
+21,091 placed cells a lane, 11,403 at the top and 95,767 in the block, and release 1.5's
+ECO took them to 22,102, 11,403 and 99,811.
 
 .. list-table::
    :header-rows: 1
@@ -482,30 +482,35 @@ synthesized and 22,102 placed cells, of which 1,087 are the ECO's cones, and the
    * - level
      - synthesized
      - placed
+     - placed without spare cells
      - estimate
    * - ``carabid_lane``
-     - 16,329
-     - 21,091
+     - 16,566
+     - 21,811
+     - 21,376
      - 17,000
    * - ``carabid``
-     - 8,011
-     - 11,403
+     - 8,216
+     - 11,644
+     - 11,404
      - 12,000
    * - ``carabid`` with four lanes
-     - 73,327
-     - 95,767
+     - 74,480
+     - 98,888
+     - 96,908
      - about 80,000 placed
 
 The top is laid out from its current RTL and counted against its own synthesis, which
 reads the lane's slow timing view: the lane of release 1.4 took the top's synthesis from
-7,990 to 8,011 cells. ``make cell-counts`` writes the current tables.
+7,990 to 8,011 cells, and the fresh lane of release 1.6 to 8,216. ``make cell-counts`` writes the current tables.
 
 The estimates are those of the specification's Function section for the levels and of its
-Scope section for the placed block. Synthesis stays under both, at 96% in the lane and 67%
-at the top. The placed block is 20% above 80,000, because the layout adds 27,606 cells and
-removes 5,166 of the cells that synthesis put in. The second area trial (run record Area
-recovery, second trial) took the block from 100,730 to 95,767 cells. The placed size that a
-layout of this design needs, class by class, is:
+Scope section for the placed block. Synthesis stays under both, at 97% in the lane and 68%
+at the top. The placed block is 24% above 80,000 (21% without the 1,980 spare and tie cells
+of the spare groups), because the layout adds 31,147 cells and removes 6,739 of the cells
+that synthesis put in. The second area trial (run record Area recovery, second trial) took
+release 1.4's block from 100,730 to 95,767 cells. The placed size that a layout of this
+design needs, class by class, is as follows (figures of release 1.4's layout):
 
 - Fanout trees. The Liberty's fanout limit of 8 holds on every net, clocks too. In a lane
   global placement builds about 1,550 buffers on the logic's nets of more than eight sinks,
