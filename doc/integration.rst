@@ -419,7 +419,7 @@ compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup
 taken as open before the capture edge, and a flop behind a clock gate captures only when the
 gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
 fault classes and what the patterns do not cover. The figures below come from the clean
-checkout of commit dc75894 (release 1.5).
+checkout of commit 89cc511 (release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -429,25 +429,28 @@ checkout of commit dc75894 (release 1.5).
      - by a pattern
      - by the flush
      - untestable
+     - on spare cells
      - coverage
      - fault coverage
      - patterns
    * - lane
-     - 162,568 (118,595)
-     - 120,573
-     - 28,744
-     - 12,720
-     - 99.65%
-     - 91.85%
-     - 614
+     - 160,348 (118,367)
+     - 118,122
+     - 27,732
+     - 12,394
+     - 1,624
+     - 99.67%
+     - 90.96%
+     - 609
    * - top
-     - 728,988 (526,217)
-     - 538,188
-     - 130,029
-     - 58,342
-     - 99.64%
-     - 91.66%
-     - 1,202
+     - 720,966 (526,343)
+     - 528,339
+     - 126,103
+     - 56,923
+     - 7,392
+     - 99.66%
+     - 90.77%
+     - 1,074
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable
@@ -499,12 +502,12 @@ Scan chains
 
 The chip drives 32 scan chains. Chain k enters at ``scan_in[k]`` on the west edge and leaves
 at ``scan_out[k]`` on the east edge, and shifts on the rising edge of ``test_clk`` with
-``test_mode`` and ``scan_en`` high. The chains hold from 562 to 573 flops each, within 2% of
+``test_mode`` and ``scan_en`` high. The chains hold from 561 to 570 flops each, within 2% of
 each other, and the last cell before every ``scan_out`` is a flop.
 
 Inside a lane the 32 segments differ in length by plan. Eight long segments take the flops
 south of the banks and the other 24 cross the north band, so a lane's segments hold from
-about 65 to 280 flops. Each chain takes exactly one long segment across the four lanes and
+about 70 to 280 flops. Each chain takes exactly one long segment across the four lanes and
 a short one in the others. The top joins lane i's ``scan_out[j]`` to lane i+1's
 ``scan_in[j']`` in the order that its plan gives, and places each chain's own top flops
 between the pins of one lane boundary. The order of every chain is written by the layout
