@@ -59,3 +59,8 @@ release_1_4 (B10) lane / top,whole sign-off and release,0.643 / 0.468,0,0.143 / 
 lane_r5 eco first RTL (lane),sign-off timing (fails setup and clock slew),-1.551,,,0,0,+3386 / -1484 cells +20345 um2
 lane_r5 eco r6 (lane / top),sign-off timing,0.381 / 0.468,0,0.145 / 0.151,0,0,+1590 / -579 cells +12269 um2
 release_1_5 lane / top,whole sign-off and release,0.381 / 0.468,0,0.145 / 0.151,0,0,22102 / 11403 cells 436194 / 221086 um2
+fresh_r1 F1 lane,sign-off timing (hold under guard band),0.897,0,0.060,0,0,
+fresh_r1 F2 lane / top,sign-off timing,0.906 / 0.500,0,0.133 / 0.120,0,0,
+fresh_r1 F3 spares lane / top,sign-off timing (top under guard bands),0.994 / 0.346,0,0.146 / 0.100,0,0,
+fresh_r1 F4 lane / top,sign-off timing,0.994 / 0.509,0,0.146 / 0.135,0,0,
+release_1_6 lane / top,whole sign-off and release,0.994 / 0.509,0,0.146 / 0.135,0,0,21811 / 11644 cells 430782 / 223661 um2
