@@ -403,3 +403,14 @@ the mutant, ``rec_req`` one cycle late, stays unchecked, because the interface n
 the round trip of the records only as about 70 cycles, so no check may hold the lane to
 that cycle. The mutant was not rerun through sign-off's mutant check. Sign-off's bench check passes
 with the new segment (17 of 17 items, 140 s for the twelve runs on a loaded machine).
+
+Release 1.6 draw
+----------------
+
+Release 1.6 has release 1.5's RTL, so the draw is the same. Sign-off's mutant check on
+commit bd6e068 (CI, and the clean run of the release) caught, in the lane, 28 of 30 (93.3%)
+and 19 of 20 in control logic, and at the top 30 of 30 and 19 of 20 (95%). Lane 95 and 102
+and top 6 and 105 are caught. The survivors are those with the reasons above: lane 19 and 23
+(``item_lenslet`` after a row's last item, the cap of ``lrow_done``), lane 110 (the row
+buffer's port-B march skipped) and top 103 (the bank march's phase compare stuck at 1, a
+one-cycle detour).

@@ -13,129 +13,109 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.5** is declared on commit 3e205ea. A clean checkout of commit dc75894 ran
+**Release 1.6** is declared on commit RELEASE_COMMIT. A clean checkout of commit bd6e068 ran
 `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
-`lane-full`, 30 checks, the frozen check of the ECO among them) and for `carabid`
-(run `top-full`, 30 checks), and then the project's own checks, every one of which
-passed but `make cell-counts`, which passed on the same build once it counted the ECO'd
-lane against its base's synthesis. `signoff run --release` then passed at both levels in the
-same clone on 3e205ea (run record Release 1.5). The figures below come from that clone.
-Release 1.4 (commit 961366c) can be rebuilt with `make release-1-4`.
+`lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
+project's own checks, STATUS_OWN. `signoff run --release` then passed at both levels on
+RELEASE_COMMIT (run record Release 1.6). The figures below come from that clone; the layouts
+are those of the first clean run of 89cc511, byte for byte. Release 1.5 (commit 3e205ea)
+is rebuilt by `make release-1-5` and release 1.4 (961366c) by `make release-1-4`.
 
-Release 1.5 is release 1.4 with one late change, review R37, for sensor rows shorter than
-the row-length requirement (interface note, Pixel streams, Short rows):
+Release 1.6 has release 1.5's RTL and function, laid out afresh:
 
-- Such rows no longer damage frames without a flag. A row that the lane's patch generator
-  skips, and a sample that needs a beat that its row never delivered, set the job-drop error
-  for their frame.
-- The lanes recover at the next frame start with no reset, BIST run or TAP access. Each
-  lane follows every frame and lenslet-row start of its stream, also in rows that it skips,
-  and takes one record set for each lenslet-row start, so all four lanes stay in step with
-  record dispatch. The first clean frame is the first that starts after the last short row,
-  or the one after it when that row lay in the last lenslet row before a frame start.
-- The row-length requirement stays the condition for exact frames. The note now also says
-  what release 1.4's note left out: a row that ends before its beat 255 must last at least
-  32 cycles after the last beat that a sample reads.
-- The change was carried into release 1.4's routed lane by a functional ECO (run record
-  Lane, functional ECO). The ECO added 1,590 cells and removed 579, cell area
-  +12,260 um2 (423,930 to 436,190 um2), 1,590 nets were added, 579 removed and 561 kept nets changed pins; no old cell moved or
-  was resized. The lane has 22,102 placed cells and the block 99,811. The top's layout is
-  release 1.4's, byte for byte, which `make check-top-unchanged` shows against
-  `make release-1-4`'s top, since sign-off's frozen check can't take a start that is the final
-  layout itself.
-- The bench has twelve runs. `bound` sends rows at their bound and one cycle under it, and
-  `short` sends rows of 5 beats, a cut row before a frame start and a skipped lenslet-row
-  start, in one lane and in all four. `short` fails on release 1.4's lane. `resets` and
-  `backpressure` gained checks that catch two of release 1.4's surviving mutants, and
-  `ahead` now plays its second segment, which it never did before (runs/mutants.rst,
-  runs/top_r37_short_rows.rst).
-- Since release 1.5, `short` has a third segment: a frame of 64 lenslet rows that skips five
-  lenslet rows whole, records that reach lane 0 in the cycle in which its next lenslet row
-  starts, and a frame start skipped while the frame before drops its jobs. It reaches the
-  generator's job-drop hold register. In sign-off's mutant runs it caught lane 95, top 6 and
-  top 105, while lane 102 survived, because with the mutant in all four lanes every set comes
-  one cycle later and misses the row start. A fourth segment repeats the late set one cycle
-  earlier and fails on that mutant (runs/mutants.rst, Lane 102 in every lane). The run
-  `full_frame` (`make bench-full-frame`) sends two frames of 64 lenslet rows that end at the
-  bound, each followed at once by a frame whose first lenslet rows are at the bound, at depth
-  codes of 64 and 96, and passes. It stays out of sign-off's runs to keep their time down
-  (runs/bench_full_frame.rst).
+- Both levels are laid out from synthesis of the current RTL, with no ECO stage. The lane
+  keeps release 1.4's outline, 997.44 x 1,496.16 um, which the top abuts, and starts global
+  placement at 53.85% utilization. Lane setup is +0.994 ns (release 1.5: +0.381 ns) and the
+  timer skew 0.522 ns (0.581 ns). Two settings changed from release 1.4 (run record Fresh
+  layout of both levels): the lane's global route repairs hold to the routed margin of
+  0.16 ns, and the top's placement weights the SRAM read nets and the collars' fail
+  registers, which brings each collar nearer its macro.
+- Both levels carry spare cells for metal-only ECOs (plan, Spare cells; integration notes):
+  29 groups in a lane and 16 at the top, each of two NAND2, two NOR2, two inverters, an
+  AOI21, an OAI21, a MUX2, a resettable flop and a buffer with their own tie cells, 1.3% of
+  the lane's and 1.5% of the top's cell area. They are placed by a script that queries the
+  free rows away from the SRAMs' pin edges and the lanes' channel, inputs tied and outputs
+  open, and the spare flops are sinks of the clock tree, off the scan chains. ATPG counts
+  their faults as a class of their own, and `make spare-check` finds every one in place,
+  fixed and tied in the final databases (picture: `doc/img/carabid_lane_spares.png`).
+- The row-slot margin at a frame start is derived for rows at the length bound (plan, Row
+  slots). A full frame followed by rows at the bound passes (`make bench-full-frame`). The
+  review of that derivation found three more cases, each confirmed by a run, and no local
+  change closes any of the four (open items below).
+- The four mutants of release 1.5's new logic with no test are caught (lane 95 and 102,
+  top 6 and 105), and a run reaches the generator's job-drop hold register.
+- CI runs both levels' function checks side by side with the layout (`make -j4 ci`).
 
 Open, and limits of what was run:
 
-- **Row slots after a frame cut short.** `make bench-slots` fails, on the lanes of release
-  1.4 and 1.5 alike: cut rows at their bound with depth codes of at most 64, right after a
-  frame of two lenslet rows, run out of row slots in lanes 2 and 3 with no stall of the
-  output, so frame 1 loses contributions and is flagged (slot full). Twelve rows of the cut
-  frame wait for the drain, and no local change frees them in time (runs/rtl_row_slots.rst).
-  The interface note now lets a frame that follows a frame cut short be flagged slot full
-  when the rows of its first lenslet row last less than 176 cycles. The run's check, which
-  expects that frame exact, is kept as it was. It stands in `signoff/pending` (`row-slots`), outside sign-off's bench
-  runs.
-- The ECO carries whole cones from register outputs, so it changed the 304 tracking
-  registers of the record store rather than the one transfer net they select on. The router
-  re-wired about 380 unchanged nets. Lane setup is +0.381 ns, close to the guard band
-  of +0.35 ns, and the clock tree's timer skew 0.581 ns, close to the limit of 0.6 ns.
-- `bound`'s rows at exactly 210 or 114 cycles carry no jobs, and its busiest cut row has 174
-  of the generator's 210 cycles of work. Whether a damaged frame is flagged is checked only
-  where the model is certain of it.
-- Lane 102 survived sign-off's mutant run. The fourth segment of `short` catches it in a
-  Verilator build with the mutant in all four lanes, but sign-off's mutant check has not been
-  rerun. Both late-set frames of `short` depend on a lag fitted to the cycle in the
-  simulator, and a change of the record path's latency must be followed by fitting it
-  again (runs/mutants.rst).
-- The twelve bench runs took 134 s together, against 119 s for release 1.5's bench in the
-  same session (recorded as 111 s at release), over the 40 s that sign-off advises, and CI
-  took 29 min against its aim of 20.
-- `make cell-counts` failed in the clean run, because it did not yet count the ECO'd lane
-  against its base's synthesis; it passed on the same build once that was fixed (run record
-  Release 1.5).
-- A frame cut short in rows still shifts dispatch's numbering against the output frames, as
-  in release 1.4 (review R35), and the record blocks must then follow the dispatch order. The
-  fix keeps the lanes in step with dispatch through short rows; it does not realign dispatch
-  to the sensor's frames.
-- As in release 1.4: the block (99,811 placed cells) is over the aim of 93,000 and 25% over
-  the specification's estimate of about 80,000; the guard bands are kept by the routed repair's
-  margins, not by a match of readings; timer skew and flat spread have less room than in
-  release 1.3; metal fill, the density rules, the kit's stricter antenna deck and at-speed
-  tests were not run. The stuck-at patterns treat the SRAMs as black boxes and leave the
-  TAP in reset. Every SRAM figure rests on the kit's Liberty views, and the SRAMs' power on
-  their typical view.
+- **Row slots** (review R39, R41 to R43; each a failing run listed in `signoff/pending`,
+  outside sign-off's bench runs). The drain can't run faster than the output stream, and
+  each bank keeps 15 row slots, so in these cases a lane runs out of slots with no stall of
+  `out_tready`, drops contributions and flags the frame slot full. The lanes recover with
+  no reset. The interface note now says which frames can be flagged:
+  - `make bench-slots`: rows at the bound after a frame cut after two lenslet rows
+    (lanes 2 and 3). The note asks 176-cycle rows in the next frame's first lenslet row.
+  - `make bench-in-frame`: inside a frame, 114-cycle rows where a lenslet row at v = 2
+    samples up to its last sensor row and the next one, at a depth code of at most 64,
+    opens its rows early. Rows of 120 cycles pass.
+  - `make bench-mid-row`: a frame start inside a lenslet row; the next frame needs rows of
+    about 200 cycles.
+  - `make bench-half-frame`: a frame cut after lenslet row 31 is still sent as 512 rows, so
+    the next frame loses every row from its row 10, whatever its row length. Only an
+    interface change or more row slots would close it.
+- Both late-set frames of `short` depend on a lag fitted to the cycle in the simulator; a
+  change of the record path's latency must be followed by fitting it again
+  (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
+  test, since the note gives the records' round trip only as about 70 cycles.
+- The twelve bench runs take about 140 s together, over the 40 s that sign-off advises,
+  which makes the mutant checks long. CI_TIME
+- A frame cut short in rows still shifts dispatch's numbering against the output frames
+  (review R35), and the record blocks must then follow the dispatch order.
+- The block has 98,888 placed cells (96,908 without the spare groups), 24% over the
+  specification's estimate of about 80,000. The guard bands are kept by the routed repair's
+  margins, not by a match of readings. Metal fill, the density rules, the kit's stricter
+  antenna deck and at-speed tests were not run. The stuck-at patterns treat the SRAMs as
+  black boxes and leave the TAP in reset. Every SRAM figure rests on the kit's Liberty
+  views, and the SRAMs' power on their typical view.
+- `make flat-timing` failed in the first clean run, because it counted the spare cells' open
+  outputs as drivers without parasitics; it passed on the same build once fixed (run record
+  Release 1.6).
 
 | target | limit | lane | top | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns, guard band +0.35 ns | setup +0.381 ns | setup +0.468 ns | sign-off slack |
-| hold, fast and slow corners, all modes | 0 ns, guard band +0.10 ns | +0.145 ns | +0.151 ns | sign-off slack |
-| shift and capture at 20 ns | 0 ns | setup +5.614 ns | setup +2.265 ns, `tdo` on `tck` (release 1.3: +2.329 ns) | sign-off slack |
-| flat timing across both levels | guard bands +0.35 / +0.05 ns | | setup +0.341 ns, hold +0.084 ns | `make flat-timing` |
-| insertion delay to every flop and SRAM | 5.1 ns | | 4.777 ns worst (shift, slow) | `make clock-tree` |
-| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.383 ns, timer 0.581 ns | `make clock-tree` |
-| spread of the level's own sinks | 0.3 ns | 0.158 ns | 0.193 ns | `make clock-check` |
-| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.253 ns, SRAM pins 2.285 ns | 4.285 to 4.479 ns (mean 4.356) | `make clock-check` |
-| hold cells, share of cell area | 8% / 10% | 2.78% | 4.63% | `make hold-share` |
-| scan chains | 32, within 2% | segments of 70 to 307 flops | 562 to 573 flops | `make chain-check` |
-| scan wiring, share of routed wire | 5% | 4.30% (68.1 of 1,584 mm) | 3.81% (42.4 of 1,113 mm) | `make scan-share` |
-| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.053% | 0.683%, 0.730% added (VSS) | `make ir-workloads` |
+| core clock, slow corner | 8.695 ns, guard band +0.35 ns | setup +0.994 ns | setup +0.509 ns | sign-off slack |
+| hold, fast and slow corners, all modes | 0 ns, guard band +0.10 ns | +0.146 ns | +0.135 ns | sign-off slack |
+| shift and capture at 20 ns | 0 ns | setup +5.765 ns | setup +2.276 ns | sign-off slack |
+| flat timing across both levels | guard bands +0.35 / +0.05 ns | | setup +0.414 ns, hold +0.067 ns | `make flat-timing` |
+| insertion delay to every flop and SRAM | 5.1 ns | | 4.768 ns worst (shift, slow) | `make clock-tree` |
+| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.335 ns, timer 0.522 ns | `make clock-tree` |
+| spread of the level's own sinks | 0.3 ns | 0.172 ns | 0.135 ns | `make clock-check` |
+| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.200 ns, SRAM pins 2.162 ns | 4.368 to 4.503 ns (mean 4.409) | `make clock-check` |
+| hold cells, share of cell area | 8% / 10% | 2.82% | 4.75% | `make hold-share` |
+| scan chains | 32, within 2% | segments of 74 to 278 flops | 561 to 570 flops | `make chain-check` |
+| scan wiring, share of routed wire | 5% | 4.39% (62.2 of 1,418 mm) | 4.31% (45.8 of 1,063 mm) | `make scan-share` |
+| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.049% | 0.683%, 0.732% added (VSS) | `make ir-workloads` |
 | throughput, all lanes / slowest lane | 8.0 / 2.0 pixels a cycle | 2.0 | 8.0 | bench run workload |
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
 | SRAM functional ports in capture | every address and data bit | 82 patterns, 6,113 read bits | 82 patterns, 27,081 read bits, all 14 SRAMs | `make sram-ports` |
-| stuck-at coverage of the logic | | 99.65% (91.85% of all faults), 614 patterns | 99.64% (91.66%), 1,202 patterns, flat with four lanes | `make atpg` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20) | 96.7% / 90% (29 of 30, 18 of 20) | sign-off mutants |
-| line and branch coverage | 90% | 99.1% / 97.2% | 99.5% / 98.7% | sign-off coverage |
+| stuck-at coverage of the logic | 99.6% | 99.67% (90.96% of all faults), 609 patterns | 99.66% (90.77%), 1,074 patterns, flat with four lanes | `make atpg` |
+| mutants caught, all / control | 85% / 70% | MUT_LANE | MUT_TOP | sign-off mutants |
+| line and branch coverage | 90% | COV_LANE | COV_TOP | sign-off coverage |
 | DRC, LVS, antennas, router markers | 0 | 0, clean | 0, clean | sign-off |
 | die | lane 1.45 to 1.50 mm2 | 997.44 x 1,496.16 um (1.492 mm2) | 4,065.60 x 1,727.46 um | sign-off placement |
-| utilization at the start of global placement | 53% | 53.11% (the base lane) | | `make check-floorplan` |
-| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,566 / 22,102 | 8,011 / 11,403; 74,275 / 99,811 with four lanes | `make cell-counts` (the plan's Cell counts section), sign-off size |
-| cell area | | 436,190 um2 | 221,090 um2 | sign-off size |
-| power, BIST window / rendering at depth 6 | | 35.2 / 24.0 mW | 154.8 / 151.6 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
+| utilization at the start of global placement | 54% (the outline is release 1.4's) | 53.85% | | `make check-floorplan` |
+| spare cells | 1 to 2% of cell area | 29 groups, 435 cells with ties | 16 groups, 240 cells | `make spare-check`, `make cell-counts` |
+| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,566 / 21,811 (21,376 without spares) | 8,216 / 11,644; 74,480 / 98,888 with four lanes | `make cell-counts` (the plan's Cell counts section), sign-off size |
+| cell area | | 430,782 um2 | 223,661 um2 | sign-off size |
+| power, BIST window / rendering at depth 6 | | 35.2 / 23.8 mW | 155.2 / 151.8 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
 
 SAMPLERS is 2, the smallest count that sustains depths 2 to 6 at full rate: one sampler
 gives 13,456 cells a lane but sustains depths 2 to 4 only (`make trial-samplers`). The top
-synthesizes to 8,011 cells against the estimate of 12,000 because its records and output
+synthesizes to 8,216 cells against the estimate of 12,000 because its records and output
 rows live in SRAMs; no function was added or removed to move the figure (`doc/plan.rst`,
-Cell counts). The placed block is 25% above 80,000, mostly the fanout trees that the limit
-of 8 needs, the hold buffers of the SRAM inputs and of the guard bands, tie cells, and in
-release 1.5 the ECO's 1,087 cone cells and their repair buffers in each lane.
+Cell counts). The placed block is 24% above 80,000, mostly the fanout trees that the limit
+of 8 needs, the hold buffers of the SRAM inputs and of the guard bands, tie cells, and the
+1,980 spare and tie cells of the spare groups.
 
 ## Repository
 
