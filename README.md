@@ -13,11 +13,11 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.6** is declared on commit RELEASE_COMMIT. A clean checkout of commit bd6e068 ran
+**Release 1.6** is declared on the commit that records its figures in `runs/signoff.csv`. A clean checkout of commit bd6e068 ran
 `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
 `lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
-project's own checks, STATUS_OWN. `signoff run --release` then passed at both levels on
-RELEASE_COMMIT (run record Release 1.6). The figures below come from that clone; the layouts
+project's own checks, every one of which passed, in 73 min. `signoff run --release` runs
+at both levels on the release's commit (run record Release 1.6). The figures below come from that clone; the layouts
 are those of the first clean run of 89cc511, byte for byte. Release 1.5 (commit 3e205ea)
 is rebuilt by `make release-1-5` and release 1.4 (961366c) by `make release-1-4`.
 
@@ -68,7 +68,7 @@ Open, and limits of what was run:
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 140 s together, over the 40 s that sign-off advises,
-  which makes the mutant checks long. CI_TIME
+  which makes the mutant checks long. CI took 25 min on bd6e068, beside the clean sign-off run, against its aim of 20.
 - A frame cut short in rows still shifts dispatch's numbering against the output frames
   (review R35), and the record blocks must then follow the dispatch order.
 - The block has 98,888 placed cells (96,908 without the spare groups), 24% over the
@@ -99,8 +99,8 @@ Open, and limits of what was run:
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
 | SRAM functional ports in capture | every address and data bit | 82 patterns, 6,113 read bits | 82 patterns, 27,081 read bits, all 14 SRAMs | `make sram-ports` |
 | stuck-at coverage of the logic | 99.6% | 99.67% (90.96% of all faults), 609 patterns | 99.66% (90.77%), 1,074 patterns, flat with four lanes | `make atpg` |
-| mutants caught, all / control | 85% / 70% | MUT_LANE | MUT_TOP | sign-off mutants |
-| line and branch coverage | 90% | COV_LANE | COV_TOP | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | 100% / 95% (30 of 30, 19 of 20) | sign-off mutants |
+| line and branch coverage | 90% | 100% / 98.6% | 100% / 99.3% | sign-off coverage |
 | DRC, LVS, antennas, router markers | 0 | 0, clean | 0, clean | sign-off |
 | die | lane 1.45 to 1.50 mm2 | 997.44 x 1,496.16 um (1.492 mm2) | 4,065.60 x 1,727.46 um | sign-off placement |
 | utilization at the start of global placement | 54% (the outline is release 1.4's) | 53.85% | | `make check-floorplan` |
