@@ -21,15 +21,43 @@ an empty folder:
   below are the same in both. Sign-off's mutant check caught lane mutant 102 there
   (lane 93.3% / 95%, top 100% / 95%).
 
-``signoff run --release`` then runs at both levels in the second clone on the commit that
-records the figures.
+``signoff run --release`` then ran at both levels in the second clone on 4efcad6, which adds
+the recorded figures (``runs/signoff.csv``) and the documents. CI (``.ci/run`` in clean
+clones with an empty HOME) passed on bd6e068 in 25 min and on 4efcad6 in 32 min, each beside
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+     - checks
+   * - ``lane-full``
+     - ``signoff/carabid_lane.toml --record``
+     - SIGNOFF PASS
+     - 29 passed, record written
+   * - ``top-full``
+     - ``signoff/carabid.toml --record``
+     - SIGNOFF PASS
+     - 30 passed, record written
+   * - ``lane-release``
+     - ``signoff/carabid_lane.toml --release``
+     - SIGNOFF PASS
+     - 30 passed, record compared
+   * - ``top-release``
+     - ``signoff/carabid.toml --release``
+     - SIGNOFF PASS
+     - 31 passed, record compared
 
 .. code-block:: text
 
    SIGNOFF PASS carabid_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS carabid: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS carabid_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS carabid: 31 passed; not applicable: frozen, rebuilt, faults
 
-Own checks (first clone, flat timing after 09e94ca):
+Own checks in the second clone (the first clone's were the same, flat timing after 09e94ca):
 
 .. code-block:: text
 

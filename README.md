@@ -13,11 +13,11 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.6** is declared on the commit that records its figures in `runs/signoff.csv`. A clean checkout of commit bd6e068 ran
+**Release 1.6** is declared on commit 4efcad6, which records its figures in `runs/signoff.csv`. A clean checkout of commit bd6e068 ran
 `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
 `lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
-project's own checks, every one of which passed, in 73 min. `signoff run --release` runs
-at both levels on the release's commit (run record Release 1.6). The figures below come from that clone; the layouts
+project's own checks, every one of which passed, in 73 min. `signoff run --release` then
+passed at both levels in the same clone on 4efcad6 (run record Release 1.6). The figures below come from that clone; the layouts
 are those of the first clean run of 89cc511, byte for byte. Release 1.5 (commit 3e205ea)
 is rebuilt by `make release-1-5` and release 1.4 (961366c) by `make release-1-4`.
 
@@ -68,7 +68,8 @@ Open, and limits of what was run:
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 140 s together, over the 40 s that sign-off advises,
-  which makes the mutant checks long. CI took 25 min on bd6e068, beside the clean sign-off run, against its aim of 20.
+  which makes the mutant checks long. CI took 25 min on bd6e068 beside the clean sign-off run, and 32 min on 4efcad6 beside both
+  release runs, against its aim of 20.
 - A frame cut short in rows still shifts dispatch's numbering against the output frames
   (review R35), and the record blocks must then follow the dispatch order.
 - The block has 98,888 placed cells (96,908 without the spare groups), 24% over the
