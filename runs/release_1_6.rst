@@ -157,7 +157,7 @@ Own checks in the second clone (the first clone's were the same, flat timing aft
      - 154.8 / 151.55
      - 155.2 / 151.8
 
-The lane's setup is back above release 1.4's +0.643 ns (the issue's aim was about
+The lane's setup is back above release 1.4's +0.643 ns (the aim was about
 +0.64 ns), and the timer skew at 0.522 ns is below release 1.4's 0.545 ns. The top's hold
 is 0.016 ns below release 1.4's, and flat hold 0.006 ns below, both inside their guard
 bands. Flat hold was read at the top's shift mode.
