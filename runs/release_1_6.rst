@@ -24,7 +24,7 @@ an empty folder:
 ``signoff run --release`` then ran at both levels in the second clone on 4efcad6, which adds
 the recorded figures (``runs/signoff.csv``) and the documents. CI (``.ci/run`` in clean
 clones with an empty HOME) passed on bd6e068 in 25 min and on 4efcad6 in 32 min, each beside
-sign-off runs.
+sign-off runs, and on 62c6582 in 18 min alone.
 
 .. list-table::
    :header-rows: 1

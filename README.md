@@ -68,8 +68,8 @@ Open, and limits of what was run:
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 140 s together, over the 40 s that sign-off advises,
-  which makes the mutant checks long. CI took 25 min on bd6e068 beside the clean sign-off run, and 32 min on 4efcad6 beside both
-  release runs, against its aim of 20.
+  which makes the mutant checks long. CI took 18 min alone on 62c6582, within its aim of 20, and 25 to 32 min beside sign-off
+  runs on bd6e068 and 4efcad6.
 - A frame cut short in rows still shifts dispatch's numbering against the output frames
   (review R35), and the record blocks must then follow the dispatch order.
 - The block has 98,888 placed cells (96,908 without the spare groups), 24% over the
