@@ -29,8 +29,9 @@ min = 2.0
 figure = "bench_bist_cycles"
 max = 20000
 
-# Outline at RTL freeze: 53% starting utilization of the netlist that enters placement, scan cells included, 1.5:1
+# Outline for release 1.6's netlist with its spare cells: 53% starting utilization, within half a point,
+# of the macros and cells that enter global placement (scan twins and spare groups included), 1.5:1
 [[goal]]
 figure = "die_area_um2"
-min = 1450000
-max = 1500000
+min = 1500000
+max = 1532000
