@@ -264,15 +264,17 @@ Pixel streams
 -------------
 
 The sensor side must keep every sensor row at least 210 cycles long from one ``pixK_sol``
-to the next, or 114 cycles while every depth code is at most 64, for exact frames, and a
-row that ends before its beat 255 at least 32 cycles after the last beat that a sample reads
-(interface note, Pixel streams). Full rows of 256 beats meet this. A camera can still cut
-rows, for example when a readout restarts, a frame starts in the middle of a row or a
-deserializer loses lock. The block flags each frame that such a row can damage on
-``out_tuser[1]`` and in the job-drop or record-missing sticky bits, and its output is exact
-and unflagged again from the first frame that starts after the last short row, or from the
-frame after that when the short row lay in the last lenslet row before a frame start. No
-reset, BIST run or TAP access is needed.
+to the next, or 114 cycles while every depth code is at most 64, for exact frames. A row that
+ends before its beat 255 must deliver every beat that a sample computed on it reads, whatever
+the sample's focus weight, and last at least 32 cycles after the last of them. Samples
+computed on the next row read it again from the row buffer, and only those of focus weight 0
+may read beats that it never delivered (interface note, Pixel streams). Full rows of 256 beats
+meet this. A camera can still cut rows, for example when a readout restarts, a frame starts in
+the middle of a row or a deserializer loses lock. The block flags each frame that such a row
+can damage on ``out_tuser[1]`` and in the job-drop or record-missing sticky bits, and its
+output is exact and unflagged again from the first frame that starts after the last short row,
+or from the frame after that when the short row lay in the last lenslet row before a frame
+start. No reset, BIST run or TAP access is needed.
 
 The record stream needs nothing new for short rows. Every lenslet-row start of the pixel
 streams, in a skipped row or not, takes one record block, so dispatch's numbering stays on

@@ -140,14 +140,17 @@ Column group K carries sensor columns 512K to 512K + 511. A row is 256 beats, be
 columns 2b and 2b + 1 of the group. A frame is 2048 rows. The stream has no backpressure. A
 lane accepts a beat in every cycle, so a frame takes 524,288 cycles, and frames may follow
 each other with no blanking. A cycle with ``pixK_valid`` low carries no beat and may come
-anywhere, between rows or within them. ``pixK_sof`` starts a frame and resets the row count. The
-beat count restarts at every ``pixK_sol``, so a row may end early, before its beat 255.
+anywhere, between rows or within them. ``pixK_sol`` and ``pixK_sof`` count only in a cycle with
+``pixK_valid`` high. ``pixK_sof`` starts a frame and resets the row count. The beat count
+restarts at every ``pixK_sol``, so a row may end early, before its beat 255.
 
 Input requirement, sensor row length. Frames are exact only while every sensor row lasts at
 least 210 cycles from its ``pixK_sol`` to the next, or 114 cycles while every record's depth
-code is at most 64, and while no row that ends early misses a beat that a sample with a
-non-zero focus weight reads or ends less than 32 cycles after the last beat that a sample
-reads. A full row of 256 beats meets this with any blanking. The bound
+code is at most 64, and while every row that ends early delivers every beat that a sample
+computed on it reads, whatever the sample's focus weight, and lasts at least 32 cycles after
+the last of them. Samples computed on the next row read it again from the row buffer, and
+only those of focus weight 0 may read beats that it never delivered. A full row of 256 beats
+meets this with any blanking. The bound
 comes from the lane's patch generator. The generator takes a row once the row's first beat
 has arrived and it has finished the row before. If two or more rows have begun in the
 meantime, it jumps to the newest and skips the rows between. Its work on a row is one cycle
@@ -196,9 +199,12 @@ lies in the last lenslet row before a frame start, the next frame, whose lenslet
 start before its records arrive. Each such frame is either exact or flagged. Every later
 frame is exact and unflagged: the first clean frame is the first one that starts after the
 last short row, or the one after it when the last short row lay in the last lenslet row
-before that frame's start. The sticky bits keep the errors until the TAP clears them.
+before that frame's start. The sticky bits keep the errors until the TAP or a core reset
+clears them.
 
-Frames cut short. A frame that ends before its row 2047 leaves the twelve output rows of its
+Frames cut short. A frame that ends before its row 2047, also inside a lenslet row, holds the
+contributions of the samples whose two sensor rows arrived, and the cut itself sets no error.
+A frame cut short leaves the twelve output rows of its
 last lenslet row J (8J - 2 to 8J + 9) waiting for the drain, where a full frame leaves ten
 (502 to 511). The next frame's lenslet row 0 opens ten rows of its own in the lanes' 15 row
 slots, so the drain must free seven of the twelve while that lenslet row streams in. Its
@@ -221,8 +227,9 @@ dy near +4) and the next one, at a depth code of at most 64, opens its rows earl
 of ``out_tready`` (bench run ``in_frame``: 114 and 118 cycles fail, 120 and 122 pass). Such
 a frame is either exact or flagged slot full, and the lanes recover as above.
 
-The four groups are expected to run in step, as they come from one sensor readout. Record
-dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
+The row and frame starts of the four groups come within 8 cycles of each other, as the groups
+come from one sensor readout, and the row-length bounds above keep their margins at that skew.
+Record dispatch serves a lenslet row to all lanes at once, once every lane has asked for it.
 
 Parameter stream
 ----------------
@@ -296,9 +303,10 @@ Packet rules:
 - Dispatch reads the 64 records of a row on consecutive cycles, and its reads win over
   writes, so a block written into the slot that dispatch has just passed never overtakes
   the reads of that slot.
-- Dispatch passes a row when it starts serving it. A row whose block is not stored by then
-  renders with nominal records and sets the underrun error; a block for that row that
-  comes later is late.
+- Dispatch passes a row when it starts serving it. A block is stored once its last word has
+  been taken, and a block still arriving when dispatch passes its row is late. A row whose
+  block is not stored by then renders with nominal records and sets the underrun error, and
+  a block for that row that comes later is late too.
 - After a core reset, and after a BIST run, the input discards words up to and including
   the first word with ``param_tlast``, dispatch expects frame 0, row 0, and the
   configuration returns to its reset values. A source that starts with a header must first
@@ -318,10 +326,14 @@ The top sends each frame as 512 rows of 256 beats, rows in order, two pixels a b
 even column in the low field. ``out_tlast`` marks beat 255 of every row, ``out_tuser[0]``
 beat 0 of row 0, and ``out_tuser[1]`` beat 255 of row 511 when an error was recorded for
 that frame. The stream follows AXI4-Stream: once ``out_tvalid`` is high, data stay stable
-until ``out_tready`` is seen high. When ``out_tready`` is held low the lanes keep rendering;
-once their row slots run out, contributions are dropped and the frame's error flag is set,
-but every frame still has 512 rows. Row slots can also run out with no stall in the first
-lenslet row of a frame that follows a frame cut short (Pixel streams, Frames cut short).
+until ``out_tready`` is seen high. When ``out_tready`` is held low the lanes keep rendering,
+and every frame still has 512 rows. Frames of full rows stay exact while ``out_tready`` is
+high in at least one cycle of every two, unless they follow a frame cut short. The row-length
+bounds of the pixel streams assume that ``out_tready`` is high whenever ``out_tvalid`` is, and
+other patterns can run the row slots out. Contributions that find no slot are dropped, and
+the frames that lose contributions are flagged. Row slots can also run out with no stall
+after a frame cut short and, within a frame, behind rows shorter than about 122 cycles (Pixel
+streams, Frames cut short and Row slots within a frame).
 
 A pixel is round(S / W) of its weighted sum S and weight sum W, that is
 (S + floor(W / 2)) div W, and 0 where W is 0.
@@ -511,7 +523,8 @@ asynchronously and released synchronously by the top.
      - out
      - 4
      - north
-     - sticky errors: job drop, slot full, frame ahead, record missing
+     - sticky errors: bit 3 job drop, bit 2 slot full, bit 1 frame ahead, bit 0 record
+       missing
    * - ``stat_clear``
      - in
      - 1
@@ -559,9 +572,15 @@ Drain
 Row slots are read and cleared by the drain. The top asks one lane at a time for output row
 R of the frame being drained, with a one-cycle ``drain_req``; requests for the rows of a
 frame come in order 0 to 511. The lane answers once row R is complete: when lenslet row
-min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. In a
+min(63, (R + 2) div 8) of that frame has ended, or the lane has started a later frame. A
+lenslet row has ended once the patch generator has finished its last sensor row and the
+row's last update has reached the accumulator, which can be before that sensor row's last
+beat. In a
 frame cut short, the rows that need its last lenslet row or a later one complete only when
-the lane starts the next frame. It then sends words 0 to 65 in order, with gaps, the last
+the lane starts the next frame. A job that waits for a beat of a frame's last sensor row
+waits until the next ``pixK_sol``, so a frame whose last row ends before such a beat is
+completed only when the next frame starts. The lane then sends words 0 to 65 in order, with
+gaps, the last
 with ``drain_last``. Word w holds lane columns 2w and 2w + 1; lane column c of lane K is
 output column 128K - 2 + c. A complete row that holds no slot is answered with 66 zero
 words. A contribution that is dropped takes no slot, so a frame whose contributions are all
@@ -634,7 +653,8 @@ Resets
      - effect
    * - ``rst_n``
      - 4 cycles of ``clk``
-     - clears the core: lanes, top datapath and BIST engines; a BIST run is aborted. After
+     - clears the core (lanes, top datapath and BIST engines) and the sticky error bits, and
+       aborts a BIST run. After
        release each lane writes zeros to both accumulator banks (520 cycles) and then waits
        for the next frame start; pixels before it are ignored. ``param_tready`` and
        ``out_tvalid`` stay low in reset.
