@@ -277,8 +277,9 @@ reset, BIST run or TAP access is needed.
 The record stream needs nothing new for short rows. Every lenslet-row start of the pixel
 streams, in a skipped row or not, takes one record block, so dispatch's numbering stays on
 the output frames while each frame has 2048 rows. A frame cut short still shifts that
-numbering, as before, and the record blocks must then follow the dispatch order
-(interface note, Parameter stream).
+numbering, as before, and so does a frame longer than 2048 rows, whose surplus rows take
+their blocks but add nothing to the image. The record blocks must then follow the dispatch
+order (interface note, Parameter stream).
 
 Production test
 ---------------

@@ -176,11 +176,14 @@ the lanes recover at the next frame start with no reset:
   whether or not a sample falls due on it. A job that needs a beat that its row never
   delivered gets a focus weight of 0, so it adds nothing to its pixel, and it sets the
   job-drop error for its frame unless its focus weight was 0 already.
+- Rows past a frame's 2,048th contribute nothing, so the frame is exact. Each of them sets
+  the job-drop error for its frame, which flags the frame if the drain has not finished it.
 - The lane follows every frame start and lenslet-row start of its stream, also those of
-  rows that the generator skips. A skipped frame start still advances the lane's frame
-  number and ends the frame before. A skipped row 31 of a lenslet row still ends that
-  lenslet row for the drain. A skipped lenslet-row start still moves the next-row records
-  to the current-row buffer when the generator takes its next row.
+  rows that the generator skips and of rows past a frame's 2,048th. A skipped frame start
+  still advances the lane's frame number and ends the frame before. A skipped row 31 of a
+  lenslet row still ends that lenslet row for the drain. A skipped lenslet-row start still
+  moves the next-row records to the current-row buffer when the generator takes its next
+  row.
 - Each lenslet-row start of the stream takes exactly one set of 16 records from dispatch.
   Where the generator skips a lenslet row whole (for example a lenslet row cut to one
   sensor row by a frame start), the set meant for it is discarded and the next lenslet row
@@ -355,8 +358,9 @@ Errors
    * - job drop
      - lane
      - the patch generator fell more than its pixel history behind the stream, skipped a
-       sensor row, or met a job whose beat its row never delivered (see Short rows)
-     - the contribution's or the skipped row's frame
+       sensor row, met a job whose beat its row never delivered, or met a row past its
+       frame's 2,048th (see Short rows)
+     - the contribution's frame, or the frame of the skipped or surplus row
    * - slot full
      - lane
      - no free row slot for a contribution, behind a stall of ``out_tready`` or after a

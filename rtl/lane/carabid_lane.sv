@@ -53,6 +53,7 @@ module carabid_lane #(
   logic [10:0] row;
   logic [1:0]  row_seq;
   logic        row_sof;
+  logic        row_over;
   logic [23:0] prev_data;
 
   // RECORDS
@@ -168,7 +169,8 @@ module carabid_lane #(
     .beat_index (beat_index),
     .row        (row),
     .row_seq    (row_seq),
-    .row_sof    (row_sof)
+    .row_sof    (row_sof),
+    .row_over   (row_over)
   );
 
   lane_row_buffer u_row_buffer (
@@ -248,6 +250,7 @@ module carabid_lane #(
     .row                (row),
     .row_seq            (row_seq),
     .row_sof            (row_sof),
+    .row_over           (row_over),
     .swap               (swap),
     .swap_skip          (swap_skip),
     .next_ready         (next_ready),

@@ -11,6 +11,7 @@ module lane_patch_gen #(
   input  logic [10:0] row,
   input  logic [1:0]  row_seq,
   input  logic        row_sof,
+  input  logic        row_over,
 
   // RECORDS
   output logic        swap,
@@ -89,7 +90,7 @@ module lane_patch_gen #(
   logic [1:0]  seen_seq;
   logic        new_row;
   logic        row_waiting;     // a row has begun that the generator has not taken
-  logic        row_skipped;
+  logic        row_lost;        // skipped, or past its frame's 2,048th row
   logic        lrow_start;
   logic        frame_start;
   logic        stream_started;
@@ -116,6 +117,7 @@ module lane_patch_gen #(
   logic        item_last;
   logic        row_begin;
   logic [10:0] gen_row;
+  logic        gen_over;
   logic [1:0]  gen_seq;
   logic [7:0]  gen_frame;
 
@@ -241,7 +243,7 @@ module lane_patch_gen #(
   endfunction
 
   assign new_row = row_seq != seen_seq;
-  assign row_skipped = new_row && row_waiting;
+  assign row_lost = new_row && (row_waiting || row_over);
   assign lrow_start = new_row && row[4:0] == 5'd0;
   assign frame_start = new_row && row_sof;
   assign newest_frame = !frame_start ? stream_frame : stream_started ? stream_frame + 8'd1 : 8'd0;
@@ -316,12 +318,14 @@ module lane_patch_gen #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_row <= '0;
+      gen_over <= 1'b0;
       gen_seq <= '0;
       gen_frame <= '0;
     end else if (!run) begin
       gen_seq <= row_seq;
     end else if (row_begin) begin
       gen_row <= row;
+      gen_over <= row_over;
       gen_seq <= row_seq;
       gen_frame <= newest_frame;
     end
@@ -420,14 +424,16 @@ module lane_patch_gen #(
   // SAMPLE ROWS OF THIS SENSOR ROW
   // Sample row ky is rendered on cell row yi + 1, where the previous row
   // holds yi. Up to two sample rows share a sensor row above v = 4. A sample
-  // row whose cell row has passed is consumed without jobs.
+  // row whose cell row has passed is consumed without jobs. A row past its
+  // frame's 2,048th gives no jobs at all, because its count has wrapped and its
+  // rows of lenslet row 0 may already be drained, but it still takes its items.
   assign cell_row = gen_row[4:0];
   assign lenslet_row = gen_row[10:5];
   assign py_second = p1_py + {3'd0, p1_step, 1'b0};
   assign py_third = p1_py + {2'd0, p1_step, 2'd0};
   assign reach_first = {1'b0, p1_py[15:11]} + 6'd1;
   assign reach_second = {1'b0, py_second[15:11]} + 6'd1;
-  assign live_first = p1_kind == ITEM_LENSLET && p1_record && p1_ky <= 4'd11;
+  assign live_first = p1_kind == ITEM_LENSLET && p1_record && p1_ky <= 4'd11 && !gen_over;
   assign take_first = live_first && reach_first <= {1'b0, cell_row};
   assign take_second = take_first && p1_ky != 4'd0 && reach_second <= {1'b0, cell_row};
   assign ky_second = p1_ky - 4'd1;
@@ -674,13 +680,14 @@ module lane_patch_gen #(
 
   // DROP ERROR
   // A short-row job whose focus weight was zero already changes no pixel, so
-  // it is not flagged, launched or dropped. A skipped row flags its own frame.
+  // it is not flagged, launched or dropped. A skipped row, or one past its
+  // frame's 2,048th, flags its own frame.
   // Two events of different frames in one cycle go out on consecutive cycles
   // through a one-entry hold register.
   assign job_lost = short_row ? (launch || drop) && n_focus != 8'd0 : drop;
 
   assign job_left = drop_held && job_lost && n_frame != drop_held_frame;
-  assign skip_left = (drop_held || job_lost) && row_skipped
+  assign skip_left = (drop_held || job_lost) && row_lost
                   && stream_frame != (drop_held ? drop_held_frame : n_frame)
                   && !(job_left && stream_frame == n_frame);
 
@@ -691,7 +698,7 @@ module lane_patch_gen #(
       drop_held <= 1'b0;
       drop_held_frame <= '0;
     end else begin
-      err_job_drop <= drop_held || job_lost || row_skipped;
+      err_job_drop <= drop_held || job_lost || row_lost;
       if (drop_held) begin
         err_drop_frame <= drop_held_frame;
       end else if (job_lost) begin

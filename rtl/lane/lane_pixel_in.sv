@@ -12,7 +12,8 @@ module lane_pixel_in (
   output logic [7:0]  beat_index,   // newest beat of the row, held between beats
   output logic [10:0] row,
   output logic [1:0]  row_seq,      // counts rows, wraps
-  output logic        row_sof       // the newest row opened a frame
+  output logic        row_sof,      // the newest row opened a frame
+  output logic        row_over      // the newest row lies past its frame's 2,048th
 );
 
   logic started;
@@ -34,6 +35,8 @@ module lane_pixel_in (
   end
 
   // BEAT AND ROW COUNT
+  // The row count wraps after row 2047, so that lenslet-row starts keep their
+  // place, and rows past it are marked until the next frame start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -41,12 +44,14 @@ module lane_pixel_in (
       row <= '0;
       row_seq <= '0;
       row_sof <= 1'b0;
+      row_over <= 1'b0;
     end else begin
       beat_valid <= accept;
       if (accept && line_start) begin
         beat_index <= '0;
         row_seq <= row_seq + 2'd1;
         row_sof <= pix_sof;
+        row_over <= !pix_sof && (row_over || row == 11'd2047);
         if (pix_sof) begin
           row <= '0;
         end else begin
