@@ -368,7 +368,8 @@ Errors
      - the contribution's frame
    * - frame ahead
      - lane
-     - a contribution two or more frames ahead of the drain
+     - a contribution two or more frames ahead of the drain, or one for a row of the frame
+       being drained that the drain has already answered
      - the contribution's frame
    * - record missing
      - lane

@@ -56,6 +56,8 @@ module lane_accum (
 
   logic [7:0]  frame_offset;
   logic        frame_ahead;
+  logic        row_passed;
+  logic        drain_passed;
   logic        upd_accept;
   logic        lookup_valid;
   logic        lookup_found;
@@ -132,10 +134,14 @@ module lane_accum (
   end
 
   // SLOT LOOKUP
+  // A contribution for a row that the drain has answered would open a slot
+  // that no request frees, and a later frame of the same parity would add to
+  // it, so it is dropped instead.
   assign frame_offset = upd_frame - drain_frame;
   assign frame_ahead = frame_offset >= 8'd2;
+  assign row_passed = frame_offset == 8'd0 && drain_passed;
   assign upd_accept = upd_valid && !sweep_busy;
-  assign lookup_valid = upd_accept && !frame_ahead;
+  assign lookup_valid = upd_accept && !frame_ahead && !row_passed;
 
   lane_slot_table u_slots (
     .clk           (clk),
@@ -165,7 +171,7 @@ module lane_accum (
       err_frame <= '0;
     end else begin
       err_slot_full <= lookup_valid && !lookup_found;
-      err_frame_ahead <= upd_accept && frame_ahead;
+      err_frame_ahead <= upd_accept && (frame_ahead || row_passed);
       if (upd_accept && (frame_ahead || !lookup_found)) begin
         err_frame <= upd_frame;
       end
@@ -191,6 +197,8 @@ module lane_accum (
     .release_valid    (release_valid),
     .release_slot     (release_slot),
     .busy             (drain_busy),
+    .update_row       (upd_row),
+    .update_passed    (drain_passed),
     .read_valid      (drain_read_valid),
     .read_slot       (drain_read_slot),
     .read_word       (drain_read_word),

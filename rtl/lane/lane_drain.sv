@@ -24,6 +24,10 @@ module lane_drain (
   output logic [3:0]  release_slot,
   output logic        busy,           // slot is being read and cleared
 
+  // UPDATES
+  input  logic [8:0]  update_row,
+  output logic        update_passed,  // the drain frame's row is answered or being answered
+
   // BANK READS
   output logic        read_valid,
   output logic [3:0]  read_slot,
@@ -62,6 +66,7 @@ module lane_drain (
   logic [8:0]  row;
   logic [3:0]  slot;
   logic [6:0]  word;
+  logic        frame_begun;    // a row of the drain frame has been requested
 
   logic [6:0]  lenslet_unclamped;
   logic [6:0]  lenslet_row;
@@ -82,6 +87,11 @@ module lane_drain (
 
   assign lookup_row = row;
   assign lookup_parity = drain_frame[0];
+
+  // ROWS PASSED
+  // Requests come in row order, so every row below the requested one has been
+  // answered, and the requested one too once the drain no longer waits for it.
+  assign update_passed = frame_begun && (state == WAIT ? update_row < row : update_row <= row);
 
   // BANK READS
   assign read_valid = state == READ;
@@ -162,13 +172,18 @@ module lane_drain (
     if (!rst_n) begin
       drain_frame <= '0;
       drain_frame_done <= 1'b0;
+      frame_begun <= 1'b0;
     end else if (clear) begin
       drain_frame <= '0;
       drain_frame_done <= 1'b0;
+      frame_begun <= 1'b0;
     end else begin
       drain_frame_done <= answer_done && row == 9'd511;
       if (answer_done && row == 9'd511) begin
         drain_frame <= drain_frame + 8'd1;
+        frame_begun <= 1'b0;
+      end else if (state == IDLE && drain_req && !hold) begin
+        frame_begun <= 1'b1;
       end
     end
   end
