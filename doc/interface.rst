@@ -173,9 +173,10 @@ Short rows. Rows that break the requirement give flagged frames, never silent da
 the lanes recover at the next frame start with no reset:
 
 - A row that the generator skips sets the job-drop error for the frame that holds the row,
-  whether or not a sample falls due on it. A job that needs a beat that its row never
-  delivered gets a focus weight of 0, so it adds nothing to its pixel, and it sets the
-  job-drop error for its frame unless its focus weight was 0 already.
+  whether or not a sample falls due on it. A job that needs a beat that its own row or the
+  row before it never delivered gets a focus weight of 0, so it adds nothing to its pixel,
+  and it sets the job-drop error for its frame unless its focus weight was 0 already. This
+  holds for jobs that launch on their row and for those that wait into the next.
 - Rows past a frame's 2,048th contribute nothing, so the frame is exact. Each of them sets
   the job-drop error for its frame, which flags the frame if the drain has not finished it.
 - The lane follows every frame start and lenslet-row start of its stream, also those of
@@ -358,8 +359,8 @@ Errors
    * - job drop
      - lane
      - the patch generator fell more than its pixel history behind the stream, skipped a
-       sensor row, met a job whose beat its row never delivered, or met a row past its
-       frame's 2,048th (see Short rows)
+       sensor row, met a job whose beat its row or the row before never delivered, or met
+       a row past its frame's 2,048th (see Short rows)
      - the contribution's frame, or the frame of the skipped or surplus row
    * - slot full
      - lane

@@ -107,6 +107,8 @@ module lane_patch_gen #(
   logic [7:0]  beat_before;
   logic [7:0]  last_beat;       // of the row before the newest
   logic [7:0]  ended_beat;
+  logic [7:0]  older_last;      // of the row before that
+  logic [7:0]  older_beat;
 
   // ROW SEQUENCE
   logic        row_active;
@@ -218,6 +220,7 @@ module lane_patch_gen #(
   logic        is_mark;
   logic [1:0]  lag;
   logic [8:0]  position;
+  logic [7:0]  need_beat;
   logic        ready;
   logic        alive;
   logic        phase_ok;
@@ -295,16 +298,19 @@ module lane_patch_gen #(
     end
   end
 
-  // Last beat of the row that ended last
+  // Last beats of the row that ended last and of the row before it
   assign ended_beat = new_row ? beat_before : last_beat;
+  assign older_beat = new_row ? last_beat : older_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_before <= 8'd255;
       last_beat <= 8'd255;
+      older_last <= 8'd255;
     end else begin
       beat_before <= beat_index;
       last_beat <= ended_beat;
+      older_last <= older_beat;
     end
   end
 
@@ -597,7 +603,8 @@ module lane_patch_gen #(
   // history holds positions position - 15 to position at the read.
   assign lag = row_seq - n_seq;
   assign position = {lag == 2'd1, beat_index};
-  assign ready = lag != 2'd0 || beat_index >= (lower ? n_lo_ready : n_hi_ready);
+  assign need_beat = lower ? n_lo_ready : n_hi_ready;
+  assign ready = lag != 2'd0 || beat_index >= need_beat;
   assign alive = !lag[1] && position <= (lower ? n_lo_limit : n_hi_limit);
 
   if (SAMPLERS == 1) begin : g_single
@@ -608,11 +615,14 @@ module lane_patch_gen #(
     assign slot_free = 1'b1;
   end
 
-  // A row cut short leaves the history slots past its last beat stale. A job
-  // that needs one of those beats once the next row has begun still launches,
-  // so the pipeline's enables stay as they were, but with zero focus weight it
-  // adds nothing to its pixel.
-  assign short_row = lag == 2'd1 && (lower ? n_lo_ready : n_hi_ready) > ended_beat;
+  // A row cut short leaves the history slots past its last beat stale, and
+  // the row buffer's words past it still hold an older row, which the next
+  // row's jobs read as their row before. A job that needs such a beat of
+  // either row still launches, so the pipeline's enables stay as they were,
+  // but with zero focus weight it adds nothing to its pixel. The row before a
+  // job's own row is the one that ended last while the job's row streams, and
+  // the one before that once the job waits into the next row.
+  assign short_row = (!lag[1] && need_beat > ended_beat) || (lag == 2'd1 && need_beat > older_beat);
 
   assign launch = n_valid && !is_mark && ready && alive && phase_ok && slot_free;
   assign drop = n_valid && !is_mark && !alive;
