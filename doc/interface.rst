@@ -607,9 +607,10 @@ Where requests meet
      - requests
      - outcome
    * - row buffer ``u_rowbuf``
-     - port A writes pair b of the current row while port B reads pair b + 1 of the
-       previous row
-     - the ports never address one word in one cycle, so the order is free
+     - port B reads the pair of the beat that the pixel input takes, while port A writes
+       the beat taken a cycle before
+     - the ports address one word in one cycle only when a row of one beat is followed at
+       once by the next row, and port B then leaves out its read
    * - accumulator bank
      - two updates of one word in flight
      - the later update takes the sum from the write register, so both count

@@ -110,9 +110,9 @@ Lane
      - registers the stream and its valid, line-start and frame-start flags, counts beats
        and rows
    * - row buffer
-     - ``u_rowbuf`` holds the previous sensor row. Port A writes pair b of the current row
-       while port B reads pair b + 1 of the previous row, so the ports never meet on one
-       word.
+     - ``u_rowbuf`` holds the previous sensor row. Port B reads pair b of the previous row
+       in the cycle that the pixel input takes beat b, and port A writes the beat a cycle
+       later, so pair 0 is read at every row start, however early the row before ended.
    * - pixel history
      - the last 16 beats of the current and the previous row (about 770 flops)
    * - record store

@@ -47,6 +47,8 @@ module carabid_lane #(
 
   // PIXEL INPUT
   logic        run;
+  logic        next_valid;
+  logic [7:0]  next_index;
   logic        beat_valid;
   logic [23:0] beat_data;
   logic [7:0]  beat_index;
@@ -164,6 +166,8 @@ module carabid_lane #(
     .pix_valid  (pix_valid),
     .pix_sol    (pix_sol),
     .pix_sof    (pix_sof),
+    .next_valid (next_valid),
+    .next_index (next_index),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .beat_index (beat_index),
@@ -178,6 +182,8 @@ module carabid_lane #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
+    .next_valid    (next_valid),
+    .next_index    (next_index),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),

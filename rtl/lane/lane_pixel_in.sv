@@ -7,6 +7,8 @@ module lane_pixel_in (
   input  logic        pix_valid,
   input  logic        pix_sol,
   input  logic        pix_sof,
+  output logic        next_valid,   // a beat is taken, shown as beat_index in the next cycle
+  output logic [7:0]  next_index,
   output logic        beat_valid,
   output logic [23:0] beat_data,
   output logic [7:0]  beat_index,   // newest beat of the row, held between beats
@@ -22,6 +24,8 @@ module lane_pixel_in (
 
   assign line_start = pix_sol || pix_sof;
   assign accept = run && pix_valid && (started || pix_sof);
+  assign next_valid = accept;
+  assign next_index = line_start ? 8'd0 : beat_index + 8'd1;
 
   // FRAME START
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,8 +51,10 @@ module lane_pixel_in (
       row_over <= 1'b0;
     end else begin
       beat_valid <= accept;
+      if (accept) begin
+        beat_index <= next_index;
+      end
       if (accept && line_start) begin
-        beat_index <= '0;
         row_seq <= row_seq + 2'd1;
         row_sof <= pix_sof;
         row_over <= !pix_sof && (row_over || row == 11'd2047);
@@ -57,8 +63,6 @@ module lane_pixel_in (
         end else begin
           row <= row + 11'd1;
         end
-      end else if (accept) begin
-        beat_index <= beat_index + 8'd1;
       end
     end
   end

@@ -4,10 +4,12 @@ module lane_row_buffer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
+  input  logic        next_valid,
+  input  logic [7:0]  next_index,
   input  logic        beat_valid,
   input  logic [7:0]  beat_index,
   input  logic [23:0] beat_data,
-  output logic [23:0] prev_data,      // pair beat_index of the previous row
+  output logic [23:0] prev_data,      // pair beat_index of the row before
 
   // BIST
   input  logic        row_bist_a_en,
@@ -23,7 +25,7 @@ module lane_row_buffer (
   output logic        fail_rowbuf
 );
 
-  logic [7:0]  read_addr;
+  logic        read_enable;
   logic [31:0] write_word;
   logic [31:0] a_dout;
   logic [31:0] b_dout;
@@ -32,9 +34,13 @@ module lane_row_buffer (
   logic        fail_a;
   logic        fail_b;
 
-  // Port B fetches the next pair while port A writes this one, so the ports
-  // never meet on one address. Pair 0 of the next row is read with beat 255.
-  assign read_addr = beat_index + 8'd1;
+  // Port B reads the pair of each beat as the pixel input takes it, a cycle
+  // before port A writes that beat, so pair 0 is read at the row start however
+  // the row before ended. A row of one beat that the next row follows at once
+  // would meet port A on word 0, so that read is left out. The jobs that read
+  // that pair also need beat 1 of the row before, which never came, so they
+  // are short.
+  assign read_enable = next_valid && !(beat_valid && beat_index == 8'd0 && next_index == 8'd0);
   assign write_word = {8'd0, beat_data};
 
   // MACRO
@@ -48,10 +54,10 @@ module lane_row_buffer (
     .a_addr    (beat_index),
     .a_din     (write_word),
     .a_dout    (a_dout),
-    .b_men     (beat_valid),
+    .b_men     (read_enable),
     .b_wen     (1'b0),
     .b_ren     (1'b1),
-    .b_addr    (read_addr),
+    .b_addr    (next_index),
     .b_din     (32'd0),
     .b_dout    (b_dout),
     .bist_a_en (row_bist_a_en),
