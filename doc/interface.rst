@@ -176,14 +176,18 @@ Short rows. Rows that break the requirement give flagged frames, never silent da
 the lanes recover at the next frame start with no reset:
 
 - A row that the generator skips sets the job-drop error for the frame that holds the row,
-  whether or not a sample falls due on it. A job that needs a beat that its row never
-  delivered gets a focus weight of 0, so it adds nothing to its pixel, and it sets the
-  job-drop error for its frame unless its focus weight was 0 already.
+  whether or not a sample falls due on it. A job that needs a beat that its own row or the
+  row before it never delivered gets a focus weight of 0, so it adds nothing to its pixel,
+  and it sets the job-drop error for its frame unless its focus weight was 0 already. This
+  holds for jobs that launch on their row and for those that wait into the next.
+- Rows past a frame's 2,048th contribute nothing, so the frame is exact. Each of them sets
+  the job-drop error for its frame, which flags the frame if the drain has not finished it.
 - The lane follows every frame start and lenslet-row start of its stream, also those of
-  rows that the generator skips. A skipped frame start still advances the lane's frame
-  number and ends the frame before. A skipped row 31 of a lenslet row still ends that
-  lenslet row for the drain. A skipped lenslet-row start still moves the next-row records
-  to the current-row buffer when the generator takes its next row.
+  rows that the generator skips and of rows past a frame's 2,048th. A skipped frame start
+  still advances the lane's frame number and ends the frame before. A skipped row 31 of a
+  lenslet row still ends that lenslet row for the drain. A skipped lenslet-row start still
+  moves the next-row records to the current-row buffer when the generator takes its next
+  row.
 - Each lenslet-row start of the stream takes exactly one set of 16 records from dispatch.
   Where the generator skips a lenslet row whole (for example a lenslet row cut to one
   sensor row by a frame start), the set meant for it is discarded and the next lenslet row
@@ -367,8 +371,9 @@ Errors
    * - job drop
      - lane
      - the patch generator fell more than its pixel history behind the stream, skipped a
-       sensor row, or met a job whose beat its row never delivered (see Short rows)
-     - the contribution's or the skipped row's frame
+       sensor row, met a job whose beat its row or the row before never delivered, or met
+       a row past its frame's 2,048th (see Short rows)
+     - the contribution's frame, or the frame of the skipped or surplus row
    * - slot full
      - lane
      - no free row slot for a contribution, behind a stall of ``out_tready`` or after a
@@ -376,7 +381,8 @@ Errors
      - the contribution's frame
    * - frame ahead
      - lane
-     - a contribution two or more frames ahead of the drain
+     - a contribution two or more frames ahead of the drain, or one for a row of the frame
+       being drained that the drain has already answered
      - the contribution's frame
    * - record missing
      - lane
@@ -620,9 +626,10 @@ Where requests meet
      - requests
      - outcome
    * - row buffer ``u_rowbuf``
-     - port A writes pair b of the current row while port B reads pair b + 1 of the
-       previous row
-     - the ports never address one word in one cycle, so the order is free
+     - port B reads the pair of the beat that the pixel input takes, while port A writes
+       the beat taken a cycle before
+     - the ports address one word in one cycle only when a row of one beat is followed at
+       once by the next row, and port B then leaves out its read
    * - accumulator bank
      - two updates of one word in flight
      - the later update takes the sum from the write register, so both count

@@ -47,12 +47,15 @@ module carabid_lane #(
 
   // PIXEL INPUT
   logic        run;
+  logic        next_valid;
+  logic [7:0]  next_index;
   logic        beat_valid;
   logic [23:0] beat_data;
   logic [7:0]  beat_index;
   logic [10:0] row;
   logic [1:0]  row_seq;
   logic        row_sof;
+  logic        row_over;
   logic [23:0] prev_data;
 
   // RECORDS
@@ -163,12 +166,15 @@ module carabid_lane #(
     .pix_valid  (pix_valid),
     .pix_sol    (pix_sol),
     .pix_sof    (pix_sof),
+    .next_valid (next_valid),
+    .next_index (next_index),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .beat_index (beat_index),
     .row        (row),
     .row_seq    (row_seq),
-    .row_sof    (row_sof)
+    .row_sof    (row_sof),
+    .row_over   (row_over)
   );
 
   lane_row_buffer u_row_buffer (
@@ -176,6 +182,8 @@ module carabid_lane #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
+    .next_valid    (next_valid),
+    .next_index    (next_index),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
@@ -248,6 +256,7 @@ module carabid_lane #(
     .row                (row),
     .row_seq            (row_seq),
     .row_sof            (row_sof),
+    .row_over           (row_over),
     .swap               (swap),
     .swap_skip          (swap_skip),
     .next_ready         (next_ready),
