@@ -107,10 +107,11 @@ set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # The reset release is synchronized, so rst_n has no hold requirement of its own
 set_false_path -hold -from [get_ports rst_n]
 
-# trst_n is asserted asynchronously and released through a synchronizer on tck. Its assertion must reach the TAP within one tck period.
-set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
-# The TAP reset release is synchronized, so trst_n has no hold requirement of its own
-set_false_path -hold -from [get_ports trst_n]
+# trst_n resets the TAP flops directly. Its release is a TAP input like tms, held to the
+# same budget by the recovery and removal checks at those flops, including the tdo flop
+# on the falling edge.
+set_input_delay {*}$tap_outside -max $tap_budget [get_ports trst_n]
+set_input_delay {*}$tap_outside -min 0.0 [get_ports trst_n]
 
 # CROSSINGS BETWEEN TCK AND THE CORE CLOCK
 

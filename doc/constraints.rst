@@ -97,7 +97,7 @@ The budgets are the specification's. Minimum delays are 0 at every port.
      - core
      - 4.7 ns
      - 4.3 ns
-   * - ``tms``, ``tdi``, ``tdo``
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``
      - ``tck``
      - 16 ns (40%)
      - 16 ns (40%)
@@ -105,7 +105,7 @@ The budgets are the specification's. Minimum delays are 0 at every port.
      - core
      - 40%
      - 40%
-   * - ``rst_n``, ``trst_n``
+   * - ``rst_n``
      - none
      - bound, see below
      -
@@ -195,10 +195,6 @@ Exceptions
      - asserted asynchronously and released through the two-stage
        synchronizer on the core clock, or directly by the tester in test mode
    * - top
-     - ``set_max_delay`` of 40 ns from ``trst_n``, and ``set_false_path -hold``
-     - all
-     - asserted asynchronously and released through a synchronizer on ``tck``
-   * - top
      - ``set_max_delay`` of one core period from ``tck`` to the core clock, and
        ``set_false_path -hold``
      - all
@@ -212,7 +208,10 @@ Exceptions
 
 The lane's ``rst_n`` is released synchronously by the top, so the lane times it as an
 ordinary input with recovery and removal checks. It needs no exception and no
-crossing entry at the lane.
+crossing entry at the lane. The top's ``trst_n`` is timed the same way against ``tck``,
+because it resets the TAP flops with no synchronizer, so that the first rising edge
+after its release moves the controller. Its 16 ns budget leaves 4 ns to the falling
+edge that clocks the ``tdo`` flop.
 
 We use no multicycle path. The banks' read data is registered at the macro pins,
 and the BIST collars compare that register, so the SRAM read path is a plain
@@ -227,7 +226,6 @@ top, every asynchronous input and crossing has an entry:
 - ``rst_n`` is a reset crossing in func and bist. In shift and capture the synchronizer
   is bypassed and the entry is of scheme other, because the tester changes ``rst_n``
   only while ``test_clk`` is stopped.
-- ``trst_n`` is a reset crossing into ``tck`` in every mode.
 - The BIST run and error-clear bits, and BIST done, busy and the sticky errors, pass
   two-stage synchronizers.
 - The fail bits of the 14 SRAMs are qualified by the synchronized done.

@@ -254,9 +254,11 @@ take as the pin's insertion delay. ``test_clk`` (50 MHz) replaces ``clk`` throug
 multiplexer while ``test_mode`` is 1. ``tck`` is asynchronous to both.
 
 ``rst_n`` may be asserted at any time and must be held for at least four ``clk`` cycles, and
-``trst_n`` for at least two ``tck`` cycles. Both are released through synchronizers inside
-the block. In test mode ``rst_n`` bypasses its synchronizer, so the tester must change it only
-while ``test_clk`` is stopped. After a core reset the block discards parameter words up to the
+``trst_n`` for at least two ``tck`` cycles. ``rst_n`` is released through a synchronizer
+inside the block. In test mode it bypasses that synchronizer, so the tester must change it
+only while ``test_clk`` is stopped. ``trst_n`` acts on the TAP flops directly, so its release
+must meet the TAP's input budget against the rising edge of ``tck``, as ``tms`` does, and the
+controller follows ``tms`` from the first rising edge after it. After a core reset the block discards parameter words up to the
 first ``param_tlast``, so the parameter source restarts with a filler word that has
 ``param_tlast`` set, then frame 0.
 

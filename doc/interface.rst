@@ -641,7 +641,10 @@ Resets
    * - ``trst_n``
      - 2 cycles of ``tck``
      - resets the TAP to Test-Logic-Reset with IDCODE selected, and clears the BIST run and
-       error-clear bits. The core keeps running; a BIST run in progress completes.
+       error-clear bits, asynchronously. The release must meet the TAP's input timing
+       against the rising edge of ``tck``, and the controller moves by ``tms`` from the
+       first rising edge after it. The core keeps running; a BIST run in progress
+       completes.
 
 The reset of one domain never starts BIST, and no port accepts a transfer while the logic
 behind it is in reset.

@@ -777,7 +777,8 @@ clock port, ``clk``, which carries ``test_clk`` in the test modes. Clock gates a
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on
 ``clk`` at the top, which ``test_mode`` bypasses. The lanes receive it already synchronized.
-``trst_n`` resets the TAP and is synchronized to ``tck``. The TAP's BIST register holds a
+``trst_n`` resets the TAP flops directly, with no synchronizer, and its release is timed
+against ``tck`` as a TAP input. The TAP's BIST register holds a
 level run bit, which is synchronized into ``clk``, and the engines start on its rising edge.
 The register that detects the edge resets to 1, so a bit that is already high when the core
 leaves reset starts nothing, and the falling edge of a TAP reset is ignored. Done crosses

@@ -62,11 +62,6 @@ modes = ["shift", "capture"]
 reason = "test mode bypasses the core reset synchronizer, and the tester changes rst_n only while test_clk is stopped"
 
 [[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-reason = "TAP reset, asserted asynchronously and released by a synchronizer on tck"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_test.u_tap_registers.bist_run", "u_test.u_tap_registers.bist_err_clear"]
 reason = "BIST run and error-clear levels from the TAP into the core clock"
@@ -86,6 +81,15 @@ scheme = "qualified"
 from = ["u_lane*.bist_fail", "u_param_ring.u_parambuf_collar.fail", "u_out_buffer.u_outbuf_collar.fail"]
 to = ["u_test.u_tap_registers.dr_shift"]
 reason = "the BIST fail bits are static while done is high, and the synchronized done gates them into the capture"
+
+# TAP RESET
+
+# trst_n resets the TAP flops directly and its release is timed against tck, with recovery
+# and removal at those flops, so it is a TAP input and no crossing.
+[[timing.port]]
+name = "trst_n"
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0, 40]
 
 # SCAN PORTS IN FUNCTIONAL MODES
 

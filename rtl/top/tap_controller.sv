@@ -1,4 +1,4 @@
-// IEEE 1149.1 TAP state machine with its reset synchronizer and TDO register.
+// IEEE 1149.1 TAP state machine and TDO register.
 module tap_controller (
   input  logic tck,
   input  logic trst_n,
@@ -38,14 +38,10 @@ module tap_controller (
   tap_state_t tap_state;
   tap_state_t tap_next;
 
-  // RESET SYNCHRONIZER
-  // The TAP flops are not scanned, so the test-mode bypass is never used.
-  reset_sync u_trst_sync (
-    .clk       (tck),
-    .rst_n_in  (trst_n),
-    .test_mode (1'b0),
-    .rst_n_out (tap_rst_n)
-  );
+  // RESET
+  // trst_n reaches the TAP flops with no synchronizer, so the first rising edge of tck after
+  // its release already follows tms. The release is timed against tck like tms.
+  assign tap_rst_n = trst_n;
 
   // STATE MACHINE
   always_comb begin
