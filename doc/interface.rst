@@ -286,8 +286,11 @@ Packet rules:
   delta = (s - n) mod 16,384. A record block with delta of 8,192 or more is late: it is
   discarded and sets the late error. A block with delta from 4 to 8,191 is held:
   ``param_tready`` stays low on its first payload word until dispatch reaches s - 3. A block
-  with delta from 0 to 3 is stored in ring slot (r mod 4), and replaces a block already
-  stored for the same row.
+  with delta from 0 to 3 is written into a free slot of the ring and is stored once its
+  last word has been taken. It then replaces a block already stored for the same row,
+  which serves dispatch until that moment. While all four slots hold stored blocks, a
+  block that replaces one of them is held on its first payload word until dispatch has
+  read a slot.
 - Dispatch numbers lenslet rows in its own order, 64 to a frame, whatever the pixel streams
   do. A frame cut short, or one that runs longer than 64 lenslet rows, shifts this
   numbering against the output frames. The record blocks must then follow the dispatch
@@ -298,7 +301,9 @@ Packet rules:
   the reads of that slot.
 - Dispatch passes a row when it starts serving it. A row whose block is not stored by then
   renders with nominal records and sets the underrun error; a block for that row that
-  comes later is late.
+  comes later is late. A discarded or late block leaves a block stored before it for the
+  same row in place, so that block renders the row and only the packet or late error is
+  set.
 - After a core reset, and after a BIST run, the input discards words up to and including
   the first word with ``param_tlast``, dispatch expects frame 0, row 0, and the
   configuration returns to its reset values. A source that starts with a header must first
@@ -622,6 +627,10 @@ Where requests meet
    * - ring slot
      - a block arrives for a row that dispatch is passing in the same cycle
      - dispatch wins: the block is late
+   * - ring slot
+     - a block for a row that is already stored
+     - the new block is written into another slot, and dispatch reads the stored one until
+       the new block's last word has been taken
 
 Resets
 ------

@@ -390,7 +390,7 @@ Top
    * - parameter input
      - AXI4-Stream slave, checks headers and lengths, discards malformed packets
    * - parameter buffer
-     - ``u_parambuf``, a ring of four lenslet rows of 64 records, written by row number
+     - ``u_parambuf``, four slots of 64 records, each tagged with its lenslet row
    * - record dispatch
      - reads the next lenslet row, looks up step and focus, and broadcasts the records on
        one bus with a valid per lane
@@ -417,10 +417,16 @@ Each record block carries its frame and lenslet-row numbers and is stored by row
 one late or lost block never shifts the rows after it. Dispatch serves a row as soon as all
 four lanes ask, which happens when the lanes start the row before it. A block must
 therefore be in the ring about one lenslet row (8,192 cycles) ahead of its own row, and the
-input holds a block that is more than three rows ahead. A block for lenslet row n + 3 is
-written into the slot of row n - 1, which dispatch may still be reading. Dispatch reads a
-row's 64 records on consecutive cycles and the read wins a collision with the input, so the
-writes never overtake the reads.
+input holds a block that is more than three rows ahead.
+
+The ring's macro holds exactly four rows, so there is no room for a second copy of a slot.
+We write each block into a free slot instead and keep a valid bit and a row tag per slot.
+The last word of a well-formed block that is not late sets its slot valid with its row, and
+in the same cycle clears a slot that held the same row, so a block that breaks off or comes
+late never disturbs the block that it was meant to replace. Dispatch compares the next row
+with all four tags. A block for lenslet row n + 3 finds a free slot only once dispatch has
+read row n - 1, and a replacement waits the same way while all four slots are valid. The
+input never writes while dispatch may read, so the writes never overtake the reads.
 
 The normalizer's dividers take a 22-bit dividend and a 10-bit divisor. The output buffer
 receives a word of four pixels every two cycles from the normalizer and gives one to the
@@ -708,7 +714,8 @@ no logic to reach the estimate.
   of the parameter input and the output stream, so the ports have no logic of their own
   until the layout adds 240 port buffers.
 - Parameter input and ring (805 cells). The 256 records are held in ``u_parambuf``, so the
-  cells check packets and keep the four slot tags, the port multiplexer and the collar.
+  cells check packets and keep the four slot tags and valid bits, the port multiplexer and
+  the collar.
 - Record dispatch (832). The step 4/v is a table of the 65 depth codes rather than a
   divider, and the focus look-up is a multiplexer on the active table.
 - Seam merger (1,439). A row streams through, and only the previous lane's words 64 and 65

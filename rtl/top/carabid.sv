@@ -273,7 +273,6 @@ module carabid (
   logic         slot_set;
   logic [1:0]   slot_set_index;
   logic [13:0]  slot_set_tag;
-  logic         slot_clear;
   logic         ring_read;
   logic [7:0]   ring_read_addr;
   logic [22:0]  ring_read_data;
@@ -306,14 +305,12 @@ module carabid (
     .ring_claim      (ring_claim),
     .row_frame       (row_frame),
     .slot_valid      (slot_valid),
-    .slot_tags       (slot_tags),
     .ring_write      (ring_write),
     .ring_write_addr (ring_write_addr),
     .ring_write_data (ring_write_data),
     .slot_set        (slot_set),
     .slot_set_index  (slot_set_index),
     .slot_set_tag    (slot_set_tag),
-    .slot_clear      (slot_clear),
     .cfg_write       (cfg_write),
     .cfg_index       (cfg_index),
     .cfg_data        (cfg_data),
@@ -335,7 +332,6 @@ module carabid (
     .slot_set        (slot_set),
     .slot_set_index  (slot_set_index),
     .slot_set_tag    (slot_set_tag),
-    .slot_clear      (slot_clear),
     .read_en         (ring_read),
     .read_addr       (ring_read_addr),
     .read_data       (ring_read_data),

@@ -18,14 +18,12 @@ module param_input (
 
   // RING
   input  logic [3:0]  slot_valid,
-  input  logic [55:0] slot_tags,
   output logic        ring_write,
   output logic [7:0]  ring_write_addr,
   output logic [22:0] ring_write_data,
   output logic        slot_set,
   output logic [1:0]  slot_set_index,
   output logic [13:0] slot_set_tag,
-  output logic        slot_clear,
 
   // CONFIGURATION
   output logic        cfg_write,
@@ -74,6 +72,9 @@ module param_input (
   logic        late_now;
   logic        window_ok;
   logic        slot_open;
+  logic [1:0]  free_slot;
+  logic [1:0]  write_slot;
+  logic        block_start;
   logic        payload_ready;
   logic        record_word;
   logic        record_end;
@@ -127,9 +128,9 @@ module param_input (
   // READY
   // The port drops param_tready for two cycles after every header, so the hold decision for
   // the first payload word comes from registered state only. A payload word then waits while
-  // its row is more than three rows ahead, while its slot still holds an earlier row that
-  // dispatch has passed, and while dispatch may read the ring in the cycle of its write.
-  assign slot_open = !slot_valid[seq[1:0]] || slot_tags[14*seq[1:0] +: 14] == seq;
+  // its row is more than three rows ahead, while every slot holds a stored block, and while
+  // dispatch may read the ring in the cycle of its write.
+  assign slot_open = !(&slot_valid);
 
   always_comb begin
     case (state)
@@ -149,21 +150,37 @@ module param_input (
     end
   end
 
+  // WRITE SLOT
+  // A block is written into a free slot and stored by its last word, so a block already
+  // stored for the same row serves dispatch until then. A block that breaks off or comes
+  // late leaves it in place.
+  always_comb begin
+    free_slot = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        free_slot = 2'(i);
+      end
+    end
+  end
+
+  assign block_start = accept && state == RECORD && count == 6'd0 && !word_valid;
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      write_slot <= free_slot;
+    end
+  end
+
   // RING AND CONFIGURATION WRITES
   assign record_word = word_valid && state == RECORD;
   assign record_end = record_word && word_last && count == 6'd63;
 
   assign ring_write = record_word;
-  assign ring_write_addr = {seq[1:0], count};
+  assign ring_write_addr = {write_slot, count};
   assign ring_write_data = word[22:0];
   assign slot_set = record_end && !late_now;
-  assign slot_set_index = seq[1:0];
+  assign slot_set_index = write_slot;
   assign slot_set_tag = seq;
-
-  // A block for a row already stored replaces it, so the slot is given up as its first payload
-  // word is taken. Dispatch starting that row in the next cycle then finds no block instead of
-  // a mixture of the two.
-  assign slot_clear = accept && state == RECORD && count == 6'd0 && !word_valid;
 
   assign cfg_write = word_valid && state == CONFIG;
   assign cfg_index = count[2:0];

@@ -1,4 +1,4 @@
-// Ring of four lenslet-row record slots in the parameter buffer.
+// Four tagged lenslet-row record slots in the parameter buffer.
 module param_ring (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,7 +13,6 @@ module param_ring (
   input  logic         slot_set,
   input  logic [1:0]   slot_set_index,
   input  logic [13:0]  slot_set_tag,
-  input  logic         slot_clear,
 
   // READS BY DISPATCH
   input  logic         read_en,
@@ -45,6 +44,7 @@ module param_ring (
   logic [31:0] din;
   logic [31:0] dout;
   logic        read_pending;
+  logic [3:0]  replaced;
 
   // PORT ARBITRATION
   // The input never writes in a cycle that dispatch claimed, so read priority only settles
@@ -100,6 +100,14 @@ module param_ring (
   end
 
   // SLOT STATE
+  // A stored block gives up the slot of the block that it replaces in the same cycle, so a
+  // row is never held in two slots.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      replaced[i] = slot_set && slot_valid[i] && slot_tags[14*i +: 14] == slot_set_tag;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -109,7 +117,7 @@ module param_ring (
       for (int i = 0; i < 4; i++) begin
         if (slot_set && slot_set_index == 2'(i)) begin
           slot_valid[i] <= 1'b1;
-        end else if (slot_clear && slot_set_index == 2'(i)) begin
+        end else if (replaced[i]) begin
           slot_valid[i] <= 1'b0;
         end else if (slot_free && slot_free_index == 2'(i)) begin
           slot_valid[i] <= 1'b0;

@@ -54,6 +54,7 @@ module record_dispatch (
   logic [3:0]  request;
   logic        start_go;
   logic        slot_hit;
+  logic [1:0]  hit_slot;
   logic        row_hit;
   logic [1:0]  slot;
   logic [5:0]  index;
@@ -97,7 +98,18 @@ module record_dispatch (
   // After the last read, the guard waits until the bus pipeline is empty and the lanes' lowered
   // rec_req has reached the request register, so one row is never served twice.
   assign row_start = state == START;
-  assign slot_hit = slot_valid[next_seq[1:0]] && slot_tags[14*next_seq[1:0] +: 14] == next_seq;
+
+  always_comb begin
+    slot_hit = 1'b0;
+    hit_slot = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (slot_valid[i] && slot_tags[14*i +: 14] == next_seq) begin
+        slot_hit = 1'b1;
+        hit_slot = 2'(i);
+      end
+    end
+  end
+
   assign cfg_apply = row_start && next_seq[5:0] == 6'd0;
 
   // The claim is raised two cycles before the first read, because a payload word accepted
@@ -135,7 +147,7 @@ module record_dispatch (
         end
         START: begin
           row_hit <= slot_hit;
-          slot <= next_seq[1:0];
+          slot <= hit_slot;
           row_frame <= next_seq[13:6];
           next_seq <= next_seq + 14'd1;
           index <= '0;
