@@ -286,9 +286,10 @@ the pending list.
      - Dispatch numbers lenslet rows 64 to a frame whatever the pixel streams do, so after a
        frame cut short a missing block of output frame 1 raises an underrun for frame 0.
      - moderate
-     - The interface note now says that blocks follow the dispatch order and that the top's
-       errors and a new configuration follow the block's frame number.
-     - interface note, Parameter stream
+     - The interface note says that blocks follow the dispatch order and that a new
+       configuration follows the block's frame number. The top's errors now flag the frame
+       that renders their row, which the top finds on pixel stream 0.
+     - interface note, Parameter stream and Errors
    * - R36
      - The note gave a lead of up to 254 frames but not what a longer lead does; at 255 the
        drain waits, and at 256 a frame's contributions join an earlier frame's slots.

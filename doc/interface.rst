@@ -294,8 +294,8 @@ Packet rules:
 - Dispatch numbers lenslet rows in its own order, 64 to a frame, whatever the pixel streams
   do. A frame cut short, or one that runs longer than 64 lenslet rows, shifts this
   numbering against the output frames. The record blocks must then follow the dispatch
-  order, and the top's errors and a new configuration follow the block's frame number, not
-  the output frame.
+  order, and a new configuration follows the block's frame number, not the output frame.
+  The top's errors still flag the output frame that renders their row (Errors).
 - Dispatch reads the 64 records of a row on consecutive cycles, and its reads win over
   writes, so a block written into the slot that dispatch has just passed never overtakes
   the reads of that slot.
@@ -344,19 +344,21 @@ Errors
    * - packet
      - top
      - malformed packet
-     - the frame of the last row that dispatch started (frame 0 before the first)
+     - the frame that renders the last row that dispatch started (the first frame before
+       dispatch has started a row)
    * - late
      - top
      - record block for a row already passed
-     - the block's own frame, or the frame being sent if that one has already gone out
+     - the frame that renders the block's row, or the frame being sent if that one has
+       already gone out
    * - underrun
      - top
      - row dispatched with nominal records
-     - that row's frame
+     - the frame that renders that row
    * - bad record
      - top
      - depth code or lens type out of range
-     - that row's frame
+     - the frame that renders that row
    * - job drop
      - lane
      - the patch generator fell more than its pixel history behind the stream, skipped a
@@ -386,22 +388,34 @@ F, so a frame in that range without an error of its own is flagged too. Every co
 such a frame is dropped, so in practice each of them has a frame-ahead error.
 
 The top keeps its own errors (packet, late, underrun and bad record) the same way: exact flags
-for the frame being sent and the next one, and a range for frames two or more ahead. These
-errors carry dispatch's frame numbers, which run ahead of the output frames behind a stall of
-``out_tready`` and can fall behind them after frames cut short, so the top places them by its
-lead L. L is the number of frames that dispatch has started since the last core reset or BIST
-run, less the number of frames that the output has finished; dispatch's start of frame 0
-after the reset or BIST run does not count. An error of frame E, raised while the last row
-that dispatch started is in frame D, lies k = L - ((D - E) mod 256) frames ahead of the frame
-being sent:
+for the frame being sent and the next one, and a range for frames two or more ahead. Each of
+them concerns one row of dispatch's numbering, with its sequence number s (Parameter stream),
+and flags the output frame whose lanes render that row. Dispatch's numbering can run apart from
+the output frames after a frame cut short, so the top follows pixel stream 0 as lane 0 takes
+it: from the first frame start after the lane's zero sweep, every frame start and every 32nd
+sensor row after it is a lenslet-row start, and the i-th lenslet-row start since the last
+core reset or BIST run (from i = 0) takes the records of row s = i mod 16,384. The frame of
+that start is the error's frame G. An error whose lenslet-row start has not come yet waits
+for it.
+
+The top places the error by its lead P, the number of frames that have started on pixel
+stream 0 since the last core reset or BIST run, less the number of frames that the output has
+finished. The first frame after the reset or BIST run does not count. An error of frame G,
+placed while the newest frame on pixel stream 0 is C, lies k = P - (C - G) frames ahead of
+the frame being sent:
 
 - k of 0 or less flags the frame being sent, or the next frame if the frame being sent ends
   in the same cycle;
 - k = 1 flags the next frame;
 - k of 2 or more flags every frame from two ahead of the frame being sent up to k ahead.
 
-Underrun, bad record and packet errors have E = D, so k = L. L must stay between -256 and
-254; beyond that the top's flags are undefined until the next core reset or BIST run.
+The top keeps the first lenslet-row start of frame C and of the three frames before it, so
+C - G is exact up to 3. A row before the first start f of frame C - 3 is taken to lie in frame
+C - 4 - ((f - 1 - s) div 64), as if every earlier frame had 64 lenslet rows. In practice this
+concerns late blocks alone, because the other errors concern the row that dispatch started
+last, whose lenslet row is the newest or the next on the streams. P must stay
+between -256 and 254; beyond that the top's flags are undefined until the next core reset or
+BIST run.
 
 Lane ports
 ----------

@@ -406,6 +406,9 @@ Top
    * - output
      - AXI4-Stream master, two pixels a beat, with end of row, start of frame and the
        frame's error flag
+   * - error frames
+     - follows the frames and lenslet-row starts of pixel stream 0, and gives each top
+       error the frame that renders its row
    * - TAP
      - IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS, BIST and error registers
    * - BIST engine

@@ -264,7 +264,7 @@ module carabid (
   logic [13:0]  next_seq;
   logic         row_start;
   logic         ring_claim;
-  logic [7:0]   row_frame;
+  logic [13:0]  row_seq;
   logic [3:0]   slot_valid;
   logic [55:0]  slot_tags;
   logic         ring_write;
@@ -286,11 +286,10 @@ module carabid (
   logic [191:0] focus_table;
   logic         err_packet;
   logic         err_late;
-  logic [7:0]   input_err_frame;
+  logic [13:0]  late_seq;
   logic         err_underrun;
   logic         err_bad_record;
   logic         lanes_ready;
-  logic         frame_started;
 
   param_input u_param_input (
     .clk             (core_clk),
@@ -303,7 +302,6 @@ module carabid (
     .next_seq        (next_seq),
     .row_start       (row_start),
     .ring_claim      (ring_claim),
-    .row_frame       (row_frame),
     .slot_valid      (slot_valid),
     .ring_write      (ring_write),
     .ring_write_addr (ring_write_addr),
@@ -317,7 +315,7 @@ module carabid (
     .cfg_commit      (cfg_commit),
     .err_packet      (err_packet),
     .err_late        (err_late),
-    .err_frame       (input_err_frame)
+    .late_seq        (late_seq)
   );
 
   param_ring u_param_ring (
@@ -373,16 +371,13 @@ module carabid (
     .next_seq        (next_seq),
     .row_start       (row_start),
     .ring_claim      (ring_claim),
-    .row_frame       (row_frame),
+    .row_seq         (row_seq),
     .lanes_ready     (lanes_ready),
     .cfg_apply       (cfg_apply),
     .focus_table     (focus_table),
     .err_underrun    (err_underrun),
     .err_bad_record  (err_bad_record)
   );
-
-  // Dispatch begins in frame 0 after a restart, so only later frame starts count.
-  assign frame_started = cfg_apply && lanes_ready;
 
   config_regs u_config_regs (
     .clk         (core_clk),
@@ -444,6 +439,38 @@ module carabid (
     .pix_err     (pix_err)
   );
 
+  // ERROR FRAMES
+  // The top's errors about records are placed on the frame that renders their row, which
+  // the top follows on the pixel stream of lane 0.
+  logic         frame_started;
+  logic         place_row;
+  logic [7:0]   row_back;
+  logic         place_late;
+  logic [7:0]   late_back;
+  logic         place_start;
+
+  error_frames u_error_frames (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .restart        (restart),
+    .lane_run       (rec_req[0]),
+    .pix_valid      (pix0_valid),
+    .pix_sol        (pix0_sol),
+    .pix_sof        (pix0_sof),
+    .err_packet     (err_packet),
+    .err_underrun   (err_underrun),
+    .err_bad_record (err_bad_record),
+    .row_seq        (row_seq),
+    .err_late       (err_late),
+    .late_seq       (late_seq),
+    .frame_started  (frame_started),
+    .place_row      (place_row),
+    .row_back       (row_back),
+    .place_late     (place_late),
+    .late_back      (late_back),
+    .place_start    (place_start)
+  );
+
   // OUTPUT
   logic         word_valid;
   logic [47:0]  word_data;
@@ -497,11 +524,14 @@ module carabid (
     .out_tuser          (out_tuser),
     .err_packet         (err_packet),
     .err_late           (err_late),
-    .input_err_frame    (input_err_frame),
     .err_underrun       (err_underrun),
     .err_bad_record     (err_bad_record),
-    .dispatch_err_frame (row_frame),
     .frame_started      (frame_started),
+    .place_row          (place_row),
+    .row_back           (row_back),
+    .place_late         (place_late),
+    .late_back          (late_back),
+    .place_start        (place_start),
     .stat_clear         (stat_clear),
     .top_stat_err       (top_stat_err)
   );

@@ -21,11 +21,14 @@ module out_stream (
   // ERROR EVENTS
   input  logic        err_packet,
   input  logic        err_late,
-  input  logic [7:0]  input_err_frame,
   input  logic        err_underrun,
   input  logic        err_bad_record,
-  input  logic [7:0]  dispatch_err_frame,
-  input  logic        frame_started,     // dispatch has started a new frame
+  input  logic        frame_started,     // a frame after the first has started on the pixel streams
+  input  logic        place_row,
+  input  logic [7:0]  row_back,          // frames from the error's frame back to the newest one
+  input  logic        place_late,
+  input  logic [7:0]  late_back,
+  input  logic        place_start,       // an error of the newest frame
   input  logic        stat_clear,
   output logic [3:0]  top_stat_err       // packet, late, underrun, bad record from bit 3
 );
@@ -50,16 +53,18 @@ module out_stream (
   logic        frame_end;
   logic        frame_flagged;
 
-  logic signed [8:0] lead;      // frames dispatch has started less frames sent, but for the last end
+  logic signed [8:0] lead;      // frames started on the streams less frames sent, but for the last end
   logic        frame_ended;     // a frame ended in the last cycle
   logic signed [9:0] lead_now;
   logic [1:0]  near_flags;      // the frame being sent and the next one
   logic [7:0]  far_reach;       // frames from two ahead to this many ahead are flagged
-  logic [7:0]  input_behind;
-  logic signed [9:0] input_ahead;
-  logic signed [9:0] dispatch_ahead;
-  logic [7:0]  input_far;
-  logic [7:0]  dispatch_far;
+  logic signed [9:0] row_ahead;
+  logic signed [9:0] late_ahead;
+  logic signed [9:0] start_ahead;
+  logic [7:0]  row_far;
+  logic [7:0]  late_far;
+  logic [7:0]  start_far;
+  logic [7:0]  row_late_far;
   logic [7:0]  new_far;
   logic [1:0]  near_set;        // errors for the frame being sent or earlier, and the next
   logic [7:0]  far_hold;
@@ -141,28 +146,34 @@ module out_stream (
   end
 
   // FRAME ERRORS
-  // The top's errors carry dispatch's frame numbers, which run ahead of the output, or behind
-  // it after frames cut short. Each error is placed by its distance from the frame being sent:
-  // the lead, less how far its frame lies behind dispatch's own. Both outcomes of a frame end
-  // are prepared from registered state, so out_tready only selects between them.
-  assign input_behind = dispatch_err_frame - input_err_frame;
+  // Each top error comes with the frame that renders its row, as frames back from the newest
+  // frame on the pixel streams. The lead less that count places it against the frame being
+  // sent. Both outcomes of a frame end are prepared from registered state, so out_tready only
+  // selects between them.
   assign lead_now = 10'(lead) - 10'(frame_ended);
-  assign input_ahead = lead_now - 10'(input_behind);
-  assign dispatch_ahead = lead_now;
+  assign row_ahead = lead_now - 10'(row_back);
+  assign late_ahead = lead_now - 10'(late_back);
+  assign start_ahead = lead_now;
 
-  assign input_far = (err_packet || err_late) && input_ahead >= 10'sd2 ? input_ahead[7:0] : 8'd0;
-  assign dispatch_far = (err_underrun || err_bad_record) && dispatch_ahead >= 10'sd2 ? dispatch_ahead[7:0] : 8'd0;
-  assign new_far = input_far > dispatch_far ? input_far : dispatch_far;
+  assign row_far = place_row && row_ahead >= 10'sd2 ? row_ahead[7:0] : 8'd0;
+  assign late_far = place_late && late_ahead >= 10'sd2 ? late_ahead[7:0] : 8'd0;
+  assign start_far = place_start && start_ahead >= 10'sd2 ? start_ahead[7:0] : 8'd0;
+  assign row_late_far = row_far > late_far ? row_far : late_far;
+  assign new_far = row_late_far > start_far ? row_late_far : start_far;
 
   always_comb begin
     near_set = '0;
-    if (err_packet || err_late) begin
-      near_set[0] = near_set[0] || input_ahead <= 10'sd0;
-      near_set[1] = near_set[1] || input_ahead == 10'sd1;
+    if (place_row) begin
+      near_set[0] = near_set[0] || row_ahead <= 10'sd0;
+      near_set[1] = near_set[1] || row_ahead == 10'sd1;
     end
-    if (err_underrun || err_bad_record) begin
-      near_set[0] = near_set[0] || dispatch_ahead <= 10'sd0;
-      near_set[1] = near_set[1] || dispatch_ahead == 10'sd1;
+    if (place_late) begin
+      near_set[0] = near_set[0] || late_ahead <= 10'sd0;
+      near_set[1] = near_set[1] || late_ahead == 10'sd1;
+    end
+    if (place_start) begin
+      near_set[0] = near_set[0] || start_ahead <= 10'sd0;
+      near_set[1] = near_set[1] || start_ahead == 10'sd1;
     end
   end
 

@@ -14,7 +14,6 @@ module param_input (
   input  logic [13:0] next_seq,
   input  logic        row_start,      // dispatch passes next_seq in this cycle
   input  logic        ring_claim,     // dispatch may read the ring in the next two cycles
-  input  logic [7:0]  row_frame,
 
   // RING
   input  logic [3:0]  slot_valid,
@@ -34,7 +33,7 @@ module param_input (
   // ERRORS
   output logic        err_packet,
   output logic        err_late,
-  output logic [7:0]  err_frame
+  output logic [13:0] late_seq
 );
 
   localparam logic [7:0] SYNC_CODE = 8'hC5;
@@ -269,18 +268,16 @@ module param_input (
     if (!rst_n) begin
       err_packet <= 1'b0;
       err_late <= 1'b0;
-      err_frame <= '0;
+      late_seq <= '0;
     end else if (restart) begin
       err_packet <= 1'b0;
       err_late <= 1'b0;
-      err_frame <= '0;
+      late_seq <= '0;
     end else begin
       err_packet <= packet_fault;
       err_late <= late_fault;
-      if (packet_fault) begin
-        err_frame <= row_frame;
-      end else if (late_fault) begin
-        err_frame <= check_seq[13:6];
+      if (late_fault) begin
+        late_seq <= check_seq;
       end
     end
   end

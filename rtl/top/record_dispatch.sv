@@ -26,7 +26,7 @@ module record_dispatch (
   output logic [13:0]  next_seq,
   output logic         row_start,
   output logic         ring_claim,
-  output logic [7:0]   row_frame,
+  output logic [13:0]  row_seq,        // the last row started, 0 before the first
 
   // MERGER
   output logic         lanes_ready,    // every lane has asked for records since the restart
@@ -120,7 +120,7 @@ module record_dispatch (
     if (!rst_n) begin
       state <= IDLE;
       next_seq <= '0;
-      row_frame <= '0;
+      row_seq <= '0;
       row_hit <= 1'b0;
       slot <= '0;
       index <= '0;
@@ -130,7 +130,7 @@ module record_dispatch (
     end else if (restart) begin
       state <= IDLE;
       next_seq <= '0;
-      row_frame <= '0;
+      row_seq <= '0;
       row_hit <= 1'b0;
       slot <= '0;
       index <= '0;
@@ -148,7 +148,7 @@ module record_dispatch (
         START: begin
           row_hit <= slot_hit;
           slot <= hit_slot;
-          row_frame <= next_seq[13:6];
+          row_seq <= next_seq;
           next_seq <= next_seq + 14'd1;
           index <= '0;
           lanes_ready <= 1'b1;
