@@ -280,7 +280,10 @@ The record stream needs nothing new for short rows. Every lenslet-row start of t
 streams, in a skipped row or not, takes one record block, so dispatch's numbering stays on
 the output frames while each frame has 2048 rows. A frame cut short still shifts that
 numbering, as before, and the record blocks must then follow the dispatch order
-(interface note, Parameter stream).
+(interface note, Parameter stream). The error flags do not shift with it: the top finds the
+frame that renders each row on pixel stream 0, so an underrun, a bad record, a malformed
+packet or a late block flags that frame (interface note, Errors). Pixel stream 0 must
+therefore carry the frame and row starts that the other groups carry.
 
 Production test
 ---------------
