@@ -288,9 +288,9 @@ Packet rules:
   ``param_tready`` stays low on its first payload word until dispatch reaches s - 3. A block
   with delta from 0 to 3 is written into a free slot of the ring and is stored once its
   last word has been taken. It then replaces a block already stored for the same row,
-  which serves dispatch until that moment. While all four slots hold stored blocks, a
-  block that replaces one of them is held on its first payload word until dispatch has
-  read a slot.
+  which serves dispatch until that moment. While all four slots hold blocks, a block waits
+  on its first payload word until dispatch has read one of them, so a block that replaces
+  the one of row n while rows n to n + 3 are all stored comes too late.
 - Dispatch numbers lenslet rows in its own order, 64 to a frame, whatever the pixel streams
   do. A frame cut short, or one that runs longer than 64 lenslet rows, shifts this
   numbering against the output frames. The record blocks must then follow the dispatch
