@@ -297,20 +297,24 @@ Packet rules:
   delta = (s - n) mod 16,384. A record block with delta of 8,192 or more is late: it is
   discarded and sets the late error. A block with delta from 4 to 8,191 is held:
   ``param_tready`` stays low on its first payload word until dispatch reaches s - 3. A block
-  with delta from 0 to 3 is stored in ring slot (r mod 4), and replaces a block already
-  stored for the same row.
+  with delta from 0 to 3 is written into a free slot of the ring. Once stored, it replaces
+  a block already stored for the same row, which serves dispatch until that moment. While all four slots hold blocks, a block waits
+  on its first payload word until dispatch has read one of them, so a block that replaces
+  the one of row n while rows n to n + 3 are all stored comes too late.
 - Dispatch numbers lenslet rows in its own order, 64 to a frame, whatever the pixel streams
   do. A frame cut short, or one that runs longer than 64 lenslet rows, shifts this
   numbering against the output frames. The record blocks must then follow the dispatch
-  order, and the top's errors and a new configuration follow the block's frame number, not
-  the output frame.
+  order, and a new configuration follows the block's frame number, not the output frame.
+  The top's errors still flag the output frame that renders their row (Errors).
 - Dispatch reads the 64 records of a row on consecutive cycles, and its reads win over
   writes, so a block written into the slot that dispatch has just passed never overtakes
   the reads of that slot.
 - Dispatch passes a row when it starts serving it. A block is stored once its last word has
   been taken, and a block still arriving when dispatch passes its row is late. A row whose
   block is not stored by then renders with nominal records and sets the underrun error, and
-  a block for that row that comes later is late too.
+  a block for that row that comes later is late too. A discarded or late block leaves a
+  block stored before it for the same row in place, so that block renders the row and only
+  the packet or late error is set.
 - After a core reset, and after a BIST run, the input discards words up to and including
   the first word with ``param_tlast``, dispatch expects frame 0, row 0, and the
   configuration returns to its reset values. A source that starts with a header must first
@@ -355,19 +359,21 @@ Errors
    * - packet
      - top
      - malformed packet
-     - the frame of the last row that dispatch started (frame 0 before the first)
+     - the frame that renders the last row that dispatch started (the first frame before
+       dispatch has started a row)
    * - late
      - top
      - record block for a row already passed
-     - the block's own frame, or the frame being sent if that one has already gone out
+     - the frame that renders the block's row, or the frame being sent if that one has
+       already gone out
    * - underrun
      - top
      - row dispatched with nominal records
-     - that row's frame
+     - the frame that renders that row
    * - bad record
      - top
      - depth code or lens type out of range
-     - that row's frame
+     - the frame that renders that row
    * - job drop
      - lane
      - the patch generator fell more than its pixel history behind the stream, skipped a
@@ -399,22 +405,34 @@ F, so a frame in that range without an error of its own is flagged too. Every co
 such a frame is dropped, so in practice each of them has a frame-ahead error.
 
 The top keeps its own errors (packet, late, underrun and bad record) the same way: exact flags
-for the frame being sent and the next one, and a range for frames two or more ahead. These
-errors carry dispatch's frame numbers, which run ahead of the output frames behind a stall of
-``out_tready`` and can fall behind them after frames cut short, so the top places them by its
-lead L. L is the number of frames that dispatch has started since the last core reset or BIST
-run, less the number of frames that the output has finished; dispatch's start of frame 0
-after the reset or BIST run does not count. An error of frame E, raised while the last row
-that dispatch started is in frame D, lies k = L - ((D - E) mod 256) frames ahead of the frame
-being sent:
+for the frame being sent and the next one, and a range for frames two or more ahead. Each of
+them concerns one row of dispatch's numbering, with its sequence number s (Parameter stream),
+and flags the output frame whose lanes render that row. Dispatch's numbering can run apart from
+the output frames after a frame cut short, so the top follows pixel stream 0 as lane 0 takes
+it: from the first frame start after the lane's zero sweep, every frame start and every 32nd
+sensor row after it is a lenslet-row start, and the i-th lenslet-row start since the last
+core reset or BIST run (from i = 0) takes the records of row s = i mod 16,384. The frame of
+that start is the error's frame G. An error whose lenslet-row start has not come yet waits
+for it.
+
+The top places the error by its lead P, the number of frames that have started on pixel
+stream 0 since the last core reset or BIST run, less the number of frames that the output has
+finished. The first frame after the reset or BIST run does not count. An error of frame G,
+placed while the newest frame on pixel stream 0 is C, lies k = P - (C - G) frames ahead of
+the frame being sent:
 
 - k of 0 or less flags the frame being sent, or the next frame if the frame being sent ends
   in the same cycle;
 - k = 1 flags the next frame;
 - k of 2 or more flags every frame from two ahead of the frame being sent up to k ahead.
 
-Underrun, bad record and packet errors have E = D, so k = L. L must stay between -256 and
-254; beyond that the top's flags are undefined until the next core reset or BIST run.
+The top keeps the first lenslet-row start of frame C and of the three frames before it, so
+C - G is exact up to 3. A row before the first start f of frame C - 3 is taken to lie in frame
+C - 4 - ((f - 1 - s) div 64), as if every earlier frame had 64 lenslet rows. In practice this
+concerns late blocks alone, because the other errors concern the row that dispatch started
+last, whose lenslet row is the newest or the next on the streams. P must stay
+between -256 and 254; beyond that the top's flags are undefined until the next core reset or
+BIST run.
 
 Lane ports
 ----------
@@ -648,6 +666,10 @@ Where requests meet
    * - ring slot
      - a block arrives for a row that dispatch is passing in the same cycle
      - dispatch wins: the block is late
+   * - ring slot
+     - a block for a row that is already stored
+     - the new block is written into another slot, and dispatch reads the stored one until
+       the new block's last word has been taken
 
 Resets
 ------
@@ -668,7 +690,10 @@ Resets
    * - ``trst_n``
      - 2 cycles of ``tck``
      - resets the TAP to Test-Logic-Reset with IDCODE selected, and clears the BIST run and
-       error-clear bits. The core keeps running; a BIST run in progress completes.
+       error-clear bits, asynchronously. The release must meet the TAP's input timing
+       against the rising edge of ``tck``, and the controller moves by ``tms`` from the
+       first rising edge after it. The core keeps running; a BIST run in progress
+       completes.
 
 The reset of one domain never starts BIST, and no port accepts a transfer while the logic
 behind it is in reset.

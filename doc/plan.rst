@@ -390,7 +390,7 @@ Top
    * - parameter input
      - AXI4-Stream slave, checks headers and lengths, discards malformed packets
    * - parameter buffer
-     - ``u_parambuf``, a ring of four lenslet rows of 64 records, written by row number
+     - ``u_parambuf``, four slots of 64 records, each tagged with its lenslet row
    * - record dispatch
      - reads the next lenslet row, looks up step and focus, and broadcasts the records on
        one bus with a valid per lane
@@ -406,6 +406,9 @@ Top
    * - output
      - AXI4-Stream master, two pixels a beat, with end of row, start of frame and the
        frame's error flag
+   * - error frames
+     - follows the frames and lenslet-row starts of pixel stream 0, and gives each top
+       error the frame that renders its row
    * - TAP
      - IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS, BIST and error registers
    * - BIST engine
@@ -417,10 +420,16 @@ Each record block carries its frame and lenslet-row numbers and is stored by row
 one late or lost block never shifts the rows after it. Dispatch serves a row as soon as all
 four lanes ask, which happens when the lanes start the row before it. A block must
 therefore be in the ring about one lenslet row (8,192 cycles) ahead of its own row, and the
-input holds a block that is more than three rows ahead. A block for lenslet row n + 3 is
-written into the slot of row n - 1, which dispatch may still be reading. Dispatch reads a
-row's 64 records on consecutive cycles and the read wins a collision with the input, so the
-writes never overtake the reads.
+input holds a block that is more than three rows ahead.
+
+The ring's macro holds exactly four rows, so there is no room for a second copy of a slot.
+We write each block into a free slot instead and keep a valid bit and a row tag per slot.
+The last word of a well-formed block that is not late sets its slot valid with its row, and
+in the same cycle clears a slot that held the same row, so a block that breaks off or comes
+late never disturbs the block that it was meant to replace. Dispatch compares the next row
+with all four tags. A block for lenslet row n + 3 finds a free slot only once dispatch has
+read row n - 1, and a replacement waits the same way while all four slots are valid. The
+input never writes while dispatch may read, so the writes never overtake the reads.
 
 The normalizer's dividers take a 22-bit dividend and a 10-bit divisor. The output buffer
 receives a word of four pixels every two cycles from the normalizer and gives one to the
@@ -708,7 +717,8 @@ no logic to reach the estimate.
   of the parameter input and the output stream, so the ports have no logic of their own
   until the layout adds 240 port buffers.
 - Parameter input and ring (805 cells). The 256 records are held in ``u_parambuf``, so the
-  cells check packets and keep the four slot tags, the port multiplexer and the collar.
+  cells check packets and keep the four slot tags and valid bits, the port multiplexer and
+  the collar.
 - Record dispatch (832). The step 4/v is a table of the 65 depth codes rather than a
   divider, and the focus look-up is a multiplexer on the active table.
 - Seam merger (1,439). A row streams through, and only the previous lane's words 64 and 65
@@ -777,7 +787,8 @@ clock port, ``clk``, which carries ``test_clk`` in the test modes. Clock gates a
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on
 ``clk`` at the top, which ``test_mode`` bypasses. The lanes receive it already synchronized.
-``trst_n`` resets the TAP and is synchronized to ``tck``. The TAP's BIST register holds a
+``trst_n`` resets the TAP flops directly, with no synchronizer, and its release is timed
+against ``tck`` as a TAP input. The TAP's BIST register holds a
 level run bit, which is synchronized into ``clk``, and the engines start on its rising edge.
 The register that detects the edge resets to 1, so a bit that is already high when the core
 leaves reset starts nothing, and the falling edge of a TAP reset is ignored. Done crosses

@@ -26,7 +26,7 @@ module record_dispatch (
   output logic [13:0]  next_seq,
   output logic         row_start,
   output logic         ring_claim,
-  output logic [7:0]   row_frame,
+  output logic [13:0]  row_seq,        // the last row started, 0 before the first
 
   // MERGER
   output logic         lanes_ready,    // every lane has asked for records since the restart
@@ -54,6 +54,7 @@ module record_dispatch (
   logic [3:0]  request;
   logic        start_go;
   logic        slot_hit;
+  logic [1:0]  hit_slot;
   logic        row_hit;
   logic [1:0]  slot;
   logic [5:0]  index;
@@ -97,7 +98,18 @@ module record_dispatch (
   // After the last read, the guard waits until the bus pipeline is empty and the lanes' lowered
   // rec_req has reached the request register, so one row is never served twice.
   assign row_start = state == START;
-  assign slot_hit = slot_valid[next_seq[1:0]] && slot_tags[14*next_seq[1:0] +: 14] == next_seq;
+
+  always_comb begin
+    slot_hit = 1'b0;
+    hit_slot = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (slot_valid[i] && slot_tags[14*i +: 14] == next_seq) begin
+        slot_hit = 1'b1;
+        hit_slot = 2'(i);
+      end
+    end
+  end
+
   assign cfg_apply = row_start && next_seq[5:0] == 6'd0;
 
   // The claim is raised two cycles before the first read, because a payload word accepted
@@ -108,7 +120,7 @@ module record_dispatch (
     if (!rst_n) begin
       state <= IDLE;
       next_seq <= '0;
-      row_frame <= '0;
+      row_seq <= '0;
       row_hit <= 1'b0;
       slot <= '0;
       index <= '0;
@@ -118,7 +130,7 @@ module record_dispatch (
     end else if (restart) begin
       state <= IDLE;
       next_seq <= '0;
-      row_frame <= '0;
+      row_seq <= '0;
       row_hit <= 1'b0;
       slot <= '0;
       index <= '0;
@@ -135,8 +147,8 @@ module record_dispatch (
         end
         START: begin
           row_hit <= slot_hit;
-          slot <= next_seq[1:0];
-          row_frame <= next_seq[13:6];
+          slot <= hit_slot;
+          row_seq <= next_seq;
           next_seq <= next_seq + 14'd1;
           index <= '0;
           lanes_ready <= 1'b1;
