@@ -101,11 +101,11 @@ DONT_USE_CELLS := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
 # The channel between lanes at the top also sets the lanes' strap pitch.
 LANE_CHANNEL := 20
 $(LANE)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-# The lane keeps release 1.4's outline, which the top's floorplan abuts, so
-# its starting utilization is what the netlist gives in it: 53.5% from
-# release 1.5's RTL, and 53.9% with the spare cells.
-LANE_WIDTH := 997.44
-$(LANE)_floorplan := CORE_UTILIZATION=54 DIE_WIDTH=$(LANE_WIDTH) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
+# The lane is sized for 53% starting utilization of the netlist that enters
+# global placement, spare groups included. Release 1.6 kept release 1.4's
+# outline, 997.44 um wide, which started at 53.85%.
+LANE_SPARE_SHARE := 1.3
+$(LANE)_floorplan := CORE_UTILIZATION=53 SPARE_SHARE=$(LANE_SPARE_SHARE) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
   MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 BANK_GAP=5 COLUMN_DENSITY=40 \
   SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
   PIN_LAYER=Metal4 SCAN_PIN_PITCH=0.96
@@ -144,7 +144,7 @@ SPARE_PREFIX := spare_
 SPARES := SPARE_PREFIX=$(SPARE_PREFIX) SPARE_GROUP=$(SPARE_GROUP) MAX_FANOUT=8 \
   TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI TIE_LOW_CELL=sg13g2_tielo TIE_LOW_PIN=L_LO \
   SPARE_HIGH_PINS=RESET_B SPARE_CLOCK_PIN=CLK SPARE_PIN_CLEARANCE=80
-$(LANE)_spares := $(SPARES) SPARE_SHARE=1.3 SPARE_CLOCK=clk
+$(LANE)_spares := $(SPARES) SPARE_SHARE=$(LANE_SPARE_SHARE) SPARE_CLOCK=clk
 $(TOP)_spares := $(SPARES) SPARE_SHARE=1.5 SPARE_CLOCK=u_clock_reset.u_clock_mux.u_cell/X LANE_MASTER=$(LANE) \
   SPARE_LANE_CLEARANCE=25 SPARE_CHANNEL_CLEARANCE=50
 
@@ -454,7 +454,7 @@ $(LANE_BASE)_NAME := $(LANE)
 $(LANE_BASE)_ROUTED := final
 $(LANE_BASE)_LAYOUT_RTL := $(call release_rtl,$(RTL_1_4),$($(LANE)_RTL))
 $(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
-$(LANE_BASE)_floorplan := CORE_UTILIZATION=53 $(filter-out DIE_WIDTH=% CORE_UTILIZATION=%,$($(LANE)_floorplan))
+$(LANE_BASE)_floorplan := CORE_UTILIZATION=53 $(filter-out CORE_UTILIZATION=% SPARE_SHARE=%,$($(LANE)_floorplan))
 $(LANE_BASE)_global_route := $(LANE_GLOBAL_ROUTE_1_4)
 
 RELEASE_1_4 := $(TOP)_1_4

@@ -2,7 +2,7 @@
 set targets {
   carabid_lane {
     aspect_ratio 1.5
-    utilization 54
+    utilization 53
     max_layer Metal5
     macros {
       RM_IHPSG13_2P_256x32_c2_bm_bist MX

@@ -26,6 +26,12 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + $scan_area}]
 
+# The spares stage adds SPARE_SHARE percent of this area ahead of global
+# placement, so the outline counts it too.
+if {[info exists ::env(SPARE_SHARE)]} {
+  set cell_area [expr {$cell_area * (1.0 + $::env(SPARE_SHARE) / 100.0)}]
+}
+
 # DIE
 # The outline is sized from the netlist so that cells and macros fill the
 # core to the starting utilization, with the die exactly ASPECT_RATIO times
@@ -40,11 +46,6 @@ set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
 set width [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 set width [expr {round($width / 0.96) * 0.96}]
 
-# A lane that must keep an earlier outline, which the top's floorplan abuts,
-# takes its width from DIE_WIDTH, and the utilization is then what results.
-if {[info exists ::env(DIE_WIDTH)]} {
-  set width $::env(DIE_WIDTH)
-}
 set height [expr {$width * $ratio}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width $height] \
