@@ -163,10 +163,6 @@ $(LANE)_PLANNED := $(PLANNED) PLANNED_TREES=scan_en:0,rst_n:1
 $(TOP)_PLANNED := $(PLANNED) PLANNED_TREES=scan_en:0,u_lane0/rst_n:1
 SRAM_HELD := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Every sign-off mode holds the scan enable, so the repairs time nothing
-# from it.
-UNTIMED := UNTIMED_PORTS=scan_en
-
 # GLOBAL PLACEMENT
 # The lane's gated clock nets are weighted so that each branch lies together.
 CLOCK_GATE := CLOCK_GATE_CELL=sg13g2_slgcp_1
@@ -224,7 +220,7 @@ TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
 CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
 CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
   CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_SINK_SLEW=0.13
-REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15 $(UNTIMED)
+REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15
 $(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4 \
   MACRO_LATE_TOLERANCE=0.05
 # The top's H-tree reaches the lanes' clock pins at 2.2 ns, and its own
@@ -263,7 +259,7 @@ $(LANE)_global_route += HOLD_MARGIN=0.16
 # 12% more capacitance than the router's, which cost a weak cell on a long
 # wire 0.17 ns at the top, so routed setup keeps 0.5 ns in hand.
 FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
-ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 $(UNTIMED) \
+ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 \
   SRAM_MASTERS=RM_IHPSG13_* SRAM_HOLD_UNCERTAINTY=0.09
 # Flat timing reads the top's port paths from the mean arrival of all
 # registers, the lanes' included, which came 0.10 ns later at the slow

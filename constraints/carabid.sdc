@@ -12,8 +12,8 @@ switch -- $mode {
     ""      { set core clk;      set period 8.695; set held {0 {}} }
     func    { set core clk;      set period 8.695; set held {0 0} }
     bist    { set core clk;      set period 8.695; set held {0 0} }
-    shift   { set core test_clk; set period 20.0;  set held {1 1} }
-    capture { set core test_clk; set period 20.0;  set held {1 0} }
+    shift   { set core test_clk; set period 20.0;  set held {1 {}} }
+    capture { set core test_clk; set period 20.0;  set held {1 {}} }
     default { error "carabid.sdc: unknown mode $mode" }
 }
 set tck_period 40.0
@@ -48,7 +48,7 @@ set_timing_derate -late 1.05 -net_delay
 # The flow holds it at 0 too, because its path into the reset tree is never timed in a mode.
 set_case_analysis [lindex $held 0] [get_ports test_mode]
 if {[lindex $held 1] ne ""} {
-    # scan_en is static in every sign-off mode: 1 in shift only
+    # scan_en is held low in func and bist, where the integrator ties it. In shift and capture it is timed from its port like any test input, so its tree to the scan flops, clock gates and SRAM enables meets the budget at both of its edges.
     set_case_analysis [lindex $held 1] [get_ports scan_en]
 }
 
@@ -82,9 +82,18 @@ set_input_delay {*}$outside -max 4.7 [get_ports out_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports out_tready]
 
 # Scan and test
-set test_inputs [get_ports {test_mode scan_en scan_in}]
+set test_inputs [get_ports {test_mode scan_in}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+
+# scan_en switches only between shift and capture, on test_clk. The flow
+# times the core clock alone, so there scan_en's delay is 0, which leaves
+# its paths 8.434 ns where shift and capture leave them 11.4 ns. A delay
+# below 0 would take the minimum delay with it and make hold repair pad the
+# tree.
+set scan_en_delay [expr {$mode eq "" ? 0.0 : 0.4 * $period}]
+set_input_delay {*}$outside -max $scan_en_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 

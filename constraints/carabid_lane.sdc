@@ -11,8 +11,8 @@ switch -- $mode {
     ""      { set period 8.695; set held {0 {}} }
     func    { set period 8.695; set held {0 0} }
     bist    { set period 8.695; set held {0 0} }
-    shift   { set period 20.0;  set held {1 1} }
-    capture { set period 20.0;  set held {1 0} }
+    shift   { set period 20.0;  set held {1 {}} }
+    capture { set period 20.0;  set held {1 {}} }
     default { error "carabid_lane.sdc: unknown mode $mode" }
 }
 
@@ -41,7 +41,7 @@ set_timing_derate -late 1.05 -net_delay
 # The flow holds it at 0 too, because its path into the reset tree is never timed in a mode.
 set_case_analysis [lindex $held 0] [get_ports test_mode]
 if {[lindex $held 1] ne ""} {
-    # scan_en is static in every sign-off mode: 1 in shift only
+    # scan_en is held low in func and bist, where the integrator ties it. In shift and capture it is timed from its port like any test input, so its tree to the scan flops, clock gates and SRAM enables meets the budget at both of its edges.
     set_case_analysis [lindex $held 1] [get_ports scan_en]
 }
 
@@ -93,9 +93,22 @@ set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan and test
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs
-set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports test_mode]
+set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
+
+# scan_en comes through the top's own tree, which keeps 20% of the period.
+# It switches only between shift and capture, on test_clk, so in the flow,
+# which times the core clock alone, its delay leaves its paths the time that
+# shift and capture leave them.
+set test_period 20.0
+set scan_en_delay [expr {0.6 * $period}]
+if {$mode eq ""} {
+    set test_time [expr {0.4 * $test_period - ceil(30.0 * $test_period) / 1000.0}]
+    set scan_en_delay [expr {$period - ceil(30.0 * $period) / 1000.0 - $test_time}]
+}
+set_input_delay {*}$outside -max $scan_en_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
 set_input_delay {*}$outside -max [expr {0.6 * $period}] [get_ports scan_in]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
 set_output_delay {*}$outside -max $half [get_ports scan_out]

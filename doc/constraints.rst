@@ -3,10 +3,11 @@ Timing constraints
 
 Each level has one SDC file, ``constraints/carabid.sdc`` for the top and
 ``constraints/carabid_lane.sdc`` for the lane. The same file serves the flow and
-every sign-off mode. Sign-off names the mode in ``SIGNOFF_MODE`` and the file holds
-``test_mode`` and ``scan_en`` by case analysis for it. The flow names no mode, so both
-pins stay free and the scan shift paths are repaired for hold together with the
-functional paths.
+every sign-off mode. Sign-off names the mode in ``SIGNOFF_MODE``. The file holds
+``test_mode`` by case analysis in every mode, and ``scan_en`` at 0 in func and bist.
+In shift and capture ``scan_en`` is timed from its port. The flow names no mode and
+leaves ``scan_en`` free as well, so the scan shift paths are repaired for hold together
+with the functional paths, and the scan enable's own paths are repaired for setup.
 
 Clocks and modes
 ----------------
@@ -34,19 +35,19 @@ Clocks and modes
      - 40 ns
    * - ``shift``
      - 1
-     - 1
+     - timed
      - ``test_clk``, 20 ns
      - 20 ns
      - 40 ns
    * - ``capture``
      - 1
-     - 0
+     - timed
      - ``test_clk``, 20 ns
      - 20 ns
      - 40 ns
    * - flow
-     - free
-     - free
+     - 0
+     - timed
      - ``clk``, 8.695 ns
      - 8.695 ns
      - 40 ns
@@ -113,7 +114,26 @@ The budgets are the specification's. Minimum delays are 0 at every port.
 ``tdo`` is launched on the falling edge of ``tck`` and captured outside on the
 rising edge, so the top keeps the low phase less the 16 ns budget, which is 4 ns.
 The scan and test pins carry 40% of the core period in every mode, which is 8 ns in
-shift and capture and 3.48 ns in the other modes and in the flow.
+shift and capture and 3.48 ns in the other modes and in the flow, apart from
+``scan_en`` in the flow.
+
+Scan enable
+-----------
+
+``scan_en`` rises before the first shift pulse and falls before the capture pulse,
+both on ``test_clk``. Shift and capture time it from its port at 8 ns of the 20 ns
+period to every load: the scan flops' ``SCE`` pins, the clock gates' test enables,
+the SRAM enables that it gates, and the lanes' ``scan_en`` pins, where the lane takes
+12 ns (60%). That leaves 20 - 8 - 0.6 = 11.4 ns at the top and 7.4 ns inside a lane,
+each less the load's setup time.
+
+The flow times only ``clk``. In a lane, ``scan_en`` there gets the input delay that
+leaves its paths the same 7.4 ns against the 8.695 ns period and its 0.261 ns of
+uncertainty, 8.695 - 0.261 - 7.4 = 1.034 ns. At the top the same rule would give
+-2.966 ns, and the timer then takes the minimum delay down with it, so hold repair
+pads the tree. The top's flow takes 0 ns instead, which leaves 8.434 ns, less than
+shift and capture leave. The paths are repaired for setup and hold at every stage
+with the rest, and no stage takes them out.
 
 Lane port budgets
 -----------------
@@ -145,10 +165,14 @@ every path between the levels.
      - 40%
      -
      - the lane keeps 60% for its reset tree
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - 40%
      -
-     - the lane keeps 60% for the scan enable tree in the flow
+     - held in every mode
+   * - ``scan_en``
+     - 60%
+     -
+     - the top keeps 20% for its own tree to the lanes (Scan enable)
    * - ``scan_in``
      - 60%
      -
@@ -185,9 +209,9 @@ Exceptions
      - modes
      - reason
    * - both
-     - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
-     - all four
-     - the pins are static in each sign-off mode
+     - ``set_case_analysis`` on ``test_mode``, and on ``scan_en`` at 0
+     - all four, and func and bist for ``scan_en``
+     - the pins are static in those modes, where the integrator ties ``scan_en`` low
    * - top
      - ``set_max_delay`` of one core period from ``rst_n``, with
        ``-ignore_clock_latency``, and ``set_false_path -hold``

@@ -65,7 +65,8 @@ Constraints
 The constraints of each level choose their mode from ``SIGNOFF_MODE``. For the hand-off the
 router reads them in one session a mode, on the routed database with the libraries and
 parasitics of all three corners, and writes them back with ``write_sdc``. Each file then holds
-the mode's clocks, its case values on ``test_mode`` and ``scan_en``, the port delays and the
+the mode's clocks, its case values (``test_mode`` in every mode, ``scan_en`` at 0 in func and
+bist), the port delays and the
 exceptions as plain SDC and needs no environment variable. The port delays count from the
 register that lies nearest the mean clock arrival at every corner (``-reference_pin``), so
 they apply to the level's own netlist. The writer names the slow library in each
@@ -79,7 +80,7 @@ Checking the views
 
 - the timer reads each level's netlist at each corner with that corner's SPEF and finds
   parasitics on every driver, and reads each mode's SDC without a warning and with
-  ``test_mode`` and ``scan_en`` at the mode's values. The top is read with the lane's LEF and
+  those case values. The top is read with the lane's LEF and
   Liberty of the same corner. Each session records its worst setup and hold slack, which the
   check does not judge;
 - the router finds the same signal pins, with the same directions, in the database, the LEF
@@ -288,7 +289,10 @@ and all four lanes. Shift with ``test_mode = 1`` and ``scan_en = 1`` on ``test_c
 with ``scan_en = 0``. The chains contain lockup latches where they cross clock branches, and
 the last cell before each ``scan_out`` is a flop, so ``scan_out`` changes after the rising edge
 of ``test_clk``. The SRAMs' functional ports are disabled only while ``scan_en`` is 1, and
-BIST is held off in test mode.
+BIST is held off in test mode. ``scan_in`` and ``scan_en`` must settle within 8 ns (40% of the
+``test_clk`` period) of the rising edge before the one they serve, which shift and capture
+time up to every scan flop, clock gate and SRAM enable (constraints note, Scan enable). The
+pattern testbenches below apply them at the falling edge, which has no delay in simulation.
 
 Memory test: March C- on all 14 SRAMs through the TAP, at 115 MHz on ``clk`` with
 ``test_mode = 0``. The register map, the steps of a run, its length, the order of the fail

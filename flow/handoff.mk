@@ -99,8 +99,8 @@ HANDOFF_RESULTS := $(HANDOFF_CHECK)/files.txt $(HANDOFF_CHECK)/simulation.txt \
 # Case values that each mode's constraints must hold
 MODE_CASES_func := test_mode 0 scan_en 0
 MODE_CASES_bist := test_mode 0 scan_en 0
-MODE_CASES_shift := test_mode 1 scan_en 1
-MODE_CASES_capture := test_mode 1 scan_en 0
+MODE_CASES_shift := test_mode 1
+MODE_CASES_capture := test_mode 1
 
 # $(1) command that writes the result line to $@, $(2) name of the check
 define handoff_step

@@ -16,15 +16,8 @@ if {[info exists ::env(CORNERS)]} {
 }
 
 # CONSTRAINTS
-# Every sign-off mode holds the scan enable, so no mode times a path from it.
-# The flow's own reading leaves it free, so that shift paths are repaired
-# for hold, and takes the paths from it out as sign-off does, so that no
-# stage repairs them.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
-  if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(UNTIMED_PORTS)]} {
-    set_false_path -from [get_ports [split $::env(UNTIMED_PORTS) ,]]
-  }
 }
 
 # DESIGN
