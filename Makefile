@@ -101,11 +101,11 @@ DONT_USE_CELLS := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
 # The channel between lanes at the top also sets the lanes' strap pitch.
 LANE_CHANNEL := 20
 $(LANE)_LAYERS := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-# The lane keeps release 1.4's outline, which the top's floorplan abuts, so
-# its starting utilization is what the netlist gives in it: 53.5% from
-# release 1.5's RTL, and 53.9% with the spare cells.
-LANE_WIDTH := 997.44
-$(LANE)_floorplan := CORE_UTILIZATION=54 DIE_WIDTH=$(LANE_WIDTH) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
+# The lane is sized for 53% starting utilization of the netlist that enters
+# global placement, spare groups included. Release 1.6 kept release 1.4's
+# outline, 997.44 um wide, which started at 53.85%.
+LANE_SPARE_SHARE := 1.3
+$(LANE)_floorplan := CORE_UTILIZATION=53 SPARE_SHARE=$(LANE_SPARE_SHARE) ASPECT_RATIO=1.5 CORE_MARGIN_X=7.68 CORE_MARGIN_Y=7.56 \
   MACRO_PIN_HALO=12 MACRO_SIDE_HALO=5 BANK_GAP=5 COLUMN_DENSITY=40 \
   SOUTH_UNITS=u_pixel_in,u_row_buffer,u_history,u_patch_gen,u_sampler,u_accum.u_pipe0 \
   PIN_LAYER=Metal4 SCAN_PIN_PITCH=0.96
@@ -144,7 +144,7 @@ SPARE_PREFIX := spare_
 SPARES := SPARE_PREFIX=$(SPARE_PREFIX) SPARE_GROUP=$(SPARE_GROUP) MAX_FANOUT=8 \
   TIE_HIGH_CELL=sg13g2_tiehi TIE_HIGH_PIN=L_HI TIE_LOW_CELL=sg13g2_tielo TIE_LOW_PIN=L_LO \
   SPARE_HIGH_PINS=RESET_B SPARE_CLOCK_PIN=CLK SPARE_PIN_CLEARANCE=80
-$(LANE)_spares := $(SPARES) SPARE_SHARE=1.3 SPARE_CLOCK=clk
+$(LANE)_spares := $(SPARES) SPARE_SHARE=$(LANE_SPARE_SHARE) SPARE_CLOCK=clk
 $(TOP)_spares := $(SPARES) SPARE_SHARE=1.5 SPARE_CLOCK=u_clock_reset.u_clock_mux.u_cell/X LANE_MASTER=$(LANE) \
   SPARE_LANE_CLEARANCE=25 SPARE_CHANNEL_CLEARANCE=50
 
@@ -162,10 +162,6 @@ PLANNED := MAX_FANOUT=8 TREE_CELL=sg13g2_buf_2 TIE_SPAN=20
 $(LANE)_PLANNED := $(PLANNED) PLANNED_TREES=scan_en:0,rst_n:1
 $(TOP)_PLANNED := $(PLANNED) PLANNED_TREES=scan_en:0,u_lane0/rst_n:1
 SRAM_HELD := RM_IHPSG13_1P_512x64_c2_bm_bist
-
-# Every sign-off mode holds the scan enable, so the repairs time nothing
-# from it.
-UNTIMED := UNTIMED_PORTS=scan_en
 
 # GLOBAL PLACEMENT
 # The lane's gated clock nets are weighted so that each branch lies together.
@@ -224,7 +220,7 @@ TIMING := CORNERS=slow,fast LAYOUT_DONT_USE=$(call commas,$(LAYOUT_DONT_USE))
 CLOCK_FINE_CELLS := $(call commas,sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16)
 CLOCK := $(LAYER_ADJUST) CTS_CLUSTER_SIZE=8 CLOCK_DELAY_CELL=sg13g2_buf_2 \
   CLOCK_FINE_CELLS=$(CLOCK_FINE_CELLS) CLOCK_SINK_SLEW=0.13
-REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15 $(UNTIMED)
+REPAIR := SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 DESIGN_MARGIN=15
 $(LANE)_cts := $(TIMING) $(CLOCK) $(REPAIR) CTS_MAX_SKEW=0.08 CLOCK_INSERTION=2.2 CLOCK_ROOT_CELL=sg13g2_buf_4 \
   MACRO_LATE_TOLERANCE=0.05
 # The top's H-tree reaches the lanes' clock pins at 2.2 ns, and its own
@@ -263,7 +259,7 @@ $(LANE)_global_route += HOLD_MARGIN=0.16
 # 12% more capacitance than the router's, which cost a weak cell on a long
 # wire 0.17 ns at the top, so routed setup keeps 0.5 ns in hand.
 FILL_CELLS := $(call commas,sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1)
-ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 $(UNTIMED) \
+ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 \
   SRAM_MASTERS=RM_IHPSG13_* SRAM_HOLD_UNCERTAINTY=0.09
 # Flat timing reads the top's port paths from the mean arrival of all
 # registers, the lanes' included, which came 0.10 ns later at the slow
@@ -454,7 +450,7 @@ $(LANE_BASE)_NAME := $(LANE)
 $(LANE_BASE)_ROUTED := final
 $(LANE_BASE)_LAYOUT_RTL := $(call release_rtl,$(RTL_1_4),$($(LANE)_RTL))
 $(foreach setting,$(BASE_SETTINGS) abstract,$(eval $(LANE_BASE)_$(setting) := $$($(LANE)_$(setting))))
-$(LANE_BASE)_floorplan := CORE_UTILIZATION=53 $(filter-out DIE_WIDTH=% CORE_UTILIZATION=%,$($(LANE)_floorplan))
+$(LANE_BASE)_floorplan := CORE_UTILIZATION=53 $(filter-out CORE_UTILIZATION=% SPARE_SHARE=%,$($(LANE)_floorplan))
 $(LANE_BASE)_global_route := $(LANE_GLOBAL_ROUTE_1_4)
 
 RELEASE_1_4 := $(TOP)_1_4
