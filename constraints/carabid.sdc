@@ -1,9 +1,10 @@
 # MODE
 
-# Sign-off names its mode in SIGNOFF_MODE and holds test_mode and scan_en
-# for it. The flow names none, so both pins stay free and shift paths are
-# repaired for hold. The flow then times the root mux's clk input alone,
-# because clk is the tighter clock and both share the tree behind the mux.
+# Sign-off names its mode in SIGNOFF_MODE, which sets the case values of
+# test_mode and scan_en. The flow names none and leaves scan_en free, so
+# shift paths are repaired for hold. The flow then times the root mux's clk
+# input alone, because clk is the tighter clock and both share the tree
+# behind the mux.
 set mode ""
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -48,7 +49,8 @@ set_timing_derate -late 1.05 -net_delay
 # The flow holds it at 0 too, because its path into the reset tree is never timed in a mode.
 set_case_analysis [lindex $held 0] [get_ports test_mode]
 if {[lindex $held 1] ne ""} {
-    # scan_en is held low in func and bist, where the integrator ties it. In shift and capture it is timed from its port like any test input, so its tree to the scan flops, clock gates and SRAM enables meets the budget at both of its edges.
+    # scan_en is held low in func and bist, where the integrator ties it. In
+    # shift and capture it is timed from its port like any test input.
     set_case_analysis [lindex $held 1] [get_ports scan_en]
 }
 
