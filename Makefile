@@ -266,6 +266,12 @@ ROUTED_REPAIR := SETUP_MARGIN=0.5 HOLD_MARGIN=0.16 DESIGN_MARGIN=15 \
 # corner and 0.04 ns earlier at the fast one than the top's own mean, so the
 # top keeps 0.1 ns more setup and 0.02 ns more hold in hand.
 TOP_ROUTED_REPAIR := $(ROUTED_REPAIR) SETUP_MARGIN=0.6 HOLD_MARGIN=0.18
+# With release 1.7's lanes, flat timing read the parameter and output ports'
+# hold 0.10 ns below the top's own reading at the fast corner, not 0.04, and
+# param_tdata[31] came to +0.024 ns against the flat guard band of 0.05 ns.
+# The registers behind those ports are repaired with 0.06 ns more hold
+# uncertainty.
+TOP_ROUTED_REPAIR += PORT_HOLD_PORTS=$(call commas,param_tdata param_tvalid param_tlast out_tready) PORT_HOLD_UNCERTAINTY=0.11
 $(LANE)_route := $(TIMING) $(ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 $(TOP)_route := $(TIMING) $(TOP_ROUTED_REPAIR) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 

@@ -3,7 +3,9 @@
 # capacitance, which the margin on the limits covers. The port budgets'
 # reference is taken on the extracted wires, as sign-off takes it. Sign-off
 # reads the SRAMs' clock pins up to 0.06 ns later than the router, so hold
-# into the SRAMs is repaired with more uncertainty. A round of the repair
+# into the SRAMs is repaired with more uncertainty, and so is hold behind
+# the ports of PORT_HOLD_PORTS, which flat timing reads from an earlier mean
+# arrival. A round of the repair
 # that only mends a limit can be taken back for the slack it costs, so the
 # limits are mended once more, and nets that the repairs routed again get
 # diodes where they break the antenna ratios, for up to three rounds.
@@ -17,6 +19,11 @@ proc repair_on_routes {drc_report} {
     }
   }
   set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+  if {[info exists ::env(PORT_HOLD_PORTS)]} {
+    set ports [get_ports [split $::env(PORT_HOLD_PORTS) ,]]
+    set registers [get_fanout -from $ports -endpoints_only -only_cells]
+    set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins -quiet -of_objects $registers -filter "is_clock"]
+  }
   repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(DESIGN_MARGIN)
 
   extract_parasitics {*}$::extraction
