@@ -41,6 +41,7 @@
       "rtl/top/clock_reset.sv",
       "rtl/top/config_regs.sv",
       "rtl/top/divider.sv",
+      "rtl/top/error_frames.sv",
       "rtl/top/normalizer.sv",
       "rtl/common/sram_1p_256x48.sv",
       "rtl/top/out_buffer.sv",
