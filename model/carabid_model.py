@@ -194,11 +194,14 @@ def render(image, rows, focus_table):
     stops early), each the 64 record words that dispatch served or None
     where dispatch served nominal records. focus_table: (3, 8), or one
     (3, 8) table per row for the table that was active when it was served.
+    Rows after a frame's 2,048th take their record sets but contribute
+    nothing, so only the first 64 entries of rows are rendered.
     """
     image = np.asarray(image, dtype=np.int64)
     assert image.shape == (SENSOR_SIZE, SENSOR_SIZE)
+    rows = list(rows)[:LENSLETS]
     count = len(rows)
-    assert 0 < count <= LENSLETS
+    assert count > 0
     errors = set()
 
     # records of the frame
@@ -215,6 +218,7 @@ def render(image, rows, focus_table):
     table = np.asarray(focus_table, dtype=np.int64)
     if table.ndim == 2:
         table = np.broadcast_to(table, (count, TYPES, BINS))
+    table = table[:count]
     step = sample_step(depth)
     focus = table[np.arange(count)[:, None], lens_type, focus_bin(depth)]
 
@@ -309,6 +313,15 @@ class DispatchedRow:
     table: np.ndarray           # focus table active for this row
 
 
+ROW_ERRORS = ("underrun", "bad record")
+
+
+@dataclass
+class DispatchWait:
+    """Stream mark: the words after it come only once dispatch has started row `sequence`."""
+    sequence: int
+
+
 def sequence_before(s, n):
     """True when sequence number s lies before n, in the half of the modulus behind n."""
     return (s - n) % SEQUENCE_MODULUS >= SEQUENCE_MODULUS // 2
@@ -334,7 +347,9 @@ class ParameterPath:
     enough. Errors are kept per frame, counted from the last reset. Each
     is also placed on the output frames whose flag it sets, by the lead of
     dispatch over the output, which ``frame_sent`` advances; output frames
-    are counted from the last reset too.
+    are counted from the last reset too. A block leaves the block stored
+    for its row in place until it is stored itself, so a malformed or late
+    block changes nothing in the ring.
     """
 
     def __init__(self):
@@ -353,18 +368,26 @@ class ParameterPath:
         self.active = reset_table()
         self.packet = None
 
-    def flag(self, frame, name, started=None):
+    def flag(self, frame, name, started=None, rendering=None):
         """Error `name` of frame `frame`, raised while the last row that dispatch started is in
-        frame `started` (by default the frame of the last row already passed)."""
+        frame `started` (by default the frame of the last row already passed). An error about
+        a row's records flags the output frame `rendering` that renders the row, and none
+        where no frame renders it; the others are placed by dispatch's lead."""
         if started is None:
             started = self.started_frame
         if frame >= 0:
             self.errors.setdefault(frame, set()).add(name)
         self.raised.setdefault(self.frames_sent, set()).add(name)
 
-        lead = started - self.frames_sent
-        assert LEAD_RANGE[0] <= lead <= LEAD_RANGE[1], lead
-        ahead = lead - (started - frame) % FRAME_MODULUS
+        if name in ROW_ERRORS:
+            if rendering is None:
+                return
+            ahead = rendering - self.frames_sent
+        else:
+            lead = started - self.frames_sent
+            assert LEAD_RANGE[0] <= lead <= LEAD_RANGE[1], lead
+            ahead = lead - (started - frame) % FRAME_MODULUS
+        assert ahead <= LEAD_RANGE[1], ahead
         for output in top_flags(ahead, self.frames_sent):
             self.output_flags.setdefault(output, set()).add(name)
 
@@ -398,14 +421,18 @@ class ParameterPath:
         return current - ((current - frame_number) % 256)
 
     def push(self, word, last):
-        self.waiting.append((int(word) & 0xFFFFFFFF, bool(last)))
+        if isinstance(word, DispatchWait):
+            self.waiting.append((word, False))
+        else:
+            self.waiting.append((int(word) & 0xFFFFFFFF, bool(last)))
         self._process()
 
     def push_packet(self, words):
         for index, word in enumerate(words):
             self.push(word, index == len(words) - 1)
 
-    def dispatch(self):
+    def dispatch(self, rendering=None):
+        """Start the next row. rendering: the output frame that renders it, None for none."""
         frame, row = divmod(self.next_sequence, LENSLETS)
         if row == 0:
             self.active = self.shadow.copy()
@@ -415,9 +442,9 @@ class ParameterPath:
         if entry is not None and entry[0] == self.next_sequence % SEQUENCE_MODULUS:
             records = entry[1]
             if decode_records(records)[4].any():
-                self.flag(frame, "bad record", frame)
+                self.flag(frame, "bad record", frame, rendering)
         else:
-            self.flag(frame, "underrun", frame)
+            self.flag(frame, "underrun", frame, rendering)
         self.ring[slot] = None
         self.next_sequence += 1
         self._process()
@@ -425,13 +452,18 @@ class ParameterPath:
 
     def _process(self):
         while self.waiting:
+            word, last = self.waiting[0]
+            if isinstance(word, DispatchWait):
+                if self.next_sequence <= word.sequence:
+                    return
+                self.waiting.popleft()
+                continue
             if self.state == "hold":
                 distance = (self.packet["sequence"] - self.next_sequence) % SEQUENCE_MODULUS
                 if distance > HOLD_DISTANCE:
                     return
                 self.state = "payload"
-                self.ring[self.packet["sequence"] % RING_SLOTS] = None
-            word, last = self.waiting.popleft()
+            self.waiting.popleft()
             self._take(word, last)
 
     def _take(self, word, last):
@@ -563,13 +595,19 @@ def range_flags(errors):
 
 # SEGMENTS
 
+def rendering_frames(counts):
+    """Output frame that renders each row that dispatch starts in a segment whose frames have
+    `counts` lenslet rows, and None for the row that dispatch starts with the last one."""
+    return [frame for frame, count in enumerate(counts) for _ in range(count)] + [None]
+
+
 def simulate(frames, words, lane_errors=None):
     """Render the pixel frames of one segment, from one core restart to the next.
 
     frames: (image, lenslet rows) per pixel frame in order. An image of None
     skips the rendering of that frame. words: (tdata, tlast) pairs of the
     parameter stream, offered back to back from the restart, so that only
-    the hold rule paces them. The lanes start lenslet rows in order across
+    the hold rule and DispatchWait marks pace them. The lanes start lenslet rows in order across
     the frames and the k-th renders with sequence number k. Sequence k + 1
     is served when row k starts, and sequence 0 before the first frame.
     lane_errors: optional {frame index: error names}.
@@ -583,8 +621,8 @@ def simulate(frames, words, lane_errors=None):
     path = ParameterPath()
     for word, last in words:
         path.push(word, last)
-    total = sum(count for _image, count in frames)
-    served = [path.dispatch() for _ in range(total + 1)]
+    served = [path.dispatch(rendering) for rendering in rendering_frames(
+        [count for _image, count in frames])]
 
     results = []
     base = 0
@@ -662,13 +700,14 @@ def row_bounds(frame):
 
 def frame_jobs(frame):
     """(lane, sensor row, beat, weighted) of every word job of a frame, the rows counted from
-    the frame start. Jobs of rows that the frame never reaches are left out."""
+    the frame start. Jobs of rows that the frame never reaches are left out, and so are the
+    rows after the frame's 2,048th, which contribute nothing."""
     count, rows = len(frame.words), frame.beats.shape[1]
     dx, dy, depth, lens_type, _bad = decode_records(np.asarray(frame.words, dtype=np.int64))
     tables = np.asarray(frame.tables, dtype=np.int64).reshape(count, TYPES, BINS)
     focus = tables[np.arange(count)[:, None], lens_type, focus_bin(depth)]
     jobs = []
-    for j in range(count):
+    for j in range(min(count, LENSLETS)):
         for i in range(LENSLETS):
             weighted = int(focus[j, i]) != 0
             for row, beat, _ky, _word in word_jobs(int(frame.words[j][i]), i, j):
@@ -710,9 +749,10 @@ def stream_expectations(frames):
     and missing records may be set in every lane, since dispatch serves all lanes together.
     It is flagged for certain when a lane must skip a row, its first row among them when the
     jobs left by the frame before outlast it, or when a job with a non-zero focus weight
-    needs a beat that its row never delivered. Every other frame is exact and
-    unflagged. A job whose row before ended ahead of its beat makes the frame either exact
-    or flagged as well."""
+    needs a beat that one of the two rows it reads never delivered: its own row, or the row
+    before, which it reads from the row buffer. A frame of more than 2,048 rows is either
+    exact or flagged, and the frames after it are exact. Every other frame is exact and
+    unflagged."""
     expectations = []
     carried = False
     left = [0] * LANES
@@ -722,7 +762,7 @@ def stream_expectations(frames):
         short = [[lane for lane in range(LANES)
                   if frame.beats[lane, row] < min(bounds[lane, row], LANE_BEATS)]
                  for row in range(rows)]
-        damaged = carried or any(short)
+        damaged = carried or any(short) or rows > SENSOR_SIZE
         required = {lane: set() for lane in range(LANES)}
         for lane in range(LANES):
             if certain_skips(frame.beats[lane]):
@@ -735,8 +775,9 @@ def stream_expectations(frames):
             if weighted and beat >= frame.beats[lane, row]:
                 required[lane].add(JOB_DROP)
 
-            # the row before comes from the row buffer, which keeps no mark of a missing beat
+            # the row before comes from the row buffer
             if weighted and row > 0 and beat >= frame.beats[lane, row - 1]:
+                required[lane].add(JOB_DROP)
                 damaged = True
 
         kind = EXACT

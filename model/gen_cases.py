@@ -12,6 +12,7 @@ OP_FIRST_PAYLOAD = 1
 OP_SEGMENT_END = 2
 OP_RESET_POINT = 3
 OP_FILLER_BLOCKS = 4
+OP_WAIT_BEATS = 5
 OP_END = 7
 
 CHECK = 1 << 0
@@ -197,6 +198,13 @@ class Script:
         return sum(65 * (word >> 14) if op == OP_FILLER_BLOCKS else 1
                    for op, _last, word in self.lines)
 
+    def wait_beats(self, beats, started):
+        """Hold the words after this line until the pixel source has sent `beats` beats since
+        the segment's restart, by which time dispatch has started row `started` and no later
+        one."""
+        self.lines.append((OP_WAIT_BEATS, False, beats))
+        self.segments[-1].append((model.DispatchWait(started), False))
+
     def segment_end(self):
         self.lines.append((OP_SEGMENT_END, False, 0))
         self.segments.append([])
@@ -241,7 +249,7 @@ class Frames:
         groups in the mask end early, the other groups sending them in full. expect: what
         the short rows of the segment leave of this frame, as model.stream_expectations
         gives it; the flags and sticky bits of such a segment come from the model. allowed:
-        sticky bits that such a frame may set besides the model's. lag_shift: cycles added
+        sticky bits that the frame may set besides those of the model. lag_shift: cycles added
         to the lag, with arrival 32 for records that come a whole lenslet row late."""
         assert all(0 < beats < model.LANE_BEATS for _first, _rows, beats, _groups in short_rows)
         index = sum(len(segment) for segment in self.segments)
@@ -276,8 +284,8 @@ class Frames:
                                   "dropped": dropped, "start_after": start_after,
                                   "row_beats": row_beats, "full_rows": full_rows,
                                   "stall_row": stall_row, "short_rows": tuple(short_rows),
-                                  "expect": expect, "either": False, "optional_errors": 0,
-                                  "allowed": allowed})
+                                  "expect": expect, "either": False,
+                                  "optional_errors": allowed, "allowed": allowed})
 
 
 def lag_cycles(arrival):
@@ -490,6 +498,11 @@ def write_case(name, frames, script):
             rows = served[base:base + entry["count"]]
             base += entry["count"]
             if result is None or not (entry["lagging"] or entry["cut"]):
+                continue
+
+            # the cut of a frame longer than 64 lenslet rows lies in rows that render nothing
+            if entry["count"] > model.LENSLETS:
+                assert not entry["lagging"], name
                 continue
             words_of_rows = np.array([row.records if row.records is not None
                                       else [model.NOMINAL_RECORD] * model.LENSLETS
@@ -784,8 +797,11 @@ def short_frames(frames, script, count, full, table, waits=None, lead=0, lead_ro
 
 def lead_errors(entries, table):
     """The lead frames send rows under the bound, so each of them may be flagged and may set
-    job drop and record missing in every lane. None may be flagged for certain. Their records
-    are all FILLER_RECORD, so the model judges one frame of each shape, after one like it."""
+    job drop and record missing in every lane. Their records are all FILLER_RECORD, so the
+    model judges one frame of each shape, after one like it. The row before each due row has
+    32 beats, and the jobs that read it from the row buffer call for job drops, which are
+    taken as allowed here rather than required: every contribution of these frames is
+    dropped as frames ahead, and they are not checked."""
     judged = {}
     for entry in entries:
         shape = (entry["count"], entry["cut"], entry["cut_beats"], entry["row_beats"],
@@ -795,9 +811,9 @@ def lead_errors(entries, table):
             frame = model.StreamFrame(frame_beats(entry), words,
                                       np.stack([table] * entry["count"]))
             results = model.stream_expectations([frame, frame])
-            assert [result.kind for result in results] == [model.EITHER] * 2, shape
-            assert not any(results[1].required.values()), shape
-            judged[shape] = lane_bits(results[1].optional)
+            assert all(result.kind != model.EXACT for result in results), shape
+            assert all(names <= {model.JOB_DROP} for names in results[1].required.values()), shape
+            judged[shape] = lane_bits(results[1].optional) | lane_bits(results[1].required)
         entry["optional_errors"] = judged[shape]
 
 

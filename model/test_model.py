@@ -250,6 +250,28 @@ def test_block_replaces_stored_row():
     assert path.errors == {}
 
 
+@pytest.mark.parametrize("payload", [20, 66], ids=["early", "late"])
+def test_malformed_block_keeps_stored_row(payload):
+    path = started_path()
+    path.push_packet(block(0, 0))
+    words = block(0, 0, depth=40)
+    path.push_packet((words + words[1:])[:payload + 1])
+    assert path.dispatch().records == block(0, 0)[1:]
+    assert path.frame_errors(0) == {"packet"}
+
+
+def test_late_block_keeps_stored_row():
+    path = started_path()
+    path.push_packet(block(0, 0))
+    words = block(0, 0, depth=40)
+    for word in words[:33]:
+        path.push(word, False)
+    path.push(model.DispatchWait(0), False)
+    path.push_packet(words[33:])
+    assert path.dispatch().records == block(0, 0)[1:]
+    assert path.frame_errors(0) == {"late"}
+
+
 def test_config_waits_for_next_frame():
     path = started_path()
     table = np.arange(24).reshape(3, 8)
@@ -373,8 +395,8 @@ def blocks_through(path, last_sequence):
 def test_underrun_four_frames_ahead():
     path = started_path()
     blocks_through(path, 255)
-    for _ in range(257):
-        path.dispatch()
+    for sequence in range(257):
+        path.dispatch(sequence // 64)
     assert path.frame_errors(4) == {"underrun"}
     assert path.raised_while(0) == {"underrun"}
     assert [path.output_errors(frame) for frame in range(6)] == [
@@ -384,11 +406,11 @@ def test_underrun_four_frames_ahead():
 def test_lead_falls_as_frames_are_sent():
     path = started_path()
     blocks_through(path, 255)
-    for _ in range(256):
-        path.dispatch()
+    for sequence in range(256):
+        path.dispatch(sequence // 64)
     for _ in range(3):
         path.frame_sent()
-    path.dispatch()
+    path.dispatch(4)
     assert path.raised_while(3) == {"underrun"}
     assert {frame for frame in range(8) if path.output_errors(frame)} == {4}
 
@@ -397,14 +419,42 @@ def test_late_block_behind_the_output():
     # frames cut short leave the output two frames ahead of dispatch's numbering
     path = started_path()
     path.push_packet(block(0, 0))
-    path.dispatch()
-    path.dispatch()
+    path.dispatch(0)
+    path.dispatch(1)
     path.frame_sent()
     path.frame_sent()
     path.push_packet(block(0, 1))
     assert path.frame_errors(0) == {"underrun", "late"}
-    assert path.output_errors(0) == {"underrun"}
+    assert path.output_errors(1) == {"underrun"}
     assert path.output_errors(2) == {"late"}
+
+
+def test_row_errors_flag_the_rendering_frame():
+    # frames of one lenslet row: dispatch's frame 0 renders output frames 0 to 2
+    path = started_path()
+    path.push_packet(block(0, 0))
+    bad = model.record_block(0, 2, [model.pack_record(0, 0, 64, 3)] * 64)
+    path.push_packet(bad)
+    for rendering in range(3):
+        path.dispatch(rendering)
+    assert path.frame_errors(0) == {"underrun", "bad record"}
+    assert [path.output_errors(frame) for frame in range(4)] == [
+        set(), {"underrun"}, {"bad record"}, set()]
+
+
+def test_row_error_of_no_frame():
+    path = started_path()
+    path.dispatch()
+    assert path.raised_while(0) == {"underrun"}
+    assert path.output_flags == {}
+
+
+def test_long_frame_renders_64_lenslet_rows():
+    image = model.sensor_image(3)
+    table = np.full((3, 8), 200)
+    rows = [block(0, row)[1:] for row in range(66)]
+    frame = model.render(image, rows, table)
+    assert np.array_equal(frame.pixels, model.render(image, rows[:64], table).pixels)
 
 
 def test_packet_error_follows_the_lead():
@@ -553,7 +603,9 @@ def test_row_before_from_the_row_buffer():
     first = min(row for lane, row, _beat, _weighted in jobs if lane == 1)
     beat = max(beat for lane, row, beat, _weighted in jobs if lane == 1 and row == first)
     frame.beats[1, first - 1] = beat
-    assert model.stream_expectations([frame])[0].kind == model.EITHER
+    result = model.stream_expectations([frame])[0]
+    assert result.kind == model.FLAGGED
+    assert result.required == {0: set(), 1: {model.JOB_DROP}, 2: set(), 3: set()}
 
 
 def test_short_row_scenarios():
