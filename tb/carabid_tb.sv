@@ -928,6 +928,34 @@ module carabid_tb;
     end
   endtask
 
+  // trst_n for two tck cycles in the middle of a scan, released between rising edges. The
+  // controller must move by tms from the first edge after the release, with tms 1 and then
+  // 0 as well as with tms 0 at once, and the scan after it must read IDCODE.
+  task automatic trst_in_scan();
+    logic [31:0] value;
+
+    for (int first_tms = 1; first_tms >= 0; first_tms--) begin
+      tap_select(IR_BYPASS);
+      u_tap.enter_shift_dr(5);
+      @(negedge tck);
+      trst_n = 1'b0;
+      repeat (2) @(negedge tck);
+      u_tap.set_tms(1'(first_tms));
+      trst_n = 1'b1;
+      current_ir = IR_IDCODE;
+      run_bit = 1'b0;
+      clear_bit = 1'b0;
+      u_tap.scan_dr_after_release(1'(first_tms), 32, value);
+      if (value !== IDCODE_VALUE) begin
+        fail($sformatf("IDCODE reads %08h in the scan right after trst_n, tms %0d at the first edge",
+                       value, first_tms));
+      end
+
+      // A controller that lost edges is brought back in step for the checks after it
+      u_tap.reset_by_tms();
+    end
+  endtask
+
   // Pause states, empty scans and scans joined by Update-DR
   task automatic tap_paths();
     logic [31:0] first;
@@ -986,6 +1014,7 @@ module carabid_tb;
     end
     current_ir = 4'b1111;
     tap_paths();
+    trst_in_scan();
     expect_status(1'b0, 1'b0, "after power-up");
 
     // Dispatch has passed row 0 with no block, because the stream waits for BIST

@@ -112,6 +112,41 @@ module tap_master (
     value_out = captured[3:0];
   endtask
 
+  // Shift-DR of the selected register, left there after the given number of bits
+  task automatic enter_shift_dr(input int bits);
+    logic bit_out;
+
+    leave_reset_state();
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    for (int i = 0; i < bits; i++) begin
+      step_sample(1'b0, 1'b1, bit_out);
+    end
+  endtask
+
+  task automatic set_tms(input logic tms_value);
+    tms = tms_value;
+    tdi = 1'b0;
+  endtask
+
+  // A data scan from the release of trst_n between two rising edges, with tms as set
+  // before the release at the first edge and no idle step beyond the ones the state needs
+  task automatic scan_dr_after_release(input logic first_tms, input int length,
+                                       output logic [31:0] value_out);
+    @(posedge tck);
+    if (first_tms) begin
+      step(1'b0, 1'b0);
+    end
+    in_reset_state = 1'b0;
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    capture_cycle = cycle_now;
+    capture_ns = $realtime;
+    shift_register(length, 32'd0, value_out);
+  endtask
+
   // First access after trst_n: a data scan straight out of Test-Logic-Reset
   task automatic read_after_reset(input int length, output logic [31:0] value_out);
     in_reset_state = 1'b1;
