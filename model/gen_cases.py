@@ -681,8 +681,39 @@ def packets():
     frames.frame(1)
     script.config(TC)
     script.blocks("M", [0, 1, 2, 3, 4, 7, 5, 6, 8, 9, 10])
+    script.segment_end()
+
+    # Blocks that fail or come late leave the stored block of their row in place. Rows 2 and
+    # 3 get a malformed second block before they are dispatched, one ending early and one
+    # late. Row 2 then gets its block again, which races dispatch's start of that row, and
+    # row 3 a block of other records that stops before the beat on which dispatch starts the
+    # row and ends well after it, so it is late.
+    frames.segment()
+    frames.frame(4, CHECK, 34)
+    frames.frame(1)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", range(3))
+    row_2 = model.record_block(0, 2, records("M", 2))
+    script.send(row_2[:REPLACED_EARLY + 1])
+    script.block("M", 3)
+    script.send(model.record_block(0, 3, records("M", 3)) + records("M", 4)[:2])
+    script.blocks("M", [4, 5])
+    script.wait_beats(LENSLET_CYCLES - RACE_LEAD, 1)
+    script.send(row_2)
+    other = model.record_block(0, 3, records("W", 3))
+    script.wait_beats(2 * LENSLET_CYCLES - RACE_LEAD, 2)
+    script.send(other[:model.BLOCK_LENGTH // 2 + 1], complete=False)
+    script.wait_beats(2 * LENSLET_CYCLES + LATE_REST, 3)
+    script.send(other[model.BLOCK_LENGTH // 2 + 1:])
+    script.blocks("M", range(6, 9))
     script.end()
     return frames, script
+
+
+REPLACED_EARLY = 20           # payload words of the block that ends early
+RACE_LEAD = 40                # cycles from a block's header to the first beat of a lenslet row
+LATE_REST = 150               # cycles from that beat to the rest of the late block
 
 
 def skew():

@@ -93,6 +93,7 @@ module carabid_tb;
     .clk            (clk),
     .param_tready   (param_tready),
     .lenslet_starts (u_pixels.lenslet_starts),
+    .beats_sent     (u_pixels.beats_sent),
     .cycle_now      (cycle),
     .param_tdata    (param_tdata),
     .param_tvalid   (param_tvalid),
@@ -1175,6 +1176,12 @@ module carabid_tb;
     wait_cycles(1024);
     play_segment();
     finish_segment();
+
+    // Second blocks for stored rows
+    core_reset(4, 1'b1);
+    wait_cycles(1024);
+    play_segment();
+    finish_segment();
   endtask
 
   task automatic release_output();
@@ -1302,7 +1309,7 @@ module carabid_tb;
       "resets":       watchdog_limit = 250_000;
       "tap":          watchdog_limit = 150_000;
       "bist":         watchdog_limit = 200_000;
-      "packets":      watchdog_limit = 420_000;
+      "packets":      watchdog_limit = 480_000;
       "backpressure": watchdog_limit = 1_500_000;
       "skew":         watchdog_limit = 250_000;
       "ahead":        watchdog_limit = 2_000_000;

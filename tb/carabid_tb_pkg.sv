@@ -34,6 +34,7 @@ package carabid_tb_pkg;
   localparam logic [2:0] OP_SEGMENT_END = 3'd2;
   localparam logic [2:0] OP_RESET_POINT = 3'd3;
   localparam logic [2:0] OP_FILLER_BLOCKS = 3'd4;
+  localparam logic [2:0] OP_WAIT_BEATS = 3'd5;      // until the pixel source has sent this many
   localparam logic [2:0] OP_END = 3'd7;
 
   // GEOMETRY

@@ -4,6 +4,7 @@ module param_source
   input  logic        clk,
   input  logic        param_tready,
   input  int          lenslet_starts,
+  input  longint      beats_sent,
   input  longint      cycle_now,
   output logic [31:0] param_tdata,
   output logic        param_tvalid,
@@ -21,6 +22,7 @@ module param_source
   logic        restart_request;
   logic        hold;              // keeps the stream off until its first segment begins
   int          held_cycles;
+  logic        after_wait;        // the packet after a wait line reports its first and last word
   longint      first_accept_cycle;   // first word taken since the last restart
   int          errors;
 
@@ -86,6 +88,7 @@ module param_source
     restart_request = 1'b0;
     hold = 1'b1;
     held_cycles = 0;
+    after_wait = 1'b0;
     first_accept_cycle = 0;
     errors = 0;
     param_tdata = '0;
@@ -112,6 +115,11 @@ module param_source
       accepted = 1'b1;
       if (first_accept_cycle == 0) begin
         first_accept_cycle = cycle_now;
+      end
+      if (after_wait && (op_at(index - 1) == OP_WAIT_BEATS || param_tlast)) begin
+        $display("param: word %08h%s taken at cycle %0d", param_tdata,
+                 param_tlast ? " with tlast" : "", cycle_now);
+        after_wait = !param_tlast;
       end
       if (op_at(index) == OP_FIRST_PAYLOAD && sequence_number >= 5
           && lenslet_starts < sequence_number - 4) begin
@@ -140,6 +148,12 @@ module param_source
     if (accepted) begin
       index++;
       accepted = 1'b0;
+    end
+
+    if (op_at(index) == OP_WAIT_BEATS && beats_sent >= longint'(script[index][31:0])) begin
+      $display("param: words resume at beat %0d, cycle %0d", beats_sent, cycle_now);
+      after_wait = 1'b1;
+      index++;
     end
 
     if (restart_request) begin

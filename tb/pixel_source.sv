@@ -46,6 +46,7 @@ module pixel_source
   longint done_last_cycle;
   int     jobs_queued;
   int     jobs_done;
+  longint beats_sent;          // beats of the stream since the last count, owed ones aside
   longint sol_cycle [4];       // last pix_sol of each group
   longint shortest_row [4];    // fewest cycles from one pix_sol to the next since the last count
 
@@ -62,6 +63,7 @@ module pixel_source
     done_last_cycle = 0;
     jobs_queued = 0;
     jobs_done = 0;
+    beats_sent = 0;
     for (int k = 0; k < 4; k++) begin
       queued[k].delete();
       stall[k] = 0;
@@ -127,6 +129,7 @@ module pixel_source
 
   task automatic clear_count();
     lenslet_starts = 0;
+    beats_sent = 0;
     current_row = -1;
     for (int k = 0; k < 4; k++) begin
       group_starts[k] = 0;
@@ -209,6 +212,7 @@ module pixel_source
       end
 
       valid = 1'b1;
+      beats_sent++;
       current_row = row;
       length = BEATS_PER_ROW;
       for (int k = 0; k < 4; k++) begin
