@@ -747,6 +747,23 @@ def skew():
     script.filler()
     script.config(TB)
     script.blocks("M", range(8))
+    script.segment_end()
+
+    # Frames of one lenslet row leave dispatch's frame 0 behind the output frames. The block
+    # of frame 1's row is left out, and the one of frame 2's row has every record of lens
+    # type 3. Dispatch starts both rows while frame 0 is sent, and each error must flag the
+    # frame that renders the row. Frame 2 waits until frame 0 has gone out.
+    frames.segment()
+    frames.frame(1, CHECK | FULL, LENSLET_ROW_0_OUTPUT)
+    frames.frame(1, CHECK | FULL | ERROR, LENSLET_ROW_0_OUTPUT)
+    frames.frame(1, CHECK | FULL | ERROR, LENSLET_ROW_0_OUTPUT, start_after=1)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    script.block("M", 0)
+    bad = [word | (3 << 21) for word in records("M", 2)]
+    script.send(model.record_block(0, 2, bad), well_formed_block=True)
+    script.blocks("M", range(3, 7))
     script.end()
     return frames, script
 

@@ -1264,6 +1264,13 @@ module carabid_tb;
     wait_bist_done(40000, status, done_cycle);
     wait_cycles(100);
     check_errors(20'd1 << ERR_UNDERRUN, "after BIST started on the first beat of a lenslet row");
+
+    // Record errors after frames cut short
+    frame_index = segment_last(frame_index) + 1;
+    core_reset(4, 1'b1);
+    wait_cycles(1024);
+    play_segment();
+    finish_segment();
   endtask
 
   // MAIN
@@ -1311,7 +1318,7 @@ module carabid_tb;
       "bist":         watchdog_limit = 200_000;
       "packets":      watchdog_limit = 480_000;
       "backpressure": watchdog_limit = 1_500_000;
-      "skew":         watchdog_limit = 250_000;
+      "skew":         watchdog_limit = 700_000;
       "ahead":        watchdog_limit = 2_000_000;
       "far":          watchdog_limit = 25_000_000;
       "bound":        watchdog_limit = 1_100_000;
