@@ -79,6 +79,8 @@ def record(kind, lenslet, sequence):
     lens_type = noise(lenslet, sequence, 13) % 3
     if kind == "D2":
         return model.pack_record(dx, dy, 32, lens_type)
+    if kind == "Y2":
+        return model.pack_record(dx, 0, 32, lens_type)
 
     # every bin in every row, and now and then the top code 96
     depth_bin = (lenslet + row) % 8
@@ -1280,8 +1282,27 @@ def short():
     skip_segments(frames, script)
     script.segment_end()
     late_set_segment(frames, script)
+    script.segment_end()
+    buffer_row_segment(frames, script)
     script.end()
     return frames, script
+
+
+BUFFER_ROW = 41               # cell row 9 of lenslet row 1
+BUFFER_ROW_BEATS = 157
+
+
+def buffer_row_segment(frames, script):
+    # At depth code 32 and dy = 0 every sample row lies on an odd cell row, so its jobs are
+    # computed on the even row after it and read the odd row from the row buffer. One odd row
+    # ends early, before beats that those jobs read with weights of 64 or more.
+    table = TA.copy()
+    table[:, 0] = np.maximum(table[:, 0], 64)
+    rows_segment(frames, script, table, [
+        (["Y2", "Y2"], model.FLAGGED, 0,
+         {"short_rows": [(BUFFER_ROW, 1, BUFFER_ROW_BEATS, ALL_GROUPS)]}),
+        (["M"], None, 0, {}),
+    ])
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,

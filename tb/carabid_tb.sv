@@ -1323,7 +1323,7 @@ module carabid_tb;
       "far":          watchdog_limit = 25_000_000;
       "bound":        watchdog_limit = 1_100_000;
       "slots":        watchdog_limit = 700_000;
-      "short":        watchdog_limit = 1_700_000;
+      "short":        watchdog_limit = 1_900_000;
       "full_frame":   watchdog_limit = 1_200_000;
       "in_frame":     watchdog_limit = 700_000;
       "mid_row":      watchdog_limit = 600_000;
