@@ -1133,6 +1133,31 @@ def late_set_segment(frames, script):
     script.blocks("M", range(4 + 4))
 
 
+LONG_FRAME_EXTRA = 40         # rows after row 2047, which start two more lenslet rows
+
+
+def long_frame():
+    frames = Frames("long_frame")
+    script = Script()
+
+    # Frame 0 runs 40 rows past its row 2047. The extra rows take record sets, one for each
+    # lenslet-row start among them, and contribute nothing. Frame 2 shares frame 0's parity
+    # and must find none of its row slots taken.
+    extra_rows = -(-LONG_FRAME_EXTRA // model.ROWS_PER_LENSLET)
+    long_count = model.LENSLETS + extra_rows
+    last_rows = LONG_FRAME_EXTRA - model.ROWS_PER_LENSLET * (extra_rows - 1)
+    frames.segment()
+    frames.frame(long_count, 0, model.OUTPUT_SIZE, cut=last_rows, expect=model.EITHER)
+    frames.frame(1, CHECK, LENSLET_ROW_0_OUTPUT)
+    frames.frame(1, 0, LENSLET_ROW_0_OUTPUT, start_after=1, expect=model.EXACT)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", range(long_count + 3 + 4))
+    script.end()
+    return frames, script
+
+
 def slots():
     frames = Frames("slots")
     script = Script()
@@ -1306,7 +1331,7 @@ def buffer_row_segment(frames, script):
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame]
+             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame, long_frame]
 
 
 def main():

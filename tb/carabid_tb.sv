@@ -1328,6 +1328,7 @@ module carabid_tb;
       "in_frame":     watchdog_limit = 700_000;
       "mid_row":      watchdog_limit = 600_000;
       "half_frame":   watchdog_limit = 900_000;
+      "long_frame":   watchdog_limit = 1_200_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

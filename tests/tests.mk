@@ -26,7 +26,7 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 LANE_CHAINS := $(LANE_LAYOUT)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
-.PHONY: bench-far bench-slots bench-full-frame bench-review test-bench-review \
+.PHONY: bench-far bench-slots bench-full-frame bench-long-frame bench-review test-bench-review \
   $(addprefix bench-,$(REVIEW_RUNS)) $(addprefix test-bench-,$(REVIEW_RUNS)) x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
   test-clock-check spare-check spare-check-lane spare-check-top test-spare-check
@@ -111,6 +111,15 @@ bench-full-frame: $(BENCH_FILES) $(wildcard tests/cases/full_frame/*.hex)
 	@mkdir -p $(BENCH_FULL_FRAME)
 	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_FULL_FRAME)/files.f
 	$(call verdict,$(call sim_run,$(BENCH_FULL_FRAME)/files.f,carabid_tb,+test=full_frame),$(BENCH_FULL_FRAME)/bench.log,BENCH,bench-full-frame $(TOP),^ERROR)
+
+# Run long_frame, a frame that runs 40 rows past its row 2047 and three frames of one
+# lenslet row after it, takes 830,000 cycles (47 s), so it stays out of sign-off's runs.
+BENCH_LONG_FRAME := $(TESTS)/bench_long_frame
+
+bench-long-frame: $(BENCH_FILES) $(wildcard tests/cases/long_frame/*.hex)
+	@mkdir -p $(BENCH_LONG_FRAME)
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_LONG_FRAME)/files.f
+	$(call verdict,$(call sim_run,$(BENCH_LONG_FRAME)/files.f,carabid_tb,+test=long_frame),$(BENCH_LONG_FRAME)/bench.log,BENCH,bench-long-frame $(TOP),^ERROR)
 
 # Runs in_frame, mid_row and half_frame send the design review's cases of the row slots
 # (R41 to R43) at rows that meet the input requirement, and check the frames that the
