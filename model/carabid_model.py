@@ -313,9 +313,6 @@ class DispatchedRow:
     table: np.ndarray           # focus table active for this row
 
 
-ROW_ERRORS = ("underrun", "bad record")
-
-
 @dataclass
 class DispatchWait:
     """Stream mark: the words after it come only once dispatch has started row `sequence`."""
@@ -344,15 +341,20 @@ class ParameterPath:
     Words are given in stream order with ``push``. A record block that is
     more than three rows ahead of dispatch holds the stream on its first
     payload word, so later words wait until ``dispatch`` has moved far
-    enough. Errors are kept per frame, counted from the last reset. Each
-    is also placed on the output frames whose flag it sets, by the lead of
-    dispatch over the output, which ``frame_sent`` advances; output frames
-    are counted from the last reset too. A block leaves the block stored
-    for its row in place until it is stored itself, so a malformed or late
-    block changes nothing in the ring.
+    enough. Errors are kept per dispatch frame, counted from the last
+    reset. Each is also placed on the output frames whose flag it sets: it
+    concerns one row of dispatch's order and flags the output frame that
+    renders that row, by that frame's lead over the frame being sent, which
+    ``frame_sent`` advances. rendering gives the output frame of each row,
+    the k-th lenslet-row start since the reset rendering row k; without it
+    every frame is taken to have 64 lenslet rows. Output frames are counted
+    from the last reset too. A block leaves the block stored for its row in
+    place until it is stored itself, so a malformed or late block changes
+    nothing in the ring.
     """
 
-    def __init__(self):
+    def __init__(self, rendering=None):
+        self.rendering = rendering
         self.reset()
 
     def reset(self):
@@ -368,28 +370,36 @@ class ParameterPath:
         self.active = reset_table()
         self.packet = None
 
-    def flag(self, frame, name, started=None, rendering=None):
-        """Error `name` of frame `frame`, raised while the last row that dispatch started is in
-        frame `started` (by default the frame of the last row already passed). An error about
-        a row's records flags the output frame `rendering` that renders the row, and none
-        where no frame renders it; the others are placed by dispatch's lead."""
-        if started is None:
-            started = self.started_frame
+    def flag(self, name, sequence):
+        """Error `name` about the row of sequence number `sequence`, counted from the reset
+        (None before dispatch has started a row). It flags the output frame that renders the
+        row, placed by that frame's lead over the frame being sent, and nothing while no frame
+        renders it."""
+        frame = 0 if sequence is None else sequence // LENSLETS
         if frame >= 0:
             self.errors.setdefault(frame, set()).add(name)
         self.raised.setdefault(self.frames_sent, set()).add(name)
 
-        if name in ROW_ERRORS:
-            if rendering is None:
-                return
-            ahead = rendering - self.frames_sent
-        else:
-            lead = started - self.frames_sent
-            assert LEAD_RANGE[0] <= lead <= LEAD_RANGE[1], lead
-            ahead = lead - (started - frame) % FRAME_MODULUS
-        assert ahead <= LEAD_RANGE[1], ahead
+        rendering = self.rendering_frame(sequence)
+        if rendering is None:
+            return
+        ahead = rendering - self.frames_sent
+        assert LEAD_RANGE[0] <= ahead <= LEAD_RANGE[1], ahead
         for output in top_flags(ahead, self.frames_sent):
             self.output_flags.setdefault(output, set()).add(name)
+
+    def rendering_frame(self, sequence):
+        """Output frame that renders the row of `sequence`: the first frame before dispatch has
+        started a row, and otherwise the frame of the row's lenslet-row start as the rendering
+        list gives it, or as if every frame had 64 lenslet rows where there is no list or the
+        row lies before the reset. None where the list ends before the row."""
+        if sequence is None:
+            return 0
+        if self.rendering is None or sequence < 0:
+            return sequence // LENSLETS
+        if sequence >= len(self.rendering):
+            return None
+        return self.rendering[sequence]
 
     def frame_sent(self):
         self.frames_sent += 1
@@ -407,18 +417,13 @@ class ParameterPath:
         return set(self.raised.get(frame, ()))
 
     @property
-    def dispatch_frame(self):
-        return self.next_sequence // LENSLETS
+    def started_sequence(self):
+        """Sequence number of the last row that dispatch started, None before the first."""
+        return self.next_sequence - 1 if self.next_sequence else None
 
-    @property
-    def started_frame(self):
-        """Frame of the last row that dispatch started, 0 before the first."""
-        return max(self.next_sequence - 1, 0) // LENSLETS
-
-    def block_frame(self, frame_number):
-        """Frame counted from reset of a late block, from its 8-bit frame number."""
-        current = self.dispatch_frame
-        return current - ((current - frame_number) % 256)
+    def block_sequence(self, sequence):
+        """Sequence number counted from reset of a late block, from its 14-bit one."""
+        return self.next_sequence - ((self.next_sequence - sequence) % SEQUENCE_MODULUS)
 
     def push(self, word, last):
         if isinstance(word, DispatchWait):
@@ -431,8 +436,7 @@ class ParameterPath:
         for index, word in enumerate(words):
             self.push(word, index == len(words) - 1)
 
-    def dispatch(self, rendering=None):
-        """Start the next row. rendering: the output frame that renders it, None for none."""
+    def dispatch(self):
         frame, row = divmod(self.next_sequence, LENSLETS)
         if row == 0:
             self.active = self.shadow.copy()
@@ -442,9 +446,9 @@ class ParameterPath:
         if entry is not None and entry[0] == self.next_sequence % SEQUENCE_MODULUS:
             records = entry[1]
             if decode_records(records)[4].any():
-                self.flag(frame, "bad record", frame, rendering)
+                self.flag("bad record", self.next_sequence)
         else:
-            self.flag(frame, "underrun", frame, rendering)
+            self.flag("underrun", self.next_sequence)
         self.ring[slot] = None
         self.next_sequence += 1
         self._process()
@@ -485,14 +489,14 @@ class ParameterPath:
         packet["words"].append(word)
         count = len(packet["words"])
         if count > packet["length"]:
-            self.flag(self.started_frame, "packet")
+            self.flag("packet", self.started_sequence)
             self.state = "header" if last else "discard"
             return
         if not last:
             return
         self.state = "header"
         if count < packet["length"]:
-            self.flag(self.started_frame, "packet")
+            self.flag("packet", self.started_sequence)
             return
         if packet["config"]:
             words = packet["words"]
@@ -500,7 +504,7 @@ class ParameterPath:
             self.shadow = np.array(entries, dtype=np.int64).reshape(TYPES, BINS)
             return
         if sequence_before(packet["sequence"], self.next_sequence):
-            self.flag(self.block_frame(packet["frame"]), "late")
+            self.flag("late", self.block_sequence(packet["sequence"]))
             return
         self.ring[packet["sequence"] % RING_SLOTS] = (packet["sequence"], list(packet["words"]))
 
@@ -512,7 +516,7 @@ class ParameterPath:
         row = word & 0x3F
         expected = CONFIG_LENGTH if config else BLOCK_LENGTH
         if sync != SYNC_CODE or length != expected or last:
-            self.flag(self.started_frame, "packet")
+            self.flag("packet", self.started_sequence)
             self.state = "header" if last else "discard"
             return
         sequence = (LENSLETS * frame + row) % SEQUENCE_MODULUS
@@ -522,7 +526,7 @@ class ParameterPath:
             self.state = "payload"
             return
         if sequence_before(sequence, self.next_sequence):
-            self.flag(self.block_frame(frame), "late")
+            self.flag("late", self.block_sequence(sequence))
             self.state = "discard"
             return
         self.state = "hold"
@@ -596,9 +600,9 @@ def range_flags(errors):
 # SEGMENTS
 
 def rendering_frames(counts):
-    """Output frame that renders each row that dispatch starts in a segment whose frames have
-    `counts` lenslet rows, and None for the row that dispatch starts with the last one."""
-    return [frame for frame, count in enumerate(counts) for _ in range(count)] + [None]
+    """Output frame that renders each row of dispatch's order in a segment whose frames have
+    `counts` lenslet rows. The row that dispatch starts with the last one renders in none."""
+    return [frame for frame, count in enumerate(counts) for _ in range(count)]
 
 
 def simulate(frames, words, lane_errors=None):
@@ -618,11 +622,11 @@ def simulate(frames, words, lane_errors=None):
     row. A segment whose output finishes frame 0 earlier must raise no top
     error after that.
     """
-    path = ParameterPath()
+    counts = [count for _image, count in frames]
+    path = ParameterPath(rendering_frames(counts))
     for word, last in words:
         path.push(word, last)
-    served = [path.dispatch(rendering) for rendering in rendering_frames(
-        [count for _image, count in frames])]
+    served = [path.dispatch() for _ in range(sum(counts) + 1)]
 
     results = []
     base = 0

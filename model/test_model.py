@@ -177,8 +177,8 @@ def block(frame, row, depth=64):
     return model.record_block(frame, row, [model.pack_record(row % 8, 0, depth, row % 3)] * 64)
 
 
-def started_path():
-    path = model.ParameterPath()
+def started_path(rendering=None):
+    path = model.ParameterPath(rendering)
     path.push(0, True)
     return path
 
@@ -395,8 +395,8 @@ def blocks_through(path, last_sequence):
 def test_underrun_four_frames_ahead():
     path = started_path()
     blocks_through(path, 255)
-    for sequence in range(257):
-        path.dispatch(sequence // 64)
+    for _ in range(257):
+        path.dispatch()
     assert path.frame_errors(4) == {"underrun"}
     assert path.raised_while(0) == {"underrun"}
     assert [path.output_errors(frame) for frame in range(6)] == [
@@ -406,21 +406,21 @@ def test_underrun_four_frames_ahead():
 def test_lead_falls_as_frames_are_sent():
     path = started_path()
     blocks_through(path, 255)
-    for sequence in range(256):
-        path.dispatch(sequence // 64)
+    for _ in range(256):
+        path.dispatch()
     for _ in range(3):
         path.frame_sent()
-    path.dispatch(4)
+    path.dispatch()
     assert path.raised_while(3) == {"underrun"}
     assert {frame for frame in range(8) if path.output_errors(frame)} == {4}
 
 
 def test_late_block_behind_the_output():
     # frames cut short leave the output two frames ahead of dispatch's numbering
-    path = started_path()
+    path = started_path([0, 1, 2])
     path.push_packet(block(0, 0))
-    path.dispatch(0)
-    path.dispatch(1)
+    path.dispatch()
+    path.dispatch()
     path.frame_sent()
     path.frame_sent()
     path.push_packet(block(0, 1))
@@ -430,20 +430,26 @@ def test_late_block_behind_the_output():
 
 
 def test_row_errors_flag_the_rendering_frame():
-    # frames of one lenslet row: dispatch's frame 0 renders output frames 0 to 2
-    path = started_path()
+    # frames of one lenslet row: dispatch's frame 0 renders output frames 0 to 3
+    path = started_path([0, 1, 2, 3])
     path.push_packet(block(0, 0))
     bad = model.record_block(0, 2, [model.pack_record(0, 0, 64, 3)] * 64)
     path.push_packet(bad)
-    for rendering in range(3):
-        path.dispatch(rendering)
+    for _ in range(3):
+        path.dispatch()
     assert path.frame_errors(0) == {"underrun", "bad record"}
     assert [path.output_errors(frame) for frame in range(4)] == [
         set(), {"underrun"}, {"bad record"}, set()]
 
+    # a malformed packet flags the frame of the last row started, a late block its row's
+    path.push_packet([model.header(False, 63, 0, 3)] + [0] * 63)
+    path.push_packet(block(0, 1))
+    assert path.output_errors(2) == {"bad record", "packet"}
+    assert path.output_errors(1) == {"underrun", "late"}
+
 
 def test_row_error_of_no_frame():
-    path = started_path()
+    path = started_path([])
     path.dispatch()
     assert path.raised_while(0) == {"underrun"}
     assert path.output_flags == {}
