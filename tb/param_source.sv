@@ -116,10 +116,11 @@ module param_source
       if (first_accept_cycle == 0) begin
         first_accept_cycle = cycle_now;
       end
-      if (after_wait && (op_at(index - 1) == OP_WAIT_BEATS || param_tlast)) begin
-        $display("param: word %08h%s taken at cycle %0d", param_tdata,
-                 param_tlast ? " with tlast" : "", cycle_now);
-        after_wait = !param_tlast;
+      if (after_wait && param_tlast) begin
+        $display("param: last word %08h taken at cycle %0d", param_tdata, cycle_now);
+        after_wait = 1'b0;
+      end else if (after_wait && op_at(index - 1) == OP_WAIT_BEATS) begin
+        $display("param: first word %08h taken at cycle %0d", param_tdata, cycle_now);
       end
       if (op_at(index) == OP_FIRST_PAYLOAD && sequence_number >= 5
           && lenslet_starts < sequence_number - 4) begin
