@@ -350,7 +350,8 @@ class ParameterPath:
     every frame is taken to have 64 lenslet rows. Output frames are counted
     from the last reset too. A block leaves the block stored for its row in
     place until it is stored itself, so a malformed or late block changes
-    nothing in the ring.
+    nothing in the ring. While all four slots hold blocks, a record block
+    waits on its first payload word until dispatch has read one of them.
     """
 
     def __init__(self, rendering=None):
@@ -464,7 +465,9 @@ class ParameterPath:
                 continue
             if self.state == "hold":
                 distance = (self.packet["sequence"] - self.next_sequence) % SEQUENCE_MODULUS
-                if distance > HOLD_DISTANCE:
+                full = all(entry is not None for entry in self.ring)
+                passed = sequence_before(self.packet["sequence"], self.next_sequence)
+                if not passed and (distance > HOLD_DISTANCE or full):
                     return
                 self.state = "payload"
             self.waiting.popleft()

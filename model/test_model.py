@@ -260,6 +260,15 @@ def test_malformed_block_keeps_stored_row(payload):
     assert path.frame_errors(0) == {"packet"}
 
 
+def test_replacement_waits_while_the_ring_is_full():
+    path = started_path()
+    blocks_through(path, 3)
+    path.push_packet(block(0, 0, depth=40))
+    assert len(path.waiting) > 0
+    assert path.dispatch().records == block(0, 0)[1:]
+    assert path.frame_errors(0) == {"late"}
+
+
 def test_late_block_keeps_stored_row():
     path = started_path()
     path.push_packet(block(0, 0))
