@@ -40,9 +40,9 @@ segments of existing sign-off runs, and one is a run of its own.
 
 Sign-off's bench takes twelve runs at most and already had twelve, so the short tests went
 into the runs whose subject they share. In Verilator, four runs at a time, ``skew`` went from
-4 s to 20 s, ``packets`` from 8 s to 14 s, ``short`` from 46 s to 50 s and ``tap`` from 2 s
-to 4 s, and all runs together from 206 s to about 215 s. ``long_frame`` stays out of CI, as
-``full_frame`` does.
+4 s to about 20 s, ``packets`` from 8 s to about 13 s, ``short`` from 46 s to about 50 s
+and ``tap`` from 2 s to 4 s, and all runs together from 206 s to between 215 s and 245 s,
+as the machine's load varied. ``long_frame`` stays out of CI, as ``full_frame`` does.
 
 Tests
 -----
@@ -82,7 +82,7 @@ beyond what the state machine needs, must read IDCODE 0x0CA8B001.
 Model
 -----
 
-The model needed four changes, each following the interface note:
+The model needed five changes, each following the interface note:
 
 - A block that ends early or late, or is completed after dispatch has passed its row, leaves
   the block stored for that row in place. The model gave up the slot at the first payload
@@ -90,6 +90,9 @@ The model needed four changes, each following the interface note:
 - Every top error flags the output frame that renders its row (underrun and bad record the
   row dispatched, packet the last row started, late the block's row), as the interface note
   now states (commit e8949e2). The model placed them by dispatch's lead.
+- While all four ring slots hold blocks, a record block waits on its first payload word
+  until dispatch has read one of them (commit f21da05), so a replacement of the next row
+  comes too late.
 - A job whose row before never delivered one of its beats requires job drop in its lane. The
   model took such a frame only as exact or flagged.
 - A frame of more than 2,048 rows renders its first 64 lenslet rows alone and is exact or
@@ -145,34 +148,47 @@ unflagged, and every lane set frame ahead.
 Mended RTL
 ----------
 
-With the top's mends (commits 2af7479 to 2a412f1) merged, and the top's new unit
-``error_frames.sv`` added to the lane design's bench files, sign-off's bench (runs
-``bench-top`` and ``bench-lane``) passes ``tap``, ``packets`` and ``skew`` at both levels.
-``short`` still fails in its segment 5, as it must until the lane is mended. The race block of
-``packets`` is now held until dispatch has read a slot and ends at cycle 274,786, 69 cycles
-after the beat, so it is late and the first block renders the row.
+We merged the top's mends (commits 2af7479 to f21da05) and the lane's (8fc02f9 to 122079d)
+on a branch of their own and added the top's new unit ``error_frames.sv`` to the lane
+design's bench files. Sign-off's bench then passes all twelve runs at both levels (runs
+``bench-top``, 17 of 17 items, and ``bench-lane``, 15 of 15), in 237 s and 244 s of runs
+together, and ``make bench-long-frame`` passes in 47 s:
+
+.. code-block:: text
+
+   ERR_STATUS 88880 after segment from frame 14, expected 88880 with any of 11110
+   out: frame 0 flagged, 0 beats differ from the model
+   ERR_STATUS 88880 after segment from frame 0, expected 00000 with any of 99990
+   bench-long-frame carabid: PASS
+
+The first line is run ``short``'s new segment, the others ``long_frame``, whose frame 0 the
+lanes now flag by job drop with every pixel exact. With the top's mends alone, ``short``
+still failed in its new segment, as it must. The race block of ``packets`` is now held until
+dispatch has read a slot, since all four slots hold blocks, and its last word is taken at
+cycle 274,786, 69 cycles after the beat, so it is late and the first block renders the row.
+The model holds it the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - test
      - release 1.6
-     - top mended
+     - mended RTL
    * - ``packets``, segment 4
      - FAIL, rows 14 to 33 nominal, underrun set
      - PASS
+   * - ``long_frame``
+     - FAIL, frame 2 rows 5 to 9 damaged, unflagged
+     - PASS, frame 0 flagged by job drop and exact
    * - ``skew``, segment 3
      - FAIL, frame 4 flagged, frames 5 and 6 not
      - PASS
+   * - ``short``, segment 5
+     - FAIL, frame 14 unflagged, no job drop
+     - PASS, job drop in every lane
    * - ``tap``, ``trst_n`` in mid-scan
      - FAIL, IDCODE reads 0
      - PASS
-   * - ``short``, segment 5
-     - FAIL, frame 14 unflagged, no job drop
-     - FAIL (lane not mended)
-   * - ``long_frame``
-     - FAIL, frame 2 rows 5 to 9 damaged
-     - not run (lane not mended)
 
 Not checked
 -----------
