@@ -194,11 +194,14 @@ def render(image, rows, focus_table):
     stops early), each the 64 record words that dispatch served or None
     where dispatch served nominal records. focus_table: (3, 8), or one
     (3, 8) table per row for the table that was active when it was served.
+    Rows after a frame's 2,048th take their record sets but contribute
+    nothing, so only the first 64 entries of rows are rendered.
     """
     image = np.asarray(image, dtype=np.int64)
     assert image.shape == (SENSOR_SIZE, SENSOR_SIZE)
+    rows = list(rows)[:LENSLETS]
     count = len(rows)
-    assert 0 < count <= LENSLETS
+    assert count > 0
     errors = set()
 
     # records of the frame
@@ -215,6 +218,7 @@ def render(image, rows, focus_table):
     table = np.asarray(focus_table, dtype=np.int64)
     if table.ndim == 2:
         table = np.broadcast_to(table, (count, TYPES, BINS))
+    table = table[:count]
     step = sample_step(depth)
     focus = table[np.arange(count)[:, None], lens_type, focus_bin(depth)]
 
@@ -309,6 +313,12 @@ class DispatchedRow:
     table: np.ndarray           # focus table active for this row
 
 
+@dataclass
+class DispatchWait:
+    """Stream mark: the words after it come only once dispatch has started row `sequence`."""
+    sequence: int
+
+
 def sequence_before(s, n):
     """True when sequence number s lies before n, in the half of the modulus behind n."""
     return (s - n) % SEQUENCE_MODULUS >= SEQUENCE_MODULUS // 2
@@ -331,13 +341,21 @@ class ParameterPath:
     Words are given in stream order with ``push``. A record block that is
     more than three rows ahead of dispatch holds the stream on its first
     payload word, so later words wait until ``dispatch`` has moved far
-    enough. Errors are kept per frame, counted from the last reset. Each
-    is also placed on the output frames whose flag it sets, by the lead of
-    dispatch over the output, which ``frame_sent`` advances; output frames
-    are counted from the last reset too.
+    enough. Errors are kept per dispatch frame, counted from the last
+    reset. Each is also placed on the output frames whose flag it sets: it
+    concerns one row of dispatch's order and flags the output frame that
+    renders that row, by that frame's lead over the frame being sent, which
+    ``frame_sent`` advances. rendering gives the output frame of each row,
+    the k-th lenslet-row start since the reset rendering row k; without it
+    every frame is taken to have 64 lenslet rows. Output frames are counted
+    from the last reset too. A block leaves the block stored for its row in
+    place until it is stored itself, so a malformed or late block changes
+    nothing in the ring. While all four slots hold blocks, a record block
+    waits on its first payload word until dispatch has read one of them.
     """
 
-    def __init__(self):
+    def __init__(self, rendering=None):
+        self.rendering = rendering
         self.reset()
 
     def reset(self):
@@ -353,20 +371,36 @@ class ParameterPath:
         self.active = reset_table()
         self.packet = None
 
-    def flag(self, frame, name, started=None):
-        """Error `name` of frame `frame`, raised while the last row that dispatch started is in
-        frame `started` (by default the frame of the last row already passed)."""
-        if started is None:
-            started = self.started_frame
+    def flag(self, name, sequence):
+        """Error `name` about the row of sequence number `sequence`, counted from the reset
+        (None before dispatch has started a row). It flags the output frame that renders the
+        row, placed by that frame's lead over the frame being sent, and nothing while no frame
+        renders it."""
+        frame = 0 if sequence is None else sequence // LENSLETS
         if frame >= 0:
             self.errors.setdefault(frame, set()).add(name)
         self.raised.setdefault(self.frames_sent, set()).add(name)
 
-        lead = started - self.frames_sent
-        assert LEAD_RANGE[0] <= lead <= LEAD_RANGE[1], lead
-        ahead = lead - (started - frame) % FRAME_MODULUS
+        rendering = self.rendering_frame(sequence)
+        if rendering is None:
+            return
+        ahead = rendering - self.frames_sent
+        assert LEAD_RANGE[0] <= ahead <= LEAD_RANGE[1], ahead
         for output in top_flags(ahead, self.frames_sent):
             self.output_flags.setdefault(output, set()).add(name)
+
+    def rendering_frame(self, sequence):
+        """Output frame that renders the row of `sequence`: the first frame before dispatch has
+        started a row, and otherwise the frame of the row's lenslet-row start as the rendering
+        list gives it, or as if every frame had 64 lenslet rows where there is no list or the
+        row lies before the reset. None where the list ends before the row."""
+        if sequence is None:
+            return 0
+        if self.rendering is None or sequence < 0:
+            return sequence // LENSLETS
+        if sequence >= len(self.rendering):
+            return None
+        return self.rendering[sequence]
 
     def frame_sent(self):
         self.frames_sent += 1
@@ -384,21 +418,19 @@ class ParameterPath:
         return set(self.raised.get(frame, ()))
 
     @property
-    def dispatch_frame(self):
-        return self.next_sequence // LENSLETS
+    def started_sequence(self):
+        """Sequence number of the last row that dispatch started, None before the first."""
+        return self.next_sequence - 1 if self.next_sequence else None
 
-    @property
-    def started_frame(self):
-        """Frame of the last row that dispatch started, 0 before the first."""
-        return max(self.next_sequence - 1, 0) // LENSLETS
-
-    def block_frame(self, frame_number):
-        """Frame counted from reset of a late block, from its 8-bit frame number."""
-        current = self.dispatch_frame
-        return current - ((current - frame_number) % 256)
+    def block_sequence(self, sequence):
+        """Sequence number counted from reset of a late block, from its 14-bit one."""
+        return self.next_sequence - ((self.next_sequence - sequence) % SEQUENCE_MODULUS)
 
     def push(self, word, last):
-        self.waiting.append((int(word) & 0xFFFFFFFF, bool(last)))
+        if isinstance(word, DispatchWait):
+            self.waiting.append((word, False))
+        else:
+            self.waiting.append((int(word) & 0xFFFFFFFF, bool(last)))
         self._process()
 
     def push_packet(self, words):
@@ -415,9 +447,9 @@ class ParameterPath:
         if entry is not None and entry[0] == self.next_sequence % SEQUENCE_MODULUS:
             records = entry[1]
             if decode_records(records)[4].any():
-                self.flag(frame, "bad record", frame)
+                self.flag("bad record", self.next_sequence)
         else:
-            self.flag(frame, "underrun", frame)
+            self.flag("underrun", self.next_sequence)
         self.ring[slot] = None
         self.next_sequence += 1
         self._process()
@@ -425,13 +457,20 @@ class ParameterPath:
 
     def _process(self):
         while self.waiting:
+            word, last = self.waiting[0]
+            if isinstance(word, DispatchWait):
+                if self.next_sequence <= word.sequence:
+                    return
+                self.waiting.popleft()
+                continue
             if self.state == "hold":
                 distance = (self.packet["sequence"] - self.next_sequence) % SEQUENCE_MODULUS
-                if distance > HOLD_DISTANCE:
+                full = all(entry is not None for entry in self.ring)
+                passed = sequence_before(self.packet["sequence"], self.next_sequence)
+                if not passed and (distance > HOLD_DISTANCE or full):
                     return
                 self.state = "payload"
-                self.ring[self.packet["sequence"] % RING_SLOTS] = None
-            word, last = self.waiting.popleft()
+            self.waiting.popleft()
             self._take(word, last)
 
     def _take(self, word, last):
@@ -453,14 +492,14 @@ class ParameterPath:
         packet["words"].append(word)
         count = len(packet["words"])
         if count > packet["length"]:
-            self.flag(self.started_frame, "packet")
+            self.flag("packet", self.started_sequence)
             self.state = "header" if last else "discard"
             return
         if not last:
             return
         self.state = "header"
         if count < packet["length"]:
-            self.flag(self.started_frame, "packet")
+            self.flag("packet", self.started_sequence)
             return
         if packet["config"]:
             words = packet["words"]
@@ -468,7 +507,7 @@ class ParameterPath:
             self.shadow = np.array(entries, dtype=np.int64).reshape(TYPES, BINS)
             return
         if sequence_before(packet["sequence"], self.next_sequence):
-            self.flag(self.block_frame(packet["frame"]), "late")
+            self.flag("late", self.block_sequence(packet["sequence"]))
             return
         self.ring[packet["sequence"] % RING_SLOTS] = (packet["sequence"], list(packet["words"]))
 
@@ -480,7 +519,7 @@ class ParameterPath:
         row = word & 0x3F
         expected = CONFIG_LENGTH if config else BLOCK_LENGTH
         if sync != SYNC_CODE or length != expected or last:
-            self.flag(self.started_frame, "packet")
+            self.flag("packet", self.started_sequence)
             self.state = "header" if last else "discard"
             return
         sequence = (LENSLETS * frame + row) % SEQUENCE_MODULUS
@@ -490,7 +529,7 @@ class ParameterPath:
             self.state = "payload"
             return
         if sequence_before(sequence, self.next_sequence):
-            self.flag(self.block_frame(frame), "late")
+            self.flag("late", self.block_sequence(sequence))
             self.state = "discard"
             return
         self.state = "hold"
@@ -563,13 +602,19 @@ def range_flags(errors):
 
 # SEGMENTS
 
+def rendering_frames(counts):
+    """Output frame that renders each row of dispatch's order in a segment whose frames have
+    `counts` lenslet rows. The row that dispatch starts with the last one renders in none."""
+    return [frame for frame, count in enumerate(counts) for _ in range(count)]
+
+
 def simulate(frames, words, lane_errors=None):
     """Render the pixel frames of one segment, from one core restart to the next.
 
     frames: (image, lenslet rows) per pixel frame in order. An image of None
     skips the rendering of that frame. words: (tdata, tlast) pairs of the
     parameter stream, offered back to back from the restart, so that only
-    the hold rule paces them. The lanes start lenslet rows in order across
+    the hold rule and DispatchWait marks pace them. The lanes start lenslet rows in order across
     the frames and the k-th renders with sequence number k. Sequence k + 1
     is served when row k starts, and sequence 0 before the first frame.
     lane_errors: optional {frame index: error names}.
@@ -580,11 +625,11 @@ def simulate(frames, words, lane_errors=None):
     row. A segment whose output finishes frame 0 earlier must raise no top
     error after that.
     """
-    path = ParameterPath()
+    counts = [count for _image, count in frames]
+    path = ParameterPath(rendering_frames(counts))
     for word, last in words:
         path.push(word, last)
-    total = sum(count for _image, count in frames)
-    served = [path.dispatch() for _ in range(total + 1)]
+    served = [path.dispatch() for _ in range(sum(counts) + 1)]
 
     results = []
     base = 0
@@ -662,13 +707,14 @@ def row_bounds(frame):
 
 def frame_jobs(frame):
     """(lane, sensor row, beat, weighted) of every word job of a frame, the rows counted from
-    the frame start. Jobs of rows that the frame never reaches are left out."""
+    the frame start. Jobs of rows that the frame never reaches are left out, and so are the
+    rows after the frame's 2,048th, which contribute nothing."""
     count, rows = len(frame.words), frame.beats.shape[1]
     dx, dy, depth, lens_type, _bad = decode_records(np.asarray(frame.words, dtype=np.int64))
     tables = np.asarray(frame.tables, dtype=np.int64).reshape(count, TYPES, BINS)
     focus = tables[np.arange(count)[:, None], lens_type, focus_bin(depth)]
     jobs = []
-    for j in range(count):
+    for j in range(min(count, LENSLETS)):
         for i in range(LENSLETS):
             weighted = int(focus[j, i]) != 0
             for row, beat, _ky, _word in word_jobs(int(frame.words[j][i]), i, j):
@@ -710,9 +756,10 @@ def stream_expectations(frames):
     and missing records may be set in every lane, since dispatch serves all lanes together.
     It is flagged for certain when a lane must skip a row, its first row among them when the
     jobs left by the frame before outlast it, or when a job with a non-zero focus weight
-    needs a beat that its row never delivered. Every other frame is exact and
-    unflagged. A job whose row before ended ahead of its beat makes the frame either exact
-    or flagged as well."""
+    needs a beat that one of the two rows it reads never delivered: its own row, or the row
+    before, which it reads from the row buffer. A frame of more than 2,048 rows is either
+    exact or flagged, and the frames after it are exact. Every other frame is exact and
+    unflagged."""
     expectations = []
     carried = False
     left = [0] * LANES
@@ -722,7 +769,7 @@ def stream_expectations(frames):
         short = [[lane for lane in range(LANES)
                   if frame.beats[lane, row] < min(bounds[lane, row], LANE_BEATS)]
                  for row in range(rows)]
-        damaged = carried or any(short)
+        damaged = carried or any(short) or rows > SENSOR_SIZE
         required = {lane: set() for lane in range(LANES)}
         for lane in range(LANES):
             if certain_skips(frame.beats[lane]):
@@ -735,8 +782,9 @@ def stream_expectations(frames):
             if weighted and beat >= frame.beats[lane, row]:
                 required[lane].add(JOB_DROP)
 
-            # the row before comes from the row buffer, which keeps no mark of a missing beat
+            # the row before comes from the row buffer
             if weighted and row > 0 and beat >= frame.beats[lane, row - 1]:
+                required[lane].add(JOB_DROP)
                 damaged = True
 
         kind = EXACT

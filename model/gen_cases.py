@@ -12,6 +12,7 @@ OP_FIRST_PAYLOAD = 1
 OP_SEGMENT_END = 2
 OP_RESET_POINT = 3
 OP_FILLER_BLOCKS = 4
+OP_WAIT_BEATS = 5
 OP_END = 7
 
 CHECK = 1 << 0
@@ -78,6 +79,8 @@ def record(kind, lenslet, sequence):
     lens_type = noise(lenslet, sequence, 13) % 3
     if kind == "D2":
         return model.pack_record(dx, dy, 32, lens_type)
+    if kind == "Y2":
+        return model.pack_record(dx, 0, 32, lens_type)
 
     # every bin in every row, and now and then the top code 96
     depth_bin = (lenslet + row) % 8
@@ -197,6 +200,13 @@ class Script:
         return sum(65 * (word >> 14) if op == OP_FILLER_BLOCKS else 1
                    for op, _last, word in self.lines)
 
+    def wait_beats(self, beats, started):
+        """Hold the words after this line until the pixel source has sent `beats` beats since
+        the segment's restart, by which time dispatch has started row `started` and no later
+        one."""
+        self.lines.append((OP_WAIT_BEATS, False, beats))
+        self.segments[-1].append((model.DispatchWait(started), False))
+
     def segment_end(self):
         self.lines.append((OP_SEGMENT_END, False, 0))
         self.segments.append([])
@@ -241,7 +251,7 @@ class Frames:
         groups in the mask end early, the other groups sending them in full. expect: what
         the short rows of the segment leave of this frame, as model.stream_expectations
         gives it; the flags and sticky bits of such a segment come from the model. allowed:
-        sticky bits that such a frame may set besides the model's. lag_shift: cycles added
+        sticky bits that the frame may set besides those of the model. lag_shift: cycles added
         to the lag, with arrival 32 for records that come a whole lenslet row late."""
         assert all(0 < beats < model.LANE_BEATS for _first, _rows, beats, _groups in short_rows)
         index = sum(len(segment) for segment in self.segments)
@@ -276,8 +286,8 @@ class Frames:
                                   "dropped": dropped, "start_after": start_after,
                                   "row_beats": row_beats, "full_rows": full_rows,
                                   "stall_row": stall_row, "short_rows": tuple(short_rows),
-                                  "expect": expect, "either": False, "optional_errors": 0,
-                                  "allowed": allowed})
+                                  "expect": expect, "either": False,
+                                  "optional_errors": allowed, "allowed": allowed})
 
 
 def lag_cycles(arrival):
@@ -491,6 +501,11 @@ def write_case(name, frames, script):
             base += entry["count"]
             if result is None or not (entry["lagging"] or entry["cut"]):
                 continue
+
+            # the cut of a frame longer than 64 lenslet rows lies in rows that render nothing
+            if entry["count"] > model.LENSLETS:
+                assert not entry["lagging"], name
+                continue
             words_of_rows = np.array([row.records if row.records is not None
                                       else [model.NOMINAL_RECORD] * model.LENSLETS
                                       for row in rows], dtype=np.int64)
@@ -668,8 +683,39 @@ def packets():
     frames.frame(1)
     script.config(TC)
     script.blocks("M", [0, 1, 2, 3, 4, 7, 5, 6, 8, 9, 10])
+    script.segment_end()
+
+    # Blocks that fail or come late leave the stored block of their row in place. Rows 2 and
+    # 3 get a malformed second block before they are dispatched, one ending early and one
+    # late. Row 2 then gets its block again, which races dispatch's start of that row, and
+    # row 3 a block of other records that stops before the beat on which dispatch starts the
+    # row and ends well after it, so it is late.
+    frames.segment()
+    frames.frame(4, CHECK, 34)
+    frames.frame(1)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", range(3))
+    row_2 = model.record_block(0, 2, records("M", 2))
+    script.send(row_2[:REPLACED_EARLY + 1])
+    script.block("M", 3)
+    script.send(model.record_block(0, 3, records("M", 3)) + records("M", 4)[:2])
+    script.blocks("M", [4, 5])
+    script.wait_beats(LENSLET_CYCLES - RACE_LEAD, 1)
+    script.send(row_2)
+    other = model.record_block(0, 3, records("W", 3))
+    script.wait_beats(2 * LENSLET_CYCLES - RACE_LEAD, 2)
+    script.send(other[:model.BLOCK_LENGTH // 2 + 1], complete=False)
+    script.wait_beats(2 * LENSLET_CYCLES + LATE_REST, 3)
+    script.send(other[model.BLOCK_LENGTH // 2 + 1:])
+    script.blocks("M", range(6, 9))
     script.end()
     return frames, script
+
+
+REPLACED_EARLY = 20           # payload words of the block that ends early
+RACE_LEAD = 40                # cycles from a block's header to the first beat of a lenslet row
+LATE_REST = 150               # cycles from that beat to the rest of the late block
 
 
 def skew():
@@ -703,6 +749,23 @@ def skew():
     script.filler()
     script.config(TB)
     script.blocks("M", range(8))
+    script.segment_end()
+
+    # Frames of one lenslet row leave dispatch's frame 0 behind the output frames. The block
+    # of frame 1's row is left out, and the one of frame 2's row has every record of lens
+    # type 3. Dispatch starts both rows while frame 0 is sent, and each error must flag the
+    # frame that renders the row. Frame 2 waits until frame 0 has gone out.
+    frames.segment()
+    frames.frame(1, CHECK | FULL, LENSLET_ROW_0_OUTPUT)
+    frames.frame(1, CHECK | FULL | ERROR, LENSLET_ROW_0_OUTPUT)
+    frames.frame(1, CHECK | FULL | ERROR, LENSLET_ROW_0_OUTPUT, start_after=1)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    script.block("M", 0)
+    bad = [word | (3 << 21) for word in records("M", 2)]
+    script.send(model.record_block(0, 2, bad), well_formed_block=True)
+    script.blocks("M", range(3, 7))
     script.end()
     return frames, script
 
@@ -784,8 +847,11 @@ def short_frames(frames, script, count, full, table, waits=None, lead=0, lead_ro
 
 def lead_errors(entries, table):
     """The lead frames send rows under the bound, so each of them may be flagged and may set
-    job drop and record missing in every lane. None may be flagged for certain. Their records
-    are all FILLER_RECORD, so the model judges one frame of each shape, after one like it."""
+    job drop and record missing in every lane. Their records are all FILLER_RECORD, so the
+    model judges one frame of each shape, after one like it. The row before each due row has
+    32 beats, and the jobs that read it from the row buffer call for job drops, which are
+    taken as allowed here rather than required: every contribution of these frames is
+    dropped as frames ahead, and they are not checked."""
     judged = {}
     for entry in entries:
         shape = (entry["count"], entry["cut"], entry["cut_beats"], entry["row_beats"],
@@ -795,9 +861,9 @@ def lead_errors(entries, table):
             frame = model.StreamFrame(frame_beats(entry), words,
                                       np.stack([table] * entry["count"]))
             results = model.stream_expectations([frame, frame])
-            assert [result.kind for result in results] == [model.EITHER] * 2, shape
-            assert not any(results[1].required.values()), shape
-            judged[shape] = lane_bits(results[1].optional)
+            assert all(result.kind != model.EXACT for result in results), shape
+            assert all(names <= {model.JOB_DROP} for names in results[1].required.values()), shape
+            judged[shape] = lane_bits(results[1].optional) | lane_bits(results[1].required)
         entry["optional_errors"] = judged[shape]
 
 
@@ -1067,6 +1133,31 @@ def late_set_segment(frames, script):
     script.blocks("M", range(4 + 4))
 
 
+LONG_FRAME_EXTRA = 40         # rows after row 2047, which start two more lenslet rows
+
+
+def long_frame():
+    frames = Frames("long_frame")
+    script = Script()
+
+    # Frame 0 runs 40 rows past its row 2047. The extra rows take record sets, one for each
+    # lenslet-row start among them, and contribute nothing. Frame 2 shares frame 0's parity
+    # and must find none of its row slots taken.
+    extra_rows = -(-LONG_FRAME_EXTRA // model.ROWS_PER_LENSLET)
+    long_count = model.LENSLETS + extra_rows
+    last_rows = LONG_FRAME_EXTRA - model.ROWS_PER_LENSLET * (extra_rows - 1)
+    frames.segment()
+    frames.frame(long_count, 0, model.OUTPUT_SIZE, cut=last_rows, expect=model.EITHER)
+    frames.frame(1, CHECK, LENSLET_ROW_0_OUTPUT)
+    frames.frame(1, 0, LENSLET_ROW_0_OUTPUT, start_after=1, expect=model.EXACT)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", range(long_count + 3 + 4))
+    script.end()
+    return frames, script
+
+
 def slots():
     frames = Frames("slots")
     script = Script()
@@ -1216,12 +1307,31 @@ def short():
     skip_segments(frames, script)
     script.segment_end()
     late_set_segment(frames, script)
+    script.segment_end()
+    buffer_row_segment(frames, script)
     script.end()
     return frames, script
 
 
+BUFFER_ROW = 41               # cell row 9 of lenslet row 1
+BUFFER_ROW_BEATS = 157
+
+
+def buffer_row_segment(frames, script):
+    # At depth code 32 and dy = 0 every sample row lies on an odd cell row, so its jobs are
+    # computed on the even row after it and read the odd row from the row buffer. One odd row
+    # ends early, before beats that those jobs read with weights of 64 or more.
+    table = TA.copy()
+    table[:, 0] = np.maximum(table[:, 0], 64)
+    rows_segment(frames, script, table, [
+        (["Y2", "Y2"], model.FLAGGED, 0,
+         {"short_rows": [(BUFFER_ROW, 1, BUFFER_ROW_BEATS, ALL_GROUPS)]}),
+        (["M"], None, 0, {}),
+    ])
+
+
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame]
+             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame, long_frame]
 
 
 def main():

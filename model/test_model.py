@@ -177,8 +177,8 @@ def block(frame, row, depth=64):
     return model.record_block(frame, row, [model.pack_record(row % 8, 0, depth, row % 3)] * 64)
 
 
-def started_path():
-    path = model.ParameterPath()
+def started_path(rendering=None):
+    path = model.ParameterPath(rendering)
     path.push(0, True)
     return path
 
@@ -248,6 +248,37 @@ def test_block_replaces_stored_row():
     path.push_packet(block(0, 0, depth=40))
     assert path.dispatch().records == block(0, 0, depth=40)[1:]
     assert path.errors == {}
+
+
+@pytest.mark.parametrize("payload", [20, 66], ids=["early", "late"])
+def test_malformed_block_keeps_stored_row(payload):
+    path = started_path()
+    path.push_packet(block(0, 0))
+    words = block(0, 0, depth=40)
+    path.push_packet((words + words[1:])[:payload + 1])
+    assert path.dispatch().records == block(0, 0)[1:]
+    assert path.frame_errors(0) == {"packet"}
+
+
+def test_replacement_waits_while_the_ring_is_full():
+    path = started_path()
+    blocks_through(path, 3)
+    path.push_packet(block(0, 0, depth=40))
+    assert len(path.waiting) > 0
+    assert path.dispatch().records == block(0, 0)[1:]
+    assert path.frame_errors(0) == {"late"}
+
+
+def test_late_block_keeps_stored_row():
+    path = started_path()
+    path.push_packet(block(0, 0))
+    words = block(0, 0, depth=40)
+    for word in words[:33]:
+        path.push(word, False)
+    path.push(model.DispatchWait(0), False)
+    path.push_packet(words[33:])
+    assert path.dispatch().records == block(0, 0)[1:]
+    assert path.frame_errors(0) == {"late"}
 
 
 def test_config_waits_for_next_frame():
@@ -395,7 +426,7 @@ def test_lead_falls_as_frames_are_sent():
 
 def test_late_block_behind_the_output():
     # frames cut short leave the output two frames ahead of dispatch's numbering
-    path = started_path()
+    path = started_path([0, 1, 2])
     path.push_packet(block(0, 0))
     path.dispatch()
     path.dispatch()
@@ -403,8 +434,42 @@ def test_late_block_behind_the_output():
     path.frame_sent()
     path.push_packet(block(0, 1))
     assert path.frame_errors(0) == {"underrun", "late"}
-    assert path.output_errors(0) == {"underrun"}
+    assert path.output_errors(1) == {"underrun"}
     assert path.output_errors(2) == {"late"}
+
+
+def test_row_errors_flag_the_rendering_frame():
+    # frames of one lenslet row: dispatch's frame 0 renders output frames 0 to 3
+    path = started_path([0, 1, 2, 3])
+    path.push_packet(block(0, 0))
+    bad = model.record_block(0, 2, [model.pack_record(0, 0, 64, 3)] * 64)
+    path.push_packet(bad)
+    for _ in range(3):
+        path.dispatch()
+    assert path.frame_errors(0) == {"underrun", "bad record"}
+    assert [path.output_errors(frame) for frame in range(4)] == [
+        set(), {"underrun"}, {"bad record"}, set()]
+
+    # a malformed packet flags the frame of the last row started, a late block its row's
+    path.push_packet([model.header(False, 63, 0, 3)] + [0] * 63)
+    path.push_packet(block(0, 1))
+    assert path.output_errors(2) == {"bad record", "packet"}
+    assert path.output_errors(1) == {"underrun", "late"}
+
+
+def test_row_error_of_no_frame():
+    path = started_path([])
+    path.dispatch()
+    assert path.raised_while(0) == {"underrun"}
+    assert path.output_flags == {}
+
+
+def test_long_frame_renders_64_lenslet_rows():
+    image = model.sensor_image(3)
+    table = np.full((3, 8), 200)
+    rows = [block(0, row)[1:] for row in range(66)]
+    frame = model.render(image, rows, table)
+    assert np.array_equal(frame.pixels, model.render(image, rows[:64], table).pixels)
 
 
 def test_packet_error_follows_the_lead():
@@ -553,7 +618,9 @@ def test_row_before_from_the_row_buffer():
     first = min(row for lane, row, _beat, _weighted in jobs if lane == 1)
     beat = max(beat for lane, row, beat, _weighted in jobs if lane == 1 and row == first)
     frame.beats[1, first - 1] = beat
-    assert model.stream_expectations([frame])[0].kind == model.EITHER
+    result = model.stream_expectations([frame])[0]
+    assert result.kind == model.FLAGGED
+    assert result.required == {0: set(), 1: {model.JOB_DROP}, 2: set(), 3: set()}
 
 
 def test_short_row_scenarios():

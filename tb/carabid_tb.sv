@@ -93,6 +93,7 @@ module carabid_tb;
     .clk            (clk),
     .param_tready   (param_tready),
     .lenslet_starts (u_pixels.lenslet_starts),
+    .beats_sent     (u_pixels.beats_sent),
     .cycle_now      (cycle),
     .param_tdata    (param_tdata),
     .param_tvalid   (param_tvalid),
@@ -928,6 +929,34 @@ module carabid_tb;
     end
   endtask
 
+  // trst_n for two tck cycles in the middle of a scan, released between rising edges. The
+  // controller must move by tms from the first edge after the release, with tms 1 and then
+  // 0 as well as with tms 0 at once, and the scan after it must read IDCODE.
+  task automatic trst_in_scan();
+    logic [31:0] value;
+
+    for (int first_tms = 1; first_tms >= 0; first_tms--) begin
+      tap_select(IR_BYPASS);
+      u_tap.enter_shift_dr(5);
+      @(negedge tck);
+      trst_n = 1'b0;
+      repeat (2) @(negedge tck);
+      u_tap.set_tms(1'(first_tms));
+      trst_n = 1'b1;
+      current_ir = IR_IDCODE;
+      run_bit = 1'b0;
+      clear_bit = 1'b0;
+      u_tap.scan_dr_after_release(1'(first_tms), 32, value);
+      if (value !== IDCODE_VALUE) begin
+        fail($sformatf("IDCODE reads %08h in the scan right after trst_n, tms %0d at the first edge",
+                       value, first_tms));
+      end
+
+      // A controller that lost edges is brought back in step for the checks after it
+      u_tap.reset_by_tms();
+    end
+  endtask
+
   // Pause states, empty scans and scans joined by Update-DR
   task automatic tap_paths();
     logic [31:0] first;
@@ -986,6 +1015,7 @@ module carabid_tb;
     end
     current_ir = 4'b1111;
     tap_paths();
+    trst_in_scan();
     expect_status(1'b0, 1'b0, "after power-up");
 
     // Dispatch has passed row 0 with no block, because the stream waits for BIST
@@ -1146,6 +1176,12 @@ module carabid_tb;
     wait_cycles(1024);
     play_segment();
     finish_segment();
+
+    // Second blocks for stored rows
+    core_reset(4, 1'b1);
+    wait_cycles(1024);
+    play_segment();
+    finish_segment();
   endtask
 
   task automatic release_output();
@@ -1228,6 +1264,13 @@ module carabid_tb;
     wait_bist_done(40000, status, done_cycle);
     wait_cycles(100);
     check_errors(20'd1 << ERR_UNDERRUN, "after BIST started on the first beat of a lenslet row");
+
+    // Record errors after frames cut short
+    frame_index = segment_last(frame_index) + 1;
+    core_reset(4, 1'b1);
+    wait_cycles(1024);
+    play_segment();
+    finish_segment();
   endtask
 
   // MAIN
@@ -1273,18 +1316,19 @@ module carabid_tb;
       "resets":       watchdog_limit = 250_000;
       "tap":          watchdog_limit = 150_000;
       "bist":         watchdog_limit = 200_000;
-      "packets":      watchdog_limit = 420_000;
+      "packets":      watchdog_limit = 480_000;
       "backpressure": watchdog_limit = 1_500_000;
-      "skew":         watchdog_limit = 250_000;
+      "skew":         watchdog_limit = 700_000;
       "ahead":        watchdog_limit = 2_000_000;
       "far":          watchdog_limit = 25_000_000;
       "bound":        watchdog_limit = 1_100_000;
       "slots":        watchdog_limit = 700_000;
-      "short":        watchdog_limit = 1_700_000;
+      "short":        watchdog_limit = 1_900_000;
       "full_frame":   watchdog_limit = 1_200_000;
       "in_frame":     watchdog_limit = 700_000;
       "mid_row":      watchdog_limit = 600_000;
       "half_frame":   watchdog_limit = 900_000;
+      "long_frame":   watchdog_limit = 1_200_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
