@@ -966,22 +966,24 @@ area.
    * - row buffer, 702.83 x 136.97
      - 96,270
    * - synthesized standard cells
-     - 316,300
+     - 328,695
    * - added by the scan swap
-     - 58,060
+     - 59,019
+   * - spare groups, 1.3% of the cells
+     - 5,040
    * - total
-     - 770,830
+     - 789,225
    * - core at 53%
-     - 1,454,400
+     - 1,489,104
 
 With margins of 7.68 um at the sides and 7.56 um at top and bottom, and the width a
-multiple of two sites, the die is 997.44 x 1,496.16 um (1.492 mm2). This sizing set the
-outline in release 1.4. From release 1.6 on the lane keeps that outline (``DIE_WIDTH``),
-because the top's floorplan abuts it, and its starting utilization follows from the
-netlist: 53.85% with release 1.5's RTL and the spare cells (Spare cells). The floorplan
-check holds it to 54% within half a point, and the placed utilization from 54% to 69%. Pixels enter on the south edge and every other
-port is on the north edge. The macros block Metal1 to Metal4 and Metal5 runs horizontally,
-so no signal crosses a macro from south to north.
+multiple of two sites, the die is 1,006.08 x 1,509.12 um (1.518 mm2) for release 1.7's
+netlist. Releases 1.4 to 1.6 kept an outline of 997.44 x 1,496.16 um, on which release
+1.6's netlist with its spare cells started at 53.85%. The floorplan now counts the spare
+groups, which enter the netlist after it (Spare cells). The floorplan check holds the start
+of global placement to 53% within half a point, and the placed utilization from 53% to 68%.
+Pixels enter on the south edge and every other port is on the north edge. The macros block
+Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a macro from south to north.
 
 .. code-block:: text
 
@@ -1008,7 +1010,7 @@ register stage. Its width follows from that count. Metal2 and Metal4 run vertica
 0.48 um pitch, about 4.2 tracks per um, and after the router's derating for the column's own
 cells and the power grid about 2.5 usable tracks per um remain. Keeping global routing at
 60% of those tracks needs 260 / 0.6 = 433 tracks, or about 175 um. The outline leaves the
-column 192.2 um wide, the rest of the 997.44 um width after the 784.48 um banks and their
+column 200.8 um wide, the rest of the 1,006.08 um width after the 784.48 um banks and their
 halos.
 
 Flop-dense units sit as close to the column and the north band as the data flow allows,
@@ -1028,11 +1030,12 @@ Top
 ~~~
 
 The four lanes abut the top's south edge from west to east, lane 0 first, with 20 um
-channels. That takes 4 x 997.44 + 3 x 20 = 4,049.8 um, and the core margins of 7.68 um,
-rounded up to whole sites, give a die 4,065.60 um wide. Four rows (15.1 um) under the lanes hold the pixel port
-buffers. The strip above the lanes holds the top's logic. It would be sized for 35% use,
-but the top's cells (151,100 um2) and its two macros (120,300 um2) need less than the
-floor of 200 um, so the strip is 200 um tall at 33.5% use and the top is 1,727.46 um tall. The parameter buffer, parameter input, TAP
+channels. That takes 4 x 1,006.08 + 3 x 20 = 4,084.32 um, and the core margins of 7.68 um,
+rounded up to whole sites, give a die 4,100.16 um wide. Four rows (15.1 um) under the lanes
+hold the pixel port buffers. The strip above the lanes holds the top's logic. It would be
+sized for 35% use, but the top's cells (164,800 um2) and its two macros (120,300 um2) need
+less than the floor of 200 um, so the strip is 200 um tall at 34.9% use and the top is
+1,742.58 um tall. The parameter buffer, parameter input, TAP
 and BIST sit on the west, the clock multiplexer and reset synchronizer at the centre by the
 clock pins, and the seam merger, normalizer and output buffer on the east.
 
@@ -1176,11 +1179,10 @@ routed cell area.
      - 1.49% of 179,413 um2
      - 1.20%
 
-The lane keeps release 1.4's outline of 997.44 x 1,496.16 um, which the top's floorplan
-abuts, so its starting utilization is what the netlist gives in it: 53.52% without the
-spares and 53.85% with them, from release 1.5's RTL (release 1.4's netlist gave 53.11%).
-The floorplan check holds it to 54% within half a point. A larger share of spares would
-take the lane past that figure, and its placed utilization is 55.5%.
+The floorplan sizes the lane with the spare groups' share counted in, so the lane starts
+global placement at 53% with them (53.00% in release 1.7). The top's floorplan takes the
+lane's size by query and grows with it. A larger share of spares would grow the outline
+with it, and the placed utilization is 54.7%.
 
 Placement
 ~~~~~~~~~
