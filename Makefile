@@ -84,7 +84,9 @@ $(TOP)_ROUTED := final
 # RTL whose changed files are kept in rtl/base/, to the current RTL by an
 # ECO. That build stays under its own folder as the record of the release:
 # make base-top eco-top. Its design name is the top's, and every setting
-# is the top's.
+# is the top's. Release 1.7 changed the ports of the top's units, so the
+# base no longer elaborates from rtl/base/ with the current files: run it
+# at commit eb4bfce.
 BASE := $(TOP)_base
 $(BASE)_NAME := $(TOP)
 $(BASE)_LAYOUT_RTL := $(foreach file,$($(TOP)_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
@@ -445,6 +447,9 @@ $(foreach setting,$(BASE_SETTINGS),$(eval $(BASE)_$(setting) := $$($(TOP)_$(sett
 # copies in rtl/release_1_5/, where one differs from the current RTL.
 # Release 1.5's lane is release 1.4's routed lane carried to release 1.5's
 # RTL by an ECO, and its top is release 1.4's top, merged with that lane.
+# Both rebuild those releases at commit eb4bfce. Release 1.7 changed the
+# RTL of both levels, the constraints and the flow, so at later commits
+# they lay out other netlists.
 release_rtl = $(foreach file,$(2),$(firstword $(foreach dir,$(1),$(wildcard $(dir)/$(notdir $(file)))) $(file)))
 RTL_1_5 := rtl/release_1_5
 RTL_1_4 := rtl/base_lane $(RTL_1_5)
