@@ -1273,10 +1273,35 @@ module carabid_tb;
     finish_segment();
   endtask
 
+  // One group's row and frame starts lead the others' by skew cycles, or trail them when
+  // skew is negative
+  task automatic run_group_skew();
+    int skew;
+
+    if (!$value$plusargs("skew=%d", skew) || skew == 0) begin
+      fail("run group_skew needs +skew= with a nonzero number of cycles");
+      finish_run();
+    end
+    u_pixels.skew_groups = skew > 0 ? 4'b1110 : 4'b0001;
+    u_pixels.skew_cycles = skew > 0 ? skew : -skew;
+    run_plain();
+    $display("last frame start of groups 1 to 3 came %0d %0d %0d cycles after group 0's",
+             u_pixels.sof_cycle[1] - u_pixels.sof_cycle[0],
+             u_pixels.sof_cycle[2] - u_pixels.sof_cycle[0],
+             u_pixels.sof_cycle[3] - u_pixels.sof_cycle[0]);
+    for (int k = 1; k < 4; k++) begin
+      if (u_pixels.sof_cycle[k] - u_pixels.sof_cycle[0] != longint'(skew)) begin
+        fail($sformatf("group %0d started its last frame %0d cycles after group 0, not %0d", k,
+                       u_pixels.sof_cycle[k] - u_pixels.sof_cycle[0], skew));
+      end
+    end
+  endtask
+
   // MAIN
 
   initial begin
     string path;
+    string case_name;
     logic  script_overflow;
 
     errors = 0;
@@ -1293,7 +1318,10 @@ module carabid_tb;
     if (!$value$plusargs("cases=%s", path)) begin
       path = "tests/cases/";
     end
-    path = {path, test_name, "/"};
+    // Run group_skew sends run bound's case, and +case= gives a run another case
+    case_name = test_name == "group_skew" ? "bound" : test_name;
+    void'($value$plusargs("case=%s", case_name));
+    path = {path, case_name, "/"};
     for (int i = 0; i < FRAME_ENTRIES; i++) begin
       frames[i] = '0;
     end
@@ -1329,6 +1357,7 @@ module carabid_tb;
       "mid_row":      watchdog_limit = 600_000;
       "half_frame":   watchdog_limit = 900_000;
       "long_frame":   watchdog_limit = 1_200_000;
+      "group_skew":   watchdog_limit = 1_100_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1343,6 +1372,7 @@ module carabid_tb;
       "packets":      run_packets();
       "backpressure": run_backpressure();
       "skew":         run_skew();
+      "group_skew":   run_group_skew();
       default:        run_plain();
     endcase
     finish_run();

@@ -49,6 +49,11 @@ module pixel_source
   longint beats_sent;          // beats of the stream since the last count, owed ones aside
   longint sol_cycle [4];       // last pix_sol of each group
   longint shortest_row [4];    // fewest cycles from one pix_sol to the next since the last count
+  // The bench sets the skew at time 0, so it takes its start value here and not in the initial
+  // block
+  logic [3:0] skew_groups = '0;   // groups that send every beat skew_cycles late
+  int     skew_cycles = 0;
+  longint sof_cycle [4];       // last pix_sof of each group
 
   initial begin
     jobs.delete();
@@ -71,6 +76,7 @@ module pixel_source
       group_row[k] = -1;
       sol_cycle[k] = -1;
       shortest_row[k] = 0;
+      sof_cycle[k] = -1;
     end
     lenslet_starts = 0;
     pix_valid = '0;
@@ -240,6 +246,15 @@ module pixel_source
       end
     end
 
+    // A skewed group that is in step again falls back by skew_cycles before its next beat
+    if (valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (skew_groups[k] && stall[k] == 0 && queued[k].size() == 0) begin
+          stall[k] = skew_cycles;
+        end
+      end
+    end
+
     // Each group takes the fresh beat, or the oldest one it still owes
     for (int k = 0; k < 4; k++) begin
       pix_valid[k] = 1'b0;
@@ -271,6 +286,9 @@ module pixel_source
           shortest_row[k] = cycle_now - sol_cycle[k];
         end
         sol_cycle[k] = cycle_now;
+      end
+      if (pix_valid[k] && sent.sof) begin
+        sof_cycle[k] = cycle_now;
       end
       if (pix_valid[k]) begin
         group_row[k] = int'(sent.row);

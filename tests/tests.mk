@@ -27,6 +27,8 @@ LANE_CHAINS := $(LANE_LAYOUT)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
 .PHONY: bench-far bench-slots bench-full-frame bench-long-frame bench-review test-bench-review \
+  bench-group-skew bench-group-skew-ahead bench-group-skew-behind \
+  test-bench-group-skew \
   $(addprefix bench-,$(REVIEW_RUNS)) $(addprefix test-bench-,$(REVIEW_RUNS)) x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
   test-clock-check spare-check spare-check-lane spare-check-top test-spare-check
@@ -146,6 +148,31 @@ $(addprefix test-bench-,$(REVIEW_RUNS)): test-bench-%: $(BENCH_FILES)
 	  > $(BENCH_REVIEW)/bad/$*/$(subst -,_,$*)/expect.hex
 	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_REVIEW)/bad/$*/files.f
 	$(call expect_bench_failure,$(call sim_run,$(BENCH_REVIEW)/bad/$*/files.f,carabid_tb,+test=$(subst -,_,$*) +cases=$(BENCH_REVIEW)/bad/$*/),$(BENCH_REVIEW)/bad/$*/bench.log,test-bench-$*,^ERROR out: frame 0 row 0 beat 0: pixels)
+
+# Run group_skew sends run bound's case with group 0's row and frame starts 8 cycles ahead
+# of the other groups', and then 8 cycles behind them. The bad input is a copy of the case
+# with the first pixel of frame 0 changed.
+BENCH_GROUP_SKEW := $(TESTS)/bench_group_skew
+SKEW_RUNS := ahead behind
+GROUP_SKEW_ahead := 8
+GROUP_SKEW_behind := -8
+
+bench-group-skew: $(addprefix bench-group-skew-,$(SKEW_RUNS))
+
+$(addprefix bench-group-skew-,$(SKEW_RUNS)): bench-group-skew-%: $(BENCH_FILES) $(wildcard tests/cases/bound/*.hex)
+	@mkdir -p $(BENCH_GROUP_SKEW)/$*
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_GROUP_SKEW)/$*/files.f
+	$(call verdict,$(call sim_run,$(BENCH_GROUP_SKEW)/$*/files.f,carabid_tb,+test=group_skew +skew=$(GROUP_SKEW_$*)),$(BENCH_GROUP_SKEW)/$*/bench.log,BENCH,bench-group-skew-$* $(TOP),^ERROR)
+
+test-bench-group-skew: $(BENCH_FILES) $(wildcard tests/cases/bound/*.hex)
+	@rm -rf $(BENCH_GROUP_SKEW)/bad
+	@mkdir -p $(BENCH_GROUP_SKEW)/bad
+	@cp -r tests/cases/bound $(BENCH_GROUP_SKEW)/bad/
+	@word=$$(sed -n 2p tests/cases/bound/expect.hex); \
+	  sed "2s/.*/$$(printf '%08x' $$((0x$$word ^ 1)))/" tests/cases/bound/expect.hex \
+	  > $(BENCH_GROUP_SKEW)/bad/bound/expect.hex
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_GROUP_SKEW)/bad/files.f
+	$(call expect_bench_failure,$(call sim_run,$(BENCH_GROUP_SKEW)/bad/files.f,carabid_tb,+test=group_skew +skew=$(GROUP_SKEW_ahead) +cases=$(BENCH_GROUP_SKEW)/bad/),$(BENCH_GROUP_SKEW)/bad/bench.log,test-bench-group-skew,^ERROR out: frame 0 row 0 beat 0: pixels)
 
 test-x-check: $(X_CHECK_RTL) $(X_CHECK_BENCH) $(X_CHECK_CASE)
 	@mkdir -p $(X_CHECK)/bad
