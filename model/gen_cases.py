@@ -1046,6 +1046,27 @@ def full_frame():
     return frames, script
 
 
+def ready_half():
+    frames = Frames("ready_half")
+    script = Script()
+
+    # Two frames of 64 lenslet rows of full rows, the bench holding out_tready high in every
+    # second cycle. The first has records of every depth bin. The second opens at depth code
+    # 96 and then repeats the row slot case of run in_frame, U2 followed by O4.
+    first = ["M"] * model.LENSLETS
+    second = ["W"] + ["U2", "O4"] * (model.LENSLETS // 2 - 1) + ["M"]
+    frames.segment()
+    for kinds in (first, second):
+        frames.frame(len(kinds), 0, model.OUTPUT_SIZE, expect=model.EXACT)
+    frames.frame(1, start_after=2)
+    script.filler()
+    script.config(TA)
+    for sequence, kind in enumerate(first + second + ["M"] * 5):
+        script.block(kind, sequence)
+    script.end()
+    return frames, script
+
+
 HEAVY_ROW = 13                # cell row with two sample rows of every FILLER_RECORD lenslet
 MARK_ROW = 62                 # lenslet row whose mark waits behind jobs of zero weight
 LATE_SET_SHIFT = -40          # dispatch and the record bus, found in the simulator
@@ -1331,7 +1352,8 @@ def buffer_row_segment(frames, script):
 
 
 SCENARIOS = [workload, depths, config, resets, tap, bist, packets, backpressure, skew, ahead,
-             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame, long_frame]
+             far, bound, slots, short, full_frame, in_frame, mid_row, half_frame, long_frame,
+             ready_half]
 
 
 def main():

@@ -1357,6 +1357,7 @@ module carabid_tb;
       "mid_row":      watchdog_limit = 600_000;
       "half_frame":   watchdog_limit = 900_000;
       "long_frame":   watchdog_limit = 1_200_000;
+      "ready_half":   watchdog_limit = 1_200_000;
       "group_skew":   watchdog_limit = 1_100_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1373,6 +1374,10 @@ module carabid_tb;
       "backpressure": run_backpressure();
       "skew":         run_skew();
       "group_skew":   run_group_skew();
+      "ready_half": begin
+        u_output.ready_half = 1'b1;
+        run_plain();
+      end
       default:        run_plain();
     endcase
     finish_run();

@@ -25,6 +25,10 @@ module out_checker
   int           beat;
   int           frames_done;
   int           ready_percent;
+  // The bench sets ready_half at time 0, so it takes its start value here and not in the
+  // initial block
+  logic         ready_half = 1'b0;    // out_tready high in every second cycle
+  logic         ready_phase = 1'b0;
   logic         stalled;
   logic [34:0]  stalled_beat;
   int           errors;
@@ -103,7 +107,10 @@ module out_checker
   // READY PATTERN
 
   always @(negedge clk) begin
-    if (ready_percent >= 100) begin
+    if (ready_half) begin
+      ready_phase = !ready_phase;
+      out_tready = ready_phase;
+    end else if (ready_percent >= 100) begin
       out_tready = 1'b1;
     end else if (ready_percent <= 0) begin
       out_tready = 1'b0;

@@ -27,7 +27,7 @@ LANE_CHAINS := $(LANE_LAYOUT)/reports/chains.txt
 TOP_CHAINS := $(BUILD)/$(TOP)/reports/chains.txt
 
 .PHONY: bench-far bench-slots bench-full-frame bench-long-frame bench-review test-bench-review \
-  bench-group-skew bench-group-skew-ahead bench-group-skew-behind \
+  bench-ready-half test-bench-ready-half bench-group-skew bench-group-skew-ahead bench-group-skew-behind \
   test-bench-group-skew \
   $(addprefix bench-,$(REVIEW_RUNS)) $(addprefix test-bench-,$(REVIEW_RUNS)) x-check test-x-check scan-shift scan-shift-lane scan-shift-top test-scan-shift \
   chain-check chain-check-lane chain-check-top test-chain-check clock-check clock-check-lane clock-check-top \
@@ -148,6 +148,22 @@ $(addprefix test-bench-,$(REVIEW_RUNS)): test-bench-%: $(BENCH_FILES)
 	  > $(BENCH_REVIEW)/bad/$*/$(subst -,_,$*)/expect.hex
 	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_REVIEW)/bad/$*/files.f
 	$(call expect_bench_failure,$(call sim_run,$(BENCH_REVIEW)/bad/$*/files.f,carabid_tb,+test=$(subst -,_,$*) +cases=$(BENCH_REVIEW)/bad/$*/),$(BENCH_REVIEW)/bad/$*/bench.log,test-bench-$*,^ERROR out: frame 0 row 0 beat 0: pixels)
+
+# Run ready_half, two frames of 64 lenslet rows of full rows with out_tready high in every
+# second cycle, takes about 1,060,000 cycles, so it stays out of sign-off's runs. The bad
+# input is run full_frame's case, rows at the bound, under the same ready pattern, which the
+# interface note does not keep exact.
+BENCH_READY_HALF := $(TESTS)/bench_ready_half
+
+bench-ready-half: $(BENCH_FILES) $(wildcard tests/cases/ready_half/*.hex)
+	@mkdir -p $(BENCH_READY_HALF)
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_READY_HALF)/files.f
+	$(call verdict,$(call sim_run,$(BENCH_READY_HALF)/files.f,carabid_tb,+test=ready_half),$(BENCH_READY_HALF)/bench.log,BENCH,bench-ready-half $(TOP),^ERROR)
+
+test-bench-ready-half: $(BENCH_FILES) $(wildcard tests/cases/full_frame/*.hex)
+	@mkdir -p $(BENCH_READY_HALF)/bad
+	@printf '%s\n' $(X_CHECK_MODELS) $(BENCH_FILES) > $(BENCH_READY_HALF)/bad/files.f
+	$(call expect_bench_failure,$(call sim_run,$(BENCH_READY_HALF)/bad/files.f,carabid_tb,+test=ready_half +case=full_frame),$(BENCH_READY_HALF)/bad/bench.log,test-bench-ready-half,^ERROR out: frame 0 row)
 
 # Run group_skew sends run bound's case with group 0's row and frame starts 8 cycles ahead
 # of the other groups', and then 8 cycles behind them. The bad input is a copy of the case
