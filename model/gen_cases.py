@@ -627,7 +627,35 @@ def plain_segments(name, segments, abort_first=False):
 
 
 def resets():
-    return plain_segments("resets", [(TA, "M"), (TA, "M"), (TB, "M")], abort_first=True)
+    frames = Frames("resets")
+    script = Script()
+    frames.segment()
+    frames.frame(2, ABORT)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", range(6))
+    script.segment_end()
+
+    # The segment after the reset whose first cycle carries a frame start leaves out the
+    # block of frame 0's lenslet row 1. The underrun must flag frame 0, so that stray frame
+    # start, which the lanes ignore in their zero sweep, counts neither as a frame nor as a
+    # lenslet-row start.
+    frames.segment()
+    frames.frame(2, CHECK | FULL | ERROR, 32)
+    frames.frame(1)
+    script.filler()
+    script.config(TA)
+    script.blocks("M", [0] + list(range(2, 7)))
+    script.segment_end()
+
+    frames.segment()
+    frames.frame(2, CHECK, 32)
+    frames.frame(1)
+    script.filler()
+    script.config(TB)
+    script.blocks("M", range(7))
+    script.end()
+    return frames, script
 
 
 def tap():
@@ -689,9 +717,12 @@ def packets():
     # 3 get a malformed second block before they are dispatched, one ending early and one
     # late. Row 2 then gets its block again, which races dispatch's start of that row, and
     # row 3 a block of other records that stops before the beat on which dispatch starts the
-    # row and ends well after it, so it is late.
+    # row and ends well after it, so it is late. Row 7 gets a block of other records once
+    # dispatch has started row 4, whose slot it then takes. It is stored well before dispatch
+    # starts row 7 and must replace the first block of that row, which the ring holds in its
+    # last slot.
     frames.segment()
-    frames.frame(4, CHECK, 34)
+    frames.frame(8, CHECK, 66)
     frames.frame(1)
     script.filler()
     script.config(TA)
@@ -708,7 +739,10 @@ def packets():
     script.send(other[:model.BLOCK_LENGTH // 2 + 1], complete=False)
     script.wait_beats(2 * LENSLET_CYCLES + LATE_REST, 3)
     script.send(other[model.BLOCK_LENGTH // 2 + 1:])
-    script.blocks("M", range(6, 9))
+    script.blocks("M", [6, 7])
+    script.wait_beats(3 * LENSLET_CYCLES + LATE_REST, 4)
+    script.send(model.record_block(0, 7, records("W", 7)))
+    script.blocks("M", range(8, 13))
     script.end()
     return frames, script
 
@@ -903,9 +937,19 @@ def ahead():
     script.segment_end()
 
     # Short rows then take dispatch into its frame 4 while the output is held in frame 0.
-    # The underrun there must flag frames 2 to 4, the other three errors frames 2 and 3,
-    # and frame 0, four frames behind the underrun, and frame 1 must stay unflagged.
+    # The bad record, the malformed packet and the late block concern rows that frames far
+    # ahead render, and so flag frames 2 to 4 with the lanes' ranges, while the underrun's
+    # row renders in no frame. Frames 0 and 1 must stay unflagged.
     short_frames(frames, script, 5, 5, TB, lead=4)
+    script.segment_end()
+
+    # Four frames in a row, and a late block for frame 1's row once frame 3 has started, two
+    # frames after the row's. The output is then three frames behind the stream, so the
+    # error flags the next frame, frame 1, and not frame 0.
+    short_frames(frames, script, 4, 2, TA)
+    frames.segments[-1][1]["flags"] |= ERROR
+    script.wait_beats(3 * LENSLET_CYCLES + LATE_REST, 3)
+    script.send(model.record_block(0, 1, records("M", 1)))
     script.end()
     return frames, script
 

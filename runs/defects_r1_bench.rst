@@ -20,7 +20,7 @@ segments of existing sign-off runs, and one is a run of its own.
    * - 1, second blocks for stored rows
      - run ``packets``, segment 4
      - sign-off bench, both levels
-     - 38,000 (265,000 to 304,000)
+     - 71,000 (265,000 to 336,000)
    * - 2, frame of more than 2,048 rows
      - run ``long_frame``
      - ``make bench-long-frame``, in ``make signoff``'s own checks
@@ -39,10 +39,11 @@ segments of existing sign-off runs, and one is a run of its own.
      - 600
 
 Sign-off's bench takes twelve runs at most and already had twelve, so the short tests went
-into the runs whose subject they share. In Verilator, four runs at a time, ``skew`` went from
-4 s to about 20 s, ``packets`` from 8 s to about 13 s, ``short`` from 46 s to about 50 s
-and ``tap`` from 2 s to 4 s, and all runs together from 206 s to between 215 s and 245 s,
-as the machine's load varied. ``long_frame`` stays out of CI, as ``full_frame`` does.
+into the runs whose subject they share. Three more segments answer the survivors of the
+mended RTL's mutant check (below) and add 298,000 cycles to ``ahead`` and 135,000 to
+``resets``. In Verilator, four runs at a time, the twelve runs took 206 s together before
+and about 240 s after, ``ahead`` the longest at 63 s. ``long_frame`` stays out of CI, as
+``full_frame`` does.
 
 Tests
 -----
@@ -151,8 +152,8 @@ Mended RTL
 We merged the top's mends (commits 2af7479 to f21da05) and the lane's (8fc02f9 to 122079d)
 on a branch of their own and added the top's new unit ``error_frames.sv`` to the lane
 design's bench files. Sign-off's bench then passes all twelve runs at both levels (runs
-``bench-top``, 17 of 17 items, and ``bench-lane``, 15 of 15), in 237 s and 244 s of runs
-together, and ``make bench-long-frame`` passes in 47 s:
+``bench-top``, 17 of 17 items, and ``bench-lane``, 15 of 15), also with the three segments
+for the mutants, and ``make bench-long-frame`` passes in 47 s:
 
 .. code-block:: text
 
@@ -189,6 +190,51 @@ The model holds it the same way.
    * - ``tap``, ``trst_n`` in mid-scan
      - FAIL, IDCODE reads 0
      - PASS
+
+Mutants of the mended RTL
+-------------------------
+
+Sign-off's mutant check on the merged branch passed at both levels, with new survivors in
+the mended logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught
+     - survivors
+   * - top
+     - 28 of 30, 18 of 20 in control logic
+     - 4 and 93 in ``error_frames.sv``, 8 in ``param_ring.sv``, 104 (the bank march's phase
+       compare, as in release 1.6)
+   * - lane
+     - 27 of 30, 20 of 20
+     - 19 and 23 (as in release 1.6), 26 in ``lane_drain.sv``
+
+Each top survivor now has a test, and each test fails on its mutant, which we ran alone
+through the run concerned:
+
+- Top 8 (slot 3's tag compare in ``replaced`` stuck at 0) leaves a replaced block valid in
+  slot 3, and dispatch reads the highest matching slot. Segment 4 of ``packets`` now has
+  eight lenslet rows, and once dispatch has started row 4, row 7 gets a block of other
+  records while its first block lies in slot 3 (``ERROR out: frame 6 row 54 beat 0: pixels
+  9e2 910, expected 9dd 97c``).
+- Top 4 (the third-newest frame's test in ``late_where`` inverted) places a late block two
+  frames behind the newest one frame further back. Segment 3 of ``ahead`` sends four frames
+  of one lenslet row and a late block for frame 1's row once frame 3 has started, so frame
+  1 must be flagged and frame 0 not (``ERROR out: frame 141 row 511 beat 255: tuser[1] is 1
+  on the last beat, expected 0``). Release 1.6 fails it the same way.
+- Top 93 (``running`` stuck at 1) follows pixel stream 0 before lane 0 runs. Segment 2 of
+  ``resets`` now sends a second stray frame start in the lanes' zero sweep, after the core
+  has left reset, and leaves out the block of frame 0's lenslet row 1, whose underrun must
+  flag frame 0 (``ERROR out: frame 1 row 511 beat 255: tuser[1] is 0 on the last beat,
+  expected 1``).
+
+Lane 26 (``frame_begun`` stuck at 0 in ``update_passed``) turns off the slot table's refusal
+of a contribution to a row that the drain has answered. The generator no longer makes such
+contributions, since rows past a frame's 2,048th add nothing, and we found no stream within
+the interface note that reaches the refusal, so it has no test. The mutant check was not run
+again with the three new segments.
 
 Not checked
 -----------

@@ -799,11 +799,14 @@ module carabid_tb;
     tap_select(IR_BIST_STATUS);
     wait_row(40);
     frame_index = segment_last(frame_index) + 1;
-    // The first cycle after release carries a pixel frame start and a parameter word
+    // The first cycle after release carries a pixel frame start and a parameter word, and
+    // another frame start follows in the lanes' zero sweep, once the core has left reset
     core_reset(4, 1'b1, 1'b1);
     u_pixels.wait_sent();
+    u_pixels.send_rows(16'hFFFF, 0, 1);
+    u_pixels.wait_sent();
     u_pixels.clear_count();
-    wait_cycles(444);
+    wait_cycles(188);
     u_tap.scan_dr(16, 32'd0, value);
     if (value[1:0] !== 2'b00) begin
       fail($sformatf("BIST_STATUS %04h after rst_n alone", value[15:0]));
@@ -1341,13 +1344,13 @@ module carabid_tb;
       "workload":     watchdog_limit = 150_000;
       "depths":       watchdog_limit = 1_000_000;
       "config":       watchdog_limit = 850_000;
-      "resets":       watchdog_limit = 250_000;
+      "resets":       watchdog_limit = 450_000;
       "tap":          watchdog_limit = 150_000;
       "bist":         watchdog_limit = 200_000;
       "packets":      watchdog_limit = 480_000;
       "backpressure": watchdog_limit = 1_500_000;
       "skew":         watchdog_limit = 700_000;
-      "ahead":        watchdog_limit = 2_000_000;
+      "ahead":        watchdog_limit = 2_400_000;
       "far":          watchdog_limit = 25_000_000;
       "bound":        watchdog_limit = 1_100_000;
       "slots":        watchdog_limit = 700_000;
