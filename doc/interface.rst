@@ -217,9 +217,10 @@ later lenslet rows need slots that are freed only once the cut frame has been se
 that follows a frame cut short is therefore either exact or flagged, and slot full may be
 set in any lane. It can be exact only while every sensor row of its lenslet row 0 lasts at
 least 176 cycles from its ``pixK_sol`` to the next (200 cycles where the cut frame ended
-inside a lenslet row), and a frame of more than one lenslet row that follows a frame cut
-after lenslet row 31 loses contributions whatever its rows (bench runs ``slots``,
-``mid_row`` and ``half_frame``). The contributions that find no slot are dropped, the frame
+inside a lenslet row). A frame of more than one lenslet row that follows a frame cut short
+loses contributions from its lenslet row 1 on, whatever its rows, unless the cut frame lacks
+only its last few lenslet rows, so that its remaining rows go out while the next frame's
+lenslet row 0 streams in (bench runs ``slots``, ``mid_row`` and ``half_frame``). The contributions that find no slot are dropped, the frame
 still has 512 rows, and the lanes recover with no reset: slot full flags only the frame
 whose contributions it dropped, and later frames are exact under the same rules as any
 other frame. After a full frame the rows of the requirement above are enough.
