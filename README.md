@@ -13,38 +13,45 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.6** is declared on commit 4efcad6, which records its figures in `runs/signoff.csv`. A clean checkout of commit bd6e068 ran
-`make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
-`lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks), and then the
-project's own checks, every one of which passed, in 73 min. `signoff run --release` then
-passed at both levels in the same clone on 4efcad6 (run record Release 1.6). The figures below come from that clone; the layouts
-are those of the first clean run of 89cc511, byte for byte. Release 1.5 (commit 3e205ea)
-is rebuilt by `make release-1-5` and release 1.4 (961366c) by `make release-1-4`.
+**Release 1.7** is declared on commit RELCOMMIT, which records its figures in `runs/signoff.csv`. A
+clean checkout of commit ef4ecd3 ran `make signoff SIGNOFF_FLAGS=--record`, which gave
+**SIGNOFF PASS** for `carabid_lane` (run `lane-full`, LANECHECKS checks) and for `carabid` (run
+`top-full`, TOPCHECKS checks), and then the project's own checks, every one of which passed, in
+CLEANMIN min. RELEASERUNS The figures below come from that clone (run record Release 1.7).
 
-Release 1.6 has release 1.5's RTL and function, laid out afresh:
+Release 1.7 mends five functional faults of release 1.6 and two eased targets, and lays out
+both levels once from synthesis, with no ECO stage:
 
-- Both levels are laid out from synthesis of the current RTL, with no ECO stage. The lane
-  keeps release 1.4's outline, 997.44 x 1,496.16 um, which the top abuts, and starts global
-  placement at 53.85% utilization. Lane setup is +0.994 ns (release 1.5: +0.381 ns) and the
-  timer skew 0.522 ns (0.581 ns). Two settings changed from release 1.4 (run record Fresh
-  layout of both levels): the lane's global route repairs hold to the routed margin of
-  0.16 ns, and the top's placement weights the SRAM read nets and the collars' fail
-  registers, which brings each collar nearer its macro.
-- Both levels carry spare cells for metal-only ECOs (plan, Spare cells; integration notes):
-  29 groups in a lane and 16 at the top, each of two NAND2, two NOR2, two inverters, an
-  AOI21, an OAI21, a MUX2, a resettable flop and a buffer with their own tie cells, 1.3% of
-  the lane's and 1.5% of the top's cell area. They are placed by a script that queries the
-  free rows away from the SRAMs' pin edges and the lanes' channel, inputs tied and outputs
-  open, and the spare flops are sinks of the clock tree, off the scan chains. ATPG counts
-  their faults as a class of their own, and `make spare-check` finds every one in place,
-  fixed and tied in the final databases (picture: `doc/img/carabid_lane_spares.png`).
-- The row-slot margin at a frame start is derived for rows at the length bound (plan, Row
-  slots). A full frame followed by rows at the bound passes (`make bench-full-frame`). The
-  review of that derivation found three more cases, each confirmed by a run, and no local
-  change closes any of the four (open items below).
-- The four mutants of release 1.5's new logic with no test are caught (lane 95 and 102,
-  top 6 and 105), and a run reaches the generator's job-drop hold register.
-- CI runs both levels' function checks side by side with the layout (`make -j4 ci`).
+- A malformed or late record block leaves the block stored for its row in place, so only
+  the packet or late error is set. The ring writes a block into a free slot and lets it
+  replace the stored one only once it is stored itself.
+- A frame longer than 2,048 rows takes record sets for its extra rows but gets no
+  contribution from them and is flagged by job drop, and no contribution opens a row slot
+  for a row that the drain has answered. Frame two after it is no longer damaged.
+- The top's errors (underrun, bad record, packet, late) flag the output frame that renders
+  their row, also after frames cut short (review R35), through a unit that follows pixel
+  stream 0.
+- A job is short when the row before it, read from the row buffer, never delivered a beat it
+  needs, and the row buffer reads each pair as its beat comes in. The second change mends a
+  fault found with the first: after a row that ended early, beat 0 of the next row was
+  paired with a word from two rows back.
+- `trst_n` resets the TAP's flops directly, so the first rising edge of `tck` after its
+  release moves the controller. Its release is timed against `tck`.
+- `scan_en` is timed from its port in shift and capture, at 8 ns of the 20 ns `test_clk`
+  period, to every scan flop, clock gate and SRAM enable, and the flow no longer takes its
+  paths out. On release 1.6's layout capture read -5.347 ns at the top; release 1.7 reads
+  +3.692 ns at the top and +2.075 ns in the lane (constraints note, Scan enable).
+- The lane is sized for 53% starting utilization again, with the spare groups counted:
+  1,006.08 x 1,509.12 um, starting global placement at 53.00%. The top grows with it to
+  4,100.16 x 1,742.58 um.
+- Each fault has a bench test that failed on release 1.6 (run record Bench tests for the
+  five functional defects of release 1.6): segments of the sign-off runs `packets`, `skew`,
+  `short` and `tap`, and `make bench-long-frame` among the own checks. Three more segments
+  catch the mutants of the new logic that first survived.
+- The interface note states ten rules that a reader had to guess, among them the row
+  requirement whatever a sample's focus weight, and two runs outside sign-off check two of
+  them: `make bench-group-skew` (8 cycles between the groups) and `make bench-ready-half`
+  (`out_tready` high one cycle in two).
 
 Open, and limits of what was run:
 
@@ -52,7 +59,7 @@ Open, and limits of what was run:
   outside sign-off's bench runs). The drain can't run faster than the output stream, and
   each bank keeps 15 row slots, so in these cases a lane runs out of slots with no stall of
   `out_tready`, drops contributions and flags the frame slot full. The lanes recover with
-  no reset. The interface note now says which frames can be flagged:
+  no reset. The interface note says which frames can be flagged:
   - `make bench-slots`: rows at the bound after a frame cut after two lenslet rows
     (lanes 2 and 3). The note asks 176-cycle rows in the next frame's first lenslet row.
   - `make bench-in-frame`: inside a frame, 114-cycle rows where a lenslet row at v = 2
@@ -61,26 +68,30 @@ Open, and limits of what was run:
   - `make bench-mid-row`: a frame start inside a lenslet row; the next frame needs rows of
     about 200 cycles.
   - `make bench-half-frame`: a frame cut after lenslet row 31 is still sent as 512 rows, so
-    the next frame loses every row from its row 10, whatever its row length. Only an
-    interface change or more row slots would close it.
+    the next frame loses every row from its row 10, whatever its row length. A run on a
+    bench copy, not in the repository, showed the same loss after a frame cut after one
+    sensor row of its lenslet row 1. Only an interface change or more row slots would close
+    it.
+- A frame cut short still shifts dispatch's numbering against the output frames, and the
+  record blocks must then follow the dispatch order. The error flags no longer shift with it.
+- Lane mutant 26 (the drain's answered-row check stuck) has no test: with rows past the
+  2,048th adding nothing, no stream inside the interface note reaches it.
 - Both late-set frames of `short` depend on a lag fitted to the cycle in the simulator; a
   change of the record path's latency must be followed by fitting it again
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
-- The twelve bench runs take about 140 s together, over the 40 s that sign-off advises,
-  which makes the mutant checks long. CI took 18 min alone on 62c6582, within its aim of 20, and 25 to 32 min beside sign-off
-  runs on bd6e068 and 4efcad6.
-- A frame cut short in rows still shifts dispatch's numbering against the output frames
-  (review R35), and the record blocks must then follow the dispatch order.
-- The block has 98,888 placed cells (96,908 without the spare groups), 24% over the
-  specification's estimate of about 80,000. The guard bands are kept by the routed repair's
-  margins, not by a match of readings. Metal fill, the density rules, the kit's stricter
-  antenna deck and at-speed tests were not run. The stuck-at patterns treat the SRAMs as
-  black boxes and leave the TAP in reset. Every SRAM figure rests on the kit's Liberty
-  views, and the SRAMs' power on their typical view.
-- `make flat-timing` failed in the first clean run, because it counted the spare cells' open
-  outputs as drivers without parasitics; it passed on the same build once fixed (run record
-  Release 1.6).
+- The twelve bench runs take about 220 to 240 s together, over the 40 s that sign-off
+  advises, which makes the mutant checks long. CITIME
+- The builds of earlier releases (`make base-top eco-top`, `make release-1-4`,
+  `make release-1-5`) reproduce them at commit eb4bfce. Release 1.7 changed the RTL of both
+  levels, the constraints and the flow, so at later commits they lay out other netlists, and
+  release 1.1's base no longer elaborates.
+- The block has BLOCKCELLS placed cells, over the specification's estimate of about 80,000.
+  The guard bands are kept by the routed repair's margins, not by a match of readings, and
+  flat hold has 0.009 ns over its guard band. Metal fill, the density rules, the kit's
+  stricter antenna deck and at-speed tests were not run. The stuck-at patterns treat the
+  SRAMs as black boxes and leave the TAP in reset. Every SRAM figure rests on the kit's
+  Liberty views, and the SRAMs' power on their typical view.
 
 | target | limit | lane | top | source |
 |---|---|---|---|---|
@@ -123,7 +134,7 @@ of 8 needs, the hold buffers of the SRAM inputs and of the guard bands, tie cell
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, clock mux, synchronizers, BIST collar and March engine), `lane/`, `top/`, in `base/` the two top files of release 1.0, from which release 1.1's build lays out the top's base, and in `base_lane/` release 1.4's copies of the three lane files that release 1.5 changed, from which `make release-1-4` lays out release 1.4's lane |
-| `tb/` | the self-checking top-level testbench: the twelve runs of sign-off, and `far`, `slots` and `full_frame`, each with a make target |
+| `tb/` | the self-checking top-level testbench: the twelve runs of sign-off, and `far`, `slots`, `full_frame`, `long_frame`, `group_skew`, `ready_half` and the review runs, each with a make target |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench's vectors in `tests/cases/` |
 | `constraints/` | one SDC per level, for the flow and the four modes (func, shift, capture, bist) |
 | `flow/` | the layout scripts, one per stage, the chain planner, the hand-off rules and the floorplan check |
@@ -153,15 +164,6 @@ in `model/` are run by hand and need NumPy and pytest besides.
                             # placement, equivalence, chain and floorplan checks, early checks
     make place              # both levels through placement
     make final              # both levels from the current RTL to GDS, views and pictures
-    make release-1-4        # release 1.4 again: its lane in build/carabid_lane_base and its
-                            # top in build/carabid_1_4
-    make release-1-5        # release 1.5 again: release 1.4, the lane's ECO to release 1.5's
-                            # RTL in build/carabid_lane_1_5 with its equivalence proof and
-                            # frozen table, and the top's GDS with that lane in build/carabid_1_5
-    make eco-frozen-lane    # that ECO's changed cells into signoff/carabid_lane_1_5_frozen.toml
-    make base-top eco-top   # release 1.1's build of the top in build/carabid_base: the
-                            # base from rtl/base, then the ECO (not the release)
-    make eco-frozen         # that ECO's changed cells into signoff/carabid_eco.toml
     make handoff            # every view of both levels in build/handoff
     make handoff-check      # each view read back by the tool that consumes it
     make signoff            # both levels' whole sign-off, then every own check and the hand-off
@@ -170,6 +172,9 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make bench-far          # the bench's run far (a lead of 130 frames), 13 min
     make bench-slots        # the bench's run slots, a listed miss (signoff/pending, row-slots)
     make bench-full-frame   # the bench's run full_frame, rows at the bound after full frames
+    make bench-long-frame   # the bench's run long_frame, a frame 40 rows past its row 2047
+    make bench-group-skew   # run group_skew: group 0's starts 8 cycles ahead, then behind
+    make bench-ready-half   # run ready_half: full rows with out_tready high one cycle in two
     make scan-floor         # the least scan wire of any chain plan on the lane's placement
     make scan-tours         # the lane's scan segments drawn over its stitched placement
     make large-pictures     # the lane's placement and both routed levels, 1,600 pixels wide,
@@ -179,5 +184,17 @@ in `model/` are run by hand and need NumPy and pytest besides.
     make power-groups       # each level's rendering power by group
     make hold-reading       # fast hold from the routed repair's reading to sign-off's, by step
     make layout-figures     # clock buffers and global-route wire of the lane
+
+At commit eb4bfce, and not later, these rebuild earlier releases:
+
+    make release-1-4        # release 1.4 again: its lane in build/carabid_lane_base and its
+                            # top in build/carabid_1_4
+    make release-1-5        # release 1.5 again: release 1.4, the lane's ECO to release 1.5's
+                            # RTL in build/carabid_lane_1_5 with its equivalence proof and
+                            # frozen table, and the top's GDS with that lane in build/carabid_1_5
+    make eco-frozen-lane    # that ECO's changed cells into signoff/carabid_lane_1_5_frozen.toml
+    make base-top eco-top   # release 1.1's build of the top in build/carabid_base: the
+                            # base from rtl/base, then the ECO (not the release)
+    make eco-frozen         # that ECO's changed cells into signoff/carabid_eco.toml
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
