@@ -340,10 +340,12 @@ PICTURE_routed := IMAGE_WIDTH=1600 PICTURE_LAYERS=$(call commas,Metal4 Metal5 To
 # A stage runs again only when the content of its inputs or its settings
 # changes: each writes the hash of both into a stamp, which is replaced only
 # when the hash differs, and the stage's result depends on the stamp.
+# Each make process hashes into a file of its own, because the sub-makes of
+# make -j ci stamp the same stages at once.
 define stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@{ echo "$(1)"; cat $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(1)"; cat $(2); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # $(1) design, $(2) stage, $(3) input database or netlist, $(4) script,

@@ -64,3 +64,8 @@ fresh_r1 F2 lane / top,sign-off timing,0.906 / 0.500,0,0.133 / 0.120,0,0,
 fresh_r1 F3 spares lane / top,sign-off timing (top under guard bands),0.994 / 0.346,0,0.146 / 0.100,0,0,
 fresh_r1 F4 lane / top,sign-off timing,0.994 / 0.509,0,0.146 / 0.135,0,0,
 release_1_6 lane / top,whole sign-off and release,0.994 / 0.509,0,0.146 / 0.135,0,0,21811 / 11644 cells 430782 / 223661 um2
+release_1_7 L1 lane,sign-off timing (release 1.6 RTL; an SRAM clock pin over its slew),0.360,0,0.139,0,0,
+release_1_7 L2 lane,sign-off timing (release 1.6 RTL),0.468,0,0.136,0,0,
+release_1_7 L3 top,sign-off timing (release 1.6 RTL),0.389,0,0.164,0,0,
+release_1_7 L4 lane / top,sign-off timing (flat hold under guard band),0.778 / 0.446,0,0.133 / 0.122,0,0,
+release_1_7 L5 top,sign-off timing,0.440,0,0.141,0,0,
