@@ -481,9 +481,9 @@ its instance name, and at the top the test block is split into the TAP and the B
 Cells that synthesis named itself count with the nearest named register or macro that they
 feed, so a unit holds the logic that ends in it. The pixel history's read multiplexers
 therefore count with the samplers, which register their output. The figures below come from
-the clean build of commit 89cc511 (release 1.6, run record Release 1.6). Release 1.4 had
-21,091 placed cells a lane, 11,403 at the top and 95,767 in the block, and release 1.5's
-ECO took them to 22,102, 11,403 and 99,811.
+the clean build of commit ef4ecd3 (release 1.7, run record Release 1.7). Release 1.6 had
+21,811 placed cells a lane, 11,644 at the top and 98,888 in the block, and release 1.4
+21,091, 11,403 and 95,767.
 
 .. list-table::
    :header-rows: 1
@@ -494,29 +494,30 @@ ECO took them to 22,102, 11,403 and 99,811.
      - placed without spare cells
      - estimate
    * - ``carabid_lane``
-     - 16,566
-     - 21,811
-     - 21,376
+     - 16,864
+     - 22,288
+     - 21,853
      - 17,000
    * - ``carabid``
-     - 8,216
-     - 11,644
-     - 11,404
+     - 8,810
+     - 12,548
+     - 12,293
      - 12,000
    * - ``carabid`` with four lanes
-     - 74,480
-     - 98,888
-     - 96,908
+     - 76,266
+     - 101,700
+     - 99,705
      - about 80,000 placed
 
 The top is laid out from its current RTL and counted against its own synthesis, which
 reads the lane's slow timing view: the lane of release 1.4 took the top's synthesis from
-7,990 to 8,011 cells, and the fresh lane of release 1.6 to 8,216. ``make cell-counts`` writes the current tables.
+7,990 to 8,011 cells, and the fresh lane of release 1.6 to 8,216. Release 1.7's mends, chiefly
+the error frames unit, take it to 8,810. ``make cell-counts`` writes the current tables.
 
 The estimates are those of the specification's Function section for the levels and of its
-Scope section for the placed block. Synthesis stays under both, at 97% in the lane and 68%
-at the top. The placed block is 24% above 80,000 (21% without the 1,980 spare and tie cells
-of the spare groups), because the layout adds 31,147 cells and removes 6,739 of the cells
+Scope section for the placed block. Synthesis stays under both, at 99% in the lane and 73%
+at the top. The placed block is 27% above 80,000 (25% without the 1,995 spare and tie cells
+of the spare groups), because the layout adds 30,578 cells and removes 5,144 of the cells
 that synthesis put in. The second area trial (run record Area recovery, second trial) took
 release 1.4's block from 100,730 to 95,767 cells. The placed size that a layout of this
 design needs, class by class, is as follows (figures of release 1.4's layout):
@@ -1170,14 +1171,14 @@ routed cell area.
      - 1.3%
      - 29
      - 4,841
-     - 1.30% of 372,750 um2
-     - 1.13%
+     - 1.26% of 382,739 um2
+     - 1.10%
    * - ``carabid``
      - 1.5%
-     - 16
-     - 2,671
-     - 1.49% of 179,413 um2
-     - 1.20%
+     - 17
+     - 2,838
+     - 1.47% of 193,667 um2
+     - 1.18%
 
 The floorplan sizes the lane with the spare groups' share counted in, so the lane starts
 global placement at 53% with them (53.00% in release 1.7). The top's floorplan takes the

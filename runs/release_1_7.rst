@@ -127,9 +127,146 @@ uncertainty of 0.11 ns, 0.06 ns above the clock's.
 Sign-off
 --------
 
-FIGURES
+A clean clone of ef4ecd3, with ``build/`` linked to an empty folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 109 min, beside two CI runs. Its DEFs are those of
+the working tree's L5 byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS carabid_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS carabid: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+RELEASEBLOCK
+
+Own checks in that clone:
+
+.. code-block:: text
+
+   x-check carabid: PASS, 26 control outputs known in 4000 cycles after reset
+   chain-check carabid_lane: PASS, 32 chains of 66 to 304 flops, 301 lockup latches, 29 spare flops off the chains, no faults
+   chain-check carabid: PASS, 32 chains of 566 to 575 flops, 220 lockup latches, 17 spare flops off the chains (29 in each carabid_lane), no faults
+   scan-shift carabid_lane: PASS, 32 chains of 66 to 304 flops, 624 shift cycles
+   scan-shift carabid: PASS, 32 chains of 566 to 575 flops, 895 shift cycles
+   sram-ports carabid_lane: FAIL, no patterns (see build/tests/sram_ports/carabid_lane/generate.log)
+     SRAM-PORTS FAIL, u_row_buffer.u_rowbuf.u_macro: no port both writes and reads through its functional pins
+   sram-ports carabid: FAIL, no patterns (see build/tests/sram_ports/carabid/generate.log)
+     SRAM-PORTS FAIL, u_lane0/u_row_buffer.u_rowbuf.u_macro: no port both writes and reads through its functional pins
+   atpg carabid_lane: ATPG PASS, ... 610 patterns ... 1,624 on spare cells ... coverage 99.62%, fault coverage 90.71%
+   atpg carabid: ATPG PASS, ... 1,088 patterns ... 7,448 on spare cells ... coverage 99.61%, fault coverage 90.66%
+   clock-check carabid_lane: PASS, 4404 sinks within their targets
+   clock-check carabid: PASS, 2233 sinks within their targets
+   spare-check carabid_lane: PASS, 435 spare and tie cells in place, fixed, held and tied as placed
+   spare-check carabid: PASS, 255 spare and tie cells in place, fixed, held and tied as placed
+   bench-full-frame carabid: PASS
+   bench-long-frame carabid: PASS
+   flat-timing: PASS, worst setup 0.435 ns (func slow), worst hold 0.059 ns (shift fast), 8 sessions
+   clock-tree: PASS, insertion 4.711 ns (shift slow), spread 0.319 ns (flat, shift fast), timer skew 0.489 ns (shift slow), 8 sessions
+   hold-share: PASS, carabid_lane 2.99% (limit 8%), carabid 5.14% (limit 10%)
+   scan-share: PASS, carabid_lane 4.46% (63.3 of 1420 mm), carabid 4.07% (45.6 of 1121 mm) (limit 5%)
+   ir-workloads: PASS, carabid_lane bist 32.1 mW, 0.044% (limit 0.6%); carabid bist 141.3 mW, 0.675% (limit 1%); added bist VSS 0.706% (limit 2%)
+   carabid with 4 lanes: 76266 synthesized, 101700 placed
+   handoff-check: PASS, 30 checks: all views present, each SPEF on every driver, each SDC read with its case values, pins alike in every view, GDS complete, scan shift through both netlists
+
+``make sram-ports`` fails because of the row buffer's pair read (commit 122079d). Port B's
+enable is now the pixel input's accept of a beat, which follows ``pix_valid``, and the
+patterns hold every input but ``rst_n`` (and ``tms`` at the top) low in capture, so the
+generator sees port B's enable held at 0 and stops before it writes a pattern for any SRAM.
+With ``pix_valid`` held high, in a trial that was not committed, the generator scheduled the
+reads but could not capture 144 read bits, 48 each after the reads at 0x40, 0x80 and 0xff,
+past the idle cycle. The check is kept as it is and listed in ``signoff/pending``. A registered
+read address and enable in the row buffer, or a schedule of its own for that port, would
+close it. Sign-off and the stuck-at patterns, which treat the SRAMs as black boxes, pass.
+
+.. list-table:: Release 1.7 against release 1.6
+   :header-rows: 1
+
+   * - figure
+     - guard band or limit
+     - release 1.6
+     - release 1.7
+   * - lane setup / hold (ns)
+     - +0.35 / +0.10
+     - +0.994 / +0.146
+     - +0.778 / +0.133
+   * - top setup / hold (ns)
+     - +0.35 / +0.10
+     - +0.509 / +0.135
+     - +0.440 / +0.141
+   * - flat setup / hold (ns)
+     - +0.35 / +0.05
+     - +0.414 / +0.067
+     - +0.435 / +0.059
+   * - ``scan_en`` in shift and capture, top / lane (ns)
+     - 0
+     - not timed (-5.347 / +4.202 with the new constraints)
+     - +3.692 / +2.075
+   * - insertion, spread, timer skew (ns)
+     - 5.1, 0.6, 0.6
+     - 4.768, 0.335, 0.522
+     - 4.711, 0.319, 0.489
+   * - hold cells lane / top
+     - 8% / 10%
+     - 2.82% / 4.75%
+     - 2.99% / 5.14%
+   * - scan wiring lane / top
+     - 5%
+     - 4.39% / 4.31%
+     - 4.46% / 4.07%
+   * - ATPG coverage lane / top
+     - 99.6%
+     - 99.67% / 99.66%
+     - 99.62% / 99.61%
+   * - IR lane / top / added
+     - 0.6% / 1.0% / 2%
+     - 0.049% / 0.683% / 0.732%
+     - 0.044% / 0.675% / 0.706%
+   * - lane die (um), start utilization
+     - 1.500 to 1.532 mm2, 53%
+     - 997.44 x 1,496.16, 53.85%
+     - 1,006.08 x 1,509.12, 53.00%
+   * - placed cells lane / top / block
+     - about 80,000 block
+     - 21,811 / 11,644 / 98,888
+     - 22,288 / 12,548 / 101,700
+   * - lane / top cell area (um2)
+     -
+     - 430,782 / 223,661
+     - 438,865 / 240,348
+   * - mutants lane / top, all and control
+     - 85% / 70%
+     - 93.3% 95% / 100% 95%
+     - 90% 100% / 100% 95%
+   * - coverage lane / top, lines and branches
+     - 90%
+     - 100 98.6% / 100 99.3%
+     - 100 98.9% / 100 99.2%
+   * - power BIST / rendering, block (mW)
+     -
+     - 155.2 / 151.8
+     - 156.9 / 153.4
+   * - SRAM port patterns
+     - every address and data bit
+     - 82 patterns a level
+     - none (FAIL)
+
+The lane's setup fell from +0.994 to +0.778 ns and the top's from +0.509 to +0.440 ns, both
+above the guard band. The top gained 1,900 placed cells, most of them in ``error_frames``
+(897 cells at synthesis) and the hold cells behind the ports. Lane survivors 19 and 23 are
+release 1.6's. Lane survivor 26 is the drain's answered-row check stuck at 0: with rows past
+the 2,048th adding nothing, no stream within the interface note reaches that check, so it has
+no test. Top survivor 104 (control) is release 1.6's.
 
 Not run
 -------
 
-NOTRUN
+- ``make sram-ports`` failed (above).
+- The kit's stricter antenna deck, metal fill and the density rules, and at-speed patterns.
+- ``make bench-far`` was run once on the mended top before the lane's mends, and passed in
+  23,276,403 cycles; it was not run on the final RTL. ``make bench-group-skew`` and
+  ``make bench-ready-half`` passed on this RTL in a working tree (run record Bench runs for
+  group skew and half-rate ready), outside the clean run. The listed misses
+  (``make bench-slots``, ``bench-in-frame``, ``bench-mid-row``, ``bench-half-frame``) fail
+  with slot full as before, run in the working tree.
+- The builds of earlier releases were not run: they reproduce their releases at eb4bfce only.
+- The model's tests ran under pytest in a scratch environment (70 passed); pytest is not a
+  package of the project's environment.

@@ -15,9 +15,10 @@ IEEE 1149.1 TAP.
 
 **Release 1.7** is declared on commit RELCOMMIT, which records its figures in `runs/signoff.csv`. A
 clean checkout of commit ef4ecd3 ran `make signoff SIGNOFF_FLAGS=--record`, which gave
-**SIGNOFF PASS** for `carabid_lane` (run `lane-full`, LANECHECKS checks) and for `carabid` (run
-`top-full`, TOPCHECKS checks), and then the project's own checks, every one of which passed, in
-CLEANMIN min. RELEASERUNS The figures below come from that clone (run record Release 1.7).
+**SIGNOFF PASS** for `carabid_lane` (run `lane-full`, 29 checks) and for `carabid` (run
+`top-full`, 30 checks) in 109 min beside two CI runs. Of the project's own checks, every one
+passed but `make sram-ports`, which wrote no patterns at either level (open items below).
+RELEASERUNS The figures below come from that clone (run record Release 1.7).
 
 Release 1.7 mends five functional faults of release 1.6 and two eased targets, and lays out
 both levels once from synthesis, with no ECO stage:
@@ -55,6 +56,14 @@ both levels once from synthesis, with no ECO stage:
 
 Open, and limits of what was run:
 
+- **SRAM functional ports** (`signoff/pending`, sram-ports). The row buffer now reads each
+  pair as the pixel input takes its beat, so its port B enable follows `pix_valid`, which
+  the capture patterns hold low. `make sram-ports` then finds no port of the row buffer that
+  reads and writes no patterns at all, at either level. Held high, `pix_valid` lets it
+  schedule the reads, but 144 read bits at three addresses still can't be captured after
+  the idle cycle. A registered read address and enable, or a schedule of its own for that
+  port, would close it. The stuck-at patterns (`make atpg`) treat the SRAMs as black boxes
+  and pass.
 - **Row slots** (review R39, R41 to R43; each a failing run listed in `signoff/pending`,
   outside sign-off's bench runs). The drain can't run faster than the output stream, and
   each bank keeps 15 row slots, so in these cases a lane runs out of slots with no stall of
@@ -81,12 +90,14 @@ Open, and limits of what was run:
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 220 to 240 s together, over the 40 s that sign-off
-  advises, which makes the mutant checks long. CITIME
+  advises, which makes the mutant checks long. CI took 24 min on aa16f0e beside the clean
+  sign-off run; the mutants of both levels take most of it.
 - The builds of earlier releases (`make base-top eco-top`, `make release-1-4`,
   `make release-1-5`) reproduce them at commit eb4bfce. Release 1.7 changed the RTL of both
   levels, the constraints and the flow, so at later commits they lay out other netlists, and
   release 1.1's base no longer elaborates.
-- The block has BLOCKCELLS placed cells, over the specification's estimate of about 80,000.
+- The block has 101,700 placed cells (99,705 without the spare groups), 27% over the
+  specification's estimate of about 80,000.
   The guard bands are kept by the routed repair's margins, not by a match of readings, and
   flat hold has 0.009 ns over its guard band. Metal fill, the density rules, the kit's
   stricter antenna deck and at-speed tests were not run. The stuck-at patterns treat the
@@ -95,39 +106,38 @@ Open, and limits of what was run:
 
 | target | limit | lane | top | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns, guard band +0.35 ns | setup +0.994 ns | setup +0.509 ns | sign-off slack |
-| hold, fast and slow corners, all modes | 0 ns, guard band +0.10 ns | +0.146 ns | +0.135 ns | sign-off slack |
-| shift and capture at 20 ns | 0 ns | setup +5.765 ns | setup +2.276 ns | sign-off slack |
-| flat timing across both levels | guard bands +0.35 / +0.05 ns | | setup +0.414 ns, hold +0.067 ns | `make flat-timing` |
-| insertion delay to every flop and SRAM | 5.1 ns | | 4.768 ns worst (shift, slow) | `make clock-tree` |
-| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.335 ns, timer 0.522 ns | `make clock-tree` |
-| spread of the level's own sinks | 0.3 ns | 0.172 ns | 0.135 ns | `make clock-check` |
-| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | mean 2.200 ns, SRAM pins 2.162 ns | 4.368 to 4.503 ns (mean 4.409) | `make clock-check` |
-| hold cells, share of cell area | 8% / 10% | 2.82% | 4.75% | `make hold-share` |
-| scan chains | 32, within 2% | segments of 74 to 278 flops | 561 to 570 flops | `make chain-check` |
-| scan wiring, share of routed wire | 5% | 4.39% (62.2 of 1,418 mm) | 4.31% (45.8 of 1,063 mm) | `make scan-share` |
-| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.049% | 0.683%, 0.732% added (VSS) | `make ir-workloads` |
+| core clock, slow corner | 8.695 ns, guard band +0.35 ns | setup +0.778 ns | setup +0.440 ns | sign-off slack |
+| hold, fast and slow corners, all modes | 0 ns, guard band +0.10 ns | +0.133 ns | +0.141 ns | sign-off slack |
+| shift and capture at 20 ns, `scan_en` timed from its port | 0 ns | setup +2.075 ns | setup +2.329 ns (`scan_en` +3.692 ns) | sign-off slack |
+| flat timing across both levels | guard bands +0.35 / +0.05 ns | | setup +0.435 ns, hold +0.059 ns | `make flat-timing` |
+| insertion delay to every flop and SRAM | 5.1 ns | | 4.711 ns worst (shift, slow) | `make clock-tree` |
+| clock skew, spread of arrivals and timer's skew | 0.6 ns | | spread 0.319 ns, timer 0.489 ns | `make clock-tree` |
+| own sinks against the plan's insertion budget | 2.2 / 4.4 ns +- 0.15 | within targets, 4,404 sinks | within targets, 2,233 sinks | `make clock-check` |
+| hold cells, share of cell area | 8% / 10% | 2.99% | 5.14% | `make hold-share` |
+| scan chains | 32, within 2% | segments of 66 to 304 flops | 566 to 575 flops | `make chain-check` |
+| scan wiring, share of routed wire | 5% | 4.46% (63.3 of 1,420 mm) | 4.07% (45.6 of 1,121 mm) | `make scan-share` |
+| static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.044% | 0.675%, 0.706% added (VSS) | `make ir-workloads` |
 | throughput, all lanes / slowest lane | 8.0 / 2.0 pixels a cycle | 2.0 | 8.0 | bench run workload |
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
-| SRAM functional ports in capture | every address and data bit | 82 patterns, 6,113 read bits | 82 patterns, 27,081 read bits, all 14 SRAMs | `make sram-ports` |
-| stuck-at coverage of the logic | 99.6% | 99.67% (90.96% of all faults), 609 patterns | 99.66% (90.77%), 1,074 patterns, flat with four lanes | `make atpg` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | 100% / 95% (30 of 30, 19 of 20) | sign-off mutants |
-| line and branch coverage | 90% | 100% / 98.6% | 100% / 99.3% | sign-off coverage |
+| SRAM functional ports in capture | every address and data bit | **FAIL**: no patterns (row buffer port B) | **FAIL**: no patterns | `make sram-ports` (`signoff/pending`, sram-ports) |
+| stuck-at coverage of the logic | 99.6% | 99.62% (90.71% of all faults), 610 patterns | 99.61% (90.66%), 1,088 patterns, flat with four lanes | `make atpg` |
+| mutants caught, all / control | 85% / 70% | 90% / 100% (27 of 30, 20 of 20) | 100% / 95% (30 of 30, 19 of 20) | sign-off mutants |
+| line and branch coverage | 90% | 100% / 98.9% | 100% / 99.2% | sign-off coverage |
 | DRC, LVS, antennas, router markers | 0 | 0, clean | 0, clean | sign-off |
-| die | lane 1.45 to 1.50 mm2 | 997.44 x 1,496.16 um (1.492 mm2) | 4,065.60 x 1,727.46 um | sign-off placement |
-| utilization at the start of global placement | 54% (the outline is release 1.4's) | 53.85% | | `make check-floorplan` |
-| spare cells | 1 to 2% of cell area | 29 groups, 435 cells with ties | 16 groups, 240 cells | `make spare-check`, `make cell-counts` |
-| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,566 / 21,811 (21,376 without spares) | 8,216 / 11,644; 74,480 / 98,888 with four lanes | `make cell-counts` (the plan's Cell counts section), sign-off size |
-| cell area | | 430,782 um2 | 223,661 um2 | sign-off size |
-| power, BIST window / rendering at depth 6 | | 35.2 / 23.8 mW | 155.2 / 151.8 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
+| die | lane 1.500 to 1.532 mm2 | 1,006.08 x 1,509.12 um (1.518 mm2) | 4,100.16 x 1,742.58 um | sign-off placement |
+| utilization at the start of global placement | 53% within half a point | 53.00% | | `make check-floorplan` |
+| spare cells | 1 to 2% of cell area | 29 groups, 435 cells with ties | 17 groups, 255 cells | `make spare-check`, `make cell-counts` |
+| cells, synthesized / placed | 17,000 / 12,000 / about 80,000 | 16,864 / 22,288 (21,853 without spares) | 8,810 / 12,548; 76,266 / 101,700 with four lanes | `make cell-counts` (the plan's Cell counts section), sign-off size |
+| cell area | | 438,865 um2 | 240,348 um2 | sign-off size |
+| power, BIST window / rendering at depth 6 | | 35.4 / 24.1 mW | 156.9 / 153.4 mW with the lanes | sign-off power (`lane-full`, `top-full`, `lane-rendering`, `top-rendering`) |
 
 SAMPLERS is 2, the smallest count that sustains depths 2 to 6 at full rate: one sampler
 gives 13,456 cells a lane but sustains depths 2 to 4 only (`make trial-samplers`). The top
-synthesizes to 8,216 cells against the estimate of 12,000 because its records and output
+synthesizes to 8,810 cells against the estimate of 12,000 because its records and output
 rows live in SRAMs; no function was added or removed to move the figure (`doc/plan.rst`,
-Cell counts). The placed block is 24% above 80,000, mostly the fanout trees that the limit
+Cell counts). The placed block is 27% above 80,000, mostly the fanout trees that the limit
 of 8 needs, the hold buffers of the SRAM inputs and of the guard bands, tie cells, and the
-1,980 spare and tie cells of the spare groups.
+1,995 spare and tie cells of the spare groups.
 
 ## Repository
 
