@@ -171,9 +171,10 @@ Own checks in that clone:
 enable is now the pixel input's accept of a beat, which follows ``pix_valid``, and the
 patterns hold every input but ``rst_n`` (and ``tms`` at the top) low in capture, so the
 generator sees port B's enable held at 0 and stops before it writes a pattern for any SRAM.
-With ``pix_valid`` held high, in a trial that was not committed, the generator scheduled the
-reads but could not capture 144 read bits, 48 each after the reads at 0x40, 0x80 and 0xff,
-past the idle cycle. The check is kept as it is and listed in ``signoff/pending``. A registered
+With ``pix_valid`` held high, in a trial that was not committed, the generator wrote 82
+patterns with 5,968 read bits compared, but the data of the reads at 0x40, 0x80 and 0xff,
+48 bits each over both rounds, reach no scan flop in the next capture. Port B's address is
+now the pixel input's column, which also steers the logic behind the read data. The check is kept as it is and listed in ``signoff/pending``. A registered
 read address and enable in the row buffer, or a schedule of its own for that port, would
 close it. Sign-off and the stuck-at patterns, which treat the SRAMs as black boxes, pass.
 

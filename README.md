@@ -60,8 +60,8 @@ Open, and limits of what was run:
   pair as the pixel input takes its beat, so its port B enable follows `pix_valid`, which
   the capture patterns hold low. `make sram-ports` then finds no port of the row buffer that
   reads and writes no patterns at all, at either level. Held high, `pix_valid` lets it
-  schedule the reads, but 144 read bits at three addresses still can't be captured after
-  the idle cycle. A registered read address and enable, or a schedule of its own for that
+  write 82 patterns, but the data of the reads at 0x40, 0x80 and 0xff (144 bits) reach no
+  scan flop in the next capture. A registered read address and enable, or a schedule of its own for that
   port, would close it. The stuck-at patterns (`make atpg`) treat the SRAMs as black boxes
   and pass.
 - **Row slots** (review R39, R41 to R43; each a failing run listed in `signoff/pending`,
