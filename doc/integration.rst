@@ -339,6 +339,9 @@ differ in some word. Beyond that:
 
 At the top the patterns test all 14 macros at once through the top's chains, and at the lane
 the lane's three macros through its own chains. The top's patterns are the production set.
+Release 1.7 has none: its row buffer enables port B from the pixel input's accept of a beat,
+which follows ``pix_valid``, held low here, so the generator finds no reading port on the row
+buffer and stops (``signoff/pending``, sram-ports). The table below is release 1.6's.
 
 .. list-table::
    :header-rows: 1
