@@ -58,12 +58,12 @@ Open, and limits of what was run:
 
 - **SRAM functional ports** (`signoff/pending`, sram-ports). The row buffer now reads each
   pair as the pixel input takes its beat, so its port B enable follows `pix_valid`, which
-  the capture patterns hold low. `make sram-ports` then finds no port of the row buffer that
-  reads and writes no patterns at all, at either level. Held high, `pix_valid` lets it
-  write 82 patterns, but the data of the reads at 0x40, 0x80 and 0xff (144 bits) reach no
-  scan flop in the next capture. A registered read address and enable, or a schedule of its own for that
-  port, would close it. The stuck-at patterns (`make atpg`) treat the SRAMs as black boxes
-  and pass.
+  the capture patterns hold low. `make sram-ports` then finds no reading port on the row
+  buffer and writes no patterns at all, at either level, so release 1.7 has no SRAM port
+  pattern set. Held high, `pix_valid` lets it write 82 patterns, but the data of the reads
+  at 0x40, 0x80 and 0xff (144 bits) reach no scan flop in the next capture. A registered
+  read address and enable, or a schedule of its own for that port, would close it. The
+  stuck-at patterns (`make atpg`) treat the SRAMs as black boxes and pass.
 - **Row slots** (review R39, R41 to R43; each a failing run listed in `signoff/pending`,
   outside sign-off's bench runs). The drain can't run faster than the output stream, and
   each bank keeps 15 row slots, so in these cases a lane runs out of slots with no stall of
@@ -97,8 +97,7 @@ Open, and limits of what was run:
   levels, the constraints and the flow, so at later commits they lay out other netlists, and
   release 1.1's base no longer elaborates.
 - The block has 101,700 placed cells (99,705 without the spare groups), 27% over the
-  specification's estimate of about 80,000.
-  The guard bands are kept by the routed repair's margins, not by a match of readings, and
+  specification's estimate of about 80,000. The guard bands are kept by the routed repair's margins, not by a match of readings, and
   flat hold has 0.009 ns over its guard band. Metal fill, the density rules, the kit's
   stricter antenna deck and at-speed tests were not run. The stuck-at patterns treat the
   SRAMs as black boxes and leave the TAP in reset. Every SRAM figure rests on the kit's
