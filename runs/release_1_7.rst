@@ -136,7 +136,17 @@ the working tree's L5 byte for byte.
    SIGNOFF PASS carabid_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS carabid: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-RELEASEBLOCK
+``signoff run --release`` then ran at both levels in the same clone on 46d53a3, which adds the
+recorded figures (``runs/signoff.csv``) and the documents, beside a CI run:
+
+.. code-block:: text
+
+   SIGNOFF PASS carabid_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS carabid: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI (``.ci/run`` in clean clones with an empty HOME) failed on 3cb132a on a race between the
+sub-makes that stamp the lane's stages (fixed in aa16f0e), and passed on aa16f0e in 24 min
+beside the clean sign-off run and on 46d53a3 in 47 min beside both release runs.
 
 Own checks in that clone:
 

@@ -13,12 +13,13 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.7** is declared on commit RELCOMMIT, which records its figures in `runs/signoff.csv`. A
+**Release 1.7** is declared on commit 46d53a3, which records its figures in `runs/signoff.csv`. A
 clean checkout of commit ef4ecd3 ran `make signoff SIGNOFF_FLAGS=--record`, which gave
 **SIGNOFF PASS** for `carabid_lane` (run `lane-full`, 29 checks) and for `carabid` (run
 `top-full`, 30 checks) in 109 min beside two CI runs. Of the project's own checks, every one
 passed but `make sram-ports`, which wrote no patterns at either level (open items below).
-RELEASERUNS The figures below come from that clone (run record Release 1.7).
+`signoff run --release` then passed at both levels in the same clone on 46d53a3 (lane 30
+checks, top 31). The figures below come from that clone (run record Release 1.7).
 
 Release 1.7 mends five functional faults of release 1.6 and two eased targets, and lays out
 both levels once from synthesis, with no ECO stage:
@@ -90,8 +91,9 @@ Open, and limits of what was run:
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 220 to 240 s together, over the 40 s that sign-off
-  advises, which makes the mutant checks long. CI took 24 min on aa16f0e beside the clean
-  sign-off run; the mutants of both levels take most of it.
+  advises, which makes the mutant checks long. CI passed on aa16f0e in 24 min beside the
+  clean sign-off run and on 46d53a3 in 47 min beside both release runs; the mutants of both
+  levels take most of it.
 - The builds of earlier releases (`make base-top eco-top`, `make release-1-4`,
   `make release-1-5`) reproduce them at commit eb4bfce. Release 1.7 changed the RTL of both
   levels, the constraints and the flow, so at later commits they lay out other netlists, and
