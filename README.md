@@ -92,8 +92,8 @@ Open, and limits of what was run:
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 220 to 240 s together, over the 40 s that sign-off
   advises, which makes the mutant checks long. CI passed on aa16f0e in 24 min beside the
-  clean sign-off run and on 46d53a3 in 47 min beside both release runs; the mutants of both
-  levels take most of it.
+  clean sign-off run, on 46d53a3 in 47 min beside both release runs, and on 1076a54 in
+  23 min alone; the mutants of both levels take most of it.
 - The builds of earlier releases (`make base-top eco-top`, `make release-1-4`,
   `make release-1-5`) reproduce them at commit eb4bfce. Release 1.7 changed the RTL of both
   levels, the constraints and the flow, so at later commits they lay out other netlists, and
