@@ -704,7 +704,7 @@ signoff: final
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/top-full
 	signoff run signoff/$(LANE).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/lane-rendering
 	signoff run signoff/$(TOP).toml --only power $(RENDERING) --out $(SIGNOFF_RUNS)/top-rendering
-	$(MAKE) -k x-check chain-check scan-shift sram-ports atpg clock-check spare-check bench-full-frame bench-long-frame analysis cell-counts handoff handoff-check
+	$(MAKE) -k x-check chain-check scan-shift sram-ports test-sram-ports atpg clock-check spare-check bench-full-frame bench-long-frame analysis cell-counts handoff handoff-check
 
 # FLOORPLAN CHECK
 CHECK := $(STITCH) LANE_CHAINS=$(BUILD)/$(LANE)/reports/chains.txt

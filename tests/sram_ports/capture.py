@@ -5,18 +5,29 @@ from design import ONE, UNKNOWN, ZERO, DesignError
 # TEST SETUP
 # Values of the level's inputs in a capture cycle, the state of the flops
 # that are not on a chain, and the clock gates on the way to every flop and
-# SRAM clock pin.
+# SRAM clock pin. Driven inputs take a value of each pattern's own in the
+# capture cycle and are held low in shift.
 
 
 class Setup:
-    def __init__(self, design, clocks, inputs, test_clock):
+    def __init__(self, design, clocks, inputs, test_clock, driven=()):
         self.design = design
         self.sources = {}
+        self.driven = {}
+        known = set(design.port_directions)
+        for name in driven:
+            bits = [bit for bit in known if bit == name or bit.split("[")[0] == name]
+            if not bits or any(design.port_directions[bit] != "input" for bit in bits):
+                raise DesignError(f"{name} is not an input of {design.top_name}")
+            if name in clocks or name in inputs:
+                raise DesignError(f"{name} is both driven in capture and held")
+            for bit in bits:
+                self.driven[design.ports[bit]] = bit
         for bit, direction in design.port_directions.items():
             if direction != "input":
                 continue
             name = bit.split("[")[0]
-            if name in clocks:
+            if name in clocks or design.ports[bit] in self.driven:
                 value = UNKNOWN
             else:
                 value = inputs.get(bit, inputs.get(name, ZERO))
@@ -136,6 +147,7 @@ class Encoder:
         self.literals = {}
         self.templates = {}
         self.free = {}
+        self.free_inputs = {}
         self.uncontrolled = set()
         self.fanouts = {}
 
@@ -172,6 +184,8 @@ class Encoder:
         driver = design.driver.get(net)
         if driver is not None and driver[0] == "flop" and design.flops[driver[1]].scan:
             self.free[driver[1]] = literal if driver[2] == "Q" else -literal
+        elif net in self.setup.driven:
+            self.free_inputs[net] = literal
         else:
             self.uncontrolled.add(net)
         return literal

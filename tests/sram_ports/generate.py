@@ -16,6 +16,14 @@ CHAINS = 32
 OBSERVERS_TRIED = 32
 
 
+class PortError(DesignError):
+    """A requirement that one memory's ports cannot meet; the other memories go on."""
+
+    def __init__(self, instance, message):
+        super().__init__(message)
+        self.instance = instance
+
+
 # SRAM PORTS
 # One functional port of a macro, with its nets least significant bit first.
 
@@ -124,7 +132,12 @@ def word_of(bits):
 # low) after the first read of round two, set up so that a stuck MEN would
 # change the read data or a word still to be read. The data of that read are
 # captured after the idle cycle, because the row buffer's read data reach the
-# scan flops only while MEN is high.
+# scan flops only while port A writes.
+#
+# A spaced memory follows each observed read with a gap, a cycle in which the
+# reading port is idle while its data are captured. The row buffer needs it:
+# its read data reach the scan flops only while port A writes the beat before
+# port B's next address, which may be a word still to be read.
 
 class Step:
     def __init__(self, kind, port, address=None, word=None, observe=False):
@@ -136,11 +149,12 @@ class Step:
         self.carried = None
 
 
-def schedule(memory):
+def schedule(memory, spaced):
     writers = [port for port in memory.ports if port.writes]
     readers = [port for port in memory.ports if port.reads]
     if not writers or not readers:
-        raise DesignError(f"{memory.macro.instance}: no port both writes and reads through its functional pins")
+        raise PortError(memory.macro.instance,
+                        f"{memory.macro.instance}: no port both writes and reads through its functional pins")
     steps = []
     test_addresses = addresses(memory.address_bits)
     for round_number in range(2):
@@ -162,6 +176,8 @@ def schedule(memory):
                 for step in idle:
                     step.carried = read if step.port is reader else None
                 steps.append(idle)
+            if spaced:
+                steps.append([Step("gap", reader)])
     return steps
 
 
@@ -185,20 +201,24 @@ class Pattern:
         self.loads = {}
         self.targets = {}
         self.protected = {}
+        self.inputs = {}
 
 
 class Generator:
-    def __init__(self, design, setup, memories, verbose):
+    def __init__(self, design, setup, memories, verbose, spaced=frozenset()):
         self.design = design
         self.setup = setup
         self.memories = memories
         self.verbose = verbose
+        self.spaced = spaced
         self.ports = [port for memory in memories for port in memory.ports]
         self.memory_of = {port.name: memory for memory in memories for port in memory.ports}
-        self.schedules = {memory.macro.instance: schedule(memory) for memory in memories}
+        self.schedules = {memory.macro.instance: schedule(memory, memory.macro.instance in spaced)
+                          for memory in memories}
         self.pattern_count = max(len(steps) for steps in self.schedules.values()) + 1
         self.observers = {}
         self.failures = []
+        self.capture_misses = set()
         self.coverage = {port.name: {"writes": 0, "reads": 0, "observed": 0, "idle": 0, "address": set(),
                                      "data": set(), "output": {}, "enables": set()} for port in self.ports}
         self.soft_misses = {}
@@ -295,7 +315,7 @@ class Generator:
                 for step in search:
                     step.address = None
                 names = ", ".join(f"{step.port.name} {step.kind}" for step in own)
-                raise DesignError(f"pattern {number}: no load gives {names}")
+                raise PortError(memory.macro.instance, f"pattern {number}: no load gives {names}")
 
         # Read data into scan flops
         for port in self.ports:
@@ -332,6 +352,7 @@ class Generator:
                         self.soft(port.name, "read data of a tied column captured")
                     else:
                         self.failures.append(f"pattern {number}: no scan flop can capture {label}")
+                        self.capture_misses.add(memory.macro.instance)
                     continue
                 pattern.targets[chosen] = (net, label, port.name, bit)
 
@@ -358,6 +379,8 @@ class Generator:
         model = encoder.model()
         for flop_index, literal in encoder.free.items():
             pattern.loads[flop_index] = ONE if (literal in model) == (literal > 0) else ZERO
+        for net, literal in encoder.free_inputs.items():
+            pattern.inputs[net] = ONE if literal in model else ZERO
         if encoder.uncontrolled and self.verbose:
             print(f"pattern {number}: {len(encoder.uncontrolled)} nets in the cones are not controlled by the chains")
         encoder.close()
@@ -381,7 +404,7 @@ class Generator:
     def guard_clauses(self, encoder, memory, own, pending, rewrite, pattern):
         """The ports without an access of their own must not disturb the words still to be read."""
         busy = [step.port for step in own]
-        accessed = {step.address for step in own if step.kind != "idle"}
+        accessed = {step.address for step in own if step.kind in ("write", "read")}
         written = {step.address for step in own if step.kind == "write"}
         clauses = []
         for port in memory.ports:
@@ -458,6 +481,8 @@ class Generator:
         for index, flop in enumerate(design.flops):
             if flop.scan:
                 sources[flop.pins["Q"]] = pattern.loads.get(index, ZERO)
+        for net in self.setup.driven:
+            sources[net] = pattern.inputs.get(net, ZERO)
         values = design.evaluate(sources)
 
         scheduled = {step.port.name: step for step in steps}
@@ -474,11 +499,11 @@ class Generator:
                 active = ZERO if ZERO in (clock, enable) else (ONE if clock == ONE and enable == ONE else UNKNOWN)
                 step = scheduled.get(port.name)
                 if active == UNKNOWN:
-                    raise DesignError(f"pattern {pattern.number}: {port.name} may or may not be accessed")
+                    raise PortError(memory.macro.instance, f"pattern {pattern.number}: {port.name} may or may not be accessed")
                 if active == ONE and write == UNKNOWN:
-                    raise DesignError(f"pattern {pattern.number}: {port.name} may or may not be written")
+                    raise PortError(memory.macro.instance, f"pattern {pattern.number}: {port.name} may or may not be written")
                 if active == ONE and (write == ONE or read == ONE) and address is None:
-                    raise DesignError(f"pattern {pattern.number}: {port.name} is accessed at an unknown address")
+                    raise PortError(memory.macro.instance, f"pattern {pattern.number}: {port.name} is accessed at an unknown address")
                 if active == ONE and write == ONE:
                     writes.append((port, address, data))
                     if read != ZERO:
@@ -494,13 +519,13 @@ class Generator:
                     protected, rewrite = pattern.protected[port.name]
                     same = rewrite and memory.contents.get(address) == data
                     if address in protected and not same:
-                        raise DesignError(f"pattern {pattern.number}: {port.name} overwrites {address:#x} "
-                                          f"before it is read")
+                        raise PortError(memory.macro.instance, f"pattern {pattern.number}: {port.name} overwrites "
+                                        f"{address:#x} before it is read")
             seen = set()
             for port, address, data in writes:
                 if address in seen:
-                    raise DesignError(f"pattern {pattern.number}: two ports write {memory.macro.instance} "
-                                      f"at {address:#x}")
+                    raise PortError(memory.macro.instance, f"pattern {pattern.number}: two ports write "
+                                    f"{memory.macro.instance} at {address:#x}")
                 seen.add(address)
                 memory.contents[address] = list(data)
             for letter, data in reads.items():
@@ -512,7 +537,8 @@ class Generator:
             captured = values.get(flop.pins["D"], UNKNOWN)
             flipped = self.flip(values, net, flop.pins["D"])
             if enable != ONE or captured == UNKNOWN or flipped == captured or flipped == UNKNOWN:
-                raise DesignError(f"pattern {pattern.number}: {flop.instance} does not capture {label}")
+                raise PortError(self.memory_of[port_name].macro.instance,
+                                f"pattern {pattern.number}: {flop.instance} does not capture {label}")
             pattern.targets[flop_index] = (captured, label, port_name, bit)
             coverage = self.coverage[port_name]
             coverage["observed"] += 1
@@ -538,23 +564,28 @@ class Generator:
 
     def check_step(self, pattern, step, active, write, read, address, data):
         port = step.port
+        instance = self.memory_of[port.name].macro.instance
         coverage = self.coverage[port.name]
-        if step.kind == "idle":
+        if step.kind in ("idle", "gap"):
             if active != ZERO:
-                raise DesignError(f"pattern {pattern.number}: {port.name} is accessed in its idle cycle")
-            coverage["idle"] += 1
+                raise PortError(instance, f"pattern {pattern.number}: {port.name} is accessed in its "
+                                f"{step.kind} cycle")
+            if step.kind == "idle":
+                coverage["idle"] += 1
             return
         if active != ONE or address != step.address:
-            raise DesignError(f"pattern {pattern.number}: {port.name} misses its {step.kind} at {step.address:#x}")
+            raise PortError(instance, f"pattern {pattern.number}: {port.name} misses its {step.kind} "
+                            f"at {step.address:#x}")
         coverage["address"].add(address)
         if step.kind == "write":
             if write != ONE or word_of(data) != step.word:
-                raise DesignError(f"pattern {pattern.number}: {port.name} does not write {step.word:#x}")
+                raise PortError(instance, f"pattern {pattern.number}: {port.name} does not write {step.word:#x}")
             coverage["writes"] += 1
             coverage["data"].add(step.word)
         else:
             if write != ZERO or read != ONE:
-                raise DesignError(f"pattern {pattern.number}: {port.name} does not read at {step.address:#x}")
+                raise PortError(instance, f"pattern {pattern.number}: {port.name} does not read "
+                                f"at {step.address:#x}")
             coverage["reads"] += 1
 
     def run(self):
@@ -570,10 +601,11 @@ class Generator:
 
 # VECTORS
 # One line a test clock cycle: shift (1) or capture (0), then the scan inputs,
-# the expected scan outputs and the compare mask, 32 bits each in hex. The
-# scan outputs are compared before the rising edge of the cycle.
+# the expected scan outputs, the compare mask and the driven inputs, 32 bits
+# each in hex. The scan outputs are compared before the rising edge of the
+# cycle. Bit k of the driven inputs is the k-th name of the inputs file.
 
-def write_vectors(design, chains, patterns, vectors_path, labels_path):
+def write_vectors(design, chains, patterns, driven, vectors_path, labels_path):
     longest = max(len(chain.cells) for chain in chains)
     placement = {}
     for chain in chains:
@@ -598,12 +630,13 @@ def write_vectors(design, chains, patterns, vectors_path, labels_path):
                     mask |= 1 << chain.number
                     labels.append(f"{len(rows)} {chain.number} {label}, "
                                   f"flop {design.flops[chain.cells[out]].instance}")
-            rows.append(f"1 {scan_in:08x} {expect:08x} {mask:08x}")
+            rows.append(f"1 {scan_in:08x} {expect:08x} {mask:08x} {0:08x}")
 
     previous = None
     for pattern in patterns:
         shift_rows(pattern.loads, previous)
-        rows.append(f"0 {0:08x} {0:08x} {0:08x}")
+        inputs = sum(pattern.inputs.get(net, ZERO) << bit for bit, net in enumerate(driven))
+        rows.append(f"0 {0:08x} {0:08x} {0:08x} {inputs:08x}")
         previous = pattern.targets
     shift_rows(None, previous)
 
@@ -651,8 +684,11 @@ def port_coverage(generator, port):
     return row, missing
 
 
-def summary(generator, patterns, compared):
+def summary(generator, patterns, compared, driven_names, untested):
     lines = [f"{len(patterns)} patterns, {compared} read data bits compared", ""]
+    lines.append(f"driven in capture: {' '.join(driven_names) or '-'}")
+    lines.append(f"spaced reads: {', '.join(sorted(generator.spaced)) or '-'}")
+    lines.append("")
     lines.append(f"{'port':42} {'writes':>6} {'reads':>5} {'ADDR':>5} {'DIN':>5} {'DOUT':>5}  "
                  f"{'enables seen':22}  tied")
     for port in generator.ports:
@@ -666,6 +702,8 @@ def summary(generator, patterns, compared):
         lines.append(f"{port.name:42} {coverage['writes']:6} {coverage['reads']:5} "
                      f"{count(row['address'], port.address_bits):>5} {count(row['data'], port.width):>5} "
                      f"{count(row['output'], port.width):>5}  {row['enables']:22}  {tied or '-'}")
+    for instance, reason in sorted(untested.items()):
+        lines.append(f"{instance:42} untested: {reason}")
     lines.append("")
     lines.append("ADDR, DIN and DOUT count the bits seen at both 0 and 1, DOUT as captured in scan flops.")
     if generator.soft_misses:
@@ -688,12 +726,16 @@ def main():
     parser.add_argument("--test-clock", required=True)
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--input", action="append", default=[], help="PORT=VALUE held in capture")
+    parser.add_argument("--drive", action="append", default=[], help="PORT set by each pattern in capture")
     parser.add_argument("--vectors", required=True)
     parser.add_argument("--labels", required=True)
+    parser.add_argument("--inputs", required=True, help="names of the driven input bits, in vector order")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
+    # Exit 0: every port passes. Exit 1: vectors are written for the memories
+    # that can be tested, and the others are named. Exit 2: no vectors.
     started = time.time()
     try:
         level = netlist_design.load_design(arguments.top, arguments.netlist, arguments.cells,
@@ -704,33 +746,70 @@ def main():
             for fault in faults:
                 print(f"chain map: {fault}")
             print("SRAM-PORTS FAIL, the netlist's chains do not match the chain reports")
-            return 1
+            return 2
         inputs = {}
         for item in arguments.input:
             name, value = item.split("=")
             inputs[name] = int(value)
         inputs["scan_en"] = 0
         inputs["test_mode"] = 1
-        setup = Setup(level, set(arguments.clock), inputs, arguments.test_clock)
-        memories = find_ports(level, setup, arguments.test_clock)
-        generator = Generator(level, setup, memories, arguments.verbose)
-        patterns = generator.run()
+        setup = Setup(level, set(arguments.clock), inputs, arguments.test_clock, arguments.drive)
+        driven = list(setup.driven)
+        driven_names = [setup.driven[net] for net in driven]
+        if len(driven) > 32:
+            raise DesignError(f"{len(driven)} driven input bits, more than the vectors' 32")
+
+        # A memory whose reads cannot be captured is spaced, and one whose
+        # ports fail a requirement is left untested, and the rest run again.
+        spaced = set()
+        untested = {}
+        count = len(find_ports(level, setup, arguments.test_clock))
+        for _ in range(2 * count + 1):
+            memories = [memory for memory in find_ports(level, setup, arguments.test_clock)
+                        if memory.macro.instance not in untested]
+            if not memories:
+                break
+            try:
+                generator = Generator(level, setup, memories, arguments.verbose, frozenset(spaced))
+                patterns = generator.run()
+            except PortError as error:
+                print(f"untested: {error}")
+                untested[error.instance] = str(error)
+                continue
+            again = generator.capture_misses - spaced
+            if not again:
+                break
+            print(f"spaced reads: {', '.join(sorted(again))}")
+            spaced |= again
+        else:
+            raise DesignError("the memories' requirements do not settle")
+        if not memories:
+            for reason in untested.values():
+                print(f"requirement: {reason}")
+            print("SRAM-PORTS FAIL, no memory can be tested")
+            return 2
     except DesignError as error:
         print(f"SRAM-PORTS FAIL, {error}")
-        return 1
+        return 2
 
-    rows, compared = write_vectors(level, chains, patterns, arguments.vectors, arguments.labels)
-    lines = summary(generator, patterns, compared)
+    rows, compared = write_vectors(level, chains, patterns, driven, arguments.vectors, arguments.labels)
+    with open(arguments.inputs, "w") as output:
+        output.write(" ".join(driven_names) + "\n")
+    lines = summary(generator, patterns, compared, driven_names, untested)
     with open(arguments.summary, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    for instance, reason in sorted(untested.items()):
+        generator.failures.append(f"{instance} untested: {reason}")
     for failure in generator.failures:
         print(f"requirement: {failure}")
     print(f"{rows} test clock cycles, generated in {time.time() - started:.0f} s")
+    tested = len(memories)
     if generator.failures:
-        print(f"SRAM-PORTS FAIL, {len(generator.failures)} requirements could not be met")
+        print(f"SRAM-PORTS FAIL, {len(generator.failures)} requirements could not be met; "
+              f"patterns for {tested} of {tested + len(untested)} macros")
         return 1
-    print(f"SRAM-PORTS PASS, {len(patterns)} patterns for {len(memories)} macros")
+    print(f"SRAM-PORTS PASS, {len(patterns)} patterns for {tested} macros")
     return 0
 
 

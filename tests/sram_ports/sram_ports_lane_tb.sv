@@ -10,19 +10,22 @@ module sram_ports_lane_tb;
   logic [31:0] scan_in;
   logic [31:0] scan_out;
   logic        scan_en;
+  logic [31:0] driven;
   logic        done;
 
   always #(TEST_CLK_PERIOD / 2) clk = !clk;
 
   // DUT
-  // Test mode with reset released and every other input low, as the pattern generator assumes.
+  // Test mode with reset released, the pixel stream's valid, row and frame
+  // starts driven by the patterns, and every other input low, as the pattern
+  // generator assumes.
   carabid_lane dut (
     .clk         (clk),
     .rst_n       (1'b1),
     .pix_data    (24'd0),
-    .pix_valid   (1'b0),
-    .pix_sol     (1'b0),
-    .pix_sof     (1'b0),
+    .pix_valid   (driven[0]),
+    .pix_sol     (driven[1]),
+    .pix_sof     (driven[2]),
     .rec_req     (),
     .rec_valid   (1'b0),
     .rec_index   (4'd0),
@@ -48,11 +51,14 @@ module sram_ports_lane_tb;
     .scan_out    (scan_out)
   );
 
-  sram_ports_player u_player (
+  sram_ports_player #(
+    .DRIVEN ("pix_valid pix_sol pix_sof")
+  ) u_player (
     .test_clk  (clk),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out),
+    .driven    (driven),
     .done      (done)
   );
 

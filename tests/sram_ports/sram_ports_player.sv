@@ -1,11 +1,14 @@
 // Applies scan patterns from a vector file and compares the scan outputs where the file asks.
+// The driven inputs take each capture cycle's value from the file and are low in shift.
 module sram_ports_player #(
-  parameter int CHAINS = 32
+  parameter int    CHAINS = 32,
+  parameter string DRIVEN = ""      // names of the driven inputs, bit 0 first
 ) (
   input  logic              test_clk,
   output logic              scan_en,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out,
+  output logic [31:0]       driven,
   output logic              done
 );
 
@@ -19,6 +22,7 @@ module sram_ports_player #(
   initial begin
     string       vectors_file;
     string       labels_file;
+    string       inputs_file;
     string       text;
     int          file;
     int          row;
@@ -30,12 +34,32 @@ module sram_ports_player #(
     logic [31:0] scan_value;
     logic [31:0] expect_value;
     logic [31:0] mask;
+    logic [31:0] inputs;
 
     done = 1'b0;
     scan_en = 1'b1;
     scan_in = '0;
-    if (!$value$plusargs("vectors=%s", vectors_file) || !$value$plusargs("labels=%s", labels_file)) begin
-      $fatal(1, "SRAM-PORTS FAIL, +vectors=FILE and +labels=FILE are both needed");
+    driven = '0;
+    if (!$value$plusargs("vectors=%s", vectors_file) || !$value$plusargs("labels=%s", labels_file) ||
+        !$value$plusargs("inputs=%s", inputs_file)) begin
+      $fatal(1, "SRAM-PORTS FAIL, +vectors=FILE, +labels=FILE and +inputs=FILE are all needed");
+    end
+
+    // DRIVEN INPUTS
+    // The generator's order must be the bench's. Vectors that drive none hold
+    // them all low.
+    file = $fopen(inputs_file, "r");
+    if (file == 0) begin
+      $fatal(1, "SRAM-PORTS FAIL, cannot open %s", inputs_file);
+    end
+    text = "";
+    void'($fgets(text, file));
+    $fclose(file);
+    while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == " ")) begin
+      text = text.substr(0, text.len() - 2);
+    end
+    if (text != "" && text != DRIVEN) begin
+      $fatal(1, "SRAM-PORTS FAIL, the vectors drive \"%s\", the bench \"%s\"", text, DRIVEN);
     end
 
     // LABELS
@@ -61,7 +85,7 @@ module sram_ports_player #(
     patterns = 0;
     compared = 0;
     failures = 0;
-    while ($fscanf(file, "%h %h %h %h", mode, scan_value, expect_value, mask) == 4) begin
+    while ($fscanf(file, "%h %h %h %h %h", mode, scan_value, expect_value, mask, inputs) == 5) begin
       @(negedge test_clk);
       for (int bit_index = 0; bit_index < CHAINS; bit_index++) begin
         if (!mask[bit_index]) begin
@@ -80,6 +104,7 @@ module sram_ports_player #(
       end
       scan_en = mode[0];
       scan_in = scan_value[CHAINS-1:0];
+      driven = mode[0] ? '0 : inputs;
       patterns += mode[0] ? 0 : 1;
       row++;
     end
