@@ -132,9 +132,10 @@ the pending list.
      - serious
      - The wrappers hold the functional ``MEN`` low only while ``scan_en`` is high and force
        ``BIST_EN`` low in ``test_mode``, so capture cycles reach the functional ports.
-       Capture patterns through them are still needed. Open, because no ATPG patterns exist
-       yet.
-     - scan shift simulation (shift writes no SRAM), capture coverage open
+       Capture patterns write and read every SRAM through them, with the pixel inputs driven
+       in capture for the row buffer's port B (integration notes, SRAM functional ports).
+     - scan shift simulation (shift writes no SRAM); ``make sram-ports`` and
+       ``make test-sram-ports`` at both levels
    * - R15
      - A block that arrives far ahead overwrites a ring slot whose row has not been served,
        and a block racing dispatch for its own row has no defined outcome.

@@ -333,15 +333,20 @@ differ in some word. Beyond that:
 - Every port has one idle cycle (``MEN`` low) after the first read of the second round. It is
   set up with an access that a stuck-high ``MEN`` would make visible in the read data or in a
   word still to be read.
-- A port without an access of its own may not write a word that is still to be read. On the
-  row buffer, port A writes at the address below port B's read, so the reads take an order in
-  which that word has been read already, or port A rewrites it with the same data.
+- A port without an access of its own may not write a word that is still to be read, unless
+  it rewrites it with the same data.
+- The row buffer's port B reads as the pixel input takes a beat: its ``MEN`` follows
+  ``pix_valid`` and its address ``pix_sol``, ``pix_sof`` and the beat count. The patterns
+  therefore drive those three inputs of each pixel stream in the capture cycle.
+- The row buffer's read data reach scan flops, in the pixel history, only while port A writes
+  the newest beat, and port B's next read sits one address above that beat. Each row buffer
+  read is therefore followed by a cycle in which port B is idle and port A writes a word that
+  is not still to be read, while the read data are captured.
 
 At the top the patterns test all 14 macros at once through the top's chains, and at the lane
-the lane's three macros through its own chains. The top's patterns are the production set.
-Release 1.7 has none: its row buffer enables port B from the pixel input's accept of a beat,
-which follows ``pix_valid``, held low here, so the generator finds no reading port on the row
-buffer and stops (``signoff/pending``, sram-ports). The table below is release 1.6's.
+the lane's three macros through its own chains. The top's patterns are the production set:
+110 patterns with 27,081 read data bits compared in 63,935 ``test_clk`` cycles; the lane's
+are 110 patterns with 6,113 bits in 33,854 cycles (clean run of commit 5f7dbac, release 1.8).
 
 .. list-table::
    :header-rows: 1
@@ -388,10 +393,15 @@ chain report, traces every chain through the netlist and stops if the trace and 
 differ. It then finds, with a SAT solver (python-sat), which loaded values give each access at
 the SRAM pins and which scan flops capture each read data bit, and it simulates every capture
 cycle in three values, as the kit's SRAM model behaves, to obtain the expected unload. The
-level's other inputs are held as in the testbenches, all low except ``rst_n`` and, at the top,
-``tms`` (the TAP is held in reset by ``trst_n``). In the chip these inputs must be held the
+driven inputs, ``pix_valid``, ``pix_sol`` and ``pix_sof`` of the lane and ``pixK_valid``,
+``pixK_sol`` and ``pixK_sof`` of each stream at the top, take a value of each pattern's own in
+the capture cycle and are low in shift. The level's other inputs are held as in the
+testbenches, all low except ``rst_n`` and, at the top, ``tms`` (the TAP is held in reset by
+``trst_n``). In the chip the tester must drive the twelve pixel inputs and hold the others the
 same way while the patterns run, or the patterns must be generated again for the values that
-the chip gives them.
+the chip gives them. A macro whose ports cannot meet a requirement is named untested in the
+generator's log and summary; the patterns of the other macros are still written and run, and
+the check fails.
 
 ``make sram-ports`` runs both levels (``sram-ports-lane``, ``sram-ports-top``) on the final
 netlists with the kit's cell and SRAM models. The patterns are written to
@@ -404,19 +414,26 @@ netlists with the kit's cell and SRAM models. The patterns are written to
      - contents
    * - ``vectors.txt``
      - one line a ``test_clk`` cycle, with shift (1) or capture (0), then ``scan_in``, the
-       expected ``scan_out`` and the compare mask, 32 bits each in hexadecimal
+       expected ``scan_out``, the compare mask and the driven inputs, 32 bits each in
+       hexadecimal
+   * - ``inputs.txt``
+     - the names of the driven inputs, bit 0 of that column first
    * - ``labels.txt``
      - for each compared bit, the macro pin, the access and the scan flop that holds it
    * - ``summary.txt``
      - per port, the accesses and the pins seen at 0 and 1, and what could not be set up
 
-``scan_out`` is compared and the next ``scan_in`` and ``scan_en`` are applied at the falling
-edge of ``test_clk``. ``make test-sram-ports`` runs the same patterns on a lane with
-``A_ADDR[8]`` of bank 0 tied low and on a top with ``A_DIN[17]`` of the output buffer tied
-high, and both must fail.
+``scan_out`` is compared and the next ``scan_in``, ``scan_en`` and driven inputs are applied at
+the falling edge of ``test_clk``. ``make test-sram-ports`` runs the same patterns on a lane
+with ``A_ADDR[8]`` of bank 0 tied low, on a lane with ``B_ADDR[7]`` of the row buffer tied
+low and on a top with ``A_DIN[17]`` of the output buffer tied high, and each must fail. It
+also generates the lane's patterns with the pixel inputs held low, where port B never reads:
+the generator must name the row buffer alone untested, and its patterns for the two banks
+must pass.
 
 The patterns are checked at the logic level only, with the kit's functional SRAM models and
-cells without delays. The timing of the capture cycle is that of the capture mode in sign-off.
+cells without delays. The timing of the capture cycle is that of the capture mode in sign-off,
+which times the pixel inputs from their ports with the pixel streams' input budget.
 
 Logic ATPG
 ~~~~~~~~~~
@@ -426,8 +443,8 @@ project's own fault simulator and python-sat, ``tests/atpg/atpg.py``. The top's 
 generated on the top with its four lanes expanded, are the production set, and the lane's
 serve a lane tested alone. Each pattern is one scan load, one capture pulse of ``test_clk``
 with ``scan_en`` low and one unload, as for the SRAM port patterns, but the logic patterns
-may run in any order. The inputs are held as for the SRAM port patterns, and ``clk`` and
-``tck`` may run.
+may run in any order. The inputs are held as for the SRAM port patterns, with the pixel
+inputs low in capture too, and ``clk`` and ``tck`` may run.
 
 The SRAMs are black boxes in the model, so a captured bit that depends on read data is not
 compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup latch is
