@@ -451,7 +451,7 @@ compared. The TAP is held in reset by ``trst_n`` and is not tested. Every lockup
 taken as open before the capture edge, and a flop behind a clock gate captures only when the
 gate's enable is 1. The run record Logic ATPG on both levels gives the whole model, the
 fault classes and what the patterns do not cover. The figures below come from the clean
-checkout of commit 89cc511 (release 1.6).
+checkout of commit 5f7dbac (release 1.8, whose layouts are release 1.7's).
 
 .. list-table::
    :header-rows: 1
@@ -466,28 +466,28 @@ checkout of commit 89cc511 (release 1.6).
      - fault coverage
      - patterns
    * - lane
-     - 160,348 (118,367)
-     - 118,122
-     - 27,732
-     - 12,394
+     - 162,322 (119,404)
+     - 118,965
+     - 28,285
+     - 12,881
      - 1,624
-     - 99.67%
-     - 90.96%
-     - 609
+     - 99.62%
+     - 90.71%
+     - 610
    * - top
-     - 720,966 (526,343)
-     - 528,339
-     - 126,103
-     - 56,923
-     - 7,392
-     - 99.66%
-     - 90.77%
-     - 1,074
+     - 735,610 (534,849)
+     - 537,624
+     - 129,309
+     - 58,647
+     - 7,448
+     - 99.61%
+     - 90.66%
+     - 1,088
 
 Faults found by the flush are those that the scan shift check shows, on the shift path, its
 clocks and its enables. Coverage counts them as detected and leaves out the untestable
 faults and those on spare cells, and fault coverage is over all faults. The spare cells'
-faults (1,624 in a lane, 7,392 at the top with its lanes) are reported as a class of their
+faults (1,624 in a lane, 7,448 at the top with its lanes) are reported as a class of their
 own. No fault was aborted. The lockup latches' ``GATE_N`` stuck at 0 is not modelled and
 counts as not detected.
 
@@ -534,12 +534,13 @@ Scan chains
 
 The chip drives 32 scan chains. Chain k enters at ``scan_in[k]`` on the west edge and leaves
 at ``scan_out[k]`` on the east edge, and shifts on the rising edge of ``test_clk`` with
-``test_mode`` and ``scan_en`` high. The chains hold from 561 to 570 flops each, within 2% of
-each other, and the last cell before every ``scan_out`` is a flop.
+``test_mode`` and ``scan_en`` high. The chains hold from 566 to 575 flops each, within 2% of
+each other, and the last cell before every ``scan_out`` is a flop (chain check of the clean
+run of commit 5f7dbac).
 
 Inside a lane the 32 segments differ in length by plan. Eight long segments take the flops
-south of the banks and the other 24 cross the north band, so a lane's segments hold from
-about 70 to 280 flops. Each chain takes exactly one long segment across the four lanes and
+south of the banks and the other 24 cross the north band, so a lane's segments hold from 66
+to 304 flops. Each chain takes exactly one long segment across the four lanes and
 a short one in the others. The top joins lane i's ``scan_out[j]`` to lane i+1's
 ``scan_in[j']`` in the order that its plan gives, and places each chain's own top flops
 between the pins of one lane boundary. The order of every chain is written by the layout
