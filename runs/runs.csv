@@ -70,3 +70,4 @@ release_1_7 L3 top,sign-off timing (release 1.6 RTL),0.389,0,0.164,0,0,
 release_1_7 L4 lane / top,sign-off timing (flat hold under guard band),0.778 / 0.446,0,0.133 / 0.122,0,0,
 release_1_7 L5 top,sign-off timing,0.440,0,0.141,0,0,
 release_1_7 lane / top,whole sign-off and release,0.778 / 0.440,0,0.133 / 0.141,0,0,22288 / 12548 cells 438865 / 240348 um2
+release_1_8 lane / top,whole sign-off (release 1.7 layouts rebuilt),0.778 / 0.440,0,0.133 / 0.141,0,0,22288 / 12548 cells 438865 / 240348 um2
