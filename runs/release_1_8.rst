@@ -131,6 +131,14 @@ equals that of release 1.7's clean run but the bench's simulation time, and the 
 setup +0.778 / +0.440 ns, hold +0.133 / +0.141 ns, flat +0.435 / +0.059 ns, stuck-at
 99.62% / 99.61% with 610 / 1,088 patterns.
 
+``signoff run --release`` then passed at both levels in the same clone on commit e756ffe,
+which adds only documents to 5f7dbac, the two levels side by side in 40 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS carabid_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS carabid: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not run
 -------
 

@@ -13,16 +13,29 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.7** is declared on commit 46d53a3, which records its figures in `runs/signoff.csv`. A
-clean checkout of commit ef4ecd3 ran `make signoff SIGNOFF_FLAGS=--record`, which gave
-**SIGNOFF PASS** for `carabid_lane` (run `lane-full`, 29 checks) and for `carabid` (run
-`top-full`, 30 checks) in 109 min beside two CI runs. Of the project's own checks, every one
-passed but `make sram-ports`, which wrote no patterns at either level (open items below).
-`signoff run --release` then passed at both levels in the same clone on 46d53a3 (lane 30
-checks, top 31). The figures below come from that clone (run record Release 1.7).
+**Release 1.8** is declared on commit e756ffe, whose figures are those recorded in
+`runs/signoff.csv`. A clean checkout of commit 5f7dbac ran
+`make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS** for `carabid_lane` (run
+`lane-full`, 29 checks) and for `carabid` (run `top-full`, 30 checks) in 105 min
+beside a CI run, and every one of the project's own checks passed, `make sram-ports` and
+`make test-sram-ports` among them. `signoff run --release` then passed at both levels in the
+same clone on e756ffe (lane 30 checks, top 31), in 40 min side by side; later commits change
+the README and the run records only. By the specification's rule, SIGNOFF PASS at every
+level with every own check of `make signoff` passing, the design is signed off; the listed
+misses below (row slots) are runs outside that set. The figures below come from that clone
+(run record Release 1.8).
 
-Release 1.7 mends five functional faults of release 1.6 and two eased targets, and lays out
-both levels once from synthesis, with no ECO stage:
+Release 1.8 brings back the capture patterns through the SRAMs' functional ports, which
+release 1.7 had lost at both levels, and changes nothing else. The row buffer's port B reads
+as the pixel input takes a beat, so the patterns now drive `pix_valid`, `pix_sol` and
+`pix_sof` of each stream in the capture cycle, and each row buffer read is followed by a
+cycle in which its data are captured. A macro that can't be tested no longer stops the
+patterns of the others. The RTL, the constraints and the flow are release 1.7's, so the
+layouts are too (integration notes, SRAM functional ports; run record Release 1.8).
+
+Release 1.7, whose RTL and layouts release 1.8 keeps, mended five functional faults of
+release 1.6 and two eased targets, and laid out both levels once from synthesis, with no ECO
+stage:
 
 - A malformed or late record block leaves the block stored for its row in place, so only
   the packet or late error is set. The ring writes a block into a free slot and lets it
@@ -57,14 +70,10 @@ both levels once from synthesis, with no ECO stage:
 
 Open, and limits of what was run:
 
-- **SRAM functional ports** (`signoff/pending`, sram-ports). The row buffer now reads each
-  pair as the pixel input takes its beat, so its port B enable follows `pix_valid`, which
-  the capture patterns hold low. `make sram-ports` then finds no reading port on the row
-  buffer and writes no patterns at all, at either level, so release 1.7 has no SRAM port
-  pattern set. Held high, `pix_valid` lets it write 82 patterns, but the data of the reads
-  at 0x40, 0x80 and 0xff (144 bits) reach no scan flop in the next capture. A registered
-  read address and enable, or a schedule of its own for that port, would close it. The
-  stuck-at patterns (`make atpg`) treat the SRAMs as black boxes and pass.
+- The SRAM port patterns drive the twelve pixel inputs that start a beat, a row and a frame
+  in the capture cycle, so the chip must let the tester drive them while the patterns run
+  (integration notes, SRAM functional ports). The patterns and the generator are checked in
+  simulation without delays; capture mode times those inputs in sign-off.
 - **Row slots** (review R39, R41 to R43; each a failing run listed in `signoff/pending`,
   outside sign-off's bench runs). The drain can't run faster than the output stream, and
   each bank keeps 15 row slots, so in these cases a lane runs out of slots with no stall of
@@ -91,9 +100,8 @@ Open, and limits of what was run:
   (runs/mutants.rst). The one-cycle-late `rec_req` that lane mutant 102 also causes has no
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 220 to 240 s together, over the 40 s that sign-off
-  advises, which makes the mutant checks long. CI passed on aa16f0e in 24 min beside the
-  clean sign-off run, on 46d53a3 in 47 min beside both release runs, and on 1076a54 in
-  23 min alone; the mutants of both levels take most of it.
+  advises, which makes the mutant checks long. CI passed on 5f7dbac in 33 min beside the
+  clean sign-off run; the mutants of both levels take most of it.
 - The builds of earlier releases (`make base-top eco-top`, `make release-1-4`,
   `make release-1-5`) reproduce them at commit eb4bfce. Release 1.7 changed the RTL of both
   levels, the constraints and the flow, so at later commits they lay out other netlists, and
@@ -102,7 +110,7 @@ Open, and limits of what was run:
   specification's estimate of about 80,000. The guard bands are kept by the routed repair's margins, not by a match of readings, and
   flat hold has 0.009 ns over its guard band. Metal fill, the density rules, the kit's
   stricter antenna deck and at-speed tests were not run. The stuck-at patterns treat the
-  SRAMs as black boxes and leave the TAP in reset. Every SRAM figure rests on the kit's
+  SRAMs as black boxes, hold the pixel inputs low and leave the TAP in reset. Every SRAM figure rests on the kit's
   Liberty views, and the SRAMs' power on their typical view.
 
 | target | limit | lane | top | source |
@@ -120,7 +128,7 @@ Open, and limits of what was run:
 | static IR drop at 1.25 x the heaviest workload (BIST) | 0.6% / 1.0%, 2% added | 0.044% | 0.675%, 0.706% added (VSS) | `make ir-workloads` |
 | throughput, all lanes / slowest lane | 8.0 / 2.0 pixels a cycle | 2.0 | 8.0 | bench run workload |
 | BIST of all 14 SRAMs | 20,000 cycles | 5,668 | 5,668 | bench run bist |
-| SRAM functional ports in capture | every address and data bit | **FAIL**: no patterns (row buffer port B) | **FAIL**: no patterns | `make sram-ports` (`signoff/pending`, sram-ports) |
+| SRAM functional ports in capture | every address and data bit | all 3 macros, both row buffer ports: 110 patterns, 6,113 read data bits | all 14 macros: 110 patterns, 27,081 read data bits | `make sram-ports`, `make test-sram-ports` |
 | stuck-at coverage of the logic | 99.6% | 99.62% (90.71% of all faults), 610 patterns | 99.61% (90.66%), 1,088 patterns, flat with four lanes | `make atpg` |
 | mutants caught, all / control | 85% / 70% | 90% / 100% (27 of 30, 20 of 20) | 100% / 95% (30 of 30, 19 of 20) | sign-off mutants |
 | line and branch coverage | 90% | 100% / 98.9% | 100% / 99.2% | sign-off coverage |
