@@ -101,7 +101,7 @@ Open, and limits of what was run:
   test, since the note gives the records' round trip only as about 70 cycles.
 - The twelve bench runs take about 220 to 240 s together, over the 40 s that sign-off
   advises, which makes the mutant checks long. CI passed on 5f7dbac in 33 min beside the
-  clean sign-off run; the mutants of both levels take most of it.
+  clean sign-off run and on 0c5a8f8 in 26 min alone; the mutants of both levels take most of it.
 - The builds of earlier releases (`make base-top eco-top`, `make release-1-4`,
   `make release-1-5`) reproduce them at commit eb4bfce. Release 1.7 changed the RTL of both
   levels, the constraints and the flow, so at later commits they lay out other netlists, and
